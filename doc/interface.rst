@@ -1,0 +1,331 @@
+.. ==========================================================================
+.. interface.rst : ports, registers and ordering rules of MIYAKO-UOC
+.. ==========================================================================
+
+=====================================
+MIYAKO-UOC interface specification
+=====================================
+
+MIYAKO-UOC is the micro-op cache of one core. It holds 4,096 micro-ops in 64
+sets of eight ways, each way line holding eight 64-bit micro-op slots and two
+tag entries. This document gives everything that is seen at the ports and
+registers, with the numbers that a testbench needs. The implementation is
+described in the plan (doc/plan.rst).
+
+1. Terms
+========
+
+The following terms are used throughout.
+
+=================  =========================================================
+Term               Meaning
+=================  =========================================================
+window             64-byte aligned block of instruction bytes, address [63:6]
+offset             byte offset of an instruction inside its window, [5:0]
+key                window address and start offset of a line, [63:0]
+set                address bits [11:6]
+region             address bits [63:29]
+line               up to eight micro-ops of whole instructions, in program
+                   order, starting at the key
+entry              a line as stored: tag, first slot, count
+edge               rising edge of clk; edge E0 is the edge at which a
+                   transfer is accepted
+=================  =========================================================
+
+2. Ports
+========
+
+The top-level ports are listed below by interface. All ports of the lookup,
+fill and micro-op interfaces are sampled and driven on the rising edge of
+clk. A transfer on a valid/ready interface is accepted at an edge at which
+both valid and ready are high.
+
+==================  =====  ======  ===========================================
+Port                Dir    Width   Function
+==================  =====  ======  ===========================================
+clk                 in     1       core clock, 1.05 GHz
+rst_n               in     1       core reset, active low
+lookup_valid        in     1       lookup request
+lookup_ready        out    1       lookup can be accepted
+lookup_addr         in     64      window address and start offset
+uop_valid           out    1       lookup response, one cycle
+uop_hit             out    1       response carries a line
+uop_mask            out    8       lanes that hold a micro-op
+uop_data            out    512     lane i in bits [64i+63:64i]
+uop_offset          out    48      lane i offset in bits [6i+5:6i]
+uop_eoi             out    8       lane i ends an instruction
+fill_valid          in     1       fill beat
+fill_ready          out    1       fill beat can be accepted
+fill_addr           in     64      window address and offset of the beat's
+                                   first micro-op
+fill_uop            in     256     micro-op i in bits [64i+63:64i]
+fill_offset         in     24      offset of micro-op i in bits [6i+5:6i]
+fill_eoi            in     4       micro-op i ends an instruction
+fill_count          in     3       micro-ops in the beat, 0 to 4
+fill_end            in     1       last beat of a fill sequence
+pclk                in     1       APB clock, 100 MHz
+presetn             in     1       APB reset, active low
+apb_paddr           in     12      byte address
+apb_psel            in     1       APB select
+apb_penable         in     1       APB enable
+apb_pwrite          in     1       write
+apb_pwdata          in     32      write data
+apb_prdata          out    32      read data
+apb_pready          out    1       transfer completes
+apb_pslverr         out    1       transfer error
+tck                 in     1       test clock, 25 MHz
+trst_n              in     1       test reset, active low
+tms                 in     1       test mode select
+tdi                 in     1       test data in
+tdo                 out    1       test data out, changes on the falling edge
+scan_in             in     72      scan chain inputs (8 + 8 x WAYS)
+scan_out            out    72      scan chain outputs
+scan_en             in     1       scan shift enable
+test_mode           in     1       scan test mode
+==================  =====  ======  ===========================================
+
+In functional operation test_mode and scan_en are low. Every control output
+(lookup_ready, fill_ready, uop_valid, uop_hit, uop_mask, apb_pready,
+apb_pslverr, tdo) has a known value from the first edge after its reset is
+applied.
+
+3. Lookup
+=========
+
+3.1 Normal operation
+--------------------
+
+A lookup is accepted at edge E0. Its response is driven after edge E5 and
+sampled by the fetch unit at edge E6, so the latency is exactly six cycles
+and one response is given for every accepted lookup, in order. A lookup can
+be accepted at every edge, so a stream of hits delivers eight micro-ops per
+cycle.
+
+The response has uop_valid high for one cycle. On a hit, uop_hit is high,
+uop_mask has one bit set for each micro-op of the line (bits 0 to count-1),
+and lane i carries the line's micro-op i with its offset and end mark. On a
+miss uop_hit and uop_mask are zero. Lanes that uop_mask does not mark carry
+no defined value. While uop_valid is low, uop_hit and uop_mask are zero.
+
+A lookup hits when an entry is valid in its set and its key equals
+lookup_addr exactly. The micro-op port has no ready: the fetch unit issues a
+lookup only when it can take the response.
+
+3.2 lookup_ready
+----------------
+
+lookup_ready is driven from a register. It is low:
+
+- while the core domain is in reset, and from the second edge after rst_n
+  falls;
+- while the invalidation walk runs (after reset, flush, BIST and region
+  replacement);
+- while BIST is active, and from the edge at which a BIST request is taken;
+- in a cycle whose lookup would read the SRAMs at an edge given to a fill
+  write (section 5.4).
+
+From the release of rst_n, lookup_ready rises within 80 cycles.
+
+4. Fill
+=======
+
+4.1 Beats and sequences
+-----------------------
+
+Legacy decode sends the micro-ops of a window as a fill sequence of beats.
+A beat carries fill_count micro-ops (0 to 4) in lanes 0 to fill_count-1,
+each with its offset and end-of-instruction mark. The last beat of a
+sequence has fill_end set. fill_addr[63:6] is the window of the beat and
+fill_addr[5:0] is the offset of lane 0, which must equal fill_offset[5:0].
+
+4.2 Lines
+---------
+
+The insertion buffer builds lines from the beats of a sequence. A line
+starts at a beat boundary and holds whole instructions only. Each accepted
+beat is handled as follows, in order:
+
+1. If the port is discarding (see below), the beat is dropped. Discarding
+   ends after a beat with fill_end, and after a beat whose last micro-op
+   (lane fill_count-1) ends an instruction.
+2. The committed part of the beat is its lanes up to and including the last
+   lane with an end mark. If the window differs from the open line's, or the
+   open line cannot take the committed part (more than eight micro-ops in
+   all), the open line is closed first and the beat opens a new line, whose
+   key is fill_addr.
+3. The committed part is appended to the open line.
+4. If the beat's last micro-op has no end mark, the instruction continues in
+   the next beat: the open line is closed and the port discards (rule 1).
+   Instructions that cross beats are therefore not cached, nor are
+   instructions of more than four micro-ops.
+5. A beat with fill_end closes the open line.
+
+A beat with no committed micro-op opens no line. A line that closes empty is
+dropped.
+
+A closed line is dropped when a line of the same key is already buffered or
+in flight to the SRAMs. Otherwise it is written within 32 cycles of the edge
+that closed it, whatever the lookup traffic, unless a walk or BIST
+intervenes. After a reset, a flush or a BIST run the port discards up to and
+including the next beat with fill_end.
+
+4.3 fill_ready
+--------------
+
+fill_ready is driven from a register. It is low while the core domain is in
+reset (from the second edge after rst_n falls), while the walk or BIST runs,
+and while the insertion buffer has no free entry for a new line. It does not
+depend on fill_valid.
+
+4.4 Placement of a line
+-----------------------
+
+The compaction engine places one line per cycle. A line of count n merges
+into a way of its set that holds exactly one entry and at least n free
+slots (the lowest such way). Otherwise it is installed in the lowest way of
+the set that holds no entry, else in the pseudo-LRU victim, whose entries
+are dropped. An installed line starts at slot 0 and a merged line starts at
+the first free slot. A line is never placed in the way that the line before
+it was placed in, in the cycle before: it then waits one cycle. Each way
+therefore takes at most one line every two cycles.
+
+The pseudo-LRU state of a set is a 7-bit tree. A hit and a placed line make
+their way the most recently used one.
+
+5. Ordering
+===========
+
+5.1 One set, one way
+--------------------
+
+Where requests meet on one set or way, the outcome is as follows.
+
+==========================================  ===================================
+Case                                        Outcome
+==========================================  ===================================
+lookup and fill write on one set            order free: the lookup returns the
+                                            set before or after the write
+lookup accepted 32 cycles or more after     sees the line, unless a later line
+the line closed                             or walk removed it
+two lines for one set                       placed in the order they closed;
+                                            the second sees the first
+merge into the line installed just before   waits one cycle, then merges
+two lines of one key in the buffer          the second is dropped
+line of a key already cached                installed again; the copies are
+                                            all valid (5.2)
+flush during traffic                        section 7
+BIST during traffic                         section 8
+==========================================  ===================================
+
+5.2 Several matching entries
+----------------------------
+
+Several entries can match one lookup when a key is filled again after its
+first line was written. Exactly one is returned as a hit, chosen by fixed
+priority: entry 0 over entry 1 within a way; between ways, the north row
+(ways 0 to 3) over the south row (ways 4 to 7), and within a row the higher
+way number. Only the chosen way is made most recently used, so the other
+copies age out.
+
+5.3 Exact keys
+--------------
+
+Tags are exact. A region table of 16 entries holds address bits [63:29] of
+the regions in use, and each tag holds the region's index and address bits
+[28:12]. A line whose region is not in the table takes a free entry, or, if
+none is free, empties the table and the cache by a walk (section 7) before
+it is placed. Lines in the insertion buffer are kept across that walk. A
+lookup whose region is not in the table misses.
+
+5.4 SRAM cycles
+---------------
+
+Each SRAM cycle is given to the walker, to fills or to lookups, in that
+order. Fills take it when the insertion buffer is full, when the oldest
+closed line has waited eight cycles, or when lookup_valid was low in the
+cycle before. A line write holds its way for two SRAM cycles and holds every
+lookup off for those cycles.
+
+6. Resets
+=========
+
+Each clock domain has its own active-low reset. Assertion and release are
+both synchronized, so every effect of a reset is aligned to its own clock.
+
+========  ===========  =========  ============================================
+Reset     Domain       Minimum    Effect of this reset alone
+========  ===========  =========  ============================================
+rst_n     clk          8 cycles   drops lookups and fills in flight and the
+                                  insertion buffer, clears the cache state,
+                                  counters and snapshot, then walks
+presetn   pclk         4 cycles   sets the APB registers to their reset
+                                  values; a command not yet taken is lost
+trst_n    tck          2 cycles   TAP to Test-Logic-Reset, instruction
+                                  IDCODE, BIST RUN cleared
+========  ===========  =========  ============================================
+
+A reset takes effect at the second edge of its clock after it is asserted.
+From that edge the ready outputs of its domain are low, so no transfer is
+accepted while the logic behind the port is in reset. A lookup accepted
+before that edge gets no response. Release is seen at the second edge after
+the reset rises. The other domains continue: an APB command write waits
+while the core domain is in reset and completes after it; a TAP BIST RUN
+that is set when the core domain leaves reset starts a new BIST run.
+
+7. Flush and walk
+=================
+
+A flush is requested by writing CMD.FLUSH. Lookups and line writes already
+accepted complete. The insertion buffer and the open line are dropped, and
+the invalidation walk clears both tag entries of every set in every way, one
+set a cycle, with the occupancy, pseudo-LRU state and the region table.
+Readies are low during the walk.
+
+8. Registers
+============
+
+8.1 APB
+-------
+
+The APB registers are listed below. Every access but a command write ends in
+its first access cycle. An access to another address, or a write to a
+read-only register, ends with apb_pslverr high and has no effect.
+
+=======  ============  ====  =======  =======================================
+Offset   Name          Type  Reset    Fields
+=======  ============  ====  =======  =======================================
+0x000    VERSION       RO    0x0100   release 1.0
+0x004    CTRL          RW    0x1      bit 0 ENABLE
+0x008    CMD           WO    0x0      bit 0 FLUSH, bit 1 SNAPSHOT
+0x00C    STATUS        RO    0x0      bit 0 BUSY, bit 1 BIST_ACTIVE
+0x010    HIT_COUNT     RO    0x0      snapshot of lookups that hit
+0x014    MISS_COUNT    RO    0x0      snapshot of lookups that missed
+0x018    FILL_COUNT    RO    0x0      snapshot of lines installed
+0x01C    MERGE_COUNT   RO    0x0      snapshot of lines merged
+=======  ============  ====  =======  =======================================
+
+With CTRL.ENABLE low every lookup misses and every beat is accepted and
+dropped. A write to CMD with FLUSH or SNAPSHOT set holds apb_pready low
+until the core domain has taken the command. SNAPSHOT copies the four
+counters in one cycle. The counters are 32 bits wide, wrap, and count in the
+core domain. BUSY is high while a flush is pending or the walk runs.
+
+8.2 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures 0b0001. The instructions are listed below. Unlisted codes select
+BYPASS.
+
+=======  ============  ====  ================================================
+Code     Name          Bits  Data register
+=======  ============  ====  ================================================
+0x1      IDCODE        32    0x00000001, selected after Test-Logic-Reset
+0x8      BIST_CTRL     1     RUN; captures its current value
+0x9      BIST_STATUS   16    bits 7:0 done per way, 15:8 fail per way
+0xF      BYPASS        1     captures 0
+=======  ============  ====  ================================================
+
+Setting RUN stops traffic (readies low), and every way then runs a March C-
+test on its six SRAMs. Done and fail of a way stay set until RUN is
+cleared. Clearing RUN ends BIST and starts the walk.
