@@ -1,0 +1,549 @@
+// ============================================================================
+// uoc_insert_buffer.sv : three-line insertion buffer with line building
+// ============================================================================
+
+module uoc_insert_buffer (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 rst_hold,
+  input  logic                 cfg_enable,
+
+  // fill port
+  input  logic                 fill_valid,
+  output logic                 fill_ready,
+  input  logic [63:0]          fill_addr,
+  input  logic [255:0]         fill_uop,
+  input  logic [23:0]          fill_offset,
+  input  logic [3:0]           fill_eoi,
+  input  logic [2:0]           fill_count,
+  input  logic                 fill_end,
+
+  // scheduler
+  input  logic                 run_next,
+  input  logic                 drop,
+  output logic                 full,
+
+  // head line
+  output logic                 head_valid,
+  output logic [1:0]           head_entry,
+  output logic [63:6]          head_window,
+  output logic [3:0]           head_count,
+  output logic                 head_waited,
+  input  logic                 grant,
+
+  // compaction
+  input  logic                 place,
+  input  logic [1:0]           place_entry,
+  input  logic                 release_line,
+  input  logic [1:0]           release_entry,
+  input  logic [1:0]           data_entry,
+  input  logic                 data_half,
+  output logic [3:0][63:0]     data_uop,
+  output logic [3:0][5:0]      data_offset,
+  output logic [3:0]           data_eoi
+);
+
+  localparam logic [1:0] FREE    = 2'd0;
+  localparam logic [1:0] OPEN    = 2'd1;
+  localparam logic [1:0] QUEUED  = 2'd2;
+  localparam logic [1:0] PLACING = 2'd3;
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+
+  logic [2:0][1:0]            state;
+  logic [2:0][1:0]            state_next;
+  logic [2:0][63:0]           key;
+  logic [2:0][3:0]            count;
+  logic [2:0][3:0]            waited;
+  logic [2:0][7:0][63:0]      uop;
+  logic [2:0][7:0][5:0]       offset;
+  logic [2:0][7:0]            eoi;
+
+  // order of closed lines
+  logic [2:0][1:0]            queue;
+  logic [1:0]                 queue_count;
+
+  // open line and discard modes
+  logic                       open_valid;
+  logic [1:0]                 open_entry;
+  logic                       discard_end;
+  logic                       discard_instr;
+
+  // keys of lines on their way to the SRAMs
+  logic [2:0][63:0]           flight_key;
+  logic [2:0]                 flight_valid;
+
+  logic                       fill_ready_q;
+
+  assign fill_ready = fill_ready_q & ~rst_hold;
+
+  // --------------------------------------------------------------------------
+  // Beat decode
+  // --------------------------------------------------------------------------
+
+  logic                       accept;
+  logic [3:0]                 lane_end;
+  logic [2:0]                 committed;
+  logic                       last_end;
+  logic                       tail_open;
+  logic                       building;
+
+  assign accept = fill_valid & fill_ready;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      lane_end[i] = fill_eoi[i] & (fill_count > 3'(i));
+    end
+    if (lane_end[3]) begin
+      committed = 3'd4;
+    end else if (lane_end[2]) begin
+      committed = 3'd3;
+    end else if (lane_end[1]) begin
+      committed = 3'd2;
+    end else if (lane_end[0]) begin
+      committed = 3'd1;
+    end else begin
+      committed = 3'd0;
+    end
+    case (fill_count)
+      3'd0:    last_end = 1'b0;
+      3'd1:    last_end = fill_eoi[0];
+      3'd2:    last_end = fill_eoi[1];
+      3'd3:    last_end = fill_eoi[2];
+      default: last_end = fill_eoi[3];
+    endcase
+  end
+
+  assign tail_open = (fill_count != 3'd0) & ~last_end;
+  assign building  = accept & cfg_enable & ~drop & ~discard_end & ~discard_instr;
+
+  // --------------------------------------------------------------------------
+  // Line building
+  // --------------------------------------------------------------------------
+
+  logic [63:0]                open_key;
+  logic [3:0]                 open_count;
+  logic                       same_window;
+  logic                       fits;
+  logic                       append;
+  logic                       start;
+  logic                       ending;
+  logic                       close_old;
+  logic                       close_new;
+  logic                       lose_old;
+  logic [1:0]                 new_entry;
+  logic [2:0]                 free;
+
+  // Entry selects below take entry 2 for index 3, which never occurs.
+  always_comb begin
+    case (open_entry)
+      2'd0: begin
+        open_key   = key[0];
+        open_count = count[0];
+      end
+      2'd1: begin
+        open_key   = key[1];
+        open_count = count[1];
+      end
+      default: begin
+        open_key   = key[2];
+        open_count = count[2];
+      end
+    endcase
+  end
+  assign same_window = open_valid & (fill_addr[63:6] == open_key[63:6]);
+  // Room and new count for each size of the committed part come from
+  // flops, so the late fill inputs only select among them.
+  logic [4:1]                 fits_size;
+  logic [4:1][3:0]            append_count;
+  logic [3:0]                 grown_count;
+
+  always_comb begin
+    for (int k = 1; k <= 4; k++) begin
+      fits_size[k]    = open_count <= 4'(8 - k);
+      append_count[k] = open_count + 4'(k);
+    end
+    if (lane_end[3]) begin
+      fits        = fits_size[4];
+      grown_count = append_count[4];
+    end else if (lane_end[2]) begin
+      fits        = fits_size[3];
+      grown_count = append_count[3];
+    end else if (lane_end[1]) begin
+      fits        = fits_size[2];
+      grown_count = append_count[2];
+    end else begin
+      fits        = fits_size[1];
+      grown_count = append_count[1];
+    end
+  end
+
+  assign append      = building & (committed != 3'd0) & same_window & fits;
+  assign start       = building & (committed != 3'd0) & ~(same_window & fits);
+  assign ending      = building & (tail_open | fill_end);
+  assign close_old   = open_valid & (start | ending);
+  assign close_new   = start & ending;
+  assign lose_old    = open_valid & (drop | (accept & ~cfg_enable));
+
+  always_comb begin
+    for (int e = 0; e < 3; e++) begin
+      free[e] = state[e] == FREE;
+    end
+    if (free[0]) begin
+      new_entry = 2'd0;
+    end else if (free[1]) begin
+      new_entry = 2'd1;
+    end else begin
+      new_entry = 2'd2;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Duplicate keys
+  // --------------------------------------------------------------------------
+
+  // A closing line is dropped when its key is buffered or in flight. The
+  // open line closing at this edge counts as buffered for the new line.
+  logic [2:0]                 held;
+  logic                       old_duplicate;
+  logic                       new_duplicate;
+
+  always_comb begin
+    old_duplicate = 1'b0;
+    new_duplicate = 1'b0;
+    for (int e = 0; e < 3; e++) begin
+      held[e] = (state[e] == QUEUED) | (state[e] == PLACING);
+      if (held[e] && key[e] == open_key) begin
+        old_duplicate = 1'b1;
+      end
+      if ((held[e] || (state[e] == OPEN && close_old)) && key[e] == fill_addr) begin
+        new_duplicate = 1'b1;
+      end
+    end
+    for (int f = 0; f < 3; f++) begin
+      if (flight_valid[f] && flight_key[f] == open_key) begin
+        old_duplicate = 1'b1;
+      end
+      if (flight_valid[f] && flight_key[f] == fill_addr) begin
+        new_duplicate = 1'b1;
+      end
+    end
+  end
+
+  logic                       push_old;
+  logic                       push_new;
+
+  assign push_old = close_old & ~old_duplicate;
+  assign push_new = close_new & ~new_duplicate;
+
+  // --------------------------------------------------------------------------
+  // Entry states
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int e = 0; e < 3; e++) begin
+      state_next[e] = state[e];
+      case (state[e])
+        FREE: begin
+          if (start && new_entry == 2'(e)) begin
+            if (!close_new) begin
+              state_next[e] = OPEN;
+            end else if (push_new) begin
+              state_next[e] = QUEUED;
+            end
+          end
+        end
+        OPEN: begin
+          if (lose_old) begin
+            state_next[e] = FREE;
+          end else if (close_old) begin
+            state_next[e] = push_old ? QUEUED : FREE;
+          end
+        end
+        QUEUED: begin
+          if (drop) begin
+            state_next[e] = FREE;
+          end else if (grant && queue[0] == 2'(e)) begin
+            state_next[e] = PLACING;
+          end
+        end
+        default: begin
+          if (release_line && release_entry == 2'(e)) begin
+            state_next[e] = FREE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state        <= '0;
+      open_valid   <= 1'b0;
+      fill_ready_q <= 1'b0;
+    end else begin
+      state        <= state_next;
+      open_valid   <= start ? ~close_new : (open_valid & ~close_old & ~lose_old);
+      fill_ready_q <= run_next & ((state_next[0] == FREE) | (state_next[1] == FREE) | (state_next[2] == FREE));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      open_entry <= new_entry;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Discard modes
+  // --------------------------------------------------------------------------
+
+  // After reset, flush, BIST or a beat taken with ENABLE low, beats are
+  // dropped through the next fill_end. A beat that leaves an instruction
+  // open drops the rest of that instruction.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      discard_end   <= 1'b1;
+      discard_instr <= 1'b0;
+    end else if (drop) begin
+      discard_end   <= ~(accept & fill_end);
+      discard_instr <= 1'b0;
+    end else if (accept) begin
+      if (!cfg_enable) begin
+        discard_end   <= ~fill_end;
+        discard_instr <= 1'b0;
+      end else if (discard_end) begin
+        discard_end   <= ~fill_end;
+      end else if (discard_instr) begin
+        discard_instr <= ~(fill_end | last_end);
+      end else begin
+        discard_instr <= tail_open & ~fill_end;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Queue of closed lines
+  // --------------------------------------------------------------------------
+
+  logic [2:0][1:0]            queue_next;
+  logic [1:0]                 queue_fill;
+  logic [1:0]                 queue_count_next;
+
+  always_comb begin
+    queue_next = queue;
+    queue_fill = queue_count;
+    if (grant) begin
+      queue_next[0] = queue[1];
+      queue_next[1] = queue[2];
+      queue_fill    = queue_count - 2'd1;
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (push_old && queue_fill == 2'(i)) begin
+        queue_next[i] = open_entry;
+      end
+    end
+    queue_count_next = queue_fill + 2'(push_old);
+    for (int i = 0; i < 3; i++) begin
+      if (push_new && queue_count_next == 2'(i)) begin
+        queue_next[i] = new_entry;
+      end
+    end
+    queue_count_next = queue_count_next + 2'(push_new);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || drop) begin
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= queue_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue <= queue_next;
+  end
+
+  assign head_valid  = queue_count != 2'd0;
+  assign head_entry  = queue[0];
+  always_comb begin
+    case (queue[0])
+      2'd0: begin
+        head_window = key[0][63:6];
+        head_count  = count[0];
+        head_waited = waited[0][3];
+      end
+      2'd1: begin
+        head_window = key[1][63:6];
+        head_count  = count[1];
+        head_waited = waited[1][3];
+      end
+      default: begin
+        head_window = key[2][63:6];
+        head_count  = count[2];
+        head_waited = waited[2][3];
+      end
+    endcase
+  end
+  assign full        = ~|free;
+
+  // --------------------------------------------------------------------------
+  // Wait counters
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 3; e++) begin
+      if (state[e] != QUEUED) begin
+        waited[e] <= 4'd0;
+      end else if (!waited[e][3]) begin
+        waited[e] <= waited[e] + 4'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Line data
+  // --------------------------------------------------------------------------
+
+  // The fill inputs are written in every cycle, before the line decision is
+  // known, into the slots past the open line's count and into the lowest
+  // free entry. Those slots hold no data, so a write that is not taken does
+  // no harm, and the write enables come from flops instead of the late fill
+  // inputs.
+  logic [3:0][63:0]           rotated_uop;
+  logic [3:0][5:0]            rotated_offset;
+  logic [3:0]                 rotated_eoi;
+  logic [3:0][1:0]            lane;
+  logic [2:0][7:0]            slot_write;
+  logic [2:0]                 open_target;
+  logic [2:0]                 new_target;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      lane[m]           = 2'(m) - open_count[1:0];
+      rotated_uop[m]    = fill_uop[64 * lane[m] +: 64];
+      rotated_offset[m] = fill_offset[6 * lane[m] +: 6];
+      rotated_eoi[m]    = fill_eoi[lane[m]];
+    end
+    for (int e = 0; e < 3; e++) begin
+      open_target[e] = open_valid & (open_entry == 2'(e));
+      new_target[e]  = free[e] & (new_entry == 2'(e));
+      for (int j = 0; j < 8; j++) begin
+        slot_write[e][j] = (open_target[e] & (4'(j) >= open_count) & (4'(j) < open_count + 4'd4)) |
+                           (new_target[e] & (j < 4));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 3; e++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (slot_write[e][j]) begin
+          uop[e][j]    <= open_target[e] ? rotated_uop[j % 4] : fill_uop[64 * (j % 4) +: 64];
+          offset[e][j] <= open_target[e] ? rotated_offset[j % 4] : fill_offset[6 * (j % 4) +: 6];
+          eoi[e][j]    <= open_target[e] ? rotated_eoi[j % 4] : fill_eoi[j % 4];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 3; e++) begin
+      if (new_target[e]) begin
+        key[e] <= fill_addr;
+      end
+      if (start && new_entry == 2'(e)) begin
+        count[e] <= 4'(committed);
+      end else if (append && open_entry == 2'(e)) begin
+        count[e] <= grown_count;
+      end
+    end
+  end
+
+  logic [7:0][63:0]           line_uop;
+  logic [7:0][5:0]            line_offset;
+  logic [7:0]                 line_eoi;
+
+  always_comb begin
+    case (data_entry)
+      2'd0: begin
+        line_uop    = uop[0];
+        line_offset = offset[0];
+        line_eoi    = eoi[0];
+      end
+      2'd1: begin
+        line_uop    = uop[1];
+        line_offset = offset[1];
+        line_eoi    = eoi[1];
+      end
+      default: begin
+        line_uop    = uop[2];
+        line_offset = offset[2];
+        line_eoi    = eoi[2];
+      end
+    endcase
+    for (int i = 0; i < 4; i++) begin
+      data_uop[i]    = data_half ? line_uop[4 + i] : line_uop[i];
+      data_offset[i] = data_half ? line_offset[4 + i] : line_offset[i];
+      data_eoi[i]    = data_half ? line_eoi[4 + i] : line_eoi[i];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lines in flight
+  // --------------------------------------------------------------------------
+
+  // A placed line stays in flight for three edges, up to its SRAM write.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flight_valid <= 3'b0;
+    end else begin
+      flight_valid <= {flight_valid[1:0], place};
+    end
+  end
+
+  logic [63:0]                place_key;
+
+  always_comb begin
+    case (place_entry)
+      2'd0:    place_key = key[0];
+      2'd1:    place_key = key[1];
+      default: place_key = key[2];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    flight_key <= {flight_key[1:0], place_key};
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  property no_overflow;
+    @(posedge clk) disable iff (rst) start |-> |free;
+  endproperty
+  assert property (no_overflow);
+
+  property no_open_line_while_discarding;
+    @(posedge clk) disable iff (rst) (discard_end || discard_instr) |-> !open_valid;
+  endproperty
+  assert property (no_open_line_while_discarding);
+
+  logic [1:0] queued_entries;
+
+  always_comb begin
+    queued_entries = 2'd0;
+    for (int e = 0; e < 3; e++) begin
+      queued_entries = queued_entries + 2'(state[e] == QUEUED);
+    end
+  end
+
+  property queue_matches_entries;
+    @(posedge clk) disable iff (rst) queue_count == queued_entries;
+  endproperty
+  assert property (queue_matches_entries);
+
+endmodule
