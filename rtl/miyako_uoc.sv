@@ -245,8 +245,13 @@ module miyako_uoc #(
 
   logic [1:0]       way_rst;
   logic [1:0]       bist_start;
+  logic [1:0]       bist_select;
   logic [WAYS-1:0]  fill_en;
   logic [WAYS-1:0]  way_hit;
+
+  // The BIST select is held low in scan test, so that scan data loaded into
+  // the bist_start registers never switches the SRAM input muxes.
+  assign bist_select = bist_start & ~{2{test_mode}};
 
   // Row buses, index 0 north and 1 south
   logic [1:0]          row_req_valid;
@@ -441,7 +446,7 @@ module miyako_uoc #(
       .rst                (way_rst[ROW]),
       .fill_en            (fill_en[way]),
       .hit                (way_hit[way]),
-      .bist_start         (bist_start[ROW]),
+      .bist_start         (bist_select[ROW]),
       .bist_done          (way_bist_done[way]),
       .bist_fail          (way_bist_fail[way]),
       .scan_in            (scan_in[8+8*way+7:8+8*way]),
