@@ -10,7 +10,7 @@ MIYAKO-UOC is the micro-op cache of one core. It holds 4,096 micro-ops in 64
 sets of eight ways, each way line holding eight 64-bit micro-op slots and two
 tag entries. This document gives everything that is seen at the ports and
 registers, with the numbers that a testbench needs. The implementation is
-described in the plan (doc/plan.rst).
+described in the MIYAKO-UOC design specification.
 
 1. Terms
 ========
@@ -145,9 +145,11 @@ The insertion buffer builds lines from the beats of a sequence. A line
 starts at a beat boundary and holds whole instructions only. Each accepted
 beat is handled as follows, in order:
 
-1. If the port is discarding (see below), the beat is dropped. Discarding
-   ends after a beat with fill_end, and after a beat whose last micro-op
-   (lane fill_count-1) ends an instruction.
+1. If the port is discarding, the beat is dropped. Discarding that rule 4
+   started ends after a beat with fill_end or a beat whose last micro-op
+   (lane fill_count-1) ends an instruction. Discarding after a reset, a
+   flush, a BIST run or a beat taken with CTRL.ENABLE low ends only after a
+   beat with fill_end.
 2. The committed part of the beat is its lanes up to and including the last
    lane with an end mark. If the window differs from the open line's, or the
    open line cannot take the committed part (more than eight micro-ops in
@@ -160,11 +162,15 @@ beat is handled as follows, in order:
    instructions of more than four micro-ops.
 5. A beat with fill_end closes the open line.
 
-A beat with no committed micro-op opens no line. A line that closes empty is
-dropped.
+A beat with no committed micro-op opens no line, and its window and size
+close nothing; only rules 4 and 5 act on it. A line that closes empty is
+dropped. A beat taken while CTRL.ENABLE is low is dropped with the open
+line, and the port discards through the next fill_end. Lines already closed
+are still written.
 
-A closed line is dropped when a line of the same key is already buffered or
-in flight to the SRAMs. Otherwise it is written within 32 cycles of the edge
+A closed line is dropped when a line of the same key is closed and not yet
+on the fill bus, or was placed in the last three cycles (in flight to the
+SRAMs), or closes at the same edge. Otherwise it is written within 32 cycles of the edge
 that closed it, whatever the lookup traffic, unless a walk or BIST
 intervenes. After a reset, a flush or a BIST run the port discards up to and
 including the next beat with fill_end.
@@ -174,8 +180,9 @@ including the next beat with fill_end.
 
 fill_ready is driven from a register. It is low while the core domain is in
 reset (from the second edge after rst_n falls), while the walk or BIST runs,
-and while the insertion buffer has no free entry for a new line. It does not
-depend on fill_valid.
+and while the insertion buffer has no free entry for a new line. The entry
+of the open line does not count as free. It does not depend on fill_valid
+in the same cycle.
 
 4.4 Placement of a line
 -----------------------
@@ -256,15 +263,18 @@ both synchronized, so every effect of a reset is aligned to its own clock.
 Reset     Domain       Minimum    Effect of this reset alone
 ========  ===========  =========  ============================================
 rst_n     clk          8 cycles   drops lookups and fills in flight and the
-                                  insertion buffer, clears the cache state,
-                                  counters and snapshot, then walks
-presetn   pclk         4 cycles   sets the APB registers to their reset
-                                  values; a command not yet taken is lost
+                                  insertion buffer, clears the cache state
+                                  and the counters, then walks
+presetn   pclk         4 cycles   sets the APB registers, including the
+                                  counter copies, to their reset values
 trst_n    tck          2 cycles   TAP to Test-Logic-Reset, instruction
                                   IDCODE, BIST RUN cleared
 ========  ===========  =========  ============================================
 
 A reset takes effect at the second edge of its clock after it is asserted.
+The counter registers read over APB are copies held in the APB domain, so
+rst_n alone leaves them until the next SNAPSHOT. A command that presetn
+meets may still be carried out by the core domain.
 From that edge the ready outputs of its domain are low, so no transfer is
 accepted while the logic behind the port is in reset. A lookup accepted
 before that edge gets no response. Release is seen at the second edge after

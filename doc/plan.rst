@@ -2,20 +2,531 @@
 .. plan.rst : MIYAKO-UOC design specification
 .. ==========================================================================
 
-==============================
+================================
 MIYAKO-UOC design specification
-==============================
-
-(Draft: partition interface and pipelines. The full specification follows.)
-
-1. Partition interface (uoc_way)
 ================================
 
-The partition has no parameters, so the eight copies are identical. Its
-pins lie on three edges. The west edge takes the request chain (req_), the
-fill bus (wr_) and the select chain (sel_) as inputs named NAME_in, and the
-east edge drives the same buses as NAME_out. The control edge faces the
-middle channel.
+1. Design overview
+==================
+
+MIYAKO-UOC is the micro-op cache of one core of a 96-core server die, in
+ASAP7 at 1.05 GHz (952 ps). It holds 4,096 micro-ops in 64 sets of eight
+ways, and each way line has eight 64-bit slots and two tag entries. A lookup
+returns up to eight micro-ops in lane order six cycles after it is accepted.
+Fills from legacy decode are collected into partial lines, which are
+installed in a free or replaced way, or merged into the free slots of a way
+of the same set. What is seen at the ports and registers is given in the
+MIYAKO-UOC interface specification.
+
+The block has two levels. The way partition ``uoc_way`` holds one way of all
+64 sets in six SRAMs and is hardened once, then placed WAYS times. The top
+level ``miyako_uoc`` holds ``uoc_core`` (all core-clock logic of the top), the
+APB registers, the TAP, the reset synchronizers and the synchronizers of
+every clock crossing.
+
+Data flows west to east. The lookup and fill ports are on the west edge, the
+micro-op port on the east edge. The request, the fill bus and the way select
+chain enter each row of partitions from the west column, pass through the
+partitions of the row on abutting pins and end in the east column, where the
+row select joins the two rows.
+
+The top parameter ``WAYS`` (default 8, accepted 5 to 8) sets the number of
+partitions. The north row (row 0) holds ways 0 to NORTH-1 from west to east,
+with NORTH = (WAYS+1)/2, and the south row (row 1) holds the rest. Sizes in
+this document are for eight ways.
+
+2. Units and sizes
+==================
+
+The units are listed below with the level that holds them.
+
+=====================  ==========  ===============================================
+Unit                   Level       Function
+=====================  ==========  ===============================================
+way read pipe          uoc_way     request register, SRAM read, match of both
+                                   entries, rotation into lanes, way output
+                                   register
+way select stage       uoc_way     2:1 stage of the row's select chain and OR of
+                                   the hit bits
+way write pipe         uoc_way     fill bus register, alignment of a beat into
+                                   slots, read-modify-write of one line, tag
+                                   clear for the walker
+way BIST               uoc_way     March C- controller and compare for the six
+                                   macros, SRAM input muxes
+feed-through           uoc_way     buffered request, fill bus and select chain
+                                   from the west edge to the east edge
+lookup port            uoc_core    region compare, request register per row,
+                                   lookup_ready
+SRAM scheduler         uoc_core    owner of each SRAM cycle
+insertion buffer       uoc_core    three line entries in flops, the open line
+                                   among them
+compaction engine      uoc_core    F1 and F2, fill bus registers per row
+set state              uoc_core    occupancy and 7-bit pseudo-LRU of 64 sets, in
+                                   flops
+region table           uoc_core    16 entries of address bits [63:29], in flops
+invalidation walker    uoc_core    clears tags, set state and region table
+row select             uoc_core    2:1 between the two chains, micro-op output
+                                   register
+event counters         uoc_core    hit, miss, fill and merge counters with
+                                   snapshot
+BIST sequencing        uoc_core    stops traffic, drives bist_start per row
+APB registers          miyako_uoc  control, status and commands on pclk
+TAP                    miyako_uoc  IEEE 1149.1 controller on tck
+synchronizers          miyako_uoc  reset synchronizers, two-flop crossings, APB
+                                   test clock mux
+=====================  ==========  ===============================================
+
+The size estimates are given below. They are redone from the first synthesis.
+
+=============  ==========  ======  ===========  ================================
+Level          Cells       Macros  Flops        Note
+=============  ==========  ======  ===========  ================================
+uoc_way        28,000      6       about 2,200  one way of 64 sets
+miyako_uoc     35,000      0       about 7,800  set state alone is 3,520 bits
+whole block    about       48      about        eight ways
+               260,000             25,400
+=============  ==========  ======  ===========  ================================
+
+3. Memories and the tag entry
+=============================
+
+3.1 Macros
+----------
+
+Each partition holds six single-port SRAMs from the kit, each behind a
+wrapper and a BIST input mux. The kit ships no simulation model for them, so
+the project writes one. The macros block M1 to M4 and have their pins on one
+edge on M4. The access time of 218 ps comes from the kit's single-corner
+abstract model, so every figure built on it is an estimate.
+
+The six macros and the content of one row (one set) are listed below.
+
+===============  ===============  ==============================  ==============
+Role             Macro            Row content                     Size (um)
+===============  ===============  ==============================  ==============
+slot data 0, 1   fakeram7_64x256  slots 0 to 3 and 4 to 7, 64     33.25 x 46.80
+                                  bits each
+slot metadata    fakeram7_64x28   slots 0 to 3 and 4 to 7, end    14.63 x 6.00
+0, 1                              mark and offset of each
+tag entry 0, 1   fakeram7_64x28   one tag entry                   14.63 x 6.00
+===============  ===============  ==============================  ==============
+
+The macros have no write mask, so every line write is a read-modify-write of
+all six macros in two SRAM cycles.
+
+3.2 Tag entry
+-------------
+
+Each tag macro holds one 28-bit tag entry a set. Its fields are listed
+below. The tag is {region index[3:0], address[28:12]}.
+
+=========  =======  ========================================================
+Bits       Field    Meaning
+=========  =======  ========================================================
+27         valid    entry holds a line
+26:24      first    slot of the line's first micro-op
+23:21      last     count minus one
+20:17      region   index into the region table
+16:0       address  address bits [28:12]
+=========  =======  ========================================================
+
+Slot metadata macro 0 holds slots 0 to 3 and macro 1 slots 4 to 7, each slot
+as {end mark, offset[5:0]} in bits [7s+6:7s]. Slot data macro 0 holds slots
+0 to 3 and macro 1 slots 4 to 7, 64 bits each.
+
+3.3 Region table
+----------------
+
+Tags are exact. The region table holds address bits [63:29] of up to 16
+regions in flops, and a tag names its region by index. Together with the set
+(bits [11:6]) and the start offset (bits [5:0]) a hit therefore compares
+every address bit of the key.
+
+The lookup port compares lookup_addr[63:29] with the 16 entries ahead of the
+request register, which holds the index and a tag-valid bit. A lookup whose
+region is absent leaves the partitions' SRAMs idle and misses. Lines look up
+their region, and take a new entry where needed, in F1 (section 5.2).
+
+4. Lookup pipeline
+==================
+
+4.1 Edges
+---------
+
+A lookup is accepted at edge E0, when lookup_valid and lookup_ready are both
+high. The register loaded at each edge is listed below. The neighbour samples
+the response at E6, so the latency is six cycles with no spare stage.
+
+====  ===================================  ===========  ==========================
+Edge  Register                             Place        Work ahead of it
+====  ===================================  ===========  ==========================
+E0    request register, one copy per row   top, west    input path (430 ps input
+                                           column       delay), region compare
+E1    way request register                 partition,   request chain through up
+                                           west edge    to three partitions
+E2    SRAM read of all six macros          partition    request register to SRAM
+                                                        pins
+E3    line register, match of each entry   partition    SRAM read, tag and
+                                                        start-offset compare
+E4    way output register                  partition,   entry select, rotation
+                                           east edge    into lanes, mask
+E5    micro-op output register, hit bits   top, east    select chain through up
+      of every way                         column       to three partitions, row
+                                                        select
+E6    response sampled by the neighbour    outside      output path (475 ps)
+====  ===================================  ===========  ==========================
+
+The two row copies of the request register are separate registers loaded
+with the same value, because the rows are 140 um apart. uop_valid is a
+valid bit carried through the core from E0 and loaded at E5. It is high in
+the cycle after E5.
+
+4.2 Match, entry priority and rotation
+--------------------------------------
+
+An entry matches when it is valid, the request's tag-valid bit is set, its
+tag equals the request's tag and the offset stored in its first slot equals
+the start offset. Both entries are compared ahead of E3.
+
+Both entries of one way can match when a key is filled again and merged into
+the way that already holds it. The way then takes entry 0, and the choice is
+made before the rotation, so the first slot, the count and the lanes always
+come from one entry. Lane i of the chosen entry is slot first + i (modulo
+8), and mask bit i is set for i up to the entry's last field.
+
+The way's hit bit (E4) is loaded every cycle, so a miss after a hit is not
+reported as a hit. The lanes, mask, offsets and end marks of the output
+register load only on a hit and hold otherwise.
+
+4.3 Select chain and row select
+-------------------------------
+
+Each row is one select chain from west to east. A way's select stage passes
+its own output register when its hit bit is set, else the line from the
+west, and drives sel_hit_out as the OR of the two hits. The west-most way's
+inputs are tied to zero. The east-most hit of a row therefore wins its row.
+
+The row select in the east column takes the north chain when its hit is set,
+else the south chain. uop_hit is the OR of both hits, and uop_mask is zero on
+a miss. The resulting priority between ways is the one given in the
+MIYAKO-UOC interface specification, section 5.2. The chain carries a single
+hit bit and no count, so several matching ways need no extra logic.
+
+The core registers the hit bits of all ways at E5 (the way_hit pins), picks
+the winner with the same priority as the chains (north row first, then the
+higher way number) and writes its pseudo-LRU path at E6. Only the winner is
+made most recently used in the lookup's set, so the other copies of a key age
+out.
+
+The output register loads uop_data, uop_offset and uop_eoi every cycle from
+the winning row, with no enable. Only uop_valid, uop_hit and uop_mask have a
+reset, and only they are forced low by rst_hold.
+
+4.4 Event counters
+------------------
+
+The counters run in core_clk and count at the edges listed below.
+
+=======  ========================================================
+Counter  Counted at
+=======  ========================================================
+hit      edge after E5, from the micro-op output register
+miss     edge after E5, from the micro-op output register
+fill     placement edge L of an installed line (section 5.2)
+merge    placement edge L of a merged line
+=======  ========================================================
+
+A snapshot copies the four counters as of the edge that takes snap_req, and
+snap_ack follows snap_req one edge later. The copy holds until the next
+snapshot is taken.
+
+5. Fill pipeline and compaction
+===============================
+
+5.1 Lines
+---------
+
+Beats are accepted on the fill port and built into lines by the rules of the
+MIYAKO-UOC interface specification, section 4.2. The open line is held in
+one of the three entries of the insertion buffer. A line is closed at its
+last end-of-instruction mark, so a stored line always begins and ends on
+instruction boundaries. A beat whose last micro-op carries no end mark
+closes the open line, and the port then discards beats until one ends an
+instruction in its last lane or carries fill_end. The instruction that
+continues into the next beat is therefore dropped with it. Instructions that
+cross a beat, and so every instruction of more than four micro-ops, are
+never cached.
+
+After reset, a flush or a BIST run the port discards every beat up to and
+including the next one with fill_end, whatever its end marks. The first beat
+that is kept is then the first beat of a sequence, so no line starts inside
+an instruction of a sequence that was cut. A beat accepted with CTRL.ENABLE
+low is dropped with the open line, and the port discards through the next
+fill_end unless that beat carries it.
+
+A line closing at edge C is dropped when its key equals that of a closed line
+not yet wholly on the fill bus, or of a line whose first beat was loaded on
+the fill bus at C-1, C-2 or C-3. The last of these writes its SRAMs at C at
+the latest. Two lines closing at one edge are compared with each other too.
+
+5.2 Replace or merge
+--------------------
+
+The scheduler lets the head line into F1 when it is the fills' turn (section
+6). The edges of one line are listed below.
+
+=========  ================================================================
+Edge       Work
+=========  ================================================================
+F1 cycle   region lookup of the line, set state read with the bypass
+G          F2 loaded with the line and its set state, a new region entry
+           allocated (the lowest free one)
+F2 cycle   merge or install decision, way and first slot
+L = G+1    placement, with occupancy and pseudo-LRU written, fill bus
+           registers loaded and the install or merge counted
+A = L+1    first beat captured by the way (second beat at A+1)
+A+1        SRAM read of the way
+A+2        SRAM write of the way
+=========  ================================================================
+
+F2 chooses by the rule of the MIYAKO-UOC interface specification, section
+4.4. A way holds exactly one entry when entry 0 is valid and entry 1 is not,
+since entry 1 is never valid alone. A merged line becomes entry 1 of its way,
+from the first free slot, and an installed line becomes entry 0, from slot
+0, with entry 1 cleared.
+
+A line aimed at the way of the last placement, made one edge before, waits
+one cycle in F2. A line of five to eight micro-ops holds the fill bus for two
+cycles and F2 takes no new line in between, so the next placement comes two
+edges later and may go to the same way. Every way thus takes at most one line
+in two cycles.
+
+With no free region entry the line stays at the head of the buffer, the
+walker empties the table and the cache (section 5.5), and the line is tried
+again after the walk. The open line is kept as well.
+
+5.3 Set state
+-------------
+
+The set state holds, for each of 64 sets, the occupancy of every way (used
+slots, four bits, and the two entry valid bits) and seven pseudo-LRU bits,
+3,520 flops at eight ways. The pseudo-LRU bits are listed below.
+
+======  ===============================================================
+Bits    Node
+======  ===============================================================
+0       root, between ways 0 to 3 and ways 4 to 7
+1, 2    between the pairs of ways 0 to 3, and of ways 4 to 7
+3 to 6  between the two ways of the pairs (0,1), (2,3), (4,5) and (6,7)
+======  ===============================================================
+
+A bit of 0 points the victim to the lower half. A way is made most recently
+used by writing its three path bits to point away from it. With fewer than
+eight ways the victim walk is steered away from the missing ways. Every bit
+is 0 after reset and after a walk.
+
+Each update writes only the fields it owns. A placement writes the chosen
+way's occupancy and its three path bits, and a hit writes the winner's three
+path bits at E6. Where a placement and a hit write the same bit of one set at
+one edge, the placement wins. The set state read into F2 takes every update
+written at the same edge, so back-to-back lines to one set and a hit just
+before a line work.
+
+5.4 Fill bus
+------------
+
+The fill bus carries one beat a cycle along both rows, from per-row registers
+that are loaded with the same values. A beat holds the set, the slot of its
+first micro-op, its count, four micro-ops with offsets and end marks and the
+tag entry, and the way's fill_en selects the target. A line of up to four
+micro-ops is one beat. A line of five to eight is two beats on consecutive
+cycles, and the write merges both with the data read from the SRAMs. The
+edges of the write in the partition are given in section 9.2.
+
+5.5 Walker and flush
+--------------------
+
+The invalidation walker clears the region table and the whole set state at
+the edge at which the walk starts. It then clears both tag entries of one set
+in every way at once, one set a cycle, by tag-only beats with fill_en set to
+every way, 64 beats in all. A walk starts one edge after F2 is empty and both
+way_rst copies are low, and its first beat is loaded at the next edge. It
+runs:
+
+* after a core reset
+* after a flush
+* four cycles after the end of a BIST run
+* when a line finds no free region entry
+
+A flush is taken at the first edge with flush_req high and flush_ack low,
+and flush_ack follows flush_req one edge later. The open line and the closed
+lines are dropped at once, and a line already in F2 is completed before the
+walk. A flush taken during a walk is covered by that walk, and one taken
+during BIST by the walk that follows it. BUSY is high from the take until the
+walk ends, and during every walk.
+
+The readies are low while the walk runs. After a region walk the insertion
+buffer keeps its lines.
+
+6. SRAM cycle scheduling
+========================
+
+Every lookup reads all six macros of every way, so one SRAM edge belongs to
+one owner for the whole block. The owners, their priority and the rule by
+which fills take a cycle from lookups are given in the MIYAKO-UOC interface
+specification, section 5.4. The scheduler applies that rule with a
+registered copy of lookup_valid from the cycle before, and it counts the
+head line's wait per entry from the edge that closed it.
+
+lookup_ready is a register loaded one edge ahead of the acceptance edge,
+and a lookup accepted at E0 reads at E0+2. The SRAM edges of each operation
+and the acceptance edges that it must keep free are listed below, for a beat
+captured by the partition at edge A.
+
+=========================  ============  =================  ====================
+Operation                  Fill bus      SRAM edges         No lookup accepted
+                           captured at                      at
+=========================  ============  =================  ====================
+lookup                     none          E0+2               none
+line, one beat             A             A+1 read,          A-1, A
+                                         A+2 write
+line, two beats            A, A+1        A+1 read,          A-1, A
+                                         A+2 write
+walker beat                A             A+1 tag write      A-1
+BIST                       none          every edge of      from the BIST
+                                         the run            request on
+=========================  ============  =================  ====================
+
+The ready register loaded at an edge is therefore low when F2 holds a line
+not yet placed or takes one at that edge. A line costs two lookup cycles,
+and three when it waits a cycle for its way.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+The clocks are listed below with their SDC names. They are asynchronous to
+each other in functional operation.
+
+==========  ======  ===========================  ===============================
+SDC clock   Port    Period                       Domain
+==========  ======  ===========================  ===============================
+core_clk    clk     0.952 ns, 10 ns in shift     uoc_core, the partitions, and
+                                                 the APB flops in scan modes
+apb_clk     pclk    10 ns                        APB registers
+tck         tck     40 ns                        TAP
+==========  ======  ===========================  ===============================
+
+In test_mode the clock mux at the root of the APB tree selects core_clk, so
+one scan clock shifts every scanned flop. apb_clk is not defined in shift
+and capture.
+
+7.2 Resets
+----------
+
+Each clock has its own active-low reset (rst_n, presetn, trst_n). The flops
+of the design have synchronous resets, because ASAP7 has no scan flop with an
+asynchronous one. rst_n and presetn are synchronized on both assertion and
+release by two flops without reset. The second flop's output is the domain's
+hold signal, which forces that domain's ready outputs low (and, for rst_n,
+uop_valid, uop_hit and uop_mask). Because hold is a flop output, the ports
+change only at a clock edge. A third flop gives the logic reset one cycle
+later, so no port accepts a transfer while the logic behind it is in reset.
+
+The edges of a core reset are listed below, for rst_n sampled low first at
+edge k and high first at edge r.
+
+==============  =========================================================
+Edge            Effect
+==============  =========================================================
+k               first synchronizer flop set
+k+1             rst_hold set, so lookup_ready, fill_ready, uop_valid,
+                uop_hit and uop_mask are low
+k+2             rst set
+k+3             core registers reset, way_rst set in both rows
+k+4             partition registers reset
+r+1             rst_hold clear, readies follow their registers (low)
+r+2             rst clear
+r+3             way_rst clear
+r+4             walk starts, region table and set state cleared
+r+5 to r+68     tag-only beats loaded, one set an edge
+r+68            lookup_ready loaded high, 66 edges after rst clears
+==============  =========================================================
+
+Every register with a reset sees it for as many edges as rst_n was sampled
+low, and the last partition register is reached four edges after the first
+sample. The minimum length of each reset is given in the MIYAKO-UOC
+interface specification, section 6.
+
+trst_n is the TAP's asynchronous reset, since the TAP is not scanned and its
+flops may use one. In test_mode the rst_n and presetn synchronizers are
+bypassed and the resets come straight from the pins, so scan controls them.
+
+The partitions receive way_rst, one registered copy of rst per row, and no
+other reset. A reset of one domain alone behaves as given in the MIYAKO-UOC
+interface specification, section 6.
+
+7.3 Crossings
+-------------
+
+The APB and TAP domains cross to core_clk only at the top, and the
+partitions have no crossing. The crossings are listed below.
+
+================  ==========  ==========  ===================================
+Signal            From        To          Scheme
+================  ==========  ==========  ===================================
+cfg_enable        apb_clk     core_clk    two-flop synchronizer, level
+flush_req, ack    apb_clk     core_clk    four-phase handshake
+snap_req, ack     apb_clk     core_clk    four-phase handshake, counters
+                                          stable while snap_ack is high
+busy,             core_clk    apb_clk     two-flop synchronizer, level
+bist_active
+bist_run          tck         core_clk    two-flop synchronizer, level
+bist_done,        core_clk    tck         two-flop synchronizer, level
+bist_fail
+================  ==========  ==========  ===================================
+
+7.4 Modes
+---------
+
+Timing is closed in four modes. The case analysis that defines each is given
+below. The partition has no test_mode pin, because nothing in it uses
+test_mode, so at the partition level only scan_en and bist_start are set.
+
+=======  =========  ========  =========  =======  ==========  ==================
+Mode     core_clk   apb_clk   test_mode  scan_en  bist_start  Purpose
+=======  =========  ========  =========  =======  ==========  ==================
+func     0.952 ns   10 ns     0          0        free        operation
+shift    10 ns      none      1          1        0           scan load and
+                                                              unload
+capture  0.952 ns   none      1          0        0           launch-off-capture
+                                                              at speed
+bist     0.952 ns   10 ns     0          0        1           March test of all
+                                                              macros
+=======  =========  ========  =========  =======  ==========  ==================
+
+tck runs at 40 ns in every mode. In func the BIST select is left free, so
+both legs of the SRAM input muxes and the select itself are timed at 952 ps.
+The BIST select is the partition's bist_start pin. It is loaded in uoc_core
+from one register per row and drives the SRAM input muxes of the row with no
+logic between, about 650 mux selects a partition. The case value of 0 in
+shift and capture holds only if those registers cannot load a one there, so
+the two bist_start registers are kept out of the chains and load zero while
+test_mode is high.
+
+8. Partition interface
+======================
+
+8.1 Chain buses
+---------------
+
+The partition has no parameters, so the eight copies are identical. Its pins
+lie on three edges. The west edge takes the request chain (``req_``), the
+fill bus (``wr_``) and the select chain (``sel_``) as inputs named NAME_in,
+and the east edge drives the same buses as NAME_out. The control edge faces
+the middle channel.
 
 The chain buses are listed below.
 
@@ -30,8 +541,8 @@ req_tag_valid         1      region found and cache enabled
 wr_set                6      set index of the beat
 wr_first              1      first beat of a line (starts the SRAM read)
 wr_last               1      last beat of a line
-wr_tag_only           1      walker beat: clear both tag entries of wr_set
-wr_merge              1      0: install (entry 0), 1: merge (entry 1)
+wr_tag_only           1      walker beat, clears both tag entries of wr_set
+wr_merge              1      0 install (entry 0), 1 merge (entry 1)
 wr_slot               3      slot of the beat's micro-op 0
 wr_count              3      micro-ops in the beat, 0 to 4
 wr_uop                256    micro-ops
@@ -45,9 +556,16 @@ sel_offset            48     lane offsets
 sel_eoi               8      lane end marks
 ====================  =====  ====================================================
 
-The req_ and wr_ buses pass from NAME_in to NAME_out through buffers only.
-The select chain passes the way's own line when its hit register is set,
-else the line from the west, and sel_hit_out is the OR of the two hits.
+The ``req_`` and ``wr_`` buses pass from NAME_in to NAME_out through buffers
+only. The select chain passes the way's own line when its hit register is
+set, else the line from the west, and sel_hit_out is the OR of the two hits.
+At the top the west-most way of a row takes the core's row buses, each way's
+outputs feed the next way's inputs, and the east-most way's ``sel_*_out`` go
+to the row select. The east-most way's ``req_*_out`` and ``wr_*_out`` are
+left open.
+
+8.2 Control pins
+----------------
 
 The control pins are listed below.
 
@@ -55,10 +573,10 @@ The control pins are listed below.
 Pin           Dir   Bits  Function
 ============  ====  ====  ==================================================
 clk           in    1     core clock
-rst           in    1     synchronous reset, active high, from a top register
+rst           in    1     synchronous reset, active high (way_rst of the row)
 fill_en       in    1     the fill bus beat of this cycle is for this way
 hit           out   1     hit register (E4)
-bist_start    in    1     BIST select: high for the whole BIST run
+bist_start    in    1     BIST select, high for the whole BIST run
 bist_done     out   1     March C- finished
 bist_fail     out   1     a read differed from the expected data
 scan_in       in    8     scan chain inputs
@@ -66,17 +584,11 @@ scan_out      out   8     scan chain outputs
 scan_en       in    1     scan shift enable, also the clock gates' test enable
 ============  ====  ====  ==================================================
 
-2. Tag entry
-============
-
-The 28-bit tag entry is {valid, first slot[2:0], count minus one[2:0],
-tag[20:0]}, with valid in bit 27. Slot metadata macro 0 holds slots 0 to 3
-and macro 1 slots 4 to 7, each slot as {end mark, offset[5:0]} in bits
-[7s+6:7s]. Slot data macro 0 holds slots 0 to 3 and macro 1 slots 4 to 7,
-64 bits each.
-
-3. Partition timing
+9. Partition timing
 ===================
+
+9.1 Lookup
+----------
 
 Edges are counted from the edge at which the partition's input registers
 load. The SRAM samples its pins at an edge and drives read data after it.
@@ -86,26 +598,27 @@ The lookup pipeline in the partition is listed below.
 ======  ===========================================  ========================
 Edge    Register or SRAM operation                   Work ahead of it
 ======  ===========================================  ========================
-E1      way request register (req_*_in)              request chain
+E1      way request register (``req_*_in``)          request chain
 E2      SRAM read of all six macros at req_set       address to SRAM pins
-E3      line register: match of each entry           SRAM read, compare
-E4      way output register (data only on a hit)     rotation into lanes
+E3      line register, match of each entry           SRAM read, compare
+E4      way output register (data only on a hit)     entry select, rotation
+                                                     into lanes
 ======  ===========================================  ========================
 
-An entry matches when it is valid, req_tag_valid is set, its tag equals
-req_tag and the offset of its first slot equals req_offset. Entry 0 wins
-over entry 1. Lane i of the hit entry is slot first + i, and mask bit i is
-set for i below the count.
+The match, the entry priority and the rotation are given in section 4.2.
+
+9.2 Fill
+--------
 
 The fill pipeline in the partition is listed below, for a beat captured at
-edge A with fill_en high.
+edge A with fill_en high. The core loads the fill bus registers at A-1.
 
 ===========================  ================================================
 Beat                         SRAM operations
 ===========================  ================================================
-wr_tag_only                  edge A+1: write zero to both tag macros at wr_set
-wr_first (line of 1 beat or  edge A+1: read all six macros at wr_set;
-2 beats, the second beat     edge A+2: write all six macros, merging the read
+wr_tag_only                  edge A+1, write zero to both tag macros at wr_set
+wr_first (line of 1 beat or  edge A+1, read all six macros at wr_set.
+2 beats, the second beat     edge A+2, write all six macros, merging the read
 captured at A+1)             data with the beats' micro-ops at their slots
 ===========================  ================================================
 
@@ -113,4 +626,274 @@ An install writes tag macro 0 with wr_tag and tag macro 1 with zero. A
 merge writes tag macro 1 with wr_tag and tag macro 0 with its read value.
 The top never drives fill_en to a way in a cycle in which the way's SRAMs
 would be given to two operations, and never lets a lookup read at an edge
-given to a fill.
+given to a fill (section 6).
+
+10. Floorplan
+=============
+
+10.1 Arrangement
+----------------
+
+The partitions block M1 to M6, and the top's only layer above them (M7) is
+vertical. Horizontal buses therefore cross the partitions and never run along
+the channels. The partitions stand in two rows of four, and every channel
+between them is plain and 12 um wide. The north row is placed R0 and the
+south row MX, so every control edge faces the middle channel, which carries
+only the clock, resets, scan, BIST and per-way control.
+
+The columns are listed below.
+
+============  =====  =============================================================
+Column        Width  Contents
+============  =====  =============================================================
+west          26 um  lookup and fill ports, request and fill bus registers per
+                     row, region table, insertion buffer, compaction engine, set
+                     state, walker and counters, with APB, TAP and reset
+                     synchronizers at its south end
+east          16 um  row select and micro-op output register, at mid-height
+============  =====  =============================================================
+
+With fewer than eight ways the north row holds NORTH partitions and the
+south row the rest, and the floorplan is redone for the chosen WAYS.
+
+The east column is 16 um wide because of the row select's vertical wires
+(section 14.3). Its vertical run of up to about 137 um, from the far end of
+an east-most partition's edge to the row select, lies inside the E4 to E5
+cycle.
+
+In a partition the two 64x256 macros stand against the edge away from the
+control edge, with pins facing inward, and the four 64x28 macros beside
+them. The read and write pipe registers sit between the macros and the west
+and east edges, and the feed-through buses run on M5 and M6 over the macros.
+
+10.2 Sizes
+----------
+
+The die size below is derived from the partition estimate. It is an
+estimate, to be redone from the first synthesis.
+
+============================  ==============================================
+Item                          Estimate
+============================  ==============================================
+partition                     87 x 131 um (1:1.5, 63% with macros), control
+                              edge on the 87 um side
+die width                     26 + 4 x 87 + 3 x 12 + 16 = 426 um
+die height                    0.54 + 131 + 12 + 131 + 0.54 = 275 um
+die                           426 x 275 um (1.55:1), 0.117 mm2
+============================  ==============================================
+
+The columns reach the die's west and east edges, and the rows stand two
+site rows (0.54 um) inside its north and south edges. At 63% the partition's
+11,400 um2 holds 7,180 um2 of cells and macros. The macros take 3,460 um2,
+which leaves 3,720 um2 for 28,000 cells (0.13 um2 a cell).
+
+10.3 Pins and layers
+--------------------
+
+Lookup and fill ports are placed on the west edge, the micro-op port on the
+east edge, and APB, TAP, scan, clk and rst_n on the south edge. The
+partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+only. The pin counts are derived in section 14.1.
+
+11. Clock tree
+==============
+
+The clk pin is on the south edge, below the centre vertical channel. A trunk
+runs north through that channel to the middle channel (about 140 um), and a
+balanced tree along the middle channel reaches each partition's clk pin, at
+the centre of its control edge, and the two columns. The top's own flops are
+balanced to the partitions' sinks.
+
+The tree contains the 48 macro clock pins, four clock gates a partition (two
+in the read pipe and two in the write pipe), the lockup latches and the APB
+test clock mux.
+
+The insertion delay at SS is capped at 650 ps from the clk pin to every flop
+and macro pin, late derate included. The budget is listed below.
+
+=================================================  ========
+Part                                               Budget
+=================================================  ========
+clk pin to a partition's clk pin                   290 ps
+partition clk pin to flop or macro pin, clock      300 ps
+gates included
+margin                                             29 ps
+nominal sum                                        619 ps
+late derate, 5% of the nominal sum                 31 ps
+cap                                                650 ps
+=================================================  ========
+
+A clock gate adds 26 to 54 ps at SS, so the partition's 300 ps covers the
+deepest gated flop. The derate is taken on the margin as well, so the margin
+is still there once the derate is applied.
+
+12. Power
+=========
+
+M8 and M9 carry power only. The bumps stand on a 50 um grid with VDD and VSS
+alternating in a checkerboard, and they are the top's only supply sources,
+each modelled by its pad footprint on M9. A 9 x 6 array spans 400 x 250 um
+and fits the estimated die, which then has 27 bumps a rail.
+
+The static IR-drop limit is 3% per rail at 1.25 times the hit-plus-fill
+workload. Static drop is linear in current, so the limit at the workload's
+own power is 3% / 1.25 = 2.4%. The drops of the two levels add at a
+partition's cells, so the 2.4% is shared out as listed below (at 0.63 V).
+
+==========================================  ======  =======
+Share                                       Limit   Drop
+==========================================  ======  =======
+at 1.25 times the workload                  3.0%    18.9 mV
+at the workload                             2.4%    15.1 mV
+top, bumps to the partition's supply pins   2.0%    12.6 mV
+partition, supply pins to its cells         0.4%    2.5 mV
+==========================================  ======  =======
+
+For the IR analysis each 64x256 counts 4 mW and each 64x28 1 mW. A
+partition's macros then draw 12 mW, and all 48 draw 96 mW. These are
+estimates from the kit's abstract model.
+
+13. Test
+========
+
+13.1 Scan
+---------
+
+Full scan uses 8 + 8 x WAYS chains (72 at eight ways). Chains 0 to 7 are the
+top's, and chains 8 + 8w to 15 + 8w are the eight chains of way w. The
+lengths are within 2% of one another at each level. Chains are stitched by
+placement after the first global placement, with SDFHx1 flops, so the chain
+inverts at each stage.
+
+A lockup latch is placed at every partition chain's output, and wherever a
+top chain passes between the core tree and the APB test mux branch. The reset
+synchronizers, the TAP and the two bist_start registers are not scanned. In
+test_mode the synchronizers are bypassed and the APB domain runs on
+core_clk. Each clock gate's test enable is scan_en.
+
+13.2 BIST
+---------
+
+Each partition holds one BIST controller, which runs March C- on its six
+macros at speed, all six in parallel with solid backgrounds. The March has
+six elements and ten operations an address, so it takes 640 cycles at 64
+rows. A run goes as follows:
+
+1. The TAP sets BIST_CTRL.RUN, which reaches uoc_core as bist_run through a
+   synchronizer. It is taken in normal operation, while draining and during
+   a walk, which it stops.
+2. At that edge the readies fall and the insertion buffer is dropped. The
+   lookups and the line in F2 complete, and bist_start rises in both rows
+   after eight consecutive cycles with F2 empty.
+3. Each partition runs the March, then sets bist_done, and bist_fail if a
+   read differed from the expected data.
+4. The TAP reads done and fail of every way through synchronizers
+   (BIST_STATUS).
+5. Clearing RUN clears bist_start at the edge after bist_run is seen low.
+   Four cycles later the walker clears every tag that the March wrote.
+
+bist_active is high from the take until the walk starts. A RUN cleared
+before bist_start rose leads straight to the walk. A RUN still set when the
+core reset ends starts BIST after the eight quiet cycles, with no walk
+before it.
+
+13.3 TAP
+--------
+
+The TAP follows IEEE 1149.1 on tck, with trst_n as its asynchronous reset.
+Its instructions and registers are given in the MIYAKO-UOC interface
+specification, section 8.2.
+
+14. Main sizes and margins
+==========================
+
+14.1 Pins
+---------
+
+The pin counts per edge are listed below, for eight ways. The partition's
+chain pins are on the horizontal layers M4 and M6, and the top's east and
+west pins likewise.
+
+=================  ==============================================  =====  ========
+Edge               Pins                                            Count  um a pin
+=================  ==============================================  =====  ========
+top west           lookup 66, fill 354                             420    0.65
+top east           micro-ops                                       578    0.48
+top south          APB 83, TAP 5, scan 146, clk and rst_n          236    1.8
+partition west     req 35, wr 328, sel 577                         940    0.14
+partition east     as west                                         940    0.14
+partition control  clk, rst, fill_en, hit, BIST 3, scan 17         24     3.6
+=================  ==============================================  =====  ========
+
+A 131 um partition edge offers 2,729 tracks on M4 and 2,047 on M6, so the
+940 chain pins use a fifth of them.
+
+14.2 Channels
+-------------
+
+Track counts follow the kit's pitches and are taken before rails and
+straps. The tracks that a strip of each width offers are listed below.
+
+=====  ==========  ======  =====  =====  =====
+Layer  Direction   Pitch   6 um   12 um  16 um
+=====  ==========  ======  =====  =====  =====
+M2     horizontal  36 nm   166    333    444
+M3     vertical    36 nm   166    333    444
+M4     horizontal  48 nm   125    250    333
+M5     vertical    48 nm   125    250    333
+M6     horizontal  64 nm   93     187    250
+M7     vertical    64 nm   93     187    250
+=====  ==========  ======  =====  =====  =====
+
+A 12 um channel therefore has 770 tracks in each direction. The use of each
+channel is listed below.
+
+==========  =========  ======  ==========================================  =====
+Channel     Wires run  Tracks  Wires                                       Share
+==========  =========  ======  ==========================================  =====
+middle      along it   770     about 40 (fill_en, hit, bist_done and       5%
+                               bist_fail of 8 ways, resets, bist_start,
+                               scan_en, clock)
+vertical    along it   770     about 70 (scan of up to four ways)          9%
+vertical    across it  4,776   940 chain wires, straight from pin to pin,  20%
+                               on M4 and M6 over 131 um
+==========  =========  ======  ==========================================  =====
+
+14.3 East column
+----------------
+
+The row select takes both chains, 2 x 577 = 1,154 wires, which run
+vertically from the east-most partitions' east edges to the row select at
+mid-height. The 578 outputs run from there to pins spread along the east
+edge. The densest horizontal cut, next to the row select, is crossed by one
+chain's 577 wires and the 289 outputs of that half of the edge, 866 wires.
+At 85% usable tracks that needs about 1,020 tracks.
+
+A 6 um column offers 384 vertical tracks on M3, M5 and M7 (section 14.2),
+and a 16 um column 1,027, which meets the need. The column grew from 6 um to
+16 um, and the die width by the same 10 um.
+
+14.4 Path budgets
+-----------------
+
+The one-cycle paths that cross the floorplan are the request chain (E0 to
+E1, about 385 um), the fill bus (A-1 to A, the same route), the select chain
+(E4 to E5, about 450 um with the east column's vertical run) and the control
+pins along the middle channel. Their lengths and budgets, and the partition
+pin budgets that follow from them, are derived in the MIYAKO-UOC timing
+budgets.
+
+14.5 Scan chains
+----------------
+
+The chain budget is listed below for eight ways. The flop counts are
+estimates from the RTL, redone after synthesis.
+
+==========  =======  ======  ===========  ==============  ==============
+Level       Flops    Chains  Length       2% spread       Shift at 100 MHz
+==========  =======  ======  ===========  ==============  ==============
+uoc_way     2,200    8       about 275    5 flops         2.8 us
+miyako_uoc  7,800    8       about 975    19 flops        9.8 us
+==========  =======  ======  ===========  ==============  ==============
+
+The top's chains are the longest, so they set the shift time of a pattern.
