@@ -1,0 +1,91 @@
+# ==========================================================================
+# miyako_uoc.mk : layout stages of the top level
+# ==========================================================================
+
+MIYAKO_UOC_BUILD   := build/miyako_uoc
+MIYAKO_UOC_FLOW    := flow/miyako_uoc
+MIYAKO_UOC_NETLIST ?= $(MIYAKO_UOC_BUILD)/synth.v
+MIYAKO_UOC_SDC     ?= constraints/miyako_uoc_func.sdc
+MIYAKO_UOC_THREADS := 4
+MIYAKO_UOC_IMAGE   := doc/images/miyako_uoc_placed.png
+UOC_WAY_VIEWS      ?= build/uoc_way/views
+ASAP7_PLATFORM     ?= $(FLOW_HOME)/platforms/asap7
+
+MIYAKO_UOC_WAY_LEF := $(UOC_WAY_VIEWS)/uoc_way.lef
+MIYAKO_UOC_WAY_LIB := $(UOC_WAY_VIEWS)/uoc_way_SS.lib
+
+miyako_uoc_env = PLATFORM_DIR=$(ASAP7_PLATFORM) OUT_DIR=$(MIYAKO_UOC_BUILD) CORNER=SS \
+                 NETLIST=$(MIYAKO_UOC_NETLIST) SDC=$(MIYAKO_UOC_SDC) \
+                 UOC_WAY_LEF=$(MIYAKO_UOC_WAY_LEF) UOC_WAY_LIB=$(MIYAKO_UOC_WAY_LIB)
+miyako_uoc_pnr = $(PNR) -no_splash -exit -threads $(MIYAKO_UOC_THREADS)
+
+MIYAKO_UOC_SDC_FILES := $(MIYAKO_UOC_SDC) constraints/miyako_uoc.sdc
+MIYAKO_UOC_SETUP     := $(MIYAKO_UOC_FLOW)/setup.tcl flow/common/liberty.tcl $(MIYAKO_UOC_WAY_LIB)
+MIYAKO_UOC_TIMED     := $(MIYAKO_UOC_SETUP) $(MIYAKO_UOC_FLOW)/rc.tcl $(MIYAKO_UOC_SDC_FILES)
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+
+# Each stage is redone when the content of its inputs changes: the checksum
+# file is rewritten only then, and the database depends on it alone.
+# $(1) stage name, $(2) script, $(3) other inputs, $(4) database read,
+# $(5) file written last (default: the stage's database)
+define miyako_uoc_stage
+$(MIYAKO_UOC_BUILD)/$(1).sum: $(2) $(3) miyako-uoc-always
+	@mkdir -p $(MIYAKO_UOC_BUILD)/logs $(MIYAKO_UOC_BUILD)/reports
+	@md5sum $(2) $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(MIYAKO_UOC_BUILD)/$(strip $(or $(5),$(1).odb)): $(MIYAKO_UOC_BUILD)/$(1).sum
+	$(miyako_uoc_env) IN_DB=$(strip $(4)) $(miyako_uoc_pnr) -log $(MIYAKO_UOC_BUILD)/logs/$(notdir $(1)).log $(2)
+endef
+
+$(eval $(call miyako_uoc_stage,1_floorplan,$(MIYAKO_UOC_FLOW)/floorplan.tcl,\
+  $(MIYAKO_UOC_NETLIST) $(MIYAKO_UOC_WAY_LEF) flow/common/lef.tcl $(MIYAKO_UOC_SETUP) $(MIYAKO_UOC_SDC_FILES)))
+$(eval $(call miyako_uoc_stage,2_pins,$(MIYAKO_UOC_FLOW)/pins.tcl,\
+  $(MIYAKO_UOC_BUILD)/1_floorplan.odb $(MIYAKO_UOC_SETUP) $(MIYAKO_UOC_SDC_FILES),$(MIYAKO_UOC_BUILD)/1_floorplan.odb))
+$(eval $(call miyako_uoc_stage,3_power,$(MIYAKO_UOC_FLOW)/power.tcl,\
+  $(MIYAKO_UOC_BUILD)/2_pins.odb $(MIYAKO_UOC_SETUP) $(MIYAKO_UOC_FLOW)/rc.tcl,$(MIYAKO_UOC_BUILD)/2_pins.odb))
+$(eval $(call miyako_uoc_stage,4_scan_swap,$(MIYAKO_UOC_FLOW)/scan_swap.tcl,\
+  $(MIYAKO_UOC_BUILD)/3_power.odb $(MIYAKO_UOC_SETUP) flow/common/scan.tcl,$(MIYAKO_UOC_BUILD)/3_power.odb))
+$(eval $(call miyako_uoc_stage,5_global_place,$(MIYAKO_UOC_FLOW)/global_place.tcl,\
+  $(MIYAKO_UOC_BUILD)/4_scan_swap.odb $(MIYAKO_UOC_TIMED),$(MIYAKO_UOC_BUILD)/4_scan_swap.odb))
+$(eval $(call miyako_uoc_stage,6_scan_stitch,$(MIYAKO_UOC_FLOW)/scan_stitch.tcl,\
+  $(MIYAKO_UOC_BUILD)/5_global_place.odb $(MIYAKO_UOC_SETUP) flow/common/scan.tcl,$(MIYAKO_UOC_BUILD)/5_global_place.odb))
+$(eval $(call miyako_uoc_stage,7_repair,$(MIYAKO_UOC_FLOW)/repair.tcl,\
+  $(MIYAKO_UOC_BUILD)/6_scan_stitch.odb $(MIYAKO_UOC_TIMED),$(MIYAKO_UOC_BUILD)/6_scan_stitch.odb))
+$(eval $(call miyako_uoc_stage,8_detail_place,$(MIYAKO_UOC_FLOW)/detail_place.tcl,\
+  $(MIYAKO_UOC_BUILD)/7_repair.odb $(MIYAKO_UOC_TIMED),$(MIYAKO_UOC_BUILD)/7_repair.odb))
+
+$(MIYAKO_UOC_BUILD)/bumps.toml: $(MIYAKO_UOC_BUILD)/3_power.odb
+$(MIYAKO_UOC_BUILD)/8_detail_place.def: $(MIYAKO_UOC_BUILD)/8_detail_place.odb
+
+# --------------------------------------------------------------------------
+# Reports and picture
+# --------------------------------------------------------------------------
+
+$(eval $(call miyako_uoc_stage,reports/placed,$(MIYAKO_UOC_FLOW)/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/8_detail_place.odb $(MIYAKO_UOC_TIMED) flow/common/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/8_detail_place.odb,reports/placed_congestion.rpt))
+$(eval $(call miyako_uoc_stage,reports/floorplan,$(MIYAKO_UOC_FLOW)/check_floorplan.tcl,\
+  $(MIYAKO_UOC_BUILD)/8_detail_place.odb $(MIYAKO_UOC_SETUP),\
+  $(MIYAKO_UOC_BUILD)/8_detail_place.odb,reports/floorplan_check.rpt))
+
+$(MIYAKO_UOC_IMAGE): $(MIYAKO_UOC_BUILD)/8_detail_place.def $(MIYAKO_UOC_FLOW)/picture.tcl $(MIYAKO_UOC_WAY_LEF)
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(ASAP7_PLATFORM) UOC_WAY_LEF=$(MIYAKO_UOC_WAY_LEF) DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit -threads $(MIYAKO_UOC_THREADS) $(MIYAKO_UOC_FLOW)/picture.tcl
+
+# --------------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------------
+
+.PHONY: miyako-uoc-always floorplan-top place-top report-top check-floorplan-top image-top
+miyako-uoc-always:
+
+floorplan-top:       $(MIYAKO_UOC_BUILD)/3_power.odb
+place-top:           $(MIYAKO_UOC_BUILD)/8_detail_place.odb $(MIYAKO_UOC_BUILD)/reports/placed_congestion.rpt
+report-top:          $(MIYAKO_UOC_BUILD)/reports/placed_congestion.rpt
+check-floorplan-top: $(MIYAKO_UOC_BUILD)/reports/floorplan_check.rpt
+image-top:           $(MIYAKO_UOC_IMAGE)

@@ -1,0 +1,65 @@
+# ==========================================================================
+# detail_place.tcl : legal placement of the top's cells
+# ==========================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $::env(IN_DB)
+read_sdc $::env(SDC)
+source $flow_dir/rc.tcl
+
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# Row select buffers
+# --------------------------------------------------------------------------
+
+# Buffers that repair adds on the row select's own nets join no region, and
+# the legalizer put them in the middle channel, far from their loads. Each
+# buffer or inverter within a channel's width of the fence whose loads all
+# lie in it joins it, until no more do. Repeaters further west stay where
+# repair put them.
+set region [$block findRegion row_select]
+set reach [expr {[[lindex [$region getBoundaries] 0] xMin] - round(12.0 * [$block getDbUnitsPerMicron])}]
+set adopted 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {[$inst getRegion] ne "NULL"} { continue }
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { continue }
+        if {[lindex [$inst getLocation] 0] < $reach} { continue }
+        set inside 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} { continue }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]]} { break }
+            set inside 1
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst && [[$other getInst] getRegion] ne $region} { set inside 0 }
+            }
+        }
+        if {$inside} {
+            $region addInst $inst
+            incr adopted
+            set changed 1
+        }
+    }
+}
+puts "Row select fence: $adopted buffers added"
+
+# --------------------------------------------------------------------------
+# Legalization
+# --------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db  $out_dir/8_detail_place.odb
+write_def $out_dir/8_detail_place.def

@@ -1,0 +1,138 @@
+# ==========================================================================
+# floorplan.tcl : die, partition rows, channels and taps
+# ==========================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+source $flow_dir/../common/lef.tcl
+read_lef $::env(UOC_WAY_LEF)
+read_verilog $::env(NETLIST)
+link_design miyako_uoc
+read_sdc $::env(SDC)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+proc dbu {value} { return [expr {round($value * $::dbu)}] }
+
+# --------------------------------------------------------------------------
+# Plan
+# --------------------------------------------------------------------------
+
+set west_column   26.0
+set east_column   16.0
+set channel       12.0
+set middle        12.0
+set core_margin_y 0.54
+
+set ways {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "uoc_way"} {
+        regexp {g_way\\?\[(\d+)\\?\]} [$inst getName] -> index
+        lappend ways [list $index $inst]
+    }
+}
+set ways [lsort -integer -index 0 $ways]
+set way_count [llength $ways]
+set north_count [expr {($way_count + 1) / 2}]
+
+set way_master  [$db findMaster uoc_way]
+set way_width   [um [$way_master getWidth]]
+set way_height  [um [$way_master getHeight]]
+set site        [[lindex [$db getLibs] 0] findSite $site_name]
+set site_width  [um [$site getWidth]]
+set row_height  [um [$site getHeight]]
+
+# Partitions go on a grid common to the sites and to the tracks of every
+# vertical layer that holds a control pin, so those pins land on tracks.
+proc gcd {a b} { while {$b} { lassign [list $b [expr {$a % $b}]] a b }; return $a }
+proc lcm {a b} { return [expr {$a / [gcd $a $b] * $b}] }
+set x_grid [dbu $site_width]
+set pin_layers {}
+foreach mterm [$way_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} { continue }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getDirection] eq "VERTICAL"} {
+                dict set pin_layers [$layer getName] [$layer getPitchX]
+            }
+        }
+    }
+}
+dict for {name pitch} $pin_layers { set x_grid [lcm $x_grid $pitch] }
+set y_grid [dbu $row_height]
+set core_margin_x [um $x_grid]
+puts "Partition grid: x [um $x_grid] um (control pin layers [dict keys $pin_layers]), y [um $y_grid] um"
+
+proc snap_down {value grid} { return [expr {($value / $grid) * $grid}] }
+proc snap_near {value grid} { return [expr {round(double($value) / $grid) * $grid}] }
+
+# --------------------------------------------------------------------------
+# Partition places and die
+# --------------------------------------------------------------------------
+
+# Columns are counted from the die edge; gaps are rounded down, so no
+# channel grows past its width.
+set x [snap_near [dbu $west_column] $x_grid]
+set column_x {}
+for {set column 0} {$column < $north_count} {incr column} {
+    lappend column_x $x
+    set x [snap_down [expr {$x + [dbu $way_width] + [dbu $channel]}] $x_grid]
+}
+set die_width [expr {[lindex $column_x end] + [dbu $way_width] + [dbu $east_column]}]
+
+set south_y [dbu $core_margin_y]
+set north_y [expr {$south_y + [snap_down [expr {[dbu $way_height] + [dbu $middle]}] $y_grid]}]
+set die_height [expr {$north_y + [dbu $way_height] + [dbu $core_margin_y]}]
+
+initialize_floorplan \
+    -die_area  [list 0 0 [um $die_width] [um $die_height]] \
+    -core_area [list $core_margin_x $core_margin_y [expr {[um $die_width] - $core_margin_x}] [expr {[um $die_height] - $core_margin_y}]] \
+    -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+# North row R0 and south row MX, so both control edges face the middle channel.
+foreach entry $ways {
+    lassign $entry index inst
+    if {$index < $north_count} {
+        set column $index
+        set y $north_y
+        set orient R0
+    } else {
+        set column [expr {$index - $north_count}]
+        set y $south_y
+        set orient MX
+    }
+    place_macro -macro_name [$inst getName] -location [list [um [lindex $column_x $column]] [um $y]] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    puts [format "Partition %-16s %-3s at (%8.3f, %8.3f)" [$inst getName] $orient [um [lindex $column_x $column]] [um $y]]
+}
+puts [format "Die %.3f x %.3f um (%.2f:1)" [um $die_width] [um $die_height] [expr {double($die_width) / $die_height}]]
+
+# --------------------------------------------------------------------------
+# Channels
+# --------------------------------------------------------------------------
+
+# Soft blockages keep the placer's logic out of the channels but let
+# repeaters, clock buffers and taps be legalized into them.
+set row_top [expr {$north_y + [dbu $way_height]}]
+for {set column 0} {$column < $north_count - 1} {incr column} {
+    set left  [expr {[lindex $column_x $column] + [dbu $way_width]}]
+    set right [lindex $column_x [expr {$column + 1}]]
+    foreach {bottom top} [list $south_y [expr {$south_y + [dbu $way_height]}] $north_y $row_top] {
+        create_blockage -region [list [um $left] [um $bottom] [um $right] [um $top]] -soft
+    }
+}
+set middle_left  [lindex $column_x 0]
+set middle_right [expr {[lindex $column_x end] + [dbu $way_width]}]
+create_blockage -region [list [um $middle_left] [um [expr {$south_y + [dbu $way_height]}]] [um $middle_right] [um $north_y]] -soft
+
+# --------------------------------------------------------------------------
+# Taps
+# --------------------------------------------------------------------------
+
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master -halo_width_x 0.432 -halo_width_y 0.27
+
+write_db $out_dir/1_floorplan.odb

@@ -1,0 +1,120 @@
+# ==========================================================================
+# power.tcl : supply grid, partition hook-up and bump sources
+# ==========================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $::env(IN_DB)
+source [file dirname [info script]]/rc.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------------------
+# Supply nets
+# --------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# --------------------------------------------------------------------------
+# Core grid
+# --------------------------------------------------------------------------
+
+# Rails on M1 and M2 in the columns and channels, M7 straps over the whole
+# die (they cross the partitions' M6 supply pins), and an M8 and M9 mesh
+# that carries the bump current.
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.0  -snap_to_grid -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 1.6   -pitch 6.4  -offset 1.0  -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6   -pitch 6.4  -offset 1.0  -extend_to_boundary
+
+# V6 cuts of the default arrays stand 34 nm apart against a 45 nm rule, and
+# V8 arrays break the wide-metal rule: both get a wider cut pitch.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# --------------------------------------------------------------------------
+# Partitions
+# --------------------------------------------------------------------------
+
+define_pdn_grid -macro -name partition -cells {uoc_way} -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# --------------------------------------------------------------------------
+# Bumps
+# --------------------------------------------------------------------------
+
+# Bumps stand on a 50 um grid centred on the die, VDD and VSS alternating
+# in a checkerboard. Each is modeled by the M9 straps of its own net that
+# pass under its 16 um pad, sampled at three heights.
+set bump_pitch 50.0
+set bump_pad   16.0
+set die        [$block getDieArea]
+set die_width  [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set columns    [expr {int($die_width / $bump_pitch)}]
+set rows       [expr {int($die_height / $bump_pitch)}]
+set x0 [expr {($die_width  - ($columns - 1) * $bump_pitch) / 2.0}]
+set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
+
+set straps {}
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    dict set straps $name {}
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} { continue }
+            dict lappend straps $name [list [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}] \
+                [expr {double([$wire yMin]) / $dbu}] [expr {double([$wire yMax]) / $dbu}]]
+        }
+    }
+}
+
+set sources [dict create VDD {} VSS {}]
+set bump_count [dict create VDD 0 VSS 0]
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        set name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+        set x [expr {$x0 + $column * $bump_pitch}]
+        set y [expr {$y0 + $row * $bump_pitch}]
+        set points 0
+        foreach strap [dict get $straps $name] {
+            lassign $strap strap_x low high
+            if {abs($strap_x - $x) > $bump_pad / 2.0} { continue }
+            foreach dy {-6.0 0.0 6.0} {
+                set point_y [expr {$y + $dy}]
+                if {$point_y < $low || $point_y > $high} { continue }
+                dict lappend sources $name [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+                incr points
+            }
+        }
+        if {$points == 0} { error "bump at ($x, $y) has no $name strap under its pad" }
+        dict incr bump_count $name
+    }
+}
+
+set file [open $out_dir/bumps.toml w]
+puts $file "# bumps.toml : supply bumps of miyako_uoc as IR sources"
+puts $file "# [dict get $bump_count VDD] VDD and [dict get $bump_count VSS] VSS bumps, pitch $bump_pitch um, pad $bump_pad um"
+puts $file "\[power.sources\]"
+foreach name {VDD VSS} {
+    puts $file "$name = \["
+    puts $file "  [join [dict get $sources $name] ",\n  "]"
+    puts $file "\]"
+}
+close $file
+puts "Bumps: [dict get $bump_count VDD] VDD, [dict get $bump_count VSS] VSS, $columns x $rows at $bump_pitch um"
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out_dir/3_power.odb
