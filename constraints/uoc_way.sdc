@@ -1,0 +1,111 @@
+# ============================================================================
+# uoc_way.sdc : way partition constraints, shared by all modes
+# ============================================================================
+
+# The mode file sets mode, core_period and the case analysis before this file.
+# One file serves every copy, so each budget is that of the worst position in
+# the row, as derived in the design specification (Timing budgets).
+
+# ----------------------------------------------------------------------------
+# Budgets (ps)
+# ----------------------------------------------------------------------------
+
+set chain_arrival       670
+set chain_feed_through  140
+set select_remaining    670
+set select_feed_through 150
+set control_arrival     390
+set control_remaining   380
+set scan_budget         [expr {0.4 * $core_period}]
+
+# ----------------------------------------------------------------------------
+# core_clk
+# ----------------------------------------------------------------------------
+
+create_clock -name core_clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have only a typical view, so they get twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------------
+
+# Timing views are written with port_drivers 0, because a driver on clk
+# would count into every arc of the view.
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# ----------------------------------------------------------------------------
+# Request chain and fill bus (west edge to east edge)
+# ----------------------------------------------------------------------------
+
+set chain_inputs  [get_ports {req_*_in wr_*_in}]
+set chain_outputs [get_ports {req_*_out wr_*_out}]
+
+set_input_delay {*}$outside -max $chain_arrival $chain_inputs
+set_input_delay {*}$outside -min 0 $chain_inputs
+
+# The buses pass through on buffers alone, and the bound holds at every
+# position in the row. It counts from the input delay, so it is the arrival
+# at the farthest partition plus one partition's feed-through.
+set_max_delay -ignore_clock_latency [expr {$chain_arrival + $chain_feed_through}] \
+  -from $chain_inputs -to $chain_outputs
+
+# ----------------------------------------------------------------------------
+# Select chain (west edge to east edge)
+# ----------------------------------------------------------------------------
+
+set select_inputs  [get_ports sel_*_in]
+set select_outputs [get_ports sel_*_out]
+
+# The way output register drives the chain, which then crosses up to three
+# more partitions and the east column to the micro-op output register.
+set_output_delay {*}$outside -max $select_remaining $select_outputs
+set_output_delay {*}$outside -min 0 $select_outputs
+
+# The line from the west passes one 2:1 stage. The inputs carry no input
+# delay, so the bound is the feed-through plus the output delay it ends on.
+set_max_delay -ignore_clock_latency [expr {$select_feed_through + $select_remaining}] \
+  -from $select_inputs -to $select_outputs
+
+# ----------------------------------------------------------------------------
+# Control edge (middle channel)
+# ----------------------------------------------------------------------------
+
+set control_inputs  [get_ports {rst fill_en bist_start}]
+set control_outputs [get_ports {hit bist_done bist_fail}]
+
+set_input_delay {*}$outside -max $control_arrival $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+set_output_delay {*}$outside -max $control_remaining $control_outputs
+set_output_delay {*}$outside -min 0 $control_outputs
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0            [get_ports scan_in*]
+
+# Every chain ends on a lockup latch that is open while clk is low, so
+# scan_out changes after the falling edge and is strobed against it.
+set_output_delay {*}$outside -clock_fall -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -clock_fall -min 0            [get_ports scan_out*]
