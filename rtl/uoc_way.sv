@@ -106,6 +106,8 @@ module uoc_way (
 
   logic         read_ce;
   logic [5:0]   read_addr;
+  logic [7:0]   lane_hit;
+  logic [7:0]   lane_miss;
   logic [7:0]   lane_mask;
   logic [511:0] lane_data;
   logic [47:0]  lane_offset;
@@ -126,6 +128,8 @@ module uoc_way (
     .meta_rd       (meta_rd),
     .tag_rd        (tag_rd),
     .hit           (hit),
+    .lane_hit      (lane_hit),
+    .lane_miss     (lane_miss),
     .lane_mask     (lane_mask),
     .lane_data     (lane_data),
     .lane_offset   (lane_offset),
@@ -134,6 +138,8 @@ module uoc_way (
 
   uoc_way_select u_select (
     .hit            (hit),
+    .lane_hit       (lane_hit),
+    .lane_miss      (lane_miss),
     .lane_mask      (lane_mask),
     .lane_data      (lane_data),
     .lane_offset    (lane_offset),

@@ -20,6 +20,8 @@ module uoc_way_read_pipe (
   input  logic [1:0][27:0] tag_rd,
 
   output logic             hit,
+  output logic [7:0]       lane_hit,
+  output logic [7:0]       lane_miss,
   output logic [7:0]       lane_mask,
   output logic [511:0]     lane_data,
   output logic [47:0]      lane_offset,
@@ -172,11 +174,18 @@ module uoc_way_read_pipe (
 
   assign lane_mask[0] = 1'b1;
 
+  // Each lane of the select chain has its own copy of the hit bit and of its
+  // inverse, so that no flop drives more than 72 mux selects of one polarity.
+  // The copies must stay separate registers.
   always_ff @(posedge clk) begin
     if (rst) begin
-      hit <= 1'b0;
+      hit       <= 1'b0;
+      lane_hit  <= 8'h00;
+      lane_miss <= 8'hff;
     end else begin
-      hit <= hit_e3;
+      hit       <= hit_e3;
+      lane_hit  <= {8{hit_e3}};
+      lane_miss <= {8{!hit_e3}};
     end
   end
 

@@ -39,18 +39,18 @@ module uoc_way_write_pipe (
   // W0 fill bus register
   // --------------------------------------------------------------------------
 
-  logic         beat_valid;
-  logic [5:0]   beat_set;
-  logic         beat_first;
-  logic         beat_tag_only;
-  logic         beat_merge;
-  logic [2:0]   beat_slot;
-  logic [2:0]   beat_count;
-  logic [255:0] beat_uop;
-  logic [23:0]  beat_offset;
-  logic [3:0]   beat_eoi;
-  logic [27:0]  beat_tag;
-  logic         beat_clk;
+  logic            beat_valid;
+  logic [5:0]      beat_set;
+  logic            beat_first;
+  logic            beat_tag_only;
+  logic            beat_merge;
+  logic [7:0]      beat_mask;
+  logic [3:0][3:0] beat_lane;
+  logic [255:0]    beat_uop;
+  logic [23:0]     beat_offset;
+  logic [3:0]      beat_eoi;
+  logic [27:0]     beat_tag;
+  logic            beat_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -58,6 +58,27 @@ module uoc_way_write_pipe (
     end else begin
       beat_valid <= fill_en;
     end
+  end
+
+  // The slot is decoded ahead of the beat register, so that the lane selects
+  // and the slot mask fan out from flops in the SRAM write cycle.
+  logic [7:0]      wr_mask;
+  logic [3:0][3:0] wr_lane;
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_mask
+    logic [2:0] lane;
+
+    assign lane = 3'(slot) - wr_slot;
+
+    assign wr_mask[slot] = lane < wr_count;
+  end
+
+  for (genvar position = 0; position < 4; position++) begin : g_lane
+    logic [1:0] lane;
+
+    assign lane = 2'(position) - wr_slot[1:0];
+
+    assign wr_lane[position] = 4'b0001 << lane;
   end
 
   uoc_clock_gate u_beat_gate (
@@ -72,8 +93,8 @@ module uoc_way_write_pipe (
     beat_first    <= wr_first;
     beat_tag_only <= wr_tag_only;
     beat_merge    <= wr_merge;
-    beat_slot     <= wr_slot;
-    beat_count    <= wr_count;
+    beat_mask     <= wr_mask;
+    beat_lane     <= wr_lane;
     beat_uop      <= wr_uop;
     beat_offset   <= wr_offset;
     beat_eoi      <= wr_eoi;
@@ -96,26 +117,21 @@ module uoc_way_write_pipe (
   // Slots s and s + 4 take the same lane of a beat, so the beat is rotated into
   // four positions and the slot mask chooses the half. Lane indexes wrap because
   // the top never sends a beat that runs past slot 7.
-  logic [7:0]   beat_mask;
   logic [255:0] aligned_data;
   logic [27:0]  aligned_meta;
 
-  for (genvar position = 0; position < 4; position++) begin : g_align
-    logic [1:0] lane;
-
-    assign lane = 2'(position) - beat_slot[1:0];
-
-    assign aligned_data[64*position +: 64] = beat_uop[64*lane +: 64];
-    assign aligned_meta[7*position +: 6]   = beat_offset[6*lane +: 6];
-    assign aligned_meta[7*position + 6]    = beat_eoi[lane];
-  end
-
-  for (genvar slot = 0; slot < 8; slot++) begin : g_mask
-    logic [2:0] lane;
-
-    assign lane = 3'(slot) - beat_slot;
-
-    assign beat_mask[slot] = lane < beat_count;
+  always_comb begin
+    aligned_data = '0;
+    aligned_meta = '0;
+    for (int position = 0; position < 4; position++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (beat_lane[position][lane]) begin
+          aligned_data[64*position +: 64] |= beat_uop[64*lane +: 64];
+          aligned_meta[7*position +: 6]   |= beat_offset[6*lane +: 6];
+          aligned_meta[7*position + 6]    |= beat_eoi[lane];
+        end
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
