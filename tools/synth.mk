@@ -29,11 +29,11 @@ build/miyako_uoc/synth.stamp: FORCE
 	$(call input_stamp,miyako_uoc WAYS=$(WAYS),$(TOP_SYNTH_INPUTS))
 
 build/uoc_way/synth.v: build/uoc_way/synth.stamp
-	$(SYNTH) $(SYNTH_SCRIPT) uoc_way - $(WAY_RTL) > build/uoc_way/synth.log 2>&1 \
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT) uoc_way - $(WAY_RTL) > build/uoc_way/synth.log 2>&1 \
 	  || { tail -40 build/uoc_way/synth.log; exit 1; }
 
 build/miyako_uoc/synth.v: build/miyako_uoc/synth.stamp
-	$(SYNTH) $(SYNTH_SCRIPT) miyako_uoc $(WAYS) $(TOP_RTL) > build/miyako_uoc/synth.log 2>&1 \
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT) miyako_uoc $(WAYS) $(TOP_RTL) > build/miyako_uoc/synth.log 2>&1 \
 	  || { tail -40 build/miyako_uoc/synth.log; exit 1; }
 
 .PHONY: FORCE

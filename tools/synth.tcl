@@ -9,7 +9,7 @@ set files [lrange $argv 2 end]
 set out   build/$level
 file mkdir $out
 
-set_thread_count 8
+set_thread_count $::env(SYNTH_THREADS)
 
 # ----------------------------------------------------------------------------
 # Libraries
