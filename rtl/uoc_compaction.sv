@@ -12,6 +12,7 @@ module uoc_compaction #(
   input  logic                 grant,
   input  logic [1:0]           head_entry,
   input  logic [5:0]           head_set,
+  input  logic [5:0]           head_set_next,
   input  logic [16:0]          head_tag,
   input  logic [3:0]           head_count,
   input  logic [3:0]           head_region,
@@ -167,6 +168,7 @@ module uoc_compaction #(
 
   logic [2:0] pick_way;
   logic       stall;
+  logic       hold;
   logic [2:0] first_slot;
 
   always_comb begin
@@ -182,6 +184,7 @@ module uoc_compaction #(
   // A way takes one line in two cycles, so a line aimed at the way placed
   // in the cycle before waits one cycle instead of going elsewhere.
   assign stall         = f2_valid & ~f2_second & last_place & (pick_way == last_way);
+  assign hold          = stall;
   assign place         = f2_valid & ~f2_second & ~stall;
   assign first_slot    = merge_any ? f2_used[merge_way][2:0] : 3'd0;
   assign place_merge   = merge_any;
@@ -202,6 +205,11 @@ module uoc_compaction #(
   // The row loaded into F2 takes every update written at the same edge: the
   // placement of the line ahead and the hit update. The placement wins
   // where both write one pseudo-LRU bit, as in the set state.
+  //
+  // F2 loads the head line's row at every edge at which it does not hold a
+  // waiting line, whether or not the line is granted. Without a grant F2 is
+  // empty or sends a second beat, and neither reads the row, so the wide
+  // load select stays off the grant path.
   logic                 row_place;
   logic                 row_hit;
   logic [5:0]           row_set;
@@ -215,9 +223,14 @@ module uoc_compaction #(
   logic [6:0]           place_bits;
   logic [6:0]           hit_mask;
   logic [6:0]           hit_bits;
+  logic [5:0]           head_set_q;
 
-  assign row_set    = grant ? head_set : f2_set;
-  assign row_place  = grant & place & (f2_set == head_set);
+  always_ff @(posedge clk) begin
+    head_set_q <= head_set_next;
+  end
+
+  assign row_set    = hold ? f2_set : head_set_q;
+  assign row_place  = place & (f2_set == head_set_q);
   assign row_hit    = hit_update & (hit_set == row_set);
   assign place_mask = path_mask(pick_way[2:1]);
   assign place_bits = path_bits(pick_way);
@@ -235,7 +248,7 @@ module uoc_compaction #(
         next_used[w]  = place_used;
         next_fits[w]  = ~merge_any & pair_fits;
         next_empty[w] = 1'b0;
-      end else if (grant) begin
+      end else if (!hold) begin
         next_used[w]  = row_used[w];
         next_fits[w]  = row_valid0[w] & ~row_valid1[w] & (row_used[w] <= head_room);
         next_empty[w] = ~row_valid0[w] & ~row_valid1[w];
@@ -250,7 +263,7 @@ module uoc_compaction #(
         next_lru[b] = place_bits[b];
       end else if (row_hit && hit_mask[b]) begin
         next_lru[b] = hit_bits[b];
-      end else if (grant) begin
+      end else if (!hold) begin
         next_lru[b] = row_lru[b];
       end else begin
         next_lru[b] = f2_lru[b];
@@ -379,6 +392,11 @@ module uoc_compaction #(
     @(posedge clk) disable iff (rst) !(walk_beat && (f2_valid || last_place));
   endproperty
   assert property (no_walk_under_line);
+
+  property head_set_copy;
+    @(posedge clk) disable iff (rst) grant |-> head_set_q == head_set;
+  endproperty
+  assert property (head_set_copy);
 
   property grant_into_free;
     @(posedge clk) disable iff (rst) grant |-> free_next;

@@ -118,6 +118,7 @@ module uoc_core #(
   logic [63:6]          head_window;
   logic [3:0]           head_count;
   logic                 head_waited;
+  logic [5:0]           head_set_next;
   logic [3:0][63:0]     data_uop;
   logic [3:0][5:0]      data_offset;
   logic [3:0]           data_eoi;
@@ -126,7 +127,7 @@ module uoc_core #(
   logic                 region_room;
   logic                 region_found;
   logic [3:0]           region_index;
-  logic [15:0]          region_valid;
+  logic [15:0]          region_live;
   logic [15:0][34:0]    region_entry;
 
   // set state
@@ -154,8 +155,8 @@ module uoc_core #(
   logic                 hit_update;
   logic [5:0]           hit_set;
   logic [2:0]           hit_way;
-  logic                 response;
-  logic                 response_hit;
+  logic                 hit_event;
+  logic                 miss_event;
 
   // --------------------------------------------------------------------------
   // Units
@@ -202,12 +203,11 @@ module uoc_core #(
     .clk           (clk),
     .rst           (rst),
     .rst_hold      (rst_hold),
-    .cfg_enable    (cfg_enable),
     .lookup_valid  (lookup_valid),
     .lookup_ready  (lookup_ready),
     .lookup_addr   (lookup_addr),
     .ready_next    (lookup_ready_next),
-    .entry_valid   (region_valid),
+    .entry_live    (region_live),
     .entry_region  (region_entry),
     .req_valid     (req_valid),
     .req_set       (req_set),
@@ -220,12 +220,13 @@ module uoc_core #(
     .clk          (clk),
     .rst          (rst),
     .clear        (walk_start),
+    .cfg_enable   (cfg_enable),
     .fill_region  (head_window[63:29]),
     .fill_room    (region_room),
     .fill_found   (region_found),
     .fill_index   (region_index),
     .allocate     (grant & ~region_found),
-    .entry_valid  (region_valid),
+    .entry_live   (region_live),
     .entry_region (region_entry)
   );
 
@@ -250,6 +251,7 @@ module uoc_core #(
     .head_window   (head_window),
     .head_count    (head_count),
     .head_waited   (head_waited),
+    .head_set_next (head_set_next),
     .grant         (grant),
     .place         (place),
     .place_entry   (place_entry),
@@ -265,22 +267,22 @@ module uoc_core #(
   uoc_set_state #(
     .WAYS (WAYS)
   ) u_set_state (
-    .clk         (clk),
-    .rst         (rst),
-    .clear       (walk_start),
-    .read_set    (head_window[11:6]),
-    .read_used   (row_used),
-    .read_valid0 (row_valid0),
-    .read_valid1 (row_valid1),
-    .read_lru    (row_lru),
-    .place       (place),
-    .place_set   (place_set),
-    .place_way   (place_way),
-    .place_used  (place_used),
-    .place_merge (place_merge),
-    .hit_update  (hit_update),
-    .hit_set     (hit_set),
-    .hit_way     (hit_way)
+    .clk           (clk),
+    .rst           (rst),
+    .clear         (walk_start),
+    .read_set_next (head_set_next),
+    .read_used     (row_used),
+    .read_valid0   (row_valid0),
+    .read_valid1   (row_valid1),
+    .read_lru      (row_lru),
+    .place         (place),
+    .place_set     (place_set),
+    .place_way     (place_way),
+    .place_used    (place_used),
+    .place_merge   (place_merge),
+    .hit_update    (hit_update),
+    .hit_set       (hit_set),
+    .hit_way       (hit_way)
   );
 
   uoc_compaction #(
@@ -291,6 +293,7 @@ module uoc_core #(
     .grant         (grant),
     .head_entry    (head_entry),
     .head_set      (head_window[11:6]),
+    .head_set_next (head_set_next),
     .head_tag      (head_window[28:12]),
     .head_count    (head_count),
     .head_region   (region_index),
@@ -356,15 +359,15 @@ module uoc_core #(
     .hit_update   (hit_update),
     .hit_set      (hit_set),
     .hit_way      (hit_way),
-    .response     (response),
-    .response_hit (response_hit)
+    .hit_event    (hit_event),
+    .miss_event   (miss_event)
   );
 
   uoc_counters u_counters (
     .clk        (clk),
     .rst        (rst),
-    .hit        (response & response_hit),
-    .miss       (response & ~response_hit),
+    .hit_event  (hit_event),
+    .miss_event (miss_event),
     .install    (place & ~place_merge),
     .merge      (place & place_merge),
     .snap_req   (snap_req),

@@ -7,8 +7,8 @@ module uoc_counters (
   input  logic        rst,
 
   // events
-  input  logic        hit,
-  input  logic        miss,
+  input  logic        hit_event,
+  input  logic        miss_event,
   input  logic        install,
   input  logic        merge,
 
@@ -26,22 +26,62 @@ module uoc_counters (
   logic [31:0] fill_count;
   logic [31:0] merge_count;
   logic        take;
+  logic        hit;
+  logic        miss;
 
   assign take = snap_req & ~snap_ack;
 
+  // second stage of the response events, next to the counters
   always_ff @(posedge clk) begin
     if (rst) begin
-      hit_count   <= 32'd0;
-      miss_count  <= 32'd0;
-      fill_count  <= 32'd0;
-      merge_count <= 32'd0;
+      hit  <= 1'b0;
+      miss <= 1'b0;
     end else begin
-      hit_count   <= hit_count + 32'(hit);
-      miss_count  <= miss_count + 32'(miss);
-      fill_count  <= fill_count + 32'(install);
-      merge_count <= merge_count + 32'(merge);
+      hit  <= hit_event;
+      miss <= miss_event;
     end
   end
+
+  // Each counter is two halves. The upper half counts on a flag, kept in a
+  // flop, that the lower half is all ones, so no carry runs through 32 bits.
+  // The carries within a half come from the count alone, and the event
+  // gates them last.
+  logic [3:0]        event_now;
+  logic [3:0][31:0]  count;
+  logic [3:0][15:0]  low_carry;
+  logic [3:0][15:0]  high_carry;
+  logic [3:0][15:0]  low_next;
+  logic [3:0]        low_full;
+
+  assign event_now = {merge, install, miss, hit};
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 16; i++) begin
+        low_carry[c][i]  = &(count[c][15:0] | ~(16'hffff >> (16 - i)));
+        high_carry[c][i] = &(count[c][31:16] | ~(16'hffff >> (16 - i)));
+      end
+      low_next[c] = count[c][15:0] ^ (low_carry[c] & {16{event_now[c]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (rst) begin
+        count[c]    <= 32'd0;
+        low_full[c] <= 1'b0;
+      end else begin
+        count[c][15:0]  <= low_next[c];
+        count[c][31:16] <= count[c][31:16] ^ (high_carry[c] & {16{event_now[c] & low_full[c]}});
+        low_full[c]     <= &low_next[c];
+      end
+    end
+  end
+
+  assign hit_count   = count[0];
+  assign miss_count  = count[1];
+  assign fill_count  = count[2];
+  assign merge_count = count[3];
 
   // The copy is held while snap_ack is high, so it is stable for the reader.
   always_ff @(posedge clk) begin

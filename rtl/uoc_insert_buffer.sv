@@ -29,6 +29,7 @@ module uoc_insert_buffer (
   output logic [63:6]          head_window,
   output logic [3:0]           head_count,
   output logic                 head_waited,
+  output logic [5:0]           head_set_next,
   input  logic                 grant,
 
   // compaction
@@ -80,21 +81,63 @@ module uoc_insert_buffer (
   assign fill_ready = fill_ready_q & ~rst_hold;
 
   // --------------------------------------------------------------------------
+  // Fill input register
+  // --------------------------------------------------------------------------
+
+  // The accepted beat is registered at the port and built into lines one
+  // cycle later, which keeps the late fill inputs off the buffer entries.
+  // A beat found with no free entry waits here, with fill_ready low, until
+  // a placement frees one.
+  logic                       accept;
+  logic                       beat_valid;
+  logic                       beat_take;
+  logic                       beat_load;
+  logic [2:0]                 free;
+  logic                       beat_enable;
+  logic [63:0]                beat_addr;
+  logic [255:0]               beat_uop;
+  logic [23:0]                beat_offset;
+  logic [3:0]                 beat_eoi;
+  logic [2:0]                 beat_count;
+  logic                       beat_end;
+
+  assign accept    = fill_valid & fill_ready;
+  assign beat_take = beat_valid & (drop | (|free));
+  assign beat_load = ~beat_valid | beat_take;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= accept | (beat_valid & ~beat_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      beat_enable <= cfg_enable;
+      beat_addr   <= fill_addr;
+      beat_uop    <= fill_uop;
+      beat_offset <= fill_offset;
+      beat_eoi    <= fill_eoi;
+      beat_count  <= fill_count;
+      beat_end    <= fill_end;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Beat decode
   // --------------------------------------------------------------------------
 
-  logic                       accept;
   logic [3:0]                 lane_end;
   logic [2:0]                 committed;
   logic                       last_end;
   logic                       tail_open;
   logic                       building;
 
-  assign accept = fill_valid & fill_ready;
-
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      lane_end[i] = fill_eoi[i] & (fill_count > 3'(i));
+      lane_end[i] = beat_eoi[i] & (beat_count > 3'(i));
     end
     if (lane_end[3]) begin
       committed = 3'd4;
@@ -107,17 +150,17 @@ module uoc_insert_buffer (
     end else begin
       committed = 3'd0;
     end
-    case (fill_count)
+    case (beat_count)
       3'd0:    last_end = 1'b0;
-      3'd1:    last_end = fill_eoi[0];
-      3'd2:    last_end = fill_eoi[1];
-      3'd3:    last_end = fill_eoi[2];
-      default: last_end = fill_eoi[3];
+      3'd1:    last_end = beat_eoi[0];
+      3'd2:    last_end = beat_eoi[1];
+      3'd3:    last_end = beat_eoi[2];
+      default: last_end = beat_eoi[3];
     endcase
   end
 
-  assign tail_open = (fill_count != 3'd0) & ~last_end;
-  assign building  = accept & cfg_enable & ~drop & ~discard_end & ~discard_instr;
+  assign tail_open = (beat_count != 3'd0) & ~last_end;
+  assign building  = beat_take & beat_enable & ~drop & ~discard_end & ~discard_instr;
 
   // --------------------------------------------------------------------------
   // Line building
@@ -134,7 +177,6 @@ module uoc_insert_buffer (
   logic                       close_new;
   logic                       lose_old;
   logic [1:0]                 new_entry;
-  logic [2:0]                 free;
 
   // Entry selects below take entry 2 for index 3, which never occurs.
   always_comb begin
@@ -153,9 +195,9 @@ module uoc_insert_buffer (
       end
     endcase
   end
-  assign same_window = open_valid & (fill_addr[63:6] == open_key[63:6]);
+  assign same_window = open_valid & (beat_addr[63:6] == open_key[63:6]);
   // Room and new count for each size of the committed part come from
-  // flops, so the late fill inputs only select among them.
+  // flops, so the beat decode only selects among them.
   logic [4:1]                 fits_size;
   logic [4:1][3:0]            append_count;
   logic [3:0]                 grown_count;
@@ -182,10 +224,10 @@ module uoc_insert_buffer (
 
   assign append      = building & (committed != 3'd0) & same_window & fits;
   assign start       = building & (committed != 3'd0) & ~(same_window & fits);
-  assign ending      = building & (tail_open | fill_end);
+  assign ending      = building & (tail_open | beat_end);
   assign close_old   = open_valid & (start | ending);
   assign close_new   = start & ending;
-  assign lose_old    = open_valid & (drop | (accept & ~cfg_enable));
+  assign lose_old    = open_valid & (drop | (beat_take & ~beat_enable));
 
   always_comb begin
     for (int e = 0; e < 3; e++) begin
@@ -218,7 +260,7 @@ module uoc_insert_buffer (
       if (held[e] && key[e] == open_key) begin
         old_duplicate = 1'b1;
       end
-      if ((held[e] || (state[e] == OPEN && close_old)) && key[e] == fill_addr) begin
+      if ((held[e] || (state[e] == OPEN && close_old)) && key[e] == beat_addr) begin
         new_duplicate = 1'b1;
       end
     end
@@ -226,7 +268,7 @@ module uoc_insert_buffer (
       if (flight_valid[f] && flight_key[f] == open_key) begin
         old_duplicate = 1'b1;
       end
-      if (flight_valid[f] && flight_key[f] == fill_addr) begin
+      if (flight_valid[f] && flight_key[f] == beat_addr) begin
         new_duplicate = 1'b1;
       end
     end
@@ -301,25 +343,25 @@ module uoc_insert_buffer (
   // --------------------------------------------------------------------------
 
   // After reset, flush, BIST or a beat taken with ENABLE low, beats are
-  // dropped through the next fill_end. A beat that leaves an instruction
+  // dropped through the next beat_end. A beat that leaves an instruction
   // open drops the rest of that instruction.
   always_ff @(posedge clk) begin
     if (rst) begin
       discard_end   <= 1'b1;
       discard_instr <= 1'b0;
     end else if (drop) begin
-      discard_end   <= ~(accept & fill_end);
+      discard_end   <= 1'b1;
       discard_instr <= 1'b0;
-    end else if (accept) begin
-      if (!cfg_enable) begin
-        discard_end   <= ~fill_end;
+    end else if (beat_take) begin
+      if (!beat_enable) begin
+        discard_end   <= ~beat_end;
         discard_instr <= 1'b0;
       end else if (discard_end) begin
-        discard_end   <= ~fill_end;
+        discard_end   <= ~beat_end;
       end else if (discard_instr) begin
-        discard_instr <= ~(fill_end | last_end);
+        discard_instr <= ~(beat_end | last_end);
       end else begin
-        discard_instr <= tail_open & ~fill_end;
+        discard_instr <= tail_open & ~beat_end;
       end
     end
   end
@@ -407,11 +449,10 @@ module uoc_insert_buffer (
   // Line data
   // --------------------------------------------------------------------------
 
-  // The fill inputs are written in every cycle, before the line decision is
-  // known, into the slots past the open line's count and into the lowest
-  // free entry. Those slots hold no data, so a write that is not taken does
-  // no harm, and the write enables come from flops instead of the late fill
-  // inputs.
+  // The beat is written in every cycle, before the line decision is known,
+  // into the slots past the open line's count and into the lowest free
+  // entry. Those slots hold no data, so a write that is not taken does no
+  // harm, and the write enables come from flops instead of the beat decode.
   logic [3:0][63:0]           rotated_uop;
   logic [3:0][5:0]            rotated_offset;
   logic [3:0]                 rotated_eoi;
@@ -423,9 +464,9 @@ module uoc_insert_buffer (
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       lane[m]           = 2'(m) - open_count[1:0];
-      rotated_uop[m]    = fill_uop[64 * lane[m] +: 64];
-      rotated_offset[m] = fill_offset[6 * lane[m] +: 6];
-      rotated_eoi[m]    = fill_eoi[lane[m]];
+      rotated_uop[m]    = beat_uop[64 * lane[m] +: 64];
+      rotated_offset[m] = beat_offset[6 * lane[m] +: 6];
+      rotated_eoi[m]    = beat_eoi[lane[m]];
     end
     for (int e = 0; e < 3; e++) begin
       open_target[e] = open_valid & (open_entry == 2'(e));
@@ -441,9 +482,9 @@ module uoc_insert_buffer (
     for (int e = 0; e < 3; e++) begin
       for (int j = 0; j < 8; j++) begin
         if (slot_write[e][j]) begin
-          uop[e][j]    <= open_target[e] ? rotated_uop[j % 4] : fill_uop[64 * (j % 4) +: 64];
-          offset[e][j] <= open_target[e] ? rotated_offset[j % 4] : fill_offset[6 * (j % 4) +: 6];
-          eoi[e][j]    <= open_target[e] ? rotated_eoi[j % 4] : fill_eoi[j % 4];
+          uop[e][j]    <= open_target[e] ? rotated_uop[j % 4] : beat_uop[64 * (j % 4) +: 64];
+          offset[e][j] <= open_target[e] ? rotated_offset[j % 4] : beat_offset[6 * (j % 4) +: 6];
+          eoi[e][j]    <= open_target[e] ? rotated_eoi[j % 4] : beat_eoi[j % 4];
         end
       end
     end
@@ -452,7 +493,7 @@ module uoc_insert_buffer (
   always_ff @(posedge clk) begin
     for (int e = 0; e < 3; e++) begin
       if (new_target[e]) begin
-        key[e] <= fill_addr;
+        key[e] <= beat_addr;
       end
       if (start && new_entry == 2'(e)) begin
         count[e] <= 4'(committed);
@@ -492,6 +533,25 @@ module uoc_insert_buffer (
   end
 
   // --------------------------------------------------------------------------
+  // Set of the next head line
+  // --------------------------------------------------------------------------
+
+  // The set state read of F1 is selected by registered copies of the head
+  // line's set, loaded from the queue and keys as they are after this edge.
+  logic [2:0][5:0]            set_next;
+
+  always_comb begin
+    for (int e = 0; e < 3; e++) begin
+      set_next[e] = new_target[e] ? beat_addr[11:6] : key[e][11:6];
+    end
+    case (queue_next[0])
+      2'd0:    head_set_next = set_next[0];
+      2'd1:    head_set_next = set_next[1];
+      default: head_set_next = set_next[2];
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
   // Lines in flight
   // --------------------------------------------------------------------------
 
@@ -526,6 +586,11 @@ module uoc_insert_buffer (
     @(posedge clk) disable iff (rst) start |-> |free;
   endproperty
   assert property (no_overflow);
+
+  property beat_register_free;
+    @(posedge clk) disable iff (rst) accept |-> beat_load;
+  endproperty
+  assert property (beat_register_free);
 
   property no_open_line_while_discarding;
     @(posedge clk) disable iff (rst) (discard_end || discard_instr) |-> !open_valid;

@@ -6,7 +6,6 @@ module uoc_lookup_port (
   input  logic              clk,
   input  logic              rst,
   input  logic              rst_hold,
-  input  logic              cfg_enable,
 
   // lookup port
   input  logic              lookup_valid,
@@ -14,8 +13,8 @@ module uoc_lookup_port (
   input  logic [63:0]       lookup_addr,
   input  logic              ready_next,
 
-  // region table
-  input  logic [15:0]       entry_valid,
+  // region table, valid entries gated with ENABLE
+  input  logic [15:0]       entry_live,
   input  logic [15:0][34:0] entry_region,
 
   // request registers, one set per row
@@ -50,7 +49,7 @@ module uoc_lookup_port (
   always_comb begin
     region_index = 4'd0;
     for (int i = 0; i < 16; i++) begin
-      match[i] = entry_valid[i] & (entry_region[i] == lookup_addr[63:29]);
+      match[i] = entry_live[i] & (entry_region[i] == lookup_addr[63:29]);
       if (match[i]) begin
         region_index = region_index | 4'(i);
       end
@@ -79,7 +78,7 @@ module uoc_lookup_port (
       req_set[row]       <= lookup_addr[11:6];
       req_offset[row]    <= lookup_addr[5:0];
       req_tag[row]       <= {region_index, lookup_addr[28:12]};
-      req_tag_valid[row] <= cfg_enable & (|match);
+      req_tag_valid[row] <= |match;
     end
   end
 

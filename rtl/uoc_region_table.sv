@@ -6,6 +6,7 @@ module uoc_region_table (
   input  logic             clk,
   input  logic             rst,
   input  logic             clear,
+  input  logic             cfg_enable,
 
   // region of the head line
   input  logic [34:0]      fill_region,
@@ -15,7 +16,7 @@ module uoc_region_table (
   input  logic             allocate,
 
   // table for the lookup compare
-  output logic [15:0]      entry_valid,
+  output logic [15:0]      entry_live,
   output logic [15:0][34:0] entry_region
 );
 
@@ -23,6 +24,7 @@ module uoc_region_table (
   // Compare and free entry
   // --------------------------------------------------------------------------
 
+  logic [15:0] entry_valid;
   logic [15:0] match;
   logic [3:0]  match_index;
   logic [3:0]  free_index;
@@ -54,14 +56,25 @@ module uoc_region_table (
   // Storage
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  logic [15:0] valid_next;
+
+  always_comb begin
     for (int i = 0; i < 16; i++) begin
       if (rst || clear) begin
-        entry_valid[i] <= 1'b0;
+        valid_next[i] = 1'b0;
       end else if (allocate && free_index == 4'(i)) begin
-        entry_valid[i] <= 1'b1;
+        valid_next[i] = 1'b1;
+      end else begin
+        valid_next[i] = entry_valid[i];
       end
     end
+  end
+
+  // The lookup compare takes ENABLE from this copy, one cycle after the
+  // synchronizer, which keeps a gate off the input path.
+  always_ff @(posedge clk) begin
+    entry_valid <= valid_next;
+    entry_live  <= valid_next & {16{cfg_enable}};
   end
 
   always_ff @(posedge clk) begin

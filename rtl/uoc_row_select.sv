@@ -34,9 +34,9 @@ module uoc_row_select #(
   output logic [5:0]         hit_set,
   output logic [2:0]         hit_way,
 
-  // events
-  output logic               response,
-  output logic               response_hit
+  // registered response events for the counters
+  output logic               hit_event,
+  output logic               miss_event
 );
 
   localparam int NORTH = (WAYS + 1) / 2;
@@ -92,11 +92,26 @@ module uoc_row_select #(
   end
 
   // Reset assertion forces the response off at once, ahead of the logic reset.
-  assign uop_valid    = valid_q & ~rst_hold;
-  assign uop_hit      = hit_q & ~rst_hold;
-  assign uop_mask     = mask_q & {8{~rst_hold}};
-  assign response     = valid_q;
-  assign response_hit = hit_q;
+  assign uop_valid = valid_q & ~rst_hold;
+  assign uop_hit   = hit_q & ~rst_hold;
+  assign uop_mask  = mask_q & {8{~rst_hold}};
+
+  // --------------------------------------------------------------------------
+  // Response events, E5+1
+  // --------------------------------------------------------------------------
+
+  // The counters sit in the west column, far from the output register. The
+  // output register drives only the port and these two flops, which are free
+  // to be placed between the columns.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hit_event  <= 1'b0;
+      miss_event <= 1'b0;
+    end else begin
+      hit_event  <= valid_q & hit_q;
+      miss_event <= valid_q & ~hit_q;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Winner for the pseudo-LRU, E5

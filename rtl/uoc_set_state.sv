@@ -9,8 +9,8 @@ module uoc_set_state #(
   input  logic                 rst,
   input  logic                 clear,
 
-  // read port, F1
-  input  logic [5:0]           read_set,
+  // read port, F1, selected by the set of the coming head line
+  input  logic [5:0]           read_set_next,
   output logic [WAYS-1:0][3:0] read_used,
   output logic [WAYS-1:0]      read_valid0,
   output logic [WAYS-1:0]      read_valid1,
@@ -56,10 +56,23 @@ module uoc_set_state #(
   logic [63:0][WAYS-1:0]      valid1;
   logic [63:0][6:0]           lru;
 
-  assign read_used   = used[read_set];
-  assign read_valid0 = valid0[read_set];
-  assign read_valid1 = valid1[read_set];
-  assign read_lru    = lru[read_set];
+  // One copy of the read select for each way and one for the pseudo-LRU
+  // bits, each driving 64 rows.
+  logic [WAYS:0][5:0] read_set;
+
+  always_ff @(posedge clk) begin
+    read_set <= {(WAYS + 1){read_set_next}};
+  end
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      read_used[w]   = used[read_set[w]][w];
+      read_valid0[w] = valid0[read_set[w]][w];
+      read_valid1[w] = valid1[read_set[w]][w];
+    end
+  end
+
+  assign read_lru = lru[read_set[WAYS]];
 
   // --------------------------------------------------------------------------
   // Updates
