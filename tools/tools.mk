@@ -32,5 +32,5 @@ SIM_FLAGS     := --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 # ----------------------------------------------------------------------------
 
 EQUIV         := eqcheck
-EQUIV_THREADS := 8
+EQUIV_THREADS := 4
 EQUIV_FLAGS   := --threads $(EQUIV_THREADS)
