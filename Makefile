@@ -6,6 +6,7 @@
 
 include tools/tools.mk
 include tools/synth.mk
+include tools/equiv.mk
 include flow/uoc_way.mk
 include flow/miyako_uoc.mk
 
