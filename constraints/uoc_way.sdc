@@ -65,8 +65,14 @@ set_input_delay {*}$outside -min 0 $chain_inputs
 
 # The buses pass through on buffers alone, and the bound holds at every
 # position in the row. It counts from the input delay, so it is the arrival
-# at the farthest partition plus one partition's feed-through.
-set_max_delay -ignore_clock_latency [expr {$chain_arrival + $chain_feed_through}] \
+# at the farthest partition plus one partition's feed-through. Once the tree
+# is built the input delay also carries the reference register's clock
+# arrival, which -ignore_clock_latency does not remove, so the bound adds it.
+# A session with several corners takes the first corner's arrival.
+if {[catch {mean_clock_arrival core_clk} reference_arrival]} {
+  set reference_arrival [mean_clock_arrival core_clk [lindex $::env(CORNER) 0]]
+}
+set_max_delay -ignore_clock_latency [expr {$chain_arrival + $chain_feed_through + $reference_arrival}] \
   -from $chain_inputs -to $chain_outputs
 
 # ----------------------------------------------------------------------------
