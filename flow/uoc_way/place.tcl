@@ -1,0 +1,83 @@
+# ==========================================================================
+# place.tcl : uoc_way electrical repair and legal placement
+# ==========================================================================
+
+set build build/uoc_way
+set_thread_count $::env(THREADS)
+
+source flow/common/liberty.tcl
+read_db $build/7_scan_stitch.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+source flow/uoc_way/repair_cells.tcl
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+# Port buffers
+# Every switching port gets a buffer of its own next to its pin. buffer_ports
+# skips inputs under case analysis, so scan_en, held at 0 in the functional
+# SDC, gets its buffer by hand. clk gets the root of the clock tree.
+buffer_ports -inputs -outputs
+set scan_enable [get_nets -of_objects [get_ports scan_en]]
+insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $scan_enable \
+  -buffer_name scan_en_port -net_name scan_en_tree
+
+# Select chain input buffers beside the SRAMs
+# The legalizer would move the buffer of a pin in front of an SRAM to the
+# nearest free row, below the SRAM and up to 20 um off the pin's line, and
+# the select chain then misses its 150 ps feed-through bound by the detour.
+# Each such buffer is put on its pin's line just past the SRAM, so that the
+# wire crosses the SRAM straight on the pin's layer. The request and fill
+# bus buffers stay where the legalizer puts them, to keep the SRAM pins clear.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams [$inst getBBox]
+  }
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![string match sel_*_in* [$bterm getName]]} {
+    continue
+  }
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    continue
+  }
+  set pin   [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  foreach box $srams {
+    if {$pin_y < [$box yMin] || $pin_y > [$box yMax]} {
+      continue
+    }
+    if {$pin_x > [$box xMin]} {
+      continue
+    }
+    set x [$box xMax]
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr moved
+    break
+  }
+}
+puts "place: $moved select chain input buffers put beside the SRAMs on their pins' lines"
+
+# Slew, load and fanout. -case_ports gives scan_en its buffer tree.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+report_design_area
+write_db  $build/8_place.odb
+write_def $build/8_place.def
