@@ -34,3 +34,15 @@ SIM_FLAGS     := --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 EQUIV         := eqcheck
 EQUIV_THREADS := 4
 EQUIV_FLAGS   := --threads $(EQUIV_THREADS)
+
+# ----------------------------------------------------------------------------
+# Presence
+# ----------------------------------------------------------------------------
+
+.PHONY: check-tools
+
+check-tools:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "synthesis: $(SYNTH_VERSION)"
