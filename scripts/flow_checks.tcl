@@ -1,0 +1,118 @@
+# ==========================================================================
+# flow_checks.tcl : figures of a stage's database for the flow gate
+# ==========================================================================
+
+# Prints one "CHECK name value" line for each figure. scripts/flow_gate.py
+# reads them, with the SDC warnings and check_setup lines of the same log.
+#   ODB=... SDC=... STAGE=placed|routed [DRC_REPORT=...] [VIEWS=...]
+
+source flow/common/liberty.tcl
+if {[info exists ::env(VIEWS)]} {
+  foreach view $::env(VIEWS) {
+    read_liberty $view
+  }
+}
+read_db $::env(ODB)
+
+set stage $::env(STAGE)
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------------------
+
+if {$stage eq "routed"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+puts "CHECK sdc_read 1"
+check_setup -verbose
+puts "CHECK check_setup_done 1"
+
+# --------------------------------------------------------------------------
+# Placement, macros and supplies
+# --------------------------------------------------------------------------
+
+set illegal 0
+if {[catch {check_placement -verbose} message]} {
+  puts "check_placement: $message"
+  set illegal 1
+}
+puts "CHECK illegal_placement $illegal"
+
+set outside_macros 0
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED" ||
+      [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+      [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    incr outside_macros
+  }
+}
+puts "CHECK illegal_macros $outside_macros"
+
+set unconnected_supply 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected_supply
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  if {[catch {check_power_grid -net $net_name} message]} {
+    puts "check_power_grid $net_name: $message"
+    incr unconnected_supply
+  }
+}
+puts "CHECK unconnected_supply $unconnected_supply"
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+if {$stage eq "routed"} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  puts "CHECK unrouted_nets $unrouted"
+
+  set violations 0
+  set report [open $::env(DRC_REPORT)]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $report
+  puts "CHECK router_drc $violations"
+
+  set platform_dir $::env(PLATFORM_DIR)
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
+
+# --------------------------------------------------------------------------
+# Slack
+# --------------------------------------------------------------------------
+
+if {$stage ne "routed"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+puts "CHECK setup_wns_ps [format %.1f [expr {min(0.0, [sta::worst_slack -max])}]]"
+puts "CHECK hold_wns_ps [format %.1f [expr {min(0.0, [sta::worst_slack -min])}]]"
+puts "CHECK done 1"
