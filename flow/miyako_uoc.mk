@@ -7,6 +7,7 @@ MIYAKO_UOC_FLOW    := flow/miyako_uoc
 MIYAKO_UOC_NETLIST ?= $(MIYAKO_UOC_BUILD)/synth.v
 MIYAKO_UOC_SDC     ?= constraints/miyako_uoc_func.sdc
 MIYAKO_UOC_THREADS := 4
+OPENROAD           ?= openroad
 MIYAKO_UOC_IMAGE   := doc/images/miyako_uoc_placed.png
 UOC_WAY_VIEWS      ?= build/uoc_way/views
 ASAP7_PLATFORM     ?= $(FLOW_HOME)/platforms/asap7
@@ -58,8 +59,28 @@ $(eval $(call miyako_uoc_stage,7_repair,$(MIYAKO_UOC_FLOW)/repair.tcl,\
 $(eval $(call miyako_uoc_stage,8_detail_place,$(MIYAKO_UOC_FLOW)/detail_place.tcl,\
   $(MIYAKO_UOC_BUILD)/7_repair.odb $(MIYAKO_UOC_TIMED),$(MIYAKO_UOC_BUILD)/7_repair.odb))
 
+$(eval $(call miyako_uoc_stage,9_global_route,$(MIYAKO_UOC_FLOW)/global_route.tcl,\
+  $(MIYAKO_UOC_BUILD)/8_detail_place.odb $(MIYAKO_UOC_TIMED),$(MIYAKO_UOC_BUILD)/8_detail_place.odb))
+
 $(MIYAKO_UOC_BUILD)/bumps.toml: $(MIYAKO_UOC_BUILD)/3_power.odb
 $(MIYAKO_UOC_BUILD)/8_detail_place.def: $(MIYAKO_UOC_BUILD)/8_detail_place.odb
+$(MIYAKO_UOC_BUILD)/8_detail_place.v:   $(MIYAKO_UOC_BUILD)/8_detail_place.odb
+
+# --------------------------------------------------------------------------
+# Insertion delay on a trial tree
+# --------------------------------------------------------------------------
+
+# Capture mode puts the APB branch on clk. The check reads the partition's
+# view and its routed report, and fails over the cap.
+INSERTION_CAP_PS   ?= 650
+MIYAKO_UOC_CTS_SDC ?= constraints/miyako_uoc_capture.sdc
+UOC_WAY_CTS_REPORT ?= build/uoc_way/reports/final_timing_func_SS.rpt
+
+$(MIYAKO_UOC_BUILD)/reports/insertion.rpt: $(MIYAKO_UOC_BUILD)/8_detail_place.odb $(MIYAKO_UOC_FLOW)/insertion.tcl \
+  $(MIYAKO_UOC_TIMED) $(MIYAKO_UOC_CTS_SDC) $(UOC_WAY_CTS_REPORT) miyako-uoc-always
+	$(miyako_uoc_env) SDC=$(MIYAKO_UOC_CTS_SDC) IN_DB=$< UOC_WAY_REPORT=$(UOC_WAY_CTS_REPORT) \
+	  INSERTION_CAP_PS=$(INSERTION_CAP_PS) $(miyako_uoc_pnr) -log $(MIYAKO_UOC_BUILD)/logs/10_insertion.log \
+	  $(MIYAKO_UOC_FLOW)/insertion.tcl
 
 # --------------------------------------------------------------------------
 # Reports and picture
@@ -67,25 +88,32 @@ $(MIYAKO_UOC_BUILD)/8_detail_place.def: $(MIYAKO_UOC_BUILD)/8_detail_place.odb
 
 $(eval $(call miyako_uoc_stage,reports/placed,$(MIYAKO_UOC_FLOW)/report.tcl,\
   $(MIYAKO_UOC_BUILD)/8_detail_place.odb $(MIYAKO_UOC_TIMED) flow/common/report.tcl,\
-  $(MIYAKO_UOC_BUILD)/8_detail_place.odb,reports/placed_congestion.rpt))
+  $(MIYAKO_UOC_BUILD)/8_detail_place.odb,reports/placed_timing.rpt))
 $(eval $(call miyako_uoc_stage,reports/floorplan,$(MIYAKO_UOC_FLOW)/check_floorplan.tcl,\
   $(MIYAKO_UOC_BUILD)/8_detail_place.odb $(MIYAKO_UOC_SETUP),\
   $(MIYAKO_UOC_BUILD)/8_detail_place.odb,reports/floorplan_check.rpt))
 
-$(MIYAKO_UOC_IMAGE): $(MIYAKO_UOC_BUILD)/8_detail_place.def $(MIYAKO_UOC_FLOW)/picture.tcl $(MIYAKO_UOC_WAY_LEF)
+# The picture is drawn in RGB and stored in grey, a third of the size; the
+# documents take at most 300 KB.
+$(MIYAKO_UOC_IMAGE): $(MIYAKO_UOC_BUILD)/8_detail_place.def $(MIYAKO_UOC_FLOW)/picture.tcl \
+  $(MIYAKO_UOC_FLOW)/gray_png.py $(MIYAKO_UOC_WAY_LEF)
 	@mkdir -p $(@D)
-	PLATFORM_DIR=$(ASAP7_PLATFORM) UOC_WAY_LEF=$(MIYAKO_UOC_WAY_LEF) DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_splash -exit -threads $(MIYAKO_UOC_THREADS) $(MIYAKO_UOC_FLOW)/picture.tcl
+	PLATFORM_DIR=$(ASAP7_PLATFORM) UOC_WAY_LEF=$(MIYAKO_UOC_WAY_LEF) DEF=$< IMAGE=$(MIYAKO_UOC_BUILD)/reports/placed_rgb.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit -threads $(MIYAKO_UOC_THREADS) $(MIYAKO_UOC_FLOW)/picture.tcl
+	python3 $(MIYAKO_UOC_FLOW)/gray_png.py $(MIYAKO_UOC_BUILD)/reports/placed_rgb.png $@
+	@size=$$(stat -c %s $@); if [ $$size -gt 307200 ]; then rm $@; echo "$@: $$size bytes, over 300 KB"; exit 1; fi
 
 # --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
 
-.PHONY: miyako-uoc-always floorplan-top place-top report-top check-floorplan-top image-top
+.PHONY: miyako-uoc-always floorplan-top place-top report-top route-top insertion-top check-floorplan-top image-top
 miyako-uoc-always:
 
 floorplan-top:       $(MIYAKO_UOC_BUILD)/3_power.odb
-place-top:           $(MIYAKO_UOC_BUILD)/8_detail_place.odb $(MIYAKO_UOC_BUILD)/reports/placed_congestion.rpt
-report-top:          $(MIYAKO_UOC_BUILD)/reports/placed_congestion.rpt
+place-top:           $(MIYAKO_UOC_BUILD)/8_detail_place.odb $(MIYAKO_UOC_BUILD)/reports/placed_timing.rpt
+report-top:          $(MIYAKO_UOC_BUILD)/reports/placed_timing.rpt
+route-top:           $(MIYAKO_UOC_BUILD)/9_global_route.odb
+insertion-top:       $(MIYAKO_UOC_BUILD)/reports/insertion.rpt
 check-floorplan-top: $(MIYAKO_UOC_BUILD)/reports/floorplan_check.rpt
 image-top:           $(MIYAKO_UOC_IMAGE)

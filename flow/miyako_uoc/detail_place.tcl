@@ -49,6 +49,29 @@ while {$changed} {
 puts "Row select fence: $adopted buffers added"
 
 # --------------------------------------------------------------------------
+# Repeaters in the channels
+# --------------------------------------------------------------------------
+
+# Buffers and inverters that repair left in a channel or in the open part
+# of the strip join the repeater region. Logic cells there belong to no
+# region, so the legalizer moves them out.
+set repeaters [$block findRegion repeaters]
+set boxes [$repeaters getBoundaries]
+set joined 0
+foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { continue }
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            $repeaters addInst $inst
+            incr joined
+            break
+        }
+    }
+}
+puts "Repeater region: $joined buffers and inverters added"
+
+# --------------------------------------------------------------------------
 # Legalization
 # --------------------------------------------------------------------------
 
@@ -61,5 +84,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
-write_db  $out_dir/8_detail_place.odb
-write_def $out_dir/8_detail_place.def
+# Taps have no function and no timing view, so the netlist leaves them out.
+write_db      $out_dir/8_detail_place.odb
+write_def     $out_dir/8_detail_place.def
+write_verilog -remove_cells $tap_master $out_dir/8_detail_place.v

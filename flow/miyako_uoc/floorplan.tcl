@@ -25,6 +25,8 @@ set east_column   16.0
 set channel       12.0
 set middle        12.0
 set core_margin_y 0.54
+set south_strip   21.6
+set strip_logic   150.0
 
 set ways {}
 foreach inst [$block getInsts] {
@@ -83,7 +85,10 @@ for {set column 0} {$column < $north_count} {incr column} {
 }
 set die_width [expr {[lindex $column_x end] + [dbu $way_width] + [dbu $east_column]}]
 
-set south_y [dbu $core_margin_y]
+# A strip of rows runs under the south row. The west column alone would hold
+# the top's cells at over 90% beside 110 um partitions, so the west end of
+# the strip takes the rest, at the column's south end.
+set south_y [dbu [expr {$core_margin_y + $south_strip}]]
 set north_y [expr {$south_y + [snap_down [expr {[dbu $way_height] + [dbu $middle]}] $y_grid]}]
 set die_height [expr {$north_y + [dbu $way_height] + [dbu $core_margin_y]}]
 
@@ -115,19 +120,28 @@ puts [format "Die %.3f x %.3f um (%.2f:1)" [um $die_width] [um $die_height] [exp
 # Channels
 # --------------------------------------------------------------------------
 
-# Soft blockages keep the placer's logic out of the channels but let
-# repeaters, clock buffers and taps be legalized into them.
+# The channels and the strip east of its first 150 um take repeaters only.
+# Hard blockages keep the global placer's cells out; repair softens them
+# before it buffers. The legalizer then goes by an exclusive region that
+# the repeaters join and no logic does.
+set repeaters [odb::dbRegion_create $block repeaters]
+$repeaters setRegionType EXCLUSIVE
+proc repeater_box {left bottom right top} {
+    odb::dbBox_create $::repeaters $left $bottom $right $top
+    create_blockage -region [list [um $left] [um $bottom] [um $right] [um $top]]
+}
 set row_top [expr {$north_y + [dbu $way_height]}]
 for {set column 0} {$column < $north_count - 1} {incr column} {
     set left  [expr {[lindex $column_x $column] + [dbu $way_width]}]
     set right [lindex $column_x [expr {$column + 1}]]
     foreach {bottom top} [list $south_y [expr {$south_y + [dbu $way_height]}] $north_y $row_top] {
-        create_blockage -region [list [um $left] [um $bottom] [um $right] [um $top]] -soft
+        repeater_box $left $bottom $right $top
     }
 }
 set middle_left  [lindex $column_x 0]
 set middle_right [expr {[lindex $column_x end] + [dbu $way_width]}]
-create_blockage -region [list [um $middle_left] [um [expr {$south_y + [dbu $way_height]}]] [um $middle_right] [um $north_y]] -soft
+repeater_box $middle_left [expr {$south_y + [dbu $way_height]}] $middle_right $north_y
+repeater_box [snap_down [dbu $strip_logic] $x_grid] [dbu $core_margin_y] $middle_right $south_y
 
 # --------------------------------------------------------------------------
 # Taps

@@ -13,6 +13,7 @@ source [file dirname [info script]]/rc.tcl
 # --------------------------------------------------------------------------
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # The row select and the micro-op output register are the fan-in of the
 # uop_ ports back to registers, partitions and ports. A fence holds them in
@@ -49,15 +50,21 @@ while {[llength $queue]} {
     }
 }
 
-# The fence spans the east column's rows, east of the last partition's halo.
+# The fence spans the east column's rows but its first 3 um, which join the
+# repeater region. Every select bit crosses the middle once along the
+# column, from the partitions' pins on its west side; with cells there too,
+# global route overflowed on that side at mid-height.
 set east_edge 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "uoc_way"} { set east_edge [expr {max($east_edge, [[$inst getBBox] xMax])}] }
 }
 set core [$block getCoreArea]
+set fence_west [expr {$east_edge + round(3.024 * $dbu)}]
 set region [odb::dbRegion_create $block row_select]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {$east_edge + round([$block getDbUnitsPerMicron] * 0.432)}] [$core yMin] [$core xMax] [$core yMax]
+odb::dbBox_create $region $fence_west [$core yMin] [$core xMax] [$core yMax]
+odb::dbBox_create [$block findRegion repeaters] $east_edge [$core yMin] $fence_west [$core yMax]
+create_blockage -region [lmap value [list $east_edge [$core yMin] $fence_west [$core yMax]] {expr {double($value) / $dbu}}]
 dict for {name inst} $row_select { $region addInst $inst }
 puts "Row select fence: [dict size $row_select] cells in the east column"
 
@@ -69,11 +76,52 @@ puts "Row select fence: [dict size $row_select] cells in the east column"
 # column instead of packing where the two rows' select chains meet.
 set_placement_padding -instances [dict values $row_select] -left 2 -right 2
 
-# The west column holds nearly all the logic at about 60%; the placer's
-# density is set above that so it does not spread logic to the east column.
+# The west column and the west end of the strip hold nearly all the logic
+# at about 60%. The placer's density is set above that to keep it packed;
+# at 0.66 global route overflowed less, but the fill loop lost 50 ps.
 # The placer adds no buffers of its own: they would join no fence and be
 # left far from the row select, and repair buffers the long nets after it.
 global_placement -timing_driven -density 0.72 -keep_resize_below_overflow 0
+
+# --------------------------------------------------------------------------
+# Cells left over partitions and channels
+# --------------------------------------------------------------------------
+
+# The placer leaves a few hundred cells over the partitions and channels,
+# pulled there by the partitions' control pins. The legalizer would take the
+# nearest free site, which for the middle channel lies in the strip 100 um
+# from the logic that they drive. They are moved west at their own height
+# instead, into the column or the open part of the strip, and legalized
+# there before repair buffers their nets.
+set column_east [expr {1 << 30}]
+set strip_top   [expr {1 << 30}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "uoc_way"} { continue }
+    set column_east [expr {min($column_east, [[$inst getBBox] xMin])}]
+    set strip_top   [expr {min($strip_top, [[$inst getBBox] yMin])}]
+}
+set strip_east [$core xMax]
+foreach box [[$block findRegion repeaters] getBoundaries] {
+    if {[$box yMax] <= $strip_top} { set strip_east [expr {min($strip_east, [$box xMin])}] }
+}
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL" || [$inst isFixed]} { continue }
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {[$box yMax] > $strip_top && [$box xMax] > $column_east} {
+        set x [expr {$column_east - [$box dx]}]
+    } elseif {[$box yMax] <= $strip_top && [$box xMax] > $strip_east} {
+        set x [expr {$strip_east - [$box dx]}]
+    } else {
+        continue
+    }
+    $inst setLocation $x $y
+    incr moved
+}
+puts "Cells moved west off partitions and channels: $moved"
+
+detailed_placement
 
 estimate_parasitics -placement
 report_worst_slack -max

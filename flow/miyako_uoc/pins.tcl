@@ -46,16 +46,52 @@ place_pin -pin_name clk   -layer M5 -location [list [expr {$centre_x - 0.96}] 0]
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre_x + 0.96}] 0] -force_to_die_boundary
 
 # --------------------------------------------------------------------------
+# Micro-op pins
+# --------------------------------------------------------------------------
+
+# Every micro-op bit stands at the height of the select pin that feeds it
+# on one of the two east-most partitions, the north one for even bits and
+# the south one for odd bits. Its row select then sits level with its pin,
+# and only the other row's wire runs along the east column. Left to
+# place_pins, the row select gathered at mid-height, and its outputs ran up
+# and down the column through the crowded middle.
+set north_east ""
+set south_east ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "uoc_way"} { continue }
+    set box [$inst getBBox]
+    if {[$box yMin] > [[$block getCoreArea] yMin] + ([[$block getCoreArea] dy] / 2)} {
+        if {$north_east eq "" || [$box xMax] > [[$north_east getBBox] xMax]} { set north_east $inst }
+    } else {
+        if {$south_east eq "" || [$box xMax] > [[$south_east getBBox] xMax]} { set south_east $inst }
+    }
+}
+set die_east [expr {double([[$block getDieArea] xMax]) / $dbu}]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^uop_([a-z]+)(\[(\d+)\])?$} $name -> field index bit]} { continue }
+    if {$field in {hit valid}} {
+        set partner sel_hit_out
+        set bit [expr {$field eq "valid"}]
+    } else {
+        set partner "sel_${field}_out$index"
+    }
+    set iterm [[expr {$bit % 2 ? $south_east : $north_east}] findITerm $partner]
+    set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    set box [$iterm getBBox]
+    place_pin -pin_name $name -layer $layer -force_to_die_boundary \
+        -location [list $die_east [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# --------------------------------------------------------------------------
 # Interfaces by edge
 # --------------------------------------------------------------------------
 
 set lookup_fill [ports {lookup_* fill_*}]
-set micro_ops   [ports {uop_*}]
 set apb_tap     [ports {pclk presetn apb_* tck trst_n tms tdi tdo}]
 set test        [ports {scan_in* scan_out* scan_en test_mode}]
 
 set_io_pin_constraint -pin_names $lookup_fill -region left:*
-set_io_pin_constraint -pin_names $micro_ops   -region right:*
 set_io_pin_constraint -pin_names $apb_tap     -region bottom:0-$west_edge
 set_io_pin_constraint -pin_names $test        -region bottom:$west_edge-$east_edge
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks \

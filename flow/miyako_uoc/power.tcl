@@ -25,11 +25,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2 in the columns and channels, M7 straps over the whole
 # die (they cross the partitions' M6 supply pins), and an M8 and M9 mesh
-# that carries the bump current.
+# that carries the bump current. The M7 offset keeps a strap off the west
+# column's east edge, where the buses turn into the partitions and global
+# route ran short of vertical tracks.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.0  -snap_to_grid -extend_to_boundary
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 7.4  -snap_to_grid -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width 1.6   -pitch 6.4  -offset 1.0  -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.6   -pitch 6.4  -offset 1.0  -extend_to_boundary
 

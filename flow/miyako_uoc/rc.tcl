@@ -9,4 +9,4 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal M2-M7 -clock M4-M7

@@ -8,6 +8,9 @@ read_db $::env(IN_DB)
 read_sdc $::env(SDC)
 source [file dirname [info script]]/rc.tcl
 
+# Repeaters may now go into the channels and the open strip.
+foreach blockage [[ord::get_db_block] getBlockages] { $blockage setSoft }
+
 estimate_parasitics -placement
 repair_design
 

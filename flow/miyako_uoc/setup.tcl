@@ -10,5 +10,3 @@ read_liberty $::env(UOC_WAY_LIB)
 
 set site_name     asap7sc7p5t
 set tap_master    TAPCELL_ASAP7_75t_R
-set signal_layers M2-M7
-set clock_layers  M4-M7
