@@ -24,17 +24,10 @@ EQUIV_WAY_NETLIST ?= build/uoc_way/final.v
 EQUIV_WAY_STAGES  ?= build/uoc_way/stages
 EQUIV_WAY_RTL     ?= $(WAY_RTL)
 
-# The top flow ends at detailed placement and writes no netlist, so one is
-# written here from its database.
-EQUIV_TOP_DB      ?= build/miyako_uoc/8_detail_place.odb
-EQUIV_TOP_NETLIST ?= $(EQUIV_BUILD)/miyako_uoc_placed.v
+# The top's last netlist is the one its flow writes after detailed placement.
+EQUIV_TOP_NETLIST ?= build/miyako_uoc/8_detail_place.v
 EQUIV_TOP_STAGES  ?= build/miyako_uoc/stages
 EQUIV_TOP_RTL     ?= $(TOP_RTL)
-
-$(EQUIV_BUILD)/miyako_uoc_placed.v: $(EQUIV_TOP_DB) tools/equiv/write_netlist.tcl
-	@mkdir -p $(@D)
-	DB=$< NETLIST=$@ $(PNR) -no_splash -exit -threads 1 tools/equiv/write_netlist.tcl \
-	  > $(EQUIV_BUILD)/miyako_uoc_placed.log 2>&1 || { tail -20 $(EQUIV_BUILD)/miyako_uoc_placed.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Check
