@@ -326,8 +326,44 @@ if {$level eq "miyako_uoc"} {
 # Scan chains
 # --------------------------------------------------------------------------
 
-# Follows each chain from scan_in[i] through the SI pins of the scan flops
-# to the lockup latch and scan_out[i], counting the flops.
+# Next element of chain i on a net: scan_out[i], the SI pin of a scan flop
+# or the D pin of a lockup latch, found directly or behind repair buffers
+# and inverters. Returns END, {instance output_pin} or an empty list.
+proc chain_next {net index depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_out\[$index\]"} {
+      return END
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set cell [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match "SDFH*" $cell] && $pin eq "SI"} {
+      return [list [$iterm getInst] QN]
+    }
+    if {[string match "DLL*" $cell] && $pin eq "D"} {
+      return [list [$iterm getInst] Q]
+    }
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set cell [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $cell] && [[$iterm getMTerm] getName] eq "A"} {
+      set out [[[$iterm getInst] findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        set found [chain_next $out $index [expr {$depth - 1}]]
+        if {$found ne {}} {
+          return $found
+        }
+      }
+    }
+  }
+  return {}
+}
+
+# Follows chain i from scan_in[i] to scan_out[i], counting the scan flops
 proc chain_length {index} {
   set block [ord::get_db_block]
   set port [$block findBTerm "scan_in\[$index\]"]
@@ -338,41 +374,24 @@ proc chain_length {index} {
   set flops 0
   set seen [dict create]
   while {1} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match "SDFH*" [$master getName]] && $pin eq "SI"} {
-        set next [$iterm getInst]
-        break
-      }
-      if {[string match "DLL*" [$master getName]] && $pin eq "D"} {
-        set latch [$iterm getInst]
-        set out [[$latch findITerm Q] getNet]
-        foreach bterm [$out getBTerms] {
-          if {[$bterm getName] eq "scan_out\[$index\]"} {
-            return $flops
-          }
-        }
-        return -2
-      }
+    set found [chain_next $net $index 8]
+    if {$found eq "END"} {
+      return $flops
     }
-    if {$next eq "NULL"} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$index\]"} {
-          return -3
-        }
-      }
-      return -4
+    if {$found eq {}} {
+      return -2
     }
-    if {[dict exists $seen [$next getName]]} {
-      return -5
+    lassign $found inst out_pin
+    if {[dict exists $seen [$inst getName]]} {
+      return -3
     }
-    dict set seen [$next getName] 1
-    incr flops
-    set net [[$next findITerm QN] getNet]
+    dict set seen [$inst getName] 1
+    if {$out_pin eq "QN"} {
+      incr flops
+    }
+    set net [[$inst findITerm $out_pin] getNet]
     if {$net eq "NULL"} {
-      return -6
+      return -4
     }
   }
 }
@@ -414,25 +433,27 @@ foreach script [glob -nocomplain $flow_dir/*.tcl] {
 }
 result [expr {$settings > 0}] routing_settings "$settings set_routing_layers commands in $flow_dir"
 
+# Routed signal wires, read from the NETS section of the DEF
 set tech [ord::get_db_tech]
 set top_routing [[$tech findLayer $expected_top] getRoutingLevel]
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getGeometry] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_routing} {
-      incr high_wires
+set in_nets 0
+set def_channel [open $def_file]
+while {[gets $def_channel line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets} {
+    foreach {match layer_name} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(M\d+)} $line] {
+      if {[[$tech findLayer $layer_name] getRoutingLevel] > $top_routing} {
+        incr high_wires
+      }
     }
   }
 }
-result [expr {$high_wires == 0}] routed_layers "$high_wires signal wire shapes above $expected_top"
+close $def_channel
+result [expr {$high_wires == 0}] routed_layers "$high_wires signal wire segments above $expected_top"
 
 puts [format "%d passed, %d failed" $passes $failures]
 if {$failures > 0} {
