@@ -383,23 +383,32 @@ module uoc_compaction #(
   // Checks
   // --------------------------------------------------------------------------
 
+  // The checks wait for the first reset, because a random start state is
+  // not judged. Only the checks read this flag, so synthesis removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   property no_repeat_way;
-    @(posedge clk) disable iff (rst) !(place && last_place && pick_way == last_way);
+    @(posedge clk) disable iff (rst || !reset_seen) !(place && last_place && pick_way == last_way);
   endproperty
   assert property (no_repeat_way);
 
   property no_walk_under_line;
-    @(posedge clk) disable iff (rst) !(walk_beat && (f2_valid || last_place));
+    @(posedge clk) disable iff (rst || !reset_seen) !(walk_beat && (f2_valid || last_place));
   endproperty
   assert property (no_walk_under_line);
 
   property head_set_copy;
-    @(posedge clk) disable iff (rst) grant |-> head_set_q == head_set;
+    @(posedge clk) disable iff (rst || !reset_seen) grant |-> head_set_q == head_set;
   endproperty
   assert property (head_set_copy);
 
   property grant_into_free;
-    @(posedge clk) disable iff (rst) grant |-> free_next;
+    @(posedge clk) disable iff (rst || !reset_seen) grant |-> free_next;
   endproperty
   assert property (grant_into_free);
 

@@ -397,8 +397,17 @@ module uoc_core #(
     end
   end
 
+  // The checks wait for the first reset, because a random start state is
+  // not judged. Only the checks read this flag, so synthesis removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   property no_lookup_at_fill_edge;
-    @(posedge clk) disable iff (rst) lookup_accept |-> !(place || line_first_q || walk_active);
+    @(posedge clk) disable iff (rst || !reset_seen) lookup_accept |-> !(place || line_first_q || walk_active);
   endproperty
   assert property (no_lookup_at_fill_edge);
 

@@ -582,18 +582,27 @@ module uoc_insert_buffer (
   // Checks
   // --------------------------------------------------------------------------
 
+  // The checks wait for the first reset, because a random start state is
+  // not judged. Only the checks read this flag, so synthesis removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   property no_overflow;
-    @(posedge clk) disable iff (rst) start |-> |free;
+    @(posedge clk) disable iff (rst || !reset_seen) start |-> |free;
   endproperty
   assert property (no_overflow);
 
   property beat_register_free;
-    @(posedge clk) disable iff (rst) accept |-> beat_load;
+    @(posedge clk) disable iff (rst || !reset_seen) accept |-> beat_load;
   endproperty
   assert property (beat_register_free);
 
   property no_open_line_while_discarding;
-    @(posedge clk) disable iff (rst) (discard_end || discard_instr) |-> !open_valid;
+    @(posedge clk) disable iff (rst || !reset_seen) (discard_end || discard_instr) |-> !open_valid;
   endproperty
   assert property (no_open_line_while_discarding);
 
@@ -607,7 +616,7 @@ module uoc_insert_buffer (
   end
 
   property queue_matches_entries;
-    @(posedge clk) disable iff (rst) queue_count == queued_entries;
+    @(posedge clk) disable iff (rst || !reset_seen) queue_count == queued_entries;
   endproperty
   assert property (queue_matches_entries);
 

@@ -85,8 +85,17 @@ module uoc_region_table (
     end
   end
 
+  // The checks wait for the first reset, because a random start state is
+  // not judged. Only the checks read this flag, so synthesis removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   property allocate_new_region;
-    @(posedge clk) disable iff (rst) allocate |-> (!fill_found && free_any);
+    @(posedge clk) disable iff (rst || !reset_seen) allocate |-> (!fill_found && free_any);
   endproperty
   assert property (allocate_new_region);
 

@@ -215,7 +215,16 @@ module uoc_way (
   assign func_tag_ce    = read_ce || fill_tag_ce;
   assign func_tag_addr  = fill_tag_ce ? fill_tag_addr : read_addr;
 
-  assert property (@(posedge clk) disable iff (rst) !(read_ce && (fill_slot_ce || fill_tag_ce)))
+  // The checks wait for the first reset, because a random start state is
+  // not judged. Only the checks read this flag, so synthesis removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(read_ce && (fill_slot_ce || fill_tag_ce)))
     else $error("lookup read and fill access at one SRAM edge");
 
   // --------------------------------------------------------------------------

@@ -152,7 +152,16 @@ module uoc_way_bist (
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst) !(bist_start && (func_slot_ce || func_tag_ce)))
+  // The checks wait for the first reset, because a random start state is
+  // not judged. Only the checks read this flag, so synthesis removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(bist_start && (func_slot_ce || func_tag_ce)))
     else $error("SRAM traffic while BIST owns the macros");
 
 endmodule

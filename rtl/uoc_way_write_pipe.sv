@@ -207,17 +207,26 @@ module uoc_way_write_pipe (
   // Assertions
   // --------------------------------------------------------------------------
 
+  // The checks wait for the first reset, because a random start state is
+  // not judged. Only the checks read this flag, so synthesis removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   // A line write and a new read or tag clear would need the SRAMs at one edge.
-  assert property (@(posedge clk) disable iff (rst) !(line_valid && (line_read || tag_clear)))
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(line_valid && (line_read || tag_clear)))
     else $error("fill beat collides with a line write");
 
-  assert property (@(posedge clk) disable iff (rst) second_beat |-> line_valid)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) second_beat |-> line_valid)
     else $error("second beat without a first beat");
 
-  assert property (@(posedge clk) disable iff (rst) fill_en && wr_first && !wr_last && !wr_tag_only |=> fill_en && !wr_first && !wr_tag_only)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) fill_en && wr_first && !wr_last && !wr_tag_only |=> fill_en && !wr_first && !wr_tag_only)
     else $error("first beat of two not followed by its second beat");
 
-  assert property (@(posedge clk) disable iff (rst) fill_en && !wr_tag_only |-> {1'b0, wr_slot} + {1'b0, wr_count} <= 4'd8 && wr_count <= 3'd4)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) fill_en && !wr_tag_only |-> {1'b0, wr_slot} + {1'b0, wr_count} <= 4'd8 && wr_count <= 3'd4)
     else $error("fill beat runs past slot 7");
 
 endmodule
