@@ -64,15 +64,33 @@ set_input_delay {*}$outside -max $chain_arrival $chain_inputs
 set_input_delay {*}$outside -min 0 $chain_inputs
 
 # The buses pass through on buffers alone, and the bound holds at every
-# position in the row. It counts from the input delay, so it is the arrival
-# at the farthest partition plus one partition's feed-through. Once the tree
-# is built the input delay also carries the reference register's clock
-# arrival, which -ignore_clock_latency does not remove, so the bound adds it.
-# A session with several corners takes the first corner's arrival.
-if {[catch {mean_clock_arrival core_clk} reference_arrival]} {
-  set reference_arrival [mean_clock_arrival core_clk [lindex $::env(CORNER) 0]]
+# position in the row. The feed-through's 140 ps count from the arrival at
+# the partition's pins, which the input delay alone does not give: the timer
+# adds the reference register's late clock arrival, which
+# -ignore_clock_latency does not remove, and the driving cell's delay into
+# the pin, which the neighbour's own feed-through already holds. The bound
+# is therefore counted from the latest arrival at the cells behind each
+# chain input, and the earliest of these is taken, so that no input gets
+# more than its 140 ps. A tool that cannot time during the SDC falls back
+# to the input delay.
+set pin_arrival {}
+foreach port $chain_inputs {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[catch {expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}} arrival]} {
+      continue
+    }
+    if {$pin_arrival eq "" || $arrival < $pin_arrival} {
+      set pin_arrival $arrival
+    }
+  }
 }
-set_max_delay -ignore_clock_latency [expr {$chain_arrival + $chain_feed_through + $reference_arrival}] \
+if {$pin_arrival eq ""} {
+  set pin_arrival $chain_arrival
+}
+set_max_delay -ignore_clock_latency [expr {$pin_arrival + $chain_feed_through}] \
   -from $chain_inputs -to $chain_outputs
 
 # ----------------------------------------------------------------------------

@@ -20,6 +20,11 @@ set_wire_rc -clock -layer M5
 source flow/common/report.tcl
 
 estimate_parasitics -placement
+
+# The feed-through bound is taken from the arrivals at the chain inputs as
+# the SDC is read, so it is read again once the wires have parasitics.
+read_sdc $::env(SDC)
+estimate_parasitics -placement
 puts "\n==== Before repair\n"
 report_corner_slacks
 
@@ -27,8 +32,9 @@ report_corner_slacks
 # Setup, then hold
 # --------------------------------------------------------------------------
 
+repair_setup_in_steps -setup_margin 10
+
 # The SRAM inputs ask about 50 ps of hold, which the margin leaves on top of
-repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

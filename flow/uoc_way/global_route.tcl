@@ -25,12 +25,17 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # --------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+
+# The feed-through bound is taken from the arrivals at the chain inputs as
+# the SDC is read, so it is read again once the wires have parasitics.
+read_sdc $::env(SDC)
+estimate_parasitics -global_routing
 puts "\n==== Global routes, before repair\n"
 report_corner_slacks
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_setup_in_steps -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental

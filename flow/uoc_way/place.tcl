@@ -15,11 +15,28 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 # Port buffers
 # Every switching port gets a buffer of its own next to its pin. buffer_ports
 # skips inputs under case analysis, so scan_en, held at 0 in the functional
-# SDC, gets its buffer by hand. clk gets the root of the clock tree.
-buffer_ports -inputs -outputs
+# SDC, gets its buffer by hand. clk gets the root of the clock tree. The cell
+# is named because buffer_ports would otherwise take the smallest SLVT buffer
+# for all 1,900 ports, where the chains are budgeted with RVT BUFx4.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 set scan_enable [get_nets -of_objects [get_ports scan_en]]
 insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $scan_enable \
   -buffer_name scan_en_port -net_name scan_en_tree
+
+# Select chain port buffers in LVT
+set block [ord::get_db_block]
+set select_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {![string match sel_* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_R"} {
+      $inst swapMaster $select_buffer
+    }
+  }
+}
 
 # Select chain input buffers beside the SRAMs
 # The legalizer would move the buffer of a pin in front of an SRAM to the
@@ -28,7 +45,6 @@ insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $scan_enable \
 # Each such buffer is put on its pin's line just past the SRAM, so that the
 # wire crosses the SRAM straight on the pin's layer. The request and fill
 # bus buffers stay where the legalizer puts them, to keep the SRAM pins clear.
-set block [ord::get_db_block]
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

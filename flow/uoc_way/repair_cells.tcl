@@ -2,9 +2,21 @@
 # repair_cells.tcl : uoc_way cells and prices for repair
 # ==========================================================================
 
-# The select chain meets its 150 ps feed-through only with low-threshold
-# port buffers and muxes, so repair may take SLVT cells here. Leakage is
-# priced, so that the share stays well under the limit of 32%.
-unset_dont_use *_ASAP7_75t_SL
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# SLVT stays barred, as liberty.tcl sets it, except in the second step of
+# each setup repair. In one step with SLVT free, repair made 1,500 of the
+# 1,900 port buffers SLVT, where LVT meets all request and fill feed-throughs
+# but a few. Leakage is priced as well. The select chain and its E4 paths
+# still need SLVT port buffers and muxes.
 set_opt_config -area_per_power 0.5
+
+# Setup repair in LVT, then with SLVT on the paths that still fail. The
+# second step runs only on a miss, since it would otherwise resize every
+# cell short of the margin.
+proc repair_setup_in_steps {args} {
+  repair_timing -setup {*}$args
+  if {[sta::worst_slack -max] < 0} {
+    unset_dont_use *_ASAP7_75t_SL
+    repair_timing -setup -few_cells {*}$args
+    set_dont_use *_ASAP7_75t_SL
+  }
+}

@@ -30,8 +30,26 @@ detailed_route -output_drc $reports/route_drc.rpt \
 # that the fast corner reads up to 3 ps less hold there.
 set rules $platform_dir/rcx_patterns.rules
 set_extraction_rules_file $rules
-repair_routed_timing -hold_margin 10 -extract_args [list -ext_model_file $rules] \
-  -route_args {-bottom_routing_layer M2 -top_routing_layer M6}
+extract_parasitics -for_timing -ext_model_file $rules
+
+# The feed-through bound is taken from the arrivals at the chain inputs as
+# the SDC is read, so the SDC is read again once the wires are extracted.
+read_sdc $::env(SDC)
+extract_parasitics -for_timing -ext_model_file $rules
+
+# Sign-off read up to 2.4 ps less setup slack than this session on the
+# feed-throughs, so 5 ps are kept in hand
+set route_args {-bottom_routing_layer M2 -top_routing_layer M6}
+set repair_args [list -setup_margin 5 -hold_margin 10 -extract_args [list -ext_model_file $rules] \
+  -route_args $route_args]
+repair_routed_timing {*}$repair_args
+
+# SLVT only where LVT left setup short of the margin
+if {[sta::worst_slack -max] < 5} {
+  unset_dont_use *_ASAP7_75t_SL
+  repair_routed_timing {*}$repair_args
+  set_dont_use *_ASAP7_75t_SL
+}
 
 extract_parasitics -for_timing -ext_model_file $rules
 puts "\n==== Extracted, after repair\n"
