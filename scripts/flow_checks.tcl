@@ -26,7 +26,34 @@ if {$stage eq "routed"} {
 }
 read_sdc $::env(SDC)
 puts "CHECK sdc_read 1"
-check_setup -verbose
+# check_setup lists ports without a delay and endpoints without a check.
+# An asynchronous input or crossing that a set_max_delay bounds has a path
+# with a required time, so it is not counted; everything else is.
+with_output_to_variable setup_text {check_setup -verbose}
+puts $setup_text
+set unconstrained 0
+set section ""
+foreach line [split $setup_text "\n"] {
+  if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> section]} {
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq "" || ![string match "  *" $line]} {
+    continue
+  }
+  if {[string match "*input ports missing set_input_delay*" $section]} {
+    with_output_to_variable path_text {report_checks -from [get_ports $name] -path_delay max -format end}
+  } elseif {[string match "*unconstrained endpoints*" $section]} {
+    with_output_to_variable path_text {report_checks -to [get_pins $name] -path_delay max -format end}
+  } else {
+    set path_text ""
+  }
+  if {![regexp {\(MET\)|\(VIOLATED\)} $path_text]} {
+    puts "unconstrained: $section: $name"
+    incr unconstrained
+  }
+}
+puts "CHECK unconstrained $unconstrained"
 puts "CHECK check_setup_done 1"
 
 # --------------------------------------------------------------------------

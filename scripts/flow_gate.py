@@ -42,14 +42,14 @@ def main():
     figures = {}
     for name, value in re.findall(r"^CHECK (\w+) (\S+)$", text, re.M):
         figures[name] = float(value)
-    for needed in ["sdc_read", "check_setup_done", "done"]:
+    for needed in ["sdc_read", "unconstrained", "check_setup_done", "done"]:
         if needed not in figures:
             print(f"FAIL flow_{level}: the log has no {needed} line, the check did not finish")
             sys.exit(1)
 
     # Constraint faults, as the timer printed them
     unmatched = len(re.findall(r"\[WARNING STA-\d+\].*(not found|does nothing|matches nothing)", text))
-    unconstrained = sum(int(count) for count in re.findall(r"^Warning: There (?:are|is) (\d+) ", text, re.M))
+    unconstrained = figures.get("unconstrained")
 
     values = {
         "unconstrained": unconstrained,
