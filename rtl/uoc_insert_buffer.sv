@@ -166,7 +166,6 @@ module uoc_insert_buffer (
   // Line building
   // --------------------------------------------------------------------------
 
-  logic [63:0]                open_key;
   logic [3:0]                 open_count;
   logic                       same_window;
   logic                       fits;
@@ -178,24 +177,34 @@ module uoc_insert_buffer (
   logic                       lose_old;
   logic [1:0]                 new_entry;
 
-  // Entry selects below take entry 2 for index 3, which never occurs.
+  // The beat and every entry are compared before the open entry picks its
+  // own result, so the wide entry select stays off the compares. Entry
+  // selects below take entry 2 for index 3, which never occurs.
+  logic [2:0]                 window_match;
+  logic [2:0]                 beat_match;
+  logic                       open_window;
+
   always_comb begin
+    for (int e = 0; e < 3; e++) begin
+      window_match[e] = beat_addr[63:6] == key[e][63:6];
+      beat_match[e]   = window_match[e] & (beat_addr[5:0] == key[e][5:0]);
+    end
     case (open_entry)
       2'd0: begin
-        open_key   = key[0];
-        open_count = count[0];
+        open_window = window_match[0];
+        open_count  = count[0];
       end
       2'd1: begin
-        open_key   = key[1];
-        open_count = count[1];
+        open_window = window_match[1];
+        open_count  = count[1];
       end
       default: begin
-        open_key   = key[2];
-        open_count = count[2];
+        open_window = window_match[2];
+        open_count  = count[2];
       end
     endcase
   end
-  assign same_window = open_valid & (beat_addr[63:6] == open_key[63:6]);
+  assign same_window = open_valid & open_window;
   // Room and new count for each size of the committed part come from
   // flops, so the beat decode only selects among them.
   logic [4:1]                 fits_size;
@@ -248,26 +257,38 @@ module uoc_insert_buffer (
 
   // A closing line is dropped when its key is buffered or in flight. The
   // open line closing at this edge counts as buffered for the new line.
+  // Each entry's key is checked on its own and the open entry's result is
+  // picked last, as for the window above.
   logic [2:0]                 held;
+  logic [2:0][2:0]            key_match;
+  logic [2:0][2:0]            flight_match;
+  logic [2:0]                 entry_duplicate;
   logic                       old_duplicate;
   logic                       new_duplicate;
 
   always_comb begin
-    old_duplicate = 1'b0;
-    new_duplicate = 1'b0;
     for (int e = 0; e < 3; e++) begin
       held[e] = (state[e] == QUEUED) | (state[e] == PLACING);
-      if (held[e] && key[e] == open_key) begin
-        old_duplicate = 1'b1;
+      for (int f = 0; f < 3; f++) begin
+        key_match[e][f]    = (e == f) || key[e] == key[f];
+        flight_match[e][f] = flight_valid[f] && flight_key[f] == key[e];
       end
-      if ((held[e] || (state[e] == OPEN && close_old)) && key[e] == beat_addr) begin
+    end
+    for (int e = 0; e < 3; e++) begin
+      entry_duplicate[e] = (|(held & key_match[e])) | (|flight_match[e]);
+    end
+    case (open_entry)
+      2'd0:    old_duplicate = entry_duplicate[0];
+      2'd1:    old_duplicate = entry_duplicate[1];
+      default: old_duplicate = entry_duplicate[2];
+    endcase
+    new_duplicate = 1'b0;
+    for (int e = 0; e < 3; e++) begin
+      if ((held[e] || (state[e] == OPEN && close_old)) && beat_match[e]) begin
         new_duplicate = 1'b1;
       end
     end
     for (int f = 0; f < 3; f++) begin
-      if (flight_valid[f] && flight_key[f] == open_key) begin
-        old_duplicate = 1'b1;
-      end
       if (flight_valid[f] && flight_key[f] == beat_addr) begin
         new_duplicate = 1'b1;
       end
@@ -538,18 +559,36 @@ module uoc_insert_buffer (
 
   // The set state read of F1 is selected by registered copies of the head
   // line's set, loaded from the queue and keys as they are after this edge.
+  // The grant and the two pushes settle late, so the head set is found for
+  // each of their eight outcomes, indexed {grant, push_old, push_new}, and
+  // they only pick one of them in a last 8:1 mux.
   logic [2:0][5:0]            set_next;
+  logic [7:0][1:0]            outcome_fill;
+  logic [7:0][1:0]            outcome_entry;
+  logic [7:0][5:0]            outcome_set;
 
   always_comb begin
     for (int e = 0; e < 3; e++) begin
       set_next[e] = new_target[e] ? beat_addr[11:6] : key[e][11:6];
     end
-    case (queue_next[0])
-      2'd0:    head_set_next = set_next[0];
-      2'd1:    head_set_next = set_next[1];
-      default: head_set_next = set_next[2];
-    endcase
+    for (int o = 0; o < 8; o++) begin
+      outcome_fill[o]  = queue_count - 2'(o / 4);
+      outcome_entry[o] = queue[o / 4];
+      if (o % 4 >= 2 && outcome_fill[o] == 2'd0) begin
+        outcome_entry[o] = open_entry;
+      end
+      if (o % 2 == 1 && outcome_fill[o] + 2'(o % 4 / 2) == 2'd0) begin
+        outcome_entry[o] = new_entry;
+      end
+      case (outcome_entry[o])
+        2'd0:    outcome_set[o] = set_next[0];
+        2'd1:    outcome_set[o] = set_next[1];
+        default: outcome_set[o] = set_next[2];
+      endcase
+    end
   end
+
+  assign head_set_next = outcome_set[{grant, push_old, push_new}];
 
   // --------------------------------------------------------------------------
   // Lines in flight
