@@ -17,4 +17,23 @@ set_case_analysis 0 [get_ports scan_en]
 # functional leg.
 set_case_analysis 0 [get_pins g_way*u_way/bist_start]
 
+# The tester holds pclk low in scan test, because the clock mux passes clk.
+set_case_analysis 0 [get_ports pclk]
+
+# The tester holds rst_n inactive from the end of the load to the end of
+# the capture pulse, so no pattern launches a reset edge at speed. Its net
+# is timed in shift, and through its synchronizer in func.
+set_case_analysis 1 [get_ports rst_n]
+
+# The tester holds presetn low through launch and capture, so the APB
+# registers load their reset values. They run on the 10 ns pclk in
+# operation, and an at-speed pattern would fail good parts on their command
+# and snapshot paths, so they are left to patterns at the shift rate.
+set_case_analysis 0 [get_ports presetn]
+
+# The tester also holds paddr at zero. With the APB registers in reset no
+# access starts, so pready and pslverr stay low and prdata reads the
+# constant VERSION word, and no APB pin is timed at speed.
+set_case_analysis 0 [get_ports apb_paddr*]
+
 source [file join [file dirname [info script]] miyako_uoc.sdc]

@@ -17,4 +17,7 @@ set_case_analysis 1 [get_ports scan_en]
 # functional leg.
 set_case_analysis 0 [get_pins g_way*u_way/bist_start]
 
+# The tester holds pclk low in scan test, because the clock mux passes clk.
+set_case_analysis 0 [get_ports pclk]
+
 source [file join [file dirname [info script]] miyako_uoc.sdc]
