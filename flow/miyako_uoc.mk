@@ -10,19 +10,31 @@ MIYAKO_UOC_THREADS := 4
 OPENROAD           ?= openroad
 MIYAKO_UOC_IMAGE   := doc/images/miyako_uoc_placed.png
 UOC_WAY_VIEWS      ?= build/uoc_way/views
+UOC_WAY_GDS        ?= build/uoc_way/final.gds
 ASAP7_PLATFORM     ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE         ?= python3
 
 MIYAKO_UOC_WAY_LEF := $(UOC_WAY_VIEWS)/uoc_way.lef
 MIYAKO_UOC_WAY_LIB := $(UOC_WAY_VIEWS)/uoc_way_SS.lib
 
 miyako_uoc_env = PLATFORM_DIR=$(ASAP7_PLATFORM) OUT_DIR=$(MIYAKO_UOC_BUILD) CORNER=SS \
                  NETLIST=$(MIYAKO_UOC_NETLIST) SDC=$(MIYAKO_UOC_SDC) \
-                 UOC_WAY_LEF=$(MIYAKO_UOC_WAY_LEF) UOC_WAY_LIB=$(MIYAKO_UOC_WAY_LIB)
+                 UOC_WAY_LEF=$(MIYAKO_UOC_WAY_LEF) UOC_WAY_VIEWS=$(UOC_WAY_VIEWS)
 miyako_uoc_pnr = $(PNR) -no_splash -exit -threads $(MIYAKO_UOC_THREADS)
 
+MIYAKO_UOC_MODES     := func shift capture bist
 MIYAKO_UOC_SDC_FILES := $(MIYAKO_UOC_SDC) constraints/miyako_uoc.sdc
+MIYAKO_UOC_ALL_SDC   := $(MIYAKO_UOC_MODES:%=constraints/miyako_uoc_%.sdc) constraints/miyako_uoc.sdc
 MIYAKO_UOC_SETUP     := $(MIYAKO_UOC_FLOW)/setup.tcl flow/common/liberty.tcl $(MIYAKO_UOC_WAY_LIB)
 MIYAKO_UOC_TIMED     := $(MIYAKO_UOC_SETUP) $(MIYAKO_UOC_FLOW)/rc.tcl $(MIYAKO_UOC_SDC_FILES)
+
+# Behind the tree the flow repairs at the slow and the fast corner, and
+# the partition's fast view joins its slow one.
+MIYAKO_UOC_REPAIR_CORNERS := SS FF
+MIYAKO_UOC_BOTH_VIEWS     := $(MIYAKO_UOC_WAY_LIB) $(UOC_WAY_VIEWS)/uoc_way_FF.lib
+
+# The tree is built in capture mode, where the APB test clock mux passes clk
+MIYAKO_UOC_CTS_SDC ?= constraints/miyako_uoc_capture.sdc
 
 # --------------------------------------------------------------------------
 # Stages
@@ -31,15 +43,17 @@ MIYAKO_UOC_TIMED     := $(MIYAKO_UOC_SETUP) $(MIYAKO_UOC_FLOW)/rc.tcl $(MIYAKO_U
 # Each stage is redone when the content of its inputs changes: the checksum
 # file is rewritten only then, and the database depends on it alone.
 # $(1) stage name, $(2) script, $(3) other inputs, $(4) database read,
-# $(5) file written last (default: the stage's database)
+# $(5) file written last (default: the stage's database), $(6) other
+# settings of the stage (default: none)
 define miyako_uoc_stage
 $(MIYAKO_UOC_BUILD)/$(1).sum: $(2) $(3) miyako-uoc-always
 	@mkdir -p $(MIYAKO_UOC_BUILD)/logs $(MIYAKO_UOC_BUILD)/reports
 	@md5sum $(2) $(3) > $$@.new
+	@echo "settings: $(strip $(6))" >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(MIYAKO_UOC_BUILD)/$(strip $(or $(5),$(1).odb)): $(MIYAKO_UOC_BUILD)/$(1).sum
-	$(miyako_uoc_env) IN_DB=$(strip $(4)) $(miyako_uoc_pnr) -log $(MIYAKO_UOC_BUILD)/logs/$(notdir $(1)).log $(2)
+	$(miyako_uoc_env) $(6) IN_DB=$(strip $(4)) $(miyako_uoc_pnr) -log $(MIYAKO_UOC_BUILD)/logs/$(notdir $(1)).log $(2)
 endef
 
 $(eval $(call miyako_uoc_stage,1_floorplan,$(MIYAKO_UOC_FLOW)/floorplan.tcl,\
@@ -59,12 +73,35 @@ $(eval $(call miyako_uoc_stage,7_repair,$(MIYAKO_UOC_FLOW)/repair.tcl,\
 $(eval $(call miyako_uoc_stage,8_detail_place,$(MIYAKO_UOC_FLOW)/detail_place.tcl,\
   $(MIYAKO_UOC_BUILD)/7_repair.odb $(MIYAKO_UOC_TIMED),$(MIYAKO_UOC_BUILD)/7_repair.odb))
 
-$(eval $(call miyako_uoc_stage,9_global_route,$(MIYAKO_UOC_FLOW)/global_route.tcl,\
-  $(MIYAKO_UOC_BUILD)/8_detail_place.odb $(MIYAKO_UOC_TIMED),$(MIYAKO_UOC_BUILD)/8_detail_place.odb))
 
-$(MIYAKO_UOC_BUILD)/bumps.toml: $(MIYAKO_UOC_BUILD)/3_power.odb
-$(MIYAKO_UOC_BUILD)/8_detail_place.def: $(MIYAKO_UOC_BUILD)/8_detail_place.odb
-$(MIYAKO_UOC_BUILD)/8_detail_place.v:   $(MIYAKO_UOC_BUILD)/8_detail_place.odb
+# Clock tree, repair behind it, routing and fill
+$(eval $(call miyako_uoc_stage,9_cts,$(MIYAKO_UOC_FLOW)/cts.tcl,\
+  $(MIYAKO_UOC_BUILD)/8_detail_place.odb $(MIYAKO_UOC_TIMED) $(MIYAKO_UOC_CTS_SDC) \
+  $(MIYAKO_UOC_FLOW)/clock_report.tcl flow/common/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/8_detail_place.odb,,SDC=$(MIYAKO_UOC_CTS_SDC)))
+$(eval $(call miyako_uoc_stage,10_cts_repair,$(MIYAKO_UOC_FLOW)/cts_repair.tcl,\
+  $(MIYAKO_UOC_BUILD)/9_cts.odb $(MIYAKO_UOC_TIMED) $(MIYAKO_UOC_BOTH_VIEWS) flow/common/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/9_cts.odb,,CORNER="$(MIYAKO_UOC_REPAIR_CORNERS)"))
+$(eval $(call miyako_uoc_stage,11_global_route,$(MIYAKO_UOC_FLOW)/global_route.tcl,\
+  $(MIYAKO_UOC_BUILD)/10_cts_repair.odb $(MIYAKO_UOC_TIMED) $(MIYAKO_UOC_BOTH_VIEWS) flow/common/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/10_cts_repair.odb,,CORNER="$(MIYAKO_UOC_REPAIR_CORNERS)"))
+$(eval $(call miyako_uoc_stage,12_route,$(MIYAKO_UOC_FLOW)/route.tcl,\
+  $(MIYAKO_UOC_BUILD)/11_global_route.odb $(MIYAKO_UOC_TIMED) $(MIYAKO_UOC_BOTH_VIEWS) flow/common/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/11_global_route.odb,,CORNER="$(MIYAKO_UOC_REPAIR_CORNERS)"))
+$(eval $(call miyako_uoc_stage,13_finish,$(MIYAKO_UOC_FLOW)/finish.tcl,\
+  $(MIYAKO_UOC_BUILD)/12_route.odb $(MIYAKO_UOC_SETUP) flow/common/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/12_route.odb,final.odb))
+
+# Written beside their database; the empty recipe has make look at them again
+$(MIYAKO_UOC_BUILD)/bumps.toml: $(MIYAKO_UOC_BUILD)/3_power.odb ;
+$(MIYAKO_UOC_BUILD)/8_detail_place.def $(MIYAKO_UOC_BUILD)/8_detail_place.v: $(MIYAKO_UOC_BUILD)/8_detail_place.odb ;
+$(MIYAKO_UOC_BUILD)/final.def $(MIYAKO_UOC_BUILD)/final.v: $(MIYAKO_UOC_BUILD)/final.odb ;
+
+# The partitions' GDS is merged in, and every cell stays an instance
+$(MIYAKO_UOC_BUILD)/final.gds: $(MIYAKO_UOC_BUILD)/final.def $(MIYAKO_UOC_FLOW)/gds.py $(UOC_WAY_GDS) $(MIYAKO_UOC_WAY_LEF)
+	PLATFORM_DIR=$(ASAP7_PLATFORM) UOC_WAY_LEF=$(MIYAKO_UOC_WAY_LEF) UOC_WAY_GDS=$(UOC_WAY_GDS) \
+	  $(PYTHON_EXE) $(MIYAKO_UOC_FLOW)/gds.py $< $@ > $(MIYAKO_UOC_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(MIYAKO_UOC_BUILD)/logs/gds.log; exit 1; }
 
 # --------------------------------------------------------------------------
 # Insertion delay on a trial tree

@@ -81,7 +81,12 @@ set_placement_padding -instances [dict values $row_select] -left 2 -right 2
 # at 0.66 global route overflowed less, but the fill loop lost 50 ps.
 # The placer adds no buffers of its own: they would join no fence and be
 # left far from the row select, and repair buffers the long nets after it.
-global_placement -timing_driven -density 0.72 -keep_resize_below_overflow 0
+#
+# Global route overflowed in the strip's west end, which every wire between
+# the strip and the west column crosses on the horizontal layers, and at
+# the column's east edge. The placer swells cells where its own routes
+# crowd, with the capacity that global route will see (rc.tcl).
+global_placement -timing_driven -routability_driven -density 0.72 -keep_resize_below_overflow 0
 
 # --------------------------------------------------------------------------
 # Cells left over partitions and channels

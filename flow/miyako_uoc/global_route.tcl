@@ -1,12 +1,14 @@
 # ==========================================================================
-# global_route.tcl : global route of the placed top
+# global_route.tcl : global route and repair on its wires
 # ==========================================================================
 
 source [file dirname [info script]]/setup.tcl
 
 read_db $::env(IN_DB)
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $flow_dir/rc.tcl
+source $flow_dir/../common/report.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -15,9 +17,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # Route
 # --------------------------------------------------------------------------
 
-# The top's layers alone, each with a quarter of its tracks held back for
-# the detailed router.
-set_global_routing_layer_adjustment M2-M7 0.25
+# The top's layers alone, with the tracks that rc.tcl holds back for the
+# detailed router
 set markers $out_dir/reports/global_route_markers.rpt
 tee -file $out_dir/reports/global_route.log -quiet \
     [list global_route -allow_congestion -verbose -congestion_report_file $markers]
@@ -54,11 +55,13 @@ proc area_of {x y} {
 set channel [open $out_dir/reports/global_route.log]
 set log [read $channel]
 close $channel
+set overflow_total 0
 set report [open $out_dir/reports/global_route_overflow.rpt w]
 puts $report [format "%-6s %10s %10s %8s %10s" layer resource demand usage overflow]
 foreach {match layer resource demand usage overflow} \
         [regexp -all -inline -line {^(M\d)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log] {
     puts $report [format "%-6s %10d %10d %7.2f%% %10d" $layer $resource $demand $usage $overflow]
+    incr overflow_total $overflow
 }
 
 # Overflow by area, from the congested gcells
@@ -78,7 +81,39 @@ puts $report [format "%-36s %10s" "area, direction" overflow]
 foreach key [lsort [dict keys $by_area]] {
     puts $report [format "%-36s %10d" $key [dict get $by_area $key]]
 }
+puts $report ""
+puts $report "overflow $overflow_total"
 close $report
 puts [exec cat $out_dir/reports/global_route_overflow.rpt]
 
-write_db $out_dir/9_global_route.odb
+# The detailed router cannot close an overflowed route
+if {$overflow_total > 0} {
+    error "global route left $overflow_total tracks of overflow"
+}
+
+# --------------------------------------------------------------------------
+# Repair on global routes
+# --------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+
+# Port budgets are taken from the arrivals as the SDC is read, so it is read
+# again once the wires have parasitics.
+read_sdc $::env(SDC)
+estimate_parasitics -global_routing
+puts "\n==== Global routes, before repair\n"
+report_corner_slacks
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+puts "\n==== Global routes, after repair\n"
+report_corner_slacks
+report_path_summary 20
+
+write_db $out_dir/11_global_route.odb

@@ -38,7 +38,7 @@ add_pdn_stripe -grid top -layer M9 -width 1.6   -pitch 6.4  -offset 1.0  -extend
 # V6 cuts of the default arrays stand 34 nm apart against a 45 nm rule, and
 # V8 arrays break the wide-metal rule: both get a wider cut pitch.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2 -ongrid {M3 M4 M5 M6}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
