@@ -1,0 +1,2420 @@
+// ============================================================================
+// miyako_uoc_tb.sv : self-checking testbench of the micro-op cache
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module miyako_uoc_tb;
+
+  import uoc_model_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int  CHAINS        = 8 + 8 * WAYS;
+  localparam int  LATENCY       = 6;
+  localparam int  READY_BOUND   = 80;
+  localparam real APB_PERIOD    = 10.0;
+  localparam real TCK_PERIOD    = 40.0;
+  localparam real APB_DRIVE     = 2.0;
+  localparam real TAP_DRIVE     = 4.0;
+
+  localparam bit [11:0] REG_VERSION = 12'h000;
+  localparam bit [11:0] REG_CTRL    = 12'h004;
+  localparam bit [11:0] REG_CMD     = 12'h008;
+  localparam bit [11:0] REG_STATUS  = 12'h00C;
+  localparam bit [11:0] REG_HITS    = 12'h010;
+  localparam bit [11:0] REG_MISSES  = 12'h014;
+  localparam bit [11:0] REG_FILLS   = 12'h018;
+  localparam bit [11:0] REG_MERGES  = 12'h01C;
+
+  localparam bit [31:0] CMD_FLUSH    = 32'h1;
+  localparam bit [31:0] CMD_SNAPSHOT = 32'h2;
+
+  localparam bit [3:0] IR_IDCODE      = 4'h1;
+  localparam bit [3:0] IR_BIST_CTRL   = 4'h8;
+  localparam bit [3:0] IR_BIST_STATUS = 4'h9;
+  localparam bit [3:0] IR_BYPASS      = 4'hF;
+
+  localparam bit [31:0] IDCODE      = 32'h0000_0001;
+  localparam bit [31:0] VERSION     = 32'h0000_0100;
+
+  // Expected response kinds
+  localparam int WANT_ANY  = 0;
+  localparam int WANT_HIT  = 1;
+  localparam int WANT_MISS = 2;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic              clk          = 1'b0;
+  logic              rst_n        = 1'b1;
+  logic              lookup_valid = 1'b0;
+  wire               lookup_ready;
+  logic [63:0]       lookup_addr  = '0;
+  wire               uop_valid;
+  wire               uop_hit;
+  wire  [7:0]        uop_mask;
+  wire  [511:0]      uop_data;
+  wire  [47:0]       uop_offset;
+  wire  [7:0]        uop_eoi;
+  logic              fill_valid   = 1'b0;
+  wire               fill_ready;
+  logic [63:0]       fill_addr    = '0;
+  logic [255:0]      fill_uop     = '0;
+  logic [23:0]       fill_offset  = '0;
+  logic [3:0]        fill_eoi     = '0;
+  logic [2:0]        fill_count   = '0;
+  logic              fill_end     = 1'b0;
+  logic              pclk         = 1'b0;
+  logic              presetn      = 1'b1;
+  logic [11:0]       apb_paddr    = '0;
+  logic              apb_psel     = 1'b0;
+  logic              apb_penable  = 1'b0;
+  logic              apb_pwrite   = 1'b0;
+  logic [31:0]       apb_pwdata   = '0;
+  wire  [31:0]       apb_prdata;
+  wire               apb_pready;
+  wire               apb_pslverr;
+  logic              tck          = 1'b0;
+  logic              trst_n       = 1'b1;
+  logic              tms          = 1'b1;
+  logic              tdi          = 1'b0;
+  wire               tdo;
+  logic [CHAINS-1:0] scan_in      = '0;
+  wire  [CHAINS-1:0] scan_out;
+  logic              scan_en      = 1'b0;
+  logic              test_mode    = 1'b0;
+
+  miyako_uoc dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .lookup_valid (lookup_valid),
+    .lookup_ready (lookup_ready),
+    .lookup_addr  (lookup_addr),
+    .uop_valid    (uop_valid),
+    .uop_hit      (uop_hit),
+    .uop_mask     (uop_mask),
+    .uop_data     (uop_data),
+    .uop_offset   (uop_offset),
+    .uop_eoi      (uop_eoi),
+    .fill_valid   (fill_valid),
+    .fill_ready   (fill_ready),
+    .fill_addr    (fill_addr),
+    .fill_uop     (fill_uop),
+    .fill_offset  (fill_offset),
+    .fill_eoi     (fill_eoi),
+    .fill_count   (fill_count),
+    .fill_end     (fill_end),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .apb_paddr    (apb_paddr),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .tck          (tck),
+    .trst_n       (trst_n),
+    .tms          (tms),
+    .tdi          (tdi),
+    .tdo          (tdo),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  uoc_model model;
+  longint   clk_edges   = 0;
+  longint   pclk_edges  = 0;
+  longint   tck_edges   = 0;
+  string    test_name   = "workload";
+  int       errors      = 0;
+  bit [31:0] random_state = 32'h1234_5678;
+  real      clk_period  = 0.952;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("ERROR at %0.3f ns (core edge %0d): %s", $realtime, clk_edges + 1, message);
+    if (errors == 200) begin
+      $display("too many errors, run stopped");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int rnd(int n);
+    if (n <= 1) return 0;
+    return int'(random_next() % n);
+  endfunction
+
+  // ==========================================================================
+  // Clocks and edge counts
+  // ==========================================================================
+
+  initial begin
+    real period;
+    period = 0.0;
+    if ($value$plusargs("period_ns=%f", period) && period > 0.1) clk_period = period;
+    #0.2;
+    forever begin
+      clk = 1'b1;
+      #(clk_period / 2.0);
+      clk = 1'b0;
+      #(clk_period / 2.0);
+    end
+  end
+
+  initial begin
+    #0.7;
+    forever begin
+      pclk = 1'b1;
+      #(APB_PERIOD / 2.0);
+      pclk = 1'b0;
+      #(APB_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      tck = 1'b1;
+      #(TCK_PERIOD / 2.0);
+      tck = 1'b0;
+      #(TCK_PERIOD / 2.0);
+    end
+  end
+
+  always @(posedge clk)  clk_edges++;
+  always @(posedge pclk) pclk_edges++;
+  always @(posedge tck)  tck_edges++;
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Lookup driver
+  // ==========================================================================
+
+  bit [63:0] lk_q        [$];
+  int        lk_want_q   [$];
+  bit [63:0] lk_data_q   [$];
+  bit        lk_stream   = 1'b0;
+  bit        lk_from_q   = 1'b0;
+  longint    lk_filler   = 0;
+
+  // Filler lookups come from a region that no line ever uses.
+  function automatic bit [63:0] filler_key();
+    lk_filler++;
+    return {35'h7_ABCD_0123, 17'(lk_filler >> 6), 6'(lk_filler), 6'(lk_filler * 5)};
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(0.3 * clk_period);
+      if (lk_q.size() > 0) begin
+        lookup_valid = 1'b1;
+        lookup_addr  = lk_q[0];
+        lk_from_q    = 1'b1;
+      end else if (lk_stream) begin
+        lookup_valid = 1'b1;
+        lookup_addr  = filler_key();
+        lk_from_q    = 1'b0;
+      end else begin
+        lookup_valid = 1'b0;
+        lk_from_q    = 1'b0;
+      end
+    end
+  end
+
+  function automatic void look(bit [63:0] key, int want = WANT_ANY, bit [63:0] lane0 = '0);
+    lk_q.push_back(key);
+    lk_want_q.push_back(want);
+    lk_data_q.push_back(lane0);
+  endfunction
+
+  // Expect a hit whose first micro-op is lane0
+  function automatic void look_data(bit [63:0] key, bit [63:0] lane0);
+    look(key, 3, lane0);
+  endfunction
+
+  // ==========================================================================
+  // Fill driver
+  // ==========================================================================
+
+  typedef struct {
+    bit [63:0]  addr;
+    bit [255:0] uop;
+    bit [23:0]  offset;
+    bit [3:0]   eoi;
+    int         count;
+    bit         last;
+    int         gap;
+  } beat_t;
+
+  beat_t  fl_q [$];
+  bit     fl_pause     = 1'b0;
+  bit     fl_from_q    = 1'b0;
+  int     fl_gap_count = 0;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(0.3 * clk_period);
+      if (fl_q.size() > 0 && !fl_pause && fl_gap_count >= fl_q[0].gap) begin
+        fill_valid  = 1'b1;
+        fill_addr   = fl_q[0].addr;
+        fill_uop    = fl_q[0].uop;
+        fill_offset = fl_q[0].offset;
+        fill_eoi    = fl_q[0].eoi;
+        fill_count  = 3'(fl_q[0].count);
+        fill_end    = fl_q[0].last;
+        fl_from_q   = 1'b1;
+      end else begin
+        if (fl_q.size() > 0 && !fl_pause) fl_gap_count++;
+        fill_valid = 1'b0;
+        fl_from_q  = 1'b0;
+      end
+    end
+  end
+
+  int uop_serial = 0;
+
+  function automatic bit [63:0] uop_value(bit [63:0] addr, int lane);
+    uop_serial++;
+    return {addr[31:0] ^ (32'(uop_serial) * 32'h9E37_79B9), 8'(lane), 24'(uop_serial)};
+  endfunction
+
+  // One beat of single micro-op instructions at consecutive offsets
+  function automatic bit [63:0] send_beat(bit [63:0] addr, int n, bit last, int gap = 0, bit [3:0] eoi = 4'hF);
+    beat_t b;
+    b.addr   = addr;
+    b.uop    = '0;
+    b.offset = '0;
+    b.eoi    = '0;
+    b.count  = n;
+    b.last   = last;
+    b.gap    = gap;
+    for (int i = 0; i < n; i++) begin
+      b.uop[64*i +: 64]  = uop_value(addr, i);
+      b.offset[6*i +: 6] = addr[5:0] + 6'(i);
+      b.eoi[i]           = eoi[i];
+    end
+    if (n == 0) b.offset[5:0] = addr[5:0];
+    fl_q.push_back(b);
+    return b.uop[63:0];
+  endfunction
+
+  // A whole line of n micro-ops; returns its first micro-op
+  function automatic bit [63:0] send_line(bit [63:0] key, int n, int gap = 0);
+    bit [63:0] first;
+    if (n <= 4) return send_beat(key, n, 1'b1, gap);
+    first = send_beat(key, 4, 1'b0, gap);
+    void'(send_beat(key + 64'd4, n - 4, 1'b1, 0));
+    return first;
+  endfunction
+
+  function automatic bit [63:0] key_of(int region, int page, int set, int offset);
+    return {35'(region), 17'(page), 6'(set), 6'(offset)};
+  endfunction
+
+  // Instruction sequences: micro-ops are queued, then cut into beats
+  bit [63:0] seq_base;
+  bit [63:0] seq_uop [$];
+  bit [5:0]  seq_off [$];
+  bit        seq_eoi [$];
+
+  function automatic void seq_window(bit [63:0] base);
+    seq_base = {base[63:6], 6'd0};
+    seq_uop.delete();
+    seq_off.delete();
+    seq_eoi.delete();
+  endfunction
+
+  function automatic void seq_instr(int offset, int uops);
+    for (int i = 0; i < uops; i++) begin
+      seq_uop.push_back(uop_value(seq_base | 64'(offset), 100 + i));
+      seq_off.push_back(6'(offset));
+      seq_eoi.push_back(i == uops - 1);
+    end
+  endfunction
+
+  function automatic bit [63:0] seq_beat(int n, bit last, int gap = 0);
+    beat_t b;
+    b.uop    = '0;
+    b.offset = '0;
+    b.eoi    = '0;
+    b.count  = n;
+    b.last   = last;
+    b.gap    = gap;
+    b.addr   = seq_base | 64'(seq_off.size() > 0 ? seq_off[0] : 6'd0);
+    for (int i = 0; i < n; i++) begin
+      b.uop[64*i +: 64]  = seq_uop.pop_front();
+      b.offset[6*i +: 6] = seq_off.pop_front();
+      b.eoi[i]           = seq_eoi.pop_front();
+    end
+    fl_q.push_back(b);
+    return b.uop[63:0];
+  endfunction
+
+  // A beat with no micro-op at a given offset of the window
+  function automatic void seq_empty(int offset, bit last);
+    beat_t b;
+    b.uop    = '0;
+    b.offset = 24'(offset);
+    b.eoi    = '0;
+    b.count  = 0;
+    b.last   = last;
+    b.gap    = 0;
+    b.addr   = seq_base | 64'(offset);
+    fl_q.push_back(b);
+  endfunction
+
+  // ==========================================================================
+  // Core domain monitor
+  // ==========================================================================
+
+  uoc_expect exp_q [$];
+
+  longint core_rst_k      = -100;
+  longint core_rst_r      = -100;
+  longint core_judge_from = 64'sh3FFF_FFFF_FFFF_FFFF;
+  longint core_ready_by   = -1;
+  bit     bist_run        = 1'b0;
+  bit     bist_block      = 1'b0;
+  longint bist_block_from = 0;
+
+  longint both_low_run     = 0;
+  longint both_low_longest = 0;
+
+  bit     mid_valid        = 1'b0;
+  bit     mid_lookup_ready = 1'b0;
+  bit     mid_fill_ready   = 1'b0;
+
+  // Figures
+  bit     meas_on    = 1'b0;
+  longint meas_first = -1;
+  longint meas_last  = -1;
+  longint meas_uops  = 0;
+  bit     fmeas_on   = 1'b0;
+  longint fmeas_edges [$];
+  int     latency_max = 0;
+  longint responses   = 0;
+  longint response_hits = 0;
+  longint beats_taken = 0;
+
+  // Ready outputs come from registers, so they hold from early in the cycle,
+  // before the inputs change, to the next edge.
+  always @(posedge clk) begin
+    #(0.15 * clk_period);
+    mid_lookup_ready = lookup_ready;
+    mid_fill_ready   = fill_ready;
+    mid_valid        = 1'b1;
+  end
+
+  always @(negedge clk) core_monitor();
+
+  function automatic int popcount8(bit [7:0] v);
+    int n = 0;
+    for (int i = 0; i < 8; i++) n += int'(v[i]);
+    return n;
+  endfunction
+
+  function automatic void core_monitor();
+    longint    e         = clk_edges + 1;
+    bit        lk_take   = (lookup_valid === 1'b1) && (lookup_ready === 1'b1);
+    bit        fl_take   = (fill_valid === 1'b1) && (fill_ready === 1'b1);
+    bit        dropped   = core_rst_k >= 0 && e > core_rst_k && e <= core_rst_k + 2;
+    bit        optional  = core_rst_k >= 0 && e > core_rst_k && e <= core_rst_k + 2;
+    bit        in_reset  = core_rst_k >= 0 && e >= core_rst_k + 3 && (core_rst_r < 0 || e <= core_rst_r + 2);
+    int        want      = WANT_ANY;
+    bit [63:0] lane0     = '0;
+    bit [63:0] key       = lookup_addr;
+    beat_t     b;
+
+    // driver queues follow what the port took
+    if (lk_take && lk_from_q) begin
+      void'(lk_q.pop_front());
+      want  = lk_want_q.pop_front();
+      lane0 = lk_data_q.pop_front();
+    end
+    if (fl_take && fl_from_q) begin
+      b = fl_q.pop_front();
+      fl_gap_count = 0;
+    end else begin
+      b.addr   = fill_addr;
+      b.uop    = fill_uop;
+      b.offset = fill_offset;
+      b.eoi    = fill_eoi;
+      b.count  = int'(fill_count);
+      b.last   = fill_end;
+      b.gap    = 0;
+    end
+
+    if (e < core_judge_from) begin
+      mid_valid = 1'b0;
+      return;
+    end
+
+    // known control outputs
+    if ($isunknown({lookup_ready, fill_ready, uop_valid, uop_hit, uop_mask}))
+      fail($sformatf("unknown control output: lookup_ready %b fill_ready %b uop_valid %b uop_hit %b uop_mask %b",
+                     lookup_ready, fill_ready, uop_valid, uop_hit, uop_mask));
+
+    // no transfer while the core domain is in reset
+    if (in_reset && (lookup_ready !== 1'b0 || fill_ready !== 1'b0))
+      fail($sformatf("ready high in core reset: lookup_ready %b fill_ready %b (rst_n fell after edge %0d)", lookup_ready, fill_ready, core_rst_k));
+    if (bist_block && e >= bist_block_from && (lookup_ready !== 1'b0 || fill_ready !== 1'b0))
+      fail($sformatf("ready high while BIST runs: lookup_ready %b fill_ready %b", lookup_ready, fill_ready));
+
+    if (mid_valid && (mid_lookup_ready !== lookup_ready || mid_fill_ready !== fill_ready))
+      fail($sformatf("ready changed within the cycle: lookup_ready %b to %b, fill_ready %b to %b",
+                     mid_lookup_ready, lookup_ready, mid_fill_ready, fill_ready));
+    mid_valid = 1'b0;
+
+    if (core_ready_by >= 0) begin
+      if (lookup_ready === 1'b1) core_ready_by = -1;
+      else if (e > core_ready_by && !bist_run) begin
+        fail($sformatf("lookup_ready not up %0d cycles after rst_n rose", READY_BOUND));
+        core_ready_by = -1;
+      end
+    end
+
+    if (lookup_ready === 1'b0 && fill_ready === 1'b0) both_low_run++;
+    else both_low_run = 0;
+    if (both_low_run > both_low_longest) both_low_longest = both_low_run;
+
+    model.tick(e, lookup_valid === 1'b1);
+
+    // response of the lookup taken six edges ago
+    if (exp_q.size() > 0 && exp_q[0].due == e) begin
+      uoc_expect x = exp_q.pop_front();
+      if (uop_valid !== 1'b1) begin
+        if (!optional) fail($sformatf("no response six cycles after the lookup: %s", x.describe()));
+      end else begin
+        string message = model.check(x, uop_hit, uop_mask, uop_data, uop_offset, uop_eoi);
+        if (message != "") fail(message);
+        if (x.want == WANT_HIT && uop_hit !== 1'b1) fail($sformatf("lookup %016h missed, a hit is required", x.key));
+        if (x.want == WANT_MISS && uop_hit !== 1'b0) fail($sformatf("lookup %016h hit, a miss is required", x.key));
+        if (x.want == 3 && (uop_hit !== 1'b1 || uop_data[63:0] !== x.lane0))
+          fail($sformatf("lookup %016h: hit %b lane 0 %016h, expected the copy with lane 0 %016h\n    model: %s\n    set %s",
+                         x.key, uop_hit, uop_data[63:0], x.lane0, x.describe(), model.sets[x.set].describe()));
+        responses++;
+        if (uop_hit === 1'b1) response_hits++;
+        if (int'(e - x.accepted) > latency_max) latency_max = int'(e - x.accepted);
+        if (meas_on) begin
+          if (meas_first < 0) meas_first = e;
+          meas_last  = e;
+          meas_uops += popcount8(uop_mask);
+        end
+      end
+    end else if (uop_valid !== 1'b0 && !optional) begin
+      fail($sformatf("response with no lookup taken six cycles before: hit %b mask %02h%s", uop_hit, uop_mask,
+                     core_rst_k >= 0 && e <= core_rst_k + 12 ? $sformatf(" (rst_n fell after edge %0d)", core_rst_k) : ""));
+    end
+    if (uop_valid === 1'b0 && (uop_hit !== 1'b0 || uop_mask !== 8'h00))
+      fail($sformatf("uop_hit %b uop_mask %02h while uop_valid is low", uop_hit, uop_mask));
+
+    // transfers of this edge
+    if (lk_take && !dropped) begin
+      uoc_expect x = model.lookup(key);
+      x.due  = e + LATENCY;
+      x.want = want;
+      x.lane0 = lane0;
+      exp_q.push_back(x);
+    end
+    if (fl_take && !dropped) begin
+      model.beat(b.addr, b.uop, b.offset, b.eoi, b.count, b.last);
+      beats_taken++;
+      if (fmeas_on) fmeas_edges.push_back(e);
+    end
+
+    // everything in flight is gone once the reset has acted
+    if (core_rst_k >= 0 && e == core_rst_k + 2) begin
+      exp_q.delete();
+      model.reset_all();
+    end
+  endfunction
+
+  // ==========================================================================
+  // APB domain monitor and master
+  // ==========================================================================
+
+  longint apb_rst_k      = -100;
+  longint apb_rst_r      = -100;
+  longint apb_judge_from = 64'sh3FFF_FFFF_FFFF_FFFF;
+  bit     apb_abort      = 1'b0;
+
+  always @(negedge pclk) apb_monitor();
+
+  function automatic void apb_monitor();
+    longint e        = pclk_edges + 1;
+    bit     in_reset = apb_rst_k >= 0 && e >= apb_rst_k + 3 && (apb_rst_r < 0 || e <= apb_rst_r + 2);
+    if (e >= apb_judge_from) begin
+      if ($isunknown({apb_pready, apb_pslverr})) fail($sformatf("unknown APB output: pready %b pslverr %b", apb_pready, apb_pslverr));
+      if (in_reset && apb_pready !== 1'b0) fail("apb_pready high in APB reset");
+    end
+  endfunction
+
+  // One process drives the bus; tests queue their transfers to it.
+  bit        apb_request  = 1'b0;
+  bit        apb_req_write;
+  bit [11:0] apb_req_addr;
+  bit [31:0] apb_req_wdata;
+  bit [31:0] apb_res_rdata;
+  bit        apb_res_err;
+  int        apb_res_waits;
+  bit        apb_res_done;
+
+  initial begin
+    forever begin
+      wait (apb_request);
+      apb_res_rdata = '0;
+      apb_res_err   = 1'b0;
+      apb_res_waits = 0;
+      apb_res_done  = 1'b0;
+      apb_serve();
+      apb_request = 1'b0;
+    end
+  end
+
+  task automatic apb_serve();
+    @(posedge pclk);
+    #(APB_DRIVE);
+    if (apb_abort) return;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = apb_req_write;
+    apb_paddr   = apb_req_addr;
+    apb_pwdata  = apb_req_wdata;
+    @(posedge pclk);
+    #(APB_DRIVE);
+    if (apb_abort) return;
+    apb_penable = 1'b1;
+    forever begin
+      @(negedge pclk);
+      if (apb_abort) return;
+      if (apb_pready === 1'b1) break;
+      apb_res_waits++;
+      if (apb_res_waits > 3000) begin
+        fail($sformatf("APB %s of %03h never completes", apb_req_write ? "write" : "read", apb_req_addr));
+        return;
+      end
+    end
+    apb_res_rdata = apb_prdata;
+    apb_res_err   = apb_pslverr;
+    @(posedge pclk);
+    #(APB_DRIVE);
+    if (apb_abort) return;
+    apb_psel     = 1'b0;
+    apb_penable  = 1'b0;
+    apb_pwrite   = 1'b0;
+    apb_res_done = 1'b1;
+  endtask
+
+  task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit err, output int waits, output bit done);
+    wait (!apb_request);
+    apb_req_write = write;
+    apb_req_addr  = addr;
+    apb_req_wdata = wdata;
+    apb_request   = 1'b1;
+    wait (!apb_request);
+    rdata = apb_res_rdata;
+    err   = apb_res_err;
+    waits = apb_res_waits;
+    done  = apb_res_done;
+  endtask
+
+  task automatic reg_read(input bit [11:0] addr, output bit [31:0] data);
+    bit err;
+    int waits;
+    bit done;
+    apb_access(1'b0, addr, '0, data, err, waits, done);
+    if (!done) return;
+    if (err) fail($sformatf("APB read of %03h ended in pslverr", addr));
+    if (waits != 0) fail($sformatf("APB read of %03h took %0d wait cycles", addr, waits));
+  endtask
+
+  task automatic reg_write(input bit [11:0] addr, input bit [31:0] data);
+    bit [31:0] rdata;
+    bit        err;
+    int        waits;
+    bit        done;
+    apb_access(1'b1, addr, data, rdata, err, waits, done);
+    if (!done) return;
+    if (err) fail($sformatf("APB write of %03h ended in pslverr", addr));
+    if (waits != 0 && addr != REG_CMD) fail($sformatf("APB write of %03h took %0d wait cycles", addr, waits));
+  endtask
+
+  task automatic reg_expect(input bit [11:0] addr, input bit [31:0] value, input string what);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if (data !== value) fail($sformatf("%s reads %08h, expected %08h", what, data, value));
+  endtask
+
+  // The setup phase of a read started right after presetn rises meets the
+  // release of the reset, so one wait cycle is allowed there.
+  task automatic reg_expect_after_reset(input bit [11:0] addr, input bit [31:0] value, input string what);
+    bit [31:0] data;
+    bit        err;
+    int        waits;
+    bit        done;
+    apb_access(1'b0, addr, '0, data, err, waits, done);
+    if (!done) return;
+    if (err) fail($sformatf("APB read of %03h ended in pslverr", addr));
+    if (waits > 1) fail($sformatf("APB read of %03h right after presetn took %0d wait cycles", addr, waits));
+    if (data !== value) fail($sformatf("%s reads %08h, expected %08h", what, data, value));
+  endtask
+
+  task automatic reg_error(input bit write, input bit [11:0] addr);
+    bit [31:0] rdata;
+    bit        err;
+    int        waits;
+    bit        done;
+    apb_access(write, addr, 32'hFFFF_FFFF, rdata, err, waits, done);
+    if (done && err !== 1'b1) fail($sformatf("APB %s of %03h ended without pslverr", write ? "write" : "read", addr));
+    if (done && waits != 0) fail($sformatf("APB %s of %03h took %0d wait cycles", write ? "write" : "read", addr, waits));
+  endtask
+
+  task automatic command(input bit [31:0] value);
+    reg_write(REG_CMD, value);
+  endtask
+
+  task automatic wait_not_busy();
+    bit [31:0] status;
+    status = 32'h1;
+    for (int i = 0; i < 200 && status[0]; i++) reg_read(REG_STATUS, status);
+    if (status[0]) fail("STATUS.BUSY stays high");
+  endtask
+
+  // ==========================================================================
+  // TAP master
+  // ==========================================================================
+
+  longint tap_rst_k      = -100;
+  longint tap_rst_r      = -100;
+  longint tap_judge_from = 64'sh3FFF_FFFF_FFFF_FFFF;
+  bit     tap_abort      = 1'b0;
+
+  always @(posedge tck) begin
+    if (tck_edges >= tap_judge_from && $isunknown(tdo)) fail("tdo unknown");
+  end
+
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    tdo_value = 1'b0;
+    if (tap_abort) return;
+    @(negedge tck);
+    #(TAP_DRIVE);
+    if (tap_abort) return;
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  // One process drives the TAP: kind 0 idles, 1 resets by TMS, 2 scans
+  // DR, 3 scans IR, always from and back to Run-Test/Idle.
+  bit        tap_request = 1'b0;
+  int        tap_req_kind;
+  int        tap_req_length;
+  bit [31:0] tap_req_data;
+  bit [31:0] tap_res_data;
+
+  initial begin
+    bit b;
+    forever begin
+      wait (tap_request);
+      tap_res_data = '0;
+      case (tap_req_kind)
+        0: repeat (tap_req_length) tap_step(1'b0, 1'b0, b);
+        1: begin
+          repeat (5) tap_step(1'b1, 1'b0, b);
+          tap_step(1'b0, 1'b0, b);
+        end
+        default: begin
+          tap_step(1'b1, 1'b0, b);
+          if (tap_req_kind == 3) tap_step(1'b1, 1'b0, b);
+          tap_step(1'b0, 1'b0, b);
+          tap_step(1'b0, 1'b0, b);
+          for (int i = 0; i < tap_req_length; i++) begin
+            tap_step(i == tap_req_length - 1, tap_req_data[i], b);
+            tap_res_data[i] = b;
+          end
+          tap_step(1'b1, 1'b0, b);
+          tap_step(1'b0, 1'b0, b);
+        end
+      endcase
+      tap_request = 1'b0;
+    end
+  end
+
+  task automatic tap_do(input int kind, input int length, input bit [31:0] data_in, output bit [31:0] data_out);
+    wait (!tap_request);
+    tap_req_kind   = kind;
+    tap_req_length = length;
+    tap_req_data   = data_in;
+    tap_request    = 1'b1;
+    wait (!tap_request);
+    data_out = tap_res_data;
+  endtask
+
+  task automatic tap_idle(int n);
+    bit [31:0] unused;
+    tap_do(0, n, '0, unused);
+  endtask
+
+  task automatic tap_logic_reset();
+    bit [31:0] unused;
+    tap_do(1, 0, '0, unused);
+  endtask
+
+  task automatic tap_shift(input bit ir, input int n, input bit [31:0] data_in, output bit [31:0] data_out);
+    tap_do(ir ? 3 : 2, n, data_in, data_out);
+  endtask
+
+  task automatic tap_ir(input bit [3:0] code);
+    bit [31:0] captured;
+    tap_shift(1'b1, 4, 32'(code), captured);
+    if (!tap_abort && captured[3:0] !== 4'b0001) fail($sformatf("instruction register captures %04b, expected 0001", captured[3:0]));
+  endtask
+
+  task automatic tap_dr(input int n, input bit [31:0] data_in, output bit [31:0] data_out);
+    tap_shift(1'b0, n, data_in, data_out);
+  endtask
+
+  task automatic tap_expect_idcode(input string when);
+    bit [31:0] value;
+    tap_dr(32, 32'hA5A5_5A5A, value);
+    if (!tap_abort && value !== IDCODE) fail($sformatf("IDCODE %s reads %08h", when, value));
+  endtask
+
+  task automatic bist_status(output bit [15:0] status);
+    bit [31:0] value;
+    tap_ir(IR_BIST_STATUS);
+    tap_dr(16, 32'h0, value);
+    status = value[15:0];
+  endtask
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  real watchdog_ns = 1_000_000.0;
+
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns) #1000;
+    $display("ERROR: watchdog expired at %0.1f ns in run %s: %0d lookups and %0d beats queued, %0d responses due, lookup_ready %b fill_ready %b, APB request %b, TAP request %b",
+             $realtime, test_name, lk_q.size(), fl_q.size(), exp_q.size(), lookup_ready, fill_ready, apb_request, tap_request);
+    if (exp_q.size() > 0) $display("first response due at edge %0d, now at edge %0d", exp_q[0].due, clk_edges);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  function automatic void core_assert();
+    rst_n      = 1'b0;
+    core_rst_k = clk_edges;
+    core_rst_r = -1;
+    if (core_judge_from > core_rst_k + 3) core_judge_from = core_rst_k + 3;
+  endfunction
+
+  function automatic void core_release();
+    rst_n         = 1'b1;
+    core_rst_r    = clk_edges;
+    core_ready_by = bist_run ? -1 : clk_edges + 1 + READY_BOUND;
+    if ($test$plusargs("trace")) $display("rst_n fell after edge %0d, rose after edge %0d", core_rst_k, core_rst_r);
+  endfunction
+
+  function automatic void apb_assert();
+    presetn   = 1'b0;
+    apb_rst_k = pclk_edges;
+    apb_rst_r = -1;
+    if (apb_judge_from > apb_rst_k + 3) apb_judge_from = apb_rst_k + 3;
+  endfunction
+
+  function automatic void apb_release();
+    presetn   = 1'b1;
+    apb_rst_r = pclk_edges;
+  endfunction
+
+  function automatic void tap_assert();
+    trst_n    = 1'b0;
+    tap_rst_k = tck_edges;
+    tap_rst_r = -1;
+    if (tap_judge_from > tap_rst_k + 3) tap_judge_from = tap_rst_k + 3;
+  endfunction
+
+  function automatic void tap_release();
+    trst_n    = 1'b1;
+    tap_rst_r = tck_edges;
+  endfunction
+
+  // rst_n for a number of cycles, asserted at a fraction of the cycle
+  task automatic core_reset_pulse(real phase, int length);
+    @(posedge clk);
+    #(phase * clk_period);
+    core_assert();
+    #(length * clk_period);
+    core_release();
+  endtask
+
+  // presetn with an APB transfer attempted through the reset
+  task automatic apb_reset_hold(int length);
+    apb_assert();
+    apb_abort   = 1'b1;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b1;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = REG_VERSION;
+    #(length * APB_PERIOD);
+    apb_release();
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_abort   = 1'b0;
+  endtask
+
+  task automatic apb_reset_pulse(real phase, int length);
+    @(posedge pclk);
+    #(phase * APB_PERIOD);
+    apb_reset_hold(length);
+  endtask
+
+  // trst_n; the TAP sees TMS low throughout
+  task automatic tap_reset_hold(int length);
+    tap_assert();
+    tap_abort = 1'b1;
+    tms       = 1'b0;
+    #(length * TCK_PERIOD);
+    tap_release();
+    tap_abort = 1'b0;
+  endtask
+
+  task automatic tap_reset_pulse(real phase, int length);
+    @(posedge tck);
+    #(phase * TCK_PERIOD);
+    tap_reset_hold(length);
+  endtask
+
+  // All three resets at one instant, each held for its minimum length
+  task automatic all_reset_pulse(real phase);
+    @(posedge clk);
+    #(phase * clk_period);
+    fork
+      begin
+        core_assert();
+        #(8 * clk_period);
+        core_release();
+      end
+      apb_reset_hold(4);
+      tap_reset_hold(2);
+    join
+  endtask
+
+  task automatic wait_lookup_ready(int bound);
+    int n = 0;
+    while (lookup_ready !== 1'b1 && n < bound) begin
+      @(negedge clk);
+      n++;
+    end
+    if (lookup_ready !== 1'b1) fail($sformatf("lookup_ready stays low for %0d cycles", bound));
+  endtask
+
+  // All three resets from time zero, then released
+  task automatic power_on();
+    core_assert();
+    apb_assert();
+    tap_assert();
+    #100.0;
+    core_release();
+    #3.3;
+    apb_release();
+    #5.1;
+    tap_release();
+    wait_lookup_ready(200);
+    tap_idle(2);
+
+    // the port drops the first sequence after a reset
+    void'(send_line(key_of(99, 9999, 63, 32), 1));
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Traffic helpers
+  // ==========================================================================
+
+  task automatic drain();
+    while (lk_q.size() > 0 || fl_q.size() > 0) @(posedge clk);
+    cycles(LATENCY + 2);
+  endtask
+
+  // Every closed line is then written and every lookup answered
+  task automatic settle();
+    drain();
+    while (exp_q.size() > 0 && !lk_stream) @(posedge clk);
+    cycles(WRITE_BOUND + 4);
+  endtask
+
+  task automatic check_counters(input string when);
+    bit [31:0] hit_count;
+    bit [31:0] miss_count;
+    bit [31:0] fill_count;
+    bit [31:0] merge_count;
+    string     message;
+    command(CMD_SNAPSHOT);
+    reg_read(REG_HITS,   hit_count);
+    reg_read(REG_MISSES, miss_count);
+    reg_read(REG_FILLS,  fill_count);
+    reg_read(REG_MERGES, merge_count);
+    message = model.check_counters(hit_count, miss_count, fill_count, merge_count);
+    if (message != "") fail({"counters ", when, ":", message});
+    else $display("counters %s: hits %0d misses %0d fills %0d merges %0d", when, hit_count, miss_count, fill_count, merge_count);
+  endtask
+
+  // Flush with fills held back; lookups may go on
+  task automatic flush_cache();
+    fl_pause = 1'b1;
+    cycles(3);
+    model.flush_start();
+    both_low_longest = 0;
+    both_low_run     = 0;
+    command(CMD_FLUSH);
+    wait_not_busy();
+    model.walk_clear();
+    if (both_low_longest < WALK_CYCLES)
+      fail($sformatf("readies low for only %0d cycles around a flush walk", both_low_longest));
+    fl_pause = 1'b0;
+  endtask
+
+  // Background traffic: short lines and lookups of recent keys
+  bit        traffic_on = 1'b0;
+  bit [63:0] traffic_keys [$];
+  int        traffic_page = 0;
+
+  task automatic traffic();
+    while (traffic_on) begin
+      if (fl_q.size() < 3 && rnd(3) == 0) begin
+        bit [63:0] key = key_of(3, 3000 + traffic_page, 20 + rnd(16), 4 * rnd(8));
+        traffic_page++;
+        void'(send_line(key, 1 + rnd(8), rnd(3)));
+        traffic_keys.push_back(key);
+        if (traffic_keys.size() > 12) void'(traffic_keys.pop_front());
+      end
+      if (lk_q.size() < 4 && traffic_keys.size() > 0) look(traffic_keys[rnd(traffic_keys.size())]);
+      cycles(1 + rnd(2));
+    end
+  endtask
+
+  task automatic traffic_start();
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+  endtask
+
+  task automatic traffic_stop();
+    traffic_on = 1'b0;
+    cycles(4);
+  endtask
+
+  // Lines of the warm set and a check that they hit
+  bit [63:0] warm_keys [$];
+
+  task automatic warm_up(int region);
+    warm_keys.delete();
+    void'(send_line(key_of(99, 9900 + region, 63, 0), 1));
+    for (int i = 0; i < 6; i++) begin
+      bit [63:0] key = key_of(region, 40 + i, 2 + i, 8);
+      void'(send_line(key, 2 + i, 0));
+      warm_keys.push_back(key);
+    end
+    settle();
+    foreach (warm_keys[i]) look(warm_keys[i], WANT_HIT);
+    drain();
+  endtask
+
+  // After a walk: the first sequence is dropped, the next one is cached
+  task automatic check_refill(int region, int page);
+    bit [63:0] dropped_key = key_of(region, page, 17, 0);
+    bit [63:0] kept_key    = key_of(region, page + 1, 17, 8);
+    void'(send_line(dropped_key, 6));
+    void'(send_line(kept_key, 3));
+    settle();
+    look(dropped_key, WANT_MISS);
+    look(kept_key, WANT_HIT);
+    foreach (warm_keys[i]) look(warm_keys[i]);
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    bit [63:0] keys_a [$];
+    bit [63:0] keys_c [$];
+    bit [63:0] keys_d [$];
+    bit [63:0] keys_e [$];
+    real       hit_rate;
+    real       fill_rate;
+    real       pair_rate;
+    real       interval;
+    real       mixed_hits;
+    longint    mixed_start;
+    longint    mixed_beats;
+
+    power_on();
+
+    // Two eight-micro-op lines in each even set fill its ways 0 and 1
+    for (int round = 0; round < 2; round++) begin
+      for (int set = 0; set < 64; set += 2) begin
+        bit [63:0] key = key_of(1, 16 + round, set, 8 * round);
+        void'(send_line(key, 8));
+        keys_a.push_back(key);
+      end
+    end
+    settle();
+
+    // Hit stream
+    meas_on    = 1'b1;
+    meas_first = -1;
+    meas_uops  = 0;
+    for (int i = 0; i < 1024; i++) look(keys_a[i % keys_a.size()], WANT_HIT);
+    drain();
+    meas_on  = 1'b0;
+    hit_rate = real'(meas_uops) / real'(meas_last - meas_first + 1);
+
+    // One-beat lines over consecutive sets, as decode of straight code
+    // gives them: an even set takes way 2, 2, 3, 3 and an odd one way 0,
+    // 0, 1, 1 over four passes, so no two lines in a row share a way.
+    fmeas_on = 1'b1;
+    fmeas_edges.delete();
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int set = 0; set < 64; set++) begin
+        bit [63:0] key = key_of(2, 100 + pass, set, 4 * pass + 1);
+        void'(send_line(key, 4));
+        keys_c.push_back(key);
+      end
+    end
+    drain();
+    fmeas_on  = 1'b0;
+    fill_rate = fill_stream_rate();
+    settle();
+
+    // Pairs of sets in turn: odd set 2k+1 takes ways 2 to 5 and even set
+    // 2k ways 4 to 7, two lines a way, so each line follows one of its own
+    // set two lines back.
+    fmeas_on = 1'b1;
+    fmeas_edges.delete();
+    for (int pair = 0; pair < 8; pair++) begin
+      for (int j = 0; j < 8; j++) begin
+        bit [63:0] key_odd  = key_of(2, 200 + j, 2 * pair + 1, 4 * (j % 4) + 2);
+        bit [63:0] key_even = key_of(2, 300 + j, 2 * pair, 4 * (j % 4) + 3);
+        void'(send_line(key_odd, 4));
+        void'(send_line(key_even, 4));
+        keys_c.push_back(key_odd);
+        keys_c.push_back(key_even);
+      end
+    end
+    drain();
+    fmeas_on  = 1'b0;
+    pair_rate = fill_stream_rate();
+    settle();
+    foreach (keys_c[i]) look(keys_c[i], WANT_HIT);
+    drain();
+    if (fill_rate < 1.0 || pair_rate < 1.0)
+      fail($sformatf("one-beat lines to ways that differ line by line are taken at %0.3f and %0.3f lines per cycle, not one", fill_rate, pair_rate));
+
+    // Every line to way 2 of the odd sets 17 to 63: an install, then a merge
+    fmeas_on = 1'b1;
+    fmeas_edges.delete();
+    for (int round = 0; round < 2; round++) begin
+      for (int set = 17; set < 64; set += 2) begin
+        bit [63:0] key = key_of(3, 300 + round, set, 16 * round);
+        void'(send_line(key, 4));
+        keys_d.push_back(key);
+      end
+    end
+    drain();
+    fmeas_on = 1'b0;
+    interval = real'(fmeas_edges[$] - fmeas_edges[8]) / real'(fmeas_edges.size() - 9);
+    settle();
+    foreach (keys_d[i]) look(keys_d[i], WANT_HIT);
+    drain();
+
+    // Hits and fills together: lines into ways 4 to 7 of the even sets 16
+    // to 62 while the hit stream reads ways 0 and 1 of every even set
+    mixed_start = clk_edges;
+    mixed_beats = beats_taken;
+    meas_on     = 1'b1;
+    meas_first  = -1;
+    meas_uops   = 0;
+    for (int round = 0; round < 8; round++) begin
+      for (int set = 16; set < 64; set += 2) begin
+        bit [63:0] key = key_of(4, 400 + round, set, 4 * (round % 8));
+        void'(send_line(key, 4));
+        keys_e.push_back(key);
+      end
+    end
+    for (int i = 0; i < 700; i++) look(keys_a[(i * 7) % keys_a.size()], WANT_HIT);
+    drain();
+    meas_on    = 1'b0;
+    mixed_hits = real'(meas_uops) / real'(meas_last - meas_first + 1);
+    $display("mixed traffic: %0.2f micro-ops per cycle delivered, %0d fill beats in %0d cycles",
+             mixed_hits, beats_taken - mixed_beats, clk_edges - mixed_start);
+    settle();
+    foreach (keys_e[i]) look(keys_e[i], WANT_HIT);
+    foreach (keys_a[i]) look(keys_a[i], WANT_HIT);
+    drain();
+    settle();
+    check_counters("after the workload");
+
+    $display("set-pair fill stream: %0.3f lines per cycle", pair_rate);
+    $display("FIGURE hit_uops_per_cycle %0.3f", hit_rate);
+    $display("FIGURE fill_lines_per_cycle %0.3f", fill_rate);
+    $display("FIGURE way_fill_interval_cycles %0.3f", interval);
+    $display("FIGURE lookup_latency_cycles %0d", latency_max);
+    $display("FIGURE cycles %0d", clk_edges);
+  endtask
+
+  // Lines taken per cycle from the first to the last line of a stream
+  function automatic real fill_stream_rate();
+    if (fmeas_edges.size() < 2) return 0.0;
+    if ($test$plusargs("trace"))
+      for (int i = 1; i < fmeas_edges.size(); i++)
+        if (fmeas_edges[i] != fmeas_edges[i - 1] + 1) $display("fill gap before line %0d: %0d cycles", i, fmeas_edges[i] - fmeas_edges[i - 1]);
+    return real'(fmeas_edges.size()) / real'(fmeas_edges[$] - fmeas_edges[0] + 1);
+  endfunction
+
+  // ==========================================================================
+  // Run: lookup stream
+  // ==========================================================================
+
+  task automatic test_stream();
+    bit [63:0] keys [$];
+    bit [63:0] first_data [$];
+
+    power_on();
+    lk_stream = 1'b1;
+    cycles(4);
+
+    // A key refilled while its first line waits: the refills are dropped
+    for (int j = 0; j < 16; j++) begin
+      bit [63:0] key  = key_of(5, 500 + j, 8 + j % 8, 4 * (j % 8));
+      int        dups = 1 + j % 3;
+      bit [63:0] data = send_line(key, 1 + j % 4);
+      for (int d = 0; d < dups; d++) void'(send_line(key, 1 + (j + d + 1) % 4, d % 2));
+      for (int i = 0; i < 44; i++) look(key);
+      drain();
+      look_data(key, data);
+      keys.push_back(key);
+      first_data.push_back(data);
+      drain();
+    end
+    lk_stream = 1'b0;
+    settle();
+    check_counters("after refills under a lookup stream");
+
+    // Bursts that fill the insertion buffer while every cycle has a lookup
+    lk_stream = 1'b1;
+    for (int burst = 0; burst < 8; burst++) begin
+      bit [63:0] burst_keys [$];
+      for (int i = 0; i < 5; i++) begin
+        bit [63:0] key = key_of(6, 600 + burst, 16 + i, 8 * (burst % 4));
+        void'(send_line(key, 1 + (i + burst) % 8));
+        burst_keys.push_back(key);
+        look(key);
+      end
+      drain();
+      cycles(WRITE_BOUND + 1);
+      foreach (burst_keys[i]) look(burst_keys[i], WANT_HIT);
+      foreach (burst_keys[i]) keys.push_back(burst_keys[i]);
+    end
+
+    // Lookups of a set while its lines are being written
+    for (int i = 0; i < 6; i++) begin
+      bit [63:0] key = key_of(6, 700 + i, 24, 8 * i);
+      void'(send_line(key, 1 + i));
+      keys.push_back(key);
+      for (int k = 0; k < 8; k++) look(key);
+    end
+    drain();
+    lk_stream = 1'b0;
+    settle();
+    foreach (keys[i]) look(keys[i], WANT_HIT);
+    drain();
+    check_counters("after bursts under a lookup stream");
+
+    // Flush under a lookup stream
+    lk_stream = 1'b1;
+    for (int i = 0; i < 200; i++) look(keys[i % keys.size()]);
+    cycles(20);
+    flush_cache();
+    drain();
+    foreach (keys[i]) look(keys[i], WANT_MISS);
+    drain();
+    lk_stream = 1'b0;
+    settle();
+    check_counters("after a flush under a lookup stream");
+
+    // Flush with lines buffered, an open line and lookups in flight
+    keys.delete();
+    for (int i = 0; i < 4; i++) begin
+      bit [63:0] key = key_of(6, 800 + i, 28 + i, 8);
+      void'(send_line(key, 3 + i));
+      keys.push_back(key);
+    end
+    settle();
+    begin
+      bit [63:0] open_key = key_of(6, 810, 40, 0);
+      bit [63:0] late_key = key_of(6, 811, 41, 4);
+      lk_stream = 1'b1;
+      for (int i = 0; i < 3; i++) begin
+        bit [63:0] key = key_of(6, 820 + i, 42 + i, 12);
+        void'(send_line(key, 2 + i));
+        keys.push_back(key);
+      end
+      seq_window(open_key);
+      seq_instr(0, 2);
+      seq_instr(2, 1);
+      seq_instr(3, 2);
+      seq_instr(5, 1);
+      void'(seq_beat(3, 1'b0));
+      for (int i = 0; i < 40; i++) look(keys[i % keys.size()]);
+      while (fl_q.size() > 0) @(posedge clk);
+      flush_cache();
+      void'(seq_beat(3, 1'b1));
+      void'(send_line(late_key, 4));
+      drain();
+      lk_stream = 1'b0;
+      settle();
+      look(open_key, WANT_MISS);
+      look(open_key + 64'd3, WANT_MISS);
+      look(late_key, WANT_HIT);
+      foreach (keys[i]) look(keys[i], WANT_MISS);
+      drain();
+    end
+    settle();
+    check_counters("after a flush during traffic");
+  endtask
+
+  // ==========================================================================
+  // Run: line building, placement, replacement, priority, regions
+  // ==========================================================================
+
+  task automatic test_placement();
+    bit [63:0] w;
+    bit [63:0] set_keys [$];
+    bit [63:0] k;
+    bit [63:0] copy_a, copy_c, copy_d, copy_g, copy_h;
+
+    power_on();
+
+    // ---- Lines from beats ----
+
+    // Instructions aligned with beats, eight micro-ops in one line
+    w = key_of(7, 701, 30, 0);
+    seq_window(w);
+    seq_instr(0, 2);
+    seq_instr(3, 1);
+    seq_instr(5, 3);
+    seq_instr(9, 2);
+    void'(seq_beat(3, 1'b0));
+    void'(seq_beat(3, 1'b0));
+    void'(seq_beat(2, 1'b1));
+
+    // A ninth micro-op opens a second line
+    w = key_of(7, 702, 31, 0);
+    seq_window(w);
+    seq_instr(0, 2);
+    seq_instr(2, 2);
+    seq_instr(4, 1);
+    seq_instr(6, 3);
+    seq_instr(10, 2);
+    void'(seq_beat(4, 1'b0));
+    void'(seq_beat(4, 1'b0));
+    void'(seq_beat(2, 1'b1));
+
+    // A new window closes the open line
+    w = key_of(7, 703, 32, 0);
+    seq_window(w);
+    seq_instr(40, 2);
+    void'(seq_beat(2, 1'b0));
+    seq_window(key_of(7, 704, 32, 0));
+    seq_instr(1, 3);
+    void'(seq_beat(3, 1'b1));
+
+    // An instruction across two beats is dropped with the rest of its beat
+    w = key_of(7, 705, 33, 0);
+    seq_window(w);
+    seq_instr(0, 1);
+    seq_instr(1, 4);
+    seq_instr(5, 1);
+    seq_instr(8, 2);
+    void'(seq_beat(4, 1'b0));
+    void'(seq_beat(2, 1'b0));
+    void'(seq_beat(2, 1'b1));
+
+    // An instruction of six micro-ops is not cached
+    w = key_of(7, 706, 34, 0);
+    seq_window(w);
+    seq_instr(0, 6);
+    seq_instr(7, 1);
+    seq_instr(9, 2);
+    void'(seq_beat(4, 1'b0));
+    void'(seq_beat(2, 1'b0));
+    void'(seq_beat(3, 1'b1));
+
+    // An empty beat with fill_end closes the line
+    w = key_of(7, 707, 35, 0);
+    seq_window(w);
+    seq_instr(2, 2);
+    void'(seq_beat(2, 1'b0));
+    seq_empty(4, 1'b1);
+    seq_instr(4, 1);
+    void'(seq_beat(1, 1'b1));
+
+    // An empty beat without fill_end changes nothing
+    w = key_of(7, 708, 36, 0);
+    seq_window(w);
+    seq_instr(0, 1);
+    void'(seq_beat(1, 1'b0));
+    seq_empty(1, 1'b0);
+    seq_instr(1, 2);
+    void'(seq_beat(2, 1'b1));
+
+    // Discarding ends at fill_end even inside an instruction
+    w = key_of(7, 709, 37, 0);
+    seq_window(w);
+    seq_instr(0, 5);
+    seq_instr(6, 2);
+    void'(seq_beat(4, 1'b0));
+    void'(seq_beat(2, 1'b1));
+    seq_uop.delete();
+    seq_off.delete();
+    seq_eoi.delete();
+    seq_instr(20, 1);
+    void'(seq_beat(1, 1'b1));
+
+    // The committed part of a beat is kept, the rest is discarded
+    w = key_of(7, 710, 38, 0);
+    seq_window(w);
+    seq_instr(0, 1);
+    seq_instr(1, 3);
+    seq_instr(4, 1);
+    seq_instr(6, 1);
+    seq_instr(7, 1);
+    void'(seq_beat(3, 1'b0));
+    void'(seq_beat(2, 1'b0));
+    void'(seq_beat(2, 1'b1));
+
+    // A beat that holds only the start of an instruction closes the open
+    // line, which is kept
+    w = key_of(7, 712, 40, 0);
+    seq_window(w);
+    seq_instr(8, 1);
+    seq_instr(9, 2);
+    seq_instr(12, 1);
+    seq_instr(14, 1);
+    void'(seq_beat(1, 1'b0));
+    void'(seq_beat(1, 1'b0));
+    void'(seq_beat(1, 1'b0));
+    void'(seq_beat(2, 1'b1));
+    w = key_of(7, 713, 41, 0);
+    seq_window(w);
+    seq_instr(0, 2);
+    seq_instr(2, 4);
+    seq_instr(6, 1);
+    void'(seq_beat(2, 1'b0));
+    void'(seq_beat(2, 1'b0));
+    void'(seq_beat(3, 1'b1));
+
+    // The same kind of line merged into a way that holds one entry
+    w = key_of(7, 714, 42, 0);
+    seq_window(w);
+    seq_instr(30, 3);
+    void'(seq_beat(3, 1'b1));
+    settle();
+    w = key_of(7, 715, 42, 0);
+    seq_window(w);
+    seq_instr(8, 1);
+    seq_instr(9, 3);
+    seq_instr(13, 1);
+    void'(seq_beat(1, 1'b0));
+    void'(seq_beat(1, 1'b0));
+    void'(seq_beat(2, 1'b0));
+    void'(seq_beat(1, 1'b1));
+
+    // Two sequences in one window give two lines; the second merges into
+    // the line installed just before it
+    w = key_of(7, 711, 39, 0);
+    seq_window(w);
+    seq_instr(0, 2);
+    seq_instr(2, 2);
+    void'(seq_beat(2, 1'b1));
+    void'(seq_beat(2, 1'b1));
+    settle();
+
+    look(key_of(7, 701, 30, 0), WANT_HIT);
+    look(key_of(7, 701, 30, 3), WANT_MISS);
+    look(key_of(7, 701, 30, 5), WANT_MISS);
+    look(key_of(7, 702, 31, 0), WANT_HIT);
+    look(key_of(7, 702, 31, 10), WANT_HIT);
+    look(key_of(7, 702, 31, 4), WANT_MISS);
+    look(key_of(7, 703, 32, 40), WANT_HIT);
+    look(key_of(7, 704, 32, 1), WANT_HIT);
+    look(key_of(7, 705, 33, 0), WANT_HIT);
+    look(key_of(7, 705, 33, 1), WANT_MISS);
+    look(key_of(7, 705, 33, 5), WANT_MISS);
+    look(key_of(7, 705, 33, 8), WANT_HIT);
+    look(key_of(7, 706, 34, 0), WANT_MISS);
+    look(key_of(7, 706, 34, 7), WANT_HIT);
+    look(key_of(7, 707, 35, 2), WANT_HIT);
+    look(key_of(7, 707, 35, 4), WANT_HIT);
+    look(key_of(7, 708, 36, 0), WANT_HIT);
+    look(key_of(7, 709, 37, 0), WANT_MISS);
+    look(key_of(7, 709, 37, 20), WANT_HIT);
+    look(key_of(7, 710, 38, 0), WANT_HIT);
+    look(key_of(7, 710, 38, 4), WANT_MISS);
+    look(key_of(7, 710, 38, 6), WANT_HIT);
+    look(key_of(7, 711, 39, 0), WANT_HIT);
+    look(key_of(7, 711, 39, 2), WANT_HIT);
+    look(key_of(7, 712, 40, 8), WANT_HIT);
+    look(key_of(7, 712, 40, 9), WANT_MISS);
+    look(key_of(7, 712, 40, 12), WANT_HIT);
+    look(key_of(7, 712, 40, 14), WANT_MISS);
+    look(key_of(7, 714, 42, 30), WANT_HIT);
+    look(key_of(7, 715, 42, 8), WANT_HIT);
+    look(key_of(7, 715, 42, 13), WANT_HIT);
+    look(key_of(7, 713, 41, 0), WANT_HIT);
+    look(key_of(7, 713, 41, 2), WANT_MISS);
+    look(key_of(7, 713, 41, 6), WANT_MISS);
+
+    // Exact keys: another offset, page or region never hits
+    look(key_of(7, 701, 30, 1), WANT_MISS);
+    look(key_of(7, 700, 30, 0), WANT_MISS);
+    look(key_of(7, 701 + 65536, 30, 0), WANT_MISS);
+    look(key_of(8, 701, 30, 0), WANT_MISS);
+    look(key_of(7 + 16, 701, 30, 0), WANT_MISS);
+    drain();
+    check_counters("after line building");
+
+    // ---- Merges and installs, back to back into one set ----
+
+    set_keys.delete();
+    begin
+      int sizes [15] = '{3, 4, 2, 4, 3, 2, 8, 1, 4, 4, 4, 5, 2, 3, 1};
+      foreach (sizes[i]) begin
+        k = key_of(9, 900 + i, 50, 4 * (i % 4));
+        void'(send_line(k, sizes[i]));
+        set_keys.push_back(k);
+      end
+    end
+    settle();
+    foreach (set_keys[i]) look(set_keys[i], WANT_HIT);
+    drain();
+    check_counters("after merges into one set");
+
+    // Replacement: phased so that the pseudo-LRU order is exact
+    for (int round = 0; round < 6; round++) begin
+      int hits_now = round % 3 + 1;
+      for (int h = 0; h < hits_now; h++) begin
+        int pick = (round * 5 + h * 3) % set_keys.size();
+        look(set_keys[pick]);
+      end
+      drain();
+      cycles(12);
+      k = key_of(9, 950 + round, 50, 8 * (round % 4));
+      void'(send_line(k, 2 + round));
+      set_keys.push_back(k);
+      settle();
+      foreach (set_keys[i]) look(set_keys[i]);
+      drain();
+      cycles(12);
+    end
+    check_counters("after replacement in one set");
+
+    // Back-to-back lines into one way of several sets
+    set_keys.delete();
+    for (int round = 0; round < 2; round++) begin
+      for (int set = 52; set < 60; set++) begin
+        k = key_of(9, 960 + round, set, 20 * round);
+        void'(send_line(k, 4));
+        set_keys.push_back(k);
+      end
+    end
+    settle();
+    foreach (set_keys[i]) look(set_keys[i], WANT_HIT);
+    drain();
+
+    // A line that does not fit the lowest way with one entry merges into
+    // the next one
+    set_keys.delete();
+    begin
+      int sizes [6] = '{6, 6, 3, 2, 2, 4};
+      foreach (sizes[i]) begin
+        k = key_of(9, 970 + i, 51, 8);
+        void'(send_line(k, sizes[i]));
+        set_keys.push_back(k);
+        settle();
+      end
+    end
+    foreach (set_keys[i]) look(set_keys[i], WANT_HIT);
+    drain();
+    check_counters("after merges by room");
+
+    // ---- Several copies of one key ----
+
+    k = key_of(10, 1000, 60, 12);
+    copy_a = send_line(k, 2);
+    settle();
+    look_data(k, copy_a);
+    drain();
+    void'(send_line(k, 2));
+    settle();
+    look_data(k, copy_a);
+    void'(send_line(key_of(10, 1001, 60, 0), 8));
+    copy_c = send_line(k, 8);
+    settle();
+    look_data(k, copy_c);
+    drain();
+    copy_d = send_line(k, 4);
+    settle();
+    look_data(k, copy_d);
+    drain();
+    void'(send_line(key_of(10, 1002, 60, 0), 4));
+    void'(send_line(k, 4));
+    settle();
+    look_data(k, copy_d);
+    drain();
+
+    k = key_of(10, 1010, 61, 20);
+    for (int i = 0; i < 4; i++) void'(send_line(key_of(10, 1011 + i, 61, 0), 8));
+    void'(send_line(k, 4));
+    void'(send_line(key_of(10, 1015, 61, 0), 4));
+    settle();
+    copy_g = send_line(k, 8);
+    settle();
+    look_data(k, copy_g);
+    drain();
+    copy_h = send_line(k, 3);
+    settle();
+    look_data(k, copy_h);
+    drain();
+    void'(send_line(k, 2));
+    settle();
+    look_data(k, copy_h);
+    drain();
+
+    // A second entry in the north row wins over a first entry in the south row
+    k = key_of(10, 1030, 59, 36);
+    void'(send_line(key_of(10, 1031, 59, 0), 4));
+    copy_a = send_line(k, 2);
+    for (int i = 0; i < 3; i++) void'(send_line(key_of(10, 1032 + i, 59, 0), 8));
+    settle();
+    void'(send_line(k, 4));
+    settle();
+    look_data(k, copy_a);
+    drain();
+
+    // Only the way that answered is refreshed, so the other copies age out
+    for (int i = 0; i < 3; i++) look(k);
+    drain();
+    cycles(12);
+    void'(send_line(key_of(10, 1020, 61, 0), 8));
+    settle();
+    for (int i = 0; i < 3; i++) begin
+      void'(send_line(key_of(10, 1021 + i, 61, 0), 8));
+      settle();
+      look(k);
+      for (int j = 0; j < 4; j++) look(key_of(10, 1011 + j, 61, 0));
+      look(key_of(10, 1015, 61, 0));
+      for (int j = 0; j <= i; j++) look(key_of(10, 1021 + j, 61, 0));
+      drain();
+      cycles(12);
+    end
+    check_counters("after several copies");
+
+    // ---- Cache disabled ----
+
+    k = key_of(11, 1100, 62, 0);
+    void'(send_line(k, 3));
+    settle();
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_CTRL, 32'h0, "CTRL after clearing ENABLE");
+    cycles(40);
+    model.enable = 1'b0;
+    look(k, WANT_MISS);
+    look(key_of(7, 701, 30, 0), WANT_MISS);
+    void'(send_line(key_of(11, 1101, 62, 8), 2));
+    settle();
+    reg_write(REG_CTRL, 32'h1);
+    cycles(40);
+    model.enable = 1'b1;
+    look(k, WANT_HIT);
+    look(key_of(11, 1101, 62, 8), WANT_MISS);
+    drain();
+    settle();
+    check_counters("after the cache was disabled");
+
+    // ---- Counters after back-to-back hits and fills ----
+
+    for (int i = 0; i < 200; i++) look(key_of(9, 960 + (i / 8) % 2, 52 + i % 8, 20 * ((i / 8) % 2)), WANT_HIT);
+    drain();
+    for (int i = 0; i < 48; i++) void'(send_line(key_of(11, 1110 + i / 16, i % 16, 32 + 4 * (i / 16)), 1 + i % 4));
+    settle();
+    check_counters("after back-to-back hits and fills");
+
+    // ---- Region table ----
+
+    flush_cache();
+    void'(send_line(key_of(100, 1199, 63, 0), 1));
+    set_keys.delete();
+    for (int r = 0; r < REGIONS; r++) begin
+      k = key_of(100 + r, 1200, r, 8);
+      void'(send_line(k, 2));
+      set_keys.push_back(k);
+    end
+    settle();
+    foreach (set_keys[i]) look(set_keys[i], WANT_HIT);
+    look(key_of(116, 1200, 0, 8), WANT_MISS);
+    drain();
+
+    // A seventeenth region empties the table and the cache; the lines
+    // behind it in the buffer survive the walk
+    both_low_longest = 0;
+    both_low_run     = 0;
+    void'(send_line(key_of(116, 1201, 20, 0), 2));
+    void'(send_line(key_of(117, 1201, 21, 0), 3));
+    void'(send_line(key_of(100, 1201, 22, 0), 4));
+    drain();
+    cycles(2 * WRITE_BOUND + WALK_CYCLES + 40);
+    if (both_low_longest < WALK_CYCLES) fail($sformatf("readies low for only %0d cycles around a region walk", both_low_longest));
+    settle();
+    foreach (set_keys[i]) look(set_keys[i], WANT_MISS);
+    look(key_of(116, 1201, 20, 0), WANT_HIT);
+    look(key_of(117, 1201, 21, 0), WANT_HIT);
+    look(key_of(100, 1201, 22, 0), WANT_HIT);
+    drain();
+
+    // Thirteen more regions fit without a walk, the next one walks again
+    for (int r = 0; r < 13; r++) void'(send_line(key_of(120 + r, 1202, 30 + r, 0), 1));
+    settle();
+    look(key_of(116, 1201, 20, 0), WANT_HIT);
+    look(key_of(100, 1201, 22, 0), WANT_HIT);
+    for (int r = 0; r < 13; r++) look(key_of(120 + r, 1202, 30 + r, 0), WANT_HIT);
+    drain();
+    void'(send_line(key_of(140, 1203, 50, 0), 1));
+    drain();
+    cycles(2 * WRITE_BOUND + WALK_CYCLES + 40);
+    settle();
+    look(key_of(116, 1201, 20, 0), WANT_MISS);
+    for (int r = 0; r < 13; r++) look(key_of(120 + r, 1202, 30 + r, 0), WANT_MISS);
+    look(key_of(140, 1203, 50, 0), WANT_HIT);
+    drain();
+    settle();
+    check_counters("after region walks");
+  endtask
+
+  // ==========================================================================
+  // Run: registers, TAP and BIST
+  // ==========================================================================
+
+  task automatic bist_with_traffic();
+    bit [31:0] value;
+    bit [31:0] status;
+    bit [15:0] result;
+
+    lk_stream = 1'b1;
+    foreach (warm_keys[i]) look(warm_keys[i]);
+    fl_pause = 1'b1;
+    cycles(3);
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, 32'h1, value);
+    if (value[0] !== 1'b0) fail("BIST_CTRL captures RUN set before the run");
+    model.hold_pending();
+    bist_run        = 1'b1;
+    bist_block      = 1'b1;
+    bist_block_from = clk_edges + 4;
+
+    reg_read(REG_STATUS, status);
+    if (status[1] !== 1'b1) fail($sformatf("STATUS %08h during BIST, BIST_ACTIVE expected", status));
+
+    cycles(600);
+    result = '0;
+    for (int i = 0; i < 20 && result[7:0] != 8'hFF; i++) begin
+      bist_status(result);
+      if (result[7:0] != 8'hFF) cycles(100);
+    end
+    if (result[7:0] !== 8'hFF) fail($sformatf("BIST_STATUS %04h: not every way is done", result));
+    if (result[15:8] !== 8'h00) fail($sformatf("BIST_STATUS %04h: ways report a failure", result));
+    $display("BIST_STATUS %04h", result);
+
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, 32'h0, value);
+    if (value[0] !== 1'b1) fail("BIST_CTRL does not capture RUN during the run");
+    bist_block = 1'b0;
+    bist_run   = 1'b0;
+    model.walk_clear();
+    wait_lookup_ready(400);
+    fl_pause = 1'b0;
+    lk_stream = 1'b0;
+    drain();
+    settle();
+
+    bist_status(result);
+    if (result !== 16'h0000) fail($sformatf("BIST_STATUS %04h after RUN was cleared", result));
+    reg_read(REG_STATUS, status);
+    if (status[1:0] !== 2'b00) fail($sformatf("STATUS %08h after BIST", status));
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [31:0] out;
+
+    power_on();
+
+    // ---- APB map ----
+
+    reg_expect(REG_VERSION, VERSION, "VERSION");
+    reg_expect(REG_CTRL,    32'h1,   "CTRL");
+    reg_expect(REG_STATUS,  32'h0,   "STATUS");
+    reg_expect(REG_HITS,    32'h0,   "HIT_COUNT");
+    reg_expect(REG_MISSES,  32'h0,   "MISS_COUNT");
+    reg_expect(REG_FILLS,   32'h0,   "FILL_COUNT");
+    reg_expect(REG_MERGES,  32'h0,   "MERGE_COUNT");
+    reg_read(REG_CMD, value);
+
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_CTRL, 32'h0, "CTRL after writing 0");
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    reg_expect(REG_CTRL, 32'h1, "CTRL after writing all ones");
+
+    // writes to read-only registers fail and change nothing
+    reg_error(1'b1, REG_VERSION);
+    reg_error(1'b1, REG_STATUS);
+    reg_error(1'b1, REG_HITS);
+    reg_error(1'b1, REG_MISSES);
+    reg_error(1'b1, REG_FILLS);
+    reg_error(1'b1, REG_MERGES);
+    reg_expect(REG_VERSION, VERSION, "VERSION after a write");
+    reg_expect(REG_HITS, 32'h0, "HIT_COUNT after a write");
+
+    // other addresses fail both ways
+    begin
+      bit [11:0] holes [7] = '{12'h020, 12'h024, 12'h100, 12'h7FC, 12'hFFC, 12'h001, 12'h006};
+      foreach (holes[i]) begin
+        reg_error(1'b0, holes[i]);
+        reg_error(1'b1, holes[i]);
+      end
+    end
+    reg_expect(REG_CTRL, 32'h1, "CTRL after writes elsewhere");
+
+    // a command write without FLUSH or SNAPSHOT ends at once
+    reg_write(REG_CMD, 32'h0);
+    reg_write(REG_CMD, 32'hFFFF_FFFC);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after empty commands");
+
+    // ---- TAP ----
+
+    tap_expect_idcode("after trst_n");
+    tap_ir(IR_BYPASS);
+    tap_dr(9, 32'h1B5, out);
+    if (out[8:0] !== {8'hB5, 1'b0}) fail($sformatf("BYPASS shifts out %03h for 1B5", out[8:0]));
+    begin
+      bit [3:0] unlisted [6] = '{4'h0, 4'h2, 4'h7, 4'hA, 4'hE, 4'h3};
+      foreach (unlisted[i]) begin
+        tap_ir(unlisted[i]);
+        tap_dr(5, 32'h1F, out);
+        if (out[4:0] !== 5'h1E) fail($sformatf("instruction %h shifts out %02h, BYPASS expected", unlisted[i], out[4:0]));
+      end
+    end
+    tap_ir(IR_IDCODE);
+    tap_expect_idcode("selected by its code");
+    tap_ir(IR_BYPASS);
+    tap_logic_reset();
+    tap_expect_idcode("after Test-Logic-Reset by TMS");
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, 32'h0, out);
+    if (out[0] !== 1'b0) fail("BIST_CTRL captures RUN set after reset");
+    tap_ir(IR_BIST_STATUS);
+    tap_dr(16, 32'h0, out);
+    if (out[15:0] !== 16'h0) fail($sformatf("BIST_STATUS %04h before any run", out[15:0]));
+
+    // ---- BIST through the TAP, under a lookup stream ----
+
+    warm_up(12);
+    check_counters("before BIST");
+    bist_with_traffic();
+    foreach (warm_keys[i]) look(warm_keys[i], WANT_MISS);
+    for (int i = 0; i < 64; i++) look(key_of(12, 40 + i % 6, i, 8 * (i % 8)), WANT_MISS);
+    drain();
+    check_refill(12, 1300);
+    settle();
+    check_counters("after BIST");
+  endtask
+
+  // ==========================================================================
+  // Run: core reset
+  // ==========================================================================
+
+  task automatic test_reset_core();
+    real       phases [5] = '{0.1, 0.3, 0.5, 0.7, 0.9};
+    bit [31:0] value;
+    bit [15:0] result;
+    longint    start;
+    int        handshake;
+
+    power_on();
+    warm_up(13);
+
+    // rst_n alone in mid-traffic. A lookup and a beat are waiting at the
+    // ports when it rises, so both are offered in its first cycle.
+    foreach (phases[i]) begin
+      traffic_start();
+      lk_stream = 1'b1;
+      cycles(50 + 7 * i);
+      fork
+        core_reset_pulse(phases[i], i == 4 ? 20 : 8);
+        begin
+          cycles(2);
+          reg_expect(REG_VERSION, VERSION, "VERSION during core reset");
+        end
+        begin
+          cycles(4);
+          fl_pause = 1'b1;
+          void'(send_line(key_of(13, 200 + i, 44, 4), 6));
+          void'(send_line(key_of(13, 210 + i, 45, 8), 3));
+          @(posedge rst_n);
+          fl_pause = 1'b0;
+          if (fl_q.size() == 0) fail("no beat waiting when rst_n rose");
+        end
+      join
+      cycles(150);
+      lk_stream = 1'b0;
+      traffic_stop();
+      settle();
+      foreach (warm_keys[k]) look(warm_keys[k], WANT_MISS);
+      drain();
+      check_counters("after rst_n in traffic");
+      warm_up(13);
+    end
+
+    // the other domains keep their state
+    reg_write(REG_CTRL, 32'h0);
+    cycles(40);
+    model.enable = 1'b0;
+    fork
+      core_reset_pulse(0.45, 8);
+      tap_expect_idcode("while the core is in reset");
+    join
+    reg_expect(REG_CTRL, 32'h0, "CTRL after rst_n");
+    wait_lookup_ready(200);
+    look(key_of(13, 1, 1, 0), WANT_MISS);
+    drain();
+    reg_write(REG_CTRL, 32'h1);
+    cycles(40);
+    model.enable = 1'b1;
+    warm_up(13);
+
+    // rst_n in each core cycle of a command handshake
+    look(warm_keys[0]);
+    drain();
+    start = clk_edges;
+    command(CMD_SNAPSHOT);
+    handshake = int'(clk_edges - start);
+    $display("command handshake: %0d core cycles", handshake);
+    for (int j = 0; j < handshake + 4; j++) begin
+      bit [31:0] cmd = (j % 2) ? CMD_FLUSH : CMD_SNAPSHOT;
+      look(warm_keys[j % warm_keys.size()]);
+      look(filler_key());
+      drain();
+      if (cmd == CMD_FLUSH) model.flush_start();
+      fork
+        begin
+          command(cmd);
+          if ($test$plusargs("trace")) $display("step %0d: command %0d done at core edge %0d", j, cmd, clk_edges);
+        end
+        begin
+          @(posedge apb_psel);
+          if ($test$plusargs("trace")) $display("step %0d: setup at core edge %0d", j, clk_edges);
+          cycles(j);
+          core_reset_pulse(0.1 + 0.2 * (j % 5), 8);
+        end
+      join
+      wait_lookup_ready(200);
+      if (cmd == CMD_FLUSH) begin
+        wait_not_busy();
+        model.walk_clear();
+      end
+      reg_expect(REG_HITS,   32'h0, "HIT_COUNT after a command across rst_n");
+      reg_expect(REG_MISSES, 32'h0, "MISS_COUNT after a command across rst_n");
+      reg_expect(REG_FILLS,  32'h0, "FILL_COUNT after a command across rst_n");
+      reg_expect(REG_MERGES, 32'h0, "MERGE_COUNT after a command across rst_n");
+    end
+    warm_up(13);
+    check_counters("after the handshake sweep");
+
+    // rst_n in each TCK cycle of a BIST run, and in each of the first core
+    // cycles after RUN is set; the run starts again when the core is back
+    for (int i = 0; i < 24; i++) begin
+      real phase = 0.15 + 0.1 * (i % 8);
+      lk_stream = 1'b1;
+      fl_pause  = 1'b1;
+      cycles(3);
+      tap_ir(IR_BIST_CTRL);
+      model.hold_pending();
+      fork
+        tap_dr(1, 32'h1, value);
+        begin
+          // RUN is updated at the falling edge that starts the sixth step
+          repeat (6) @(negedge tck);
+          bist_run        = 1'b1;
+          bist_block      = 1'b1;
+          bist_block_from = clk_edges + 6;
+          if (i < 8) begin
+            cycles(i);
+            core_reset_pulse(phase, 8);
+          end
+        end
+      join
+      if (i >= 8) begin
+        repeat (i - 8) @(posedge tck);
+        core_reset_pulse(phase, 8);
+      end
+      bist_block_from = clk_edges + 8;
+      cycles(700);
+      result = '0;
+      for (int p = 0; p < 20 && result[7:0] != 8'hFF; p++) begin
+        bist_status(result);
+        if (result[7:0] != 8'hFF) cycles(100);
+      end
+      if (result !== 16'h00FF) fail($sformatf("BIST_STATUS %04h after rst_n during a run", result));
+      tap_ir(IR_BIST_CTRL);
+      tap_dr(1, 32'h0, value);
+      bist_block = 1'b0;
+      bist_run   = 1'b0;
+      model.walk_clear();
+      wait_lookup_ready(400);
+      lk_stream = 1'b0;
+      fl_pause  = 1'b0;
+      if (i % 6 == 5) check_refill(13, 1400 + 2 * i);
+    end
+    warm_up(13);
+    check_counters("after the BIST sweep");
+  endtask
+
+  // ==========================================================================
+  // Run: APB reset
+  // ==========================================================================
+
+  task automatic test_reset_apb();
+    real       phases [5] = '{0.1, 0.3, 0.5, 0.7, 0.9};
+    longint    start;
+    int        handshake;
+    bit [31:0] data;
+    bit        err;
+    int        waits;
+    bit        done;
+
+    power_on();
+    warm_up(14);
+
+    // presetn alone in mid-traffic; the core goes on
+    foreach (phases[i]) begin
+      traffic_start();
+      fork
+        begin
+          for (int r = 0; r < 3; r++) apb_access(1'b0, REG_STATUS, '0, data, err, waits, done);
+        end
+        begin
+          repeat (1 + i) @(posedge pclk);
+          apb_reset_pulse(phases[i], i == 4 ? 9 : 4);
+        end
+      join
+      reg_expect_after_reset(REG_VERSION, VERSION, "VERSION in the first cycle after presetn");
+      reg_expect(REG_CTRL, 32'h1, "CTRL after presetn");
+      traffic_stop();
+      settle();
+      foreach (warm_keys[k]) look(warm_keys[k], WANT_HIT);
+      drain();
+      check_counters("after presetn in traffic");
+    end
+
+    // CTRL returns to its reset value and the cache is enabled again
+    reg_write(REG_CTRL, 32'h0);
+    cycles(40);
+    model.enable = 1'b0;
+    look(warm_keys[0], WANT_MISS);
+    drain();
+    apb_reset_pulse(0.4, 4);
+    reg_expect_after_reset(REG_CTRL, 32'h1, "CTRL after presetn");
+    cycles(40);
+    model.enable = 1'b1;
+    foreach (warm_keys[k]) look(warm_keys[k], WANT_HIT);
+    drain();
+
+    // presetn in each APB cycle of a command handshake
+    start = pclk_edges;
+    command(CMD_SNAPSHOT);
+    handshake = int'(pclk_edges - start);
+    $display("command handshake: %0d APB cycles", handshake);
+    for (int j = 0; j < 2 * (handshake + 2); j++) begin
+      bit [31:0] cmd = (j >= handshake + 2) ? CMD_FLUSH : CMD_SNAPSHOT;
+      int        at  = j % (handshake + 2);
+      look(warm_keys[j % warm_keys.size()]);
+      drain();
+      if (cmd == CMD_FLUSH) model.flush_start();
+      fork
+        begin
+          apb_access(1'b1, REG_CMD, cmd, data, err, waits, done);
+        end
+        begin
+          @(posedge apb_psel);
+          if (at == 0) begin
+            #((0.3 + 0.4 * (j % 2)) * APB_PERIOD - APB_DRIVE);
+            apb_reset_hold(4);
+          end else begin
+            repeat (at - 1) @(posedge pclk);
+            apb_reset_pulse(0.2 + 0.5 * (j % 2), 4);
+          end
+        end
+      join
+      reg_expect_after_reset(REG_VERSION, VERSION, "VERSION in the first cycle after presetn");
+      if (cmd == CMD_FLUSH) begin
+        flush_cache();
+        warm_up(14);
+      end
+      check_counters("after presetn in a command handshake");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: TAP reset
+  // ==========================================================================
+
+  task automatic test_reset_tap();
+    real       phases [6] = '{0.05, 0.25, 0.45, 0.55, 0.75, 0.95};
+    bit [31:0] value;
+    bit [15:0] result;
+
+    power_on();
+    warm_up(15);
+
+    // trst_n alone in the middle of scans, with core traffic going on
+    foreach (phases[i]) begin
+      traffic_start();
+      tap_ir(IR_BYPASS);
+      fork
+        begin
+          if (i % 2) tap_dr(32, 32'hDEAD_BEEF, value);
+          else       tap_ir(IR_BIST_STATUS);
+        end
+        begin
+          repeat (2 + 2 * i) @(posedge tck);
+          tap_reset_pulse(phases[i], i == 5 ? 5 : 2);
+        end
+      join
+      tap_idle(2);
+      tap_expect_idcode("in the first cycles after trst_n");
+      traffic_stop();
+      settle();
+      foreach (warm_keys[k]) look(warm_keys[k], WANT_HIT);
+      drain();
+    end
+    check_counters("after trst_n in traffic");
+
+    // trst_n in each TCK cycle of a BIST run clears RUN, and the walk follows
+    for (int i = 0; i < 18; i++) begin
+      lk_stream = 1'b1;
+      fl_pause  = 1'b1;
+      cycles(3);
+      tap_ir(IR_BIST_CTRL);
+      tap_dr(1, 32'h1, value);
+      model.hold_pending();
+      bist_run        = 1'b1;
+      bist_block      = 1'b1;
+      bist_block_from = clk_edges + 4;
+      tap_idle(i);
+      fork
+        tap_reset_pulse(0.1 + 0.1 * (i % 9), 2);
+        begin
+          @(negedge trst_n);
+          bist_block = 1'b0;
+        end
+      join
+      bist_run = 1'b0;
+      model.walk_clear();
+      wait_lookup_ready(400);
+      tap_idle(2);
+      tap_expect_idcode("after trst_n during BIST");
+      tap_ir(IR_BIST_CTRL);
+      tap_dr(1, 32'h0, value);
+      if (value[0] !== 1'b0) fail("RUN still set after trst_n");
+      if (i % 4 == 0) begin
+        bist_status(result);
+        if (result !== 16'h0000) fail($sformatf("BIST_STATUS %04h after trst_n ended the run", result));
+      end
+      lk_stream = 1'b0;
+      fl_pause  = 1'b0;
+      drain();
+      if (i % 6 == 0) begin
+        warm_up(15);
+      end
+    end
+    check_refill(15, 1500);
+    check_counters("after the BIST sweep");
+  endtask
+
+  // ==========================================================================
+  // Run: resets at their minimum length from a random start
+  // ==========================================================================
+
+  task automatic domain_checks(input string when);
+    wait_lookup_ready(200);
+    reg_expect(REG_VERSION, VERSION, {"VERSION ", when});
+    reg_expect(REG_CTRL, 32'h1, {"CTRL ", when});
+    tap_idle(2);
+    tap_expect_idcode(when);
+    for (int i = 0; i < 64; i++) look(key_of(rnd(1 << 20), rnd(1 << 17), i, rnd(64)), WANT_MISS);
+    drain();
+    warm_up(16);
+    check_counters(when);
+  endtask
+
+  task automatic test_reset_start(bit together);
+    real phases [4] = '{0.15, 0.4, 0.65, 0.9};
+
+    // nothing is judged until each domain's reset has acted
+    cycles(30);
+    if (together) begin
+      all_reset_pulse(0.3);
+    end else begin
+      tap_reset_pulse(0.3, 2);
+      tap_idle(2);
+      tap_expect_idcode("after trst_n alone");
+      apb_reset_pulse(0.6, 4);
+      reg_expect_after_reset(REG_VERSION, VERSION, "VERSION after presetn alone");
+      reg_expect(REG_CTRL, 32'h1, "CTRL after presetn alone");
+      core_reset_pulse(0.85, 8);
+    end
+    domain_checks("after the resets from a random start");
+
+    // all three together in traffic, at several points of the cycle
+    foreach (phases[i]) begin
+      traffic_start();
+      tap_ir(IR_BYPASS);
+      cycles(40);
+      all_reset_pulse(phases[i]);
+      traffic_stop();
+      settle();
+      domain_checks("after the resets together");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: random traffic
+  // ==========================================================================
+
+  task automatic random_line(bit [63:0] key, int gap);
+    int uops = 0;
+    int offset = int'(key[5:0]);
+    int count;
+    seq_window(key);
+    while (uops < 8 && offset < 60) begin
+      int n = 1 + rnd(3);
+      if (rnd(12) == 0) n = 4;
+      seq_instr(offset, n);
+      uops   += n;
+      offset += 1 + rnd(4);
+    end
+    // beats cut at instruction ends mostly, sometimes across one
+    while (seq_uop.size() > 0) begin
+      count = 1 + rnd(4);
+      if (count > seq_uop.size()) count = seq_uop.size();
+      if (rnd(6) != 0) begin
+        int cut = 0;
+        for (int i = 0; i < count; i++) if (seq_eoi[i]) cut = i + 1;
+        if (cut > 0) count = cut;
+      end
+      void'(seq_beat(count, seq_uop.size() == count, seq_uop.size() == count ? gap : 0));
+    end
+  endtask
+
+  task automatic test_random();
+    bit [63:0] pool [$];
+    int        sets [4];
+
+    power_on();
+    for (int s = 0; s < 4; s++) sets[s] = rnd(64);
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 7; k++) pool.push_back(key_of(17 + rnd(3), 1700 + rnd(5), sets[s], 4 * rnd(10)));
+    end
+
+    for (int step = 0; step < 2500; step++) begin
+      int action = rnd(100);
+      if (action < 40) begin
+        repeat (1 + rnd(3)) look(rnd(5) == 0 ? filler_key() : pool[rnd(pool.size())]);
+      end else if (action < 70) begin
+        if (fl_q.size() < 6) random_line(pool[rnd(pool.size())], rnd(4));
+      end else if (action < 72) begin
+        lk_stream = !lk_stream;
+      end else if (action == 72 && step % 5 == 0) begin
+        drain();
+        flush_cache();
+      end else if (action == 73) begin
+        lk_stream = 1'b0;
+        settle();
+        check_counters("during random traffic");
+      end
+      cycles(rnd(3));
+    end
+    lk_stream = 1'b0;
+    settle();
+    foreach (pool[i]) look(pool[i]);
+    drain();
+    settle();
+    check_counters("after random traffic");
+    $display("random traffic: %0d lines closed, %0d refills dropped, %0d evictions, %0d sets judged loosely, %0d lookups judged loosely",
+             model.lines_closed, model.dropped, model.evictions, model.loose_sets, model.loose_lookups);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  bit run_started = 1'b0;
+
+  initial begin
+    int seed;
+    model = new();
+    model.verbose = $test$plusargs("verbose");
+    seed  = 1;
+    if ($value$plusargs("test=%s", test_name)) begin end
+    if ($value$plusargs("seed=%d", seed)) begin end
+    random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
+    if (random_state == 0) random_state = 1;
+    $display("run %s, seed %0d, core clock %0.3f ns", test_name, seed, clk_period);
+    if (test_name != "reset_start" && test_name != "reset_together") begin
+      rst_n   = 1'b0;
+      presetn = 1'b0;
+      trst_n  = 1'b0;
+    end
+    case (test_name)
+      "workload", "stream", "placement", "registers", "reset_core", "reset_apb",
+      "reset_tap", "reset_start", "reset_together", "random": run_started = 1'b1;
+      default: begin
+        fail({"unknown run ", test_name});
+        finish_run();
+      end
+    endcase
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "stream") begin
+      test_stream();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "placement") begin
+      test_placement();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_apb") begin
+      test_reset_apb();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_tap") begin
+      test_reset_tap();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_start" || test_name == "reset_together") begin
+      test_reset_start(test_name == "reset_together");
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    drain();
+    while (exp_q.size() > 0) @(posedge clk);
+    cycles(10);
+    if (model.loose_sets > 0 && (test_name == "workload" || test_name == "stream" || test_name == "placement" || test_name == "registers"))
+      fail($sformatf("%0d sets could not be judged exactly in a run meant to be exact:%s", model.loose_sets, model.loose_list()));
+    $display("%0d lookups answered, %0d hits, %0d fill beats, %0d core cycles, %0d errors",
+             responses, response_hits, beats_taken, clk_edges, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else             $display("BENCH FAIL");
+    $finish;
+  endtask
+
+endmodule
