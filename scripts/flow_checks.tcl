@@ -21,8 +21,16 @@ set block [ord::get_db_block]
 # Constraints
 # --------------------------------------------------------------------------
 
+# Parasitics come first, because the port budgets and the feed-through
+# bounds read the clock arrivals when the constraints are read.
+set platform_dir $::env(PLATFORM_DIR)
 if {$stage eq "routed"} {
   set ::clock_tree_built 1
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
 }
 read_sdc $::env(SDC)
 puts "CHECK sdc_read 1"
@@ -43,6 +51,8 @@ foreach line [split $setup_text "\n"] {
   }
   if {[string match "*input ports missing set_input_delay*" $section]} {
     with_output_to_variable path_text {report_checks -from [get_ports $name] -path_delay max -format end}
+  } elseif {[string match "*output ports missing set_output_delay*" $section]} {
+    with_output_to_variable path_text {report_checks -to [get_ports $name] -path_delay max -format end}
   } elseif {[string match "*unconstrained endpoints*" $section]} {
     with_output_to_variable path_text {report_checks -to [get_pins $name] -path_delay max -format end}
   } else {
@@ -127,19 +137,12 @@ if {$stage eq "routed"} {
   close $report
   puts "CHECK router_drc $violations"
 
-  set platform_dir $::env(PLATFORM_DIR)
-  set_extraction_rules_file $platform_dir/rcx_patterns.rules
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 }
 
 # --------------------------------------------------------------------------
 # Slack
 # --------------------------------------------------------------------------
 
-if {$stage ne "routed"} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-}
 puts "CHECK setup_wns_ps [format %.1f [expr {min(0.0, [sta::worst_slack -max])}]]"
 puts "CHECK hold_wns_ps [format %.1f [expr {min(0.0, [sta::worst_slack -min])}]]"
 puts "CHECK done 1"
