@@ -4,3 +4,10 @@ trial_synthesis,miyako_uoc,8,synthesis,-9,0.0,,,,4970.7,35292
 trial_synthesis,miyako_uoc,7,synthesis,4,0.0,,,,4716.5,33600
 trial_synthesis,miyako_uoc,6,synthesis,-1,-56.4,,,,4429.7,31354
 trial_synthesis,miyako_uoc,5,synthesis,-3,0.0,,,,4151.4,29214
+way_place_1,uoc_way,,placement,2.0,0,,,,,8255
+way_route_1,uoc_way,,routing,-221,,-1.1,0,0,,
+way_route_closed,uoc_way,,routing,3.0,0,11.7,0,0,,11977
+top_place_1,miyako_uoc,8,placement,-400.6,-139401,,76,,,
+top_place_2,miyako_uoc,8,placement,-20.8,-122.8,,27,,,
+top_place_3,miyako_uoc,8,placement,-64.6,-14947,,,,,
+top_place_4,miyako_uoc,8,placement,-40.9,-89,,4,,,
