@@ -108,6 +108,24 @@ if {$level eq "uoc_way"} {
     [format "%.1f%% of the core, cells and macros" [expr {100 * $utilization}]]
 }
 
+# Low-threshold share of the standard cells, fill and taps aside
+set slvt_share_max 0.32
+set logic_cells 0
+set slvt_cells  0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(FILL|DECAP|TAP)} [$master getName]]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match "*_ASAP7_75t_SL" [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {double($slvt_cells) / max(1, $logic_cells)}]
+result [expr {$slvt_share <= $slvt_share_max}] slvt_share \
+  [format "%.1f%% of %d cells" [expr {100 * $slvt_share}] $logic_cells]
+
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------
