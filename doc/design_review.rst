@@ -43,8 +43,9 @@ The findings are listed below with the test or run that covers each.
      - Request, fill bus and select chain pass through the partitions on
        abutting pins. The row select sits in the east column, and the
        middle channel is plain and 12 um.
-     - ``make place-top`` (global route of the placed top with no overflow) and
-       ``make check-floorplan-top`` (channel widths).
+     - The top's global-route stage, which fails on any overflow, and
+       ``make check-layout-top`` (channel and column widths, plain
+       channels).
    * - B2
      - With 320 ps at the top and 280 ps in the partition, a flop behind a
        read-pipe clock gate (26 to 54 ps) reaches 657 to 687 ps with the 5%
@@ -52,8 +53,9 @@ The findings are listed below with the test or run that covers each.
      - serious
      - 290 ps to the partition clk pin, 300 ps inside with the gates, 31 ps
        of derate and 29 ps of margin.
-     - Insertion-delay script across the hierarchy at SS with derate, at
-       placement and on the routed top (make target to be filled).
+     - ``make insertion-top`` (insertion delay across the hierarchy at SS
+       with derate, on a trial tree of the placed top; the routed figure
+       follows from the same target).
    * - O1
      - Under a lookup every cycle a buffered line is not written until the
        buffer fills. The window misses again and is installed a second and
@@ -192,6 +194,6 @@ The findings are listed below with the test or run that covers each.
      - serious
      - The east column is 16 um (1,027 tracks) and the die 10 um wider. The
        vertical run of up to 137 um is counted in the E4 to E5 budget.
-     - ``make place-top`` (global route with no overflow in the east column,
-       E4 to E5 timing at placement) and ``make check-floorplan-top``
-       (column widths).
+     - The top's global-route stage (no overflow in the east column), E4
+       to E5 timing at placement and ``make check-layout-top`` (column
+       widths).
