@@ -107,3 +107,12 @@ check-layout-bad: build/uoc_way/final.def
 
 ci:
 	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Full sign-off, outside continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+
+signoff:
+	bash scripts/signoff.sh
