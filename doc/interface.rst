@@ -170,9 +170,10 @@ are still written.
 
 A closed line is dropped when a line of the same key is closed and not yet
 on the fill bus, or was placed in the last three cycles (in flight to the
-SRAMs), or closes at the same edge. Otherwise it is written within 32 cycles of the edge
-that closed it, whatever the lookup traffic, unless a walk or BIST
-intervenes. After a reset, a flush or a BIST run the port discards up to and
+SRAMs), or closes at the same edge. Otherwise it is written within 32
+cycles of the edge at which the beat that closed it was accepted, whatever
+the lookup traffic, unless a walk or BIST intervenes. Accepted beats pass
+an input register, so a line closes one edge after that beat. After a reset, a flush or a BIST run the port discards up to and
 including the next beat with fill_end.
 
 4.3 fill_ready
@@ -318,7 +319,9 @@ With CTRL.ENABLE low every lookup misses and every beat is accepted and
 dropped. A write to CMD with FLUSH or SNAPSHOT set holds apb_pready low
 until the core domain has taken the command. SNAPSHOT copies the four
 counters in one cycle. The counters are 32 bits wide, wrap, and count in the
-core domain. BUSY is high while a flush is pending or the walk runs.
+core domain. A response is counted three cycles after it is given, and a
+line when it is placed, so a snapshot taken at edge T covers the responses
+given up to edge T-4. BUSY is high while a flush is pending or the walk runs.
 
 8.2 TAP
 -------
