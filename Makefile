@@ -9,6 +9,7 @@ include tools/synth.mk
 include tools/equiv.mk
 include flow/uoc_way.mk
 include flow/miyako_uoc.mk
+include tests/tests.mk
 
 SIGNOFF := signoff
 
