@@ -272,6 +272,10 @@ trst_n    tck          2 cycles   TAP to Test-Logic-Reset, instruction
                                   IDCODE, BIST RUN cleared
 ========  ===========  =========  ============================================
 
+At power-up, presetn and trst_n must be applied no later than rst_n is
+released, because the core domain takes the APB and TAP requests through
+its synchronizers from its first cycle out of reset.
+
 A reset takes effect at the second edge of its clock after it is asserted.
 The counter registers read over APB are copies held in the APB domain, so
 rst_n alone leaves them until the next SNAPSHOT. A command that presetn

@@ -52,6 +52,8 @@ step early_top    make early-top-layout
 step layout_way   make check-layout-way
 step layout_top   make check-layout-top
 step layout_check_bad_input make check-layout-bad
+step netlist_simulations make tests
+step netlist_bad_inputs  make tests-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
