@@ -53,7 +53,8 @@
       "+test=reset_start +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_together +verilator+rand+reset+2 +verilator+seed+9",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=capture"
     ]
   },
   "spec": "doc/plan.rst",

@@ -181,12 +181,17 @@ module miyako_uoc_tb;
     end
   end
 
+  // In test mode the APB registers run on clk, and pclk stays high.
+  wire apb_clock = test_mode ? clk : pclk;
+  real apb_period = APB_PERIOD;
+  real apb_drive  = APB_DRIVE;
+
   initial begin
     #0.7;
     forever begin
       pclk = 1'b1;
       #(APB_PERIOD / 2.0);
-      pclk = 1'b0;
+      pclk = test_mode;
       #(APB_PERIOD / 2.0);
     end
   end
@@ -202,7 +207,7 @@ module miyako_uoc_tb;
   end
 
   always @(posedge clk)  clk_edges++;
-  always @(posedge pclk) pclk_edges++;
+  always @(posedge apb_clock) pclk_edges++;
   always @(posedge tck)  tck_edges++;
 
   task automatic cycles(int n);
@@ -405,6 +410,12 @@ module miyako_uoc_tb;
   longint both_low_run     = 0;
   longint both_low_longest = 0;
 
+  // Counter values that a SNAPSHOT met by rst_n may copy: the model's
+  // counts at each edge from the command's setup to the reset's effect
+  bit         copy_watch   = 1'b0;
+  bit [127:0] copy_choices [$];
+  bit [127:0] copies_known = '0;
+
   bit     mid_valid        = 1'b0;
   bit     mid_lookup_ready = 1'b0;
   bit     mid_fill_ready   = 1'b0;
@@ -547,8 +558,14 @@ module miyako_uoc_tb;
       if (fmeas_on) fmeas_edges.push_back(e);
     end
 
+    if (copy_watch) begin
+      bit [127:0] counts = {32'(model.hits), 32'(model.misses), 32'(model.installs), 32'(model.merges)};
+      if (copy_choices.size() == 0 || copy_choices[$] != counts) copy_choices.push_back(counts);
+    end
+
     // everything in flight is gone once the reset has acted
     if (core_rst_k >= 0 && e == core_rst_k + 2) begin
+      copy_watch = 1'b0;
       exp_q.delete();
       model.reset_all();
     end
@@ -563,7 +580,7 @@ module miyako_uoc_tb;
   longint apb_judge_from = 64'sh3FFF_FFFF_FFFF_FFFF;
   bit     apb_abort      = 1'b0;
 
-  always @(negedge pclk) apb_monitor();
+  always @(negedge apb_clock) apb_monitor();
 
   function automatic void apb_monitor();
     longint e        = pclk_edges + 1;
@@ -597,20 +614,20 @@ module miyako_uoc_tb;
   end
 
   task automatic apb_serve();
-    @(posedge pclk);
-    #(APB_DRIVE);
+    @(posedge apb_clock);
+    #(apb_drive);
     if (apb_abort) return;
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = apb_req_write;
     apb_paddr   = apb_req_addr;
     apb_pwdata  = apb_req_wdata;
-    @(posedge pclk);
-    #(APB_DRIVE);
+    @(posedge apb_clock);
+    #(apb_drive);
     if (apb_abort) return;
     apb_penable = 1'b1;
     forever begin
-      @(negedge pclk);
+      @(negedge apb_clock);
       if (apb_abort) return;
       if (apb_pready === 1'b1) break;
       apb_res_waits++;
@@ -621,8 +638,8 @@ module miyako_uoc_tb;
     end
     apb_res_rdata = apb_prdata;
     apb_res_err   = apb_pslverr;
-    @(posedge pclk);
-    #(APB_DRIVE);
+    @(posedge apb_clock);
+    #(apb_drive);
     if (apb_abort) return;
     apb_psel     = 1'b0;
     apb_penable  = 1'b0;
@@ -732,10 +749,13 @@ module miyako_uoc_tb;
   endtask
 
   // One process drives the TAP: kind 0 idles, 1 resets by TMS, 2 scans
-  // DR, 3 scans IR, always from and back to Run-Test/Idle.
+  // DR, 3 scans IR, always from and back to Run-Test/Idle. A scan can stop
+  // in Pause after one bit, and a scan of no bits goes from Capture
+  // straight to Exit1.
   bit        tap_request = 1'b0;
   int        tap_req_kind;
   int        tap_req_length;
+  int        tap_req_pause = -1;
   bit [31:0] tap_req_data;
   bit [31:0] tap_res_data;
 
@@ -754,12 +774,22 @@ module miyako_uoc_tb;
           tap_step(1'b1, 1'b0, b);
           if (tap_req_kind == 3) tap_step(1'b1, 1'b0, b);
           tap_step(1'b0, 1'b0, b);
-          tap_step(1'b0, 1'b0, b);
+          tap_step(tap_req_length == 0, 1'b0, b);
           for (int i = 0; i < tap_req_length; i++) begin
-            tap_step(i == tap_req_length - 1, tap_req_data[i], b);
+            bit last;
+            bit pause;
+            last  = i == tap_req_length - 1;
+            pause = i == tap_req_pause;
+            tap_step(last || pause, tap_req_data[i], b);
             tap_res_data[i] = b;
+            if (pause) begin
+              tap_step(1'b0, 1'b0, b);
+              tap_step(1'b0, 1'b0, b);
+              tap_step(1'b1, 1'b0, b);
+              tap_step(last, 1'b0, b);
+            end
           end
-          tap_step(1'b1, 1'b0, b);
+          if (tap_req_length == 0 || tap_req_pause != tap_req_length - 1) tap_step(1'b1, 1'b0, b);
           tap_step(1'b0, 1'b0, b);
         end
       endcase
@@ -767,10 +797,11 @@ module miyako_uoc_tb;
     end
   end
 
-  task automatic tap_do(input int kind, input int length, input bit [31:0] data_in, output bit [31:0] data_out);
+  task automatic tap_do(input int kind, input int length, input bit [31:0] data_in, output bit [31:0] data_out, input int pause = -1);
     wait (!tap_request);
     tap_req_kind   = kind;
     tap_req_length = length;
+    tap_req_pause  = pause;
     tap_req_data   = data_in;
     tap_request    = 1'b1;
     wait (!tap_request);
@@ -787,8 +818,8 @@ module miyako_uoc_tb;
     tap_do(1, 0, '0, unused);
   endtask
 
-  task automatic tap_shift(input bit ir, input int n, input bit [31:0] data_in, output bit [31:0] data_out);
-    tap_do(ir ? 3 : 2, n, data_in, data_out);
+  task automatic tap_shift(input bit ir, input int n, input bit [31:0] data_in, output bit [31:0] data_out, input int pause = -1);
+    tap_do(ir ? 3 : 2, n, data_in, data_out, pause);
   endtask
 
   task automatic tap_ir(input bit [3:0] code);
@@ -849,7 +880,8 @@ module miyako_uoc_tb;
   endfunction
 
   function automatic void apb_assert();
-    presetn   = 1'b0;
+    presetn      = 1'b0;
+    copies_known = '0;
     apb_rst_k = pclk_edges;
     apb_rst_r = -1;
     if (apb_judge_from > apb_rst_k + 3) apb_judge_from = apb_rst_k + 3;
@@ -889,7 +921,7 @@ module miyako_uoc_tb;
     apb_penable = 1'b1;
     apb_pwrite  = 1'b0;
     apb_paddr   = REG_VERSION;
-    #(length * APB_PERIOD);
+    #(length * apb_period);
     apb_release();
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
@@ -897,8 +929,8 @@ module miyako_uoc_tb;
   endtask
 
   task automatic apb_reset_pulse(real phase, int length);
-    @(posedge pclk);
-    #(phase * APB_PERIOD);
+    @(posedge apb_clock);
+    #(phase * apb_period);
     apb_reset_hold(length);
   endtask
 
@@ -988,9 +1020,29 @@ module miyako_uoc_tb;
     reg_read(REG_MISSES, miss_count);
     reg_read(REG_FILLS,  fill_count);
     reg_read(REG_MERGES, merge_count);
+    copies_known = {hit_count, miss_count, fill_count, merge_count};
     message = model.check_counters(hit_count, miss_count, fill_count, merge_count);
     if (message != "") fail({"counters ", when, ":", message});
     else $display("counters %s: hits %0d misses %0d fills %0d merges %0d", when, hit_count, miss_count, fill_count, merge_count);
+  endtask
+
+  task automatic read_copies(output bit [127:0] copies);
+    reg_read(REG_HITS,   copies[127:96]);
+    reg_read(REG_MISSES, copies[95:64]);
+    reg_read(REG_FILLS,  copies[63:32]);
+    reg_read(REG_MERGES, copies[31:0]);
+  endtask
+
+  function automatic string copies_text(bit [127:0] copies);
+    return $sformatf("hits %0d misses %0d fills %0d merges %0d", copies[127:96], copies[95:64], copies[63:32], copies[31:0]);
+  endfunction
+
+  // No SNAPSHOT since the last one that was read back
+  task automatic expect_copies_kept(input string when);
+    bit [127:0] copies;
+    read_copies(copies);
+    if (copies !== copies_known)
+      fail($sformatf("counter copies %s read %s, expected %s as last copied", when, copies_text(copies), copies_text(copies_known)));
   endtask
 
   // Flush with fills held back; lookups may go on
@@ -1003,6 +1055,7 @@ module miyako_uoc_tb;
     command(CMD_FLUSH);
     wait_not_busy();
     model.walk_clear();
+    expect_copies_kept("after a FLUSH");
     if (both_low_longest < WALK_CYCLES)
       fail($sformatf("readies low for only %0d cycles around a flush walk", both_low_longest));
     fl_pause = 1'b0;
@@ -1702,6 +1755,18 @@ module miyako_uoc_tb;
     look(key_of(116, 1200, 0, 8), WANT_MISS);
     drain();
 
+    // With ENABLE low no entry of the table hits
+    reg_write(REG_CTRL, 32'h0);
+    cycles(40);
+    model.enable = 1'b0;
+    foreach (set_keys[i]) look(set_keys[i], WANT_MISS);
+    drain();
+    reg_write(REG_CTRL, 32'h1);
+    cycles(40);
+    model.enable = 1'b1;
+    foreach (set_keys[i]) look(set_keys[i], WANT_HIT);
+    drain();
+
     // A seventeenth region empties the table and the cache; the lines
     // behind it in the buffer survive the walk
     both_low_longest = 0;
@@ -1736,6 +1801,121 @@ module miyako_uoc_tb;
     drain();
     settle();
     check_counters("after region walks");
+
+    // A flush taken during a region walk drops the lines that wait behind
+    // it, and lines of the same keys filled after the flush are written
+    for (int r = 0; r < 15; r++) void'(send_line(key_of(150 + r, 1204, r, 0), 1));
+    settle();
+    begin
+      bit [63:0] held [3] = '{key_of(170, 1205, 40, 0), key_of(150, 1205, 41, 4), key_of(151, 1205, 42, 8)};
+      fork
+        command(CMD_FLUSH);
+        begin
+          @(posedge apb_psel);
+          foreach (held[i]) void'(send_line(held[i], 2 + i));
+          while (fl_q.size() > 0) @(posedge clk);
+          model.flush_start();
+        end
+      join
+      wait_not_busy();
+      model.walk_clear();
+      void'(send_line(key_of(150, 1206, 43, 0), 1));
+      foreach (held[i]) void'(send_line(held[i], 3));
+      settle();
+      foreach (held[i]) look(held[i], WANT_HIT);
+      look(key_of(150, 1206, 43, 0), WANT_MISS);
+      drain();
+      check_counters("after a flush during a region walk");
+    end
+
+    set_sweep();
+  endtask
+
+  // ==========================================================================
+  // Set state of every set and way
+  // ==========================================================================
+
+  bit [63:0] sweep_keys [64][$];
+
+  // Every key of every set is looked up; keys that the model no longer
+  // holds are then forgotten.
+  task automatic sweep_check(input string when);
+    settle();
+    for (int s = 0; s < 64; s++) foreach (sweep_keys[s][i]) look(sweep_keys[s][i]);
+    drain();
+    for (int s = 0; s < 64; s++) begin
+      bit [63:0] kept [$];
+      foreach (sweep_keys[s][i]) if (model.cached(sweep_keys[s][i])) kept.push_back(sweep_keys[s][i]);
+      sweep_keys[s] = kept;
+    end
+    check_counters(when);
+  endtask
+
+  task automatic set_sweep();
+    int page = 0;
+
+    flush_cache();
+    void'(send_line(key_of(20, 2999, 0, 0), 1));
+    for (int s = 0; s < 64; s++) sweep_keys[s].delete();
+
+    // Five micro-ops installed in each way, then three merged into each
+    for (int w = 0; w < 8; w++) begin
+      for (int s = 0; s < 64; s++) begin
+        bit [63:0] key = key_of(20, 2000 + w, s, 0);
+        void'(send_line(key, 5));
+        sweep_keys[s].push_back(key);
+      end
+    end
+    sweep_check("after an install in every way");
+    for (int w = 0; w < 8; w++) begin
+      for (int s = 0; s < 64; s++) begin
+        bit [63:0] key = key_of(20, 2100 + w, s, 8);
+        void'(send_line(key, 3));
+        sweep_keys[s].push_back(key);
+      end
+    end
+    sweep_check("after a merge into every way");
+
+    // Hits on way t, on a way of the other pair of its half and on a way
+    // of the other half leave way t's neighbour as the victim, so an
+    // eight-micro-op line replaces it. Over eight rounds every set takes
+    // this with every way as t.
+    for (int round = 0; round < 8; round++) begin
+      for (int s = 0; s < 64; s++) begin
+        int t = (round + s) % 8;
+        look(model.sets[s].entry0[t].key);
+        look(model.sets[s].entry0[t ^ 2].key);
+        look(model.sets[s].entry0[t ^ 4].key);
+      end
+      drain();
+      cycles(12);
+      for (int s = 0; s < 64; s++) begin
+        bit [63:0] key = key_of(20, 2200 + page, s, 4 * rnd(12));
+        page++;
+        void'(send_line(key, 8));
+        sweep_keys[s].push_back(key);
+      end
+      sweep_check($sformatf("after pseudo-LRU round %0d", round));
+    end
+
+    // Random hits, then lines of any size, sometimes two to one set back
+    // to back
+    for (int round = 0; round < 6; round++) begin
+      for (int s = 0; s < 64; s++) begin
+        repeat (1 + rnd(3)) look(sweep_keys[s][rnd(sweep_keys[s].size())]);
+      end
+      drain();
+      cycles(12);
+      for (int s = 0; s < 64; s++) begin
+        repeat (1 + int'(rnd(3) == 0)) begin
+          bit [63:0] key = key_of(20, 2300 + page, s, 4 * rnd(12));
+          page++;
+          void'(send_line(key, 1 + rnd(8)));
+          sweep_keys[s].push_back(key);
+        end
+      end
+      sweep_check($sformatf("after replacement round %0d", round));
+    end
   endtask
 
   // ==========================================================================
@@ -1759,6 +1939,19 @@ module miyako_uoc_tb;
     bist_block      = 1'b1;
     bist_block_from = clk_edges + 4;
 
+    // The March takes 640 cycles after eight quiet ones, so no way is done
+    // when BIST_STATUS is captured this early.
+    begin
+      longint run_edge = clk_edges;
+      longint capture_edge;
+      tap_ir(IR_BIST_STATUS);
+      capture_edge = clk_edges + longint'(3.0 * TCK_PERIOD / clk_period) + 1;
+      tap_dr(16, 32'h0, value);
+      if (capture_edge - run_edge < 640 && value[15:0] !== 16'h0000)
+        fail($sformatf("BIST_STATUS %04h %0d cycles after RUN was set", value[15:0], capture_edge - run_edge));
+      $display("BIST_STATUS %04h about %0d cycles after RUN was set", value[15:0], capture_edge - run_edge);
+    end
+
     reg_read(REG_STATUS, status);
     if (status[1] !== 1'b1) fail($sformatf("STATUS %08h during BIST, BIST_ACTIVE expected", status));
 
@@ -1773,6 +1966,7 @@ module miyako_uoc_tb;
     $display("BIST_STATUS %04h", result);
 
     tap_ir(IR_BIST_CTRL);
+    tap_dr(0, 32'h0, value);
     tap_dr(1, 32'h0, value);
     if (value[0] !== 1'b1) fail("BIST_CTRL does not capture RUN during the run");
     bist_block = 1'b0;
@@ -1853,12 +2047,32 @@ module miyako_uoc_tb;
     end
     tap_ir(IR_IDCODE);
     tap_expect_idcode("selected by its code");
+
+    // scans that stop in Pause-DR and Pause-IR shift on where they stopped
+    tap_shift(1'b0, 32, 32'h0F0F_1234, out, 12);
+    if (out !== IDCODE) fail($sformatf("IDCODE read with a pause after bit 12 reads %08h", out));
+    tap_shift(1'b0, 32, 32'h0F0F_1234, out, 31);
+    if (out !== IDCODE) fail($sformatf("IDCODE read with a pause after the last bit reads %08h", out));
+    tap_shift(1'b1, 4, 32'(IR_BYPASS), out, 1);
+    if (out[3:0] !== 4'b0001) fail($sformatf("instruction register captures %04b in a paused scan", out[3:0]));
+    tap_dr(6, 32'h2D, out);
+    if (out[5:0] !== 6'h1A) fail($sformatf("BYPASS selected by a paused IR scan shifts out %02h for 2D", out[5:0]));
+    tap_shift(1'b1, 4, 32'(IR_IDCODE), out, 3);
+    tap_expect_idcode("selected by an IR scan paused after its last bit");
+    tap_ir(IR_BYPASS);
+    tap_shift(1'b1, 0, 32'h0, out);
+    tap_expect_idcode("after an IR scan of no bits, which updates the captured 0001");
     tap_ir(IR_BYPASS);
     tap_logic_reset();
     tap_expect_idcode("after Test-Logic-Reset by TMS");
     tap_ir(IR_BIST_CTRL);
     tap_dr(1, 32'h0, out);
     if (out[0] !== 1'b0) fail("BIST_CTRL captures RUN set after reset");
+
+    // an update with nothing shifted writes back the captured RUN
+    tap_dr(0, 32'h0, out);
+    tap_dr(1, 32'h0, out);
+    if (out[0] !== 1'b0) fail("BIST_CTRL captures RUN set after a scan of no bits");
     tap_ir(IR_BIST_STATUS);
     tap_dr(16, 32'h0, out);
     if (out[15:0] !== 16'h0) fail($sformatf("BIST_STATUS %04h before any run", out[15:0]));
@@ -1874,6 +2088,48 @@ module miyako_uoc_tb;
     check_refill(12, 1300);
     settle();
     check_counters("after BIST");
+
+    // RUN set while a flush walk runs stops the walk, and the walk after
+    // BIST covers the flush. The flush is written at a sweep of delays
+    // into the scan that sets RUN.
+    for (int d = 0; d < 6; d++) begin
+      bit [15:0] result;
+      fl_pause = 1'b1;
+      cycles(3);
+      tap_ir(IR_BIST_CTRL);
+      model.flush_start();
+      fork
+        begin
+          tap_dr(1, 32'h1, value);
+          bist_run        = 1'b1;
+          bist_block      = 1'b1;
+          bist_block_from = clk_edges + 4;
+        end
+        begin
+          #(100.0 + 8.0 * d);
+          command(CMD_FLUSH);
+        end
+      join
+      cycles(700);
+      result = '0;
+      for (int p = 0; p < 20 && result[7:0] != 8'hFF; p++) begin
+        bist_status(result);
+        if (result[7:0] != 8'hFF) cycles(100);
+      end
+      if (result !== 16'h00FF) fail($sformatf("BIST_STATUS %04h after RUN set during a flush", result));
+      tap_ir(IR_BIST_CTRL);
+      tap_dr(1, 32'h0, value);
+      bist_block = 1'b0;
+      bist_run   = 1'b0;
+      model.walk_clear();
+      wait_lookup_ready(400);
+      wait_not_busy();
+      expect_copies_kept("after a FLUSH met by BIST");
+      fl_pause = 1'b0;
+      if (d % 2 == 0) check_refill(12, 1320 + 2 * d);
+      else            warm_up(12);
+    end
+    check_counters("after BIST during flush walks");
   endtask
 
   // ==========================================================================
@@ -1889,6 +2145,7 @@ module miyako_uoc_tb;
 
     power_on();
     warm_up(13);
+    check_counters("before rst_n in traffic");
 
     // rst_n alone in mid-traffic. A lookup and a beat are waiting at the
     // ports when it rises, so both are offered in its first cycle.
@@ -1912,6 +2169,7 @@ module miyako_uoc_tb;
           if (fl_q.size() == 0) fail("no beat waiting when rst_n rose");
         end
       join
+      expect_copies_kept("after rst_n");
       cycles(150);
       lk_stream = 1'b0;
       traffic_stop();
@@ -1939,19 +2197,27 @@ module miyako_uoc_tb;
     model.enable = 1'b1;
     warm_up(13);
 
-    // rst_n in each core cycle of a command handshake
+    // rst_n in each core cycle of a SNAPSHOT handshake, then of a FLUSH
+    // handshake. The lookups of each step differ in number, so a copy
+    // left from an earlier step is told apart.
     look(warm_keys[0]);
     drain();
+    check_counters("before the handshake sweep");
     start = clk_edges;
     command(CMD_SNAPSHOT);
-    handshake = int'(clk_edges - start);
-    $display("command handshake: %0d core cycles", handshake);
-    for (int j = 0; j < handshake + 4; j++) begin
-      bit [31:0] cmd = (j % 2) ? CMD_FLUSH : CMD_SNAPSHOT;
+    handshake = int'(clk_edges - start) + 4;
+    $display("command handshake: %0d core cycles", handshake - 4);
+    expect_copies_kept("after a SNAPSHOT with no traffic");
+    for (int j = 0; j < 2 * handshake; j++) begin
+      bit [31:0]  cmd = (j < handshake) ? CMD_SNAPSHOT : CMD_FLUSH;
+      int         at  = j % handshake;
+      bit [127:0] copies;
+      bit         found;
       look(warm_keys[j % warm_keys.size()]);
-      look(filler_key());
+      repeat (1 + j % 3) look(filler_key());
       drain();
       if (cmd == CMD_FLUSH) model.flush_start();
+      copy_choices.delete();
       fork
         begin
           command(cmd);
@@ -1959,8 +2225,9 @@ module miyako_uoc_tb;
         end
         begin
           @(posedge apb_psel);
+          copy_watch = 1'b1;
           if ($test$plusargs("trace")) $display("step %0d: setup at core edge %0d", j, clk_edges);
-          cycles(j);
+          cycles(at);
           core_reset_pulse(0.1 + 0.2 * (j % 5), 8);
         end
       join
@@ -1968,11 +2235,21 @@ module miyako_uoc_tb;
       if (cmd == CMD_FLUSH) begin
         wait_not_busy();
         model.walk_clear();
+        expect_copies_kept("after a FLUSH across rst_n");
+      end else begin
+        // taken before the reset acted, or after it with nothing counted yet
+        copy_choices.push_back('0);
+        read_copies(copies);
+        found = 1'b0;
+        foreach (copy_choices[c]) if (copies === copy_choices[c]) found = 1'b1;
+        if (!found) begin
+          string choices = "";
+          foreach (copy_choices[c]) choices = {choices, "\n    ", copies_text(copy_choices[c])};
+          fail($sformatf("counter copies after a SNAPSHOT across rst_n read %s, expected one of:%s", copies_text(copies), choices));
+        end
+        if ($test$plusargs("trace")) $display("step %0d: copies %s", j, copies_text(copies));
+        copies_known = copies;
       end
-      reg_expect(REG_HITS,   32'h0, "HIT_COUNT after a command across rst_n");
-      reg_expect(REG_MISSES, 32'h0, "MISS_COUNT after a command across rst_n");
-      reg_expect(REG_FILLS,  32'h0, "FILL_COUNT after a command across rst_n");
-      reg_expect(REG_MERGES, 32'h0, "MERGE_COUNT after a command across rst_n");
     end
     warm_up(13);
     check_counters("after the handshake sweep");
@@ -2050,12 +2327,13 @@ module miyako_uoc_tb;
           for (int r = 0; r < 3; r++) apb_access(1'b0, REG_STATUS, '0, data, err, waits, done);
         end
         begin
-          repeat (1 + i) @(posedge pclk);
+          repeat (1 + i) @(posedge apb_clock);
           apb_reset_pulse(phases[i], i == 4 ? 9 : 4);
         end
       join
       reg_expect_after_reset(REG_VERSION, VERSION, "VERSION in the first cycle after presetn");
       reg_expect(REG_CTRL, 32'h1, "CTRL after presetn");
+      expect_copies_kept("after presetn");
       traffic_stop();
       settle();
       foreach (warm_keys[k]) look(warm_keys[k], WANT_HIT);
@@ -2094,15 +2372,16 @@ module miyako_uoc_tb;
         begin
           @(posedge apb_psel);
           if (at == 0) begin
-            #((0.3 + 0.4 * (j % 2)) * APB_PERIOD - APB_DRIVE);
+            #((0.3 + 0.4 * (j % 2)) * apb_period - apb_drive);
             apb_reset_hold(4);
           end else begin
-            repeat (at - 1) @(posedge pclk);
+            repeat (at - 1) @(posedge apb_clock);
             apb_reset_pulse(0.2 + 0.5 * (j % 2), 4);
           end
         end
       join
       reg_expect_after_reset(REG_VERSION, VERSION, "VERSION in the first cycle after presetn");
+      expect_copies_kept("after presetn in a command handshake");
       if (cmd == CMD_FLUSH) begin
         flush_cache();
         warm_up(14);
@@ -2302,6 +2581,57 @@ module miyako_uoc_tb;
   endtask
 
   // ==========================================================================
+  // Run: test mode at speed
+  // ==========================================================================
+
+  // With test_mode high and scan_en low the logic works as in operation,
+  // but the resets come straight from the pins and the APB registers run
+  // on clk, with pclk stopped.
+  task automatic test_capture();
+    bit [31:0] status;
+
+    power_on();
+    reg_expect(REG_VERSION, VERSION, "VERSION in test mode");
+    reg_expect(REG_CTRL, 32'h1, "CTRL in test mode");
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_CTRL, 32'h0, "CTRL after writing 0 in test mode");
+    reg_write(REG_CTRL, 32'h1);
+    reg_error(1'b1, REG_STATUS);
+    tap_expect_idcode("in test mode");
+    warm_up(21);
+    check_counters("in test mode");
+
+    // rst_n early in a cycle, in traffic
+    for (int i = 0; i < 3; i++) begin
+      traffic_start();
+      lk_stream = 1'b1;
+      cycles(40 + 5 * i);
+      core_reset_pulse(0.05, 8 + 4 * i);
+      expect_copies_kept("after rst_n in test mode");
+      lk_stream = 1'b0;
+      traffic_stop();
+      wait_lookup_ready(200);
+      settle();
+      foreach (warm_keys[k]) look(warm_keys[k], WANT_MISS);
+      drain();
+      warm_up(21);
+      check_counters("after rst_n in test mode");
+    end
+
+    // presetn sets CTRL and the copies back
+    reg_write(REG_CTRL, 32'h0);
+    apb_reset_pulse(0.1, 4);
+    reg_expect_after_reset(REG_CTRL, 32'h1, "CTRL after presetn in test mode");
+    expect_copies_kept("after presetn in test mode");
+
+    flush_cache();
+    check_refill(21, 2100);
+    reg_read(REG_STATUS, status);
+    if (status[1:0] !== 2'b00) fail($sformatf("STATUS %08h after a flush in test mode", status));
+    check_counters("after a flush in test mode");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2322,9 +2652,16 @@ module miyako_uoc_tb;
       presetn = 1'b0;
       trst_n  = 1'b0;
     end
+    if (test_name == "capture") begin
+      real period = 0.952;
+      if ($value$plusargs("period_ns=%f", period)) begin end
+      test_mode  = 1'b1;
+      apb_period = period;
+      apb_drive  = 0.3 * period;
+    end
     case (test_name)
       "workload", "stream", "placement", "registers", "reset_core", "reset_apb",
-      "reset_tap", "reset_start", "reset_together", "random": run_started = 1'b1;
+      "reset_tap", "reset_start", "reset_together", "random", "capture": run_started = 1'b1;
       default: begin
         fail({"unknown run ", test_name});
         finish_run();
@@ -2400,6 +2737,14 @@ module miyako_uoc_tb;
     wait (run_started);
     if (test_name == "random") begin
       test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "capture") begin
+      test_capture();
       finish_run();
     end
   end

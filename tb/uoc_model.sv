@@ -420,6 +420,7 @@ package uoc_model_pkg;
     function void close_line(uoc_line line);
       int        set;
       uoc_line   twin;
+      bit        sure;
       bit [34:0] known [$];
       longint    walk_end;
       if (line == null || line.count == 0) return;
@@ -428,11 +429,18 @@ package uoc_model_pkg;
       line.id     = next_id++;
       lines_closed++;
 
-      // same key buffered or in flight
+      // Same key buffered or in flight. A twin that may itself have been
+      // dropped leaves the new line in doubt as well.
       twin = null;
-      foreach (pending[i]) if (pending[i].key == line.key) twin = pending[i];
+      sure = 1'b0;
+      foreach (pending[i]) begin
+        if (pending[i].key == line.key) begin
+          twin = pending[i];
+          if (!pending[i].maybe && sure_buffered(pending[i], now)) sure = 1'b1;
+        end
+      end
       if (twin != null) begin
-        if (sure_buffered(twin, now)) begin
+        if (sure) begin
           dropped++;
           if (verbose) $display("model %0d: dropped %s, same key as line %0d", now, line.describe(), twin.id);
           return;
@@ -572,7 +580,7 @@ package uoc_model_pkg;
         if (!hit) return "";
         foreach (placed[i]) if (placed[i].key == x.key && placed[i].equals_response(mask, data, offsets, eois)) return "";
         foreach (pending[i]) if (pending[i].key == x.key && pending[i].equals_response(mask, data, offsets, eois)) return "";
-        return $sformatf("hit %016h returns micro-ops of no line filled for this key", x.key);
+        return $sformatf("hit %016h (mask %02h, lane 0 %016h) returns micro-ops of no line filled for this key", x.key, mask, data[63:0]);
       end
 
       for (int i = 0; i < x.hit.size(); i++) begin
