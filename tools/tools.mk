@@ -18,6 +18,10 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -1)
 PNR           := laypnr
 PNR_THREADS   := 8
 PNR_FLAGS     := -no_splash -exit -threads $(PNR_THREADS)
+# Procedures that wrap the commands the tool adds to OpenROAD's set; the
+# layout scripts load them from this path
+PNR_HOOKS     := tools/pnr_hooks.tcl
+export PNR_HOOKS
 
 # ----------------------------------------------------------------------------
 # Simulation
