@@ -45,8 +45,14 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fa
 
 # Timing views are written with port_drivers 0, because a driver on clk
 # would count into every arc of the view.
+# The select chain inputs are driven at the top by the sel_*_out port
+# buffer of the partition to the west (LVT BUFx4 or larger, as the partition
+# flow places it) across a 12 um channel, or by tie cells in the west-most
+# copy; they take that buffer as their driver. Every other input keeps the
+# weaker RVT BUFx2.
 if {![info exists port_drivers] || $port_drivers} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports sel_*_in]
 }
 set_load 5 [all_outputs]
 

@@ -17,7 +17,7 @@ uoc_way_env = PLATFORM_DIR=$(ASAP7_PLATFORM) NETLIST=$(UOC_WAY_NETLIST) \
 uoc_way_pnr = $(PNR) -no_splash -exit -threads $(UOC_WAY_THREADS)
 
 UOC_WAY_SDC_FILES := $(UOC_WAY_SDC) constraints/uoc_way.sdc
-UOC_WAY_LIBERTY   := flow/common/liberty.tcl
+UOC_WAY_LIBERTY   := flow/common/liberty.tcl $(PNR_HOOKS)
 UOC_WAY_REPAIR    := $(UOC_WAY_FLOW)/repair_cells.tcl
 UOC_WAY_MODES     := func shift capture bist
 UOC_WAY_CORNERS   := SS TT FF
@@ -71,8 +71,11 @@ $(eval $(call uoc_way_stage,11_global_route,$(UOC_WAY_FLOW)/global_route.tcl,\
 $(eval $(call uoc_way_stage,12_route,$(UOC_WAY_FLOW)/route.tcl,\
   $(UOC_WAY_BUILD)/11_global_route.odb $(UOC_WAY_LIBERTY) $(UOC_WAY_REPAIR) $(UOC_WAY_SDC_FILES) \
   flow/common/report.tcl,$(UOC_WAY_REPAIR_CORNERS)))
+$(eval $(call uoc_way_stage,12_eco,$(UOC_WAY_FLOW)/eco.tcl,\
+  $(UOC_WAY_BUILD)/12_route.odb $(UOC_WAY_LIBERTY) $(UOC_WAY_REPAIR) $(UOC_WAY_SDC_FILES) \
+  flow/common/report.tcl))
 $(eval $(call uoc_way_stage,13_finish,$(UOC_WAY_FLOW)/finish.tcl,\
-  $(UOC_WAY_BUILD)/12_route.odb $(UOC_WAY_LIBERTY) flow/common/report.tcl,,final.odb))
+  $(UOC_WAY_BUILD)/12_eco.odb $(UOC_WAY_LIBERTY) flow/common/report.tcl,,final.odb))
 
 # Written beside the database; the empty recipe has make look at them again
 $(UOC_WAY_BUILD)/8_place.def: $(UOC_WAY_BUILD)/8_place.odb ;

@@ -11,3 +11,4 @@ top_place_1,miyako_uoc,8,placement,-400.6,-139401,,76,,,
 top_place_2,miyako_uoc,8,placement,-20.8,-122.8,,27,,,
 top_place_3,miyako_uoc,8,placement,-64.6,-14947,,,,,
 top_place_4,miyako_uoc,8,placement,-40.9,-89,,4,,,
+way_route_m6,uoc_way,,sign-off,4.4,0,9.6,0,0,1747.9,12337

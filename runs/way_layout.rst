@@ -67,3 +67,50 @@ The figures hold in all four modes. Sign-off still fails on coverage,
 mutants, gatesim and record, which the layout does not decide. DRC, LVS,
 grid, routing, clocks, electrical and IR pass. The whole partition flow
 takes about 1.5 minutes at 6 threads.
+
+5. Chain pins on one layer, and the sign-off run
+================================================
+
+The top's detailed router stopped on about 10,400 partition pins that were
+not on its tracks: every M4 and M6 chain pin of the four mirrored (MX)
+copies of the south row. With the kit's offsets no origin of a mirrored
+copy puts M4 and M6 pins on the top's tracks at once (doc/plan.rst, section
+14.1), so the chain pins now use M6 alone: 940 bits an edge over 1,121 free
+M6 slots, against 1,368 slots on both layers before.
+
+The partition was then laid again three times:
+
+==========================  ==========  ==========  ===========================
+Run                         Setup, SS   Hold, FF    What changed
+==========================  ==========  ==========  ===========================
+M6 pins                     -0.6 ps     +9.6 ps     sign-off: sel_data_in[221]
+                            (sign-off)              to sel_data_out[221]
+sel driver BUFx4 LVT        -7.8 ps     +10.5 ps    routed report, SS alone:
+                            (report)                lane_data to sel_data_out
+single-corner round         +4.4 ps     +9.6 ps     whole sign-off run: PASS
+                            (sign-off)
+==========================  ==========  ==========  ===========================
+
+The first miss was the select feed-through of a bit whose pin lies in front
+of a 64x256 SRAM: its input buffer stands just past the SRAM on the pin's
+line, so the 37 um input wire is driven by the port's driver, and RVT BUFx2
+took 73 ps of the 150 ps bound there. At the top every sel_*_in is driven by
+the west neighbour's sel_*_out buffer (LVT BUFx4 or larger) or by a tie
+cell, so the constraints and the sign-off configuration now give those
+inputs LVT BUFx4; every other input keeps RVT BUFx2.
+
+The second miss came from the session with both corners loaded: there the
+routing stage's repair met the E4 to sel_*_out paths by 5.9 ps, while the
+routed report and sign-off, with SS alone, read -7.8 ps. The output
+budgets count from the mean clock arrival at the registers, which comes out
+differently with both corners loaded. A new stage (flow/uoc_way/eco.tcl)
+repairs setup once more on the routed database with SS alone, and checks
+the routes again; it took the worst slack from -7.8 to +5.5 ps with no
+router marker, and hold stayed at +10.5 ps at FF.
+
+The whole sign-off run of the last layout (signoff run with --record,
+figures in runs/signoff.csv) ends in SIGNOFF PASS: setup +4.4 ps and hold
++9.6 ps over the four modes at SS and FF, IR drop 0.38% of the 0.4%, with
+DRC, LVS, routing, clocks, electrical, gatesim, bench, coverage and mutants
+passing. Its netlist has 12,337 cells without fillers and taps; 3.0% are
+SLVT.

@@ -26,8 +26,7 @@ set block [ord::get_db_block]
 set platform_dir $::env(PLATFORM_DIR)
 if {$stage eq "routed"} {
   set ::clock_tree_built 1
-  set_extraction_rules_file $platform_dir/rcx_patterns.rules
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  flow_extract $platform_dir/rcx_patterns.rules
 } else {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement

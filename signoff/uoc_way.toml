@@ -98,6 +98,15 @@ driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 5
 
 [[timing.port]]
-name      = "*"
+name      = ["clk", "scan_en"]
 driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# The catch-all entry takes the strongest driver of any port: sel_*_in,
+# driven at the top by the west neighbour's sel_*_out buffer (LVT BUFx4 or
+# larger) or by tie cells. Every other input is named above with the
+# weaker RVT BUFx2.
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5

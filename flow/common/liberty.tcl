@@ -34,3 +34,11 @@ foreach corner_name $corners {
 # the netlist and the scan scripts, and SLVT is left to synthesis, which owns
 # the share of low-threshold cells.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
+
+# Steps beyond OpenROAD's commands (track alignment, evening out a clock
+# tree, repair on detailed routes) are procedures of the tool set-up in
+# tools/, loaded from the path that its make include exports
+if {![info exists ::env(PNR_HOOKS)] || ![file readable $::env(PNR_HOOKS)]} {
+  error "PNR_HOOKS names no readable file; run the layout from make"
+}
+source $::env(PNR_HOOKS)

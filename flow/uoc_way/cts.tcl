@@ -39,9 +39,7 @@ foreach inst [$block getInsts] {
 # --------------------------------------------------------------------------
 
 # The four clock gates stay in the tree and are balanced with it
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 20
+flow_clock_tree BUFx12f_ASAP7_75t_L {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} 20
 report_cts
 
 # --------------------------------------------------------------------------
@@ -153,7 +151,7 @@ global_connect
 # Even out the tree with the SRAM branches in it
 detailed_placement
 estimate_parasitics -placement
-repair_clock_tree
+flow_even_clock_tree
 detailed_placement
 
 write_db $build/9_cts.odb

@@ -32,7 +32,7 @@ report_corner_slacks
 # Setup, then hold
 # --------------------------------------------------------------------------
 
-repair_setup_in_steps -setup_margin 10
+repair_setup_in_steps 10
 
 # The SRAM inputs ask about 50 ps of hold, which the margin leaves on top of
 repair_timing -hold -hold_margin 10

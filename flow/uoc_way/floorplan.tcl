@@ -73,7 +73,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
-align_tracks
+flow_align_tracks
 
 puts [format "outline: %d flops, cells %.1f um2 with scan, SRAMs %.1f um2" $flops $cell_area $macro_area]
 puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]

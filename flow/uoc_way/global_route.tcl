@@ -35,7 +35,7 @@ report_corner_slacks
 
 global_route -start_incremental
 repair_design
-repair_setup_in_steps -setup_margin 5
+repair_setup_in_steps 5
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental

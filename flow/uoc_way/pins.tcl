@@ -101,26 +101,17 @@ foreach prefix {req wr sel} {
   }
 }
 
-# Slots on every track. Where an SRAM spans the height, its
-# obstructions cover M1 to M4 and only M6 crosses; elsewhere M4 and M6
-# alternate. No slot lies on an M6 strap or within 2 um of the die corners.
-set sram_spans {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend sram_spans [list [expr {[um [$box yMin]] - 1}] [expr {[um [$box yMax]] + 1}]]
-  }
-}
+# Slots on every M6 track, clear of the M6 straps and 2 um from the die
+# corners. The chain pins use M6 alone: the south row of the top is placed
+# mirrored (MX), and with the kit's track offsets (M4 at 12 nm on 48, M6 at
+# 16 nm on 64) no partition origin puts mirrored pins on the top's M4 and
+# M6 tracks at once, since the two conditions differ by 8 nm modulo 16. On
+# one layer, an origin exists for each orientation.
 set m6_straps [strap_spans M6 0.1]
 set slots {}
 foreach y [tracks M6 1] {
   if {$y > $die_bottom + 2 && $y < $die_top - 2 && ![in_spans $y $m6_straps]} {
     lappend slots [list $y M6]
-  }
-}
-foreach y [tracks M4 1] {
-  if {$y > $die_bottom + 2 && $y < $die_top - 2 && ![in_spans $y $sram_spans]} {
-    lappend slots [list $y M4]
   }
 }
 set slots [lsort -real -decreasing -index 0 $slots]

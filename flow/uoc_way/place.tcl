@@ -85,9 +85,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $moved select chain input buffers put beside the SRAMs on their pins' lines"
 
-# Slew, load and fanout. -case_ports gives scan_en its buffer tree.
+# Slew, load and fanout, with inputs under case analysis buffered too, so
+# that scan_en gets its buffer tree.
 estimate_parasitics -placement
-repair_design -case_ports
+flow_repair_design_case_ports
 
 # Legal placement
 detailed_placement

@@ -11,13 +11,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source flow/common/report.tcl
 
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+flow_extract $platform_dir/rcx_patterns.rules
 
 # The feed-through bound is taken from the arrivals at the chain inputs as
 # the SDC is read, and sign-off reads it after extraction
 read_sdc $::env(SDC)
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+flow_extract $platform_dir/rcx_patterns.rules
 
 set mode [file rootname [lindex [split [file tail $::env(SDC)] _] end]]
 puts "\n==== $mode mode, $corner corner, extracted\n"

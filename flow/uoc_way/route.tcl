@@ -29,29 +29,25 @@ detailed_route -output_drc $reports/route_drc.rpt \
 # both corners picks apart from the one-corner sessions of sign-off, so
 # that the fast corner reads up to 3 ps less hold there.
 set rules $platform_dir/rcx_patterns.rules
-set_extraction_rules_file $rules
-extract_parasitics -for_timing -ext_model_file $rules
+flow_extract $rules
 
 # The feed-through bound is taken from the arrivals at the chain inputs as
 # the SDC is read, so the SDC is read again once the wires are extracted.
 read_sdc $::env(SDC)
-extract_parasitics -for_timing -ext_model_file $rules
+flow_extract $rules
 
 # Sign-off read up to 2.4 ps less setup slack than this session on the
 # feed-throughs, so 5 ps are kept in hand
-set route_args {-bottom_routing_layer M2 -top_routing_layer M6}
-set repair_args [list -setup_margin 5 -hold_margin 10 -extract_args [list -ext_model_file $rules] \
-  -route_args $route_args]
-repair_routed_timing {*}$repair_args
+flow_repair_routed 5 10 $rules M2 M6
 
 # SLVT only where LVT left setup short of the margin
 if {[sta::worst_slack -max] < 5} {
   unset_dont_use *_ASAP7_75t_SL
-  repair_routed_timing {*}$repair_args
+  flow_repair_routed 5 10 $rules M2 M6
   set_dont_use *_ASAP7_75t_SL
 }
 
-extract_parasitics -for_timing -ext_model_file $rules
+flow_extract $rules
 puts "\n==== Extracted, after repair\n"
 report_corner_slacks
 report_path_summary 20
@@ -62,7 +58,7 @@ report_threshold_share
 # --------------------------------------------------------------------------
 
 # The router's checker runs again on the final wires; no marker may be left
-detailed_route -check_only -output_drc $reports/route_drc.rpt
+flow_check_routes $reports/route_drc.rpt
 set markers [router_markers $reports/route_drc.rpt]
 puts "route: $markers router violations"
 if {$markers > 0} {

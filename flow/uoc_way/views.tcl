@@ -19,8 +19,7 @@ read_sdc $::env(SDC)
 # The top derates the model's arcs itself, so they are written without
 unset_timing_derate
 
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+flow_extract $platform_dir/rcx_patterns.rules
 write_timing_model -library_name uoc_way_$corner $views/uoc_way_$corner.lib
 
 # --------------------------------------------------------------------------
