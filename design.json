@@ -10,7 +10,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "more_resets": [
     {"port": "presetn", "active": "low", "sync": true},
-    {"port": "trst_n",  "active": "low", "sync": true}
+    {"port": "trst_n",  "active": "low", "sync": false}
   ],
   "bench": {
     "top": "miyako_uoc_tb",

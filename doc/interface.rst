@@ -257,8 +257,11 @@ lookup off for those cycles.
 6. Resets
 =========
 
-Each clock domain has its own active-low reset. Assertion and release are
-both synchronized, so every effect of a reset is aligned to its own clock.
+Each clock domain has its own active-low reset. For rst_n and presetn,
+assertion and release are both synchronized, so every effect of the reset
+is aligned to its own clock. trst_n resets the TAP asynchronously, as
+IEEE 1149.1 defines it, and is released while TMS is high, so that the
+controller stays in Test-Logic-Reset.
 
 ========  ===========  =========  ============================================
 Reset     Domain       Minimum    Effect of this reset alone
@@ -276,7 +279,8 @@ At power-up, presetn and trst_n must be applied no later than rst_n is
 released, because the core domain takes the APB and TAP requests through
 its synchronizers from its first cycle out of reset.
 
-A reset takes effect at the second edge of its clock after it is asserted.
+rst_n or presetn takes effect at the second edge of its clock after it is
+asserted.
 The counter registers read over APB are copies held in the APB domain, so
 rst_n alone leaves them until the next SNAPSHOT. A command that presetn
 meets may still be carried out by the core domain.

@@ -410,11 +410,14 @@ module miyako_uoc_tb;
   longint both_low_run     = 0;
   longint both_low_longest = 0;
 
-  // Counter values that a SNAPSHOT met by rst_n may copy: the model's
-  // counts at each edge from the command's setup to the reset's effect
+  // Counter values that a SNAPSHOT met by rst_n may copy. A response is
+  // counted three cycles after it is given, so a snapshot at edge T holds
+  // the model's counts of edge T-3, for T from the command's setup to the
+  // reset's effect.
   bit         copy_watch   = 1'b0;
   bit [127:0] copy_choices [$];
   bit [127:0] copies_known = '0;
+  bit [127:0] counts_late  [$];
 
   bit     mid_valid        = 1'b0;
   bit     mid_lookup_ready = 1'b0;
@@ -558,10 +561,9 @@ module miyako_uoc_tb;
       if (fmeas_on) fmeas_edges.push_back(e);
     end
 
-    if (copy_watch) begin
-      bit [127:0] counts = {32'(model.hits), 32'(model.misses), 32'(model.installs), 32'(model.merges)};
-      if (copy_choices.size() == 0 || copy_choices[$] != counts) copy_choices.push_back(counts);
-    end
+    counts_late.push_back({32'(model.hits), 32'(model.misses), 32'(model.installs), 32'(model.merges)});
+    if (counts_late.size() > 4) void'(counts_late.pop_front());
+    if (copy_watch && (copy_choices.size() == 0 || copy_choices[$] != counts_late[0])) copy_choices.push_back(counts_late[0]);
 
     // everything in flight is gone once the reset has acted
     if (core_rst_k >= 0 && e == core_rst_k + 2) begin
@@ -2586,7 +2588,7 @@ module miyako_uoc_tb;
 
   // With test_mode high and scan_en low the logic works as in operation,
   // but the resets come straight from the pins and the APB registers run
-  // on clk, with pclk stopped.
+  // on clk, with pclk held high.
   task automatic test_capture();
     bit [31:0] status;
 
