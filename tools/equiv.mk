@@ -24,8 +24,8 @@ EQUIV_WAY_NETLIST ?= build/uoc_way/final.v
 EQUIV_WAY_STAGES  ?= build/uoc_way/stages
 EQUIV_WAY_RTL     ?= $(WAY_RTL)
 
-# The top's last netlist is the one its flow writes after detailed placement.
-EQUIV_TOP_NETLIST ?= build/miyako_uoc/8_detail_place.v
+# The top's last netlist is the routed one, as its flow writes it with fill.
+EQUIV_TOP_NETLIST ?= build/miyako_uoc/final.v
 EQUIV_TOP_STAGES  ?= build/miyako_uoc/stages
 EQUIV_TOP_RTL     ?= $(TOP_RTL)
 
