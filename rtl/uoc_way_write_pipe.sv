@@ -210,18 +210,21 @@ module uoc_way_write_pipe (
   // The checks wait for a full reset, because a random start state is not
   // judged: rst must stay high for four edges in a row. A real reset gives
   // that (rst_n lasts at least 8 cycles), while the random start of the
-  // reset synchronizers ahead of rst gives shorter pulses. Only the checks
-  // read these flags, so synthesis removes them.
+  // reset synchronizers ahead of rst gives shorter pulses. An unknown rst,
+  // as in a four-state start, counts as low. Only the checks read these
+  // flags, so synthesis removes them.
   bit       reset_seen = 1'b0;
   bit [1:0] reset_run  = 2'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (rst) begin
+      if (reset_run != 2'd3)
+        reset_run <= reset_run + 2'd1;
+      else
+        reset_seen <= 1'b1;
+    end else begin
       reset_run <= 2'd0;
-    else if (reset_run != 2'd3)
-      reset_run <= reset_run + 2'd1;
-    else
-      reset_seen <= 1'b1;
+    end
   end
 
   // A line write and a new read or tag clear would need the SRAMs at one edge.
