@@ -60,12 +60,12 @@ $(MODES:%=gate-way-%): gate-way-%: build/uoc_way/final.odb
 	  $(PNR) $(PNR_FLAGS) -log build/gate/uoc_way_$*.log scripts/flow_checks.tcl > /dev/null
 	python3 scripts/flow_gate.py uoc_way_$* routed build/gate/uoc_way_$*.log signoff/pending
 
-$(MODES:%=gate-top-%): gate-top-%: $(TOP_PLACED).odb
+$(MODES:%=gate-top-%): gate-top-%: build/miyako_uoc/final.odb
 	@mkdir -p build/gate
-	$(GATE_ENV) ODB=$(TOP_PLACED).odb SDC=constraints/miyako_uoc_$*.sdc STAGE=placed \
-	  VIEWS="$(WAY_VIEWS)" \
+	$(GATE_ENV) ODB=build/miyako_uoc/final.odb SDC=constraints/miyako_uoc_$*.sdc STAGE=routed \
+	  DRC_REPORT=build/miyako_uoc/reports/final_drc.rpt VIEWS="$(WAY_VIEWS)" \
 	  $(PNR) $(PNR_FLAGS) -log build/gate/miyako_uoc_$*.log scripts/flow_checks.tcl > /dev/null
-	python3 scripts/flow_gate.py miyako_uoc_$* placed build/gate/miyako_uoc_$*.log signoff/pending
+	python3 scripts/flow_gate.py miyako_uoc_$* routed build/gate/miyako_uoc_$*.log signoff/pending
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the layouts
@@ -90,7 +90,7 @@ LAYOUT_CHECK := PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -no_init -exit 
 check-layout-way: build/uoc_way/final.def
 	LEVEL=uoc_way DEF=$< FLOW_DIR=flow/uoc_way $(LAYOUT_CHECK)
 
-check-layout-top: $(TOP_PLACED).def build/uoc_way/views/uoc_way.lef
+check-layout-top: build/miyako_uoc/final.def build/uoc_way/views/uoc_way.lef
 	LEVEL=miyako_uoc DEF=$< FLOW_DIR=flow/miyako_uoc PARTITION_LEF=build/uoc_way/views/uoc_way.lef $(LAYOUT_CHECK)
 
 # The check must fail on a partition whose slot-data macros face the outline
@@ -99,6 +99,75 @@ check-layout-bad: build/uoc_way/final.def
 	sed -E -f tests/cases/layout_macro_flipped.sed $< > build/layout_bad/flipped.def
 	! LEVEL=uoc_way DEF=build/layout_bad/flipped.def FLOW_DIR=flow/uoc_way $(LAYOUT_CHECK) > build/layout_bad/check.log 2>&1
 	grep -q "^FAIL macro_orientation" build/layout_bad/check.log
+
+# ----------------------------------------------------------------------------
+# DRC markers of the top's sign-off inside the partitions' SRAMs
+# ----------------------------------------------------------------------------
+
+# Sign-off's deck at the top leaves the SRAMs inside the partitions' GDS
+# empty, so the partitions' M4-M5 supply vias onto the SRAM pins read as
+# M4.W.3 markers there. The check passes only where every such marker lies
+# inside an SRAM's M4 supply pin (scripts/drc_markers.py).
+TOP_DRC_MARKERS ?= build/signoff/miyako_uoc/drc/violations.txt
+SRAM_LEF_DIR    := $(PLATFORM_DIR)/lef
+
+.PHONY: drc-markers-top drc-markers-bad
+
+drc-markers-top: build/miyako_uoc/final.gds
+	$(PYTHON_EXE) scripts/drc_markers.py $(TOP_DRC_MARKERS) $< $(SRAM_LEF_DIR)
+
+# The check must fail on a marker in the west column
+drc-markers-bad: build/miyako_uoc/final.gds
+	! $(PYTHON_EXE) scripts/drc_markers.py tests/cases/drc_marker_outside.txt $< $(SRAM_LEF_DIR) \
+	  > build/drc_markers_bad.log 2>&1
+	grep "^FAIL drc_markers: 1 of 1" build/drc_markers_bad.log
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+
+# Each level's routed wires, extracted once; the kit has one set of rules
+build/uoc_way/final.spef: build/uoc_way/final.odb flow/common/spef.tcl flow/common/liberty.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS IN_DB=$< OUT_SPEF=$@ \
+	  $(PNR) $(PNR_FLAGS) -log build/uoc_way/logs/spef.log flow/common/spef.tcl > /dev/null
+
+build/miyako_uoc/final.spef: build/miyako_uoc/final.odb flow/common/spef.tcl flow/common/liberty.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=SS IN_DB=$< OUT_SPEF=$@ \
+	  $(PNR) $(PNR_FLAGS) -log build/miyako_uoc/logs/spef.log flow/common/spef.tcl > /dev/null
+
+# OpenSTA times the two levels with the partitions kept as instances
+STA          := sta
+FLAT_CORNERS := SS FF
+FLAT_RUNS    := $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
+FLAT_COPIES  := 8
+FLAT_INPUTS  := build/miyako_uoc/final.v build/miyako_uoc/final.spef build/uoc_way/final.v build/uoc_way/final.spef
+FLAT_WAY_SPEF ?= build/uoc_way/final.spef
+FLAT_DIR     ?= build/flat
+
+# $(1) mode, $(2) corner, $(3) partition parasitics
+flat_run = mkdir -p $(FLAT_DIR) && PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(2) MODE=$(1) \
+  TOP_NETLIST=build/miyako_uoc/final.v TOP_SPEF=build/miyako_uoc/final.spef \
+  WAY_NETLIST=build/uoc_way/final.v WAY_SPEF=$(3) REPORT=$(FLAT_DIR)/$(1)_$(2).rpt \
+  $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1; \
+  python3 scripts/flat_gate.py $(FLAT_DIR)/$(1)_$(2).log signoff/pending --mode $(1) --corner $(2) \
+  --copies $(FLAT_COPIES)
+
+.PHONY: flat flat-bad $(FLAT_RUNS:%=flat-%)
+
+flat: $(FLAT_RUNS:%=flat-%)
+
+$(FLAT_RUNS:%=flat-%): flat-%: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/flat_gate.py
+	@$(call flat_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_WAY_SPEF))
+
+# The check must fail on partition parasitics whose resistances are read in
+# kilo-ohms, a thousand times too high
+flat-bad: $(FLAT_INPUTS)
+	@mkdir -p build/flat_bad
+	sed 's/^\*R_UNIT 1 OHM/*R_UNIT 1 KOHM/' build/uoc_way/final.spef > build/flat_bad/uoc_way.spef
+	grep -q '^\*R_UNIT 1 KOHM' build/flat_bad/uoc_way.spef
+	! $(MAKE) --no-print-directory flat-func-SS FLAT_WAY_SPEF=build/flat_bad/uoc_way.spef FLAT_DIR=build/flat_bad \
+	  > build/flat_bad/flat.log 2>&1
+	grep "^FAIL flow_flat_func_SS" build/flat_bad/flat.log
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -6,9 +6,10 @@ MIYAKO_UOC_BUILD   := build/miyako_uoc
 MIYAKO_UOC_FLOW    := flow/miyako_uoc
 MIYAKO_UOC_NETLIST ?= $(MIYAKO_UOC_BUILD)/synth.v
 MIYAKO_UOC_SDC     ?= constraints/miyako_uoc_func.sdc
-MIYAKO_UOC_THREADS := 4
+MIYAKO_UOC_THREADS := 8
 OPENROAD           ?= openroad
 MIYAKO_UOC_IMAGE   := doc/images/miyako_uoc_placed.png
+MIYAKO_UOC_ROUTED_IMAGE := doc/images/miyako_uoc_routed.png
 UOC_WAY_VIEWS      ?= build/uoc_way/views
 UOC_WAY_GDS        ?= build/uoc_way/final.gds
 ASAP7_PLATFORM     ?= $(FLOW_HOME)/platforms/asap7
@@ -25,7 +26,7 @@ miyako_uoc_pnr = $(PNR) -no_splash -exit -threads $(MIYAKO_UOC_THREADS)
 MIYAKO_UOC_MODES     := func shift capture bist
 MIYAKO_UOC_SDC_FILES := $(MIYAKO_UOC_SDC) constraints/miyako_uoc.sdc
 MIYAKO_UOC_ALL_SDC   := $(MIYAKO_UOC_MODES:%=constraints/miyako_uoc_%.sdc) constraints/miyako_uoc.sdc
-MIYAKO_UOC_SETUP     := $(MIYAKO_UOC_FLOW)/setup.tcl flow/common/liberty.tcl $(MIYAKO_UOC_WAY_LIB)
+MIYAKO_UOC_SETUP     := $(MIYAKO_UOC_FLOW)/setup.tcl flow/common/liberty.tcl $(PNR_HOOKS) $(MIYAKO_UOC_WAY_LIB)
 MIYAKO_UOC_TIMED     := $(MIYAKO_UOC_SETUP) $(MIYAKO_UOC_FLOW)/rc.tcl $(MIYAKO_UOC_SDC_FILES)
 
 # Behind the tree the flow repairs at the slow and the fast corner, and
@@ -88,9 +89,19 @@ $(eval $(call miyako_uoc_stage,11_global_route,$(MIYAKO_UOC_FLOW)/global_route.t
 $(eval $(call miyako_uoc_stage,12_route,$(MIYAKO_UOC_FLOW)/route.tcl,\
   $(MIYAKO_UOC_BUILD)/11_global_route.odb $(MIYAKO_UOC_TIMED) $(MIYAKO_UOC_BOTH_VIEWS) flow/common/report.tcl,\
   $(MIYAKO_UOC_BUILD)/11_global_route.odb,,CORNER="$(MIYAKO_UOC_REPAIR_CORNERS)"))
+# Hold in the capture mode, one corner a round: FF, then SS
+MIYAKO_UOC_HOLD_SDC := constraints/miyako_uoc_capture.sdc constraints/miyako_uoc.sdc
+$(eval $(call miyako_uoc_stage,12_hold_FF,$(MIYAKO_UOC_FLOW)/eco_hold.tcl,\
+  $(MIYAKO_UOC_BUILD)/12_route.odb $(MIYAKO_UOC_SETUP) $(MIYAKO_UOC_FLOW)/rc.tcl $(MIYAKO_UOC_HOLD_SDC) \
+  $(UOC_WAY_VIEWS)/uoc_way_FF.lib flow/common/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/12_route.odb,,SDC=constraints/miyako_uoc_capture.sdc CORNER=FF))
+$(eval $(call miyako_uoc_stage,12_hold_SS,$(MIYAKO_UOC_FLOW)/eco_hold.tcl,\
+  $(MIYAKO_UOC_BUILD)/12_hold_FF.odb $(MIYAKO_UOC_SETUP) $(MIYAKO_UOC_FLOW)/rc.tcl $(MIYAKO_UOC_HOLD_SDC) \
+  flow/common/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/12_hold_FF.odb,,SDC=constraints/miyako_uoc_capture.sdc CORNER=SS))
 $(eval $(call miyako_uoc_stage,13_finish,$(MIYAKO_UOC_FLOW)/finish.tcl,\
-  $(MIYAKO_UOC_BUILD)/12_route.odb $(MIYAKO_UOC_SETUP) flow/common/report.tcl,\
-  $(MIYAKO_UOC_BUILD)/12_route.odb,final.odb))
+  $(MIYAKO_UOC_BUILD)/12_hold_SS.odb $(MIYAKO_UOC_SETUP) flow/common/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/12_hold_SS.odb,final.odb))
 
 # Written beside their database; the empty recipe has make look at them again
 $(MIYAKO_UOC_BUILD)/bumps.toml: $(MIYAKO_UOC_BUILD)/3_power.odb ;
@@ -102,6 +113,13 @@ $(MIYAKO_UOC_BUILD)/final.gds: $(MIYAKO_UOC_BUILD)/final.def $(MIYAKO_UOC_FLOW)/
 	PLATFORM_DIR=$(ASAP7_PLATFORM) UOC_WAY_LEF=$(MIYAKO_UOC_WAY_LEF) UOC_WAY_GDS=$(UOC_WAY_GDS) \
 	  $(PYTHON_EXE) $(MIYAKO_UOC_FLOW)/gds.py $< $@ > $(MIYAKO_UOC_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(MIYAKO_UOC_BUILD)/logs/gds.log; exit 1; }
+
+# The committed bump sources of sign-off equal the ones the grid stage wrote
+.PHONY: check-bumps
+check-bumps: $(MIYAKO_UOC_BUILD)/bumps.toml
+	cmp $(MIYAKO_UOC_BUILD)/bumps.toml signoff/miyako_uoc.bumps.toml || \
+	  { echo "FAIL signoff/miyako_uoc.bumps.toml differs from $<: copy the built file"; exit 1; }
+	@echo "PASS bump sources equal the built ones"
 
 # --------------------------------------------------------------------------
 # Insertion delay on a trial tree
@@ -126,6 +144,9 @@ $(MIYAKO_UOC_BUILD)/reports/insertion.rpt: $(MIYAKO_UOC_BUILD)/8_detail_place.od
 $(eval $(call miyako_uoc_stage,reports/placed,$(MIYAKO_UOC_FLOW)/report.tcl,\
   $(MIYAKO_UOC_BUILD)/8_detail_place.odb $(MIYAKO_UOC_TIMED) flow/common/report.tcl,\
   $(MIYAKO_UOC_BUILD)/8_detail_place.odb,reports/placed_timing.rpt))
+$(eval $(call miyako_uoc_stage,reports/final_timing_func_SS,$(MIYAKO_UOC_FLOW)/report_final.tcl,\
+  $(MIYAKO_UOC_BUILD)/final.odb $(MIYAKO_UOC_TIMED) flow/common/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/final.odb,reports/final_timing_func_SS.rpt))
 $(eval $(call miyako_uoc_stage,reports/floorplan,$(MIYAKO_UOC_FLOW)/check_floorplan.tcl,\
   $(MIYAKO_UOC_BUILD)/8_detail_place.odb $(MIYAKO_UOC_SETUP),\
   $(MIYAKO_UOC_BUILD)/8_detail_place.odb,reports/floorplan_check.rpt))
@@ -140,17 +161,28 @@ $(MIYAKO_UOC_IMAGE): $(MIYAKO_UOC_BUILD)/8_detail_place.def $(MIYAKO_UOC_FLOW)/p
 	python3 $(MIYAKO_UOC_FLOW)/gray_png.py $(MIYAKO_UOC_BUILD)/reports/placed_rgb.png $@
 	@size=$$(stat -c %s $@); if [ $$size -gt 307200 ]; then rm $@; echo "$@: $$size bytes, over 300 KB"; exit 1; fi
 
+$(MIYAKO_UOC_ROUTED_IMAGE): $(MIYAKO_UOC_BUILD)/final.def $(MIYAKO_UOC_FLOW)/picture.tcl \
+  $(MIYAKO_UOC_FLOW)/gray_png.py $(MIYAKO_UOC_WAY_LEF)
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(ASAP7_PLATFORM) UOC_WAY_LEF=$(MIYAKO_UOC_WAY_LEF) DEF=$< ROUTED=1 IMAGE=$(MIYAKO_UOC_BUILD)/reports/routed_rgb.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit -threads $(MIYAKO_UOC_THREADS) $(MIYAKO_UOC_FLOW)/picture.tcl
+	python3 $(MIYAKO_UOC_FLOW)/gray_png.py $(MIYAKO_UOC_BUILD)/reports/routed_rgb.png $@
+	@size=$$(stat -c %s $@); if [ $$size -gt 307200 ]; then rm $@; echo "$@: $$size bytes, over 300 KB"; exit 1; fi
+
 # --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
 
-.PHONY: miyako-uoc-always floorplan-top place-top report-top route-top insertion-top check-floorplan-top image-top
+.PHONY: miyako-uoc-always floorplan-top place-top report-top route-top final-top report-final-top insertion-top \
+        check-floorplan-top image-top
 miyako-uoc-always:
 
 floorplan-top:       $(MIYAKO_UOC_BUILD)/3_power.odb
 place-top:           $(MIYAKO_UOC_BUILD)/8_detail_place.odb $(MIYAKO_UOC_BUILD)/reports/placed_timing.rpt
 report-top:          $(MIYAKO_UOC_BUILD)/reports/placed_timing.rpt
-route-top:           $(MIYAKO_UOC_BUILD)/9_global_route.odb
+route-top:           $(MIYAKO_UOC_BUILD)/12_route.odb
+final-top:           $(MIYAKO_UOC_BUILD)/final.gds $(MIYAKO_UOC_BUILD)/final.v
+report-final-top:    $(MIYAKO_UOC_BUILD)/reports/final_timing_func_SS.rpt
 insertion-top:       $(MIYAKO_UOC_BUILD)/reports/insertion.rpt
 check-floorplan-top: $(MIYAKO_UOC_BUILD)/reports/floorplan_check.rpt
-image-top:           $(MIYAKO_UOC_IMAGE)
+image-top:           $(MIYAKO_UOC_IMAGE) $(MIYAKO_UOC_ROUTED_IMAGE)

@@ -25,8 +25,9 @@ set top_aspect         1.5
 set top_aspect_span    0.15
 set util_low           0.58
 set util_high          0.72
+set top_util_high      0.72
 set west_column_um     26.0
-set east_column_um     16.0
+set east_column_um     17.5
 set column_tolerance   1.0
 set top_layer          [dict create uoc_way M6 miyako_uoc M7]
 
@@ -106,6 +107,13 @@ if {$level eq "uoc_way"} {
   set utilization [expr {($cell_area + $macro_area) / $core_area}]
   result [expr {$utilization >= $util_low && $utilization <= $util_high}] utilization \
     [format "%.1f%% of the core, cells and macros" [expr {100 * $utilization}]]
+} else {
+  # The top's own cells fill the core outside the partitions: the columns,
+  # the channels and the strip. The placer's target density is 72%, so the
+  # cells must leave room under it.
+  set utilization [expr {$cell_area / ($core_area - $macro_area)}]
+  result [expr {$utilization <= $top_util_high}] utilization \
+    [format "%.1f%% of the core outside the partitions, at most %.0f%%" [expr {100 * $utilization}] [expr {100 * $top_util_high}]]
 }
 
 # Low-threshold share of the standard cells, fill and taps aside

@@ -39,9 +39,17 @@ step function_way signoff run signoff/uoc_way.toml --only lock,design,bench,muta
 step synthesis    make synth-way synth-top
 step flow_way     make final-way views-way
 step gate_way     make -k gate-way
-step flow_top     make place-top
+step flow_top     make final-top
+step bumps        make check-bumps
 step gate_top     make -k gate-top
 step equivalence  make equiv
+
+# --------------------------------------------------------------------------
+# Flat timing across the hierarchy, every mode at SS and FF
+# --------------------------------------------------------------------------
+
+step flat_timing  make -k -j 4 flat
+step flat_timing_bad_input make flat-bad
 
 # --------------------------------------------------------------------------
 # Early sign-off and layout targets
@@ -52,6 +60,7 @@ step early_top    make early-top-layout
 step layout_way   make check-layout-way
 step layout_top   make check-layout-top
 step layout_check_bad_input make check-layout-bad
+step drc_markers_bad_input make drc-markers-bad
 step netlist_simulations make tests
 step netlist_bad_inputs  make tests-bad
 

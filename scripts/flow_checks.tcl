@@ -39,6 +39,7 @@ puts "CHECK sdc_read 1"
 with_output_to_variable setup_text {check_setup -verbose}
 puts $setup_text
 set unconstrained 0
+set unread_inputs 0
 set section ""
 foreach line [split $setup_text "\n"] {
   if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> section]} {
@@ -52,6 +53,16 @@ foreach line [split $setup_text "\n"] {
     with_output_to_variable path_text {report_checks -from [get_ports $name] -path_delay max -format end}
   } elseif {[string match "*output ports missing set_output_delay*" $section]} {
     with_output_to_variable path_text {report_checks -to [get_ports $name] -path_delay max -format end}
+  } elseif {[string match "*unconstrained endpoints*" $section] && [llength [get_pins -quiet $name]] == 0} {
+    # An input port listed as an endpoint drives nothing that is timed: its
+    # port buffer has no load. Such unread inputs are counted apart; the
+    # sign-off command's structure check allows them only by name.
+    if {[llength [get_ports -quiet $name]] == 0} {
+      error "check_setup lists $name, which is neither a pin nor a port"
+    }
+    puts "unread input: $name"
+    incr unread_inputs
+    continue
   } elseif {[string match "*unconstrained endpoints*" $section]} {
     with_output_to_variable path_text {report_checks -to [get_pins $name] -path_delay max -format end}
   } else {
@@ -63,6 +74,7 @@ foreach line [split $setup_text "\n"] {
   }
 }
 puts "CHECK unconstrained $unconstrained"
+puts "CHECK unread_inputs $unread_inputs"
 puts "CHECK check_setup_done 1"
 
 # --------------------------------------------------------------------------

@@ -38,6 +38,7 @@ step build_top      make final-top
 
 step signoff_way    signoff run signoff/uoc_way.toml
 step signoff_top    signoff run signoff/miyako_uoc.toml
+step drc_markers    make drc-markers-top
 
 # --------------------------------------------------------------------------
 # Own checks
@@ -46,8 +47,10 @@ step signoff_top    signoff run signoff/miyako_uoc.toml
 step gate_way       make -k gate-way
 step layout_way     make check-layout-way
 step layout_top     make check-layout-top
-step insertion      make insertion-top
+step gate_top       make -k gate-top
+step flat_timing    make -k -j 4 flat
 step equivalence    make equiv
+step netlist_sims   make tests
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -2,7 +2,10 @@
 # miyako_uoc.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/miyako_uoc.limits.toml"
+# The supply bumps as IR sources are written by the power grid stage of the
+# top's flow (flow/miyako_uoc/power.tcl) and committed; make check-bumps
+# holds the committed copy equal to the one just built.
+include = ["signoff/miyako_uoc.limits.toml", "signoff/miyako_uoc.bumps.toml"]
 design  = "design.json"
 
 [files]
@@ -99,7 +102,7 @@ scheme = "other"
 from   = ["scan_lockup_*"]
 to     = ["scan_out*"]
 modes  = ["func", "bist"]
-reason = "scan outputs are strobed only while shifting, when clk also clocks the APB branch that some top chains end in"
+reason = "scan outputs are strobed only while shifting, when clk also clocks the APB branch that the chain with the APB flops ends in"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -110,6 +113,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are added after placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the writable registers CTRL and CMD have fields in write data bits 0 and 1 only (MIYAKO-UOC interface, section 8.1); the other 30 bits have no field and are not read"
 
 [[allow]]
 what   = "latch"

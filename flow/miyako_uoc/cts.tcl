@@ -36,11 +36,11 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 # with the clock tree path of their timing view, and the top's registers are
 # balanced to the partitions' own registers.
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 25
+flow_clock_tree BUFx12f_ASAP7_75t_L $clock_buffers 25
 report_cts -out_file $out_dir/reports/cts.rpt
 
 estimate_parasitics -placement
-repair_clock_tree -max_skew 25
+flow_even_clock_tree 25
 detailed_placement
 check_placement -verbose
 global_connect

@@ -71,6 +71,40 @@ foreach inst [$block getInsts] {
 }
 puts "Repeater region: $joined buffers and inverters added"
 
+# Buffers and inverters that repair left inside the fence without joining it
+# (their loads lie partly outside, such as the micro-op port buffers' nets)
+# join the fence; those it left over a partition join the repeater region,
+# whose nearest part is the channel beside it. Left alone, the legalizer
+# had moved both kinds into the strip at x = 150 um, up to 336 um away.
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "uoc_way"} { lappend partitions [$inst getBBox] }
+}
+set fenced 0
+set lifted 0
+foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { continue }
+    lassign [$inst getLocation] x y
+    set placed 0
+    foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            $region addInst $inst
+            incr fenced
+            set placed 1
+            break
+        }
+    }
+    if {$placed} { continue }
+    foreach box $partitions {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            $repeaters addInst $inst
+            incr lifted
+            break
+        }
+    }
+}
+puts "Buffers inside the fence that join it: $fenced; over partitions, to the channels: $lifted"
+
 # --------------------------------------------------------------------------
 # Legalization
 # --------------------------------------------------------------------------

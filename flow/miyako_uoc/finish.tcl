@@ -15,7 +15,7 @@ global_connect
 check_placement -verbose
 
 # The fillers must leave the routing clean
-detailed_route -check_only -output_drc $out_dir/reports/final_drc.rpt
+flow_check_routes $out_dir/reports/final_drc.rpt
 set markers [router_markers $out_dir/reports/final_drc.rpt]
 puts "finish: $markers router violations"
 if {$markers > 0} {

@@ -21,7 +21,7 @@ proc dbu {value} { return [expr {round($value * $::dbu)}] }
 # --------------------------------------------------------------------------
 
 set west_column   26.0
-set east_column   16.0
+set east_column   17.5
 set channel       12.0
 set middle        12.0
 set core_margin_y 0.54
@@ -52,13 +52,18 @@ proc gcd {a b} { while {$b} { lassign [list $b [expr {$a % $b}]] a b }; return $
 proc lcm {a b} { return [expr {$a / [gcd $a $b] * $b}] }
 set x_grid [dbu $site_width]
 set pin_layers {}
+set row_pins {}
 foreach mterm [$way_master getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} { continue }
     foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
             set layer [$box getTechLayer]
-            if {$layer ne "NULL" && [$layer getDirection] eq "VERTICAL"} {
+            if {$layer eq "NULL"} { continue }
+            if {[$layer getDirection] eq "VERTICAL"} {
                 dict set pin_layers [$layer getName] [$layer getPitchX]
+            } else {
+                # centre of each horizontal pin in the master, by layer
+                dict lappend row_pins [$layer getName] [expr {([$box yMin] + [$box yMax]) / 2}]
             }
         }
     }
@@ -88,15 +93,67 @@ set die_width [expr {[lindex $column_x end] + [dbu $way_width] + [dbu $east_colu
 # A strip of rows runs under the south row. The west column alone would hold
 # the top's cells at over 90% beside 110 um partitions, so the west end of
 # the strip takes the rest, at the column's south end.
-set south_y [dbu [expr {$core_margin_y + $south_strip}]]
-set north_y [expr {$south_y + [snap_down [expr {[dbu $way_height] + [dbu $middle]}] $y_grid]}]
-set die_height [expr {$north_y + [dbu $way_height] + [dbu $core_margin_y]}]
+# The rows' origins must also put the partitions' horizontal pins (the
+# chain buses, on M6) on the top's tracks of their layer. The partition is
+# built on the same track pattern from its own origin, so an unmirrored copy
+# is on track at any multiple of the pitch; the north row goes on that grid.
+# A mirrored copy's pin lands at origin + height - y, which needs its own
+# residue: the south row's origin is found on the tracks themselves, below
+# the north row by at most the middle channel. With M6's 64 nm pitch and
+# 16 nm offset the channel then comes to 32 nm modulo 64, and is no longer
+# a whole number of rows: the top's rows that a partition overlaps are cut
+# at its edge. The partitions' supply pins are M6 straps, crossed by the
+# top's vertical M7 straps wherever the copy stands.
+set r0_grid 1
+foreach layer_name [dict keys $row_pins] {
+    set r0_grid [lcm $r0_grid [[[$db getTech] findLayer $layer_name] getPitchY]]
+}
+proc snap_up {value grid} { return [expr {(($value + $grid - 1) / $grid) * $grid}] }
+set south_min [dbu [expr {$core_margin_y + $south_strip}]]
+set north_y [snap_up [expr {$south_min + [dbu $way_height] + [dbu $middle]}] $r0_grid]
+# The core is a whole number of rows, so its top is rounded up past the
+# north row
+set core_top [expr {[dbu $core_margin_y] + [snap_up [expr {$north_y + [dbu $way_height] - [dbu $core_margin_y]}] $y_grid]}]
+set die_height [expr {$core_top + [dbu $core_margin_y]}]
 
 initialize_floorplan \
     -die_area  [list 0 0 [um $die_width] [um $die_height]] \
     -core_area [list $core_margin_x $core_margin_y [expr {[um $die_width] - $core_margin_x}] [expr {[um $die_height] - $core_margin_y}]] \
     -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
+
+# 1 when every horizontal pin of a copy at origin y in this orientation
+# lies on a track of its layer
+proc on_tracks {y orient} {
+    global row_pins db block way_master
+    set height [$way_master getHeight]
+    dict for {layer_name centres} $row_pins {
+        set grid [$block findTrackGrid [[$db getTech] findLayer $layer_name]]
+        set positions [$grid getGridY]
+        set offset [lindex $positions 0]
+        set pitch [expr {[lindex $positions 1] - $offset}]
+        foreach centre $centres {
+            set at [expr {$orient eq "MX" ? $y + $height - $centre : $y + $centre}]
+            if {($at - $offset) % $pitch != 0} { return 0 }
+        }
+    }
+    return 1
+}
+if {![on_tracks $north_y R0]} {
+    error "north row at [um $north_y] um puts partition pins off the tracks"
+}
+set south_y [expr {$north_y - [dbu $way_height] - [dbu $middle]}]
+set step [expr {max(1, $dbu / 1000)}]
+set south_last [expr {$north_y - [dbu $way_height] - [dbu [expr {$middle - 1.0}]]}]
+while {$south_y <= $south_last && ![on_tracks $south_y MX]} {
+    set south_y [expr {$south_y + $step}]
+}
+if {$south_y > $south_last} {
+    error "no origin of the mirrored south row within 1 um puts its pins on the tracks"
+}
+puts [format "Rows: south MX at %.3f um (strip %.3f um), north R0 at %.3f um (middle channel %.3f um)" \
+    [um $south_y] [um [expr {$south_y - [dbu $core_margin_y]}]] [um $north_y] \
+    [um [expr {$north_y - $south_y - [dbu $way_height]}]]]
 
 # North row R0 and south row MX, so both control edges face the middle channel.
 foreach entry $ways {

@@ -36,9 +36,7 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 # clock mux on clk, so every top register and every partition clk pin is a
 # sink of one tree. The partitions count with their models' clock tree
 # paths, to which the tree balances the top's own registers.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 30
+flow_clock_tree BUFx12f_ASAP7_75t_L {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} 30
 report_cts -out_file $out_dir/reports/insertion_cts.rpt
 
 estimate_parasitics -placement

@@ -19,20 +19,18 @@ detailed_route -output_drc $out_dir/reports/route_drc.rpt {*}$route_args -verbos
 # --------------------------------------------------------------------------
 
 set rules $platform_dir/rcx_patterns.rules
-set_extraction_rules_file $rules
-extract_parasitics -for_timing -ext_model_file $rules
+flow_extract $rules
 
 # Port budgets are taken from the arrivals as the SDC is read, so it is read
 # again once the wires are extracted.
 read_sdc $::env(SDC)
-extract_parasitics -for_timing -ext_model_file $rules
+flow_extract $rules
 puts "\n==== Extracted, before repair\n"
 report_corner_slacks
 
-repair_routed_timing -setup_margin 5 -hold_margin 8 -extract_args [list -ext_model_file $rules] \
-    -route_args $route_args
+flow_repair_routed 5 8 $rules M2 M7
 
-extract_parasitics -for_timing -ext_model_file $rules
+flow_extract $rules
 puts "\n==== Extracted, after repair\n"
 report_corner_slacks
 report_path_summary 20
@@ -42,7 +40,7 @@ report_path_summary 20
 # --------------------------------------------------------------------------
 
 # The router's checker runs again on the final wires; no marker may be left
-detailed_route -check_only -output_drc $out_dir/reports/route_drc.rpt
+flow_check_routes $out_dir/reports/route_drc.rpt
 set markers [router_markers $out_dir/reports/route_drc.rpt]
 puts "route: $markers router violations"
 if {$markers > 0} {

@@ -165,8 +165,14 @@ for {set segment 0} {$segment < $chains} {incr segment} {
     if {$segment == 0} {
         set order [concat $order [serpentine $east]]
     }
+    # The APB flops close their chain, behind the lockup latch of the branch
+    # change. First in the chain, straight behind the scan_in pin, the
+    # first of them missed hold by 66 ps in the test modes (the APB branch
+    # is clocked about 54 ps after the core branch that the pin's budget
+    # counts from), and the delay that mended it at FF broke the pin's
+    # functional-mode bound at SS by 51 ps (runs/top_routing.rst).
     if {$segment == $apb_segment} {
-        set order [concat [serpentine $apb] $order]
+        set order [concat $order [serpentine $apb]]
     }
     dict set orders [expr {$chains - 1 - $segment}] $order
 }

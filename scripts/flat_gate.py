@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# flat_gate.py : flat timing across the hierarchy against its targets
+# ==========================================================================
+"""Reads the log of scripts/flat_timing.tcl for one mode and corner. Fails
+on negative setup or hold slack, on a clock insertion delay over the cap
+at the slow corner (from the clk pin to every register and SRAM clock pin,
+late derate included; the specification's 650 ps), and on a log that was
+cut short or lacks a figure, unless signoff/pending lists the item under
+the key flow_flat_MODE_CORNER_ITEM. The spread of the arrivals is printed
+as a figure; no target bounds it."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+NEEDED = ["partition_copies", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps",
+          "hold_tns_ps", "clock_pins", "clock_pins_unreached", "insertion_max_ps", "insertion_min_ps",
+          "insertion_spread_ps", "done"]
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("log")
+    parser.add_argument("pending")
+    parser.add_argument("--mode", required=True)
+    parser.add_argument("--corner", required=True)
+    parser.add_argument("--copies", type=int, required=True, help="partition copies expected")
+    parser.add_argument("--cap-ps", type=float, default=650.0)
+    args = parser.parse_args()
+
+    prefix = f"flow_flat_{args.mode}_{args.corner}"
+    log = Path(args.log)
+    if not log.exists():
+        print(f"FAIL {prefix}: no log {log}")
+        sys.exit(1)
+    figures = {}
+    for name, value in re.findall(r"^CHECK (\w+) (\S+)$", log.read_text(errors="replace"), re.M):
+        try:
+            figures[name] = float(value)
+        except ValueError:
+            print(f"FAIL {prefix}: unreadable figure '{name} {value}'")
+            sys.exit(1)
+    missing = [name for name in NEEDED if name not in figures]
+    if missing:
+        print(f"FAIL {prefix}: the log has no {', '.join(missing)}; the run did not finish")
+        sys.exit(1)
+
+    listed = pending_keys(Path(args.pending))
+    failed = 0
+
+    def judge(item, bad, text):
+        nonlocal failed
+        key = f"{prefix}_{item}"
+        if not bad:
+            print(f"PASS {key}: {text}")
+        elif key in listed:
+            print(f"OPEN {key}: {text} (listed in pending)")
+        else:
+            print(f"FAIL {key}: {text}")
+            failed += 1
+
+    copies = int(figures["partition_copies"])
+    judge("copies", copies != args.copies, f"{copies} partition copies with parasitics, {args.copies} expected")
+    judge("setup", figures["setup_wns_ps"] < 0,
+          f"worst {figures['setup_wns_ps']:.1f} ps, total {figures['setup_tns_ps']:.1f} ps")
+    judge("hold", figures["hold_wns_ps"] < 0,
+          f"worst {figures['hold_wns_ps']:.1f} ps, total {figures['hold_tns_ps']:.1f} ps")
+    pins = int(figures["clock_pins"])
+    text = (f"{pins} clock pins ({int(figures['clock_pins_unreached'])} not reached in this mode), latest {figures['insertion_max_ps']:.1f} ps, earliest "
+            f"{figures['insertion_min_ps']:.1f} ps, spread {figures['insertion_spread_ps']:.1f} ps")
+    if args.corner == "SS":
+        judge("insertion", pins == 0 or figures["insertion_max_ps"] > args.cap_ps,
+              f"{text}; cap {args.cap_ps:.0f} ps")
+    else:
+        print(f"FIGURE {prefix}_insertion: {text} (the cap holds at SS)")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

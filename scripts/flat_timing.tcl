@@ -1,0 +1,156 @@
+# ==========================================================================
+# flat_timing.tcl : timing across the top and its partitions, flat
+# ==========================================================================
+#
+# Reads the routed netlists of both levels, each with its own extracted
+# parasitics (the partition's once for each copy), and times the whole
+# design with the top's constraints of one mode at one corner. Every path
+# through a partition's edge is then timed cell by cell, not by the
+# partition's timing view. It also measures the clock insertion delay from
+# the clk pin to every register and SRAM clock pin across the hierarchy,
+# with the SDC's derates, and the spread of those arrivals.
+#
+# It runs in OpenSTA (sta), which keeps the partitions as instances of
+# the hierarchy, so that each copy takes its parasitics by read_spef -path;
+# tools/README.rst says why the place-and-route tool does not run it.
+#
+# Environment: PLATFORM_DIR, CORNER (one), MODE, TOP_NETLIST, TOP_SPEF,
+# WAY_NETLIST, WAY_SPEF, REPORT. Each figure is printed as 'CHECK name
+# value' for scripts/flat_gate.py, which judges them; the last line is
+# 'CHECK done 1', so that a run cut short is seen.
+
+foreach name {PLATFORM_DIR CORNER MODE TOP_NETLIST TOP_SPEF WAY_NETLIST WAY_SPEF REPORT} {
+    if {![info exists ::env($name)]} { error "flat_timing: $name is not set" }
+}
+foreach name {TOP_NETLIST TOP_SPEF WAY_NETLIST WAY_SPEF} {
+    if {![file readable $::env($name)]} { error "flat_timing: $name $::env($name) cannot be read" }
+}
+set corner $::env(CORNER)
+if {[llength $corner] != 1} { error "flat_timing: one corner a run" }
+set mode   $::env(MODE)
+set report $::env(REPORT)
+file mkdir [file dirname $report]
+
+# Cell and SRAM views of the corner, as flow/common/liberty.tcl reads them
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach sram {fakeram7_64x256 fakeram7_64x28} {
+    read_liberty $lib_dir/$sram.lib
+}
+source flow/common/report.tcl
+
+# The partition's module comes from its netlist, not from its timing view
+read_verilog $::env(WAY_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design miyako_uoc
+
+# --------------------------------------------------------------------------
+# Parasitics
+# --------------------------------------------------------------------------
+
+read_spef $::env(TOP_SPEF)
+set copies 0
+foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] eq "uoc_way"} {
+        read_spef -path [get_full_name $cell] $::env(WAY_SPEF)
+        incr copies
+    }
+}
+puts "CHECK partition_copies $copies"
+
+# --------------------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------------------
+
+# The top's constraints of the mode, with the tree built. The partition's
+# own constraints add the SRAMs' wider derate, which its timing view
+# carried at the top; nothing else in them applies inside.
+set ::clock_tree_built 1
+read_sdc constraints/miyako_uoc_$mode.sdc
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+
+# Port budgets are taken from the arrivals as the SDC is read, so it is
+# read again once the parasitics are in
+read_sdc constraints/miyako_uoc_$mode.sdc
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+
+# --------------------------------------------------------------------------
+# Slack
+# --------------------------------------------------------------------------
+
+set channel [open $report w]
+puts $channel "# flat timing of miyako_uoc with $copies partition copies: $mode mode, $corner corner"
+puts $channel "# netlists $::env(TOP_NETLIST), $::env(WAY_NETLIST); parasitics $::env(TOP_SPEF), $::env(WAY_SPEF)"
+close $channel
+
+set setup_wns [sta::worst_slack -max]
+set hold_wns  [sta::worst_slack -min]
+set setup_tns [sta::total_negative_slack -max]
+set hold_tns  [sta::total_negative_slack -min]
+puts "CHECK setup_wns_ps [format %.1f $setup_wns]"
+puts "CHECK setup_tns_ps [format %.1f $setup_tns]"
+puts "CHECK hold_wns_ps [format %.1f $hold_wns]"
+puts "CHECK hold_tns_ps [format %.1f $hold_tns]"
+
+report_path_summary 20
+report_checks -path_delay max -group_path_count 1 -fields {slew cap} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $report
+report_checks -path_delay min -group_path_count 1 -fields {slew cap} -digits 1 >> $report
+
+# --------------------------------------------------------------------------
+# Insertion delay and spread
+# --------------------------------------------------------------------------
+
+# The latest clock arrival at each register and SRAM clock pin of the clk
+# port's clock, late derate included, across both levels
+set clk_clock ""
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_full_name $source] eq "clk"} { set clk_clock $clock }
+    }
+}
+if {$clk_clock eq ""} { error "flat_timing: no clock on the clk port in $mode mode" }
+
+# A pin that the clock does not reach in this mode (a branch that case
+# analysis stops) has no finite arrival; those are counted apart.
+set arrivals {}
+set latest_pin ""
+set unreached 0
+foreach pin [all_registers -clock_pins -edge_triggered -clock $clk_clock] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e20} {
+        incr unreached
+        continue
+    }
+    lappend arrivals $arrival
+    if {$latest_pin eq "" || $arrival > $latest} {
+        set latest     $arrival
+        set latest_pin [get_full_name $pin]
+    }
+}
+if {[llength $arrivals] == 0} { error "flat_timing: no clock pin of [get_name $clk_clock] has an arrival" }
+set arrivals [lsort -real $arrivals]
+set least [lindex $arrivals 0]
+set most  [lindex $arrivals end]
+puts "CHECK clock_pins [llength $arrivals]"
+puts "CHECK clock_pins_unreached $unreached"
+puts "CHECK insertion_max_ps [format %.1f $most]"
+puts "CHECK insertion_min_ps [format %.1f $least]"
+puts "CHECK insertion_spread_ps [format %.1f [expr {$most - $least}]]"
+
+set channel [open $report a]
+puts $channel "\n==== Clock [get_name $clk_clock] from the clk pin, late arrivals with derates\n"
+puts $channel [format "clock pins %d (and %d that the clock does not reach in this mode)  least %.1f  most %.1f  spread %.1f ps" \
+    [llength $arrivals] $unreached $least $most [expr {$most - $least}]]
+puts $channel "latest: $latest_pin"
+close $channel
+
+puts "CHECK done 1"
