@@ -43,9 +43,11 @@ The findings are listed below with the test or run that covers each.
      - Request, fill bus and select chain pass through the partitions on
        abutting pins. The row select sits in the east column, and the
        middle channel is plain and 12 um.
-     - The top's global-route stage, which fails on any overflow, and
-       ``make check-layout-top`` (channel and column widths, plain
-       channels).
+     - The top's global-route stage (at most 8 single tracks of overflow,
+       at partition corners; 3 in the committed run) and its detailed
+       route, which allows no router marker (none in the committed run,
+       runs/top_routing.rst), and ``make check-layout-top`` on the routed
+       top (channel and column widths, plain channels).
    * - B2
      - With 320 ps at the top and 280 ps in the partition, a flop behind a
        read-pipe clock gate (26 to 54 ps) reaches 657 to 687 ps with the 5%
@@ -53,9 +55,12 @@ The findings are listed below with the test or run that covers each.
      - serious
      - 290 ps to the partition clk pin, 300 ps inside with the gates, 31 ps
        of derate and 29 ps of margin.
-     - ``make insertion-top`` (insertion delay across the hierarchy at SS
-       with derate, on a trial tree of the placed top; the routed figure
-       follows from the same target).
+     - ``make flat`` on the routed top (scripts/flat_timing.tcl): the
+       insertion delay from the clk pin to every register and SRAM clock
+       pin of both levels, late derate included, is checked against
+       650 ps at SS in each mode; runs/top_routing.rst gives the figure.
+       ``make insertion-top`` gave the estimate on a trial tree of the
+       placed top.
    * - O1
      - Under a lookup every cycle a buffered line is not written until the
        buffer fills. The window misses again and is installed a second and
@@ -193,7 +198,9 @@ The findings are listed below with the test or run that covers each.
        the row select's 1,150 vertical wires need about 1,020.
      - serious
      - The east column is 16 um (1,027 tracks) and the die 10 um wider. The
-       vertical run of up to 137 um is counted in the E4 to E5 budget.
-     - The top's global-route stage (no overflow in the east column), E4
-       to E5 timing at placement and ``make check-layout-top`` (column
-       widths).
+       vertical run of up to 137 um is counted in the E4 to E5 budget. At
+       16 um the routed top still overflowed by up to 2 tracks at the row
+       select, so the column is now 17.5 um (runs/top_routing.rst).
+     - The top's global-route stage (no overflow in the east column in the
+       committed run), E4 to E5 timing in the flat timing of the routed
+       top (``make flat``) and ``make check-layout-top`` (column widths).

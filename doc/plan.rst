@@ -637,8 +637,8 @@ given to a fill (section 6).
 The partitions block M1 to M6, and the top's only layer above them (M7) is
 vertical. Horizontal buses therefore cross the partitions and never run along
 the channels. The partitions stand in two rows of four, and every channel
-between them is plain and 12 um wide. The north row is placed R0 and the
-south row MX, so every control edge faces the middle channel, which carries
+between them is plain and at most 12 um wide. The north row is placed R0 and
+the south row MX, so every control edge faces the middle channel, which carries
 only the clock, resets, scan, BIST and per-way control.
 
 The columns are listed below.
@@ -650,13 +650,13 @@ west          26 um  lookup and fill ports, request and fill bus registers per
                      row, region table, insertion buffer, compaction engine, set
                      state, walker and counters, with APB, TAP and reset
                      synchronizers at its south end
-east          16 um  row select and micro-op output register, at mid-height
+east        17.5 um  row select and micro-op output register, at mid-height
 ============  =====  =============================================================
 
 With fewer than eight ways the north row holds NORTH partitions and the
 south row the rest, and the floorplan is redone for the chosen WAYS.
 
-The east column is 16 um wide because of the row select's vertical wires
+The east column is 17.5 um wide because of the row select's vertical wires
 (section 14.3). Its vertical run of up to about 137 um, from the far end of
 an east-most partition's edge to the row select, lies inside the E4 to E5
 cycle.
@@ -811,8 +811,8 @@ specification, section 8.2.
 ---------
 
 The pin counts per edge are listed below, for eight ways. The partition's
-chain pins are on the horizontal layers M4 and M6, and the top's east and
-west pins likewise.
+chain pins are on the horizontal layer M6 alone, and the top's east and west
+pins are on M4 and M6.
 
 =================  ==============================================  =====  ========
 Edge               Pins                                            Count  um a pin
@@ -825,8 +825,22 @@ partition east     as west                                         940    0.14
 partition control  clk, rst, fill_en, hit, BIST 3, scan 17         24     3.6
 =================  ==============================================  =====  ========
 
-A 131 um partition edge offers 2,729 tracks on M4 and 2,047 on M6, so the
-940 chain pins use a fifth of them.
+The partition's 110.16 um edge offers 1,721 M6 tracks; clear of its M6
+supply straps and of 2 um at each corner, 1,121 of them take pins (the
+partition flow's pin stage prints the count), so the 940 chain pins fill
+84% of the free slots.
+
+One layer serves the chain pins because the south row is mirrored. With the
+kit's track pattern (M4 at an offset of 12 nm on a 48 nm pitch, M6 at 16 nm
+on 64 nm) a copy placed R0 has its pins on the top's tracks when its origin
+is a multiple of the pitches, and a copy placed MX only when its origin is
+2 x offset - height modulo each pitch. For M4 and M6 together the two
+conditions differ by 8 nm modulo 16 nm, so no origin of a mirrored copy puts
+both on track, and the top's router cannot reach pins off its tracks. On M6
+alone the floorplan script finds the origin: the north row stands at a
+multiple of 64 nm and the south row where its mirrored pins meet the tracks,
+which with a 110.16 um partition leaves the middle channel at exactly
+12.000 um.
 
 14.2 Channels
 -------------
@@ -870,8 +884,13 @@ chain's 577 wires and the 289 outputs of that half of the edge, 866 wires.
 At 85% usable tracks that needs about 1,020 tracks.
 
 A 6 um column offers 384 vertical tracks on M3, M5 and M7 (section 14.2),
-and a 16 um column 1,027, which meets the need. The column grew from 6 um to
-16 um, and the die width by the same 10 um.
+and a 16 um column 1,027 before the share that global routing holds back
+(a quarter on M3, 15% on M5 and M7) and the column's one VDD and one VSS
+M7 strap; after them about 800 remain, short of the 866. At 16 um the
+top's global route left one or two tracks of overflow at the row select,
+so the column is 17.5 um (about 1,120 tracks, 880 after the held-back
+share), and the die 11.5 um wider than with the 6 um column. Run record:
+runs/top_routing.rst.
 
 14.4 Path budgets
 -----------------
@@ -897,3 +916,40 @@ miyako_uoc  7,800    8       about 975    19 flops        9.8 us
 ==========  =======  ======  ===========  ==============  ==============
 
 The top's chains are the longest, so they set the shift time of a pattern.
+
+15. RTL freeze and outlines
+===========================
+
+The RTL is frozen at commit 569d854 ("RTL checks: an unknown rst counts as
+low while waiting for a full reset"), the last commit that changed rtl/.
+The last two RTL changes touched only the checks that the simulator runs;
+synthesis gave both netlists byte for byte as before. The reports of the
+routed layouts (the whole sign-off runs of both levels, the flat timing of
+both levels in every mode at SS and FF, the scan, four-state and BIST runs
+of the final netlists) call for no further RTL change: the open items of
+the top (signoff/pending) are in its layout and in the sign-off command.
+After freeze, an RTL change needs a reason from a report, a review or a
+failing test, written in its commit.
+
+The outlines below are as the floorplan scripts make them
+(flow/uoc_way/floorplan.tcl, flow/miyako_uoc/floorplan.tcl), with the
+utilization that ``make check-layout-way`` and ``make check-layout-top``
+measure on the routed layouts.
+
+==========  ======================  ======================  ===================================
+Level       Die (um)                Core (um)               Utilization
+==========  ======================  ======================  ===================================
+uoc_way     74.034 x 110.160        71.874 x 108.000        sized for 63% of the core (cells
+                                                            with scan and the SRAMs); 67.5%
+                                                            routed
+miyako_uoc  375.358 x 255.150       374.490 x 254.070       25.9% of the core outside the
+                                                            partitions, routed (the channels
+                                                            and the strip's east part take
+                                                            repeaters only)
+==========  ======================  ======================  ===================================
+
+The top's floorplan places the partitions' origins so that their M6 chain
+pins lie on the top's tracks (section 14.1): north row R0 at y = 144.320 um,
+south row MX at y = 22.160 um, columns from x = 25.920 um at a 0.432 um
+grid; west column 25.92 um, east column 17.5 um, channels and middle
+channel at most 12 um.
