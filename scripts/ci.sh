@@ -29,8 +29,8 @@ step() {
 # Function: lock, design, bench and mutants
 # --------------------------------------------------------------------------
 
-step function_top signoff run signoff/miyako_uoc.toml --only lock,design,bench,mutants --out build/ci/function_top
-step function_way signoff run signoff/uoc_way.toml --only lock,design,bench,mutants --out build/ci/function_way
+step function_top signoff run signoff/miyako_uoc.toml --only lock,design,bench,coverage,mutants --out build/ci/function_top
+step function_way signoff run signoff/uoc_way.toml --only lock,design,bench,coverage,mutants --out build/ci/function_way
 
 # --------------------------------------------------------------------------
 # Flow at full size, both levels
