@@ -15,4 +15,4 @@ way_route_m6,uoc_way,,sign-off,4.4,0,9.6,0,0,1747.9,12337
 top_route_2,miyako_uoc,8,routing,7.0,,,2,17,,
 top_route_3,miyako_uoc,8,sign-off,11.6,,-65.6,5,0,,
 top_route_4,miyako_uoc,8,sign-off,-51.3,,4.9,3,0,7677,
-top_route_6,miyako_uoc,8,flat timing,6.5,0,1.2,3,0,,
+top_route_6,miyako_uoc,8,sign-off,8.4,0,2.2,3,0,7469.4,36062

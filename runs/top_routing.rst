@@ -199,3 +199,31 @@ The insertion delay from the clk pin, late derate included, is at most
 (cap 650 ps). In shift mode OpenSTA passes no edge through a clock gate
 whose test enable is held at 1, so 14,616 clock pins behind the partitions'
 clock gates are not timed there by this script; sign-off times them.
+
+7. Whole sign-off run of the committed flow
+===========================================
+
+The whole run of the sign-off command on the committed top (top_route_6,
+with the partition's own whole run passing on the same GDS and RTL) ends
+in SIGNOFF OPEN: 27 checks pass and two are open in signoff/pending.
+
+==========  ===============================================================
+Check       Result
+==========  ===============================================================
+slack       passes in func, shift, capture and bist at SS, TT and FF:
+            setup +8.4 ps, hold +2.2 ps (runs/signoff.csv)
+levels      passes: the partition's whole run says PASS on the same GDS
+ir          open: VSS 2.46% at g_way[3].u_way (320.8, 198.6), VDD 2.004% at
+            (25.2, 64.0), against 2.0%, at 270 mW with the partitions' own
+            power
+drc         open: 718 M4.W.3 markers, all M4 of the partitions' supply vias
+            inside the SRAMs' M4 supply pins (make drc-markers-top passes)
+others      lock, size, structure, design, bench, coverage, crossings,
+            equiv, rtl, gatesim, lvs, placement, grid, macros, power,
+            mutants, parasitics, electrical, corners, routing, clocks,
+            constrained, exceptions, sdc, goals: pass
+==========  ===============================================================
+
+Not done: the IR drop was not mended. Wider or denser M7 straps over the
+partitions are the next change; it moves the placement, whose slack varied
+by over 100 ps between runs (section 4), so it needs its own run.
