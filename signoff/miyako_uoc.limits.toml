@@ -113,3 +113,9 @@ max = 2
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 6
+
+# Outline at RTL freeze (375.358 x 255.150 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 95773

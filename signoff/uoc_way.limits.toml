@@ -30,3 +30,9 @@ name = "core_clk"
 modes = ["func", "capture", "bist"]
 period_ns = 0.952
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze (74.034 x 110.160 um, sized for 63% utilization)
+
+[[goal]]
+figure = "die_area_um2"
+max = 8156
