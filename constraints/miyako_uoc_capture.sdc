@@ -25,10 +25,12 @@ set_case_analysis 0 [get_ports pclk]
 # is timed in shift, and through its synchronizer in func.
 set_case_analysis 1 [get_ports rst_n]
 
-# The tester holds presetn low through launch and capture, so the APB
-# registers load their reset values. They run on the 10 ns pclk in
-# operation, and an at-speed pattern would fail good parts on their command
-# and snapshot paths, so they are left to patterns at the shift rate.
+# Registers that capture in this mode: every core_clk register of the top
+# and the partitions. The tester holds presetn low through launch and
+# capture, so the APB registers load their reset values here. They capture
+# in patterns of their own at the shift rate (100 MHz), with presetn high
+# and clk through the test clock mux: their paths are the ones that func
+# times on the 10 ns pclk, and the mux branch of the tree is timed in shift.
 set_case_analysis 0 [get_ports presetn]
 
 # The tester also holds paddr at zero. With the APB registers in reset no

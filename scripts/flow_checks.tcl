@@ -49,11 +49,11 @@ foreach line [split $setup_text "\n"] {
   if {$name eq "" || ![string match "  *" $line]} {
     continue
   }
-  if {[string match "*input ports missing set_input_delay*" $section]} {
+  if {[string match "*input port* missing set_input_delay*" $section]} {
     with_output_to_variable path_text {report_checks -from [get_ports $name] -path_delay max -format end}
-  } elseif {[string match "*output ports missing set_output_delay*" $section]} {
+  } elseif {[string match "*output port* missing set_output_delay*" $section]} {
     with_output_to_variable path_text {report_checks -to [get_ports $name] -path_delay max -format end}
-  } elseif {[string match "*unconstrained endpoints*" $section] && [llength [get_pins -quiet $name]] == 0} {
+  } elseif {[string match "*unconstrained endpoint*" $section] && [llength [get_pins -quiet $name]] == 0} {
     # An input port listed as an endpoint drives nothing that is timed: its
     # port buffer has no load. Such unread inputs are counted apart; the
     # sign-off command's structure check allows them only by name.
@@ -63,7 +63,7 @@ foreach line [split $setup_text "\n"] {
     puts "unread input: $name"
     incr unread_inputs
     continue
-  } elseif {[string match "*unconstrained endpoints*" $section]} {
+  } elseif {[string match "*unconstrained endpoint*" $section]} {
     with_output_to_variable path_text {report_checks -to [get_pins $name] -path_delay max -format end}
   } else {
     set path_text ""
