@@ -14,7 +14,8 @@ TOP_RTL := $(sort $(wildcard rtl/*.sv))
 WAY_SYNTH_INPUTS := $(WAY_RTL) $(SYNTH_SCRIPT) tools/tools.mk \
                     constraints/uoc_way.sdc constraints/uoc_way_func.sdc
 TOP_SYNTH_INPUTS := $(TOP_RTL) $(SYNTH_SCRIPT) tools/tools.mk \
-                    constraints/miyako_uoc.sdc constraints/miyako_uoc_func.sdc
+                    constraints/miyako_uoc.sdc constraints/miyako_uoc_func.sdc \
+                    constraints/miyako_uoc_synth.sdc
 
 define input_stamp
 	@mkdir -p $(@D)

@@ -77,6 +77,10 @@ if {$level eq "miyako_uoc"} {
 }
 
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+# The top's fill pipe gets tighter budgets in synthesis alone
+if {$level eq "miyako_uoc"} {
+  read_sdc constraints/miyako_uoc_synth.sdc
+}
 
 # ----------------------------------------------------------------------------
 # Synthesis
