@@ -13,12 +13,16 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements, the plan and the limits. They worked
 concrete cases through it and reported the faults they could show. A second
 review worked cases through the plan as changed by the first, and its six
-cases (C1 to C6) changed it again. Every finding below is fixed in the
-MIYAKO-UOC design specification unless the table gives the reason for no
-change.
+cases (C1 to C6) changed it again. The RTL change after freeze
+(MIYAKO-UOC design specification, section 15.1) was read against the
+specification by a reviewer who had no part in it, who found no fault at
+the block's ports and three minor points (R1 to R3). Every finding below
+is fixed in the MIYAKO-UOC design specification unless the table gives the
+reason for no change.
 
 Severity is serious where the failing case breaks a requirement or a limit,
-and moderate where it costs performance or leaves a path untimed.
+moderate where it costs performance or leaves a path untimed, and minor
+where it changes no behaviour.
 
 2. Findings
 ===========
@@ -204,3 +208,29 @@ The findings are listed below with the test or run that covers each.
      - The top's global-route stage (no overflow in the east column in the
        committed run), E4 to E5 timing in the flat timing of the routed
        top (``make flat``) and ``make check-layout-top`` (column widths).
+   * - R1
+     - A beat held in the fill register (beat_load low) kept its window and
+       key compares ORed with new_target, which is always 0 then, because
+       a beat is held only while no entry is free.
+     - minor
+     - The term is removed, so no logic is left that can never act.
+     - Bench runs of the sign-off function checks (all ten tests). The
+       review also ran the old and new RTL in lockstep on the same inputs
+       for about 11 million cycles with no difference at the ports; that
+       harness is not kept in the repository.
+   * - R2
+     - The set state drops a pending placement on clear as well as on
+       reset, but a walk never starts at the edge of a placement, so the
+       clear term cannot act at the capture edge.
+     - minor
+     - No change: the guard costs one gate input, and a walk at the edge
+       after a placement (which happens) is covered by the storage's clear
+       taking priority over the pending write.
+     - Bench run placement and the assertion that the forwarded read
+       equals the old storage (read_matches_reference).
+   * - R3
+     - The specification gave the set state's added flops as 159; the
+       read select already had 54, so the growth is 105.
+     - minor
+     - Reworded: the set state holds 3,679 flops, 105 more than before.
+     - Register count of the synthesized netlist.

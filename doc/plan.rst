@@ -269,6 +269,12 @@ not yet wholly on the fill bus, or of a line whose first beat was loaded on
 the fill bus at C-1, C-2 or C-3. The last of these writes its SRAMs at C at
 the latest. Two lines closing at one edge are compared with each other too.
 
+The key compares are registered one cycle ahead, from the keys, the flight
+keys and the beat address as they will be after the edge. A beat loaded at
+the edge is compared straight from fill_addr. The line decisions and the
+set of the next head line therefore start from flops, and they give the
+same result in every cycle as compares of the present keys.
+
 5.2 Replace or merge
 --------------------
 
@@ -331,6 +337,17 @@ path bits at E6. Where a placement and a hit write the same bit of one set at
 one edge, the placement wins. The set state read into F2 takes every update
 written at the same edge, so back-to-back lines to one set and a hit just
 before a line work.
+
+A placement made at edge L is held in a pending register and written into
+the storage at L+1, so the compaction decision does not drive the 64-row
+write decode. Until then the read port forwards the pending placement over
+the stored row, and the read shows at every edge what storage written at L
+would show. A hit written at L+1 is newer than the pending placement and
+wins the path bits that both write. A reset or a walk at L or at L+1 drops
+the pending placement. The read select is registered decoded, as one of
+eight for each half of the set number, in one copy for each way and one for
+the pseudo-LRU bits. The set state then holds 3,679 flops, 105 more than
+before: the 3,520 of the storage, the pending register and the read select.
 
 5.4 Fill bus
 ------------
@@ -454,6 +471,13 @@ r+4             walk starts, region table and set state cleared
 r+5 to r+68     tag-only beats loaded, one set an edge
 r+68            lookup_ready loaded high, 66 edges after rst clears
 ==============  =========================================================
+
+The logic reset is registered in ten copies, one for each unit of the core
+(insertion buffer, set state, compaction, scheduler, walker, lookup port,
+region table, counters, row select and the core's own flops). Every copy is
+loaded from the second flop, so all units enter and leave reset at the
+edges listed, and no single net reaches every flop of the core. In test_mode
+each copy is bypassed from the pin.
 
 Every register with a reset sees it for as many edges as rst_n was sampled
 low, and the last partition register is reached four edges after the first
@@ -643,15 +667,15 @@ only the clock, resets, scan, BIST and per-way control.
 
 The columns are listed below.
 
-============  =====  =============================================================
-Column        Width  Contents
-============  =====  =============================================================
-west          26 um  lookup and fill ports, request and fill bus registers per
-                     row, region table, insertion buffer, compaction engine, set
-                     state, walker and counters, with APB, TAP and reset
-                     synchronizers at its south end
-east        17.5 um  row select and micro-op output register, at mid-height
-============  =====  =============================================================
+============  =======  ===========================================================
+Column        Width    Contents
+============  =======  ===========================================================
+west          26 um    lookup and fill ports, request and fill bus registers per
+                       row, region table, insertion buffer, compaction engine, set
+                       state, walker and counters, with APB, TAP and reset
+                       synchronizers at its south end
+east          17.5 um  row select and micro-op output register, at mid-height
+============  =======  ===========================================================
 
 With fewer than eight ways the north row holds NORTH partitions and the
 south row the rest, and the floorplan is redone for the chosen WAYS.
@@ -732,8 +756,9 @@ is still there once the derate is applied.
 
 M8 and M9 carry power only. The bumps stand on a 50 um grid with VDD and VSS
 alternating in a checkerboard, and they are the top's only supply sources,
-each modelled by its pad footprint on M9. A 9 x 6 array spans 400 x 250 um
-and fits the estimated die, which then has 27 bumps a rail.
+each modelled by its pad footprint on M9 (a 16 um square). The first bump
+column stands over the middle of the west column (x = 12.96 um) and the
+rows are centred on the die, so the die holds 8 x 5 bumps, 20 a rail.
 
 The static IR-drop limit is 3% per rail at 1.25 times the hit-plus-fill
 workload. Static drop is linear in current, so the limit at the workload's
@@ -752,6 +777,57 @@ partition, supply pins to its cells         0.4%    2.5 mV
 For the IR analysis each 64x256 counts 4 mW and each 64x28 1 mW. A
 partition's macros then draw 12 mW, and all 48 draw 96 mW. These are
 estimates from the kit's abstract model.
+
+12.1 Currents
+-------------
+
+The currents of the workload that the top's grid carries are listed below,
+from the first routed top's sign-off power (270 mW, 0.63 V).
+
+=====================  =======  =======  =========================================
+Region                 Power    Current  Feed
+=====================  =======  =======  =========================================
+one partition          32.0 mW  50.8 mA  M7 straps onto its M6 supply pins
+eight partitions       256 mW   406 mA
+west column            8.7 mW   13.9 mA  M7 straps, M2-M7 stacks onto the rails
+south strip            3.5 mW   5.6 mA   as the west column
+east column            1.5 mW   2.4 mA   as the west column
+channels               0.5 mW   0.8 mA   as the west column
+one bump               13.5 mW  21.4 mA  its own net's M9 straps under the pad
+=====================  =======  =======  =========================================
+
+12.2 Grid
+---------
+
+Each step of the path from a bump to a cell is sized for its share of the
+current. The sheet resistances are the kit's (M7 to M9 0.401 ohm a square,
+a V6 or V7 cut 8.2 ohm, a V8 cut 6.3 ohm).
+
+==============  ===========================  =====================================
+Step            Layout                       Resistance and drop
+==============  ===========================  =====================================
+bump to mesh    pad over 2 to 3 straps of    current enters along 16 um of each
+                its net                      strap, about 9 um of equivalent radius
+M9 and M8 mesh  2.0 um straps, 1.0 um        1.2 ohm a square for each net, so a
+                apart, a pair every 6.0 um   bump's 21.4 mA spreads over its
+                                             5,000 um2 with about 4 mV
+                                             (I R / 2 pi (ln(40/9) - 1/2))
+M8 to M7        via arrays at each crossing  2.0 x 0.544 um arrays of some 30
+                                             cuts, about 0.3 ohm each
+M7 straps       0.544 um, one a net every    0.74 ohm/um; over a partition about
+                5.44 um                      14 straps a net share its 50.8 mA
+M7 to M6 pins   V6 arrays at the             20 to 30 cuts each, about 280 a net
+                partition's 0.288 um pins    over a partition, under 0.1 mV
+M7 to rails     M2-M7 stacks, two columns,   the rail's farthest cell 2.72 um
+                0.078 um cut pitch           from a strap
+==============  ===========================  =====================================
+
+The first routed top, with 1.6 um M8 and M9 straps at 6.4 um, M7 straps at
+10.88 um a net and bumps centred on the die (7 x 5), read 2.46% (VSS) and
+2.00% (VDD) in sign-off. Trial analyses of that layout with one change
+each (runs/top_closure.rst, section 1) showed the mesh and the M7 pitch to
+take most of the drop, and the west column to draw from a bump 38 um away.
+The grid above takes all four changes.
 
 13. Test
 ========
@@ -953,3 +1029,25 @@ pins lie on the top's tracks (section 14.1): north row R0 at y = 144.320 um,
 south row MX at y = 22.160 um, columns from x = 25.920 um at a 0.432 um
 grid; west column 25.92 um, east column 17.5 um, channels and middle
 channel at most 12 um.
+
+15.1 Change after freeze
+------------------------
+
+One RTL change was made after freeze, because the routed top's setup margin
+rested on where the placer put the set state (Top level, routing runs,
+section 4). The paths from the insertion buffer, the compaction and the
+core reset synchronizer into the set state carried 810 to 890 ps of logic,
+which left no room for the 110 to 150 um of wire between the west column
+and the south strip. The change has three parts:
+
+* the set state writes a placement one edge after it is made and forwards
+  it to the read port meanwhile (section 5.3)
+* the insertion buffer registers its key compares one cycle ahead (section
+  5.1)
+* the core reset is registered in one copy per unit (section 7.2)
+
+The block's behavior at its ports is unchanged in every cycle. The
+testbench runs and the workload's figures are the same as before the
+change, and the RTL checks compare the forwarded read with storage written
+at the edge of the placement, and the registered compares with compares of
+the present keys.

@@ -68,10 +68,10 @@ module miyako_uoc #(
   // ==========================================================================
 
   logic apb_domain_clk;
-  logic core_hold;
-  logic core_rst;
-  logic apb_hold;
-  logic apb_rst;
+  logic       core_hold;
+  logic [9:0] core_rst;
+  logic       apb_hold;
+  logic       apb_rst;
 
   // The core clock drives the APB domain in test mode, so that one scan
   // clock shifts every scanned flop.
@@ -82,7 +82,10 @@ module miyako_uoc #(
     .clk_out        (apb_domain_clk)
   );
 
-  uoc_reset_sync u_core_reset_sync (
+  // one logic reset register for each unit of the core
+  uoc_reset_sync #(
+    .COPIES (10)
+  ) u_core_reset_sync (
     .clk       (clk),
     .reset_n   (rst_n),
     .test_mode (test_mode),

@@ -7,7 +7,7 @@ module uoc_core #(
 ) (
   input  logic                    clk,
   input  logic                    rst_hold,
-  input  logic                    rst,
+  input  logic [9:0]              rst,
 
   // lookup
   input  logic                    lookup_valid,
@@ -75,6 +75,26 @@ module uoc_core #(
 );
 
   // --------------------------------------------------------------------------
+  // Unit resets
+  // --------------------------------------------------------------------------
+
+  // Each unit takes its own register of the logic reset. All ten are
+  // loaded together, so every unit enters and leaves reset at one edge.
+  logic rst_core;
+  logic rst_scheduler;
+  logic rst_walker;
+  logic rst_lookup_port;
+  logic rst_region_table;
+  logic rst_insert_buffer;
+  logic rst_set_state;
+  logic rst_compaction;
+  logic rst_row_select;
+  logic rst_counters;
+
+  assign {rst_counters, rst_row_select, rst_compaction, rst_set_state, rst_insert_buffer,
+          rst_region_table, rst_lookup_port, rst_walker, rst_scheduler, rst_core} = rst;
+
+  // --------------------------------------------------------------------------
   // Partition resets and BIST select
   // --------------------------------------------------------------------------
 
@@ -82,11 +102,11 @@ module uoc_core #(
 
   for (genvar row = 0; row < 2; row++) begin : g_row
     always_ff @(posedge clk) begin
-      way_rst[row] <= rst;
+      way_rst[row] <= rst_core;
     end
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst_core) begin
         bist_start[row] <= 1'b0;
       end else begin
         bist_start[row] <= bist_start_next;
@@ -164,7 +184,7 @@ module uoc_core #(
 
   uoc_scheduler u_scheduler (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst_scheduler),
     .way_rst           (way_rst),
     .lookup_valid      (lookup_valid),
     .flush_req         (flush_req),
@@ -191,7 +211,7 @@ module uoc_core #(
 
   uoc_walker u_walker (
     .clk    (clk),
-    .rst    (rst),
+    .rst    (rst_walker),
     .start  (walk_start),
     .stop   (walk_stop),
     .active (walk_active),
@@ -201,7 +221,7 @@ module uoc_core #(
 
   uoc_lookup_port u_lookup_port (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_lookup_port),
     .rst_hold      (rst_hold),
     .lookup_valid  (lookup_valid),
     .lookup_ready  (lookup_ready),
@@ -218,7 +238,7 @@ module uoc_core #(
 
   uoc_region_table u_region_table (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst_region_table),
     .clear        (walk_start),
     .cfg_enable   (cfg_enable),
     .fill_region  (head_window[63:29]),
@@ -232,7 +252,7 @@ module uoc_core #(
 
   uoc_insert_buffer u_insert_buffer (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_insert_buffer),
     .rst_hold      (rst_hold),
     .cfg_enable    (cfg_enable),
     .fill_valid    (fill_valid),
@@ -268,7 +288,7 @@ module uoc_core #(
     .WAYS (WAYS)
   ) u_set_state (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_set_state),
     .clear         (walk_start),
     .read_set_next (head_set_next),
     .read_used     (row_used),
@@ -289,7 +309,7 @@ module uoc_core #(
     .WAYS (WAYS)
   ) u_compaction (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_compaction),
     .grant         (grant),
     .head_entry    (head_entry),
     .head_set      (head_window[11:6]),
@@ -340,7 +360,7 @@ module uoc_core #(
     .WAYS (WAYS)
   ) u_row_select (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst_row_select),
     .rst_hold     (rst_hold),
     .request      (req_valid[0]),
     .request_set  (req_set[0]),
@@ -365,7 +385,7 @@ module uoc_core #(
 
   uoc_counters u_counters (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst_counters),
     .hit_event  (hit_event),
     .miss_event (miss_event),
     .install    (place & ~place_merge),
@@ -390,7 +410,7 @@ module uoc_core #(
   assign lookup_accept = lookup_valid & lookup_ready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_core) begin
       line_first_q <= 1'b0;
     end else begin
       line_first_q <= place;
@@ -407,7 +427,7 @@ module uoc_core #(
   bit [1:0] reset_run  = 2'd0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_core) begin
       if (reset_run != 2'd3)
         reset_run <= reset_run + 2'd1;
       else
@@ -418,7 +438,7 @@ module uoc_core #(
   end
 
   property no_lookup_at_fill_edge;
-    @(posedge clk) disable iff (rst || !reset_seen) lookup_accept |-> !(place || line_first_q || walk_active);
+    @(posedge clk) disable iff (rst_core || !reset_seen) lookup_accept |-> !(place || line_first_q || walk_active);
   endproperty
   assert property (no_lookup_at_fill_edge);
 

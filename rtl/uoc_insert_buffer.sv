@@ -76,6 +76,13 @@ module uoc_insert_buffer (
   logic [2:0][63:0]           flight_key;
   logic [2:0]                 flight_valid;
 
+  // registered key compares
+  logic [2:0]                 window_match;
+  logic [2:0]                 beat_match;
+  logic [2:0]                 beat_flight_match;
+  logic [2:0]                 key_equal;
+  logic [2:0][2:0]            flight_equal;
+
   logic                       fill_ready_q;
 
   assign fill_ready = fill_ready_q & ~rst_hold;
@@ -177,18 +184,12 @@ module uoc_insert_buffer (
   logic                       lose_old;
   logic [1:0]                 new_entry;
 
-  // The beat and every entry are compared before the open entry picks its
-  // own result, so the wide entry select stays off the compares. Entry
-  // selects below take entry 2 for index 3, which never occurs.
-  logic [2:0]                 window_match;
-  logic [2:0]                 beat_match;
+  // The beat and every entry are compared a cycle ahead (see below), and
+  // the open entry picks its own result. Entry selects below take entry 2
+  // for index 3, which never occurs.
   logic                       open_window;
 
   always_comb begin
-    for (int e = 0; e < 3; e++) begin
-      window_match[e] = beat_addr[63:6] == key[e][63:6];
-      beat_match[e]   = window_match[e] & (beat_addr[5:0] == key[e][5:0]);
-    end
     case (open_entry)
       2'd0: begin
         open_window = window_match[0];
@@ -270,8 +271,8 @@ module uoc_insert_buffer (
     for (int e = 0; e < 3; e++) begin
       held[e] = (state[e] == QUEUED) | (state[e] == PLACING);
       for (int f = 0; f < 3; f++) begin
-        key_match[e][f]    = (e == f) || key[e] == key[f];
-        flight_match[e][f] = flight_valid[f] && flight_key[f] == key[e];
+        key_match[e][f]    = (e == f) || key_equal[e + f - 1];
+        flight_match[e][f] = flight_valid[f] && flight_equal[e][f];
       end
     end
     for (int e = 0; e < 3; e++) begin
@@ -289,7 +290,7 @@ module uoc_insert_buffer (
       end
     end
     for (int f = 0; f < 3; f++) begin
-      if (flight_valid[f] && flight_key[f] == beat_addr) begin
+      if (flight_valid[f] && beat_flight_match[f]) begin
         new_duplicate = 1'b1;
       end
     end
@@ -481,6 +482,7 @@ module uoc_insert_buffer (
   logic [2:0][7:0]            slot_write;
   logic [2:0]                 open_target;
   logic [2:0]                 new_target;
+  logic [2:0][63:0]           key_next;
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
@@ -492,6 +494,7 @@ module uoc_insert_buffer (
     for (int e = 0; e < 3; e++) begin
       open_target[e] = open_valid & (open_entry == 2'(e));
       new_target[e]  = free[e] & (new_entry == 2'(e));
+      key_next[e]    = new_target[e] ? beat_addr : key[e];
       for (int j = 0; j < 8; j++) begin
         slot_write[e][j] = (open_target[e] & (4'(j) >= open_count) & (4'(j) < open_count + 4'd4)) |
                            (new_target[e] & (j < 4));
@@ -513,9 +516,7 @@ module uoc_insert_buffer (
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 3; e++) begin
-      if (new_target[e]) begin
-        key[e] <= beat_addr;
-      end
+      key[e] <= key_next[e];
       if (start && new_entry == 2'(e)) begin
         count[e] <= 4'(committed);
       end else if (append && open_entry == 2'(e)) begin
@@ -562,15 +563,11 @@ module uoc_insert_buffer (
   // The grant and the two pushes settle late, so the head set is found for
   // each of their eight outcomes, indexed {grant, push_old, push_new}, and
   // they only pick one of them in a last 8:1 mux.
-  logic [2:0][5:0]            set_next;
   logic [7:0][1:0]            outcome_fill;
   logic [7:0][1:0]            outcome_entry;
   logic [7:0][5:0]            outcome_set;
 
   always_comb begin
-    for (int e = 0; e < 3; e++) begin
-      set_next[e] = new_target[e] ? beat_addr[11:6] : key[e][11:6];
-    end
     for (int o = 0; o < 8; o++) begin
       outcome_fill[o]  = queue_count - 2'(o / 4);
       outcome_entry[o] = queue[o / 4];
@@ -581,9 +578,9 @@ module uoc_insert_buffer (
         outcome_entry[o] = new_entry;
       end
       case (outcome_entry[o])
-        2'd0:    outcome_set[o] = set_next[0];
-        2'd1:    outcome_set[o] = set_next[1];
-        default: outcome_set[o] = set_next[2];
+        2'd0:    outcome_set[o] = key_next[0][11:6];
+        2'd1:    outcome_set[o] = key_next[1][11:6];
+        default: outcome_set[o] = key_next[2][11:6];
       endcase
     end
   end
@@ -595,6 +592,8 @@ module uoc_insert_buffer (
   // --------------------------------------------------------------------------
 
   // A placed line stays in flight for three edges, up to its SRAM write.
+  // Only the checks read the last flight key, because its compares are
+  // registered from the one before it.
   always_ff @(posedge clk) begin
     if (rst) begin
       flight_valid <= 3'b0;
@@ -604,6 +603,7 @@ module uoc_insert_buffer (
   end
 
   logic [63:0]                place_key;
+  logic [2:0][63:0]           flight_key_next;
 
   always_comb begin
     case (place_entry)
@@ -613,8 +613,81 @@ module uoc_insert_buffer (
     endcase
   end
 
+  assign flight_key_next = {flight_key[1:0], place_key};
+
   always_ff @(posedge clk) begin
-    flight_key <= {flight_key[1:0], place_key};
+    flight_key <= flight_key_next;
+  end
+
+  // --------------------------------------------------------------------------
+  // Key compares
+  // --------------------------------------------------------------------------
+
+  // Every compare that the line decisions use is registered from the keys,
+  // flight keys and beat address as they are after the edge, so that the
+  // decisions and the head set start from flops. At most one entry takes
+  // the beat address at an edge, and the beat compares of the address that
+  // stays are registered already, so the keys are compared as they are and
+  // the new entry only selects. The pair of entries e and f is held at
+  // key_equal[e + f - 1].
+  logic [2:0]                 key_pair_match;
+  logic [2:0][2:0]            key_flight_match;
+  logic [2:0]                 beat_flight_stay;
+  logic                       beat_place_match;
+
+  always_comb begin
+    key_pair_match[0] = key[0] == key[1];
+    key_pair_match[1] = key[0] == key[2];
+    key_pair_match[2] = key[1] == key[2];
+    for (int e = 0; e < 3; e++) begin
+      for (int f = 0; f < 3; f++) begin
+        key_flight_match[e][f] = key[e] == flight_key_next[f];
+      end
+    end
+    case (place_entry)
+      2'd0:    beat_place_match = beat_match[0];
+      2'd1:    beat_place_match = beat_match[1];
+      default: beat_place_match = beat_match[2];
+    endcase
+  end
+
+  assign beat_flight_stay = {beat_flight_match[1:0], beat_place_match};
+
+  always_ff @(posedge clk) begin
+    key_equal[0] <= new_target[0] ? beat_match[1] : (new_target[1] ? beat_match[0] : key_pair_match[0]);
+    key_equal[1] <= new_target[0] ? beat_match[2] : (new_target[2] ? beat_match[0] : key_pair_match[1]);
+    key_equal[2] <= new_target[1] ? beat_match[2] : (new_target[2] ? beat_match[1] : key_pair_match[2]);
+    for (int e = 0; e < 3; e++) begin
+      flight_equal[e] <= new_target[e] ? beat_flight_stay : key_flight_match[e];
+    end
+  end
+
+  // A beat loaded at the edge is compared straight from fill_addr. A beat
+  // that stays keeps its results, and each flight key takes the result of
+  // the key it leaves. A beat stays only while no entry is free, so no
+  // entry takes its address meanwhile.
+  logic [2:0]                 fill_window;
+  logic [2:0]                 fill_match;
+  logic [2:0]                 fill_flight_match;
+
+  always_comb begin
+    for (int e = 0; e < 3; e++) begin
+      fill_window[e]       = fill_addr[63:6] == key_next[e][63:6];
+      fill_match[e]        = fill_window[e] & (fill_addr[5:0] == key_next[e][5:0]);
+      fill_flight_match[e] = fill_addr == flight_key_next[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      window_match      <= fill_window;
+      beat_match        <= fill_match;
+      beat_flight_match <= fill_flight_match;
+    end else begin
+      window_match      <= window_match;
+      beat_match        <= beat_match;
+      beat_flight_match <= beat_flight_stay;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -655,6 +728,38 @@ module uoc_insert_buffer (
     @(posedge clk) disable iff (rst || !reset_seen) (discard_end || discard_instr) |-> !open_valid;
   endproperty
   assert property (no_open_line_while_discarding);
+
+  logic [2:0]      window_direct;
+  logic [2:0]      beat_direct;
+  logic [2:0]      beat_flight_direct;
+  logic [2:0]      key_direct;
+  logic [2:0][2:0] flight_direct;
+
+  always_comb begin
+    for (int e = 0; e < 3; e++) begin
+      window_direct[e]      = beat_addr[63:6] == key[e][63:6];
+      beat_direct[e]        = beat_addr == key[e];
+      beat_flight_direct[e] = beat_addr == flight_key[e];
+      for (int f = 0; f < 3; f++) begin
+        flight_direct[e][f] = key[e] == flight_key[f];
+      end
+    end
+    key_direct[0] = key[0] == key[1];
+    key_direct[1] = key[0] == key[2];
+    key_direct[2] = key[1] == key[2];
+  end
+
+  // The registered compares must equal the compares of the present keys,
+  // for every entry whatever its state. Keys never written since the start
+  // are unknown in a four-state run, so those cycles are not judged.
+  property compares_match_keys;
+    @(posedge clk) disable iff (rst || !reset_seen)
+      !$isunknown({beat_addr, key, flight_key}) |->
+      window_match == window_direct && beat_match == beat_direct &&
+      beat_flight_match == beat_flight_direct && key_equal == key_direct &&
+      flight_equal == flight_direct;
+  endproperty
+  assert property (compares_match_keys);
 
   logic [1:0] queued_entries;
 
