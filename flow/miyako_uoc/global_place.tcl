@@ -86,13 +86,10 @@ set_placement_padding -instances [dict values $row_select] -left 2 -right 2
 # the strip and the west column crosses on the horizontal layers, and at
 # the column's east edge. The placer swells cells where its own routes
 # crowd, with the capacity that global route will see (rc.tcl).
-# The paths that failed after repair run from the insertion buffer and the
-# reset synchronizer in the west column to the set state in the strip, over
-# 150 um. Timing weights of up to 10 (the placer's default cap is 5) pulled
-# the worst placed slack from -122 to -58 ps in one trial, against -125
-# with more weighted endpoints instead (runs/top_routing.rst).
-global_placement -timing_driven -routability_driven -density 0.72 -keep_resize_below_overflow 0 \
-    -timing_driven_net_weight_max 10
+# The placer's timing weights are its own. The fill pipe's paths into the
+# set state are budgeted in synthesis (constraints/miyako_uoc_synth.sdc),
+# so they no longer depend on where the placer puts the set state.
+global_placement -timing_driven -routability_driven -density 0.72 -keep_resize_below_overflow 0
 
 # --------------------------------------------------------------------------
 # Cells left over partitions and channels

@@ -25,11 +25,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2 in the columns and channels, M7 straps over the whole
 # die (they cross the partitions' M6 supply pins), and an M8 and M9 mesh
-# that carries the bump current. VDD and VSS straps on M7 are placed one
-# net at a time, so that no strap comes within 6 um of a column's edge to
-# the partitions, where the buses turn in and global route ran short of
-# vertical tracks. The M7 straps end at the core's edge, short of the
-# south edge's M7 pins; extended to the die's edge they shorted them.
+# that carries the bump current. The M7 straps end at the core's edge,
+# short of the south edge's M7 pins; extended to the die's edge they
+# shorted them. doc/plan.rst, section 10, derives the pitches and widths.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
@@ -37,12 +35,13 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.88 -offset 6.0 -nets V
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.88 -offset 8.5 -nets VSS -snap_to_grid
 # One more pair at the die's west edge: with the first straps at 6.0 and
 # 8.5 um, the cells at the edge drew their VSS current 7.8 um along the M1
-# and M2 rails, and sign-off read 2.88% of VSS drop at (0.68, 237.6) against
-# the 2.0% limit.
+# and M2 rails, and sign-off read 2.88% of VSS drop at (0.68, 237.6).
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.88 -offset 1.2 -number_of_straps 1 -nets VSS -snap_to_grid
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.88 -offset 3.6 -number_of_straps 1 -nets VDD -snap_to_grid
-add_pdn_stripe -grid top -layer M8 -width 1.6   -pitch 6.4  -offset 1.0  -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6   -pitch 6.4  -offset 1.0  -extend_to_boundary
+# M8 and M9 straps at the deck's widest (2.0 um) and its wide-metal
+# spacing (1.0 um), a third of each layer for each net
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -extend_to_boundary
 
 # V6 cuts of the default arrays stand 34 nm apart against a 45 nm rule, and
 # V8 arrays break the wide-metal rule: both get a wider cut pitch.
@@ -55,8 +54,14 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Partitions
 # --------------------------------------------------------------------------
 
+# Over a partition the M7 straps are twice as dense as in the columns:
+# each partition draws 50.8 mA through them, and there they cost no M3 to
+# M6 stack, which in the columns took the vertical tracks that global route
+# needs (11 tracks of overflow with the denser straps everywhere).
 define_pdn_grid -macro -name partition -cells {uoc_way} -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -pitch 5.44 -offset 2.72
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M7 M8}
 
 pdngen
 
@@ -64,18 +69,26 @@ pdngen
 # Bumps
 # --------------------------------------------------------------------------
 
-# Bumps stand on a 50 um grid centred on the die, VDD and VSS alternating
-# in a checkerboard. Each is modeled by the M9 straps of its own net that
-# pass under its 16 um pad, sampled at three heights.
+# Bumps stand on a 50 um grid, VDD and VSS alternating in a checkerboard.
+# The first column stands over the middle of the west column, so that its
+# logic draws from a bump 13 um away, and the rows are centred on the die.
+# Each bump is modeled by its pad footprint: points one strap width apart
+# along each of its own net's M9 straps that pass under its 16 um pad.
 set bump_pitch 50.0
 set bump_pad   16.0
 set die        [$block getDieArea]
 set die_width  [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
-set columns    [expr {int($die_width / $bump_pitch)}]
-set rows       [expr {int($die_height / $bump_pitch)}]
-set x0 [expr {($die_width  - ($columns - 1) * $bump_pitch) / 2.0}]
-set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
+set west_edge  $die_width
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "uoc_way"} {
+        set west_edge [expr {min($west_edge, double([[$inst getBBox] xMin]) / $dbu)}]
+    }
+}
+set x0      [expr {$west_edge / 2.0}]
+set columns [expr {int(($die_width - $x0 - $bump_pad / 2.0) / $bump_pitch) + 1}]
+set rows    [expr {int($die_height / $bump_pitch)}]
+set y0      [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
 
 set straps {}
 foreach name {VDD VSS} {
@@ -85,7 +98,8 @@ foreach name {VDD VSS} {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} { continue }
             dict lappend straps $name [list [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}] \
-                [expr {double([$wire yMin]) / $dbu}] [expr {double([$wire yMax]) / $dbu}]]
+                [expr {double([$wire yMin]) / $dbu}] [expr {double([$wire yMax]) / $dbu}] \
+                [expr {double([$wire xMax] - [$wire xMin]) / $dbu}]]
         }
     }
 }
@@ -99,10 +113,11 @@ for {set row 0} {$row < $rows} {incr row} {
         set y [expr {$y0 + $row * $bump_pitch}]
         set points 0
         foreach strap [dict get $straps $name] {
-            lassign $strap strap_x low high
+            lassign $strap strap_x low high width
             if {abs($strap_x - $x) > $bump_pad / 2.0} { continue }
-            foreach dy {-6.0 0.0 6.0} {
-                set point_y [expr {$y + $dy}]
+            set steps [expr {int(($bump_pad - $width) / $width)}]
+            for {set step 0} {$step <= $steps} {incr step} {
+                set point_y [expr {$y - ($bump_pad - $width) / 2.0 + $step * $width}]
                 if {$point_y < $low || $point_y > $high} { continue }
                 dict lappend sources $name [format {["M9", %.3f, %.3f]} $strap_x $point_y]
                 incr points
