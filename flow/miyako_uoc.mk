@@ -28,6 +28,7 @@ MIYAKO_UOC_SDC_FILES := $(MIYAKO_UOC_SDC) constraints/miyako_uoc.sdc
 MIYAKO_UOC_ALL_SDC   := $(MIYAKO_UOC_MODES:%=constraints/miyako_uoc_%.sdc) constraints/miyako_uoc.sdc
 MIYAKO_UOC_SETUP     := $(MIYAKO_UOC_FLOW)/setup.tcl flow/common/liberty.tcl $(PNR_HOOKS) $(MIYAKO_UOC_WAY_LIB)
 MIYAKO_UOC_TIMED     := $(MIYAKO_UOC_SETUP) $(MIYAKO_UOC_FLOW)/rc.tcl $(MIYAKO_UOC_SDC_FILES)
+MIYAKO_UOC_PIN_ORDER := $(MIYAKO_UOC_FLOW)/pin_order.csv
 
 # Behind the tree the flow repairs at the slow and the fast corner, and
 # the partition's fast view joins its slow one.
@@ -60,7 +61,8 @@ endef
 $(eval $(call miyako_uoc_stage,1_floorplan,$(MIYAKO_UOC_FLOW)/floorplan.tcl,\
   $(MIYAKO_UOC_NETLIST) $(MIYAKO_UOC_WAY_LEF) flow/common/lef.tcl $(MIYAKO_UOC_SETUP) $(MIYAKO_UOC_SDC_FILES)))
 $(eval $(call miyako_uoc_stage,2_pins,$(MIYAKO_UOC_FLOW)/pins.tcl,\
-  $(MIYAKO_UOC_BUILD)/1_floorplan.odb $(MIYAKO_UOC_SETUP) $(MIYAKO_UOC_SDC_FILES),$(MIYAKO_UOC_BUILD)/1_floorplan.odb))
+  $(MIYAKO_UOC_BUILD)/1_floorplan.odb $(MIYAKO_UOC_SETUP) $(MIYAKO_UOC_PIN_ORDER) flow/common/pin_order.tcl,\
+  $(MIYAKO_UOC_BUILD)/1_floorplan.odb))
 $(eval $(call miyako_uoc_stage,3_power,$(MIYAKO_UOC_FLOW)/power.tcl,\
   $(MIYAKO_UOC_BUILD)/2_pins.odb $(MIYAKO_UOC_SETUP) $(MIYAKO_UOC_FLOW)/rc.tcl,$(MIYAKO_UOC_BUILD)/2_pins.odb))
 $(eval $(call miyako_uoc_stage,4_scan_swap,$(MIYAKO_UOC_FLOW)/scan_swap.tcl,\
@@ -89,19 +91,32 @@ $(eval $(call miyako_uoc_stage,11_global_route,$(MIYAKO_UOC_FLOW)/global_route.t
 $(eval $(call miyako_uoc_stage,12_route,$(MIYAKO_UOC_FLOW)/route.tcl,\
   $(MIYAKO_UOC_BUILD)/11_global_route.odb $(MIYAKO_UOC_TIMED) $(MIYAKO_UOC_BOTH_VIEWS) flow/common/report.tcl,\
   $(MIYAKO_UOC_BUILD)/11_global_route.odb,,CORNER="$(MIYAKO_UOC_REPAIR_CORNERS)"))
-# Hold in the capture mode, one corner a round: FF, then SS
-MIYAKO_UOC_HOLD_SDC := constraints/miyako_uoc_capture.sdc constraints/miyako_uoc.sdc
-$(eval $(call miyako_uoc_stage,12_hold_FF,$(MIYAKO_UOC_FLOW)/eco_hold.tcl,\
-  $(MIYAKO_UOC_BUILD)/12_route.odb $(MIYAKO_UOC_SETUP) $(MIYAKO_UOC_FLOW)/rc.tcl $(MIYAKO_UOC_HOLD_SDC) \
-  $(UOC_WAY_VIEWS)/uoc_way_FF.lib flow/common/report.tcl,\
-  $(MIYAKO_UOC_BUILD)/12_route.odb,,SDC=constraints/miyako_uoc_capture.sdc CORNER=FF))
-$(eval $(call miyako_uoc_stage,12_hold_SS,$(MIYAKO_UOC_FLOW)/eco_hold.tcl,\
-  $(MIYAKO_UOC_BUILD)/12_hold_FF.odb $(MIYAKO_UOC_SETUP) $(MIYAKO_UOC_FLOW)/rc.tcl $(MIYAKO_UOC_HOLD_SDC) \
-  flow/common/report.tcl,\
-  $(MIYAKO_UOC_BUILD)/12_hold_FF.odb,,SDC=constraints/miyako_uoc_capture.sdc CORNER=SS))
+# Rounds on the routed database, one mode and one corner a round
+MIYAKO_UOC_HOLD_SDC  := constraints/miyako_uoc_capture.sdc constraints/miyako_uoc.sdc
+MIYAKO_UOC_SHIFT_SDC := constraints/miyako_uoc_shift.sdc constraints/miyako_uoc.sdc
+
+# $(1) round, $(2) database read, $(3) mode, $(4) corner, $(5) setup and
+# hold margins in ps
+define miyako_uoc_round
+$$(eval $$(call miyako_uoc_stage,12_hold_$(1),$(MIYAKO_UOC_FLOW)/eco_hold.tcl,\
+  $(MIYAKO_UOC_BUILD)/$(2).odb $(MIYAKO_UOC_SETUP) $(MIYAKO_UOC_FLOW)/rc.tcl \
+  constraints/miyako_uoc_$(3).sdc constraints/miyako_uoc.sdc $(UOC_WAY_VIEWS)/uoc_way_$(4).lib flow/common/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/$(2).odb,,SDC=constraints/miyako_uoc_$(3).sdc CORNER=$(4) ROUND=$(1) \
+  SETUP_MARGIN=$(word 1,$(5)) HOLD_MARGIN=$(word 2,$(5))))
+endef
+
+# Capture mode times every core_clk path at speed. The slow round keeps 15 ps of setup margin, because the fill bus
+# through three partitions' feed-throughs read 10 ps less in flat timing
+# than through their views. Shift mode adds the APB registers' functional
+# inputs, which capture mode holds by case analysis (pwdata to the enable
+# register read -5.0 ps at SS and -5.6 ps at FF in shift).
+$(eval $(call miyako_uoc_round,FF,12_route,capture,FF,0 5))
+$(eval $(call miyako_uoc_round,SS,12_hold_FF,capture,SS,15 5))
+$(eval $(call miyako_uoc_round,shift_FF,12_hold_SS,shift,FF,0 10))
+$(eval $(call miyako_uoc_round,shift_SS,12_hold_shift_FF,shift,SS,0 5))
 $(eval $(call miyako_uoc_stage,13_finish,$(MIYAKO_UOC_FLOW)/finish.tcl,\
-  $(MIYAKO_UOC_BUILD)/12_hold_SS.odb $(MIYAKO_UOC_SETUP) flow/common/report.tcl,\
-  $(MIYAKO_UOC_BUILD)/12_hold_SS.odb,final.odb))
+  $(MIYAKO_UOC_BUILD)/12_hold_shift_SS.odb $(MIYAKO_UOC_SETUP) flow/common/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/12_hold_shift_SS.odb,final.odb))
 
 # Written beside their database; the empty recipe has make look at them again
 $(MIYAKO_UOC_BUILD)/bumps.toml: $(MIYAKO_UOC_BUILD)/3_power.odb ;
@@ -113,6 +128,14 @@ $(MIYAKO_UOC_BUILD)/final.gds: $(MIYAKO_UOC_BUILD)/final.def $(MIYAKO_UOC_FLOW)/
 	PLATFORM_DIR=$(ASAP7_PLATFORM) UOC_WAY_LEF=$(MIYAKO_UOC_WAY_LEF) UOC_WAY_GDS=$(UOC_WAY_GDS) \
 	  $(PYTHON_EXE) $(MIYAKO_UOC_FLOW)/gds.py $< $@ > $(MIYAKO_UOC_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(MIYAKO_UOC_BUILD)/logs/gds.log; exit 1; }
+
+# The pin order is a committed input of the pins stage. This rewrites it
+# from the floorplan: the micro-op pins from the partitions' select pins
+# and the west edge from its runs; the south edge rows are kept.
+.PHONY: pin-order-top
+pin-order-top: $(MIYAKO_UOC_BUILD)/1_floorplan.odb
+	$(miyako_uoc_env) IN_DB=$< PIN_ORDER=$(MIYAKO_UOC_PIN_ORDER) $(miyako_uoc_pnr) \
+	  -log $(MIYAKO_UOC_BUILD)/logs/pin_order.log $(MIYAKO_UOC_FLOW)/pin_order.tcl
 
 # The committed bump sources of sign-off equal the ones the grid stage wrote
 .PHONY: check-bumps

@@ -19,6 +19,7 @@ uoc_way_pnr = $(PNR) -no_splash -exit -threads $(UOC_WAY_THREADS)
 UOC_WAY_SDC_FILES := $(UOC_WAY_SDC) constraints/uoc_way.sdc
 UOC_WAY_LIBERTY   := flow/common/liberty.tcl $(PNR_HOOKS)
 UOC_WAY_REPAIR    := $(UOC_WAY_FLOW)/repair_cells.tcl
+UOC_WAY_PIN_ORDER := $(UOC_WAY_FLOW)/pin_order.csv
 UOC_WAY_MODES     := func shift capture bist
 UOC_WAY_CORNERS   := SS TT FF
 
@@ -51,7 +52,7 @@ $(eval $(call uoc_way_stage,2_macros,$(UOC_WAY_FLOW)/macros.tcl,\
 $(eval $(call uoc_way_stage,3_pdn,$(UOC_WAY_FLOW)/pdn.tcl,\
   $(UOC_WAY_BUILD)/2_macros.odb $(UOC_WAY_LIBERTY)))
 $(eval $(call uoc_way_stage,4_pins,$(UOC_WAY_FLOW)/pins.tcl,\
-  $(UOC_WAY_BUILD)/3_pdn.odb $(UOC_WAY_LIBERTY)))
+  $(UOC_WAY_BUILD)/3_pdn.odb $(UOC_WAY_LIBERTY) $(UOC_WAY_PIN_ORDER) flow/common/pin_order.tcl))
 $(eval $(call uoc_way_stage,5_scan_swap,$(UOC_WAY_FLOW)/scan_swap.tcl,\
   $(UOC_WAY_BUILD)/4_pins.odb $(UOC_WAY_LIBERTY) flow/common/scan.tcl))
 $(eval $(call uoc_way_stage,6_global_place,$(UOC_WAY_FLOW)/global_place.tcl,\
@@ -85,6 +86,18 @@ $(UOC_WAY_BUILD)/final.def $(UOC_WAY_BUILD)/final.v: $(UOC_WAY_BUILD)/final.odb 
 $(UOC_WAY_BUILD)/final.gds: $(UOC_WAY_BUILD)/final.def $(UOC_WAY_FLOW)/gds.py
 	PLATFORM_DIR=$(ASAP7_PLATFORM) $(PYTHON_EXE) $(UOC_WAY_FLOW)/gds.py $< $@ \
 	  > $(UOC_WAY_BUILD)/logs/gds.log 2>&1 || { tail -20 $(UOC_WAY_BUILD)/logs/gds.log; exit 1; }
+
+# --------------------------------------------------------------------------
+# Pin order
+# --------------------------------------------------------------------------
+
+# The pin order is a committed input of the pins stage. This rewrites it
+# from the tracks and straps of the grid stage; the partition is signed
+# off, so a new file must place every pin where the old one did.
+.PHONY: pin-order-way
+pin-order-way: $(UOC_WAY_BUILD)/3_pdn.odb
+	$(uoc_way_env) CORNER=SS PIN_ORDER=$(UOC_WAY_PIN_ORDER) $(uoc_way_pnr) \
+	  -log $(UOC_WAY_BUILD)/logs/pin_order.log $(UOC_WAY_FLOW)/pin_order.tcl
 
 # --------------------------------------------------------------------------
 # Reports

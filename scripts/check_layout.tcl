@@ -3,8 +3,10 @@
 # ==========================================================================
 
 # Reads a placed or routed DEF and holds it, with the flow's settings, to
-# the floorplan and scan targets of the specification. Run in OpenROAD:
-#   LEVEL=uoc_way DEF=... FLOW_DIR=flow/uoc_way openroad -exit scripts/check_layout.tcl
+# the floorplan and scan targets of the specification and to the level's
+# pin order. Run in OpenROAD:
+#   LEVEL=uoc_way DEF=... FLOW_DIR=flow/uoc_way PIN_ORDER=flow/uoc_way/pin_order.csv \
+#     openroad -exit scripts/check_layout.tcl
 # Every failed target prints a FAIL line, and the script exits 1 if any does.
 
 set level    $::env(LEVEL)
@@ -204,6 +206,63 @@ if {$level eq "uoc_way"} {
 }
 
 # --------------------------------------------------------------------------
+# Pin order
+# --------------------------------------------------------------------------
+
+# Every pin on the edge, layer and position of its row in the level's pin
+# order file, within 1 nm along the edge, and a pin for every row
+set position_tolerance 0.001
+source [file dirname [info script]]/../flow/common/pin_order.tcl
+
+if {![info exists ::env(PIN_ORDER)]} {
+  result 0 pin_order "no pin order file given (PIN_ORDER)"
+} elseif {[catch {read_pin_order $::env(PIN_ORDER)} pin_rows]} {
+  result 0 pin_order "unreadable: $pin_rows"
+} else {
+  set moved {}
+  set no_row {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $pin_rows $name]} {
+      lappend no_row $name
+      continue
+    }
+    set row [dict get $pin_rows $name]
+    if {[llength [$bterm getBPins]] != 1} {
+      lappend moved "$name:[llength [$bterm getBPins]]_pins"
+      continue
+    }
+    set bpin  [lindex [$bterm getBPins] 0]
+    set box   [$bpin getBBox]
+    set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+    set side  [pin_side $bterm]
+    if {$side in {west east}} {
+      set position [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+    } else {
+      set position [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+    }
+    if {$side ne [dict get $row edge] || $layer ne [dict get $row layer] ||
+        abs($position - [dict get $row position]) > $position_tolerance + 1e-6} {
+      lappend moved [format "%s:%s/%s/%.3f,file:%s/%s/%.3f" $name $side $layer $position \
+        [dict get $row edge] [dict get $row layer] [dict get $row position]]
+    }
+  }
+  set no_port {}
+  foreach port [dict keys $pin_rows] {
+    if {[$block findBTerm $port] eq "NULL"} {
+      lappend no_port $port
+    }
+  }
+  result [expr {[llength $moved] == 0}] pin_order \
+    "[llength $moved] of [dict size $pin_rows] pins off their row [lrange $moved 0 2]"
+  result [expr {[llength $no_row] == 0 && [llength $no_port] == 0}] pin_order_rows \
+    "[llength $no_row] pins without a row [lrange $no_row 0 4], [llength $no_port] rows without a pin [lrange $no_port 0 4]"
+}
+
+# --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 
@@ -354,7 +413,9 @@ if {$level eq "miyako_uoc"} {
 
 # Next element of chain i on a net: scan_out[i], the SI pin of a scan flop
 # or the D pin of a lockup latch, found directly or behind repair buffers
-# and inverters. Returns END, {instance output_pin} or an empty list.
+# and inverters (up to 16 on one hop: hold repair strings them on the long
+# hops between the partitions). Returns END, {instance output_pin} or an
+# empty list.
 proc chain_next {net index depth} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq "scan_out\[$index\]"} {
@@ -400,7 +461,7 @@ proc chain_length {index} {
   set flops 0
   set seen [dict create]
   while {1} {
-    set found [chain_next $net $index 8]
+    set found [chain_next $net $index 16]
     if {$found eq "END"} {
       return $flops
     }

@@ -36,8 +36,10 @@ puts "\n==== [file tail $::env(SDC)] at $corner, before the round\n"
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 
-if {[sta::worst_slack -min] < 5} {
-    flow_repair_routed 0 5 $rules M2 M7
+set setup_margin $::env(SETUP_MARGIN)
+set hold_margin  $::env(HOLD_MARGIN)
+if {[sta::worst_slack -min] < $hold_margin || [sta::worst_slack -max] < $setup_margin} {
+    flow_repair_routed $setup_margin $hold_margin $rules M2 M7
 }
 
 flow_extract $rules
@@ -47,7 +49,8 @@ report_worst_slack -max -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 
 # The router's checker on the changed wires; no marker may be left
-set drc_report $out_dir/reports/eco_hold_$corner.rpt
+set round_name $::env(ROUND)
+set drc_report $out_dir/reports/eco_hold_$round_name.rpt
 flow_check_routes $drc_report
 set markers [router_markers $drc_report]
 puts "eco_hold: $markers router violations"
@@ -55,4 +58,4 @@ if {$markers > 0} {
     error "the round left $markers router violations, listed in $drc_report"
 }
 
-write_db $out_dir/12_hold_$corner.odb
+write_db $out_dir/12_hold_$round_name.odb

@@ -191,19 +191,12 @@ proc place_beside {latch flop} {
 proc branch {inst} { return [dict exists $::apb_branch [$inst getName]] }
 proc distance {a b} { return [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}] }
 
-# Top chain pins go on the south edge below their chain's ends, within the
-# stretch that the pin plan gives the scan ports.
-set pin_low  [expr {1 << 30}]
-set pin_high 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "uoc_way"} { continue }
-    set pin_low  [expr {min($pin_low, [[$inst getBBox] xMin] + $dbu)}]
-    set pin_high [expr {max($pin_high, [[$inst getBBox] xMax] - $dbu)}]
-}
-proc pin_at {port x} {
-    set x [expr {max($::pin_low, min($::pin_high, $x))}]
-    place_pin -pin_name $port -layer M5 -location [list [expr {double($x) / $::dbu}] 0] -force_to_die_boundary
-    return [list $port $x 0]
+# The top's chain pins stay where the pin order puts them, on the south
+# edge below the chain ends of the layout the order was taken from. The
+# chains are cut from the placement alone, so a pin only adds wire.
+proc pin_at {port} {
+    set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+    return [list $port [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
 }
 
 set report {}
@@ -216,7 +209,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set net [odb::dbNet_create $block [$port getName]]
         $port connect $net
     }
-    set previous [pin_at "scan_in\[$chain\]" [lindex $order 0 1]]
+    set previous [pin_at "scan_in\[$chain\]"]
     set previous_inst ""
     set wire 0
     set changes 0
@@ -252,7 +245,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     place_beside $latch $tail
     incr lockups
 
-    set out [pin_at "scan_out\[$chain\]" [lindex $previous 1]]
+    set out [pin_at "scan_out\[$chain\]"]
     set wire [expr {$wire + [distance $previous $out]}]
     lappend report [list $chain [llength $order] $changes $wire [[lindex $order 0 0] getName] [$tail getName]]
 }

@@ -67,5 +67,9 @@ if missing:
 for index in [cell.cell_index() for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
     layout.delete_cell_rec(index)
 
-layout.write(gds_file)
+# No timestamps, so that the same layout writes the same file, and a
+# sign-off run that judged it stays valid for its hash
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"gds: {gds_file}, top cell {top.name}, {len(used)} cell masters")

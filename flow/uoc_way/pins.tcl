@@ -1,210 +1,37 @@
 # ==========================================================================
-# pins.tcl : chain buses on west and east, control on south
+# pins.tcl : uoc_way pins from the committed pin order
 # ==========================================================================
 
 set build build/uoc_way
 set_thread_count $::env(THREADS)
 
+set pin_order flow/uoc_way/pin_order.csv
+if {[info exists ::env(PIN_ORDER)]} {
+  set pin_order $::env(PIN_ORDER)
+}
+set out_db $build/4_pins.odb
+if {[info exists ::env(OUT_DB)]} {
+  set out_db $::env(OUT_DB)
+}
+
 source flow/common/liberty.tcl
+source flow/common/pin_order.tcl
 read_db $build/3_pdn.odb
 
-set db    [ord::get_db]
-set tech  [$db getTech]
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-
-proc um {value} {
-  global dbu
-  expr {double($value) / $dbu}
-}
-
-# Stretches of a layer that the supply straps cover, as {low high} in
-# microns across the layer's direction, widened by a clearance
-proc strap_spans {layer_name clearance} {
-  global block
-  set spans {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
-          continue
-        }
-        if {[[$box getTechLayer] getDirection] eq "HORIZONTAL"} {
-          lappend spans [list [expr {[um [$box yMin]] - $clearance}] [expr {[um [$box yMax]] + $clearance}]]
-        } else {
-          lappend spans [list [expr {[um [$box xMin]] - $clearance}] [expr {[um [$box xMax]] + $clearance}]]
-        }
-      }
-    }
-  }
-  return $spans
-}
-
-proc in_spans {value spans} {
-  foreach span $spans {
-    if {$value >= [lindex $span 0] && $value <= [lindex $span 1]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Track positions of a layer in microns, every step-th track
-proc tracks {layer_name step} {
-  global block tech
-  set grid [$block findTrackGrid [$tech findLayer $layer_name]]
-  if {[[$tech findLayer $layer_name] getDirection] eq "HORIZONTAL"} {
-    set positions [$grid getGridY]
-  } else {
-    set positions [$grid getGridX]
-  }
-  set result {}
-  set index 0
-  foreach position $positions {
-    if {$index % $step == 0} {
-      lappend result [um $position]
-    }
-    incr index
-  }
-  return $result
-}
-
-set die_left   [um [$die xMin]]
-set die_right  [um [$die xMax]]
-set die_bottom [um [$die yMin]]
-set die_top    [um [$die yMax]]
-
 # --------------------------------------------------------------------------
-# Chain buses
+# Pin order
 # --------------------------------------------------------------------------
 
-# Each bit's NAME_in and NAME_out share one y, so that the copies in a row
-# meet pin to pin across the channel. Ordered north to south: request,
-# fill bus, select chain, bit by bit.
-set chain_bits {}
-foreach prefix {req wr sel} {
-  set bits {}
-  foreach bterm [$block getBTerms] {
-    if {[regexp "^(${prefix}_\\w+)_in(\\\[(\\d+)\\\])?\$" [$bterm getName] -> bus - bit]} {
-      if {$bit eq ""} {
-        set bit 0
-      }
-      lappend bits [list $bus $bit [$bterm getName]]
-    }
-  }
-  foreach entry [lsort -index 0 [lsort -index 1 -integer -decreasing $bits]] {
-    lappend chain_bits [lindex $entry 2]
-  }
+set rows [read_pin_order $pin_order]
+lassign [pin_order_mismatch $rows] missing unknown
+if {[llength $missing] > 0 || [llength $unknown] > 0} {
+  error "pins: $pin_order has [llength $missing] ports without a row ([lrange $missing 0 4])\
+    and [llength $unknown] rows that name no port ([lrange $unknown 0 4])"
 }
 
-# Slots on every M6 track, clear of the M6 straps and 2 um from the die
-# corners. The chain pins use M6 alone: the south row of the top is placed
-# mirrored (MX), and with the kit's track offsets (M4 at 12 nm on 48, M6 at
-# 16 nm on 64) no partition origin puts mirrored pins on the top's M4 and
-# M6 tracks at once, since the two conditions differ by 8 nm modulo 16. On
-# one layer, an origin exists for each orientation.
-set m6_straps [strap_spans M6 0.1]
-set slots {}
-foreach y [tracks M6 1] {
-  if {$y > $die_bottom + 2 && $y < $die_top - 2 && ![in_spans $y $m6_straps]} {
-    lappend slots [list $y M6]
-  }
+dict for {port row} $rows {
+  place_ordered_pin $port $row
 }
-set slots [lsort -real -decreasing -index 0 $slots]
+puts "pins: [dict size $rows] pins placed from $pin_order"
 
-set bit_count  [llength $chain_bits]
-set slot_count [llength $slots]
-if {$slot_count < $bit_count} {
-  error "$bit_count chain bits for $slot_count pin slots"
-}
-puts "pins: $bit_count chain bits per edge over $slot_count slots"
-
-# Spread the bits evenly over the slots
-for {set index 0} {$index < $bit_count} {incr index} {
-  set slot  [lindex $slots [expr {int(round(double($index) * ($slot_count - 1) / max(1, $bit_count - 1)))}]]
-  set y     [lindex $slot 0]
-  set layer [lindex $slot 1]
-  set west  [lindex $chain_bits $index]
-  regsub {_in(\[|$)} $west {_out\1} east
-  place_pin -pin_name $west -layer $layer -location [list $die_left $y] -force_to_die_boundary
-  place_pin -pin_name $east -layer $layer -location [list $die_right $y] -force_to_die_boundary
-}
-
-# --------------------------------------------------------------------------
-# Control edge
-# --------------------------------------------------------------------------
-
-# South edge on M5, clear of the M5 straps. clk sits at the centre below the
-# clock tree's entry, the other control pins beside it, and the scan pins of
-# chain i under the i-th eighth of the core, where the chain is stitched.
-set m5_straps [strap_spans M5 0.1]
-set free_x {}
-foreach x [tracks M5 2] {
-  if {$x > $die_left + 2 && $x < $die_right - 2 && ![in_spans $x $m5_straps]} {
-    lappend free_x $x
-  }
-}
-
-proc take_slot {target} {
-  global free_x
-  set best -1
-  set index 0
-  foreach x $free_x {
-    if {$best < 0 || abs($x - $target) < abs([lindex $free_x $best] - $target)} {
-      set best $index
-    }
-    incr index
-  }
-  set x [lindex $free_x $best]
-  set free_x [lreplace $free_x $best $best]
-  return $x
-}
-
-set core       [$block getCoreArea]
-set core_left  [um [$core xMin]]
-set core_width [expr {[um [$core xMax]] - $core_left}]
-set centre_x   [expr {($die_left + $die_right) / 2}]
-
-place_pin -pin_name clk -layer M5 -location [list [take_slot $centre_x] $die_bottom] -force_to_die_boundary
-
-set chains 0
-while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
-  incr chains
-}
-set strip [expr {$core_width / max(1, $chains)}]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set strip_left [expr {$core_left + $chain * $strip}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -force_to_die_boundary \
-    -location [list [take_slot [expr {$strip_left + $strip / 4}]] $die_bottom]
-  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -force_to_die_boundary \
-    -location [list [take_slot [expr {$strip_left + 3 * $strip / 4}]] $die_bottom]
-}
-
-set others {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[regexp {^(req|wr|sel)_} $name] || [regexp {^scan_(in|out)\[} $name] || $name eq "clk"} {
-    continue
-  }
-  lappend others $name
-}
-set offset 0.96
-set side   1
-foreach name [lsort $others] {
-  place_pin -pin_name $name -layer M5 -force_to_die_boundary \
-    -location [list [take_slot [expr {$centre_x + $side * $offset}]] $die_bottom]
-  if {$side < 0} {
-    set offset [expr {$offset + 0.96}]
-  }
-  set side [expr {-$side}]
-}
-puts "pins: [expr {2 * $chains + [llength $others] + 1}] control pins on the south edge"
-
-write_db $build/4_pins.odb
+write_db $out_db
