@@ -9,6 +9,7 @@ include tools/synth.mk
 include tools/equiv.mk
 include flow/uoc_way.mk
 include flow/miyako_uoc.mk
+include flow/handoff.mk
 include tests/tests.mk
 
 SIGNOFF := signoff
@@ -88,17 +89,35 @@ LAYOUT_CHECK := PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -no_init -exit 
 .PHONY: check-layout-way check-layout-top check-layout-bad
 
 check-layout-way: build/uoc_way/final.def
-	LEVEL=uoc_way DEF=$< FLOW_DIR=flow/uoc_way $(LAYOUT_CHECK)
+	LEVEL=uoc_way DEF=$< FLOW_DIR=flow/uoc_way PIN_ORDER=$(UOC_WAY_PIN_ORDER) $(LAYOUT_CHECK)
 
 check-layout-top: build/miyako_uoc/final.def build/uoc_way/views/uoc_way.lef
-	LEVEL=miyako_uoc DEF=$< FLOW_DIR=flow/miyako_uoc PARTITION_LEF=build/uoc_way/views/uoc_way.lef $(LAYOUT_CHECK)
+	LEVEL=miyako_uoc DEF=$< FLOW_DIR=flow/miyako_uoc PIN_ORDER=$(MIYAKO_UOC_PIN_ORDER) \
+	  PARTITION_LEF=build/uoc_way/views/uoc_way.lef $(LAYOUT_CHECK)
 
-# The check must fail on a partition whose slot-data macros face the outline
-check-layout-bad: build/uoc_way/final.def
+# The check must fail on a partition whose slot-data macros face the outline,
+# and on a pin order with one row moved by a track, one dropped and one
+# added for no port
+check-layout-bad: build/uoc_way/final.def pin-order-bad
 	@mkdir -p build/layout_bad
 	sed -E -f tests/cases/layout_macro_flipped.sed $< > build/layout_bad/flipped.def
-	! LEVEL=uoc_way DEF=build/layout_bad/flipped.def FLOW_DIR=flow/uoc_way $(LAYOUT_CHECK) > build/layout_bad/check.log 2>&1
+	! LEVEL=uoc_way DEF=build/layout_bad/flipped.def FLOW_DIR=flow/uoc_way PIN_ORDER=$(UOC_WAY_PIN_ORDER) \
+	  $(LAYOUT_CHECK) > build/layout_bad/check.log 2>&1
 	grep -q "^FAIL macro_orientation" build/layout_bad/check.log
+	! LEVEL=uoc_way DEF=$< FLOW_DIR=flow/uoc_way PIN_ORDER=build/layout_bad/pin_order.csv \
+	  $(LAYOUT_CHECK) > build/layout_bad/pin_order.log 2>&1
+	grep "^FAIL pin_order .*req_valid_in" build/layout_bad/pin_order.log
+	grep "^FAIL pin_order_rows .*hit.*spare_in" build/layout_bad/pin_order.log
+
+# The pins stage must stop on the same pin order
+.PHONY: pin-order-bad
+pin-order-bad: build/uoc_way/3_pdn.odb
+	@mkdir -p build/layout_bad
+	sed -E -f tests/cases/pin_order_moved.sed $(UOC_WAY_PIN_ORDER) > build/layout_bad/pin_order.csv
+	! cmp -s $(UOC_WAY_PIN_ORDER) build/layout_bad/pin_order.csv
+	! $(uoc_way_env) CORNER=SS PIN_ORDER=build/layout_bad/pin_order.csv OUT_DB=build/layout_bad/4_pins.odb \
+	  $(uoc_way_pnr) $(UOC_WAY_FLOW)/pins.tcl > build/layout_bad/pins.log 2>&1
+	grep "1 ports without a row (hit) and 1 rows that name no port (spare_in)" build/layout_bad/pins.log
 
 # ----------------------------------------------------------------------------
 # DRC markers of the top's sign-off inside the partitions' SRAMs
@@ -160,14 +179,19 @@ $(FLAT_RUNS:%=flat-%): flat-%: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/fl
 	@$(call flat_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_WAY_SPEF))
 
 # The check must fail on partition parasitics whose resistances are read in
-# kilo-ohms, a thousand times too high
-flat-bad: $(FLAT_INPUTS)
+# kilo-ohms, a thousand times too high, and on clock pins left unreached
+flat-bad: $(FLAT_INPUTS) flat-shift-SS
 	@mkdir -p build/flat_bad
 	sed 's/^\*R_UNIT 1 OHM/*R_UNIT 1 KOHM/' build/uoc_way/final.spef > build/flat_bad/uoc_way.spef
 	grep -q '^\*R_UNIT 1 KOHM' build/flat_bad/uoc_way.spef
 	! $(MAKE) --no-print-directory flat-func-SS FLAT_WAY_SPEF=build/flat_bad/uoc_way.spef FLAT_DIR=build/flat_bad \
 	  > build/flat_bad/flat.log 2>&1
 	grep "^FAIL flow_flat_func_SS" build/flat_bad/flat.log
+	sed 's/^CHECK clock_pins_unreached 0$$/CHECK clock_pins_unreached 14616/' $(FLAT_DIR)/shift_SS.log > build/flat_bad/shift_SS.log
+	grep -q '^CHECK clock_pins_unreached 14616$$' build/flat_bad/shift_SS.log
+	! python3 scripts/flat_gate.py build/flat_bad/shift_SS.log signoff/pending --mode shift --corner SS \
+	  --copies $(FLAT_COPIES) > build/flat_bad/sinks.log 2>&1
+	grep "^FAIL flow_flat_shift_SS_sinks" build/flat_bad/sinks.log
 
 # ----------------------------------------------------------------------------
 # Continuous integration

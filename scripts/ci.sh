@@ -63,6 +63,8 @@ step layout_check_bad_input make check-layout-bad
 step drc_markers_bad_input make drc-markers-bad
 step netlist_simulations make tests
 step netlist_bad_inputs  make tests-bad
+step handoff_views  make handoff
+step handoff_bad_input make handoff-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -80,6 +80,8 @@ def main():
     pins = int(figures["clock_pins"])
     text = (f"{pins} clock pins ({int(figures['clock_pins_unreached'])} not reached in this mode), latest {figures['insertion_max_ps']:.1f} ps, earliest "
             f"{figures['insertion_min_ps']:.1f} ps, spread {figures['insertion_spread_ps']:.1f} ps")
+    unreached = int(figures["clock_pins_unreached"])
+    judge("sinks", unreached != 0, f"{unreached} register or SRAM clock pins that clk does not reach in this mode")
     if args.corner == "SS":
         judge("insertion", pins == 0 or figures["insertion_max_ps"] > args.cap_ps,
               f"{text}; cap {args.cap_ps:.0f} ps")

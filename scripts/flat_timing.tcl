@@ -109,6 +109,14 @@ report_checks -path_delay min -group_path_count 1 -fields {slew cap} -digits 1 >
 # Insertion delay and spread
 # --------------------------------------------------------------------------
 
+# With its test enable held high, a clock gate passes no edge in the timer,
+# so in shift the registers behind the partitions' gates would read no
+# arrival. The gate's clock arc does not depend on its enables, so scan_en
+# is set free for this measurement.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 # The latest clock arrival at each register and SRAM clock pin of the clk
 # port's clock, late derate included, across both levels
 set clk_clock ""
