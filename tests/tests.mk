@@ -27,11 +27,13 @@ tests_report = $(2) > $(1); status=$$?; cat $(1); exit $$status
 
 tests_abs = $(abspath $(1))
 
-.PHONY: scan-sim-way scan-sim-top scan-sim-bad fourstate-top fourstate-netlist \
-        fourstate-bad bist-netlist bist-bad tests tests-bad
+.PHONY: scan-sim-way scan-sim-top scan-sim-bad capture-sim-way capture-sim-top \
+        capture-sim-bad fourstate-top fourstate-netlist fourstate-bad bist-netlist \
+        bist-bad tests tests-bad
 
-tests: scan-sim-way scan-sim-top fourstate-top fourstate-netlist bist-netlist
-tests-bad: scan-sim-bad fourstate-bad bist-bad
+tests: scan-sim-way scan-sim-top capture-sim-way capture-sim-top fourstate-top \
+       fourstate-netlist bist-netlist
+tests-bad: scan-sim-bad capture-sim-bad fourstate-bad bist-bad
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -80,29 +82,106 @@ scan-sim-bad:
 	grep "^FAIL chain" $(TESTS_BUILD)/bad/scan.log
 
 # ----------------------------------------------------------------------------
+# Scan capture
+# ----------------------------------------------------------------------------
+
+# Way pattern 3 and top pattern 2 load a lookup that hits in every way.
+# Way pattern 5 holds rst high through the capture. Top patterns 6 and 7
+# capture at the shift rate with presetn high, the others at speed with
+# the APB domain in reset.
+CAPTURE_SEED         := 1105
+CAPTURE_WAY_PATTERNS := 6
+CAPTURE_WAY_HITS     := 3
+CAPTURE_WAY_RESET    := 5
+CAPTURE_WAY_KINDS    := at-speed at-speed at-speed hit at-speed rst
+CAPTURE_TOP_PATTERNS := 8
+CAPTURE_TOP_HITS     := 2
+CAPTURE_TOP_SLOW     := 6
+CAPTURE_TOP_KINDS    := at-speed at-speed hit at-speed at-speed at-speed apb apb
+CAPTURE_FLIP         ?= -1
+
+CAPTURE_WAY_RUN      ?= $(TESTS_BUILD)/capture_way
+CAPTURE_TOP_RUN      ?= $(TESTS_BUILD)/capture_top
+CAPTURE_RTL          := $(wildcard rtl/*.sv)
+CAPTURE_BENCH        := tests/capture/capture_tb.sv
+
+# $(1) run folder, $(2) defines of the level, $(3) plusargs, $(4) netlist
+# files, $(5) setup options, $(6) pattern kinds. The setup folder holds the
+# patterns and the register and memory paths that both benches include.
+define capture_run
+rm -rf $(1) && mkdir -p $(1)
+python3 tests/capture/capture.py setup $(5) --seed $(CAPTURE_SEED) --out $(1)/setup
+$(call tests_run,$(1)/rtl,\
+  $(call sim_rtl,capture_tb,CAPTURE_RTL $(2),+setup=$(abspath $(1)/setup) +incdir+$(abspath $(1)/setup) $(3) \
+  $(call tests_abs,$(CELL_MODELS) $(SRAM_MODELS) $(CAPTURE_RTL) $(CAPTURE_BENCH))))
+$(call tests_run,$(1)/netlist,\
+  $(call sim_netlist,capture_tb,$(2),+setup=$(abspath $(1)/setup) +incdir+$(abspath $(1)/setup) $(3) \
+  $(call tests_abs,$(CELL_MODELS) $(SRAM_MODELS) $(4) $(CAPTURE_BENCH))))
+$(call tests_report,$(1)/compare.txt,\
+  python3 tests/capture/capture.py compare --setup $(1)/setup/capture.json \
+  --rtl $(1)/rtl/results.txt --netlist-results $(1)/netlist/results.txt \
+  --kinds $(6) --flip $(CAPTURE_FLIP))
+endef
+
+capture-sim-way: $(CELL_MODELS)
+	$(call tests_need,$(WAY_NETLIST) $(SRAM_MODELS))
+	@echo "way netlist: $(WAY_NETLIST)"
+	$(call capture_run,$(CAPTURE_WAY_RUN),,+reset_pattern=$(CAPTURE_WAY_RESET),$(WAY_NETLIST),\
+	  --netlist $(WAY_NETLIST) --patterns $(CAPTURE_WAY_PATTERNS) --hits $(CAPTURE_WAY_HITS),$(CAPTURE_WAY_KINDS))
+
+capture-sim-top: $(CELL_MODELS)
+	$(call tests_need,$(TOP_NETLIST) $(WAY_NETLIST) $(SRAM_MODELS))
+	@echo "top netlist: $(TOP_NETLIST)"
+	$(call capture_run,$(CAPTURE_TOP_RUN),CAPTURE_TOP,+slow_from=$(CAPTURE_TOP_SLOW),$(WAY_NETLIST) $(TOP_NETLIST),\
+	  --netlist $(TOP_NETLIST) --way-netlist $(WAY_NETLIST) --patterns $(CAPTURE_TOP_PATTERNS) \
+	  --hits $(CAPTURE_TOP_HITS),$(CAPTURE_TOP_KINDS))
+
+# The comparison must fail when one expected bit of way pattern 2 is flipped
+capture-sim-bad:
+	$(call tests_need,$(WAY_NETLIST))
+	@mkdir -p $(TESTS_BUILD)/bad
+	! $(MAKE) --no-print-directory capture-sim-way CAPTURE_FLIP=2 \
+	  CAPTURE_WAY_RUN=$(TESTS_BUILD)/bad/capture_way > $(TESTS_BUILD)/bad/capture.log 2>&1
+	grep "^FAIL pattern 2:" $(TESTS_BUILD)/bad/capture.log
+
+# ----------------------------------------------------------------------------
 # BIST on the netlist
 # ----------------------------------------------------------------------------
 
-BIST_RUN    ?= $(TESTS_BUILD)/bist
-BIST_SRAMS  ?= $(SRAM_MODELS)
+BIST_RUN      ?= $(TESTS_BUILD)/bist
+BIST_SRAMS    ?= $(SRAM_MODELS)
+BIST_PLUSARGS ?=
+BIST_BENCH    := tests/bist/bist_tb.sv tests/march/march_monitor.sv
 
+# A monitor bound into every macro counts the March operations and checks
+# each read against the data last written to that row.
 bist-netlist: $(CELL_MODELS)
 	$(call tests_need,$(TOP_NETLIST) $(WAY_NETLIST) $(BIST_SRAMS))
 	@echo "top netlist: $(TOP_NETLIST)"
 	$(call tests_run,$(BIST_RUN),\
-	  $(call sim_netlist,bist_tb,,\
-	  $(call tests_abs,$(CELL_MODELS) $(BIST_SRAMS) $(WAY_NETLIST) $(TOP_NETLIST) tests/bist/bist_tb.sv)))
-	@grep -vE "$(SIM_LOG_NOISE)" $(BIST_RUN)/sim.log
+	  $(call sim_netlist,bist_tb,,$(BIST_PLUSARGS) \
+	  $(call tests_abs,$(CELL_MODELS) $(BIST_SRAMS) $(WAY_NETLIST) $(TOP_NETLIST) $(BIST_BENCH))))
+	@grep -vE "$(SIM_LOG_NOISE)|^march " $(BIST_RUN)/sim.log
 	@grep -q "^PASS BIST" $(BIST_RUN)/sim.log || { echo "FAIL no verdict in $(BIST_RUN)/sim.log"; exit 1; }
+	$(call tests_report,$(BIST_RUN)/macros.txt,python3 tests/march/march_report.py $(BIST_RUN)/sim.log)
 
-# BIST must fail with a slot-data model that holds one bit of one row at 0
+# BIST must fail with bit 100 of row 37 held at 0 in one slot-data macro,
+# and the failing way and macro must be named
+BIST_STUCK_WAY   := 5
+BIST_STUCK_MACRO := g_bank[1].u_data
+
 bist-bad:
 	@mkdir -p $(TESTS_BUILD)/bad
-	sed -f tests/cases/sram_stuck_bit.sed models/fakeram7_64x256.sv > $(TESTS_BUILD)/bad/fakeram7_64x256.sv
+	sed -f tests/cases/sram_stuck_bit.sed models/fakeram7_64x256.sv | sed -f tests/cases/sram_stuck_macro.sed \
+	  > $(TESTS_BUILD)/bad/fakeram7_64x256.sv
 	! $(MAKE) --no-print-directory bist-netlist BIST_RUN=$(TESTS_BUILD)/bad/bist \
 	  BIST_SRAMS="$(TESTS_BUILD)/bad/fakeram7_64x256.sv models/fakeram7_64x28.sv" \
+	  BIST_PLUSARGS='+stuck_macro=bist_tb.dut.g_way[$(BIST_STUCK_WAY)].u_way.$(BIST_STUCK_MACRO).u_macro' \
 	  > $(TESTS_BUILD)/bad/bist.log 2>&1
-	grep "FAIL BIST fail" $(TESTS_BUILD)/bad/bist.log
+	grep "FAIL BIST fail" $(TESTS_BUILD)/bad/bist/sim.log
+	python3 tests/march/march_report.py $(TESTS_BUILD)/bad/bist/sim.log \
+	  --expect-fail $(BIST_STUCK_WAY) '$(BIST_STUCK_MACRO)' > $(TESTS_BUILD)/bad/bist_macros.txt; \
+	  status=$$?; grep -v " ok$$" $(TESTS_BUILD)/bad/bist_macros.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Four-state control outputs
