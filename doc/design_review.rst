@@ -27,7 +27,10 @@ where it changes no behaviour.
 2. Findings
 ===========
 
-The findings are listed below with the test or run that covers each.
+The findings are listed below with the test or run that covers each. The
+bench runs named below also run on the final netlist of the top's closure
+layout (top_close_3 in runs/runs.csv) in the sign-off command's gatesim
+check, which passed there.
 
 .. list-table::
    :header-rows: 1
@@ -47,11 +50,12 @@ The findings are listed below with the test or run that covers each.
      - Request, fill bus and select chain pass through the partitions on
        abutting pins. The row select sits in the east column, and the
        middle channel is plain and 12 um.
-     - The top's global-route stage (at most 8 single tracks of overflow,
-       at partition corners; 3 in the committed run) and its detailed
-       route, which allows no router marker (none in the committed run,
-       runs/top_routing.rst), and ``make check-layout-top`` on the routed
-       top (channel and column widths, plain channels).
+     - The top's global-route stage (at most 8 single tracks of overflow;
+       3 in the final layout, top_close_3, all in the west column) and its
+       detailed route, which allows no router marker (none in
+       top_close_3), the sign-off routing check of top_close_3 (no
+       marker, no open or short), and ``make check-layout-top`` on it
+       (channels 12.00 um, columns 25.92 and 17.50 um, plain channels).
    * - B2
      - With 320 ps at the top and 280 ps in the partition, a flop behind a
        read-pipe clock gate (26 to 54 ps) reaches 657 to 687 ps with the 5%
@@ -60,11 +64,11 @@ The findings are listed below with the test or run that covers each.
      - 290 ps to the partition clk pin, 300 ps inside with the gates, 31 ps
        of derate and 29 ps of margin.
      - ``make flat`` on the routed top (scripts/flat_timing.tcl): the
-       insertion delay from the clk pin to every register and SRAM clock
-       pin of both levels, late derate included, is checked against
-       650 ps at SS in each mode; runs/top_routing.rst gives the figure.
-       ``make insertion-top`` gave the estimate on a trial tree of the
-       placed top.
+       insertion delay from the clk pin to every one of the 24,084 register
+       and SRAM clock pins of both levels, late derate included, is checked
+       against 650 ps at SS in each mode, none left out. On the final
+       layout (top_close_3) the latest is 404.9 ps in every mode
+       (runs/top_closure.rst, section 5).
    * - O1
      - Under a lookup every cycle a buffered line is not written until the
        buffer fills. The window misses again and is installed a second and
@@ -74,7 +78,8 @@ The findings are listed below with the test or run that covers each.
        line waited eight cycles, or no lookup in the cycle before), then
        lookups. A line whose key is buffered or in flight is dropped.
      - Bench run stream (bursts that fill the buffer under a lookup every
-       cycle, a key refilled while its first line waits).
+       cycle, a key refilled while its first line waits), on the RTL and,
+       in the sign-off gatesim check, on the final netlist of top_close_3.
    * - M1
      - The walk had no SRAM cycles. The first lookup after reset reads its
        set before the walk reaches it, so uop_hit is X from a four-state
@@ -86,7 +91,9 @@ The findings are listed below with the test or run that covers each.
        dropped.
      - Bench runs reset_core (lookups waiting through rst_n and taken at the
        first ready edge), stream (flush under a lookup stream) and
-       reset_start (no unknown control output from a random start).
+       reset_start (no unknown control output from a random start), on the
+       RTL and on the final netlist of top_close_3 (sign-off gatesim), and
+       the four-state run of that netlist (make fourstate-netlist).
    * - M2, O3
      - Counters in apb_clk behind a synchronizer read at most 95 after
        1,000 back-to-back hits.
@@ -94,7 +101,7 @@ The findings are listed below with the test or run that covers each.
      - The counters run in core_clk. APB reads a snapshot taken through a
        four-phase handshake.
      - Bench run placement (counters after back-to-back hits and
-       fills).
+       fills), on the RTL and on the final netlist of top_close_3.
    * - M3
      - rst_n falls 0.3 ns after edge k, the registered lookup_ready stays
        high until k+1, and a lookup accepted at k+1 is lost in reset.
@@ -102,7 +109,8 @@ The findings are listed below with the test or run that covers each.
      - The synchronizer output forces the readies low at once. Extended by
        C5.
      - Bench runs reset_core, reset_apb and reset_together (each reset at
-       several points of a cycle in mid-traffic).
+       several points of a cycle in mid-traffic), on the RTL and on the
+       final netlist of top_close_3.
    * - O2
      - A fill that read the set state before a hit's update wrote the whole
        row back. The next fill evicted the line that was hit one cycle
@@ -206,8 +214,9 @@ The findings are listed below with the test or run that covers each.
        16 um the routed top still overflowed by up to 2 tracks at the row
        select, so the column is now 17.5 um (runs/top_routing.rst).
      - The top's global-route stage (no overflow in the east column in the
-       committed run), E4 to E5 timing in the flat timing of the routed
-       top (``make flat``) and ``make check-layout-top`` (column widths).
+       final layout, top_close_3), E4 to E5 timing in the flat timing of
+       that layout (``make flat``, setup met in every mode at SS) and
+       ``make check-layout-top`` (east column 17.50 um).
    * - R1
      - A beat held in the fill register (beat_load low) kept its window and
        key compares ORed with new_target, which is always 0 then, because

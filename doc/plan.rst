@@ -534,11 +534,10 @@ bist     0.952 ns   10 ns     0          0        1           March test of all
 tck runs at 40 ns in every mode. In func the BIST select is left free, so
 both legs of the SRAM input muxes and the select itself are timed at 952 ps.
 The BIST select is the partition's bist_start pin. It is loaded in uoc_core
-from one register per row and drives the SRAM input muxes of the row with no
-logic between, about 650 mux selects a partition. The case value of 0 in
-shift and capture holds only if those registers cannot load a one there, so
-the two bist_start registers are kept out of the chains and load zero while
-test_mode is high.
+from one register per row, gated by test_mode in miyako_uoc, and drives the
+SRAM input muxes of the row, about 650 mux selects a partition. The case
+value of 0 in shift and capture holds whatever the two registers hold,
+because test_mode gates their outputs off; they are on the scan chains.
 
 8. Partition interface
 ======================
@@ -843,9 +842,11 @@ inverts at each stage.
 
 A lockup latch is placed at every partition chain's output, and wherever a
 top chain passes between the core tree and the APB test mux branch. The reset
-synchronizers, the TAP and the two bist_start registers are not scanned. In
-test_mode the synchronizers are bypassed and the APB domain runs on
-core_clk. Each clock gate's test enable is scan_en.
+synchronizers, the clock-crossing synchronizers and the TAP are not
+scanned. The two bist_start registers are on the chains, and test_mode
+gates their outputs off, so scan data never switches the partitions' SRAM
+input muxes. In test_mode the reset synchronizers are bypassed and the APB
+domain runs on core_clk. Each clock gate's test enable is scan_en.
 
 13.2 BIST
 ---------

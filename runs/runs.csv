@@ -16,3 +16,7 @@ top_route_2,miyako_uoc,8,routing,7.0,,,2,17,,
 top_route_3,miyako_uoc,8,sign-off,11.6,,-65.6,5,0,,
 top_route_4,miyako_uoc,8,sign-off,-51.3,,4.9,3,0,7677,
 top_route_6,miyako_uoc,8,sign-off,8.4,0,2.2,3,0,7469.4,36062
+top_close_1,miyako_uoc,8,placement,32.2,0,,,,,
+top_close_1b,miyako_uoc,8,placement,-16.1,-60.1,,,,,
+top_close_2,miyako_uoc,8,placement,30.4,0,,3,,,
+top_close_3,miyako_uoc,8,sign-off,16.6,0,15.3,3,0,7682.5,38881

@@ -4,19 +4,19 @@ miyako_uoc,bench_fill_lines_per_cycle,1
 miyako_uoc,bench_hit_uops_per_cycle,8
 miyako_uoc,bench_lookup_latency_cycles,6
 miyako_uoc,bench_way_fill_interval_cycles,2
-miyako_uoc,cell_area_um2,7469.42
+miyako_uoc,cell_area_um2,7682.46
 miyako_uoc,core_area_um2,95146.7
 miyako_uoc,die_area_um2,95772.6
-miyako_uoc,excepted_endpoints,9216
+miyako_uoc,excepted_endpoints,9218
 miyako_uoc,exceptions,30
-miyako_uoc,hold_slack_ns,0.002193
+miyako_uoc,hold_slack_ns,0.015343
 miyako_uoc,max_delays_ns,26.952
 miyako_uoc,period_ns,0.952
-miyako_uoc,power_mw,270.188
-miyako_uoc,setup_slack_ns,0.008391
-miyako_uoc,synth_cells,36062
-miyako_uoc,timed_endpoints,83451
-miyako_uoc,wire_length_um,452061
+miyako_uoc,power_mw,270.115
+miyako_uoc,setup_slack_ns,0.01656
+miyako_uoc,synth_cells,38881
+miyako_uoc,timed_endpoints,83983
+miyako_uoc,wire_length_um,467764
 uoc_way,bench_cycles,4173
 uoc_way,bench_fill_lines_per_cycle,1
 uoc_way,bench_hit_uops_per_cycle,8

@@ -39,6 +39,7 @@ step build_top      make final-top
 step signoff_way    signoff run signoff/uoc_way.toml
 step signoff_top    signoff run signoff/miyako_uoc.toml
 step drc_markers    make drc-markers-top
+step bumps          make check-bumps
 
 # --------------------------------------------------------------------------
 # Own checks
