@@ -12,10 +12,11 @@ module fakeram7_64x256 (
 );
 
   logic [255:0] memory [64];
+  logic         march_stuck;
 
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
-      memory[addr_in] <= wd_in;
+      memory[addr_in] <= wd_in & ~{255'd0, march_stuck};
     end
   end
 
@@ -25,5 +26,48 @@ module fakeram7_64x256 (
       rd_out <= memory[addr_in];
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Fault for the BIST testbench
+  // --------------------------------------------------------------------------
+
+  // With +march_fault each macro counts March runs from 0, and in run N+1
+  // the first slot macro of way N stores bit 0 as 0. Successive BIST runs
+  // then fail no way, way 0, way 1 and so on. A run is counted at a write
+  // to row 0 after an idle cycle. Without the plusarg nothing changes.
+  int fault_march = -1;
+  int marches     = 0;
+  bit ce_before   = 1'b0;
+
+  function automatic int find(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return i;
+    end
+    return -1;
+  endfunction
+
+  initial begin
+    string path;
+    int    way_at;
+    int    way;
+    path   = $sformatf("%m");
+    way_at = find(path, "g_way[");
+    if ($test$plusargs("march_fault") && way_at >= 0 && find(path, "g_bank[0].u_data") >= 0) begin
+      way = 0;
+      for (int i = way_at + 6; i < path.len() && path[i] >= "0" && path[i] <= "9"; i++) begin
+        way = 10 * way + int'(path[i] - "0");
+      end
+      fault_march = way + 2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ce_before <= ce_in;
+    if (ce_in && we_in && !ce_before && addr_in == 6'd0) begin
+      marches <= marches + 1;
+    end
+  end
+
+  assign march_stuck = marches == fault_march;
 
 endmodule

@@ -2470,6 +2470,68 @@ module miyako_uoc_tb;
   endtask
 
   // ==========================================================================
+  // Run: BIST with a failing macro
+  // ==========================================================================
+
+  // One BIST run with a fault in the given way, or in none for -1
+  task automatic bist_round(input int way);
+    bit [31:0] value;
+    bit [15:0] result;
+    bit [7:0]  failing;
+    string     where;
+
+    failing = way < 0 ? 8'h00 : 8'h01 << way;
+    where   = way < 0 ? "no way" : $sformatf("way %0d", way);
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, 32'h1, value);
+    model.hold_pending();
+    bist_run        = 1'b1;
+    bist_block      = 1'b1;
+    bist_block_from = clk_edges + 4;
+
+    // Fail bits may rise before done, but only the failing way's
+    tap_ir(IR_BIST_STATUS);
+    tap_idle(8);
+    result = '0;
+    for (int i = 0; i < 4 && result[7:0] != 8'hFF; i++) begin
+      if (i > 0) tap_idle(4);
+      tap_dr(16, 32'h0, value);
+      result = value[15:0];
+      if ((result[15:8] & ~failing) != 8'h00)
+        fail($sformatf("BIST_STATUS %04h with a fault in %s", result, where));
+    end
+    if (result !== {failing, 8'hFF})
+      fail($sformatf("BIST_STATUS %04h with a fault in %s, expected %04h", result, where, {failing, 8'hFF}));
+    $display("BIST_STATUS %04h, fault in %s", result, where);
+
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, 32'h0, value);
+    if (value[0] !== 1'b1) fail("BIST_CTRL does not capture RUN at the end of the run");
+    bist_block = 1'b0;
+    bist_run   = 1'b0;
+    model.walk_clear();
+    wait_lookup_ready(400);
+  endtask
+
+  // The SRAM model, given +march_fault, fails no way in the first March run
+  // and then one way a run, from way 0 upwards.
+  task automatic test_bist_fail();
+    bit [15:0] result;
+
+    if (!$test$plusargs("march_fault")) begin
+      fail("run bist_fail needs +march_fault");
+      return;
+    end
+    power_on();
+
+    bist_round(-1);
+    for (int way = 0; way < WAYS; way++) bist_round(way);
+
+    bist_status(result);
+    if (result !== 16'h0000) fail($sformatf("BIST_STATUS %04h after RUN was cleared", result));
+  endtask
+
+  // ==========================================================================
   // Run: resets at their minimum length from a random start
   // ==========================================================================
 
@@ -2663,7 +2725,7 @@ module miyako_uoc_tb;
     end
     case (test_name)
       "workload", "stream", "placement", "registers", "reset_core", "reset_apb",
-      "reset_tap", "reset_start", "reset_together", "random", "capture": run_started = 1'b1;
+      "reset_tap", "reset_start", "reset_together", "random", "capture", "bist_fail": run_started = 1'b1;
       default: begin
         fail({"unknown run ", test_name});
         finish_run();
@@ -2747,6 +2809,14 @@ module miyako_uoc_tb;
     wait (run_started);
     if (test_name == "capture") begin
       test_capture();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "bist_fail") begin
+      test_bist_fail();
       finish_run();
     end
   end
