@@ -21,4 +21,7 @@ MIYAKO-UOC timing budgets             port, chain and control pin budgets of bot
                                       levels
 MIYAKO-UOC design review              findings of the plan reviews, fixes and the tests
                                       that cover them
+MIYAKO-UOC integration notes          levels, clocks, resets, test modes, scan, TAP,
+                                      APB, power, hand-off views, budgets and known
+                                      limits for chip integration
 ====================================  ==================================================
