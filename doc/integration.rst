@@ -35,14 +35,13 @@ Level       Copies  Die (um)             Core (um)            Utilization  Cells
                                                                                    flops
 ==========  ======  ===================  ===================  ===========  ======  ======  ===========
 uoc_way     8       74.034 x 110.160     71.874 x 108.000     67.5%        8,678   1,926   6
-miyako_uoc  1       375.358 x 255.150    374.490 x 254.070    25.9%        38,881  8,597   48, in the
+miyako_uoc  1       375.358 x 255.150    374.490 x 254.070    26.6%        38,881  8,597   48, in the
                                                                                            partitions
 ==========  ======  ===================  ===================  ===========  ======  ======  ===========
 
 Cells are synthesized cells. The top's utilization is that of its core
-outside the partitions, as the layout check measured it on run top_route_6.
-The check has not been run on top_close_3, whose 7,682.5 um2 of cells are
-2.9% more than those of top_route_6. The partitions are placed with their
+outside the partitions, as the layout check measured it on top_close_3 in
+the release run. The partitions are placed with their
 origins on the top's M6 tracks, the north row at y = 144.320 um and the
 south row at y = 22.160 um, from x = 25.920 um.
 
