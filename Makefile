@@ -10,6 +10,7 @@ include tools/equiv.mk
 include flow/uoc_way.mk
 include flow/miyako_uoc.mk
 include flow/handoff.mk
+include flow/eco.mk
 include tests/tests.mk
 
 SIGNOFF := signoff

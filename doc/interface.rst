@@ -195,10 +195,54 @@ the set that holds no entry, else in the pseudo-LRU victim, whose entries
 are dropped. An installed line starts at slot 0 and a merged line starts at
 the first free slot. A line is never placed in the way that the line before
 it was placed in, in the cycle before: it then waits one cycle. Each way
-therefore takes at most one line every two cycles.
+therefore takes at most one line every two cycles. While CTRL.MERGE_OFF is
+set, no line merges (section 4.5).
 
 The pseudo-LRU state of a set is a 7-bit tree. A hit and a placed line make
 their way the most recently used one.
+
+4.5 Compaction off
+------------------
+
+CTRL.MERGE_OFF (release 1.1) turns compaction off. While it is set, no line
+merges. Each line is installed in the lowest way of its set that holds no
+entry, else in the pseudo-LRU victim, and starts at slot 0. FILL_COUNT counts
+every such line and MERGE_COUNT holds its value. A line is still never placed
+in the way that the line before it was placed in, in the cycle before, so
+each way still takes at most one line every two cycles. Lookups, the
+pseudo-LRU updates and the fill port are the same with the bit set or clear.
+
+The bit reaches the core domain as a level through a two-stage synchronizer,
+as ENABLE does. Let edge C be the first rising edge of clk after the rising
+edge of pclk at which the write to CTRL completes. The value that a line
+sees depends on the clk edge at which it is placed, which is also the edge
+at which it is counted, as given in the following table.
+
+================  ==========================================================
+Line placed at    Value of MERGE_OFF that decides the line
+================  ==========================================================
+edge C+2 or       the old value
+earlier
+edge C+3          the new value, or the old value when the pclk edge falls
+                  within the setup and hold window of the first
+                  synchronizer stage
+edge C+4 or       the new value
+later
+================  ==========================================================
+
+A line that waits one cycle behind the line placed before it (section 4.4)
+keeps what it saw at the edge before, so for such a line each row of the
+table applies one edge later (C+3, C+4 and C+5). Lines that are in the
+insertion buffer, or still being built, when the write completes are
+decided by this rule at the edge at which each is placed, so some of them
+can merge and some be installed. A line is never partly merged. A line of
+more than four micro-ops is written in two beats that follow one decision.
+
+presetn clears MERGE_OFF, as it resets every APB register, and compaction
+resumes by the same table, with C the first clk edge after the pclk edge at
+which presetn takes effect. rst_n alone leaves MERGE_OFF unchanged and does
+not reset the synchronizer, so the first line placed after the core domain
+leaves reset is decided by the value in CTRL.
 
 5. Ordering
 ===========
@@ -313,8 +357,8 @@ read-only register, ends with apb_pslverr high and has no effect.
 =======  ============  ====  =======  =======================================
 Offset   Name          Type  Reset    Fields
 =======  ============  ====  =======  =======================================
-0x000    VERSION       RO    0x0100   release 1.0
-0x004    CTRL          RW    0x1      bit 0 ENABLE
+0x000    VERSION       RO    0x0101   release 1.1
+0x004    CTRL          RW    0x1      bit 0 ENABLE, bit 1 MERGE_OFF
 0x008    CMD           WO    0x0      bit 0 FLUSH, bit 1 SNAPSHOT
 0x00C    STATUS        RO    0x0      bit 0 BUSY, bit 1 BIST_ACTIVE
 0x010    HIT_COUNT     RO    0x0      snapshot of lookups that hit
