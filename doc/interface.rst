@@ -238,9 +238,9 @@ decided by this rule at the edge at which each is placed, so some of them
 can merge and some be installed. A line is never partly merged. A line of
 more than four micro-ops is written in two beats that follow one decision.
 
-presetn clears MERGE_OFF, as it resets every APB register, and compaction
-resumes by the same table, with C the first clk edge after the pclk edge at
-which presetn takes effect. rst_n alone leaves MERGE_OFF unchanged and does
+presetn clears MERGE_OFF at the fourth rising edge of pclk after presetn
+is asserted, and compaction resumes by the same table, with C the first clk
+edge after that pclk edge. rst_n alone leaves MERGE_OFF unchanged and does
 not reset the synchronizer, so the first line placed after the core domain
 leaves reset is decided by the value in CTRL.
 
