@@ -6,7 +6,7 @@
 set level [lindex $argv 0]
 set ways  [lindex $argv 1]
 set files [lrange $argv 2 end]
-set out   build/$level
+set out   [expr {[info exists ::env(SYNTH_OUT)] ? $::env(SYNTH_OUT) : "build/$level"}]
 file mkdir $out
 
 set_thread_count $::env(SYNTH_THREADS)
