@@ -62,12 +62,15 @@ $(MODES:%=gate-way-%): gate-way-%: build/uoc_way/final.odb
 	  $(PNR) $(PNR_FLAGS) -log build/gate/uoc_way_$*.log scripts/flow_checks.tcl > /dev/null
 	python3 scripts/flow_gate.py uoc_way_$* routed build/gate/uoc_way_$*.log signoff/pending
 
-$(MODES:%=gate-top-%): gate-top-%: build/miyako_uoc/final.odb
-	@mkdir -p build/gate
-	$(GATE_ENV) ODB=build/miyako_uoc/final.odb SDC=constraints/miyako_uoc_$*.sdc STAGE=routed \
-	  DRC_REPORT=build/miyako_uoc/reports/final_drc.rpt VIEWS="$(WAY_VIEWS)" \
-	  $(PNR) $(PNR_FLAGS) -log build/gate/miyako_uoc_$*.log scripts/flow_checks.tcl > /dev/null
-	python3 scripts/flow_gate.py miyako_uoc_$* routed build/gate/miyako_uoc_$*.log signoff/pending
+GATE_TOP      ?= build/miyako_uoc
+GATE_DIR      ?= build/gate
+
+$(MODES:%=gate-top-%): gate-top-%: $(GATE_TOP)/final.odb
+	@mkdir -p $(GATE_DIR)
+	$(GATE_ENV) ODB=$(GATE_TOP)/final.odb SDC=constraints/miyako_uoc_$*.sdc STAGE=routed \
+	  DRC_REPORT=$(GATE_TOP)/reports/final_drc.rpt VIEWS="$(WAY_VIEWS)" \
+	  $(PNR) $(PNR_FLAGS) -log $(GATE_DIR)/miyako_uoc_$*.log scripts/flow_checks.tcl > /dev/null
+	python3 scripts/flow_gate.py miyako_uoc_$* routed $(GATE_DIR)/miyako_uoc_$*.log signoff/pending
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the layouts
@@ -92,7 +95,9 @@ LAYOUT_CHECK := PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -no_init -exit 
 check-layout-way: build/uoc_way/final.def
 	LEVEL=uoc_way DEF=$< FLOW_DIR=flow/uoc_way PIN_ORDER=$(UOC_WAY_PIN_ORDER) $(LAYOUT_CHECK)
 
-check-layout-top: build/miyako_uoc/final.def build/uoc_way/views/uoc_way.lef
+LAYOUT_TOP ?= build/miyako_uoc
+
+check-layout-top: $(LAYOUT_TOP)/final.def build/uoc_way/views/uoc_way.lef
 	LEVEL=miyako_uoc DEF=$< FLOW_DIR=flow/miyako_uoc PIN_ORDER=$(MIYAKO_UOC_PIN_ORDER) \
 	  PARTITION_LEF=build/uoc_way/views/uoc_way.lef $(LAYOUT_CHECK)
 
@@ -160,13 +165,14 @@ STA          := sta
 FLAT_CORNERS := SS FF
 FLAT_RUNS    := $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
 FLAT_COPIES  := 8
-FLAT_INPUTS  := build/miyako_uoc/final.v build/miyako_uoc/final.spef build/uoc_way/final.v build/uoc_way/final.spef
+FLAT_TOP     ?= build/miyako_uoc
+FLAT_INPUTS  := $(FLAT_TOP)/final.v $(FLAT_TOP)/final.spef build/uoc_way/final.v build/uoc_way/final.spef
 FLAT_WAY_SPEF ?= build/uoc_way/final.spef
 FLAT_DIR     ?= build/flat
 
 # $(1) mode, $(2) corner, $(3) partition parasitics
 flat_run = mkdir -p $(FLAT_DIR) && PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(2) MODE=$(1) \
-  TOP_NETLIST=build/miyako_uoc/final.v TOP_SPEF=build/miyako_uoc/final.spef \
+  TOP_NETLIST=$(FLAT_TOP)/final.v TOP_SPEF=$(FLAT_TOP)/final.spef \
   WAY_NETLIST=build/uoc_way/final.v WAY_SPEF=$(3) REPORT=$(FLAT_DIR)/$(1)_$(2).rpt \
   $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1; \
   python3 scripts/flat_gate.py $(FLAT_DIR)/$(1)_$(2).log signoff/pending --mode $(1) --corner $(2) \

@@ -171,3 +171,39 @@ input_pct  = [0, 40]
 output_pct = [0, 40]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 5
+
+# ----------------------------------------------------------------------------
+# Frozen against the routed top of release 1.0
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/miyako_uoc/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*", "u_apb_regs.merge_off*", "u_merge_off_sync.*", "_045861_", "remap47494", "remap47558", "remap47479", "remap47476", "remap47472", "_071595_"]
+reason = "the CTRL.MERGE_OFF register, its synchronizer and the spare flops join the clock tree; the patch removes the gates that it left without a load or took the place of (runs/eco_1.1.rst)"
+
+# ----------------------------------------------------------------------------
+# Size of the change, set from the patch report before the run
+# ----------------------------------------------------------------------------
+
+# 29 patch cells, 264 spare cells and up to 20 repair buffers, with the fill
+# put back around them; 7 gates and the fill under the new cells removed
+[[goal]]
+figure = "cells_added"
+max    = 720
+
+[[goal]]
+figure = "cells_removed"
+max    = 410
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1500

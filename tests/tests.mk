@@ -4,7 +4,7 @@
 
 include tools/sim.mk
 
-TESTS_BUILD     := build/tests
+TESTS_BUILD     ?= build/tests
 KIT_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS     := $(TESTS_BUILD)/cells/asap7_cells.v
 SRAM_MODELS     := models/fakeram7_64x256.sv models/fakeram7_64x28.sv
@@ -102,7 +102,7 @@ CAPTURE_FLIP         ?= -1
 
 CAPTURE_WAY_RUN      ?= $(TESTS_BUILD)/capture_way
 CAPTURE_TOP_RUN      ?= $(TESTS_BUILD)/capture_top
-CAPTURE_RTL          := $(wildcard rtl/*.sv)
+CAPTURE_RTL          ?= $(wildcard rtl/*.sv)
 CAPTURE_BENCH        := tests/capture/capture_tb.sv
 
 # $(1) run folder, $(2) defines of the level, $(3) plusargs, $(4) netlist
