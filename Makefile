@@ -138,7 +138,9 @@ SRAM_LEF_DIR    := $(PLATFORM_DIR)/lef
 
 .PHONY: drc-markers-top drc-markers-bad
 
-drc-markers-top: build/miyako_uoc/final.gds
+DRC_MARKERS_GDS ?= build/miyako_uoc/final.gds
+
+drc-markers-top: $(DRC_MARKERS_GDS)
 	$(PYTHON_EXE) scripts/drc_markers.py $(TOP_DRC_MARKERS) $< $(SRAM_LEF_DIR)
 
 # The check must fail on a marker in the west column
@@ -199,6 +201,24 @@ flat-bad: $(FLAT_INPUTS) flat-shift-SS
 	! python3 scripts/flat_gate.py build/flat_bad/shift_SS.log signoff/pending --mode shift --corner SS \
 	  --copies $(FLAT_COPIES) > build/flat_bad/sinks.log 2>&1
 	grep "^FAIL flow_flat_shift_SS_sinks" build/flat_bad/sinks.log
+
+# ----------------------------------------------------------------------------
+# Release 1.0 layouts unchanged
+# ----------------------------------------------------------------------------
+
+# The rebuilt DEF and GDS of both levels must equal those of release 1.0,
+# whose checksums record-release-1.0 wrote into runs/release_1.0.sha256
+RELEASE_1_0_FILES := build/uoc_way/final.def build/uoc_way/final.gds \
+                     build/miyako_uoc/final.def build/miyako_uoc/final.gds
+
+.PHONY: check-release-1.0 record-release-1.0
+
+check-release-1.0: $(RELEASE_1_0_FILES)
+	grep -v '^#' runs/release_1.0.sha256 | sha256sum -c -
+
+record-release-1.0: $(RELEASE_1_0_FILES)
+	{ echo "# Written by make record-release-1.0 from the build of release 1.0"; \
+	  sha256sum $(RELEASE_1_0_FILES); } > runs/release_1.0.sha256
 
 # ----------------------------------------------------------------------------
 # Continuous integration

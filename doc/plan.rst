@@ -1052,3 +1052,88 @@ testbench runs and the workload's figures are the same as before the
 change, and the RTL checks compare the forwarded read with storage written
 at the edge of the placement, and the registered compares with compares of
 the present keys.
+
+16. Release 1.1
+===============
+
+Release 1.1 adds CTRL.MERGE_OFF, which turns compaction off (MIYAKO-UOC
+interface specification, section 4.5). It is made as an ECO on the routed
+top of release 1.0, and the partition is not changed.
+
+16.1 Compaction off
+-------------------
+
+The bit is a register of the APB block, reset by presetn, and reaches the
+core through a two-flop synchronizer (u_merge_off_sync) as ENABLE does. It
+enters the replace-or-merge decision where it arrives early: it clears each
+way's merge candidate (f2_fits) as F2 is loaded, in the two branches that
+load new candidates. A line that waits in F2 keeps its candidates. With no
+candidate, F2 installs the line in the lowest empty way or the victim, so
+nothing after the F2 registers changes and the decision loop (F2 through
+pick_way into the bypass of the next row) gains no gate in the RTL.
+
+16.2 Patch of the routed top
+----------------------------
+
+rtl/ and tb/ stay at release 1.0, and the change is a patch in eco/ that
+make applies to a copy (build/eco/src). The patched RTL is synthesized by
+the same script. The patch of the database is computed by
+scripts/eco_patch.py from the routed netlist of release 1.0 and the new
+netlist. Both are simulated from the same random values of every register,
+port and partition output (3,072 patterns, in three biases so that address
+decodes are seen true), and every register input and output port whose
+value differs is a changed endpoint. A changed endpoint is built as one gate
+on its old net where the signatures allow it, with an old net or an added
+register as the gate's other input. Where the old net's driver feeds the
+endpoint alone, the new gate takes that driver's place (INV to NOR2, AO22
+to AO33, OA22 to OA221), so the late inputs cross one gate as before. Only
+where no such gate gives the new function is the new netlist's cone copied,
+down to nets that the routed netlist already has. Old gates left without a
+load are removed. Nets whose signatures agree only by rarity (fewer than 24
+ones or zeros in 3,072 patterns) are never reused. The equivalence proofs of
+the patched netlist with the patched RTL check the result.
+
+The patch stage then removes the fill, places the new cells with every
+routed cell locked, connects each added register to the clock leaf of the
+nearest register on its clock, stitches the scanned ones into the chain
+ahead of the nearest scan flop on the same clock, and destroys the wires of
+every net whose pins changed. The router routes those nets again, the
+repair rounds of release 1.0 run with the cells of release 1.0 locked, and
+the fill is put back, named by row and site as before.
+
+The synchronizer flops stay out of the chains, as every synchronizer of
+release 1.0 does, so that no chain ends on a first stage. The APB register
+joins the chain of the APB registers.
+
+16.3 Spare cells
+----------------
+
+Release 1.0 has no spare cells, so any later fix would need new base
+layers. Release 1.1 places 24 groups of spare cells in the top's logic
+(west column, the west part of the south strip and the east column, never
+in the repeater channels). One group is given below. Its inputs are tied
+low by its own tie cell, every cell is dont_touch, and the flop's clock is
+tied low, so it is no sink of the clock tree.
+
+=========================  =====  ==========================================
+Cell                       Count  Use
+=========================  =====  ==========================================
+INVx2                      2      inversion, a multiplexer's select
+NAND2x1, NOR2x1            2 + 2  two-level logic
+AO22x1                     1      a multiplexer with one inverter
+OAI21xp5                   1      a three-input term
+BUFx4                      1      a long net
+DFFHQNx1                   1      a register
+TIELOx1                    1      ties the group's inputs
+=========================  =====  ==========================================
+
+The count follows from the size of the change that the spares must carry.
+The release 1.1 patch itself took 29 cells, 3 of them flops and 12 of them
+gates of two or three inputs. A fix of that size must find its cells within
+about 40 um of the logic that it changes, a wire of under 10 ps on M4. The
+top's logic outside the repeater channels is about 14,000 um2 of core,
+which is 36 bins of 20 x 20 um. The groups go to the 24 bins of highest
+cell density, one a bin, so that every logic cell is within two bins of a
+group and the densest logic (the compaction and set state in the west
+column and the strip) has a group in its own bin. The 264 cells are 0.7% of
+the top's cells and count in its utilization.

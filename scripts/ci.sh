@@ -66,5 +66,15 @@ step netlist_bad_inputs  make tests-bad
 step handoff_views  make handoff
 step handoff_bad_input make handoff-bad
 
+# --------------------------------------------------------------------------
+# Release 1.1: patched RTL and the ECO on the routed top
+# --------------------------------------------------------------------------
+
+step eco_release_1_0    make check-release-1.0
+step eco_function       signoff run signoff/miyako_uoc_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/eco_function
+step eco_flow           make eco-top
+step eco_equivalence    make equiv-eco
+step eco_checks         make eco-checks
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -31,14 +31,17 @@ step() {
 
 step build_way      make final-way views-way
 step build_top      make final-top
+step release_1_0    make check-release-1.0
+step build_eco      make eco-top
 
 # --------------------------------------------------------------------------
 # Sign-off command, partition first
 # --------------------------------------------------------------------------
 
 step signoff_way    signoff run signoff/uoc_way.toml
-step signoff_top    signoff run signoff/miyako_uoc.toml
-step drc_markers    make drc-markers-top
+step signoff_eco    signoff run signoff/miyako_uoc_eco.toml
+step drc_markers    make drc-markers-top TOP_DRC_MARKERS=build/signoff/miyako_uoc-eco/drc/violations.txt \
+                      DRC_MARKERS_GDS=build/miyako_uoc_eco/final.gds
 step bumps          make check-bumps
 
 # --------------------------------------------------------------------------
@@ -47,11 +50,8 @@ step bumps          make check-bumps
 
 step gate_way       make -k gate-way
 step layout_way     make check-layout-way
-step layout_top     make check-layout-top
-step gate_top       make -k gate-top
-step flat_timing    make -k -j 4 flat
-step equivalence    make equiv
-step netlist_sims   make tests
+step equivalence    make equiv-way equiv-eco
+step eco_checks     make eco-checks
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
