@@ -1090,8 +1090,21 @@ to AO33, OA22 to OA221), so the late inputs cross one gate as before. Only
 where no such gate gives the new function is the new netlist's cone copied,
 down to nets that the routed netlist already has. Old gates left without a
 load are removed. Nets whose signatures agree only by rarity (fewer than 24
-ones or zeros in 3,072 patterns) are never reused. The equivalence proofs of
-the patched netlist with the patched RTL check the result.
+ones or zeros in 3,072 patterns) are never reused.
+
+Agreement on random patterns is not enough. On the first patch three ways'
+side inputs were nets that agreed with the needed function on every
+pattern but not in reachable states, and the workload on that netlist
+merged 32 lines fewer than the RTL. Each changed endpoint and the input of
+each added register is therefore proved equal to the new netlist's, as a
+function of the registers, ports and partition outputs, by an SMT query to
+z3. A failed proof gives a counterexample, which joins the patterns with 31
+neighbours that differ from it in three of its inputs, and the patch is
+built again. An endpoint whose one-gate form fails three rounds has its
+cone copied. The release 1.1 patch was proved in its fourth round, with one
+endpoint (f2_fits[0]) copied. The equivalence proofs of the whole patched
+netlist with the patched RTL, by the sign-off command and by the project's
+own job, check the result again, register by register.
 
 The patch stage then removes the fill, places the new cells with every
 routed cell locked, connects each added register to the clock leaf of the
@@ -1128,8 +1141,8 @@ TIELOx1                    1      ties the group's inputs
 =========================  =====  ==========================================
 
 The count follows from the size of the change that the spares must carry.
-The release 1.1 patch itself took 29 cells, 3 of them flops and 12 of them
-gates of two or three inputs. A fix of that size must find its cells within
+The release 1.1 patch itself took 43 cells, 3 of them flops and most of the
+rest gates of two to four inputs. A fix of that size must find its cells within
 about 40 um of the logic that it changes, a wire of under 10 ps on M4. The
 top's logic outside the repeater channels is about 14,000 um2 of core,
 which is 36 bins of 20 x 20 um. The groups go to the 24 bins of highest

@@ -5,14 +5,15 @@
 ECO_BUILD   := build/eco
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv))
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tests/capture/*.sv))
 
 # --------------------------------------------------------------------------
 # Patched sources
 # --------------------------------------------------------------------------
 
-# The patches apply to a copy, so that rtl/ and tb/ keep building release
-# 1.0. The copy is redone when the content of a patch or a source changes.
+# The patches apply to a copy, so that rtl/, tb/ and the netlist benches
+# keep building and testing release 1.0. The copy is redone when the
+# content of a patch or a source changes.
 $(ECO_BUILD)/src.sum: $(ECO_PATCHES) $(ECO_SOURCES) eco-always
 	@mkdir -p $(ECO_BUILD)
 	@md5sum $(ECO_PATCHES) $(ECO_SOURCES) > $@.new
@@ -21,7 +22,9 @@ $(ECO_BUILD)/src.sum: $(ECO_PATCHES) $(ECO_SOURCES) eco-always
 $(ECO_SRC)/applied: $(ECO_BUILD)/src.sum
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
+	cp -r tests/capture $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
 	done
@@ -48,14 +51,14 @@ ECO_LIBERTY  := $(ECO_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 ECO_SPARE_GROUPS := 24
 
 # The patch is found by simulating both netlists from the same random
-# register and port values; scan_en and test_mode are low as in functional
-# operation, and the scan outputs, tied low in the RTL, are not judged.
+# register and port values, with scan_en low as the equivalence checks
+# hold it; the scan outputs, tied low in the RTL, are not judged.
 $(ECO_TOP)/patch.tcl: $(ECO_TOP)/synth.v $(ECO_START)/final.v $(ECO_START)/final.def build/uoc_way/final.v \
     scripts/eco_patch.py
 	@mkdir -p $(ECO_TOP)/reports $(ECO_TOP)/logs
 	python3 scripts/eco_patch.py --old $(ECO_START)/final.v --old-def $(ECO_START)/final.def \
 	  --new $(ECO_TOP)/synth.v --block build/uoc_way/final.v --liberty $(ECO_LIBERTY) \
-	  --constant scan_en=0 --constant test_mode=0 --unjudged 'scan_out*' \
+	  --constant scan_en=0 --unjudged 'scan_out*' \
 	  --tcl $@.new --report $(ECO_TOP)/reports/patch.rpt > $(ECO_TOP)/logs/patch_netlist.log 2>&1 \
 	  || { tail -20 $(ECO_TOP)/logs/patch_netlist.log; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -128,9 +131,20 @@ ECO_CHECKS := $(MODES:%=gate-top-%) check-layout-top scan-sim-top capture-sim-to
               fourstate-netlist bist-netlist
 ECO_CHECK_VARS = GATE_TOP=$(ECO_TOP) GATE_DIR=build/gate_eco LAYOUT_TOP=$(ECO_TOP) \
   FLAT_TOP=$(ECO_TOP) FLAT_DIR=build/flat_eco TOP_NETLIST=$(ECO_TOP)/final.v TESTS_BUILD=build/tests_eco \
-  CAPTURE_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" FOURSTATE_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))"
+  CAPTURE_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" FOURSTATE_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" \
+  CAPTURE_BENCH=$(ECO_SRC)/tests/capture/capture_tb.sv
 
 .PHONY: eco-checks
 eco-checks: $(ECO_TOP)/final.gds $(ECO_TOP)/final.v $(ECO_TOP)/final.spef
 	$(MAKE) --no-print-directory -k -j 4 flat $(ECO_CHECK_VARS)
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) $(ECO_CHECK_VARS)
+
+# Worst paths through the changed logic, before and after, at SS
+$(ECO_TOP)/reports/changed_paths_1.0.rpt: $(ECO_START)/final.odb $(ECO_FLOW)/report.tcl $(MIYAKO_UOC_TIMED)
+	$(eco_env) IN_DB=$< REPORT=$@ $(eco_pnr) -log $(ECO_TOP)/logs/report_1.0.log $(ECO_FLOW)/report.tcl
+$(ECO_TOP)/reports/changed_paths_1.1.rpt: $(ECO_TOP)/final.odb $(ECO_FLOW)/report.tcl $(MIYAKO_UOC_TIMED)
+	$(eco_env) IN_DB=$< REPORT=$@ $(eco_pnr) -log $(ECO_TOP)/logs/report_1.1.log $(ECO_FLOW)/report.tcl
+
+.PHONY: eco-report
+eco-report: $(ECO_TOP)/reports/changed_paths_1.0.rpt $(ECO_TOP)/reports/changed_paths_1.1.rpt
+	paste $^ | grep -v '^#'

@@ -176,10 +176,13 @@ load_ff    = 5
 # Frozen against the routed top of release 1.0
 # ----------------------------------------------------------------------------
 
+# The removed gates are the "remove" lines of the patch report
+# (build/miyako_uoc_eco/reports/patch.rpt).
 [frozen]
 start  = "build/miyako_uoc/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["spare_*", "u_apb_regs.merge_off*", "u_merge_off_sync.*", "_045861_", "remap47494", "remap47558", "remap47479", "remap47476", "remap47472", "_071595_"]
+except = ["spare_*", "u_apb_regs.merge_off*", "u_merge_off_sync.*",
+          "_045861_", "remap47494", "remap47558", "remap47479", "remap47476", "remap47472", "_071595_", "_071594_", "_071593_", "_071592_", "remap69780", "remap69779"]
 reason = "the CTRL.MERGE_OFF register, its synchronizer and the spare flops join the clock tree; the patch removes the gates that it left without a load or took the place of (runs/eco_1.1.rst)"
 
 # ----------------------------------------------------------------------------

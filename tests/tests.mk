@@ -103,7 +103,7 @@ CAPTURE_FLIP         ?= -1
 CAPTURE_WAY_RUN      ?= $(TESTS_BUILD)/capture_way
 CAPTURE_TOP_RUN      ?= $(TESTS_BUILD)/capture_top
 CAPTURE_RTL          ?= $(wildcard rtl/*.sv)
-CAPTURE_BENCH        := tests/capture/capture_tb.sv
+CAPTURE_BENCH        ?= tests/capture/capture_tb.sv
 
 # $(1) run folder, $(2) defines of the level, $(3) plusargs, $(4) netlist
 # files, $(5) setup options, $(6) pattern kinds. The setup folder holds the
