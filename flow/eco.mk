@@ -53,15 +53,22 @@ ECO_SPARE_GROUPS := 24
 # The patch is found by simulating both netlists from the same random
 # register and port values, with scan_en low as the equivalence checks
 # hold it; the scan outputs, tied low in the RTL, are not judged.
-$(ECO_TOP)/patch.tcl: $(ECO_TOP)/synth.v $(ECO_START)/final.v $(ECO_START)/final.def build/uoc_way/final.v \
-    scripts/eco_patch.py
+ECO_PATCH_INPUTS  := $(ECO_TOP)/synth.v $(ECO_START)/final.v $(ECO_START)/final.def build/uoc_way/final.v \
+                     scripts/eco_patch.py
+ECO_PATCH_OPTIONS := --constant scan_en=0 --unjudged 'scan_out*'
+
+$(ECO_TOP)/patch.sum: $(ECO_PATCH_INPUTS) eco-always
 	@mkdir -p $(ECO_TOP)/reports $(ECO_TOP)/logs
+	@md5sum $(ECO_PATCH_INPUTS) > $@.new
+	@echo "options: $(ECO_PATCH_OPTIONS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_TOP)/patch.tcl: $(ECO_TOP)/patch.sum
 	python3 scripts/eco_patch.py --old $(ECO_START)/final.v --old-def $(ECO_START)/final.def \
-	  --new $(ECO_TOP)/synth.v --block build/uoc_way/final.v --liberty $(ECO_LIBERTY) \
-	  --constant scan_en=0 --unjudged 'scan_out*' \
+	  --new $(ECO_TOP)/synth.v --block build/uoc_way/final.v --liberty $(ECO_LIBERTY) $(ECO_PATCH_OPTIONS) \
 	  --tcl $@.new --report $(ECO_TOP)/reports/patch.rpt > $(ECO_TOP)/logs/patch_netlist.log 2>&1 \
 	  || { tail -20 $(ECO_TOP)/logs/patch_netlist.log; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mv $@.new $@
 
 eco_env = PLATFORM_DIR=$(ASAP7_PLATFORM) OUT_DIR=$(ECO_TOP) CORNER=SS SDC=$(MIYAKO_UOC_SDC) \
           UOC_WAY_LEF=$(MIYAKO_UOC_WAY_LEF) UOC_WAY_VIEWS=$(UOC_WAY_VIEWS) THREADS=$(ECO_THREADS)
