@@ -427,8 +427,8 @@ LEF          abstract of miyako_uoc
 Liberty      timing models at SS, TT and FF
 netlist      routed netlist of both levels
 SPEF         parasitics of both levels, one file per corner
-SDC          one set per mode (func, shift, capture, bist), each mode file
-             with the shared top-level file that it reads
+SDC          one file per mode (func, shift, capture, bist) and corner,
+             named LEVEL_MODE_CORNER.sdc, for both levels
 ===========  ==============================================================
 
 The kit has one set of extraction rules, so the SPEF of the three corners
@@ -436,10 +436,57 @@ carry the same parasitics (80.80 pF of wire capacitance at the top in
 each, in the sign-off of top_close_3). The SRAMs have a timing view of one
 corner only, which every corner reads, so all timing through the SRAMs is
 an estimate. The partition's constraints double the derate on the SRAM
-cells (0.90 early, 1.10 late) for that reason. The port delays in the SDC are
-referred to the mean clock arrival at the block's registers through a
-procedure (at_mean_arrival) that the sign-off command provides. A tool
-without it needs that arrival as a number (section 8.3).
+cells (0.90 early, 1.10 late) for that reason.
+
+Each SDC holds the constraints of one mode as the timer reads them on the
+final layout at one corner (scripts/handoff_sdc.tcl, run by OpenROAD on the
+final DEF and the hand-off SPEF). The sign-off constraints refer every port
+delay to a register near the mean clock arrival, through a procedure that
+the sign-off command provides. In the hand-off SDC each port delay is a
+number instead: an input delay is its budget plus the mean arrival of its
+clock at the registers of that level, in that mode and at that corner
+(section 8.3), and an output delay is its budget less that mean. The
+delays then count from the clock's edge at the clock pin, with the clock
+propagated. A file therefore sources no other file, reads no environment
+variable and calls no procedure beyond SDC, and the view check of make
+handoff fails on one that does. The comments of the sign-off files that
+stand right above a constraint are carried along with it.
+
+A bound that ignores clock latency does not count the reference register's
+arrival at an output, so where it ends on an output with such a delay it
+is lowered by the mean. That holds for the partition's select feed-through
+(820 ps becomes 614.9 ps at SS), and at the top for a crossing bound from
+apb_clk to core_clk, which gets a second, lowered bound to the core_clk
+outputs that its paths reach. The partition's chain feed-through bound,
+which its constraints derive from the arrival at the chain inputs, is
+derived from the delays as written. These bounds give the same slack as
+the sign-off constraints.
+
+The reference register of the sign-off form adds its own derated arrival
+rather than the mean, so the register paths at the ports differ between
+the two forms. The worst slack of those paths in func mode at SS on the
+final layouts is listed below for both forms. The hand-off SDC gives the
+inputs more slack and the outputs less, by the gap between that register's
+late arrival and the mean (18.7 ps in the partition). The worst setup
+slack of each level in these sessions (+6.2 ps and +15.5 ps) is the same
+in both.
+
+==========  ====================  ============  ============
+Level       Paths                 Sign-off SDC  Hand-off SDC
+==========  ====================  ============  ============
+uoc_way     inputs, setup         10.6 ps       29.4 ps
+uoc_way     inputs, hold          33.0 ps       51.7 ps
+uoc_way     outputs, setup        31.2 ps       12.5 ps
+uoc_way     outputs, hold         86.7 ps       70.0 ps
+miyako_uoc  core_clk inputs,      17.5 ps       42.3 ps
+            setup
+miyako_uoc  core_clk inputs,      67.1 ps       91.9 ps
+            hold
+miyako_uoc  core_clk outputs,     71.7 ps       41.6 ps
+            setup
+miyako_uoc  core_clk outputs,     116.4 ps      107.9 ps
+            hold
+==========  ====================  ============  ============
 
 The partition's Liberty views were written from its routed database in one
 session per corner, so that no view takes another corner's delays. They
@@ -529,6 +576,25 @@ core_clk    358.2 ps   270.1 ps   219.7 ps   1,028 registers, 9.6 ps skew
 apb_clk     103.4 ps   74.4 ps    57.9 ps    139 registers, 1.1 ps skew
 tck         170.6 ps   128.1 ps   103.9 ps   9 registers, 2.2 ps skew
 ==========  =========  =========  =========  ===============================
+
+The hand-off SDCs (section 8.1) take the mean arrival at every register of
+the level instead, macros and clock gates left out, as the sign-off
+command's procedure measures it. The figures that make handoff measured on
+the final layouts are listed below. In shift the partition's mean leaves
+out the registers behind its clock gates, through which the timer passes
+no edge while their test enable is held high, and at the top the APB
+registers join core_clk in shift and capture.
+
+==========  ========  ======================  ========  ========  ========
+Level       Clock     Modes                   SS        TT        FF
+==========  ========  ======================  ========  ========  ========
+uoc_way     core_clk  func, capture, bist     205.1 ps  149.5 ps  118.2 ps
+uoc_way     core_clk  shift                   212.8 ps  156.4 ps  124.8 ps
+miyako_uoc  core_clk  func, bist              354.9 ps  266.9 ps  216.6 ps
+miyako_uoc  core_clk  shift, capture          355.0 ps  267.0 ps  216.7 ps
+miyako_uoc  apb_clk   func, bist              103.0 ps  74.0 ps   57.6 ps
+miyako_uoc  tck       all                     170.2 ps  127.5 ps  103.3 ps
+==========  ========  ======================  ========  ========  ========
 
 The flat run sets scan_en free only to measure the insertion delay. Its
 slack in shift mode is still computed with the test enable of the

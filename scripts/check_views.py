@@ -4,8 +4,9 @@
 # ==========================================================================
 """usage: check_views.py LEVEL FOLDER
 
-FOLDER holds LEVEL.v, LEVEL.lef and LEVEL_SS.lib, LEVEL_TT.lib and
-LEVEL_FF.lib. A missing file or a line that cannot be read fails."""
+FOLDER holds LEVEL.v, LEVEL.lef, LEVEL_SS.lib, LEVEL_TT.lib and
+LEVEL_FF.lib, and LEVEL_MODE_CORNER.sdc for every mode and corner. A
+missing file or a line that cannot be read fails."""
 
 import re
 import sys
@@ -18,6 +19,27 @@ CORNERS = {
     "FF": (0.77, 0.0),
 }
 SLOW_TO_FAST = ("SS", "TT", "FF")
+MODES = ("func", "shift", "capture", "bist")
+
+# Commands of SDC and the plain Tcl that a timer reads it with
+PLAIN_COMMANDS = {
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "create_clock",
+    "create_generated_clock", "current_design", "get_cells", "get_clocks", "get_lib_cells",
+    "get_lib_pins", "get_libs", "get_nets", "get_pins", "get_ports", "group_path",
+    "set_case_analysis", "set_clock_gating_check", "set_clock_groups", "set_clock_latency",
+    "set_clock_sense", "set_clock_transition", "set_clock_uncertainty", "set_data_check",
+    "set_disable_timing", "set_drive", "set_driving_cell", "set_false_path", "set_fanout_load",
+    "set_hierarchy_separator", "set_ideal_latency", "set_ideal_network", "set_ideal_transition",
+    "set_input_delay", "set_input_transition", "set_load", "set_logic_one", "set_logic_zero",
+    "set_max_capacitance", "set_max_delay", "set_max_fanout", "set_max_time_borrow",
+    "set_max_transition", "set_min_capacitance", "set_min_delay", "set_min_pulse_width",
+    "set_multicycle_path", "set_operating_conditions", "set_output_delay",
+    "set_propagated_clock", "set_sense", "set_timing_derate", "set_units",
+    "set", "expr", "list",
+}
+SOURCING_COMMANDS = {"source", "read_sdc"}
+PORT_DELAY_COMMANDS = {"set_input_delay", "set_output_delay"}
+PORT_DELAY_VALUES = {"-clock", "-reference_pin"}
 
 
 class ViewError(Exception):
@@ -264,6 +286,155 @@ def clock_to_output(cell):
 
 
 # --------------------------------------------------------------------------
+# SDC
+# --------------------------------------------------------------------------
+
+VARIABLE = re.compile(r"\{([^}]*)\}|((?:::)?\w+(?:::\w+)*(?:\([^)]*\))?)")
+
+
+class Word:
+    def __init__(self):
+        self.text = ""
+        self.literal = True
+        self.commands = []
+        self.variables = []
+
+
+def tcl_script(text, position=0, closing=None):
+    commands = []
+    words = []
+    while position < len(text):
+        char = text[position]
+        if closing and char == closing:
+            break
+        if text.startswith("\\\n", position):
+            position += 2
+        elif char in " \t\r":
+            position += 1
+        elif char in "\n;":
+            if words:
+                commands.append(words)
+                words = []
+            position += 1
+        elif char == "#" and not words:
+            while position < len(text) and text[position] != "\n":
+                position += 2 if text[position] == "\\" else 1
+        else:
+            word, position = tcl_word(text, position, closing)
+            words.append(word)
+    if words:
+        commands.append(words)
+    return commands, position
+
+
+def tcl_word(text, position, closing):
+    word = Word()
+    if text.startswith("{*}", position) and position + 3 < len(text) and not text[position + 3].isspace():
+        word, position = tcl_word(text, position + 3, closing)
+        word.text = "{*}" + word.text
+        word.literal = False
+        return word, position
+    if text[position] == "{":
+        depth = 1
+        start = position + 1
+        position += 1
+        while position < len(text) and depth:
+            if text[position] == "\\":
+                position += 2
+                continue
+            depth += {"{": 1, "}": -1}.get(text[position], 0)
+            position += 1
+        if depth:
+            raise ViewError("unbalanced braces")
+        word.text = text[start:position - 1]
+        return word, position
+
+    quoted = text[position] == '"'
+    position += quoted
+    parts = []
+    while position < len(text):
+        char = text[position]
+        if quoted and char == '"':
+            position += 1
+            break
+        if not quoted and (char in " \t\r\n;" or char == closing):
+            break
+        if char == "\\":
+            parts.append(text[position:position + 2])
+            position += 2
+        elif char == "[":
+            nested, position = tcl_script(text, position + 1, "]")
+            if position >= len(text):
+                raise ViewError("unbalanced brackets")
+            position += 1
+            word.commands.extend(nested)
+            word.literal = False
+            parts.append("[...]")
+        elif char == "$" and VARIABLE.match(text, position + 1):
+            match = VARIABLE.match(text, position + 1)
+            word.variables.append(match.group(1) or match.group(2))
+            word.literal = False
+            parts.append("$" + match.group(0))
+            position = match.end()
+        else:
+            parts.append(char)
+            position += 1
+    word.text = "".join(parts)
+    return word, position
+
+
+def is_number(text):
+    try:
+        float(text)
+    except ValueError:
+        return False
+    return True
+
+
+def every_command(commands):
+    for command in commands:
+        yield command
+        for word in command:
+            yield from every_command(word.commands)
+
+
+def sdc_problems(path):
+    commands, _ = tcl_script(path.read_text())
+    if not commands:
+        raise ViewError(f"{path} holds no command")
+    problems = []
+    delays = []
+    for command in every_command(commands):
+        name = command[0].text if command[0].literal else None
+        for word in command:
+            for variable in word.variables:
+                match = re.fullmatch(r"(?:::)?env\((.*)\)", variable)
+                if match or variable.lstrip(":") == "env":
+                    problems.append(f"reads the environment variable {match.group(1) if match else 'array'}")
+        if name is None:
+            problems.append(f"calls a command named by substitution ({command[0].text})")
+        elif name in SOURCING_COMMANDS:
+            problems.append(f"sources {' '.join(word.text for word in command[1:])}")
+        elif name not in PLAIN_COMMANDS:
+            problems.append(f"calls {name}, which a plain timer lacks")
+        if name in PORT_DELAY_COMMANDS:
+            values = []
+            arguments = iter(command[1:])
+            for word in arguments:
+                if word.text in PORT_DELAY_VALUES:
+                    target = next(arguments, None)
+                    if word.text == "-reference_pin":
+                        problems.append(f"refers a port delay to pin {target.text if target else '(none)'}")
+                elif not word.literal or not word.text.startswith("-") or is_number(word.text):
+                    values.append(word)
+            if values and values[0].literal and is_number(values[0].text):
+                delays.append((name, float(values[0].text)))
+            else:
+                problems.append(f"has a port delay that is not a number ({values[0].text if values else 'none'})")
+    return problems, delays
+
+
+# --------------------------------------------------------------------------
 # Comparison
 # --------------------------------------------------------------------------
 
@@ -354,6 +525,38 @@ def main():
             record(ordered, "delays", f"mean clock-to-output delay over {len(common)} arcs: {figures} ps")
     else:
         record(False, "delays", "not every corner's view could be read")
+
+    # SDC of each mode and corner: plain commands and port delays as numbers.
+    # The mean clock arrival falls from SS to FF, so the input delays fall
+    # and the output delays rise.
+    for mode in MODES:
+        delays = {}
+        for corner in SLOW_TO_FAST:
+            item = f"sdc {mode} {corner}"
+            path = folder / f"{level}_{mode}_{corner}.sdc"
+            found = guarded(item, lambda: sdc_problems(path))
+            if found is None:
+                continue
+            problems, delays[corner] = found
+            unique = list(dict.fromkeys(problems))
+            record(not unique, item, "; ".join(unique) or f"{len(delays[corner])} port delays, all numbers, "
+                                                          "plain commands only")
+        if len(delays) != len(SLOW_TO_FAST):
+            record(False, f"sdc {mode} delays", "not every corner's SDC could be read")
+            continue
+        for command, trend in (("set_input_delay", "fall"), ("set_output_delay", "rise")):
+            series = {corner: [value for name, value in delays[corner] if name == command] for corner in SLOW_TO_FAST}
+            item = f"sdc {mode} {command.split('_')[1]} delays"
+            if len({len(values) for values in series.values()}) != 1 or not series["SS"]:
+                counts = ", ".join(f"{corner} {len(series[corner])}" for corner in SLOW_TO_FAST)
+                record(False, item, f"the corners hold different numbers of delays ({counts})")
+                continue
+            means = [sum(series[corner]) / len(series[corner]) for corner in SLOW_TO_FAST]
+            ordered = means[0] > means[1] > means[2] if trend == "fall" else means[0] < means[1] < means[2]
+            sign = ">" if trend == "fall" else "<"
+            figures = f" {sign if ordered else 'vs'} ".join(f"{corner} {mean:.1f}"
+                                                          for corner, mean in zip(SLOW_TO_FAST, means))
+            record(ordered, item, f"mean over {len(series['SS'])} delays: {figures} ps")
 
     failed = results.count(False)
     if failed:

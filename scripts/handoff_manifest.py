@@ -21,13 +21,13 @@ def expected_files(level):
         f"{level}.gds": "-",
         f"{level}.lef": "-",
         f"{level}.v": "-",
-        f"{level}.sdc": "shared",
     }
     for corner in CORNERS:
         files[f"{level}_{corner}.lib"] = corner
         files[f"{level}_{corner}.spef"] = corner
     for mode in MODES:
-        files[f"{level}_{mode}.sdc"] = mode
+        for corner in CORNERS:
+            files[f"{level}_{mode}_{corner}.sdc"] = f"{mode} {corner}"
     return files
 
 
