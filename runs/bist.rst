@@ -85,25 +85,46 @@ The report ends with:
    BIST_STATUS 0x00ff: done 0xff, fail 0x00
    PASS March C- (6 elements) on 48 macros, 640 cycles each
 
-4. Stuck bit
-============
+4. Stuck bits
+=============
 
-``make bist-bad`` holds bit 100 of row 37 at 0 in the read path of one
-slot-data macro, g_bank[1].u_data of way 5, and the other 47 macros stay
-fault-free. The BIST must fail in way 5 alone, and the monitor must find
-the fault in that macro alone. This run has not been repeated on the final
-top netlist. It ran on the same partition netlist and on the routed top
-netlist of top_route_6 (MD5 b4b048d97fe6584f3758d232df438897), and gave:
+``make bist-bad`` runs the bench three times, each with one stuck bit in
+one macro of one way, and the other 47 macros fault-free. Each case edits
+one SRAM model with a sed script of tests/cases/, and
+sram_stuck_macro.sed confines the fault to the macro that the plusarg
++stuck_macro names. The BIST must then fail in that way alone, and the
+monitor must find the fault in that macro alone. The cases are listed
+below.
+
+=====  =================  ===  ====================================  ==========
+Case   Macro              Way  Fault                                 Edit
+=====  =================  ===  ====================================  ==========
+data   g_bank[1].u_data   5    bit 100 of row 37 read as 0           read port
+meta   g_bank[0].u_meta   2    bit 27 of row 12 stored as 1          bit cell
+tag    g_bank[1].u_tag    6    bit 3 of row 50 read as 0             read port
+=====  =================  ===  ====================================  ==========
+
+The 64x28 model needed no change for this, because the edits anchor on
+lines that it already holds, so the fault-free run is unchanged. On the
+final netlists the three runs gave:
 
 .. code-block:: text
 
    5300 ns: BIST_STATUS 0x20ff after 1 reads (done 0xff, fail 0x20)
-   FAIL macro bist_tb.dut.g_way[5].u_way.g_bank[1].u_data.u_macro.u_march row 37 bit 100 read 0 expected 1
-   way 5 reports fail
+   FAIL way 5 g_bank[1].u_data: 2 reads differ, first at row 37 bit 100
    PASS stuck bit found in way 5 g_bank[1].u_data alone, and the status flags way 5 alone
 
-Two reads of that macro differed, those of elements 2 and 4, which expect
-ones.
+   5300 ns: BIST_STATUS 0x04ff after 1 reads (done 0xff, fail 0x04)
+   FAIL way 2 g_bank[0].u_meta: 3 reads differ, first at row 12 bit 27
+   PASS stuck bit found in way 2 g_bank[0].u_meta alone, and the status flags way 2 alone
+
+   5300 ns: BIST_STATUS 0x40ff after 1 reads (done 0xff, fail 0x40)
+   FAIL way 6 g_bank[1].u_tag: 2 reads differ, first at row 50 bit 3
+   PASS stuck bit found in way 6 g_bank[1].u_tag alone, and the status flags way 6 alone
+
+The reads that differed are those that expect the value the bit cannot
+take: the two r1 reads (elements 2 and 4) for a bit read as 0, and the
+three r0 reads (elements 1, 3 and 5) for a bit stored as 1.
 
 5. Not covered
 ==============
@@ -112,13 +133,11 @@ The following is not covered by this run:
 
 - The macros are behavioral models, so no timing of the macros or of the
   netlist is simulated.
-- Only one fault was injected, a stuck-at-0 bit on the read data of one
-  64x256 macro. No fault of a 64x28 macro, no coupling fault and no fault
+- Each fault is a single stuck bit in one macro. No coupling, address
+  decoder or transition fault, no fault in two macros at once and no fault
   in the BIST logic was simulated.
 - The monitor checks the reads against the writes that it saw. It does not
   check the address order of each element, which follows from the RTL.
-- The stuck-bit run (section 4) is from the top netlist of top_route_6 and
-  was not run again on that of top_close_3.
 
 6. Commands
 ===========
@@ -131,8 +150,9 @@ build/tests.
 Target         Run                                              Time
 =============  ===============================================  =========
 bist-netlist   BIST of all 48 macros through the TAP            7 s
-bist-bad       the same with the stuck bit in way 5,            4 s
-               g_bank[1].u_data
+bist-bad       the same three times, with one stuck bit each    8 s
+               (section 4); bist-bad-data, bist-bad-meta and
+               bist-bad-tag run one case each
 =============  ===============================================  =========
 
 The first run includes compiling the bench, with four simulator threads.

@@ -165,23 +165,44 @@ bist-netlist: $(CELL_MODELS)
 	@grep -q "^PASS BIST" $(BIST_RUN)/sim.log || { echo "FAIL no verdict in $(BIST_RUN)/sim.log"; exit 1; }
 	$(call tests_report,$(BIST_RUN)/macros.txt,python3 tests/march/march_report.py $(BIST_RUN)/sim.log)
 
-# BIST must fail with bit 100 of row 37 held at 0 in one slot-data macro,
-# and the failing way and macro must be named
-BIST_STUCK_WAY   := 5
-BIST_STUCK_MACRO := g_bank[1].u_data
+# BIST must fail on a stuck bit in one macro of one way, and the failing
+# way and macro must be named. Each case edits one SRAM model and confines
+# the fault to the macro that +stuck_macro names:
+#   data  bit 100 of row 37 read as 0, a slot-data macro of way 5
+#   meta  bit 27 of row 12 stored as 1, an offset and end macro of way 2
+#   tag   bit 3 of row 50 read as 0, a tag macro of way 6
+BIST_DATA_WAY   := 5
+BIST_DATA_MACRO := g_bank[1].u_data
+BIST_META_WAY   := 2
+BIST_META_MACRO := g_bank[0].u_meta
+BIST_TAG_WAY    := 6
+BIST_TAG_MACRO  := g_bank[1].u_tag
 
-bist-bad:
-	@mkdir -p $(TESTS_BUILD)/bad
-	sed -f tests/cases/sram_stuck_bit.sed models/fakeram7_64x256.sv | sed -f tests/cases/sram_stuck_macro.sed \
-	  > $(TESTS_BUILD)/bad/fakeram7_64x256.sv
-	! $(MAKE) --no-print-directory bist-netlist BIST_RUN=$(TESTS_BUILD)/bad/bist \
-	  BIST_SRAMS="$(TESTS_BUILD)/bad/fakeram7_64x256.sv models/fakeram7_64x28.sv" \
-	  BIST_PLUSARGS='+stuck_macro=bist_tb.dut.g_way[$(BIST_STUCK_WAY)].u_way.$(BIST_STUCK_MACRO).u_macro' \
-	  > $(TESTS_BUILD)/bad/bist.log 2>&1
-	grep "FAIL BIST fail" $(TESTS_BUILD)/bad/bist/sim.log
-	python3 tests/march/march_report.py $(TESTS_BUILD)/bad/bist/sim.log \
-	  --expect-fail $(BIST_STUCK_WAY) '$(BIST_STUCK_MACRO)' > $(TESTS_BUILD)/bad/bist_macros.txt; \
-	  status=$$?; grep -v " ok$$" $(TESTS_BUILD)/bad/bist_macros.txt; exit $$status
+# $(1) case, $(2) SRAM model, $(3) stuck-bit edit, $(4) way, $(5) macro
+define bist_bad_case
+@mkdir -p $(TESTS_BUILD)/bad/$(1)
+sed -f tests/cases/$(3) models/$(2).sv | sed -f tests/cases/sram_stuck_macro.sed > $(TESTS_BUILD)/bad/$(1)/$(2).sv
+grep -q 'stuck && addr_in' $(TESTS_BUILD)/bad/$(1)/$(2).sv
+! $(MAKE) --no-print-directory bist-netlist BIST_RUN=$(TESTS_BUILD)/bad/$(1)/bist \
+  BIST_SRAMS="$(TESTS_BUILD)/bad/$(1)/$(2).sv $(filter-out models/$(2).sv,$(SRAM_MODELS))" \
+  BIST_PLUSARGS='+stuck_macro=bist_tb.dut.g_way[$(4)].u_way.$(5).u_macro' \
+  > $(TESTS_BUILD)/bad/$(1)/bist.log 2>&1
+grep "FAIL BIST fail" $(TESTS_BUILD)/bad/$(1)/bist/sim.log
+python3 tests/march/march_report.py $(TESTS_BUILD)/bad/$(1)/bist/sim.log \
+  --expect-fail $(4) '$(5)' > $(TESTS_BUILD)/bad/$(1)/macros.txt; \
+  status=$$?; grep -v " ok$$" $(TESTS_BUILD)/bad/$(1)/macros.txt; exit $$status
+endef
+
+bist-bad: bist-bad-data bist-bad-meta bist-bad-tag
+
+bist-bad-data:
+	$(call bist_bad_case,data,fakeram7_64x256,sram_stuck_bit.sed,$(BIST_DATA_WAY),$(BIST_DATA_MACRO))
+
+bist-bad-meta:
+	$(call bist_bad_case,meta,fakeram7_64x28,sram_64x28_cell_stuck_one.sed,$(BIST_META_WAY),$(BIST_META_MACRO))
+
+bist-bad-tag:
+	$(call bist_bad_case,tag,fakeram7_64x28,sram_64x28_read_stuck_zero.sed,$(BIST_TAG_WAY),$(BIST_TAG_MACRO))
 
 # ----------------------------------------------------------------------------
 # Four-state control outputs
