@@ -4,7 +4,8 @@
 
 HANDOFF_SOURCE     ?= build
 HANDOFF_WAY_SOURCE ?= $(HANDOFF_SOURCE)/uoc_way
-HANDOFF_TOP_SOURCE ?= $(HANDOFF_SOURCE)/miyako_uoc
+# Release 1.1 hands off the patched top; the partition is that of 1.0
+HANDOFF_TOP_SOURCE ?= $(HANDOFF_SOURCE)/miyako_uoc_eco
 HANDOFF_DIR        ?= build/handoff
 HANDOFF_LEVELS     := uoc_way miyako_uoc
 HANDOFF_CORNERS    := SS TT FF
