@@ -329,6 +329,13 @@ Offset   Register      Type
 0x01C    MERGE_COUNT   RO
 =======  ============  ====
 
+Release 1.1 reads VERSION as 0x0101 and adds CTRL bit 1, MERGE_OFF (reset
+0), which turns compaction off. While it is set every line is installed and
+MERGE_COUNT holds. The bit reaches the core through a synchronizer, and the
+clk edge from which a placed line sees a write is given in section 4.5 of
+the MIYAKO-UOC interface specification. Software that sets it needs no
+flush, and it can set and clear it in traffic.
+
 Every access but a command write completes in its first access cycle. A
 write to CMD holds apb_pready low until the core domain has taken the
 command, which lasts through a core reset. An unmapped address, or a write
@@ -492,10 +499,43 @@ The partition's Liberty views were written from its routed database in one
 session per corner, so that no view takes another corner's delays. They
 are written with the functional constraints, with no driving cell on the
 ports, because a driver on clk would add its delay to every arc, and
-without derates, which the top applies itself. Its LEF abstract blocks M1
+without derates. The top's 5% derates then act on the model's delay arcs,
+but not on its setup and hold values. Its LEF abstract blocks M1
 to M6 over the whole outline and leaves out the implant obstructions,
 which the GDS carries. The views of miyako_uoc are written in the same way,
 from the functional constraints, and its abstract blocks M1 to M7.
+
+The partition's views time the fill and request chains through the
+partitions within 3 ps of flat timing, but they leave out the derate of
+the paths inside the capturing partition. A view folds the partition's
+internal clock path (185 ps at SS from clk through the write pipe's clock
+gate) and its internal data path into the setup and hold values of its
+input pins, where no derate reaches them. On the worst fill bus path
+(u_core.u_compaction.wr_uop[409] through ways 4 to 6 into way 7) the top
+reads +15.7 ps with the views and flat timing +3.8 ps, at SS in func mode
+on the layouts of release 1.0. The contributions are listed below.
+
+=============================================  ==========
+Contribution                                   Slack (ps)
+=============================================  ==========
+Internal clock path, early derate              +9.3
+Internal data path, late derate                +5.1
+Setup tables and flop setup                    +0.4
+Lumped pin load and output slew of the view    -3.7
+Feed-through arcs                              +0.9
+Total, views against flat                      +11.9
+=============================================  ==========
+
+The first two rows are in the project's hands. Views written with the
+partition's derates kept put them into the 5,968 setup and 5,968 hold
+tables alone and leave every delay arc as it is, so the top still derates
+each delay once. In a trial session such a view read the worst path at
++1.3 ps and the top's worst setup at func SS at -0.3 ps, so the top would
+need a repair round with them. Release 1.1 is an ECO that keeps the
+partition's GDS, LEF and views of release 1.0, so it keeps these views,
+and flat timing is the figure that counts for paths that end in a
+partition. The last two rows are inherent in a Liberty model and leave the
+views on the pessimistic side.
 
 8.2 Port budgets
 ----------------
@@ -547,18 +587,34 @@ scan_in, scan_out        40%           40%, falling
 
 The fetch and rename neighbours balance their trees against the block's
 clock, so the insertion delay from the clk pin is capped at 650 ps at SS,
-late derate included. The flat timing of both routed levels (make flat on
-run top_close_3) measures it at all 24,084 register and SRAM clock pins of
-both levels, and no pin is left unreached in any mode. The figures are
-listed below.
+late derate included. The flat timing of both routed levels measures the
+insertion delay of each clock from its pin to every register and SRAM clock
+pin that it reaches. The figures by clock are listed below for the layouts
+of release 1.0 (run top_close_3).
 
-=================  ==========  ==========  ==========  ==========
-Modes              Latest SS   Earliest    Spread SS   Latest FF
-                               SS
-=================  ==========  ==========  ==========  ==========
-func, bist         404.9 ps    109.0 ps    295.9 ps    246.4 ps
-shift, capture     404.9 ps    354.2 ps    50.7 ps     246.4 ps
-=================  ==========  ==========  ==========  ==========
+==========  =====  ==============  ======  ================  =========  ================  =========
+Clock       Pin    Modes           Pins    Late SS (ps)      Spread SS  Late FF (ps)      Spread FF
+==========  =====  ==============  ======  ================  =========  ================  =========
+core_clk    clk    func, bist      23,940  354.2 to 404.9    50.7       212.6 to 246.4    33.8
+core_clk    clk    shift, capture  24,084  354.2 to 404.9    50.7       212.6 to 246.4    33.8
+apb_clk     pclk   func, bist      144     109.0 to 113.5    4.5        60.1 to 63.3      3.2
+tck         tck    all             86      179.4 to 186.3    6.9        108.6 to 115.3    6.7
+==========  =====  ==============  ======  ================  =========  ================  =========
+
+In func and bist the APB registers and their synchronizers (144 pins) are
+clocked from pclk through the test clock mux, so they are not part of the
+clk tree. The release 1.0 flat report counted them under clk and printed
+an earliest arrival of 109.0 ps and a spread of 295.9 ps in those modes.
+Those figures mix two asynchronous clocks and must not be used. In shift and
+capture the mux passes clk, and the APB registers join core_clk at 383.8
+to 388.3 ps. The fetch and rename neighbours balance against core_clk
+alone, whose range is the same in every mode: 354.2 to 404.9 ps at SS and
+212.6 to 246.4 ps at FF. The APB master balances against apb_clk in func
+and bist, and the JTAG chain against tck in every mode. The falling-edge
+TAP registers count from the falling edge of tck. The layout of release
+1.1 adds two core_clk flops and one APB flop on existing clock leaves, and
+its flat run reads the same core_clk range at SS (24,087 pins in shift and
+capture).
 
 The latest pin is the clock pin of an SRAM (g_way[3].u_way,
 g_bank[1].u_data). These figures rest on the SRAMs' one-corner model and
@@ -886,7 +942,42 @@ position within 1 nm. It fails on any pin off its row, on a pin without a
 row and on a row without a pin. The top level's scan stitching connects
 its chains to the pins where the file puts them and moves none.
 
-10. Known limits
+10. Release 1.1 and spare cells
+===============================
+
+Release 1.1 is an ECO on the routed top of release 1.0. The partition's
+GDS, LEF, netlist and views are those of release 1.0, and the top keeps its
+outline, pins and pin order, and every cell of release 1.0 in its place.
+The patch adds the CTRL.MERGE_OFF register (scanned, in the chain of the
+APB registers), its two synchronizer flops (not scanned, as no synchronizer
+is) and 40 gates, and removes 12 gates. The record of the ECO is in
+runs/eco_1.1.rst.
+
+The top carries 24 groups of spare cells for later fixes, spread over its
+logic by cell density: 13 in the west column, 6 in the west part of the
+south strip and 5 in the east column. Each group, named spare_N_*, holds
+the cells below, with every input tied low by the group's own tie cell
+(spare_N_tie on net spare_N_low). They are dont_touch, and the flop's clock
+is tied low, so it is no sink of the clock tree.
+
+=========================  =====
+Cell                       Count
+=========================  =====
+INVx2_ASAP7_75t_R          2
+NAND2x1_ASAP7_75t_R        2
+NOR2x1_ASAP7_75t_R         2
+AO22x1_ASAP7_75t_R         1
+OAI21xp5_ASAP7_75t_R       1
+BUFx4_ASAP7_75t_R          1
+DFFHQNx1_ASAP7_75t_R       1
+TIELOx1_ASAP7_75t_R        1
+=========================  =====
+
+A metal-only fix takes a spare's inputs off the tie net and connects them
+and its output in the metal layers. The 264 spare cells count in the top's
+utilization and cell count.
+
+11. Known limits
 ================
 
 The block is not signed off. The partition's whole sign-off run

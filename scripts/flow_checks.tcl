@@ -40,6 +40,19 @@ with_output_to_variable setup_text {check_setup -verbose}
 puts $setup_text
 set unconstrained 0
 set unread_inputs 0
+set spare_flops 0
+
+# 1 for the clock pin of a dont_touch flop whose clock net a tie cell drives
+proc spare_flop_clock {name} {
+  set inst [[ord::get_db_block] findInst [file dirname $name]]
+  if {$inst eq "NULL" || ![$inst isDoNotTouch]} { return 0 }
+  set net [[$inst findITerm [file tail $name]] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
 set section ""
 foreach line [split $setup_text "\n"] {
   if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> section]} {
@@ -65,6 +78,11 @@ foreach line [split $setup_text "\n"] {
     continue
   } elseif {[string match "*unconstrained endpoint*" $section]} {
     with_output_to_variable path_text {report_checks -to [get_pins $name] -path_delay max -format end}
+  } elseif {[string match "*unclocked register*" $section] && [spare_flop_clock $name]} {
+    # Spare flops are kept off the clock tree: dont_touch, clock tied low
+    puts "spare flop off the clock tree: $name"
+    incr spare_flops
+    continue
   } else {
     set path_text ""
   }
@@ -75,6 +93,7 @@ foreach line [split $setup_text "\n"] {
 }
 puts "CHECK unconstrained $unconstrained"
 puts "CHECK unread_inputs $unread_inputs"
+puts "CHECK spare_flops_off_tree $spare_flops"
 puts "CHECK check_setup_done 1"
 
 # --------------------------------------------------------------------------
