@@ -189,8 +189,9 @@ reason = "the CTRL.MERGE_OFF register, its synchronizer and the spare flops join
 # Size of the change, set from the patch report before the run
 # ----------------------------------------------------------------------------
 
-# 29 patch cells, 264 spare cells and up to 20 repair buffers, with the fill
-# put back around them; 7 gates and the fill under the new cells removed
+# About 40 patch cells, 264 spare cells and up to 40 repair buffers, with
+# the fill put back around them; up to 20 gates and the fill under the new
+# cells removed
 [[goal]]
 figure = "cells_added"
 max    = 720

@@ -1,0 +1,163 @@
+.. ==========================================================================
+.. eco_1.1.rst : release 1.1 ECO on the routed top
+.. ==========================================================================
+
+=====================
+Release 1.1 ECO run
+=====================
+
+Release 1.1 adds CTRL.MERGE_OFF, which turns compaction off (MIYAKO-UOC
+interface specification, section 4.5), and 24 groups of spare cells. The
+change was made as an ECO on the routed top of release 1.0 (top_close_3),
+by the stages of flow/eco.mk. The partition is the one of release 1.0
+(way_route_m6): its GDS, LEF and views are not rebuilt. The figures below
+come from the working build of the commits that land with this record,
+and the clean-checkout run of section 7.
+
+1. The change
+=============
+
+The RTL and test changes are patches in eco/, applied by ``make eco-src``
+to a copy in build/eco/src. rtl/ and tb/ stay at release 1.0, and ``make
+check-release-1.0`` holds the rebuilt DEF and GDS of both levels to the
+checksums of the release 1.0 run (runs/release_1.0.sha256).
+
+=====================================  ===============================================
+Patch                                  Content
+=====================================  ===============================================
+eco/merge_off_rtl.patch                CTRL bit 1 and VERSION 0x0101 in the APB block,
+                                       u_merge_off_sync, and the bit on each way's
+                                       merge candidate as F2 loads it
+eco/merge_off_tb.patch                 the bit in the reference model and in the
+                                       twelve bench runs
+eco/merge_off_tests.patch              the capture bench sets the new synchronizer
+                                       after the scan load, as it does the others
+=====================================  ===============================================
+
+The patched RTL was synthesized by the same script: 39,043 cells against
+38,889 for release 1.0, and 8,717 registers against 8,714.
+
+2. Patch of the database
+========================
+
+scripts/eco_patch.py simulated the routed netlist of release 1.0 and the
+new netlist from the same random register, port and partition output
+values and found ten changed endpoints: the D pins of the eight
+u_core.u_compaction.f2_fits registers and the outputs apb_prdata[0]
+(VERSION) and apb_prdata[1] (CTRL readback). The three new registers are
+u_apb_regs.merge_off, u_merge_off_sync.sampled and u_merge_off_sync.q.
+
+The cones taken into the database are listed below (patch report,
+build/miyako_uoc_eco/reports/patch.rpt).
+
+==========================  =====================================================
+Endpoint                    Patch
+==========================  =====================================================
+f2_fits[1], [2], [5], [7]   AO33x2 in place of the AO22 that fed the flop, with
+                            an OR2 of the stall term and the synchronizer's QN
+f2_fits[3]                  OA221x2 in place of the OA22, with the same OR2
+f2_fits[4], [6]             OA21x2 on the old net (its AO331 also feeds no other
+                            load, but has no one-cell form with one more input)
+f2_fits[0]                  cone copied from the new netlist (its one-gate forms
+                            failed the proof three rounds), 6 old gates removed
+apb_prdata[0]               cone copied (3 gates), 1 old gate removed
+apb_prdata[1]               AO21 on the old net, with an inverter on merge_off
+u_apb_regs.merge_off        D cone copied (the CTRL write decode, 8 gates)
+u_merge_off_sync            an inverter on merge_off's QN
+==========================  =====================================================
+
+The first patch of this run had passed random simulation, but the
+workload on its netlist merged 32 lines fewer than the RTL (FILL_COUNT 408
+against 376, MERGE_COUNT 280 against 312, in sign-off's IR check), and the
+sign-off equivalence found four registers different: three ways' side
+inputs agreed with the needed function on every pattern but not in
+reachable states. The script now proves every endpoint with z3 and adds
+each counterexample to its patterns (doc/plan.rst, section 16.2). The
+release patch was proved in its fourth round, with 192 patterns from
+counterexamples. A second fault, found by the sign-off equivalence after
+that, was that the proofs held test_mode low while sign-off leaves it
+free: the CTRL write decode then used a net that differs in test mode.
+The proofs now hold only scan_en, as sign-off does.
+
+3. Cells and nets
+=================
+
+The patch stage removed the fill, placed the new cells with all 57,313
+routed cells locked, put the spares into the 24 densest 20 um bins of the
+logic, and routed 135 nets whose pins changed. The rounds of release 1.0
+ran with the routed cells locked. The slow round in capture mode added
+nine buffers (five for slew, four for setup) and sized two patch cells,
+and the fast round in shift mode added 21 hold buffers. Release 1.0's own rounds, unlocked,
+had moved 90 cells by a site or two in a trial of this ECO, which the
+frozen check caught.
+
+The figures of the sign-off command's frozen check are listed below with
+the goals that the configuration sets from the change's size.
+
+===================  ==========  ========  ===================================
+Figure               Value       Goal      Content
+===================  ==========  ========  ===================================
+cells_added          660         <= 720    43 patch cells, 264 spare cells, 30
+                                           repair buffers, fill put back
+cells_removed        336         <= 410    12 gates, the fill under new cells
+cells_moved          0           0
+cells_resized        0           0
+nets_rerouted        1,283       <= 1,500  the patch's nets and the neighbours
+                                           that the router rerouted
+===================  ==========  ========  ===================================
+
+The added register merge_off is scanned and stitched into chain 5 ahead of
+u_apb_regs.fill_count[17], on the APB clock leaf of that register. The two
+synchronizer flops are not scanned, as no synchronizer of release 1.0 is,
+so that no chain ends on a first stage. Both are on the clock leaf of the
+nearest core register (clknet_leaf_18_clk). The chains measure 1,074 to
+1,075 flops (0.09%).
+
+4. Timing through the changed logic
+===================================
+
+The worst setup slack at each endpoint of the change is listed below, in
+func mode at SS with the flow's extraction (make eco-report), before and
+after.
+
+========================  ============  ============
+Endpoint                  Release 1.0   Release 1.1
+========================  ============  ============
+f2_fits[0]/D              +24.5 ps      +23.3 ps
+f2_fits[1]/D              +20.3 ps      +15.8 ps
+f2_fits[2]/D              +53.8 ps      +29.0 ps
+f2_fits[3]/D              +47.3 ps      +37.2 ps
+f2_fits[4]/D              +39.7 ps      +21.4 ps
+f2_fits[5]/D              +27.0 ps      +19.0 ps
+f2_fits[6]/D              +53.3 ps      +10.2 ps
+f2_fits[7]/D              +31.5 ps      +16.6 ps
+apb_prdata[0]             +1599.1 ps    +1533.9 ps
+apb_prdata[1]             +1536.7 ps    +1501.7 ps
+========================  ============  ============
+
+The worst path through the change runs from u_core.u_set_state.pending_set
+through the decision into f2_fits[6], where the OA21 on the AO331's output
+costs about 43 ps. The bit itself arrives from a flop with more than 700 ps
+to spare (u_merge_off_sync.q), and no gate follows the F2 registers. Right
+after the patch's route the worst slack was -6.6 ps at f2_fits[6]; the
+slow round met it by sizing the patch's own cells.
+
+5. Sign-off
+===========
+
+SECTION_SIGNOFF
+
+6. Own checks on the patched database
+=====================================
+
+SECTION_CHECKS
+
+7. Clean checkout
+=================
+
+SECTION_CLEAN
+
+8. Not checked
+==============
+
+SECTION_NOT
