@@ -167,33 +167,42 @@ FLAT_RUNS    := $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)
 FLAT_COPIES  := 8
 FLAT_TOP     ?= build/miyako_uoc
 FLAT_INPUTS  := $(FLAT_TOP)/final.v $(FLAT_TOP)/final.spef build/uoc_way/final.v build/uoc_way/final.spef
-FLAT_WAY_SPEF ?= build/uoc_way/final.spef
+FLAT_WAY_SPEF ?= build/uoc_way/flat.spef
 FLAT_DIR     ?= build/flat
 
-# $(1) mode, $(2) corner, $(3) partition parasitics
-flat_run = mkdir -p $(FLAT_DIR) && PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(2) MODE=$(1) \
+# read_spef -path drops the coupling capacitors on the partition's port
+# nodes, so the flat runs read a copy with those grounded on the node
+build/uoc_way/flat.spef: build/uoc_way/final.spef scripts/spef_ground_ports.py
+	python3 scripts/spef_ground_ports.py $< $@
+
+# $(1) mode, $(2) corner, $(3) partition parasitics, $(4) output folder
+flat_run = mkdir -p $(4) && PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(2) MODE=$(1) \
   TOP_NETLIST=$(FLAT_TOP)/final.v TOP_SPEF=$(FLAT_TOP)/final.spef \
-  WAY_NETLIST=build/uoc_way/final.v WAY_SPEF=$(3) REPORT=$(FLAT_DIR)/$(1)_$(2).rpt \
-  $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1; \
-  python3 scripts/flat_gate.py $(FLAT_DIR)/$(1)_$(2).log signoff/pending --mode $(1) --corner $(2) \
+  WAY_NETLIST=build/uoc_way/final.v WAY_SPEF=$(3) REPORT=$(4)/$(1)_$(2).rpt \
+  $(STA) -no_splash -exit scripts/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1; \
+  python3 scripts/flat_gate.py $(4)/$(1)_$(2).log signoff/pending --mode $(1) --corner $(2) \
   --copies $(FLAT_COPIES)
 
 .PHONY: flat flat-bad $(FLAT_RUNS:%=flat-%)
 
 flat: $(FLAT_RUNS:%=flat-%)
 
-$(FLAT_RUNS:%=flat-%): flat-%: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/flat_gate.py
-	@$(call flat_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_WAY_SPEF))
+$(FLAT_RUNS:%=flat-%): flat-%: $(FLAT_INPUTS) $(FLAT_WAY_SPEF) scripts/flat_timing.tcl scripts/flat_gate.py
+	@$(call flat_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_WAY_SPEF),$(FLAT_DIR))
 
 # The check must fail on partition parasitics whose resistances are read in
-# kilo-ohms, a thousand times too high, and on clock pins left unreached
-flat-bad: $(FLAT_INPUTS) flat-shift-SS
+# kilo-ohms, a thousand times too high, on the partition's own SPEF, whose
+# port-node couplings the flat run drops, and on clock pins left unreached.
+# The bad runs call the recipe itself, not make, so that no layout is
+# rebuilt for them.
+flat-bad: $(FLAT_INPUTS) build/uoc_way/flat.spef flat-shift-SS
 	@mkdir -p build/flat_bad
-	sed 's/^\*R_UNIT 1 OHM/*R_UNIT 1 KOHM/' build/uoc_way/final.spef > build/flat_bad/uoc_way.spef
+	sed 's/^\*R_UNIT 1 OHM/*R_UNIT 1 KOHM/' build/uoc_way/flat.spef > build/flat_bad/uoc_way.spef
 	grep -q '^\*R_UNIT 1 KOHM' build/flat_bad/uoc_way.spef
-	! $(MAKE) --no-print-directory flat-func-SS FLAT_WAY_SPEF=build/flat_bad/uoc_way.spef FLAT_DIR=build/flat_bad \
-	  > build/flat_bad/flat.log 2>&1
-	grep "^FAIL flow_flat_func_SS" build/flat_bad/flat.log
+	! ( $(call flat_run,func,SS,build/flat_bad/uoc_way.spef,build/flat_bad) ) > build/flat_bad/flat.log 2>&1
+	grep "^FAIL flow_flat_func_SS_setup" build/flat_bad/flat.log
+	! ( $(call flat_run,func,SS,build/uoc_way/final.spef,build/flat_bad/ports) ) > build/flat_bad/ports.log 2>&1
+	grep "^FAIL flow_flat_func_SS_pin_caps" build/flat_bad/ports.log
 	sed 's/^CHECK clock_pins_unreached 0$$/CHECK clock_pins_unreached 14616/' $(FLAT_DIR)/shift_SS.log > build/flat_bad/shift_SS.log
 	grep -q '^CHECK clock_pins_unreached 14616$$' build/flat_bad/shift_SS.log
 	! python3 scripts/flat_gate.py build/flat_bad/shift_SS.log signoff/pending --mode shift --corner SS \

@@ -3,7 +3,8 @@
 # flat_gate.py : flat timing across the hierarchy against its targets
 # ==========================================================================
 """Reads the log of scripts/flat_timing.tcl for one mode and corner. Fails
-on negative setup or hold slack, on a clock insertion delay over the cap
+on negative setup or hold slack, on wire capacitance at the partitions'
+pins that differs from the SPEF totals, on a clock insertion delay over the cap
 at the slow corner (from the clk pin to every register and SRAM clock pin,
 late derate included; the specification's 650 ps), and on a log that was
 cut short or lacks a figure, unless signoff/pending lists the item under
@@ -15,7 +16,8 @@ import re
 import sys
 from pathlib import Path
 
-NEEDED = ["partition_copies", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps",
+NEEDED = ["partition_copies", "partition_pin_nets", "partition_pin_net_cap_ff", "partition_pin_net_spef_ff",
+          "setup_wns_ps", "setup_tns_ps", "hold_wns_ps",
           "hold_tns_ps", "clock_pins", "clock_pins_unreached", "insertion_max_ps", "insertion_min_ps",
           "insertion_spread_ps", "done"]
 
@@ -38,6 +40,7 @@ def main():
     parser.add_argument("--corner", required=True)
     parser.add_argument("--copies", type=int, required=True, help="partition copies expected")
     parser.add_argument("--cap-ps", type=float, default=650.0)
+    parser.add_argument("--wire-cap-tolerance-ff", type=float, default=1.0)
     args = parser.parse_args()
 
     prefix = f"flow_flat_{args.mode}_{args.corner}"
@@ -77,6 +80,12 @@ def main():
           f"worst {figures['setup_wns_ps']:.1f} ps, total {figures['setup_tns_ps']:.1f} ps")
     judge("hold", figures["hold_wns_ps"] < 0,
           f"worst {figures['hold_wns_ps']:.1f} ps, total {figures['hold_tns_ps']:.1f} ps")
+    read_cap = figures["partition_pin_net_cap_ff"]
+    spef_cap = figures["partition_pin_net_spef_ff"]
+    judge("pin_caps", abs(read_cap - spef_cap) > args.wire_cap_tolerance_ff,
+          f"wire capacitance on the {int(figures['partition_pin_nets'])} nets at partition pins "
+          f"{read_cap:.1f} fF as read, {spef_cap:.1f} fF in the SPEF totals "
+          f"(tolerance {args.wire_cap_tolerance_ff:g} fF)")
     pins = int(figures["clock_pins"])
     text = (f"{pins} clock pins ({int(figures['clock_pins_unreached'])} not reached in this mode), latest {figures['insertion_max_ps']:.1f} ps, earliest "
             f"{figures['insertion_min_ps']:.1f} ps, spread {figures['insertion_spread_ps']:.1f} ps")

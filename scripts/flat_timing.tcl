@@ -64,6 +64,55 @@ foreach cell [get_cells *] {
 }
 puts "CHECK partition_copies $copies"
 
+# Wire capacitance at the partitions' pins, as read, against the D_NET
+# totals of both files. read_spef -path drops the coupling capacitors whose
+# first node is a partition port, so a partition SPEF that still holds
+# them reads short here (scripts/spef_ground_ports.py grounds them).
+proc spef_total_ff {path pattern} {
+    set channel [open $path r]
+    set unit  ""
+    set nets  0
+    set total 0.0
+    set net   ""
+    while {[gets $channel line] >= 0} {
+        if {[string match {\*D_NET *} $line]} {
+            set net [lindex [split $line " "] 2]
+        } elseif {$net ne "" && [string match $pattern $line]} {
+            set total [expr {$total + $net}]
+            incr nets
+            set net ""
+        } elseif {[string match {\*CAP*} $line]} {
+            set net ""
+        } elseif {[regexp {^\*C_UNIT\s+(\S+)\s+(PF|FF)\s*$} $line -> scale name]} {
+            set unit [expr {$scale * ($name eq "PF" ? 1000.0 : 1.0)}]
+        }
+    }
+    close $channel
+    if {$unit eq ""} { error "flat_timing: $path has no C_UNIT in PF or FF" }
+    if {$nets == 0} { error "flat_timing: no D_NET in $path matches '$pattern'" }
+    return [expr {$unit * $total}]
+}
+set spef_cap [expr {[spef_total_ff $::env(TOP_SPEF) {\*I * \*D uoc_way*}] \
+                    + $copies * [spef_total_ff $::env(WAY_SPEF) {\*P *}]}]
+
+set scene   [sta::cmd_scene]
+set seen    [dict create]
+set read_cap 0.0
+foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] ne "uoc_way"} { continue }
+    foreach pin [get_pins [get_full_name $cell]/*] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} { error "flat_timing: no net at [get_full_name $pin]" }
+        set net [$net highest_connected_net]
+        if {[dict exists $seen [get_full_name $net]]} { continue }
+        dict set seen [get_full_name $net] 1
+        set read_cap [expr {$read_cap + 1e15 * [$net wire_capacitance $scene max]}]
+    }
+}
+puts "CHECK partition_pin_nets [dict size $seen]"
+puts "CHECK partition_pin_net_cap_ff [format %.3f $read_cap]"
+puts "CHECK partition_pin_net_spef_ff [format %.3f $spef_cap]"
+
 # --------------------------------------------------------------------------
 # Constraints
 # --------------------------------------------------------------------------
