@@ -192,10 +192,11 @@ $(FLAT_RUNS:%=flat-%): flat-%: $(FLAT_INPUTS) $(FLAT_WAY_SPEF) scripts/flat_timi
 
 # The check must fail on partition parasitics whose resistances are read in
 # kilo-ohms, a thousand times too high, on the partition's own SPEF, whose
-# port-node couplings the flat run drops, and on clock pins left unreached.
+# port-node couplings the flat run drops, on clock pins left unreached, and
+# on the APB clock pins counted under core_clk as well as apb_clk in func.
 # The bad runs call the recipe itself, not make, so that no layout is
 # rebuilt for them.
-flat-bad: $(FLAT_INPUTS) build/uoc_way/flat.spef flat-shift-SS
+flat-bad: $(FLAT_INPUTS) build/uoc_way/flat.spef flat-func-SS flat-shift-SS
 	@mkdir -p build/flat_bad
 	sed 's/^\*R_UNIT 1 OHM/*R_UNIT 1 KOHM/' build/uoc_way/flat.spef > build/flat_bad/uoc_way.spef
 	grep -q '^\*R_UNIT 1 KOHM' build/flat_bad/uoc_way.spef
@@ -208,6 +209,11 @@ flat-bad: $(FLAT_INPUTS) build/uoc_way/flat.spef flat-shift-SS
 	! python3 scripts/flat_gate.py build/flat_bad/shift_SS.log signoff/pending --mode shift --corner SS \
 	  --copies $(FLAT_COPIES) > build/flat_bad/sinks.log 2>&1
 	grep "^FAIL flow_flat_shift_SS_sinks" build/flat_bad/sinks.log
+	sed -E -f tests/cases/flat_apb_pins_on_core_clk.sed $(FLAT_DIR)/func_SS.log > build/flat_bad/func_SS_apb.log
+	grep -q '^CLOCK core_clk clk pins 24084 ' build/flat_bad/func_SS_apb.log
+	! python3 scripts/flat_gate.py build/flat_bad/func_SS_apb.log signoff/pending --mode func --corner SS \
+	  --copies $(FLAT_COPIES) > build/flat_bad/clocks.log 2>&1
+	grep "^FAIL flow_flat_func_SS_clocks" build/flat_bad/clocks.log
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -6,9 +6,10 @@
 # parasitics (the partition's once for each copy), and times the whole
 # design with the top's constraints of one mode at one corner. Every path
 # through a partition's edge is then timed cell by cell, not by the
-# partition's timing view. It also measures the clock insertion delay from
-# the clk pin to every register and SRAM clock pin across the hierarchy,
-# with the SDC's derates, and the spread of those arrivals.
+# partition's timing view. It also measures the clock insertion delay of
+# each clock of the mode from its pin to every register and SRAM clock pin
+# that it reaches across the hierarchy, with the SDC's derates, and the
+# spread of those arrivals.
 #
 # It runs in OpenSTA (sta), which keeps the partitions as instances of
 # the hierarchy, so that each copy takes its parasitics by read_spef -path;
@@ -16,8 +17,9 @@
 #
 # Environment: PLATFORM_DIR, CORNER (one), MODE, TOP_NETLIST, TOP_SPEF,
 # WAY_NETLIST, WAY_SPEF, REPORT. Each figure is printed as 'CHECK name
-# value' for scripts/flat_gate.py, which judges them; the last line is
-# 'CHECK done 1', so that a run cut short is seen.
+# value', and each clock's insertion delay as a 'CLOCK' line, for
+# scripts/flat_gate.py, which judges them; the last line is 'CHECK done 1',
+# so that a run cut short is seen.
 
 foreach name {PLATFORM_DIR CORNER MODE TOP_NETLIST TOP_SPEF WAY_NETLIST WAY_SPEF REPORT} {
     if {![info exists ::env($name)]} { error "flat_timing: $name is not set" }
@@ -166,48 +168,95 @@ if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
 }
 
-# The latest clock arrival at each register and SRAM clock pin of the clk
-# port's clock, late derate included, across both levels
+# The clk port's clock, whose insertion delay is capped
 set clk_clock ""
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-        if {[get_full_name $source] eq "clk"} { set clk_clock $clock }
+        if {[get_full_name $source] eq "clk"} { set clk_clock [get_name $clock] }
     }
 }
 if {$clk_clock eq ""} { error "flat_timing: no clock on the clk port in $mode mode" }
 
-# A pin that the clock does not reach in this mode (a branch that case
-# analysis stops) has no finite arrival; those are counted apart.
-set arrivals {}
-set latest_pin ""
+# Each register and SRAM clock pin is counted under the clocks that its
+# clocks property holds. all_registers -clock lists pins that the clock can
+# reach through a mux, case analysis aside, and a pin's arrival property
+# then reads another clock's arrival.
+set falling [dict create]
+foreach clock [all_clocks] {
+    foreach pin [all_registers -clock_pins -edge_triggered -fall_clock $clock] {
+        dict set falling [get_name $clock] [get_full_name $pin] 1
+    }
+}
+
+# Each transition at a clock pin comes from one edge of its clock, half a
+# period apart. A register on the rising edge takes the earlier of the two
+# arrivals, and one on the falling edge the later, counted from that edge.
+# A pin that no clock reaches in this mode (a branch that case analysis
+# stops) is counted apart.
+set register_pins [all_registers -clock_pins -edge_triggered]
+set arrivals  [dict create]
+set latest    [dict create]
 set unreached 0
-foreach pin [all_registers -clock_pins -edge_triggered -clock $clk_clock] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e20} {
+foreach pin $register_pins {
+    set name   [get_full_name $pin]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} {
         incr unreached
         continue
     }
-    lappend arrivals $arrival
-    if {$latest_pin eq "" || $arrival > $latest} {
-        set latest     $arrival
-        set latest_pin [get_full_name $pin]
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {![string is double -strict $rise]} { set rise 1e30 }
+    if {![string is double -strict $fall]} { set fall 1e30 }
+    foreach clock $clocks {
+        set clock_name [get_name $clock]
+        if {[dict exists $falling $clock_name $name]} {
+            set edge    [sta::time_sta_ui [lindex [$clock waveform] 1]]
+            set arrival [expr {max($rise, $fall) - $edge}]
+        } else {
+            set arrival [expr {min($rise, $fall)}]
+        }
+        if {abs($arrival) > 1e20} {
+            incr unreached
+            continue
+        }
+        dict lappend arrivals $clock_name $arrival
+        if {![dict exists $latest $clock_name] || $arrival > [lindex [dict get $latest $clock_name] 0]} {
+            dict set latest $clock_name [list $arrival $name]
+        }
     }
 }
-if {[llength $arrivals] == 0} { error "flat_timing: no clock pin of [get_name $clk_clock] has an arrival" }
-set arrivals [lsort -real $arrivals]
-set least [lindex $arrivals 0]
-set most  [lindex $arrivals end]
-puts "CHECK clock_pins [llength $arrivals]"
+puts "CHECK register_clock_pins [llength $register_pins]"
 puts "CHECK clock_pins_unreached $unreached"
-puts "CHECK insertion_max_ps [format %.1f $most]"
-puts "CHECK insertion_min_ps [format %.1f $least]"
-puts "CHECK insertion_spread_ps [format %.1f [expr {$most - $least}]]"
 
 set channel [open $report a]
-puts $channel "\n==== Clock [get_name $clk_clock] from the clk pin, late arrivals with derates\n"
-puts $channel [format "clock pins %d (and %d that the clock does not reach in this mode)  least %.1f  most %.1f  spread %.1f ps" \
-    [llength $arrivals] $unreached $least $most [expr {$most - $least}]]
-puts $channel "latest: $latest_pin"
+puts $channel "\n==== Insertion delay by clock, late arrivals with derates\n"
+puts $channel [format "%-10s %-8s %7s %9s %9s %9s  %s" clock pin pins least most spread latest]
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    if {![dict exists $arrivals $clock_name]} { continue }
+    set times  [lsort -real [dict get $arrivals $clock_name]]
+    set least  [lindex $times 0]
+    set most   [lindex $times end]
+    set source [join [lmap pin [get_property $clock sources] {get_full_name $pin}] ,]
+    puts [format "CLOCK %s %s pins %d latest %.1f earliest %.1f spread %.1f" \
+        $clock_name $source [llength $times] $most $least [expr {$most - $least}]]
+    puts $channel [format "%-10s %-8s %7d %9.1f %9.1f %9.1f  %s" $clock_name $source [llength $times] \
+        $least $most [expr {$most - $least}] [lindex [dict get $latest $clock_name] 1]]
+
+    # The clk port's clock also under the figure names of earlier logs
+    if {$clock_name eq $clk_clock} {
+        puts "CHECK clock_pins [llength $times]"
+        puts "CHECK insertion_max_ps [format %.1f $most]"
+        puts "CHECK insertion_min_ps [format %.1f $least]"
+        puts "CHECK insertion_spread_ps [format %.1f [expr {$most - $least}]]"
+    }
+}
+puts $channel [format "register and SRAM clock pins %d, %d that no clock reaches in this mode" \
+    [llength $register_pins] $unreached]
 close $channel
+if {![dict exists $arrivals $clk_clock]} {
+    error "flat_timing: no clock pin of $clk_clock has an arrival"
+}
 
 puts "CHECK done 1"
