@@ -64,11 +64,12 @@ check, which passed there.
      - 290 ps to the partition clk pin, 300 ps inside with the gates, 31 ps
        of derate and 29 ps of margin.
      - ``make flat`` on the routed top (scripts/flat_timing.tcl): the
-       insertion delay from the clk pin to every one of the 24,084 register
-       and SRAM clock pins of both levels, late derate included, is checked
+       insertion delay from the clk pin to every register and SRAM clock
+       pin of both levels that core_clk reaches (23,940 in func and bist,
+       24,084 in shift and capture), late derate included, is checked
        against 650 ps at SS in each mode, none left out. On the final
        layout (top_close_3) the latest is 404.9 ps in every mode
-       (runs/top_closure.rst, section 5).
+       (runs/top_closure.rst, section 5, and runs/flat_checks.rst).
    * - O1
      - Under a lookup every cycle a buffered line is not written until the
        buffer fills. The window misses again and is installed a second and

@@ -501,18 +501,25 @@ scan_in, scan_out        40%           40%, falling
 The fetch and rename neighbours balance their trees against the block's
 clock, so the insertion delay from the clk pin is capped at 650 ps at SS,
 late derate included. The flat timing of both routed levels (make flat on
-run top_close_3) measures it at all 24,084 register and SRAM clock pins of
-both levels, and no pin is left unreached in any mode. The figures are
-listed below.
+run top_close_3) measures the insertion delay of each clock from its pin
+to every register and SRAM clock pin that the clock reaches in the mode.
+Of the 24,170 such pins of both levels, none is left unreached and none is
+reached by two clocks in any mode. The figures are listed below.
 
-=================  ==========  ==========  ==========  ==========
-Modes              Latest SS   Earliest    Spread SS   Latest FF
-                               SS
-=================  ==========  ==========  ==========  ==========
-func, bist         404.9 ps    109.0 ps    295.9 ps    246.4 ps
-shift, capture     404.9 ps    354.2 ps    50.7 ps     246.4 ps
-=================  ==========  ==========  ==========  ==========
+==========  =====  ==============  ======  ==============  =========  ==============  =========
+Clock       Pin    Modes           Pins    Late SS (ps)    Spread SS  Late FF (ps)    Spread FF
+==========  =====  ==============  ======  ==============  =========  ==============  =========
+core_clk    clk    func, bist      23,940  354.2 to 404.9  50.7       212.6 to 246.4  33.8
+core_clk    clk    shift, capture  24,084  354.2 to 404.9  50.7       212.6 to 246.4  33.8
+apb_clk     pclk   func, bist      144     109.0 to 113.5  4.5        60.1 to 63.3    3.2
+tck         tck    all             86      179.4 to 186.3  6.9        108.6 to 115.3  6.7
+==========  =====  ==============  ======  ==============  =========  ==============  =========
 
+In func and bist the APB registers and their synchronizers (144 pins) are
+clocked from pclk through the test clock mux, so they are not part of the
+clk tree. In shift and capture the mux passes clk and they join core_clk,
+whose range is then unchanged. The neighbours balance against core_clk
+alone. The falling-edge TAP registers count from the falling edge of tck.
 The latest pin is the clock pin of an SRAM (g_way[3].u_way,
 g_bank[1].u_data). These figures rest on the SRAMs' one-corner model and
 are estimates.
@@ -851,11 +858,11 @@ DRC rule M4.W.3        837 markers at the top in the windows drawn,    top_close
 DRC coverage           the deck ran on 198 of the top's 988 windows    top_close_3 and
                        and on 36 of the partition's 96                 way_route_m6, sign-off
                                                                        reports
-setup margin           +16.6 ps at the top in sign-off and +3.8 ps in  top_close_3, record
+setup margin           +16.6 ps at the top in sign-off and +3.7 ps in  top_close_3, record
                        flat timing at SS (func, capture and bist).     "Top level, closure
                        The RTL change after freeze starts the fill     runs", sections 2 and 7
-                       pipe's paths into the set state from
-                       registers, which removes the placement
+                       pipe's paths into the set state from            and record "Flat timing
+                       registers, which removes the placement          checks"
                        sensitivity seen in top_route_6. The worst
                        flat path runs on the fill bus from the
                        compaction engine to way 7 through three
