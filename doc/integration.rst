@@ -589,8 +589,10 @@ The fetch and rename neighbours balance their trees against the block's
 clock, so the insertion delay from the clk pin is capped at 650 ps at SS,
 late derate included. The flat timing of both routed levels measures the
 insertion delay of each clock from its pin to every register and SRAM clock
-pin that it reaches. The figures by clock are listed below for the layouts
-of release 1.0 (run top_close_3).
+pin that the clock reaches in the mode. Of the 24,170 such pins of both
+levels, none is left unreached and none is reached by two clocks in any
+mode. The figures by clock are listed below for the layouts of release 1.0
+(run top_close_3).
 
 ==========  =====  ==============  ======  ================  =========  ================  =========
 Clock       Pin    Modes           Pins    Late SS (ps)      Spread SS  Late FF (ps)      Spread FF
@@ -605,7 +607,9 @@ In func and bist the APB registers and their synchronizers (144 pins) are
 clocked from pclk through the test clock mux, so they are not part of the
 clk tree. The release 1.0 flat report counted them under clk and printed
 an earliest arrival of 109.0 ps and a spread of 295.9 ps in those modes.
-Those figures mix two asynchronous clocks and must not be used. In shift and
+Those figures mix two asynchronous clocks and must not be used; the flat
+report now counts each pin under the clocks that reach it
+(runs/flat_checks.rst). In shift and
 capture the mux passes clk, and the APB registers join core_clk at 383.8
 to 388.3 ps. The fetch and rename neighbours balance against core_clk
 alone, whose range is the same in every mode: 354.2 to 404.9 ps at SS and
@@ -1008,11 +1012,11 @@ DRC rule M4.W.3        837 markers at the top in the windows drawn,    top_close
 DRC coverage           the deck ran on 198 of the top's 988 windows    top_close_3 and
                        and on 36 of the partition's 96                 way_route_m6, sign-off
                                                                        reports
-setup margin           +16.6 ps at the top in sign-off and +3.8 ps in  top_close_3, record
+setup margin           +16.6 ps at the top in sign-off and +3.7 ps in  top_close_3, record
                        flat timing at SS (func, capture and bist).     "Top level, closure
                        The RTL change after freeze starts the fill     runs", sections 2 and 7
-                       pipe's paths into the set state from
-                       registers, which removes the placement
+                       pipe's paths into the set state from            and record "Flat timing
+                       registers, which removes the placement          checks"
                        sensitivity seen in top_route_6. The worst
                        flat path runs on the fill bus from the
                        compaction engine to way 7 through three
