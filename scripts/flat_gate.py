@@ -20,7 +20,7 @@ from pathlib import Path
 
 NEEDED = ["partition_copies", "partition_pin_nets", "partition_pin_net_cap_ff", "partition_pin_net_spef_ff",
           "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "register_clock_pins",
-          "clock_pins", "clock_pins_unreached", "insertion_max_ps", "insertion_min_ps",
+          "clock_pins", "clock_pins_unreached", "clock_pins_tied", "insertion_max_ps", "insertion_min_ps",
           "insertion_spread_ps", "done"]
 CLOCK_LINE = re.compile(r"CLOCK (\S+) (\S+) pins (\d+) latest (\S+) earliest (\S+) spread (\S+)")
 
@@ -102,13 +102,14 @@ def main():
 
     register_pins = int(figures["register_clock_pins"])
     unreached = int(figures["clock_pins_unreached"])
-    counted = sum(clock[1] for clock in clocks.values())
+    tied = int(figures["clock_pins_tied"])
+    counted = sum(clock[1] for clock in clocks.values()) + tied
     clk_clocks = [name for name, clock in clocks.items() if clock[0] == "clk"]
     by_clock = ", ".join(f"{clock[1]} on {name}" for name, clock in clocks.items())
     judge("clocks", len(clk_clocks) != 1 or counted + unreached != register_pins
           or clocks[clk_clocks[0]][1] != int(figures["clock_pins"]),
           f"{register_pins} register and SRAM clock pins, {counted + unreached} counted: "
-          f"{by_clock or 'none on a clock'}, {unreached} on none")
+          f"{by_clock or 'none on a clock'}, {tied} spare flops tied off the tree, {unreached} on none")
     judge("sinks", unreached != 0, f"{unreached} register or SRAM clock pins that no clock reaches in this mode")
 
     pins = int(figures["clock_pins"])

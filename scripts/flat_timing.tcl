@@ -197,11 +197,18 @@ set register_pins [all_registers -clock_pins -edge_triggered]
 set arrivals  [dict create]
 set latest    [dict create]
 set unreached 0
+set tied 0
 foreach pin $register_pins {
     set name   [get_full_name $pin]
     set clocks [get_property $pin clocks]
     if {[llength $clocks] == 0} {
-        incr unreached
+        # Spare flops are kept off the clock tree, their clock pin tied low
+        set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+            incr tied
+        } else {
+            incr unreached
+        }
         continue
     }
     set rise [get_property $pin arrival_max_rise]
@@ -228,6 +235,7 @@ foreach pin $register_pins {
 }
 puts "CHECK register_clock_pins [llength $register_pins]"
 puts "CHECK clock_pins_unreached $unreached"
+puts "CHECK clock_pins_tied $tied"
 
 set channel [open $report a]
 puts $channel "\n==== Insertion delay by clock, late arrivals with derates\n"
