@@ -17,6 +17,28 @@ miyako_uoc,setup_slack_ns,0.01656
 miyako_uoc,synth_cells,38881
 miyako_uoc,timed_endpoints,83983
 miyako_uoc,wire_length_um,467764
+miyako_uoc-eco,bench_cycles,4173
+miyako_uoc-eco,bench_fill_lines_per_cycle,1
+miyako_uoc-eco,bench_fill_lines_per_cycle_merge_off,1
+miyako_uoc-eco,bench_hit_uops_per_cycle,8
+miyako_uoc-eco,bench_hit_uops_per_cycle_merge_off,8
+miyako_uoc-eco,bench_lookup_latency_cycles,6
+miyako_uoc-eco,bench_lookup_latency_cycles_merge_off,6
+miyako_uoc-eco,bench_way_fill_interval_cycles,2
+miyako_uoc-eco,bench_way_fill_interval_cycles_merge_off,2
+miyako_uoc-eco,cell_area_um2,7728.95
+miyako_uoc-eco,core_area_um2,95146.7
+miyako_uoc-eco,die_area_um2,95772.6
+miyako_uoc-eco,excepted_endpoints,9224
+miyako_uoc-eco,exceptions,30
+miyako_uoc-eco,hold_slack_ns,0.015343
+miyako_uoc-eco,max_delays_ns,26.952
+miyako_uoc-eco,period_ns,0.952
+miyako_uoc-eco,power_mw,269.85
+miyako_uoc-eco,setup_slack_ns,0.018073
+miyako_uoc-eco,synth_cells,39035
+miyako_uoc-eco,timed_endpoints,83998
+miyako_uoc-eco,wire_length_um,469101
 uoc_way,bench_cycles,4173
 uoc_way,bench_fill_lines_per_cycle,1
 uoc_way,bench_hit_uops_per_cycle,8
