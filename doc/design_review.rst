@@ -16,7 +16,12 @@ review worked cases through the plan as changed by the first, and its six
 cases (C1 to C6) changed it again. The RTL change after freeze
 (MIYAKO-UOC design specification, section 15.1) was read against the
 specification by a reviewer who had no part in it, who found no fault at
-the block's ports and three minor points (R1 to R3). Every finding below
+the block's ports and three minor points (R1 to R3). The release 1.1
+change (CTRL.MERGE_OFF, MIYAKO-UOC design specification, section 16) was
+read against the interface specification in the same way, before it was
+taken into the layout; the reviewer found no fault and four minor points
+in the specification's wording (E1 to E4), and a weakness of the bench
+(E5). Every finding below
 is fixed in the MIYAKO-UOC design specification unless the table gives the
 reason for no change.
 
@@ -244,3 +249,54 @@ check, which passed there.
      - minor
      - Reworded: the set state holds 3,679 flops, 105 more than before.
      - Register count of the synthesized netlist.
+   * - E1
+     - Release 1.1, CTRL.MERGE_OFF. The interface said "while it is set, no
+       line merges", but a line placed at C+2 after the write (C+5 if it
+       waited) still merges by the table of section 4.5, so a testbench
+       keyed to the register's value would flag it.
+     - minor
+     - Reworded: lines placed from the edge of the table on are never
+       merged.
+     - Bench runs placement and random (the write swept against a line
+       that would merge, judged by edge).
+   * - E2
+     - "MERGE_COUNT holds its value" could be read as FILL_COUNT's value,
+       and MERGE_COUNT is a snapshot copy that rst_n alone does not clear.
+     - minor
+     - Reworded: the merge counter does not advance; FILL_COUNT counts
+       every line.
+     - Bench run workload with the bit set (MERGE_COUNT 312 before and
+       after, FILL_COUNT 376 to 792).
+   * - E3
+     - "The fill port is the same with the bit set or clear" is not true
+       cycle for cycle: a 3 then 2 micro-op line to one set waits a cycle
+       to merge with the bit clear and is installed without the wait with
+       it set, so fill_ready can rise a cycle earlier.
+     - minor
+     - Reworded: the port's rules are the same, its timing can differ by
+       that cycle.
+     - Bench run stream with the bit set and clear.
+   * - E4
+     - Edge C is counted at the registers; at the pins the clk tree is up to
+       300 ps later than the pclk tree, so a line placed at C+2 counted from
+       the pins can already see the new value. Zero-delay simulation cannot
+       show it.
+     - minor
+     - Stated in section 4.5: edges are those at the registers, and a pclk
+       edge up to 300 ps ahead at the pins can be taken by the next clk
+       edge.
+     - No timed simulation is run; the statement rests on the insertion
+       figures of the flat timing.
+   * - E5
+     - The bench's sweep of the write against a waiting line pins only 15
+       of its 26 lines to one value, because it cannot tell which lines
+       waited. A cycle-exact assertion in the compaction checks (placed at
+       L, decided by the synchronizer output at L-2, or L-3 after a wait)
+       would judge every line.
+     - none
+     - Not added: the assertion would change the RTL's check code in the
+       patch; listed as a weakness of the bench. The review ran it in a
+       copy of the RTL on eight bench runs with no error, and it caught an
+       edge moved by one.
+     - The review's own run, not kept in the repository.
+

@@ -195,8 +195,8 @@ the set that holds no entry, else in the pseudo-LRU victim, whose entries
 are dropped. An installed line starts at slot 0 and a merged line starts at
 the first free slot. A line is never placed in the way that the line before
 it was placed in, in the cycle before: it then waits one cycle. Each way
-therefore takes at most one line every two cycles. While CTRL.MERGE_OFF is
-set, no line merges (section 4.5).
+therefore takes at most one line every two cycles. Once CTRL.MERGE_OFF is
+set, no line merges, from the edge that section 4.5 gives.
 
 The pseudo-LRU state of a set is a 7-bit tree. A hit and a placed line make
 their way the most recently used one.
@@ -204,13 +204,17 @@ their way the most recently used one.
 4.5 Compaction off
 ------------------
 
-CTRL.MERGE_OFF (release 1.1) turns compaction off. While it is set, no line
-merges. Each line is installed in the lowest way of its set that holds no
-entry, else in the pseudo-LRU victim, and starts at slot 0. FILL_COUNT counts
-every such line and MERGE_COUNT holds its value. A line is still never placed
-in the way that the line before it was placed in, in the cycle before, so
-each way still takes at most one line every two cycles. Lookups, the
-pseudo-LRU updates and the fill port are the same with the bit set or clear.
+CTRL.MERGE_OFF (release 1.1) turns compaction off. Lines placed from the
+edge given below on are never merged. Each is installed in the lowest way
+of its set that holds no entry, else in the pseudo-LRU victim, and starts
+at slot 0. FILL_COUNT counts every such line, and the merge counter does
+not advance. A line is still never placed in the way that the line before
+it was placed in, in the cycle before, so each way still takes at most one
+line every two cycles. Lookups, the pseudo-LRU updates and the rules of the
+fill port are the same with the bit set or clear. The timing of the fill
+port is not: a line that would have merged behind the line before it, and
+waited a cycle for that way, is now installed in another way without the
+wait, so its buffer entry, and fill_ready, can free a cycle earlier.
 
 The bit reaches the core domain as a level through a two-stage synchronizer,
 as ENABLE does. Let edge C be the first rising edge of clk after the rising
@@ -230,8 +234,12 @@ edge C+4 or       the new value
 later
 ================  ==========================================================
 
-A line that waits one cycle behind the line placed before it (section 4.4)
-keeps what it saw at the edge before, so for such a line each row of the
+The edges are those at the registers. At the block's pins the clk tree is
+up to 300 ps later than the pclk tree (MIYAKO-UOC integration notes,
+section 8.3), so a pclk edge that reaches the pclk pin less than that
+before a clk edge at the clk pin can be taken by that clk edge, which is
+then edge C. A line that waits one cycle behind the line placed before it
+(section 4.4) keeps what it saw at the edge before, so for such a line each row of the
 table applies one edge later (C+3, C+4 and C+5). Lines that are in the
 insertion buffer, or still being built, when the write completes are
 decided by this rule at the edge at which each is placed, so some of them
