@@ -985,13 +985,11 @@ utilization and cell count.
 ================
 
 The block is not signed off. The partition's whole sign-off run
-(way_route_m6) ends in SIGNOFF PASS. The whole sign-off of the top's final
-layout (top_close_3) passed 28 checks, left DRC open and failed the record
-check. The record check failed only because runs/signoff.csv still held the
-figures of top_route_6. The table now holds those of top_close_3, and the
-record check has not been run again since. DRC rule M4.W.3 is the top's only
-other miss. Setup (+16.6 ps) and hold (+15.3 ps) pass over all modes and
-corners, and the IR drop passes (section 7.3). The known limits are listed
+(way_route_m6) ends in SIGNOFF PASS. The whole sign-off of the release 1.1
+top (eco_1_1) passed 29 checks and left DRC rule M4.W.3 open, as that of
+release 1.0 (top_close_3) did. Setup (+18.1 ps) and hold (+15.3 ps) pass
+over all modes and corners, and the IR drop passes (section 7.3). The known
+limits are listed
 below with their figures and the run that gave each.
 
 =====================  ==============================================  ==========================
@@ -1012,17 +1010,14 @@ DRC rule M4.W.3        837 markers at the top in the windows drawn,    top_close
 DRC coverage           the deck ran on 198 of the top's 988 windows    top_close_3 and
                        and on 36 of the partition's 96                 way_route_m6, sign-off
                                                                        reports
-setup margin           +16.6 ps at the top in sign-off and +3.7 ps in  top_close_3, record
-                       flat timing at SS (func, capture and bist).     "Top level, closure
-                       The RTL change after freeze starts the fill     runs", sections 2 and 7
-                       pipe's paths into the set state from            and record "Flat timing
-                       registers, which removes the placement          checks"
-                       sensitivity seen in top_route_6. The worst
-                       flat path runs on the fill bus from the
-                       compaction engine to way 7 through three
-                       partitions' feed-throughs, and the
-                       partitions' timing views miss about 10 ps of
-                       that chain.
+setup margin           +18.1 ps at the top in sign-off and +3.1 ps in  eco_1_1, record "Release
+                       flat timing at SS (func, capture and bist) on   1.1 ECO run"; top_close_3,
+                       release 1.1; +16.6 and +3.7 ps on release 1.0.  records "Top level,
+                       The worst flat path runs on the fill bus from   closure runs", sections 2
+                       the compaction engine to way 7 through three    and 7, and "Flat timing
+                       partitions' feed-throughs, and the              checks"
+                       partitions' timing views leave out about 12 ps
+                       of derate on it (section 8.1).
 SRAM models            one-corner abstract timing and estimated        all runs
                        power, so the timing through the SRAMs, the
                        insertion delay, the power and the IR drop are

@@ -145,19 +145,125 @@ slow round met it by sizing the patch's own cells.
 5. Sign-off
 ===========
 
-SECTION_SIGNOFF
+The whole run of signoff/miyako_uoc_eco.toml on the working build (run
+eco_1_1 in runs/runs.csv), with --record, ended as release 1.0's did. The
+check lines are listed below as the command printed them.
+
+::
+
+    PASS lock         1 of 1 items passed
+    PASS size         2 of 2 items passed
+    PASS structure    7 of 7 items passed
+    PASS design      14 of 14 items passed
+    PASS crossings   15 of 15 items passed
+    PASS equiv        6 of 6 items passed
+    PASS bench       17 of 17 items passed
+    PASS rtl          6 of 6 items passed
+    PASS frozen       7 of 7 items passed
+    PASS coverage     3 of 3 items passed
+    PASS placement    4 of 4 items passed
+    PASS parasitics   3 of 3 items passed
+    PASS electrical  25 of 25 items passed
+    PASS slack       84 of 84 items passed
+    PASS corners     17 of 17 items passed
+    PASS lvs          7 of 7 items passed
+    PASS gatesim     24 of 24 items passed
+    PASS grid         7 of 7 items passed
+    PASS power        5 of 5 items passed
+    PASS macros       7 of 7 items passed
+    PASS ir           2 of 2 items passed
+    PASS exceptions   3 of 3 items passed
+    PASS constrained 33 of 33 items passed
+    PASS clocks      38 of 38 items passed
+    PASS sdc         40 of 40 items passed
+    PASS mutants      2 of 2 items passed
+    OPEN drc          3 of 4 items passed
+            fail rule/M4.W.3: 837 of 'M4 vertical width may not be an even
+            integer multiple of its minimum width' ... [open: tool: ...]
+    PASS routing      6 of 6 items passed
+    PASS levels       1 of 1 items passed
+    PASS goals       10 of 10 items passed
+    SIGNOFF OPEN miyako_uoc-eco (not signed off): 29 passed; open: drc;
+      not applicable: antenna, rebuilt, faults, record
+
+The main figures are listed below against release 1.0 (top_close_3).
+
+=========================  ==================  ==================
+Figure                     Release 1.0         Release 1.1
+=========================  ==================  ==================
+setup slack                +16.6 ps            +18.1 ps
+hold slack                 +15.3 ps            +15.3 ps
+worst setup path           fill bus to way 7   the same
+                                               (wr_uop[409] to
+                                               wr_uop_in[153])
+IR drop VSS, VDD           1.32%, 1.23%        1.32%, 1.23%
+power at the workload      270.1 mW            269.9 mW
+cell area                  7,682.5 um2         7,728.9 um2
+wire length                467,764 um          469,100 um
+synthesized cells          38,881              39,035
+mutants caught             not recorded here   30 of 30 (20 of 20
+                                               control)
+coverage, lines and        not recorded here   99.8% and 99.8%
+branches
+DRC M4.W.3 markers         837                 837
+=========================  ==================  ==================
+
+The bench ran the twelve runs of the patched testbench, with the figures
+measured with the bit clear and, in the workload's second part, set: 8
+micro-ops a cycle, 1 line a cycle, 2 cycles a way and a latency of 6 in
+both. Coverage leaves one line and one branch of uoc_scheduler.sv uncovered
+(line 118). make drc-markers-top passed on the 837 markers of this run.
 
 6. Own checks on the patched database
 =====================================
 
-SECTION_CHECKS
+``make eco-checks`` runs the own checks of release 1.0 on the patched
+database and the patched RTL. Every check passed; the lines below are
+from the working build.
+
+::
+
+    PASS flow_flat_func_SS_setup: worst 3.1 ps, total 0.0 ps
+    PASS flow_flat_func_FF_hold: worst 10.5 ps, total 0.0 ps
+    PASS flow_flat_func_SS_clocks: 24197 register and SRAM clock pins, 24197
+      counted: 23942 on core_clk, 86 on tck, 145 on apb_clk, 24 spare flops
+      tied off the tree, 0 on none
+    PASS flow_flat_func_SS_insertion: 23942 clock pins on core_clk from the
+      clk pin, latest 404.9 ps, earliest 354.2 ps, spread 50.7 ps; cap 650 ps
+    PASS scan_balance                 lengths 1074 to 1075, spread 0.09%
+    PASS utilization                  26.8% of the core outside the partitions
+    PASS every chain
+    8 patterns, 192048 unloaded bits compared, 55303 flops changed in
+      capture, 0 mismatches, 0 unknown
+    PASS no control output unknown after reset (six orders)
+    PASS BIST on 8 ways, status 0x00ff during the run
+    PASS March C- (6 elements) on 48 macros, 640 cycles each
+
+The flow gate passes in every mode. Its first run on the patched top
+failed on 24 unconstrained endpoints, the spare flops' clock pins, and so
+did the flat timing's sinks item; both now count a dont_touch flop whose
+clock pin a tie cell drives as a spare off the tree, and fail on any other
+unclocked register. ``make equiv-eco`` proved the patched netlist equal to
+the patched RTL (EQUIVALENT, exit 0, in 17 seconds).
 
 7. Clean checkout
 =================
 
-SECTION_CLEAN
+CLEAN_RUN_TEXT
 
 8. Not checked
 ==============
 
-SECTION_NOT
+* The patch's proofs are combinational, from matching register values;
+  the sign-off equivalence and eqcheck are the checks of the whole
+  netlist.
+* The partition's views of release 1.0 leave out the derate inside the
+  capturing partition (MIYAKO-UOC integration notes, section 8.1), so the
+  top's +18.1 ps reads about 12 ps better than flat timing (+3.1 ps) on
+  the fill bus. Release 1.1 keeps those views, as the ECO rule asks.
+* No timed (SDF) simulation of the crossing was run (design review, E4).
+* The bench's sweep of the write pins 15 of its 26 lines to one value
+  (design review, E5).
+* The spare cells are placed and tied, and no fix was built from them.
+* DRC ran on 198 of the top's 988 windows, as the sign-off command draws
+  them.
