@@ -155,3 +155,16 @@ $(ECO_TOP)/reports/changed_paths_1.1.rpt: $(ECO_TOP)/final.odb $(ECO_FLOW)/repor
 .PHONY: eco-report
 eco-report: $(ECO_TOP)/reports/changed_paths_1.0.rpt $(ECO_TOP)/reports/changed_paths_1.1.rpt
 	paste $^ | grep -v '^#'
+
+# Picture of the patched top, drawn as the release 1.0 one
+ECO_ROUTED_IMAGE := doc/images/miyako_uoc_eco_routed.png
+
+$(ECO_ROUTED_IMAGE): $(ECO_TOP)/final.def $(MIYAKO_UOC_FLOW)/picture.tcl $(MIYAKO_UOC_FLOW)/gray_png.py $(MIYAKO_UOC_WAY_LEF)
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(ASAP7_PLATFORM) UOC_WAY_LEF=$(MIYAKO_UOC_WAY_LEF) DEF=$< ROUTED=1 IMAGE=$(ECO_TOP)/reports/routed_rgb.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit -threads 4 $(MIYAKO_UOC_FLOW)/picture.tcl
+	python3 $(MIYAKO_UOC_FLOW)/gray_png.py $(ECO_TOP)/reports/routed_rgb.png $@
+	@size=$$(stat -c %s $@); if [ $$size -gt 307200 ]; then rm $@; echo "$@: $$size bytes, over 300 KB"; exit 1; fi
+
+.PHONY: image-eco
+image-eco: $(ECO_ROUTED_IMAGE)
