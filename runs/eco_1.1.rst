@@ -249,7 +249,41 @@ the patched RTL (EQUIVALENT, exit 0, in 17 seconds).
 7. Clean checkout
 =================
 
-CLEAN_RUN_TEXT
+``make signoff`` ran from a clean clone of commit 8784939 with an empty
+build folder, in 68 minutes on this machine. It built release 1.0 and then
+the ECO, and every step passed. The step lines are listed below as the
+script printed them.
+
+::
+
+    PASS build_way                120 s
+    PASS build_top                611 s
+    PASS release_1_0                4 s
+    PASS build_eco                298 s
+    PASS signoff_way              599 s
+    PASS signoff_eco             1977 s
+    PASS drc_markers               22 s
+    PASS bumps                      1 s
+    PASS gate_way                   6 s
+    PASS layout_way                 8 s
+    PASS equivalence               17 s
+    PASS eco_checks               392 s
+    12 passed, 0 failed
+
+The rebuilt DEF and GDS of both levels of release 1.0 equal the release
+run's (release_1_0), and the final DEF and GDS of the ECO top have the same
+sha256 as those of the working build (11b33d00816eb64e... and
+fb1c7008b0f5520b...). The whole run of the ECO top gave the same figures and
+ended ``SIGNOFF OPEN miyako_uoc-eco (not signed off): 29 passed; open:
+drc``, with its record check passing on 24 figures, and uoc_way ended in
+SIGNOFF PASS.
+
+The testbench patch was extended after this run with two tests (pseudo-LRU
+of placements in every set, FLUSH and SNAPSHOT written together), which a
+second draw of mutants had asked for. The sign-off command's lock, design,
+bench, coverage, mutants and gatesim checks were run again on the working
+build with that patch, and passed (bench 17 of 17, mutants 30 of 30,
+gatesim 24 of 24); the rest of the run does not read the testbench.
 
 8. Not checked
 ==============
@@ -265,5 +299,11 @@ CLEAN_RUN_TEXT
 * The bench's sweep of the write pins 15 of its 26 lines to one value
   (design review, E5).
 * The spare cells are placed and tied, and no fix was built from them.
+* A second draw of mutants (seed 2) caught 25 of 30, below the bar of 85%.
+  Two of its survivors got tests; of the rest, one (a bit of the fill-side
+  region compare) is a real gap of the bench that is left open, and the
+  others are unreachable or change only timing.
+* The bench cannot see the placement edge at the ports, so around edge C
+  it accepts either value of the bit.
 * DRC ran on 198 of the top's 988 windows, as the sign-off command draws
   them.
