@@ -1144,9 +1144,13 @@ The count follows from the size of the change that the spares must carry.
 The release 1.1 patch itself took 43 cells, 3 of them flops and most of the
 rest gates of two to four inputs. A fix of that size must find its cells within
 about 40 um of the logic that it changes, a wire of under 10 ps on M4. The
-top's logic outside the repeater channels is about 14,000 um2 of core,
-which is 36 bins of 20 x 20 um. The groups go to the 24 bins of highest
-cell density, one a bin, so that every logic cell is within two bins of a
-group and the densest logic (the compaction and set state in the west
-column and the strip) has a group in its own bin. The 264 cells are 0.7% of
+core outside the partitions holds 43 whole bins of 20 x 20 um, 12 of them
+in the strip east of 150 um, which holds repeaters only, so the top's
+logic fills 31 bins (about 10,900 um2). The groups go to the 24 bins of
+highest cell density, one a bin. The repeater bins are the sparsest, so
+none of them is chosen, and every logic cell is within two bins of a
+group, while the densest logic (the compaction and set state in the west
+column and the strip) has a group in its own bin. The final database of
+release 1.1 holds 13 groups in the west column, 6 in the strip west of 150
+um and 5 in the east column. The 264 cells are 0.7% of
 the top's cells and count in its utilization.
