@@ -278,6 +278,13 @@ ended ``SIGNOFF OPEN miyako_uoc-eco (not signed off): 29 passed; open:
 drc``, with its record check passing on 24 figures, and uoc_way ended in
 SIGNOFF PASS.
 
+The test command of continuous integration (.ci/run with CI=true and an
+empty HOME) ran on another clean clone of the same commit at the same time:
+26 passed, 0 failed, in 91 minutes. Its release 1.1 steps were
+eco_release_1_0 (3 s), eco_function (412 s), eco_flow (5 s, since the
+hand-off step had already built the ECO top), eco_equivalence (14 s) and
+eco_checks (420 s), and handoff_views took 1,140 s.
+
 The testbench patch was extended after this run with two tests (pseudo-LRU
 of placements in every set, FLUSH and SNAPSHOT written together), which a
 second draw of mutants had asked for. The sign-off command's lock, design,
