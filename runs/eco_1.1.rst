@@ -296,7 +296,7 @@ gatesim 24 of 24); the rest of the run does not read the testbench.
 ==============
 
 * The patch's proofs are combinational, from matching register values;
-  the sign-off equivalence and eqcheck are the checks of the whole
+  the sign-off equivalence and the project's own equivalence job are the checks of the whole
   netlist.
 * The partition's views of release 1.0 leave out the derate inside the
   capturing partition (MIYAKO-UOC integration notes, section 8.1), so the
