@@ -12,6 +12,7 @@ include flow/miyako_uoc.mk
 include flow/handoff.mk
 include flow/eco.mk
 include tests/tests.mk
+include dft/dft.mk
 
 SIGNOFF := signoff
 

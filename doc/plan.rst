@@ -881,6 +881,151 @@ The TAP follows IEEE 1149.1 on tck, with trst_n as its asynchronous reset.
 Its instructions and registers are given in the MIYAKO-UOC interface
 specification, section 8.2.
 
+13.4 Fault models
+-----------------
+
+The production patterns are graded against two fault models on the final
+netlists of both levels, read as one flat block: the top's netlist with the
+partition's netlist in each of the eight instances. Faults are counted per
+instance, so the eight partitions are eight sets of faults.
+
+==========  ===========================================================
+Model       Faults
+==========  ===========================================================
+stuck-at    stuck-at-0 and stuck-at-1 on every pin of every cell: inputs
+            and outputs, tie cells, spare cells, clock tree cells, clock
+            gates, lockup latches and the SRAM macros' pins
+transition  slow-to-rise and slow-to-fall on the same pins, tested by
+            launch-off-capture with two core_clk pulses 952 ps apart, as
+            the capture mode is closed
+==========  ===========================================================
+
+A fault on a pin of the clock network (the tree, the APB test clock mux and
+the clock gates' clock and output pins) stops the edge below it, whatever
+its polarity, so the flops behind it hold their loaded value. Such a fault
+is detected where one of them should capture another value.
+
+13.5 Test protocol
+------------------
+
+Each pattern loads every chain, holds the inputs, applies the capture
+pulses and unloads the chains while the next pattern is loaded. The pins
+are held as listed below, from the pin states of the shift and capture
+modes (MIYAKO-UOC integration notes, section 4.1). A pin marked free takes
+the value that the pattern gives it, held from the end of the load to the
+end of the capture.
+
+==================  ==============  ==================  ====================
+Pin                 Shift           Stuck-at capture    Transition capture
+==================  ==============  ==================  ====================
+clk                 10 ns           one pulse at the    two pulses 952 ps
+                                    shift rate          apart
+test_mode           1               1                   1
+scan_en             1               0                   0
+pclk, tck           0               0                   0
+trst_n              0               0                   0
+tms, tdi            1, 0            1, 0                1, 0
+scan_in             load data       0                   0
+rst_n               free            free                1
+presetn             free            free                0
+apb_paddr           free            free                0
+other inputs        free            free                free
+outputs             scan_out        measured before     not measured
+                    strobed         the pulse
+==================  ==============  ==================  ====================
+
+With test_mode high the APB branch runs on clk through the test clock mux,
+so one clock shifts and captures every scanned flop, and both reset
+synchronizers are bypassed, so rst_n and presetn reset their domains
+directly. The stuck-at capture runs at the shift rate, so it also serves
+as the APB patterns of the integration notes (section 4.2): presetn is
+free and the APB registers capture from their own paths. The transition
+capture is at speed, so it keeps rst_n high and presetn low as the capture
+mode does, and no reset edge or APB access is launched at speed.
+trst_n holds the TAP in Test-Logic-Reset through the whole test, so its
+flops hold their reset values.
+
+13.6 Unknown values
+-------------------
+
+The sources of unknown values in a capture and their handling are listed
+below.
+
+=======================  ===================================================
+Source                   Handling
+=======================  ===================================================
+SRAM read data           unknown. The load writes the macros at random
+                         addresses, and no pattern writes and reads back a
+                         macro within its capture.
+clock-crossing           unknown. The eight synchronizers into the core
+synchronizers            domain sample the APB registers while they shift,
+                         and are not scanned.
+reset synchronizers      unknown, and not selected while test_mode is high
+TAP                      constant, held in reset by trst_n
+BIST status              unknown in the tck domain, never observed, since
+synchronizers            tck is held low
+=======================  ===================================================
+
+Unknown values are simulated as such, so a pattern never relies on them,
+and an expected bit that depends on one is masked in the unload. The SRAM
+outputs are left unknown rather than written and read back within a
+multi-pulse capture, so every pattern is one load and one or two pulses,
+and no pattern depends on the macros' behavior. The cost is the logic
+that only the read data controls, and the logic observed only at the
+macros' inputs. The grading also runs with the macros replaced by ideal
+observe and control points, and the gap between both runs is what a
+test-mode bypass of the SRAMs would gain.
+
+13.7 Fault classes and coverage
+-------------------------------
+
+Every fault ends in one of the classes below, in the industry's usual
+terms.
+
+=====  ===================  ===================================================
+Class  Name                 Meaning
+=====  ===================  ===================================================
+DT     detected             a pattern gives a known value at an observed
+                            point that differs from the good machine's
+PT     possibly detected    the faulty value is unknown where the good one is
+                            known. No credit.
+UD     undetectable         tied (the pin is tied to the stuck value),
+                            blocked (only a gate with a tied controlling input
+                            lies ahead), unused (no path to an observed point
+                            or macro) or redundant (no input values detect it,
+                            with every pin and unknown source free). Each is
+                            proved, by structure or by the solver.
+AU     ATPG-untestable      not detectable under the protocol. The cause is
+                            found by solving again with one constraint
+                            released: SRAM read data, SRAM inputs, a held pin,
+                            a synchronizer or the TAP.
+ND     not detected         the solver's budget ran out, or the fault was not
+                            targeted. An undecided proof is ND, never UD.
+=====  ===================  ===================================================
+
+Test coverage is DT / (all - UD), and fault coverage is DT / all. Both are
+given for the uncollapsed faults and for the faults collapsed by
+equivalence (a single-fanout net's driver and load, an input stuck at a
+controlling value with the output that it forces, and the two sides of a
+buffer or inverter).
+
+13.8 Targets
+------------
+
+The test targets are listed below, each for the flat block, for the top's
+own cells and for the partitions' cells.
+
+==========================  ==========
+Figure                      Target
+==========================  ==========
+stuck-at test coverage      98%
+transition test coverage    90%
+==========================  ==========
+
+The pattern counts and the tester time per core are stated with the
+results, at 100 MHz shift, where the top's chains of 1,075 flops set the
+load time.
+
 14. Main sizes and margins
 ==========================
 
