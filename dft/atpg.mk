@@ -1,0 +1,82 @@
+# ============================================================================
+# atpg.mk : build and unit checks of the test generator
+# ============================================================================
+
+ATPG_BUILD   ?= build/dft
+ATPG         := $(ATPG_BUILD)/bin/atpg
+ATPG_SOURCES := $(wildcard dft/atpg*.cpp)
+ATPG_HEADERS := $(wildcard dft/atpg*.h)
+ATPG_FLAGS   := -std=c++17 -O2 -pthread -Wall -Wextra
+ATPG_TEST    := $(ATPG_BUILD)/engine_test
+ATPG_CASE    := tests/cases/dft_basic.model
+ATPG_CASE_PROTOCOL := tests/cases/dft_basic.protocol
+
+$(ATPG): $(ATPG_SOURCES) $(ATPG_HEADERS)
+	@mkdir -p $(dir $@)
+	g++ $(ATPG_FLAGS) -o $@ $(ATPG_SOURCES) -lz3
+
+.PHONY: dft-engine dft-engine-test
+dft-engine: $(ATPG)
+
+# ----------------------------------------------------------------------------
+# Unit checks on the hand-written model
+# ----------------------------------------------------------------------------
+
+# $(1) model, $(2) fault list, $(3) expected classes. A fault missing from
+# the list, or in another class or cause, fails.
+define atpg_expect
+awk -v model=$(1) -v faults=$(2) ' \
+  BEGIN { \
+    while ((getline line < model) > 0) { split(line, t, " "); if (t[1] == "inst") name[t[2]] = t[5] } \
+    while ((getline line < faults) > 0) { split(line, t, " "); got[name[t[1]] " " t[2] " " t[3]] = t[4] " " t[5] } \
+  } \
+  /^#/ || NF == 0 { next } \
+  NF != 5 { print "FAIL unreadable line " NR; bad++; next } \
+  { key = $$1 " " $$2 " " $$3 } \
+  !(key in got) { print "FAIL no fault " key; bad++; next } \
+  { split(got[key], have, " ") } \
+  have[1] != $$4 || ($$5 != "*" && have[2] != $$5) { print "FAIL " key " is " got[key] ", expected " $$4 " " $$5; bad++; next } \
+  { good++ } \
+  END { print "EXPECT " good + 0 " as expected, " bad + 0 " not"; exit bad > 0 }' $(3)
+endef
+
+# $(1) log, $(2) command that must fail, $(3) text its output must hold
+define atpg_must_fail
+if $(2) > $(1) 2>&1; then echo "FAIL a bad input passed: $(2)"; exit 1; fi; \
+grep -q "$(3)" $(1) || { cat $(1); echo "FAIL the bad input failed for another reason"; exit 1; }; \
+echo "BAD INPUT failed as it must: $$(grep -m1 "$(3)" $(1))"
+endef
+
+dft-engine-test: $(ATPG) $(ATPG_CASE) $(ATPG_CASE_PROTOCOL) tests/cases/dft_basic_sa.expect tests/cases/dft_basic_tr.expect
+	@rm -rf $(ATPG_TEST) && mkdir -p $(ATPG_TEST)
+	@set -e; for set in sa tr; do \
+	  $(ATPG) --model $(ATPG_CASE) --protocol $(ATPG_CASE_PROTOCOL) --set $$set --seed 7 --threads 2 --out $(ATPG_TEST) > $(ATPG_TEST)/run_$$set.log; \
+	  grep -h "^COVERAGE" $(ATPG_TEST)/summary_$$set.txt | sed "s/^/$$set /"; \
+	  $(call atpg_expect,$(ATPG_CASE),$(ATPG_TEST)/faults_$$set.txt,tests/cases/dft_basic_$$set.expect); \
+	  $(ATPG) --model $(ATPG_CASE) --protocol $(ATPG_CASE_PROTOCOL) --set $$set --threads 2 --check-patterns $(ATPG_TEST)/patterns_$$set.txt; \
+	  $(ATPG) --model $(ATPG_CASE) --protocol $(ATPG_CASE_PROTOCOL) --set $$set --threads 2 --check-faults $(ATPG_TEST)/faults_$$set.txt \
+	    --patterns $(ATPG_TEST)/patterns_$$set.txt; \
+	done
+	@set -e; for threads in 1 3; do \
+	  $(ATPG) --model $(ATPG_CASE) --protocol $(ATPG_CASE_PROTOCOL) --set sa --seed 7 --threads $$threads --out $(ATPG_TEST)/threads_$$threads > /dev/null; \
+	  cmp $(ATPG_TEST)/patterns_sa.txt $(ATPG_TEST)/threads_$$threads/patterns_sa.txt; \
+	  cmp $(ATPG_TEST)/faults_sa.txt $(ATPG_TEST)/threads_$$threads/faults_sa.txt; \
+	done; echo "THREADS 1, 2 and 3 give the same pattern and fault files"
+	@sed -f tests/cases/dft_pattern_flipped.sed $(ATPG_TEST)/patterns_sa.txt > $(ATPG_TEST)/patterns_flipped.txt
+	@$(call atpg_must_fail,$(ATPG_TEST)/flipped.log,$(ATPG) --model $(ATPG_CASE) --protocol $(ATPG_CASE_PROTOCOL) --set sa --threads 2 \
+	  --check-patterns $(ATPG_TEST)/patterns_flipped.txt,MISMATCH)
+	@sed -f tests/cases/dft_fault_marked_ud.sed $(ATPG_TEST)/faults_sa.txt > $(ATPG_TEST)/faults_marked_ud.txt
+	@$(call atpg_must_fail,$(ATPG_TEST)/marked_ud.log,$(ATPG) --model $(ATPG_CASE) --protocol $(ATPG_CASE_PROTOCOL) --set sa --threads 2 \
+	  --check-faults $(ATPG_TEST)/faults_marked_ud.txt --patterns $(ATPG_TEST)/patterns_sa.txt,a test exists)
+	@sed -f tests/cases/dft_model_unknown_line.sed $(ATPG_CASE) > $(ATPG_TEST)/unknown_line.model
+	@$(call atpg_must_fail,$(ATPG_TEST)/unknown_line.log,$(ATPG) --model $(ATPG_TEST)/unknown_line.model --protocol $(ATPG_CASE_PROTOCOL) --set sa \
+	  --seed 7 --threads 2 --out $(ATPG_TEST)/unknown_line,unknown line)
+	@sed -f tests/cases/dft_model_loop.sed $(ATPG_CASE) > $(ATPG_TEST)/loop.model
+	@$(call atpg_must_fail,$(ATPG_TEST)/loop.log,$(ATPG) --model $(ATPG_TEST)/loop.model --protocol $(ATPG_CASE_PROTOCOL) --set sa \
+	  --seed 7 --threads 2 --out $(ATPG_TEST)/loop,combinational loop)
+	@$(call atpg_must_fail,$(ATPG_TEST)/expect.log,$(call atpg_expect,$(ATPG_CASE),$(ATPG_TEST)/faults_tr.txt,\
+	  tests/cases/dft_basic_sa.expect),FAIL no fault)
+	@sed -f tests/cases/dft_protocol_misspelled.sed $(ATPG_CASE_PROTOCOL) > $(ATPG_TEST)/misspelled.protocol
+	@$(call atpg_must_fail,$(ATPG_TEST)/misspelled.log,$(ATPG) --model $(ATPG_CASE) --protocol $(ATPG_TEST)/misspelled.protocol \
+	  --set sa --seed 7 --threads 2 --out $(ATPG_TEST)/misspelled,matches no input)
+	@echo "PASS dft-engine-test"
