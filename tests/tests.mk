@@ -255,3 +255,5 @@ fourstate-bad:
 	  FOURSTATE_RTL="$(filter-out rtl/uoc_lookup_port.sv,$(wildcard rtl/*.sv)) $(TESTS_BUILD)/bad/uoc_lookup_port.sv" \
 	  > $(TESTS_BUILD)/bad/fourstate.log 2>&1
 	grep "^lookup_ready\|FAIL" $(TESTS_BUILD)/bad/fourstate.log
+
+include tests/mutants/proofs.mk
