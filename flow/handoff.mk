@@ -109,17 +109,21 @@ $(eval $(call handoff_level,miyako_uoc,$(HANDOFF_TOP_SOURCE),$(HANDOFF_WAY_VIEWS
 # first, since the manifest lists the folder as it finds it.
 HANDOFF_STALE_SDC = $(filter-out $(HANDOFF_FILES),$(wildcard $(HANDOFF_LEVELS:%=$(HANDOFF_DIR)/%/*.sdc)))
 
+# HANDOFF_CHECK_<level> holds the further arguments of a level's check
+# (the STIL files of the top, added by dft/stil.mk).
 $(HANDOFF_DIR)/views_check.log: $(HANDOFF_FILES) scripts/check_views.py
 	$(if $(HANDOFF_STALE_SDC),rm -f $(HANDOFF_STALE_SDC))
-	@status=0; for level in $(HANDOFF_LEVELS); do \
-	  python3 scripts/check_views.py $$level $(HANDOFF_DIR)/$$level || status=1; \
-	done > $@.new 2>&1; cat $@.new; \
+	@status=0; { $(foreach level,$(HANDOFF_LEVELS),\
+	  python3 scripts/check_views.py $(level) $(HANDOFF_DIR)/$(level) $(HANDOFF_CHECK_$(level)) || status=1;) \
+	} > $@.new 2>&1; cat $@.new; \
 	if [ $$status -eq 0 ]; then mv $@.new $@; else echo "FAIL hand-off views, see $@.new"; exit 1; fi
 
 # The manifest is written at every run and replaced only when it changes,
-# so that it names the checkout the files were last found current against
+# so that it names the checkout the files were last found current against.
+# HANDOFF_EXTRA_ROWS prints the rows of files outside the level folders
+# (the STIL files).
 $(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_DIR)/views_check.log scripts/handoff_manifest.py handoff-always
-	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_LEVELS) > $@.new
+	{ python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_LEVELS) && $(HANDOFF_EXTRA_ROWS) true; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 	@cat $@
 

@@ -2,11 +2,12 @@
 # ==========================================================================
 # check_views.py : hand-off LEF and Liberty against the netlist
 # ==========================================================================
-"""usage: check_views.py LEVEL FOLDER
+"""usage: check_views.py LEVEL FOLDER [--stil STIL MODEL PATTERNS]...
 
 FOLDER holds LEVEL.v, LEVEL.lef, LEVEL_SS.lib, LEVEL_TT.lib and
-LEVEL_FF.lib, and LEVEL_MODE_CORNER.sdc for every mode and corner. A
-missing file or a line that cannot be read fails."""
+LEVEL_FF.lib, and LEVEL_MODE_CORNER.sdc for every mode and corner. Each
+STIL file is read back against its test model, its pattern file and the
+netlist's ports. A missing file or a line that cannot be read fails."""
 
 import re
 import sys
@@ -451,7 +452,8 @@ def compare(ports, pins):
 
 
 def main():
-    if len(sys.argv) != 3:
+    stil_arguments = sys.argv[3:]
+    if len(sys.argv) < 3 or len(stil_arguments) % 4 or stil_arguments[::4] != ["--stil"] * (len(stil_arguments) // 4):
         sys.exit(__doc__)
     level, folder = sys.argv[1], Path(sys.argv[2])
     results = []
@@ -557,6 +559,19 @@ def main():
             figures = f" {sign if ordered else 'vs'} ".join(f"{corner} {mean:.1f}"
                                                           for corner, mean in zip(SLOW_TO_FAST, means))
             record(ordered, item, f"mean over {len(series['SS'])} delays: {figures} ps")
+
+    # STIL pattern files, read back with the check of dft/
+    if stil_arguments:
+        sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "dft"))
+        import check_stil
+        models = {}
+        for start in range(0, len(stil_arguments), 4):
+            path, model_path, patterns = stil_arguments[start + 1:start + 4]
+            if model_path not in models:
+                models[model_path] = guarded("stil model", lambda: check_stil.writer.Model(model_path))
+            if models[model_path] is not None:
+                for passed, item, text in check_stil.check(path, models[model_path], patterns, ports):
+                    record(passed, item, text)
 
     failed = results.count(False)
     if failed:
