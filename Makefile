@@ -13,6 +13,8 @@ include flow/handoff.mk
 include flow/eco.mk
 include tests/tests.mk
 include dft/dft.mk
+include dft/xcheck.mk
+include dft/stil.mk
 
 SIGNOFF := signoff
 

@@ -3,14 +3,14 @@
 # ============================================================================
 
 DFT_BUILD   ?= build/dft
-DFT_THREADS := 8
+DFT_THREADS := 6
 DFT_SEED    := 1105
 
 DFT_TOP_NETLIST ?= build/miyako_uoc_eco/final.v
 DFT_WAY_NETLIST ?= build/uoc_way/final.v
 
-DFT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-DFT_LIBERTY := $(foreach vt,RVT LVT SLVT,\
+DFT_LIB_DIR  = $(PLATFORM_DIR)/lib/NLDM
+DFT_LIBERTY  = $(foreach vt,RVT LVT SLVT,\
   $(DFT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(DFT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(DFT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
@@ -55,3 +55,97 @@ $(DFT_BUILD)/way/model.txt: $(DFT_BUILD)/way/model.sum
 
 .PHONY: dft-models
 dft-models: $(DFT_BUILD)/flat/model.txt $(DFT_BUILD)/way/model.txt
+
+# A chain cut in the partition netlist must stop the model
+.PHONY: dft-models-bad
+dft-models-bad: $(DFT_WAY_NETLIST)
+	@mkdir -p $(DFT_BUILD)/bad
+	sed -f tests/cases/dft_netlist_chain_cut.sed $(DFT_WAY_NETLIST) > $(DFT_BUILD)/bad/chain_cut.v
+	! $(dft_model) --top uoc_way --name bad --chains 8 --netlist $(DFT_BUILD)/bad/chain_cut.v \
+	  --out $(DFT_BUILD)/bad/chain_cut.model > $(DFT_BUILD)/bad/chain_cut.log 2>&1
+	grep "^netlist: FAIL chain .* starts at clk" $(DFT_BUILD)/bad/chain_cut.log
+
+# ----------------------------------------------------------------------------
+# Pattern generation and grading
+# ----------------------------------------------------------------------------
+
+include dft/atpg.mk
+
+DFT_PROTOCOL := dft/protocol.txt
+DFT_SETS     := sa tr
+
+# $(1) model folder, $(2) set, $(3) further options
+dft_atpg = $(ATPG) --model $(1)/model.txt --protocol $(DFT_PROTOCOL) --set $(2) --seed $(DFT_SEED) \
+  --threads $(DFT_THREADS) --out $(1) $(3) > $(1)/run_$(2).log 2>&1 || { tail -20 $(1)/run_$(2).log; exit 1; }
+
+$(DFT_BUILD)/flat/atpg_%.sum: $(DFT_BUILD)/flat/model.txt $(DFT_PROTOCOL) $(ATPG_SOURCES) $(ATPG_HEADERS) dft-always
+	$(call dft_checksum,$@,$(filter-out dft-always,$^))
+
+$(DFT_BUILD)/flat/summary_%.txt: $(DFT_BUILD)/flat/atpg_%.sum $(ATPG)
+	$(call dft_atpg,$(DFT_BUILD)/flat,$*)
+	cat $@ | head -20
+
+$(DFT_BUILD)/flat/patterns_%.txt $(DFT_BUILD)/flat/faults_%.txt: $(DFT_BUILD)/flat/summary_%.txt ;
+
+.PRECIOUS: $(DFT_BUILD)/flat/atpg_%.sum $(DFT_BUILD)/flat/summary_%.txt
+
+# The SRAMs as ideal control and observe points, for the gain of a bypass
+$(DFT_BUILD)/ideal/model.txt: $(DFT_BUILD)/flat/model.txt
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(DFT_BUILD)/ideal/atpg_%.sum: $(DFT_BUILD)/ideal/model.txt $(DFT_PROTOCOL) $(ATPG_SOURCES) $(ATPG_HEADERS) dft-always
+	$(call dft_checksum,$@,$(filter-out dft-always,$^))
+
+$(DFT_BUILD)/ideal/summary_%.txt: $(DFT_BUILD)/ideal/atpg_%.sum $(ATPG)
+	$(call dft_atpg,$(DFT_BUILD)/ideal,$*,--ram ideal)
+
+.PRECIOUS: $(DFT_BUILD)/ideal/atpg_%.sum $(DFT_BUILD)/ideal/summary_%.txt
+
+.PHONY: dft-patterns dft-ideal
+dft-patterns: $(DFT_SETS:%=$(DFT_BUILD)/flat/summary_%.txt)
+dft-ideal: $(DFT_BUILD)/ideal/summary_sa.txt
+
+# ----------------------------------------------------------------------------
+# Checks of the patterns and the fault list
+# ----------------------------------------------------------------------------
+
+# Every expected bit against the good machine, every detected fault against
+# its pattern and every undetectable one proved again
+.PHONY: dft-check dft-check-bad dft-targets dft-targets-listed
+dft-check: dft-patterns
+	for set in $(DFT_SETS); do \
+	  $(ATPG) --model $(DFT_BUILD)/flat/model.txt --protocol $(DFT_PROTOCOL) --set $$set --threads $(DFT_THREADS) \
+	    --check-patterns $(DFT_BUILD)/flat/patterns_$$set.txt || exit 1; \
+	  $(ATPG) --model $(DFT_BUILD)/flat/model.txt --protocol $(DFT_PROTOCOL) --set $$set --threads $(DFT_THREADS) \
+	    --check-faults $(DFT_BUILD)/flat/faults_$$set.txt --patterns $(DFT_BUILD)/flat/patterns_$$set.txt || exit 1; \
+	done
+
+dft-check-bad: dft-patterns
+	@mkdir -p $(DFT_BUILD)/bad
+	sed -f tests/cases/dft_pattern_flipped.sed $(DFT_BUILD)/flat/patterns_sa.txt > $(DFT_BUILD)/bad/patterns_flipped.txt
+	! $(ATPG) --model $(DFT_BUILD)/flat/model.txt --protocol $(DFT_PROTOCOL) --set sa --threads $(DFT_THREADS) \
+	  --check-patterns $(DFT_BUILD)/bad/patterns_flipped.txt > $(DFT_BUILD)/bad/patterns_flipped.log 2>&1
+	tail -3 $(DFT_BUILD)/bad/patterns_flipped.log
+	sed -f tests/cases/dft_fault_marked_ud.sed $(DFT_BUILD)/flat/faults_sa.txt > $(DFT_BUILD)/bad/faults_marked_ud.txt
+	! $(ATPG) --model $(DFT_BUILD)/flat/model.txt --protocol $(DFT_PROTOCOL) --set sa --threads $(DFT_THREADS) \
+	  --check-faults $(DFT_BUILD)/bad/faults_marked_ud.txt --patterns $(DFT_BUILD)/flat/patterns_sa.txt \
+	  > $(DFT_BUILD)/bad/faults_marked_ud.log 2>&1
+	tail -3 $(DFT_BUILD)/bad/faults_marked_ud.log
+
+# The check that holds the targets fails while one is missed. The listed
+# form passes only when the misses are exactly those listed, at their figures.
+dft-targets: dft-patterns
+	python3 dft/coverage.py --summaries $(DFT_BUILD)/flat --targets dft/targets.txt
+
+dft-targets-listed: dft-patterns
+	python3 dft/coverage.py --summaries $(DFT_BUILD)/flat --targets dft/targets.txt --listed dft/misses.txt
+
+# A listed miss at a figure that the run does not give must fail
+.PHONY: dft-targets-bad
+dft-targets-bad: dft-patterns
+	@mkdir -p $(DFT_BUILD)/bad
+	sed -f tests/cases/dft_misses_wrong_figure.sed dft/misses.txt > $(DFT_BUILD)/bad/misses.txt
+	! python3 dft/coverage.py --summaries $(DFT_BUILD)/flat --targets dft/targets.txt \
+	  --listed $(DFT_BUILD)/bad/misses.txt > $(DFT_BUILD)/bad/misses.log 2>&1
+	grep "^MISMATCH sa flat uncollapsed test listed at 70.00" $(DFT_BUILD)/bad/misses.log

@@ -63,6 +63,12 @@ step layout_check_bad_input make check-layout-bad
 step drc_markers_bad_input make drc-markers-bad
 step netlist_simulations make tests
 step netlist_bad_inputs  make tests-bad
+
+# The patterns of both sets are made side by side, on the release 1.1 top,
+# ahead of the hand-off, which holds their STIL files
+step dft_engine     make dft-engine-test
+step eco_top_build  make eco-top
+step dft_patterns   make -j 2 dft-models dft-patterns
 step handoff_views  make handoff
 step handoff_bad_input make handoff-bad
 
@@ -75,6 +81,16 @@ step eco_function       signoff run signoff/miyako_uoc_eco.toml --only lock,desi
 step eco_flow           make eco-top
 step eco_equivalence    make equiv-eco
 step eco_checks         make eco-checks
+
+# --------------------------------------------------------------------------
+# Release 1.2: production scan patterns
+# --------------------------------------------------------------------------
+
+step dft_checks         make dft-check dft-targets-listed
+step dft_bad_inputs     make dft-models-bad dft-check-bad dft-targets-bad
+step dft_cross_check    make xcheck
+step dft_cross_check_bad_input make xcheck-bad
+step stil_bad_input     make stil-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

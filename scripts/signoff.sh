@@ -53,5 +53,16 @@ step layout_way     make check-layout-way
 step equivalence    make equiv-way equiv-eco
 step eco_checks     make eco-checks
 
+# --------------------------------------------------------------------------
+# Production scan patterns, graded, cross-checked and in STIL
+# --------------------------------------------------------------------------
+
+step dft_patterns   make -j 2 dft-engine-test dft-models dft-patterns dft-ideal
+step dft_checks     make dft-check dft-targets-listed
+step dft_bad_inputs make dft-models-bad dft-check-bad dft-targets-bad
+step dft_cross_check make xcheck xcheck-bad
+step stil           make stil stil-bad
+step mutant_proofs  bash -c 'make eco-src && make -j 3 mutant-proofs mutant-proofs-bad'
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
