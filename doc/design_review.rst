@@ -21,7 +21,11 @@ change (CTRL.MERGE_OFF, MIYAKO-UOC design specification, section 16) was
 read against the interface specification in the same way, before it was
 taken into the layout; the reviewer found no fault and four minor points
 in the specification's wording (E1 to E4), and a weakness of the bench
-(E5). Every finding below
+(E5). A second draw of mutants (seed 2) of the release 1.1 design left five
+survivors (E6 to E10). The production test of release 1.2 (MIYAKO-UOC
+design specification, sections 13.4 to 13.8 and 17) and its test generator
+were read against the specification by a reviewer who had no part in
+them (T1 to T11). Every finding below
 is fixed in the MIYAKO-UOC design specification unless the table gives the
 reason for no change.
 
@@ -299,4 +303,152 @@ check, which passed there.
        copy of the RTL on eight bench runs with no error, and it caught an
        edge moved by one.
      - The review's own run, not kept in the repository.
-
+   * - E6
+     - Mutant 14 of the second draw (seed 2). Bit 27 of region table entry 4
+       reads as 0 in the fill-side compare, so a second line of a region with
+       address bit 56 set takes another entry, and a full table walks. The
+       bench's regions all had their upper bits clear.
+     - none
+     - Test added. Sixteen regions fill the table, with bits 63 to 33 set in
+       one pass and clear in the other, and a second line of each must hit
+       with no walk.
+     - Bench run placement, which catches mutant 14 (seed 2 draw: 26 of 30,
+       the sign-off's draw 30 of 30).
+   * - E7
+     - Mutant 27 of the second draw. merge_way[1] is read as 0 when the used
+       count of a merged line is formed, so a merge into way 2, 3, 6 or 7
+       stores the count of way 0, 1, 4 or 5.
+     - none
+     - No change. A merged way holds two entries, and its used count is not
+       read again until the way is installed anew, so no output changes.
+     - Induction proof of the set state and the compaction engine against
+       the mutant from a start of zeros, each output compared where its
+       reader takes it (make proof-compaction-27).
+   * - E8
+     - Mutant 29 of the second draw. head_room[3] is stuck at 0, which differs
+       only for a head line of no micro-ops.
+     - none
+     - No change. The insertion buffer never grants an empty line, and F2
+       candidates loaded without a grant are not read.
+     - Proof that a granted line holds one to eight micro-ops
+       (make proof-insert-buffer), then the induction of E7 on this mutant
+       (make proof-compaction-29).
+   * - E9
+     - Mutant 24 of the second draw. clk is inverted at pin A1 of the APB clock
+       mux, so in test_mode the APB registers take the falling edge of clk.
+     - none
+     - Open. With test_mode low the mux output does not depend on A1, which
+       a proof shows. In test_mode the APB registers would capture half a
+       cycle early, which no bench run sees, since the bench runs the APB
+       port only with test_mode low. The mutant is not equivalent.
+     - Proof of the mux against the mutant with test_mode low
+       (make proof-clock-mux); with test_mode free the same proof finds the
+       difference.
+   * - E10
+     - Mutant 11 of the second draw. The SNAPSHOT request forgets that it was
+       taken before the write ends. When FLUSH and SNAPSHOT are written just
+       after a FLUSH, the snapshot is taken again after the walk, the write
+       waits 10 APB cycles instead of 5, and the copies count the lookups
+       answered after the walk.
+     - none
+     - Open. The specification leaves the edge of the snapshot free within the
+       write, so no test written from it tells the copies apart, and the
+       mutant is not equivalent. A rule that a write with FLUSH takes its
+       snapshot before that flush's walk ends would let the bench catch it.
+     - None. One run of the mutant and the design on that sequence gave the
+       figures above; that bench is not kept.
+   * - T1
+     - Release 1.2 test generator. A transition fault that only the
+       launch-off-capture launch blocks (the unit model's and_cone A
+       slow-to-fall, whose stuck-at-1 is detected) is classed UD redundant,
+       since the proof keeps the second frame's state equal to the first
+       frame's capture, so transition coverage would leave it out of the
+       denominator.
+     - moderate
+     - Open in the generator. The release run's transition set holds no UD
+       redundant fault, since its classification budget ends before the
+       proof step, so its figures are not affected.
+     - Generator unit check on the unit model (transition set).
+   * - T2
+     - A protocol line that names no input (hold scan_enable) was only a
+       note, so a misspelled held pin left scan_en free in the capture and
+       raised the unit model's coverage from 71.43% to 76.47%.
+     - serious
+     - Fixed: a protocol line that matches no pin stops the generator.
+     - make dft-engine-test, bad input tests/cases/dft_protocol_misspelled.sed.
+   * - T3
+     - The gate-level fault check passed when a fault classed UD mismatched
+       in simulation, listing it only as a finding.
+     - moderate
+     - Fixed: a UD fault that mismatches with the unknown sources left
+       unknown fails the check. An AU fault that mismatches stays a finding
+       (see T6). No bad input yet shows the new failure.
+     - make xcheck (30 UD and AU faults of each set against 200 patterns).
+   * - T4
+     - The specification said that an AU cause is found with one constraint
+       released, while the generator releases them in a fixed order and
+       keeps each release, and it has causes the specification did not
+       list (outputs not measured, inputs changed between pulses, clock).
+       Transition faults on clock pins are AU without a solve.
+     - minor
+     - Reworded: section 17.1 gives the order and the rule, and section
+       17.1 and the record state the rule for clock pins.
+     - Record of the pattern run, section 2.
+   * - T5
+     - With the SRAM read data unknown and the SRAM inputs unobserved, the
+       flat stuck-at test coverage is 75.04% against the 98% target.
+     - serious
+     - Open: both targets missed and listed (dft/misses.txt), causes and
+       costed fixes in section 17.3, for the next release. With the SRAMs as
+       ideal points the stuck-at coverage would be 92.16%.
+     - make dft-targets (fails), make dft-targets-listed, make dft-ideal.
+   * - T6
+     - The shift is not modelled. Stuck-at-0 on the SE pin of all 24,006
+       scan flops and the faults on each chain's first scan input are AU
+       held_pin although the unload would show most of them, and no chain
+       test pattern is written. The gate-level check also found 2 of 3
+       sampled slow-to-rise faults on flop clock pins detected when injected
+       as a lost capture edge, which the generator keeps AU by rule.
+     - minor
+     - Open: both lower the coverage figures, never raise them, and are
+       listed in the record, section 7.
+     - make xcheck (finding lines of the transition sample).
+   * - T7
+     - The scan path class (DT chain, 111,080 faults) was not described,
+       and its check shares the generator's code.
+     - minor
+     - Described in section 17.1. The gate-level check shifts the load of
+       each sampled chain fault through the chains with the fault present
+       (48 chain faults, each mismatching).
+     - make xcheck.
+   * - T8
+     - The generator's fault check proves DT and UD faults again, but not
+       the AU causes, ND or PT faults.
+     - minor
+     - Open. The gate-level check runs a sample of AU faults, which
+       mismatched nowhere but at two clock pins (T6).
+     - make dft-check, make xcheck.
+   * - T9
+     - The chapter cited the integration notes' pin states, whose table has
+       tck at 40 ns in shift and capture, and the integration notes gave the
+       release 1.0 chain lengths.
+     - minor
+     - Reworded: section 13.5 states that the constraints time tck while the
+       tester holds it low, and the integration notes give the release 1.1
+       chains (six of 1,075 flops at the top).
+     - Test model of the final netlists (make dft-models).
+   * - T10
+     - The target check compared figures rounded to two decimals, ended in a
+       traceback on a missing file, and had no bad input.
+     - minor
+     - Fixed: figures are computed from the class counts and held to the
+       printed ones, a missing file fails with a message, and a listed miss
+       at another figure fails.
+     - make dft-targets-bad.
+   * - T11
+     - The generator classes an unconnected SRAM input pin as UD redundant
+       rather than unused, and one expression of the fault writer has two
+       equal branches.
+     - minor
+     - Open. Neither changes a class count beyond the UD subclass.
+     - Reading of dft/atpg_faults.cpp.

@@ -230,7 +230,10 @@ Chains                      Block    Length (flops)   Parity
 the other six of way w      way w    241              inverted
 ==========================  =======  ===============  ==========
 
-The spread is 0.09% at the top and 0.41% in the partitions, against 2%. The
+Release 1.1 added the MERGE_OFF register to the APB end of chain 5, so
+chains 0 to 5 of its top hold 1,075 flops and chains 6 and 7 hold 1,074
+(24,006 scanned flops in all), as the test model of the final netlists
+traces them (runs/scan_patterns.rst). The spread is 0.09% at the top and 0.41% in the partitions, against 2%. The
 top's chains are the longest, so a full load takes 1,075 shift cycles,
 10.75 us at 100 MHz. Chain 5 ends on the scanned flops of the APB branch,
 behind a second lockup latch at the change from the core branch.
@@ -981,7 +984,72 @@ A metal-only fix takes a spare's inputs off the tie net and connects them
 and its output in the metal layers. The 264 spare cells count in the top's
 utilization and cell count.
 
-11. Known limits
+11. Production test
+===================
+
+11.1 Procedure
+--------------
+
+A core is tested in three steps, each from its own files of the hand-off.
+
+1. Memory BIST through the TAP, with the functional clocks and test_mode
+   low, as section 5.2 gives it. A passing block reads BIST_STATUS as
+   0x00FF.
+2. Stuck-at patterns (patterns/miyako_uoc_stuck_at.stil.gz).
+3. Transition patterns (patterns/miyako_uoc_transition.stil.gz).
+
+The scan steps hold test_mode high and trst_n low through the whole test,
+and pclk and tck low, so the TAP stays in Test-Logic-Reset and one clock
+(clk) shifts and captures every scanned flop. Each pattern shifts its load
+in at 100 MHz with scan_en high while the previous pattern's response is
+shifted out, sets the inputs that it forces, lowers scan_en and applies the
+capture pulses. A stuck-at pattern measures the outputs before one capture
+pulse at the shift rate. A transition pattern applies two clk pulses 952 ps
+apart (launch and capture), with rst_n high, presetn low and apb_paddr at
+zero, and measures no output. The pin states of both sets are those of the
+MIYAKO-UOC design specification, section 13.5, and the files' procedures
+and timing tables state them for the tester.
+
+11.2 Pattern files
+------------------
+
+Each STIL file (IEEE 1450) holds the signals, the 72 scan chains with their
+lengths, cells and inversions, the shift and capture timing, the
+load_unload and capture procedures, and every pattern's load, forced
+inputs, measured outputs and expected unload. An expected bit that depends
+on an unknown value is X. Chains shorter than the top's 1,075 flops are
+padded at the start of the load, so every chain ends its shift on the same
+cycle. The manifest of the hand-off lists both files with their sha256, and
+the view check reads them back against the pattern generator's files.
+
+The patterns are generated for the final netlists of release 1.1 and are
+valid for those layouts only.
+
+11.3 Coverage and tester time
+-----------------------------
+
+The figures of both sets are listed below, from the pattern run of release
+1.2 (runs/scan_patterns.rst, run scan_patterns_1_2) on the flat block,
+with test coverage as DT / (all - UD) over the uncollapsed faults.
+
+==========  ========  ==============  ==========  ==========  =========  ===========
+Set         Patterns  Test coverage   Top         Partitions  Tester     Balanced
+                      (target)                                time       chains
+==========  ========  ==============  ==========  ==========  =========  ===========
+stuck-at    7,465     75.04% (98%)    95.42%      64.01%      80.42 ms   25.09 ms
+transition  5,798     40.51% (90%)    60.62%      29.42%      62.47 ms   19.50 ms
+==========  ========  ==============  ==========  ==========  =========  ===========
+
+The tester time is that of 1,075 shift cycles a pattern at 100 MHz, which
+the top's chains set, and the balanced figure that of the 24,006 scan
+flops spread over all 72 chains. Both targets are missed. The SRAMs' read
+data is unknown in every capture and their inputs are not observed, the
+BIST logic is held off while test_mode is high, and the transition set is
+limited by the solver's budget. The fixes proposed for the next release
+are in the MIYAKO-UOC design specification, section 17.3. Memory BIST
+covers the macros themselves.
+
+12. Known limits
 ================
 
 The block is not signed off. The partition's whole sign-off run
@@ -1025,6 +1093,9 @@ SRAM models            one-corner abstract timing and estimated        all runs
 BIST diagnosis         one fail bit a way, no failing macro or         RTL of the BIST
                        address, solid backgrounds only                 controller
 IDCODE                 0x00000001, the same in every copy              RTL of the TAP
+scan coverage          stuck-at test coverage 75.04% against 98%,      scan_patterns_1_2, record
+                       transition 40.51% against 90% (section 11.3);   "Production scan patterns,
+                       the TAP is not tested by scan                   release 1.2"
 =====================  ==============================================  ==========================
 
 The glitch power is not measured, and the flat timing does not time the

@@ -931,7 +931,8 @@ presetn             free            free                0
 apb_paddr           free            free                0
 other inputs        free            free                free
 outputs             scan_out        measured before     not measured
-                    strobed         the pulse
+                    strobed         the pulse, except
+                                    scan_out
 ==================  ==============  ==================  ====================
 
 With test_mode high the APB branch runs on clk through the test clock mux,
@@ -943,7 +944,9 @@ free and the APB registers capture from their own paths. The transition
 capture is at speed, so it keeps rst_n high and presetn low as the capture
 mode does, and no reset edge or APB access is launched at speed.
 trst_n holds the TAP in Test-Logic-Reset through the whole test, so its
-flops hold their reset values.
+flops hold their reset values. The constraints of every mode define tck
+at 40 ns, so that the TAP's paths are timed in each, but the tester holds
+it low through the scan patterns.
 
 13.6 Unknown values
 -------------------
@@ -1299,3 +1302,129 @@ column and the strip) has a group in its own bin. The final database of
 release 1.1 holds 13 groups in the west column, 6 in the strip west of 150
 um and 5 in the east column. The 264 cells are 0.7% of
 the top's cells and count in its utilization.
+
+17. Release 1.2
+===============
+
+Release 1.2 adds the production scan patterns of release 1.1's layouts,
+with their grading. No RTL, constraint or layout file changes, so the
+GDS, views and sign-off are those of release 1.1.
+
+17.1 Pattern generation
+-----------------------
+
+The patterns come from the project's own test generator and fault
+simulator (dft/), since no ATPG tool is installed. It reads one flat model
+of the final netlists (dft/netlist.py: the top's netlist with the
+partition's in each instance, the cells' functions from their Liberty
+views and the chains traced from each scan_out back to its scan_in) and
+works as follows.
+
+1. The good machine and the faults are simulated in three values, 64
+   patterns a word, fault by fault through each fault's fanout cone, and a
+   detected fault is dropped. The clock network is simulated as edges: a
+   flop captures only when the edge passes every clock gate and the test
+   clock mux ahead of it.
+2. Random patterns come first, in blocks of 64 with the held pins at their
+   values, until a block detects few new faults.
+3. Each remaining fault's cone is encoded for the solver (Z3), with two
+   rails for unknown values, so that a pattern found detects the fault
+   whatever the unknown values are. Each solve has a budget of 500
+   conflicts. A further fault joins a pattern when its cone reads none of
+   the inputs that the pattern already sets, and the rest of each pattern
+   is filled at random and simulated against every remaining fault.
+4. A fault that the solver finds untestable under the protocol is solved
+   again with the constraints released one at a time, in a fixed order
+   (SRAM inputs observed, outputs measured in the transition set, clock
+   pins, SRAM read data, inputs changed between the pulses, held pins,
+   synchronizers), each release kept for the next. Its AU cause is the
+   first release that makes it testable, shown by a simulated pattern or
+   by the solver. One that stays untestable with every source free is
+   UD redundant. An undecided solve leaves the fault ND, and so does the
+   end of the classification budget (ND not run).
+5. The patterns are compacted by simulating them in reverse order and
+   keeping those that detect a fault first.
+
+A fault on the shift path between two scan cells (a cell's output pin,
+the buffers and lockup latch up to the next cell's scan input, and that
+input) corrupts every bit that the unload shifts through it. It is counted
+as detected (DT, cause chain) when the patterns unload both values through
+that point, which the generator reads from the expected unloads. A
+transition fault on a clock pin is a delay of the clock tree, which
+launch-off-capture does not test, so it is AU with the cause clock.
+
+The generator runs with seed 1105 and six threads, and the same seed and
+thread count give the same pattern and fault files. The unit checks of the
+generator (make dft-engine-test) also hold them equal for one to three
+threads on their small models.
+
+17.2 Checks of the patterns
+---------------------------
+
+The generator checks its own results again: every expected bit of every
+pattern against the good machine, every detected fault against its
+pattern, and every UD fault by its proof. The gate-level simulator checks
+them independently on the final netlists with the kit's cell models: every
+pattern by parallel load, a sample through the 72 chains by serial load
+and unload, and a sample of faults of each class, each injected into the
+netlist. The STIL files are read back against the generator's files. Each
+check fails on a bad input in tests/cases/.
+
+17.3 Targets missed and the fix proposed
+----------------------------------------
+
+Neither target is met. The figures are in the record of the pattern run
+(runs/scan_patterns.rst), and the causes are listed below by class, each
+with the fix proposed for the next release and its cost, read from the
+final databases. None is built in this release.
+
+==================  ==============================  ==================================================
+Cause               Faults (stuck-at, uncollapsed)  Proposed fix and cost
+==================  ==============================  ==================================================
+SRAM inputs not     129,744 AU (the write pipe's    a test-mode observe path for every macro input: the
+observed            data and address paths)         read data bypass below carries the write data, and
+                                                    the address and enables fold into one XOR tree and
+                                                    one scanned flop a macro (7 XOR2 and 1 SDFHx1 a
+                                                    macro, 288 XOR2 and 48 flops in all). The macro
+                                                    inputs' worst setup slack is +12.7 ps at SS in func
+                                                    (4 endpoints under 20 ps), so the taps must hang
+                                                    on those nets behind a buffer.
+SRAM read data      63,408 AU (tag compare, read    a test-mode bypass mux on each of a partition's 624
+unknown             pipe)                           read data bits, passing the macro's write data
+                                                    while test_mode is high: 4,992 AO22x1 in all, 82 um2
+                                                    a partition (1.6% of its 5,240 um2 of cells). The
+                                                    read data paths' worst setup slack is +123.2 ps at
+                                                    SS in func (+197.2 in capture), so one AO22 (about
+                                                    20 ps) fits.
+BIST held off       81,624 AU held_pin (BIST        a scanned test register per row that drives
+in test mode        controller and the SRAM input   bist_start while test_mode is high, in place of
+                    muxes' BIST leg)                the gate that holds it low; with the bypass, a
+                                                    scan pattern may then write the macros. Two flops
+                                                    and two AO22 at the top.
+Synchronizers       4,584 AU nonscan_x (the core    the test-mode bypass that the reset synchronizers
+unknown             and APB logic behind the        have, on the eight clock-crossing synchronizers
+                    eight clock-crossing            and u_merge_off_sync: 9 AO22 at the top, on paths
+                    synchronizers, the TAP's        that capture times at 952 ps
+                    outputs)
+Solver budget       1,759 ND (stuck-at), 475,763    no design change: a larger budget and more rounds
+                    ND (transition)                 of the generator for the transition set, whose 20
+                                                    rounds and 40,000 classification solves keep it
+                                                    under 15 minutes
+Clock pins at       52,972 AU clock (transition)    none in scan. A clock-tree delay fault is covered
+speed                                               only by the tree's timing sign-off.
+==================  ==============================  ==================================================
+
+The gain of the first two rows together was measured by grading the
+stuck-at set on the same netlists with every SRAM output free and every
+SRAM input observed (make dft-ideal), the upper bound of a bypass. The
+flat block's test coverage then rises from 75.04% to 92.16%, and the
+partitions' from 64.01% to 90.39%, while the top's stays at 95.42%. What
+remains is mainly the BIST logic held off in test mode (81,624 faults) and
+the logic made redundant by the partition inputs that the top ties, so the
+BIST row is the next largest gain. The transition set was not graded this
+way.
+
+The top's chains of 1,075 flops set the tester time. Chains balanced over
+all 72 scan pins (334 flops each) would cut the load to a third, at the
+cost of top chains that enter the partitions, and of new partition pins and
+layouts.

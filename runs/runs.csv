@@ -21,3 +21,4 @@ top_close_1b,miyako_uoc,8,placement,-16.1,-60.1,,,,,
 top_close_2,miyako_uoc,8,placement,30.4,0,,3,,,
 top_close_3,miyako_uoc,8,sign-off,16.6,0,15.3,3,0,7682.5,38881
 eco_1_1,miyako_uoc,8,sign-off,18.1,0,15.3,,0,7728.9,39035
+scan_patterns_1_2,miyako_uoc,8,test patterns,,,,,,,

@@ -1,0 +1,194 @@
+.. ==========================================================================
+.. scan_patterns.rst : production scan patterns of release 1.2
+.. ==========================================================================
+
+==================================
+Production scan patterns, release 1.2
+==================================
+
+The stuck-at and transition pattern sets of release 1.2 were generated and
+graded on the final netlists of release 1.1, build/miyako_uoc_eco/final.v
+(run eco_1_1, MD5 21ea959f510b4fbccf0f3bd7c50c083f) with
+build/uoc_way/final.v in each of the eight instances (run way_route_m6, MD5
+23f2b9fa5b60cae1612a35526cfbcc8a). The method is that of the MIYAKO-UOC
+design specification, section 17.1, and the protocol that of section 13.5
+(dft/protocol.txt). Both sets ran side by side with seed 1105 and six
+threads each (make dft-patterns, run scan_patterns_1_2 in runs/runs.csv).
+
+1. Model
+========
+
+The flat model holds 156,717 cells on 161,665 nets, with 547 inputs, 687
+outputs, 24,006 scan cells in 72 chains, 143 non-scan flops, 73 lockup
+latches, 32 clock gates and 48 SRAMs. The chains that the model traced
+from the netlists are listed below. Release 1.1 added one flop (MERGE_OFF)
+to the APB end of chain 5, so the top has six chains of 1,075 flops where
+release 1.0 had five.
+
+==========================  =======  ===============
+Chains                      Level    Length (flops)
+==========================  =======  ===============
+0 to 5                      top      1,075
+6 and 7                     top      1,074
+two a way                   way      240
+six a way                   way      241
+==========================  =======  ===============
+
+Of the 143 non-scan flops, 56 are constant after the load (the TAP, held in
+reset) and 87 are unknown (the synchronizers, the tck-domain BIST status
+and the 24 spare flops). 110 flops are never reached by a clock edge in
+test: the 54 TAP flops and the 32 BIST status synchronizers on tck, and
+the 24 spare flops, whose clock is tied.
+
+2. Results
+==========
+
+The classes of both sets are listed below for the uncollapsed faults,
+1,195,220 in each set (828,915 stuck-at and 869,552 transition faults
+after collapsing).
+
+=====  ==================================  ==========  ==========
+Class  Cause                               Stuck-at    Transition
+=====  ==================================  ==========  ==========
+DT     simulation                          693,059     448,974
+DT     solver                              43,981      29,281
+DT     scan path (chain)                   111,080     0
+PT     (no credit)                         917         4,561
+UD     tied                                5,360       10,576
+UD     unused                              4,478       4,120
+UD     redundant                           55,226      0
+AU     SRAM inputs (ram_in)                129,744     124,241
+AU     SRAM read data (ram_x)              63,408      28,998
+AU     held pin (held_pin)                 81,624      7,605
+AU     synchronizer (nonscan_x)            4,584       623
+AU     output not measured (po)            0           7,506
+AU     clock pin at speed (clock)          0           52,972
+ND     solver budget (aborted)             1,759       257,350
+ND     classification budget (not run)     0           218,413
+=====  ==================================  ==========  ==========
+
+The coverages by level are listed below. Test coverage is DT / (all - UD)
+and fault coverage DT / all.
+
+==========  ==============  ===========  ===========  ===========  ===========
+Set         Basis           Test, flat   Fault, flat  Test, top    Test, way
+==========  ==============  ===========  ===========  ===========  ===========
+stuck-at    uncollapsed     75.04%       70.96%       95.42%       64.01%
+stuck-at    collapsed       76.66%       71.18%       94.67%       66.97%
+transition  uncollapsed     40.51%       40.01%       60.62%       29.42%
+transition  collapsed       32.90%       32.67%       55.37%       20.54%
+==========  ==============  ===========  ===========  ===========  ===========
+
+Neither target is met (98% stuck-at, 90% transition), and dft/misses.txt
+lists each missed figure. The stuck-at test coverage by unit is listed
+below (uncollapsed; the partition units count all eight instances).
+
+=====================  =========  =======  ====================================
+Unit                   Faults     Test     Main loss
+=====================  =========  =======  ====================================
+top.set_state          133,326    96.02%   redundant logic, held pins
+top.insert_buffer      111,820    97.15%   redundant logic
+top.compaction         81,818     96.97%   redundant logic
+top.way_select         26,662     96.85%
+top.region_table       21,462     94.41%
+top.lookup_port        11,956     99.17%
+top.counters           8,284      88.80%   held pins
+top.apb                5,848      85.43%   synchronizers
+top.tap                2,084      0.66%    not scanned, held in reset
+way.rotation           307,400    97.91%
+way.write_pipe         290,116    49.56%   SRAM inputs
+way.bist               60,992     7.40%    held off in test mode
+way.read_pipe          48,440     42.51%   SRAM read data
+way.tag_compare        20,448     48.00%   SRAM read data
+way.sram               20,832     0.00%    the macros' own pins
+way.feedthrough        11,420     100.00%
+way.select             6,880      100.00%
+=====================  =========  =======  ====================================
+
+The largest undetected groups of the stuck-at set are the write pipe's
+SRAM input logic (110,496 faults, AU ram_in), the BIST controller (48,112,
+AU held_pin, since test_mode holds bist_start low), the read pipe behind
+the SRAM read data (22,816, AU ram_x) and the rotation's logic behind the
+partition inputs that the top ties (20,596, UD redundant). In the
+transition set the rotation's faults that the solver's 500 conflicts did
+not settle lead (144,638 ND aborted), then the SRAM input logic (107,095,
+AU ram_in).
+
+3. Patterns and tester time
+===========================
+
+The pattern counts and the tester time at 100 MHz shift are listed below.
+Every pattern takes 1,075 shift cycles, set by the top's longest chain,
+with each unload overlapped with the next load. The balanced figure is
+that of the 24,006 scan cells spread over all 72 chains (334 a chain).
+
+==========  ======  =============  ========  ==========  ===========  ===========
+Set         Random  Deterministic  Kept      Cycles      Time         Balanced
+==========  ======  =============  ========  ==========  ===========  ===========
+stuck-at    9,472   7,488          7,465     8,048,347   80.42 ms     25.09 ms
+transition  8,640   5,120          5,798     6,257,119   62.47 ms     19.50 ms
+==========  ======  =============  ========  ==========  ===========  ===========
+
+The STIL files are 71.6 MB (stuck-at) and 54.9 MB (transition) gzipped.
+
+4. SRAMs as ideal control and observe points
+============================================
+
+The stuck-at set was graded again with every SRAM output free and every
+SRAM input observed (make dft-ideal), the upper bound of a test-mode bypass.
+Its AU ram_in and ram_x faults are then detected, and the test coverage
+becomes 92.16% flat (fault coverage 87.14%), 95.42% at the top and 90.39% in
+the partitions, with 7,184 patterns. The 81,624 held-pin faults and the
+4,582 synchronizer faults remain.
+
+5. Run time
+===========
+
+The phases of both runs are listed below in seconds, with six threads
+each and both runs side by side.
+
+============  ======  =============  ==============  ==========  =====
+Set           Random  Deterministic  Classification  Other       Total
+============  ======  =============  ==============  ==========  =====
+stuck-at      8       308            290             22          629
+transition    13      396            257             32          698
+============  ======  =============  ==============  ==========  =====
+
+The stuck-at run peaked at 749 MB and the transition run at 957 MB. The
+transition set is bounded to 20 solver rounds and 40,000 classification
+solves, so that the run stays near ten minutes. Two-frame problems take 40
+to 80 ms a solve, and an unbounded classification was estimated at about
+50 minutes.
+
+6. Checks
+=========
+
+A second stuck-at run with the same seed and thread count gave byte-equal
+pattern and fault files. The generator's checks (make dft-check) found
+every expected bit equal to the good machine (166,420,261 bits of 7,465
+stuck-at patterns and 115,391,198 of 5,798 transition patterns, 0
+mismatches), every DT fault detected by its pattern and every UD fault
+proved again (0 failures in both sets). They fail on a pattern with one
+expected bit flipped and on a fault list with a detected fault marked UD
+(make dft-check-bad), and the target check fails on a listed miss at the
+wrong figure (make dft-targets-bad). The STIL files are read back against
+the pattern files by the hand-off's view check.
+
+7. Not covered
+==============
+
+- The TAP is not tested by scan (AU), and the BIST run through it is
+  functional, not graded.
+- Stuck-at-0 on a scan flop's SE pin, and stuck-at faults on the first scan
+  input of each chain, act only during the shift, which the generator does
+  not model. They are AU held_pin (about 24,100 faults) although the
+  unload would show most of them, and no separate chain test pattern is
+  written.
+- Transition faults on clock pins are AU by rule, not by a solve.
+- The transition set is limited by the solver's budget, so 40% of its
+  faults are ND.
+- Timing of the patterns is not simulated. The capture paths are closed
+  by static timing in the capture mode, and the gate-level checks are
+  zero-delay.
+- The structural screen that rules out faults before the solver has no
+  check of its own beyond the generator's self-check.
