@@ -174,6 +174,35 @@ expected bit flipped and on a fault list with a detected fault marked UD
 wrong figure (make dft-targets-bad). The STIL files are read back against
 the pattern files by the hand-off's view check.
 
+The gate-level cross-check (make xcheck) ran the final netlists in the
+simulator with the kit's cell models, zero-delay, on pattern and fault
+files of the same MD5 as these. Its results are listed below.
+
+=========================================  ==================  ==================
+Check                                      Stuck-at            Transition
+=========================================  ==================  ==================
+patterns by parallel load                  7,465               5,798
+expected scan cell bits compared           161,829,290         115,391,198
+expected output bits compared              4,593,431           none measured
+serial load and unload through 72 chains   patterns 0, 2546,   patterns 0, 2546,
+                                           3857, 7464 (88,216  3857, 5797 (78,474
+                                           bits)               bits)
+mismatches                                 0                   0
+sampled DT faults injected, mismatching    200 of 200          200 of 200
+sampled UD and AU faults mismatching       0 of 30             2 of 30 (AU clock)
+=========================================  ==================  ==================
+
+The parallel load drives every scan input of a copy of the netlists
+through a select, so one shift edge loads all cells, and the serial loads
+run through the same copy with the selects off. The X sources were filled
+at random for the verdicts and left unknown in a second run, which gave no
+unknown bit where a pattern expects a value. The stuck-at sample of
+detected faults held 122 found by simulation, 30 by the solver and 48 on
+the scan path, over 27 units. The two AU faults that mismatched are
+slow-to-rise faults on flop clock pins, injected as a lost capture edge,
+which the generator keeps AU by rule. The check fails on a flipped
+expected bit and on tie faults marked detected (make xcheck-bad).
+
 7. Not covered
 ==============
 
