@@ -1385,7 +1385,7 @@ SRAM inputs not     129,744 AU (the write pipe's    a test-mode observe path for
 observed            data and address paths)         read data bypass below carries the write data, and
                                                     the address and enables fold into one XOR tree and
                                                     one scanned flop a macro (7 XOR2 and 1 SDFHx1 a
-                                                    macro, 288 XOR2 and 48 flops in all). The macro
+                                                    macro, 336 XOR2 and 48 flops, 71 um2). The macro
                                                     inputs' worst setup slack is +12.7 ps at SS in func
                                                     (4 endpoints under 20 ps), so the taps must hang
                                                     on those nets behind a buffer.
@@ -1399,12 +1399,12 @@ unknown             pipe)                           read data bits, passing the 
 BIST held off       81,624 AU held_pin (BIST        a scanned test register per row that drives
 in test mode        controller and the SRAM input   bist_start while test_mode is high, in place of
                     muxes' BIST leg)                the gate that holds it low; with the bypass, a
-                                                    scan pattern may then write the macros. Two flops
-                                                    and two AO22 at the top.
+                                                    scan pattern may then write the macros. About two
+                                                    flops and two AO22 at the top (an estimate).
 Synchronizers       4,584 AU nonscan_x (the core    the test-mode bypass that the reset synchronizers
 unknown             and APB logic behind the        have, on the eight clock-crossing synchronizers
-                    eight clock-crossing            and u_merge_off_sync: 9 AO22 at the top, on paths
-                    synchronizers, the TAP's        that capture times at 952 ps
+                    eight clock-crossing            and u_merge_off_sync: about 9 AO22 at the top (an
+                    synchronizers, the TAP's        estimate), on paths that capture times at 952 ps
                     outputs)
 Solver budget       1,759 ND (stuck-at), 475,763    no design change: a larger budget and more rounds
                     ND (transition)                 of the generator for the transition set, whose 20

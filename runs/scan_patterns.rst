@@ -2,9 +2,9 @@
 .. scan_patterns.rst : production scan patterns of release 1.2
 .. ==========================================================================
 
-==================================
+=====================================
 Production scan patterns, release 1.2
-==================================
+=====================================
 
 The stuck-at and transition pattern sets of release 1.2 were generated and
 graded on the final netlists of release 1.1, build/miyako_uoc_eco/final.v
