@@ -79,6 +79,19 @@ transition  uncollapsed     40.51%       40.01%       60.62%       29.42%
 transition  collapsed       32.90%       32.67%       55.37%       20.54%
 ==========  ==============  ===========  ===========  ===========  ===========
 
+The summaries of both runs end with these lines (build/dft/flat/summary_sa.txt
+and summary_tr.txt):
+
+.. code-block:: text
+
+   COVERAGE test 75.04 fault 70.96 uncollapsed
+   COVERAGE test 76.66 fault 71.18 collapsed
+   PATTERNS random 9472 deterministic 7488 after_compaction 7465
+
+   COVERAGE test 40.51 fault 40.01 uncollapsed
+   COVERAGE test 32.90 fault 32.67 collapsed
+   PATTERNS random 8640 deterministic 5120 after_compaction 5798
+
 Neither target is met (98% stuck-at, 90% transition), and dft/misses.txt
 lists each missed figure. The stuck-at test coverage by unit is listed
 below (uncollapsed; the partition units count all eight instances).
@@ -165,10 +178,20 @@ to 80 ms a solve, and an unbounded classification was estimated at about
 
 A second stuck-at run with the same seed and thread count gave byte-equal
 pattern and fault files. The generator's checks (make dft-check) found
-every expected bit equal to the good machine (166,420,261 bits of 7,465
-stuck-at patterns and 115,391,198 of 5,798 transition patterns, 0
-mismatches), every DT fault detected by its pattern and every UD fault
-proved again (0 failures in both sets). They fail on a pattern with one
+every expected bit equal to the good machine, as these lines of the
+clean-checkout run show:
+
+.. code-block:: text
+
+   CHECK patterns 7465 expected_bits 166420261 mismatches 0
+   CHECK faults 1195220 detected_simulated 737040 scan_path 111080 undetectable_classes_proved 59325 failures 0
+   CHECK patterns 5798 expected_bits 115391198 mismatches 0
+   CHECK faults 1195220 detected_simulated 478255 scan_path 0 undetectable_classes_proved 5904 failures 0
+
+Every DT fault was detected by its pattern and every UD fault proved
+again, with 0 failures in both sets. The clean-checkout run (a clone of
+main with the flow's outputs of this build) also gave pattern and fault
+files equal byte for byte to those of the working build. They fail on a pattern with one
 expected bit flipped and on a fault list with a detected fault marked UD
 (make dft-check-bad), and the target check fails on a listed miss at the
 wrong figure (make dft-targets-bad). The STIL files are read back against
