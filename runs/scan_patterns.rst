@@ -244,3 +244,26 @@ expected bit and on tie faults marked detected (make xcheck-bad).
   zero-delay.
 - The structural screen that rules out faults before the solver has no
   check of its own beyond the generator's self-check.
+
+8. Continuous integration
+=========================
+
+The release 1.2 steps of the CI test command ran on a clean clone of main
+at commit 42c9ee3, with an empty HOME, reusing the flow's outputs of this
+build, so that the full flow was not repeated. Every step passed:
+
+.. code-block:: text
+
+   PASS dft_engine                      16 s
+   PASS eco_top_build                   84 s
+   PASS dft_patterns                   521 s
+   PASS stil                            78 s
+   PASS dft_checks                      92 s
+   PASS dft_bad_inputs                  83 s
+   PASS dft_cross_check               1121 s
+   PASS dft_cross_check_bad_input      312 s
+   PASS stil_bad_input                 256 s
+
+The later commits change documents only. The whole CI test command was not
+run for release 1.2; with these steps added to those of release 1.1 (91
+minutes) it is expected to take about 130 minutes.
