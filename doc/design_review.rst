@@ -338,25 +338,43 @@ check, which passed there.
        mux, so in test_mode the APB registers take the falling edge of clk.
      - none
      - Open. With test_mode low the mux output does not depend on A1, which
-       a proof shows. In test_mode the APB registers would capture half a
-       cycle early, which no bench run sees, since the bench runs the APB
-       port only with test_mode low. The mutant is not equivalent.
+       a proof shows. In test_mode the bench's APB master drives at 30% of
+       the cycle and samples at the falling edge, so every transfer ends
+       with the same data and wait cycles as with the rising edge; what
+       changes is that the APB registers change one clk edge earlier as the
+       core domain sees them, so edge C of a MERGE_OFF write (MIYAKO-UOC
+       interface specification, section 4.5) comes one edge early. For
+       release 1.2 a sweep of MERGE_OFF writes in test_mode, one cycle
+       apart over 24 lines, was run on a scratch copy of the bench against
+       the seed 2 mutants: the reference model bounds each line's placement
+       edge only to a window of several cycles (8 of the 12 delays were
+       judged "either value"), so it did not catch the mutant, and it was
+       not kept. The mutant is not equivalent. A test would need the bench
+       to know a line's placement edge to the cycle (see E5).
      - Proof of the mux against the mutant with test_mode low
        (make proof-clock-mux); with test_mode free the same proof finds the
        difference.
    * - E10
      - Mutant 11 of the second draw. The SNAPSHOT request forgets that it was
        taken before the write ends. When FLUSH and SNAPSHOT are written just
-       after a FLUSH, the snapshot is taken again after the walk, the write
-       waits 10 APB cycles instead of 5, and the copies count the lookups
-       answered after the walk.
+       after a FLUSH, the flush of the write waits for the acknowledge of
+       the one before, so the snapshot is taken again after the walk, the
+       write waits longer, and the copies count the lookups answered after
+       the walk.
      - none
-     - Open. The specification leaves the edge of the snapshot free within the
-       write, so no test written from it tells the copies apart, and the
-       mutant is not equivalent. A rule that a write with FLUSH takes its
-       snapshot before that flush's walk ends would let the bench catch it.
-     - None. One run of the mutant and the design on that sequence gave the
-       figures above; that bench is not kept.
+     - Fixed in release 1.2. The interface specification left the edge of
+       the snapshot free within the write; section 8.1 now states that the
+       core domain takes SNAPSHOT once for each write, by the fourth clk
+       edge after the pclk edge that ends the first access cycle, and that
+       a FLUSH in the same write does not hold it back, which is what the
+       design does. The bench's APB master can now issue two transfers back
+       to back, and a test writes FLUSH and then FLUSH with SNAPSHOT that
+       way, with lookups waiting behind the walk: the copies must hold the
+       counts from before the walk. The design passes with 4 wait cycles
+       and 23 lookups answered before the write ends; the mutant takes 9
+       wait cycles and its copies read 781 misses for 739.
+     - Bench run registers, which catches mutant 11 (seed 2 draw, see the
+       release 1.2 record).
    * - T1
      - Release 1.2 test generator. A transition fault that only the
        launch-off-capture launch blocks (the unit model's and_cone A
