@@ -349,8 +349,11 @@ check, which passed there.
        the seed 2 mutants: the reference model bounds each line's placement
        edge only to a window of several cycles (8 of the 12 delays were
        judged "either value"), so it did not catch the mutant, and it was
-       not kept. The mutant is not equivalent. A test would need the bench
-       to know a line's placement edge to the cycle (see E5).
+       not kept. In test_mode presetn reaches the APB logic straight from
+       the pin, so the reset's edge does not show it either, and the wait
+       cycles of a command write, which the mutant can change by one, are
+       not specified. The mutant is not equivalent. A test would need the
+       bench to know a line's placement edge to the cycle (see E5).
      - Proof of the mux against the mutant with test_mode low
        (make proof-clock-mux); with test_mode free the same proof finds the
        difference.

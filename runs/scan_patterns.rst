@@ -264,6 +264,42 @@ build, so that the full flow was not repeated. Every step passed:
    PASS dft_cross_check_bad_input      312 s
    PASS stil_bad_input                 256 s
 
-The later commits change documents only. The whole CI test command was not
-run for release 1.2; with these steps added to those of release 1.1 (91
-minutes) it is expected to take about 130 minutes.
+The later commits change documents only. The whole CI test command then
+ran on the landing of commit 2ea41a9 and passed in 5,835 s (97 minutes).
+
+9. Survivors of the second mutant draw
+======================================
+
+The testbench patch (eco/merge_off_tb.patch) gained back-to-back APB
+transfers and a test in the registers run: FLUSH, then FLUSH with SNAPSHOT
+in the next transfer, while lookups wait behind the walk (doc/design_review.rst,
+E10, and the rule added to the MIYAKO-UOC interface specification, section
+8.1). The sign-off command's checks were run again at commit 1d29968 on the
+working build:
+
+.. code-block:: text
+
+   signoff run signoff/miyako_uoc_eco.toml --only lock,design,bench,coverage,mutants
+   PASS  bench        17 of 17 items passed, 185 s
+   PASS  coverage     3 of 3 items passed, 252 s
+   PASS  mutants      2 of 2 items passed, 511 s
+     all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+     control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+   signoff run signoff/miyako_uoc_eco.toml --only mutants --seed 2
+   PASS  mutants      2 of 2 items passed, 591 s
+     all      90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+     control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+     11,all,caught,test=registers, ... u_apb_regs.u_snap_request.taken_earlier
+     note: survivor 24 ... inverted at pin A1 of u_apb_clock_mux.u_mux
+     note: survivor 27 ... u_core.u_compaction.place_used
+     note: survivor 29 ... u_core.u_compaction.head_room[3] stuck at 0
+
+   signoff run signoff/miyako_uoc_eco.toml --only gatesim
+   PASS  gatesim      24 of 24 items passed, 279 s
+
+In the registers run the design ends the second write after 4 wait cycles,
+with 23 lookups answered before it ends, and its copies hold the 739 misses
+counted before the walk; mutant 11 takes 9 wait cycles and its copies read
+781 misses. Survivors 27 and 29 are proved to change no output where it is
+read (make mutant-proofs); survivor 24 stays open (E9).
