@@ -303,3 +303,45 @@ with 23 lookups answered before it ends, and its copies hold the 739 misses
 counted before the walk; mutant 11 takes 9 wait cycles and its copies read
 781 misses. Survivors 27 and 29 are proved to change no output where it is
 read (make mutant-proofs); survivor 24 stays open (E9).
+
+10. Clean checkout
+==================
+
+``make signoff`` ran from a clean clone of commit 1d29968 with an empty
+build folder and an empty HOME, in 5,662 s (94 minutes) on this machine.
+It rebuilt both releases' layouts and then ran the sign-off, the own checks
+and the production test steps; every step passed. The step lines are
+listed below as the script printed them.
+
+.. code-block:: text
+
+   PASS build_way                 68 s
+   PASS build_top                352 s
+   PASS release_1_0                3 s
+   PASS build_eco                179 s
+   PASS signoff_way              299 s
+   PASS signoff_eco             1310 s
+   PASS drc_markers               19 s
+   PASS bumps                      1 s
+   PASS gate_way                   5 s
+   PASS layout_way                 7 s
+   PASS equivalence               13 s
+   PASS eco_checks               351 s
+   PASS dft_patterns             886 s
+   PASS dft_checks                77 s
+   PASS dft_bad_inputs            70 s
+   PASS dft_cross_check         1172 s
+   PASS stil                     285 s
+   PASS mutant_proofs            565 s
+   18 passed, 0 failed
+
+The partition's whole run ended ``SIGNOFF PASS uoc_way: 28 passed`` and the
+ECO top's ``SIGNOFF OPEN miyako_uoc-eco (not signed off): 29 passed; open:
+drc``, with the record check passing on 24 figures. DRC rule M4.W.3 read
+837 markers, as before, and the marker check passed on all of them
+(signoff/pending). The final DEF and GDS of both levels have the same
+sha256 as the working build's (ECO top 11b33d00816eb64e... and
+fb1c7008b0f5520b..., partition d7c51d602186c592... and
+f0190175d06ef14c...), and the stuck-at and transition pattern and fault
+files are byte-equal to the working build's; the summaries differ only in
+their run-time lines.
