@@ -345,3 +345,13 @@ fb1c7008b0f5520b..., partition d7c51d602186c592... and
 f0190175d06ef14c...), and the stuck-at and transition pattern and fault
 files are byte-equal to the working build's; the summaries differ only in
 their run-time lines.
+
+The test command of continuous integration (.ci/run with CI=true and an
+empty HOME) ran on another clean clone of commit 1d29968 with an empty
+build folder at the same time: 34 passed, 0 failed, in 6,143 s (102
+minutes). Its release 1.2 steps were dft_engine (16 s), eco_top_build
+(172 s), dft_patterns (576 s), dft_checks (77 s), dft_bad_inputs (71 s),
+dft_cross_check (891 s), dft_cross_check_bad_input (232 s) and
+stil_bad_input (211 s), and eco_function, which runs the new bench test,
+took 409 s. The later commits change documents and the reason text of
+the pending DRC row only.
