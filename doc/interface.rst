@@ -380,15 +380,17 @@ dropped. A write to CMD with FLUSH or SNAPSHOT set holds apb_pready low
 until the core domain has taken the command. The core domain takes each of
 the two commands of a write on its own, and the write ends once both are
 taken. It takes SNAPSHOT once for each write that sets it, by the fourth
-rising edge of clk after the pclk edge that ends the write's first access
-cycle, unless the SNAPSHOT of the write before is still being acknowledged.
-A FLUSH in the same write does not hold the snapshot back, even while the
-FLUSH of the write before is still being acknowledged or a walk runs (this
-rule was written for release 1.2; it states what the design of release 1.1
-does). SNAPSHOT copies the four counters in one cycle. The counters are 32 bits wide, wrap, and count in the
-core domain. A response is counted three cycles after it is given, and a
-line when it is placed, so a snapshot taken at edge T covers the responses
-given up to edge T-4. BUSY is high while a flush is pending or the walk runs.
+rising edge of clk after the edge of the APB registers' clock that ends the
+write's first access cycle, unless the core domain is in reset or the
+SNAPSHOT of the write before is still being acknowledged. A FLUSH in the
+same write does not hold the snapshot back, even while the FLUSH of the
+write before is still being acknowledged or a walk runs (this rule was
+written for release 1.2; it states what the design of release 1.1 does).
+SNAPSHOT copies the four counters in one cycle. The counters are 32 bits
+wide, wrap, and count in the core domain. A response is counted three
+cycles after it is given, and a line when it is placed, so a snapshot taken
+at edge T covers the responses given up to edge T-4. BUSY is high while a
+flush is pending or the walk runs.
 
 8.2 TAP
 -------
