@@ -370,7 +370,7 @@ check, which passed there.
        core domain takes SNAPSHOT once for each write, by the fourth clk
        edge after the pclk edge that ends the first access cycle, and that
        a FLUSH in the same write does not hold it back, which is what the
-       design does. The bench's APB master can now issue two transfers back
+       design does. The bench's APB master can now run two transfers back
        to back, and a test writes FLUSH and then FLUSH with SNAPSHOT that
        way, with lookups waiting behind the walk: the copies must hold the
        counts from before the walk. The design passes with 4 wait cycles
