@@ -337,26 +337,29 @@ check, which passed there.
      - Mutant 24 of the second draw. clk is inverted at pin A1 of the APB clock
        mux, so in test_mode the APB registers take the falling edge of clk.
      - none
-     - Open. With test_mode low the mux output does not depend on A1, which
-       a proof shows. In test_mode the bench's APB master drives at 30% of
-       the cycle and samples at the falling edge, so every transfer ends
-       with the same data and wait cycles as with the rising edge; what
-       changes is that the APB registers change one clk edge earlier as the
-       core domain sees them, so edge C of a MERGE_OFF write (MIYAKO-UOC
-       interface specification, section 4.5) comes one edge early. For
-       release 1.2 a sweep of MERGE_OFF writes in test_mode, one cycle
-       apart over 24 lines, was run on a scratch copy of the bench against
-       the seed 2 mutants: the reference model bounds each line's placement
-       edge only to a window of several cycles (8 of the 12 delays were
-       judged "either value"), so it did not catch the mutant, and it was
-       not kept. In test_mode presetn reaches the APB logic straight from
-       the pin, so the reset's edge does not show it either, and the wait
-       cycles of a command write, which the mutant can change by one, are
-       not specified. The mutant is not equivalent. A test would need the
-       bench to know a line's placement edge to the cycle (see E5).
-     - Proof of the mux against the mutant with test_mode low
-       (make proof-clock-mux); with test_mode free the same proof finds the
-       difference.
+     - Fixed in release 1.2. With test_mode low the mux output does not
+       depend on A1, which a proof shows. In test_mode the bench's APB
+       master drives at 30% of the cycle and samples at the falling edge,
+       so every transfer ends with the same data and wait cycles as with
+       the rising edge; what changes is that the APB registers change half
+       a cycle earlier, and the core domain sees a CTRL write one clk edge
+       earlier. The interface specification gave no edge for ENABLE, and
+       in test_mode its edge C (section 4.5) was read from pclk, which does
+       not run there. A sweep of MERGE_OFF writes in test_mode did not
+       catch the mutant, since the reference model bounds a line's
+       placement edge only to a window of several cycles (see E5); it was
+       not kept. Section 4.5 now says that in test_mode edge C is the clk
+       edge after the one that ends the write, and section 8.1 gives the
+       edges at which lookups see a new ENABLE: the old value up to C+2,
+       either value at C+3, the new value from C+4 on, which is what the
+       design does (it changes at C+3). A probe in the bench looks up a
+       cached key at every edge while ENABLE is written to 0 and back to 1,
+       and judges each response by its edge; it runs at the end of the
+       capture run (test_mode) and, at three pclk phases, of the placement
+       run. Mutant 24 answers with the new value from C+2 and fails it.
+     - Bench run capture, which catches mutant 24 (seed 2 draw, see the
+       release 1.2 record, section 11); the proof of the mux against the
+       mutant with test_mode low (make proof-clock-mux) stays in.
    * - E10
      - Mutant 11 of the second draw. The SNAPSHOT request forgets that it was
        taken before the write ends. When FLUSH and SNAPSHOT are written just

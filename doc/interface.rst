@@ -234,17 +234,24 @@ edge C+4 or       the new value
 later
 ================  ==========================================================
 
-The edges are those at the registers. At the block's pins the clk tree is
-up to 300 ps later than the pclk tree (MIYAKO-UOC integration notes,
-section 8.3), so a pclk edge that reaches the pclk pin less than that
-before a clk edge at the clk pin can be taken by that clk edge, which is
-then edge C. A line that waits one cycle behind the line placed before it
-(section 4.4) keeps what it saw at the edge before, so for such a line each row of the
-table applies one edge later (C+3, C+4 and C+5). Lines that are in the
-insertion buffer, or still being built, when the write completes are
-decided by this rule at the edge at which each is placed, so some of them
-can merge and some be installed. A line is never partly merged. A line of
-more than four micro-ops is written in two beats that follow one decision.
+The edges are those at the registers. At the block's pins the clk tree is up
+to 300 ps later than the pclk tree (MIYAKO-UOC integration notes, section
+8.3), so a pclk edge that reaches the pclk pin less than that before a clk
+edge at the clk pin can be taken by that clk edge, which is then edge C. In
+test_mode the APB registers take the rising edge of clk in place of pclk
+(MIYAKO-UOC integration notes, section 2), so the write completes at a clk
+edge and edge C is the clk edge after that one (this sentence was written
+for release 1.2; it states what the design of release 1.1 does). The shift
+and capture modes time the paths from the APB registers into the
+synchronizers on the one clock, hold included, so the first synchronizer
+stage cannot take the new value at the edge of the write itself. A line that
+waits one cycle behind the line placed before it (section 4.4) keeps what it
+saw at the edge before, so for such a line each row of the table applies one
+edge later (C+3, C+4 and C+5). Lines that are in the insertion buffer, or
+still being built, when the write completes are decided by this rule at the
+edge at which each is placed, so some of them can merge and some be
+installed. A line is never partly merged. A line of more than four micro-ops
+is written in two beats that follow one decision.
 
 presetn clears MERGE_OFF at the fourth rising edge of pclk after presetn
 is asserted, and compaction resumes by the same table, with C the first clk
@@ -376,21 +383,28 @@ Offset   Name          Type  Reset    Fields
 =======  ============  ====  =======  =======================================
 
 With CTRL.ENABLE low every lookup misses and every beat is accepted and
-dropped. A write to CMD with FLUSH or SNAPSHOT set holds apb_pready low
-until the core domain has taken the command. The core domain takes each of
-the two commands of a write on its own, and the write ends once both are
-taken. It takes SNAPSHOT once for each write that sets it, by the fourth
-rising edge of clk after the edge of the APB registers' clock that ends the
-write's first access cycle, unless the core domain is in reset or the
-SNAPSHOT of the write before is still being acknowledged. A FLUSH in the
-same write does not hold the snapshot back, even while the FLUSH of the
-write before is still being acknowledged or a walk runs (this rule was
-written for release 1.2; it states what the design of release 1.1 does).
-SNAPSHOT copies the four counters in one cycle. The counters are 32 bits
-wide, wrap, and count in the core domain. A response is counted three
-cycles after it is given, and a line when it is placed, so a snapshot taken
-at edge T covers the responses given up to edge T-4. BUSY is high while a
-flush is pending or the walk runs.
+dropped. ENABLE reaches the core domain through a two-stage synchronizer, as
+MERGE_OFF does, with edge C as section 4.5 defines it. A lookup accepted at
+edge C+2 or earlier is answered with the old value of ENABLE, one accepted
+at edge C+3 with the new value, or with the old one when the pclk edge falls
+within the setup and hold window of the first synchronizer stage, and one
+accepted at edge C+4 or later with the new value (this rule was written for
+release 1.2; it states what the design of release 1.1 does). The edge from
+which beats are dropped is not given to the cycle. A write to CMD with FLUSH
+or SNAPSHOT set holds apb_pready low until the core domain has taken the
+command. The core domain takes each of the two commands of a write on its
+own, and the write ends once both are taken. It takes SNAPSHOT once for each
+write that sets it, by the fourth rising edge of clk after the edge of the
+APB registers' clock that ends the write's first access cycle, unless the
+core domain is in reset or the SNAPSHOT of the write before is still being
+acknowledged. A FLUSH in the same write does not hold the snapshot back,
+even while the FLUSH of the write before is still being acknowledged or a
+walk runs (this rule was written for release 1.2; it states what the design
+of release 1.1 does). SNAPSHOT copies the four counters in one cycle. The
+counters are 32 bits wide, wrap, and count in the core domain. A response is
+counted three cycles after it is given, and a line when it is placed, so a
+snapshot taken at edge T covers the responses given up to edge T-4. BUSY is
+high while a flush is pending or the walk runs.
 
 8.2 TAP
 -------
