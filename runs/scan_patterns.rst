@@ -302,7 +302,8 @@ In the registers run the design ends the second write after 4 wait cycles,
 with 23 lookups answered before it ends, and its copies hold the 739 misses
 counted before the walk; mutant 11 takes 9 wait cycles and its copies read
 781 misses. Survivors 27 and 29 are proved to change no output where it is
-read (make mutant-proofs); survivor 24 stays open (E9).
+read (make mutant-proofs); survivor 24 stayed open at that commit (E9; the
+test of section 11 catches it).
 
 10. Clean checkout
 ==================
@@ -355,3 +356,59 @@ dft_cross_check (891 s), dft_cross_check_bad_input (232 s) and
 stil_bad_input (211 s), and eco_function, which runs the new bench test,
 took 409 s. The later commits change documents and the reason text of
 the pending DRC row only.
+
+11. Survivor 24 of the second draw
+==================================
+
+The MIYAKO-UOC interface specification gained two rules that state what the
+release 1.1 design does: in test_mode edge C of a CTRL write is the clk
+edge after the one that ends the write (section 4.5), and a lookup
+accepted at edge C+2 or earlier sees the old value of CTRL.ENABLE, one at
+C+3 either value, and one at C+4 or later the new value (section 8.1). The
+testbench patch (eco/merge_off_tb.patch) gained a probe that looks up a
+cached key at every edge while ENABLE is written to 0 and back to 1 and
+judges each response by the edge at which its lookup was accepted. It runs
+at the end of the capture run, in test_mode, and at the end of the
+placement run, at three phases of pclk against clk; at the end, so that
+the steps before it keep their timing (doc/design_review.rst, E9). A first
+version that ran the probe in the middle of the placement run let mutant
+30 of the sign-off draw survive, because that mutant shows only in the
+timing of the steps after it; it was not kept.
+
+Probe lines of the capture run on the design and on mutant 24 (scratch
+builds of the bench, the mutant from the sign-off command's seed 2 draw):
+
+.. code-block:: text
+
+   design:    write of 0, C = edge 3102: C-2 hit C-1 hit C+0 hit C+1 hit C+2 hit C+3 miss C+4 miss
+   mutant 24: write of 0, C = edge 3096: C-2 hit C-1 hit C+0 hit C+1 hit C+2 miss C+3 miss C+4 miss
+   mutant 24: ERROR ... lookup accepted at edge C+2 sees ENABLE 0, the old value is 1
+
+The sign-off command's checks were run again on the working build at
+commit fa47ca4, which holds this patch:
+
+.. code-block:: text
+
+   signoff run signoff/miyako_uoc_eco.toml --only lock,design,bench,coverage,mutants
+   PASS  bench        17 of 17 items passed, 166 s
+   PASS  coverage     3 of 3 items passed, 212 s
+   PASS  mutants      2 of 2 items passed, 462 s
+     all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+     control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+   signoff run signoff/miyako_uoc_eco.toml --only mutants --seed 2
+   PASS  mutants      2 of 2 items passed, 541 s
+     all      93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+     control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+     24,all,caught,test=capture, ... inverted at pin A1 of u_apb_clock_mux.u_mux
+     note: survivor 27 ... u_core.u_compaction.place_used
+     note: survivor 29 ... u_core.u_compaction.head_room[3] stuck at 0
+
+   signoff run signoff/miyako_uoc_eco.toml --only gatesim
+   PASS  gatesim      24 of 24 items passed, 236 s
+
+Every survivor of the second draw is now caught by a test (11, 14, 24) or
+proved to change no output where it is read (27, 29; make mutant-proofs).
+The probe judges the ENABLE edge of lookups only; the edge from which
+beats are dropped is not given to the cycle by the specification, and the
+bench does not check it.
