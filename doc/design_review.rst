@@ -355,8 +355,9 @@ check, which passed there.
        design does (it changes at C+3). A probe in the bench looks up a
        cached key at every edge while ENABLE is written to 0 and back to 1,
        and judges each response by its edge; it runs at the end of the
-       capture run (test_mode) and, at three pclk phases, of the placement
-       run. Mutant 24 answers with the new value from C+2 and fails it.
+       capture run (test_mode) and of the placement run, where six writes
+       end 0.07 to 0.73 ns before their edge C. Mutant 24 answers with the
+       new value from C+2 and fails it.
      - Bench run capture, which catches mutant 24 (seed 2 draw, see the
        release 1.2 record, section 11); the proof of the mux against the
        mutant with test_mode low (make proof-clock-mux) stays in.

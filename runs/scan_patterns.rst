@@ -369,8 +369,13 @@ testbench patch (eco/merge_off_tb.patch) gained a probe that looks up a
 cached key at every edge while ENABLE is written to 0 and back to 1 and
 judges each response by the edge at which its lookup was accepted. It runs
 at the end of the capture run, in test_mode, and at the end of the
-placement run, at three phases of pclk against clk; at the end, so that
-the steps before it keep their timing (doc/design_review.rst, E9). A first
+placement run, with six writes whose pclk edge falls 0.07 to 0.73 ns
+before their edge C (computed from the edge numbers that the run prints
+and the two clocks' start and period); at the end, so that the steps
+before it keep their timing (doc/design_review.rst, E9). As for MERGE_OFF,
+the bench takes edge C as the first clk edge after the pclk edge: it does
+not model the up to 300 ps by which the clk tree lags the pclk tree
+(section 4.5), which the simulation of the RTL does not have. A first
 version that ran the probe in the middle of the placement run let mutant
 30 of the sign-off draw survive, because that mutant shows only in the
 timing of the steps after it; it was not kept.
