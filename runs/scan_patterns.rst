@@ -418,15 +418,16 @@ The probe judges the ENABLE edge of lookups only; the edge from which
 beats are dropped is not given to the cycle by the specification, and the
 bench does not check it.
 
-``make signoff`` ran again from a clean clone of commit d2ca653, which
-holds the probe, with an empty build folder and an empty HOME: 18 passed,
-0 failed, in 5,153 s (86 minutes). The ECO top's whole run ended SIGNOFF
-OPEN with only DRC rule M4.W.3 open (837 markers, unchanged; the marker
-check passed), and the partition's SIGNOFF PASS. The final DEF and GDS of
-both levels have the same sha256 as before (ECO top 11b33d00816eb64e... and
-fb1c7008b0f5520b..., partition d7c51d602186c592... and
-f0190175d06ef14c...), and the stuck-at and transition fault files of the
-flat block are byte-equal to the working build's. The CI test command
-(.ci/run with CI=true and an empty HOME) ran on another clean clone of
-d2ca653 at the same time: 34 passed, 0 failed, in 5,602 s (93 minutes),
-with eco_function, which runs the bench with the probe, in 370 s.
+``make signoff`` ran again from a clean clone of commit d2ca653, which holds
+the probe, with an empty build folder and an empty HOME: 18 passed, 0
+failed, in 5,153 s (86 minutes). The ECO top's whole run ended SIGNOFF OPEN
+with only DRC rule M4.W.3 open (837 markers, unchanged; the marker check
+passed), and the partition's SIGNOFF PASS. The final DEF and GDS of both
+levels have the same sha256 as before (ECO top 11b33d00816eb64e... and
+fb1c7008b0f5520b..., partition d7c51d602186c592... and f0190175d06ef14c...),
+and the flat block's stuck-at and transition pattern and fault files are
+byte-equal to the working build's; the summaries differ only in their
+run-time and memory lines. The CI test command (.ci/run with CI=true and an
+empty HOME) ran on another clean clone of d2ca653 at the same time: 34
+passed, 0 failed, in 5,602 s (93 minutes), with eco_function, which runs the
+bench with the probe, in 370 s.
