@@ -15,7 +15,8 @@ lookups from the fetch unit and fills from legacy decode, and returns up to
 eight micro-ops a cycle six cycles after a lookup is accepted. Every core
 carries one hard copy. Control is APB on its own clock, and test is full
 scan, memory BIST on every SRAM and an IEEE 1149.1 TAP. The ports and
-registers are specified in the MIYAKO-UOC interface specification.
+registers are specified in the MIYAKO-UOC interface specification. These
+notes are for revision 2.0, which reads VERSION as 0x0000_0200.
 
 The block has two levels. The way partition uoc_way holds one way of all 64
 sets in six SRAMs and is hardened once. The top level miyako_uoc places it
@@ -41,7 +42,11 @@ miyako_uoc  1       375.358 x 255.150    374.490 x 254.070    26.6%        38,88
 
 Cells are synthesized cells. The top's utilization is that of its core
 outside the partitions, as the layout check measured it on top_close_3 in
-the release run. The partitions are placed with their
+the release run. These are the layouts of release 1.1. Revision 2.0 adds a
+test collar to every SRAM of the partition, and the outlines of both levels
+are derived again from its first synthesis (MIYAKO-UOC design specification,
+section 10.2). Until its layouts are routed, every measured figure in these
+notes is that of release 1.1, named by its run. The partitions are placed with their
 origins on the top's M6 tracks, the north row at y = 144.320 um and the
 south row at y = 22.160 um, from x = 25.920 um.
 
@@ -64,7 +69,9 @@ clk     core_clk    952 ps, 10 ns    uoc_core, every register of the partitions,
                     in shift         SRAM clock pins, the four clock gates of each
                                      partition, the lockup latches, the core reset
                                      synchronizer and the synchronizers into the core
-                                     domain. In test_mode also the APB branch.
+                                     domain. Behind seven further gates a partition,
+                                     which open only in test_mode, the collar and
+                                     test flops. In test_mode also the APB branch.
 pclk    apb_clk     10 ns            APB registers, the APB reset synchronizer and the
                                      synchronizers of the acknowledges and status into
                                      the APB domain. Defined in func and bist only.
@@ -161,18 +168,21 @@ tck                 40 ns        40 ns        40 ns        40 ns
 test_mode           0            1            1            0
 scan_en             0            1            0            0
 rst_n               free         free         held 1       free
-presetn             free         free         held 0       free
+presetn             free         free         free         free
 apb_paddr           free         free         held 0       free
-bist_start, each    free         0            0            1
+bist_start, each    free         free         free         1
 way (internal)
 ==================  ===========  ===========  ===========  ===========
 
-bist_start is not a pin of the block. It is the BIST select of each
-partition, driven from one register per row in uoc_core, and it rises when
-BIST_CTRL.RUN is set through the TAP (section 5). While test_mode is high
-their output is gated off, so scan data loaded into the two registers
-(they are on the chains) never switches the SRAM input muxes. In func the select is left free, so
+bist_start is not a pin of the block. It is a pin of each partition, driven
+directly from one register per row in uoc_core, and it rises when
+BIST_CTRL.RUN is set through the TAP (section 5). With test_mode low it is
+the partition's BIST select. With test_mode high each partition takes its
+select from a scanned flop that loads the pin, so scan patterns drive the
+BIST controller and both legs of the SRAM input muxes, and the capture and
+shift constraints hold no BIST value. In func the select is left free, so
 both legs of the SRAM input muxes and the select itself are timed at speed.
+Each partition's test_mode pin is driven from the block's test_mode pin.
 In capture the tester holds rst_n high from the end of the load to the end
 of the capture pulse, so no pattern launches a reset edge at speed. In
 functional operation and in bist, rst_n and presetn are high except during
@@ -188,22 +198,29 @@ Mode             Registers that capture
 ===============  ============================================================
 func             every register, each on its own clock
 shift            every scanned flop, as a shift register. The TAP, the reset
-                 synchronizers and the clock-crossing synchronizers are not
-                 scanned.
-capture          every core_clk register of the top and the partitions. The
-                 APB registers are held in reset by presetn, so they load
-                 their reset values, and no APB access starts.
-APB patterns     the APB registers, in patterns of their own at the shift
-                 rate (100 MHz), with presetn high and clk passed by the test
-                 clock mux
+                 synchronizers and the BIST status synchronizers on tck are
+                 not scanned. The nine synchronizers on clk are.
+capture          every core_clk register of the top and the partitions,
+                 including the SRAM collars, which replace the SRAMs' read
+                 data by the write data of the edge before, and the observe
+                 flops of the SRAM address and enable nets. The SRAMs are
+                 still written. In transition patterns the APB registers
+                 are held in reset by presetn, so they load their reset
+                 values, and no APB access starts.
+APB patterns     the APB registers, in the stuck-at patterns, which capture
+                 at the shift rate (100 MHz) with presetn free and clk passed
+                 by the test clock mux
 bist             the BIST controllers and SRAMs of all partitions, while the
                  core holds its readies low
 ===============  ============================================================
 
-The APB patterns have no constraint mode of their own. Their paths are
-those that func times on the 10 ns pclk, and the mux branch of the tree is
-timed in shift. With apb_paddr held at zero in capture, apb_prdata reads
-the constant VERSION word and no APB pin is timed at speed.
+The APB patterns have no constraint mode of their own. The capture mode
+leaves presetn free, as the stuck-at patterns do, so the paths that end on
+the APB registers, from the core and from the APB pins, are timed in
+capture at 952 ps at SS, with hold at FF, like every other path that a
+pattern can exercise. No multicycle path is set on them. The mux branch of
+the tree is timed in shift and capture. With apb_paddr held at zero in
+capture, apb_prdata reads the constant VERSION word.
 
 4.3 Scan chains
 ---------------
@@ -217,8 +234,12 @@ on a lockup latch that is open while clk is low, so scan_out changes after
 the falling edge and is strobed against it. scan_en also drives the test
 enable of every clock gate.
 
+Revision 2.0 adds 641 scan flops to each partition and scans the 18
+synchronizer flops on clk at the top, so its chains are estimated at 320 or
+321 flops in a partition and 1,077 at the top (MIYAKO-UOC design
+specification, section 14.5). The stitched layouts give the exact lengths.
 The lengths and the end-to-end parity that the scan shift simulation of the
-final netlists measured (make scan-sim-top on the netlists of runs
+final netlists of release 1.1 measured (make scan-sim-top on the netlists of runs
 way_route_m6 and top_close_3) are listed below.
 
 ==========================  =======  ===============  ==========
@@ -332,8 +353,8 @@ Offset   Register      Type
 0x01C    MERGE_COUNT   RO
 =======  ============  ====
 
-Release 1.1 reads VERSION as 0x0101 and adds CTRL bit 1, MERGE_OFF (reset
-0), which turns compaction off. While it is set every line is installed and
+VERSION reads 0x0000_0200 (revision 2.0). CTRL bit 1, MERGE_OFF (reset 0),
+turns compaction off. While it is set every line is installed and
 MERGE_COUNT holds. The bit reaches the core through a synchronizer, and the
 clk edge from which a placed line sees a write is given in section 4.5 of
 the MIYAKO-UOC interface specification. Software that sets it needs no
@@ -579,7 +600,7 @@ req_*_in, wr_*_in        670 ps                      140 ps to req_*_out and
 sel_*_in                                             150 ps to sel_*_out
 sel_*_out                              670 ps
 rst, fill_en,            390 ps
-bist_start
+bist_start, test_mode
 hit, bist_done,                        380 ps
 bist_fail
 scan_in, scan_out        40%           40%, falling
@@ -626,6 +647,13 @@ capture).
 The latest pin is the clock pin of an SRAM (g_way[3].u_way,
 g_bank[1].u_data). These figures rest on the SRAMs' one-corner model and
 are estimates.
+
+In revision 2.0 each partition holds 641 flops behind clock gates that
+test_mode holds closed in func and bist (the 624 collar flops, the 16
+observe flops and bist_test_select). Their clock pins are counted in shift
+and capture only, 5,128 pins at eight ways. The flat check counts them
+apart in func and bist, and fails on any other unreached pin or on another
+count.
 
 The mean clock arrival at the top's port registers, from which the port
 budgets count, is listed below from the clocks check of the whole sign-off
@@ -674,8 +702,12 @@ The file of the top level is flow/miyako_uoc/pin_order.csv and that of the
 partition uoc_way is flow/uoc_way/pin_order.csv. The pins stage of each
 level places every port from its file and stops if a port has no row or a
 row names no port, and the layout check holds the routed DEF to the same
-file. The tables of this section give the order as runs. The file holds every pin
-and rules wherever a table and the file seem to differ.
+file. The tables of this section give the order and positions of the
+release 1.1 layouts. Revision 2.0 keeps the order rules, derives the
+outlines again, and adds test_mode to the partition's control group (nine
+control pins, 25 on the control edge), so its files give new positions.
+The file holds every pin and rules wherever a table and the file seem to
+differ.
 
 9.1 Conventions
 ---------------
@@ -916,7 +948,10 @@ track clear of the M5 straps. clk stands at the centre of the edge below
 the clock tree's entry, and the other control pins alternate east and
 west of it, 0.96 um apart. The pins of scan chain i stand under the i-th
 eighth of the core, scan_in a quarter and scan_out three quarters of the
-way across it. The control pins are listed below, west to east.
+way across it. The control pins of the release 1.1 layout are listed below, west to east.
+Revision 2.0 adds test_mode to the control group, so the partition has one
+pin more on its control edge, and its pin order file gives the positions of
+all nine on the new outline.
 
 ============  ==========
 Port          Position
@@ -949,20 +984,15 @@ position within 1 nm. It fails on any pin off its row, on a pin without a
 row and on a row without a pin. The top level's scan stitching connects
 its chains to the pins where the file puts them and moves none.
 
-10. Release 1.1 and spare cells
-===============================
+10. Spare cells
+===============
 
-Release 1.1 is an ECO on the routed top of release 1.0. The partition's
-GDS, LEF, netlist and views are those of release 1.0, and the top keeps its
-outline, pins and pin order, and every cell of release 1.0 in its place.
-The patch adds the CTRL.MERGE_OFF register (scanned, in the chain of the
-APB registers), its two synchronizer flops (not scanned, as no synchronizer
-is) and 40 gates, and removes 12 gates. The record of the ECO is in
-runs/eco_1.1.rst.
-
-The top carries 24 groups of spare cells for later fixes, spread over its
-logic by cell density: 13 in the west column, 6 in the west part of the
-south strip and 5 in the east column. Each group, named spare_N_*, holds
+Both levels carry groups of spare cells for later metal-only fixes, spread
+over their logic by cell density (MIYAKO-UOC design specification, section
+10.4). In the release 1.1 top the 24 groups stand 13 in the west column, 6
+in the west part of the south strip and 5 in the east column. The
+partition's groups stand in its logic beside the macros, and their count
+follows from its placed layout. Each group, named spare_N_*, holds
 the cells below, with every input tied low by the group's own tie cell
 (spare_N_tie on net spare_N_low). They are dont_touch, and the flop's clock
 is tied low, so it is no sink of the clock tree.
@@ -994,60 +1024,68 @@ A core is tested in three steps, each from its own files of the hand-off.
 
 1. Memory BIST through the TAP, with the functional clocks and test_mode
    low, as section 5.2 gives it. A passing block reads BIST_STATUS as
-   0x00FF.
+   0x00FF. The BIST also tests the SRAM pins and the collar muxes' legs
+   that scan cannot reach.
 2. Stuck-at patterns (patterns/miyako_uoc_stuck_at.stil.gz).
 3. Transition patterns (patterns/miyako_uoc_transition.stil.gz).
 
+Each pattern set starts with its chain test, which shifts the repeating
+sequence 0011 through all 72 chains and back out with scan_en high and no
+capture pulse. A core that fails the chain test has a broken chain, and
+the logic patterns that follow would only repeat that failure.
+
 The scan steps hold test_mode high and trst_n low through the whole test,
 and pclk and tck low, so the TAP stays in Test-Logic-Reset and one clock
-(clk) shifts and captures every scanned flop. Each pattern shifts its load
-in at 100 MHz with scan_en high while the previous pattern's response is
-shifted out, sets the inputs that it forces, lowers scan_en and applies the
-capture pulses. A stuck-at pattern measures the outputs before one capture
-pulse at the shift rate. A transition pattern applies two clk pulses 952 ps
-apart (launch and capture), with rst_n high, presetn low and apb_paddr at
-zero, and measures no output. The pin states of both sets are those of the
-MIYAKO-UOC design specification, section 13.5, and the files' procedures
-and timing tables state them for the tester.
+(clk) shifts and captures every scanned flop. No pin holds the BIST select,
+since each partition takes it from a scan cell. Each pattern shifts its
+load in at 100 MHz with scan_en high while the previous pattern's response
+is shifted out, sets the inputs that it forces, lowers scan_en and applies
+the capture pulses. A stuck-at pattern measures the outputs before one
+capture pulse at the shift rate, with rst_n and presetn free. A transition
+pattern applies two clk pulses 952 ps apart (launch and capture), with
+rst_n high, presetn low and apb_paddr at zero, and measures no output. The
+pin states of both sets are those of the MIYAKO-UOC design specification,
+section 13.5, and the files' procedures and timing tables state them for
+the tester.
 
 11.2 Pattern files
 ------------------
 
 Each STIL file (IEEE 1450) holds the signals, the 72 scan chains with their
 lengths, cells and inversions, the shift and capture timing, the
-load_unload and capture procedures, and every pattern's load, forced
-inputs, measured outputs and expected unload. An expected bit that depends
-on an unknown value is X. Chains shorter than the top's 1,075 flops are
+load_unload and capture procedures, the chain test, and every pattern's
+load, forced inputs, measured outputs and expected unload. An expected bit
+that depends on an unknown value is X. Chains shorter than the top's are
 padded at the start of the load, so every chain ends its shift on the same
-cycle. The manifest of the hand-off lists both files with their sha256, and
-the view check reads them back against the pattern generator's files.
+cycle. The manifest of the hand-off lists both files with their sha256,
+and the view check reads them back against the pattern generator's files.
 
-The patterns are generated for the final netlists of release 1.1 and are
-valid for those layouts only.
+The patterns are generated for the final netlists of one layout and are
+valid for that layout only.
 
 11.3 Coverage and tester time
 -----------------------------
 
-The figures of both sets are listed below, from the pattern run of release
-1.2 (runs/scan_patterns.rst, run scan_patterns_1_2) on the flat block,
-with test coverage as DT / (all - UD) over the uncollapsed faults.
+The targets are 98% stuck-at and 90% transition test coverage, flat and at
+each level. Test coverage counts the faults that only the BIST reaches as
+detected where a fault simulation of the BIST run shows them detected, as
+the MIYAKO-UOC design specification, sections 13.7 and 13.8, defines it.
+The figures that revision 2.0 is compared with are those of release 1.2
+(run scan_patterns_1_2, record runs/scan_patterns.rst), listed below as
+test coverage over the uncollapsed faults.
 
-==========  ========  ==============  ==========  ==========  =========  ===========
-Set         Patterns  Test coverage   Top         Partitions  Tester     Balanced
-                      (target)                                time       chains
-==========  ========  ==============  ==========  ==========  =========  ===========
-stuck-at    7,465     75.04% (98%)    95.42%      64.01%      80.42 ms   25.09 ms
-transition  5,798     40.51% (90%)    60.62%      29.42%      62.47 ms   19.50 ms
-==========  ========  ==============  ==========  ==========  =========  ===========
+==========  ========  ==============  ==========  ==========  =========
+Set         Patterns  Test coverage   Top         Partitions  Tester
+                      (target)                                time
+==========  ========  ==============  ==========  ==========  =========
+stuck-at    7,465     75.04% (98%)    95.42%      64.01%      80.42 ms
+transition  5,798     40.51% (90%)    60.62%      29.42%      62.47 ms
+==========  ========  ==============  ==========  ==========  =========
 
 The tester time is that of 1,075 shift cycles a pattern at 100 MHz, which
-the top's chains set, and the balanced figure that of the 24,006 scan
-flops spread over all 72 chains. Both targets are missed. The SRAMs' read
-data is unknown in every capture and their inputs are not observed, the
-BIST logic is held off while test_mode is high, and the transition set is
-limited by the solver's budget. The fixes proposed for the next release
-are in the MIYAKO-UOC design specification, section 17.3. Memory BIST
-covers the macros themselves.
+the top's chains set. In revision 2.0 the top's chains are estimated at
+1,077 flops, so a pattern takes about the same time, and the pattern count
+sets the tester time.
 
 12. Known limits
 ================
@@ -1093,9 +1131,12 @@ SRAM models            one-corner abstract timing and estimated        all runs
 BIST diagnosis         one fail bit a way, no failing macro or         RTL of the BIST
                        address, solid backgrounds only                 controller
 IDCODE                 0x00000001, the same in every copy              RTL of the TAP
-scan coverage          stuck-at test coverage 75.04% against 98%,      scan_patterns_1_2, record
-                       transition 40.51% against 90% (section 11.3);   "Production scan patterns,
-                       the TAP is not tested by scan                   release 1.2"
+scan coverage          release 1.2: stuck-at test coverage 75.04%      scan_patterns_1_2, record
+                       against 98%, transition 40.51% against 90%      "Production scan patterns,
+                       (section 11.3). Revision 2.0's patterns are     release 1.2"
+                       graded once its layouts are routed. The TAP's
+                       faults stay AU until its functional sequence
+                       is fault-simulated.
 =====================  ==============================================  ==========================
 
 The glitch power is not measured, and the flat timing does not time the

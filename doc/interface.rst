@@ -9,8 +9,8 @@ MIYAKO-UOC interface specification
 MIYAKO-UOC is the micro-op cache of one core. It holds 4,096 micro-ops in 64
 sets of eight ways, each way line holding eight 64-bit micro-op slots and two
 tag entries. This document gives everything that is seen at the ports and
-registers, with the numbers that a testbench needs. The implementation is
-described in the MIYAKO-UOC design specification.
+registers, with the numbers that a testbench needs, for revision 2.0. The
+implementation is described in the MIYAKO-UOC design specification.
 
 1. Terms
 ========
@@ -81,10 +81,12 @@ tdo                 out    1       test data out, changes on the falling edge
 scan_in             in     72      scan chain inputs (8 + 8 x WAYS)
 scan_out            out    72      scan chain outputs
 scan_en             in     1       scan shift enable
-test_mode           in     1       scan test mode
+test_mode           in     1       scan test mode, static: 0 in operation
+                                   and BIST, 1 in scan shift and capture
 ==================  =====  ======  ===========================================
 
-In functional operation test_mode and scan_en are low. Every control output
+In functional operation test_mode and scan_en are low. What the block does
+with test_mode high is given in section 9. Every control output
 (lookup_ready, fill_ready, uop_valid, uop_hit, uop_mask, apb_pready,
 apb_pslverr, tdo) has a known value from the first edge after its reset is
 applied.
@@ -204,7 +206,7 @@ their way the most recently used one.
 4.5 Compaction off
 ------------------
 
-CTRL.MERGE_OFF (release 1.1) turns compaction off. Lines placed from the
+CTRL.MERGE_OFF turns compaction off. Lines placed from the
 edge given below on are never merged. Each is installed in the lowest way
 of its set that holds no entry, else in the pseudo-LRU victim, and starts
 at slot 0. FILL_COUNT counts every such line, and the merge counter does
@@ -240,8 +242,7 @@ to 300 ps later than the pclk tree (MIYAKO-UOC integration notes, section
 edge at the clk pin can be taken by that clk edge, which is then edge C. In
 test_mode the APB registers take the rising edge of clk in place of pclk
 (MIYAKO-UOC integration notes, section 2), so the write completes at a clk
-edge and edge C is the clk edge after that one (this sentence was written
-for release 1.2; it states what the design of release 1.1 does). The shift
+edge and edge C is the clk edge after that one. The shift
 and capture modes time the paths from the APB registers into the
 synchronizers on the one clock, hold included, so the first synchronizer
 stage cannot take the new value at the edge of the write itself. A line that
@@ -372,7 +373,7 @@ read-only register, ends with apb_pslverr high and has no effect.
 =======  ============  ====  =======  =======================================
 Offset   Name          Type  Reset    Fields
 =======  ============  ====  =======  =======================================
-0x000    VERSION       RO    0x0101   release 1.1
+0x000    VERSION       RO    0x0200   revision 2.0 (0x0000_0200)
 0x004    CTRL          RW    0x1      bit 0 ENABLE, bit 1 MERGE_OFF
 0x008    CMD           WO    0x0      bit 0 FLUSH, bit 1 SNAPSHOT
 0x00C    STATUS        RO    0x0      bit 0 BUSY, bit 1 BIST_ACTIVE
@@ -388,8 +389,7 @@ MERGE_OFF does, with edge C as section 4.5 defines it. A lookup accepted at
 edge C+2 or earlier is answered with the old value of ENABLE, one accepted
 at edge C+3 with the new value, or with the old one when the pclk edge falls
 within the setup and hold window of the first synchronizer stage, and one
-accepted at edge C+4 or later with the new value (this rule was written for
-release 1.2; it states what the design of release 1.1 does). The edge from
+accepted at edge C+4 or later with the new value. The edge from
 which beats are dropped is not given to the cycle. A write to CMD with FLUSH
 or SNAPSHOT set holds apb_pready low until the core domain has taken the
 command. The core domain takes each of the two commands of a write on its
@@ -399,8 +399,7 @@ APB registers' clock that ends the write's first access cycle, unless the
 core domain is in reset or the SNAPSHOT of the write before is still being
 acknowledged. A FLUSH in the same write does not hold the snapshot back,
 even while the FLUSH of the write before is still being acknowledged or a
-walk runs (this rule was written for release 1.2; it states what the design
-of release 1.1 does). SNAPSHOT copies the four counters in one cycle. The
+walk runs. SNAPSHOT copies the four counters in one cycle. The
 counters are 32 bits wide, wrap, and count in the core domain. A response is
 counted three cycles after it is given, and a line when it is placed, so a
 snapshot taken at edge T covers the responses given up to edge T-4. BUSY is
@@ -425,3 +424,51 @@ Code     Name          Bits  Data register
 Setting RUN stops traffic (readies low), and every way then runs a March C-
 test on its six SRAMs. Done and fail of a way stay set until RUN is
 cleared. Clearing RUN ends BIST and starts the walk.
+
+9. Test mode
+============
+
+With test_mode high the block is a scan test object, not a cache. scan_en
+selects shifting (high) or capture (low), and one clock, clk, shifts and
+captures every scanned register. test_mode must not change while a clock
+runs. The table below gives what holds at the ports and registers with
+test_mode high and scan_en low.
+
+=========================  ===================================================
+Item                       Behaviour with test_mode high
+=========================  ===================================================
+APB registers              clocked by the rising edge of clk in place of
+                           pclk. Accesses, reset values and the rules of
+                           sections 4.5 and 8.1 hold, with edge C as section
+                           4.5 defines it in test_mode.
+resets                     rst_n and presetn bypass their synchronizers.
+                           While a pin is low its domain's readies are low,
+                           and its registers reset at every clk edge (the
+                           partitions' one edge later). No
+                           port accepts a transfer while its domain is in
+                           reset.
+TAP                        as in operation, on tck and trst_n
+lookup port                one response, uop_valid high for one cycle, six
+                           cycles after each accepted lookup, with uop_hit
+                           and uop_mask zero while uop_valid is low. Whether
+                           a response hits, and its mask and lanes, are not
+                           specified, because every SRAM read returns the
+                           test collar's data.
+fill port                  beats are accepted by the rules of section 4. The
+                           ways that lines are placed in, and so the timing
+                           of the readies after a placement, are not
+                           specified, because the pseudo-LRU state follows
+                           the hits.
+counters                   HIT_COUNT and MISS_COUNT follow the responses and
+                           are not specified. FILL_COUNT and MERGE_COUNT are
+                           not specified.
+BIST                       a run started through the TAP has no specified
+                           result. BIST is run with test_mode low.
+=========================  ===================================================
+
+Because responses are not specified in test_mode, the ENABLE and MERGE_OFF
+edges of sections 4.5 and 8.1 can be checked there only at the core side of
+their synchronizers (the value that the core domain takes at each edge),
+not at the lookup port. Everything in sections 3 to 8 holds with test_mode
+low, whatever test_mode did before, once each domain has been reset.
+

@@ -15,14 +15,19 @@ ways, and each way line has eight 64-bit slots and two tag entries. A lookup
 returns up to eight micro-ops in lane order six cycles after it is accepted.
 Fills from legacy decode are collected into partial lines, which are
 installed in a free or replaced way, or merged into the free slots of a way
-of the same set. What is seen at the ports and registers is given in the
-MIYAKO-UOC interface specification.
+of the same set, unless CTRL.MERGE_OFF turns merging off. What is seen at the
+ports and registers is given in the MIYAKO-UOC interface specification.
+This document describes revision 2.0.
 
 The block has two levels. The way partition ``uoc_way`` holds one way of all
 64 sets in six SRAMs and is hardened once, then placed WAYS times. The top
 level ``miyako_uoc`` holds ``uoc_core`` (all core-clock logic of the top), the
 APB registers, the TAP, the reset synchronizers and the synchronizers of
-every clock crossing.
+every clock crossing. Production test is full scan, a March C- BIST in every
+partition and an IEEE 1149.1 TAP. In scan test each SRAM is replaced by a
+one-cycle register (the test collar), and its address and enable nets are
+observed by scan flops, so that the logic around the macros is tested by the
+scan patterns and the macros themselves by the BIST.
 
 Data flows west to east. The lookup and fill ports are on the west edge, the
 micro-op port on the east edge. The request, the fill bus and the way select
@@ -53,6 +58,10 @@ way write pipe         uoc_way     fill bus register, alignment of a beat into
                                    clear for the walker
 way BIST               uoc_way     March C- controller and compare for the six
                                    macros, SRAM input muxes
+SRAM test collar       uoc_way     one scan flop per read data bit and a read
+                                   data mux in each SRAM wrapper
+way test               uoc_way     scan flops on the SRAM address and enable
+                                   nets, BIST select flop for scan test
 feed-through           uoc_way     buffered request, fill bus and select chain
                                    from the west edge to the east edge
 lookup port            uoc_core    region compare, request register per row,
@@ -76,7 +85,8 @@ synchronizers          miyako_uoc  reset synchronizers, two-flop crossings, APB
                                    test clock mux
 =====================  ==========  ===============================================
 
-The size estimates are given below. They are redone from the first synthesis.
+The size estimates of the first plan are given below. The measured sizes
+and the outlines that follow from them are in section 10.2.
 
 =============  ==========  ======  ===========  ================================
 Level          Cells       Macros  Flops        Note
@@ -87,6 +97,10 @@ whole block    about       48      about        eight ways
                260,000             25,400
 =============  ==========  ======  ===========  ================================
 
+Revision 2.0 adds 641 flops and 624 read data muxes to each partition (624
+collar flops, 16 observe flops and the BIST select flop), with seven clock
+gates, and 18 scanned synchronizer flops to the top.
+
 3. Memories and the tag entry
 =============================
 
@@ -94,7 +108,8 @@ whole block    about       48      about        eight ways
 ----------
 
 Each partition holds six single-port SRAMs from the kit, each behind a
-wrapper and a BIST input mux. The kit ships no simulation model for them, so
+wrapper (``uoc_sram_64x256``, ``uoc_sram_64x28``) that also holds its test
+collar (section 3.4), and behind the BIST input muxes. The kit ships no simulation model for them, so
 the project writes one. The macros block M1 to M4 and have their pins on one
 edge on M4. The access time of 218 ps comes from the kit's single-corner
 abstract model, so every figure built on it is an estimate.
@@ -146,6 +161,73 @@ The lookup port compares lookup_addr[63:29] with the 16 entries ahead of the
 request register, which holds the index and a tag-valid bit. A lookup whose
 region is absent leaves the partitions' SRAMs idle and misses. Lines look up
 their region, and take a new entry where needed, in F1 (section 5.2).
+
+3.4 Test collar
+---------------
+
+Each SRAM wrapper instantiates ``uoc_sram_collar`` with the width of its
+macro, and gains the inputs test_mode and scan_en. The collar holds one scan
+flop per read data bit (``collar_q``), 624 a partition: 512 for the two slot
+data macros, 56 for the two metadata macros and 56 for the two tag macros.
+The wrapper's pins are listed below.
+
+===========  ====  ===========  ==============================================
+Pin          Dir   Bits         Function
+===========  ====  ===========  ==============================================
+clk          in    1            core clock
+ce_in        in    1            chip enable, to the macro
+we_in        in    1            write enable, to the macro
+addr_in      in    6            row, to the macro
+wd_in        in    256 or 28    write data, to the macro and the collar
+rd_out       out   256 or 28    read data
+test_mode    in    1            selects the collar's read data, enables its
+                                clock gate
+scan_en      in    1            test enable of the collar's clock gate
+===========  ====  ===========  ==============================================
+
+The collar flops load wd_in at every rising edge of their clock, with no
+reset and no enable other than their clock gate. The read data is
+``rd_out = test_mode ? collar_q : macro read data``, one mux level. The
+collar's clock passes one clock gate per wrapper (``uoc_clock_gate``, enable
+test_mode, test enable scan_en), so the collar flops load at every clk edge
+in shift and capture and hold still in func and bist.
+
+In test_mode the wrapper therefore behaves as a one-cycle register. After
+each rising edge k of clk, rd_out equals the value that wd_in had at edge k,
+whatever ce_in, we_in and addr_in were, so a register that samples the read
+data at edge k+1 takes the write data of edge k. The macro still receives
+every input and is still written and read in test_mode, but nothing sees its
+read data. With test_mode low, rd_out is the macro's read data, unchanged,
+and the collar is invisible at the wrapper's pins.
+
+A combinational path from write data to read data is ruled out. The write
+pipe's merge selects the read data into the write data, so such a path would
+close a loop through every slot not in the beat, and it would join the write
+and read halves of the pipeline into one cycle that cannot close at 952 ps.
+
+3.5 SRAM input observation and BIST select
+------------------------------------------
+
+``uoc_way_test`` holds one scan flop per distinct address and enable net at
+the macro pins, after the BIST muxes: slot_ce, slot_we, slot_addr[5:0],
+tag_ce, tag_we and tag_addr[5:0], 16 flops. Each D pin is hung on its net at
+the macro pins with no buffer in series and no logic between, because these
+nets carry the partition's thinnest functional slack. The flops have no
+functional load and are observed only by scan, so synthesis keeps them by
+name. The write data bits need no flop of their own, since the collar
+captures them.
+
+The same module holds the flop ``bist_test_select``, which loads the
+partition's bist_start pin at every edge of its clock. The BIST select
+inside the partition is ``bist_select = test_mode ? bist_test_select :
+bist_start``, and the March controller, its compare and the SRAM input muxes
+use bist_select. In scan test the select is then a scan cell, so a pattern
+can drive both legs of the SRAM input muxes and the BIST controller, while
+in func and bist the pin drives the select as before.
+
+The 17 flops of ``uoc_way_test`` take their clock through one clock gate
+(enable test_mode, test enable scan_en), so they too hold still in func and
+bist.
 
 4. Lookup pipeline
 ==================
@@ -385,6 +467,19 @@ walk ends, and during every walk.
 The readies are low while the walk runs. After a region walk the insertion
 buffer keeps its lines.
 
+5.6 Compaction off
+------------------
+
+CTRL.MERGE_OFF turns compaction off (MIYAKO-UOC interface specification,
+section 4.5). The bit is a register of the APB block, reset by presetn, and
+reaches the core through a two-flop synchronizer (u_merge_off_sync) as
+ENABLE does. It clears each way's merge candidate (f2_fits) as F2 is loaded,
+in the two branches that load new candidates, where it arrives early. A line
+that waits in F2 keeps its candidates. With no candidate F2 installs the
+line in the lowest empty way or the victim, so nothing after the F2
+registers changes and the decision loop (F2 through pick_way into the bypass
+of the next row) gains no gate.
+
 6. SRAM cycle scheduling
 ========================
 
@@ -498,46 +593,74 @@ interface specification, section 6.
 The APB and TAP domains cross to core_clk only at the top, and the
 partitions have no crossing. The crossings are listed below.
 
-================  ==========  ==========  ===================================
-Signal            From        To          Scheme
-================  ==========  ==========  ===================================
-cfg_enable        apb_clk     core_clk    two-flop synchronizer, level
-flush_req, ack    apb_clk     core_clk    four-phase handshake
-snap_req, ack     apb_clk     core_clk    four-phase handshake, counters
-                                          stable while snap_ack is high
-busy,             core_clk    apb_clk     two-flop synchronizer, level
-bist_active
-bist_run          tck         core_clk    two-flop synchronizer, level
-bist_done,        core_clk    tck         two-flop synchronizer, level
-bist_fail
-================  ==========  ==========  ===================================
+================  ==========  ==========  ===============================  ===========================
+Signal            From        To          Scheme                           Synchronizers
+================  ==========  ==========  ===============================  ===========================
+cfg_enable        apb_clk     core_clk    two-flop synchronizer, level     u_enable_sync
+merge_off         apb_clk     core_clk    two-flop synchronizer, level     u_merge_off_sync
+flush_req, ack    apb_clk     core_clk    four-phase handshake             u_flush_req_sync,
+                                                                           u_flush_ack_sync
+snap_req, ack     apb_clk     core_clk    four-phase handshake, counters   u_snap_req_sync,
+                                          stable while snap_ack is high    u_snap_ack_sync
+busy,             core_clk    apb_clk     two-flop synchronizer, level     u_busy_sync,
+bist_active                                                                u_bist_active_sync
+bist_run          tck         core_clk    two-flop synchronizer, level     u_bist_run_sync
+bist_done,        core_clk    tck         two-flop synchronizer, level     g_bist_sync[w].u_done_sync,
+bist_fail                                                                  g_bist_sync[w].u_fail_sync
+================  ==========  ==========  ===============================  ===========================
+
+In test_mode the APB domain runs on clk, so the first nine synchronizers of
+the table run on clk and are scanned (section 13.1). The 16 BIST status
+synchronizers run on tck and are not.
 
 7.4 Modes
 ---------
 
-Timing is closed in four modes. The case analysis that defines each is given
-below. The partition has no test_mode pin, because nothing in it uses
-test_mode, so at the partition level only scan_en and bist_start are set.
+Timing is closed in four modes at both levels. The case analysis that
+defines each is given below. At the partition level test_mode and bist_start
+are the partition's pins.
 
 =======  =========  ========  =========  =======  ==========  ==================
 Mode     core_clk   apb_clk   test_mode  scan_en  bist_start  Purpose
 =======  =========  ========  =========  =======  ==========  ==================
 func     0.952 ns   10 ns     0          0        free        operation
-shift    10 ns      none      1          1        0           scan load and
+shift    10 ns      none      1          1        free        scan load and
                                                               unload
-capture  0.952 ns   none      1          0        0           launch-off-capture
+capture  0.952 ns   none      1          0        free        launch-off-capture
                                                               at speed
 bist     0.952 ns   10 ns     0          0        1           March test of all
                                                               macros
 =======  =========  ========  =========  =======  ==========  ==================
 
-tck runs at 40 ns in every mode. In func the BIST select is left free, so
-both legs of the SRAM input muxes and the select itself are timed at 952 ps.
-The BIST select is the partition's bist_start pin. It is loaded in uoc_core
-from one register per row, gated by test_mode in miyako_uoc, and drives the
-SRAM input muxes of the row, about 650 mux selects a partition. The case
-value of 0 in shift and capture holds whatever the two registers hold,
-because test_mode gates their outputs off; they are on the scan chains.
+tck runs at 40 ns in every mode. bist_start is the partition's pin, driven
+directly from one register per row in uoc_core. In func and bist the BIST
+select follows that pin (section 3.5), and in func it is left free, so both
+legs of the SRAM input muxes and the select itself are timed at 952 ps. In
+shift and capture the select is the scanned flop bist_test_select, and the
+pin only feeds that flop. No mode holds bist_start at 0.
+
+Every path that a pattern can exercise in a capture is timed in the capture
+mode at 952 ps at SS, with hold at FF, because the transition patterns
+launch and capture at speed. That includes the BIST controller and both legs
+of the SRAM input muxes, the collar's read data into the read and write
+pipes, the write data and the address and enable nets into the collar and
+observe flops, and the synchronizers that are scanned. It also includes the
+paths that end on the APB registers. The capture mode leaves presetn free,
+as the stuck-at protocol does (section 13.5), so these paths are timed
+like the others, setup at 952 ps at SS and hold at FF, with no multicycle
+path.
+
+func and bist hold test_mode at 0, which is part of their definition, not a
+timing exception. The read data muxes then pass the macros, and the collar
+leg of every mux is blocked by the case value. The same case value holds
+the collar and way test clock gates closed, so the 641 flops behind them in
+each partition (624 collar flops, 16 observe flops and bist_test_select)
+are not clocked in func and bist, and their D pins have no check in those
+modes. Their D nets are timed at 952 ps in capture, and their pin load is
+part of the func timing of the macro input nets (MIYAKO-UOC timing budgets,
+sections 7.1 and 7.3). The flow gate and the flat check count these flops
+apart, by the clock gate that clocks them, and fail on any other unclocked
+register or on a count other than 641 a partition.
 
 8. Partition interface
 ======================
@@ -599,13 +722,22 @@ clk           in    1     core clock
 rst           in    1     synchronous reset, active high (way_rst of the row)
 fill_en       in    1     the fill bus beat of this cycle is for this way
 hit           out   1     hit register (E4)
-bist_start    in    1     BIST select, high for the whole BIST run
+bist_start    in    1     BIST select in func and bist, high for the whole
+                          BIST run. Loaded into bist_test_select in test_mode.
 bist_done     out   1     March C- finished
 bist_fail     out   1     a read differed from the expected data
 scan_in       in    8     scan chain inputs
 scan_out      out   8     scan chain outputs
 scan_en       in    1     scan shift enable, also the clock gates' test enable
+test_mode     in    1     scan test: 0 in func and bist, 1 in shift and
+                          capture. Selects the collars' read data and
+                          bist_test_select, and enables the test clock gates.
 ============  ====  ====  ==================================================
+
+The top drives every partition's test_mode from its own test_mode pin and
+every partition's bist_start from the bist_start register of its row, with
+no gate between. Both are static in operation. test_mode is a case constant
+in every mode, so no timed path starts at it.
 
 9. Partition timing
 ===================
@@ -649,7 +781,8 @@ An install writes tag macro 0 with wr_tag and tag macro 1 with zero. A
 merge writes tag macro 1 with wr_tag and tag macro 0 with its read value.
 The top never drives fill_en to a way in a cycle in which the way's SRAMs
 would be given to two operations, and never lets a lookup read at an edge
-given to a fill (section 6).
+given to a fill (section 6). In test_mode the same SRAM operations take
+place, but every read returns the collar's data (section 3.4).
 
 10. Floorplan
 =============
@@ -688,27 +821,87 @@ In a partition the two 64x256 macros stand against the edge away from the
 control edge, with pins facing inward, and the four 64x28 macros beside
 them. The read and write pipe registers sit between the macros and the west
 and east edges, and the feed-through buses run on M5 and M6 over the macros.
+The collar flops and read data muxes of each macro, and the observe flops of
+its address and enable nets, are placed beside that macro's pin edge, so
+that each D pin hangs on its net within a few microns of the macro pin and
+each mux sits where the read data leaves the macro.
 
 10.2 Sizes
 ----------
 
-The die size below is derived from the partition estimate. It is an
-estimate, to be redone from the first synthesis.
+The outlines are derived from the synthesized netlists by the floorplan
+scripts, partition first. The partition's core is sized for 63% utilization
+of its cells and SRAMs at 1:1.5 (width to height), with the control edge on
+the short side. The cell area counts every flop as a scan flop (SDFHx1 in
+place of DFFHQNx1), a lockup latch at each of the eight chain outputs, and
+the partition's spare cell groups (section 10.4). The SRAMs take
+2 x 33.25 x 46.80 + 4 x 14.63 x 6.00 = 3,463 um2. The steps are listed
+below.
+
+============================  ==============================================
+Step                          Rule
+============================  ==============================================
+core area                     (cell area + SRAM area) / 0.63
+core width                    sqrt(core area / 1.5), rounded up to whole
+                              sites of 0.054 um
+core height                   1.5 x core width, rounded up to an even number
+                              of rows of 0.27 um, so that the mirrored south
+                              row keeps its row pattern
+die                           core plus 1.08 um on each side (20 sites, 4
+                              rows)
+============================  ==============================================
+
+The top follows from the partition's die. The partitions stand in two rows
+of four, the north row R0 and the south row MX, and the channels between
+them and the middle channel are plain and at most 12 um wide. The top's
+outline is listed below in the same way.
+
+============================  ==============================================
+Item                          Rule
+============================  ==============================================
+die width                     west column 25.92 um + 4 partitions + 3
+                              channels + east column 17.5 um. Each column of
+                              partitions starts on a 0.432 um grid at most
+                              12 um east of the one before.
+die height                    0.54 + south strip 21.6 um + 2 partitions +
+                              middle channel + 0.54 um, with the north row's
+                              origin on the 64 nm M6 grid and the core height
+                              a whole number of rows. The south row's origin
+                              is where its mirrored M6 pins meet the tracks
+                              and the middle channel is 12.000 um (section
+                              14.1).
+aspect                        about 3:2
+============================  ==============================================
+
+The estimate for revision 2.0 is listed below. It starts from the layout of
+release 1.1, whose partition core (71.874 x 108.000 um) was sized by these
+steps, so its cell and SRAM area was at most 0.63 x 7,762 = 4,890 um2. The
+collar and the way test add 641 SDFHx1 (0.3645 um2), 624 AO22x1 (0.13122
+um2) and seven ICGx1 (0.26244 um2), 317 um2 by the kit's Liberty areas, or
+6.1% of the cells and SRAMs together. The estimate leaves out the buffers
+of the test_mode fan-out to the 624 mux selects and the spare cells of the
+partition.
 
 ============================  ==============================================
 Item                          Estimate
 ============================  ==============================================
-partition                     87 x 131 um (1:1.5, 63% with macros), control
-                              edge on the 87 um side
-die width                     26 + 4 x 87 + 3 x 12 + 16 = 426 um
-die height                    0.54 + 131 + 12 + 131 + 0.54 = 275 um
-die                           426 x 275 um (1.55:1), 0.117 mm2
+cells and SRAMs               4,890 + 317 = 5,207 um2
+partition core                5,207 / 0.63 = 8,265 um2. 1,375 sites and
+                              414 rows give 74.250 x 111.780 um.
+partition die                 76.410 x 113.940 um
+top die width                 25.920 + 4 x 76.410 + 3 x 11.718 + 17.500 =
+                              384.214 um
+top die height                north row at 148.096 um, core top at 262.170
+                              um, so 262.710 um
+top die                       384.214 x 262.710 um (1.46:1), 0.1009 mm2
 ============================  ==============================================
 
-The columns reach the die's west and east edges, and the rows stand two
-site rows (0.54 um) inside its north and south edges. At 63% the partition's
-11,400 um2 holds 7,180 um2 of cells and macros. The macros take 3,460 um2,
-which leaves 3,720 um2 for 28,000 cells (0.13 um2 a cell).
+The first synthesis of revision 2.0 gives the measured cell area, and the
+floorplan scripts give the outlines from it by the same steps. Those
+outlines replace the estimate, and they join the limits as die_area_um2
+goals at the revision's RTL freeze (section 15). A partition taller than
+110.16 um offers more M6 tracks on its west and east edges than section 14.1
+counts, so the chain pins fit with more room.
 
 10.3 Pins and layers
 --------------------
@@ -717,6 +910,38 @@ Lookup and fill ports are placed on the west edge, the micro-op port on the
 east edge, and APB, TAP, scan, clk and rst_n on the south edge. The
 partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
 only. The pin counts are derived in section 14.1.
+
+10.4 Spare cells
+----------------
+
+Groups of spare cells are placed in both levels for later metal-only fixes.
+One group is listed below. Its inputs are tied low by its own tie cell,
+every cell is dont_touch, and the flop's clock is tied low, so it is no sink
+of the clock tree.
+
+=========================  =====  ==========================================
+Cell                       Count  Use
+=========================  =====  ==========================================
+INVx2                      2      inversion, a multiplexer's select
+NAND2x1, NOR2x1            2 + 2  two-level logic
+AO22x1                     1      a multiplexer with one inverter
+OAI21xp5                   1      a three-input term
+BUFx4                      1      a long net
+DFFHQNx1                   1      a register
+TIELOx1                    1      ties the group's inputs
+=========================  =====  ==========================================
+
+A fix of the size of the CTRL.MERGE_OFF change (43 cells, 3 of them flops)
+must find its cells within about 40 um of the logic that it changes, a wire
+of under 10 ps on M4. The core is divided into bins of 20 x 20 um, and one
+group goes into each of the bins of highest cell density among those that
+hold logic, never into a bin that holds repeaters only or lies wholly under
+a macro. Enough bins are taken that every logic cell is within two bins of
+a group. At the top this gives 24 groups (264 cells) in the west column, the
+west part of the south strip and the east column. In the partition the
+groups stand in the logic between the macros and the west and east edges,
+where the read and write pipes are. The spare cells count in each level's
+utilization and cell count.
 
 11. Clock tree
 ==============
@@ -727,8 +952,9 @@ balanced tree along the middle channel reaches each partition's clk pin, at
 the centre of its control edge, and the two columns. The top's own flops are
 balanced to the partitions' sinks.
 
-The tree contains the 48 macro clock pins, four clock gates a partition (two
-in the read pipe and two in the write pipe), the lockup latches and the APB
+The tree contains the 48 macro clock pins, eleven clock gates a partition
+(two in the read pipe, two in the write pipe, one for each of the six
+collars and one for the way test flops), the lockup latches and the APB
 test clock mux.
 
 The insertion delay at SS is capped at 650 ps from the clk pin to every flop
@@ -747,7 +973,8 @@ cap                                                650 ps
 =================================================  ========
 
 A clock gate adds 26 to 54 ps at SS, so the partition's 300 ps covers the
-deepest gated flop. The derate is taken on the margin as well, so the margin
+deepest gated flop. The collar and way test flops stand behind one gate, as
+the pipe registers do, so they need no share of their own. The derate is taken on the margin as well, so the margin
 is still there once the derate is applied.
 
 12. Power
@@ -838,15 +1065,35 @@ Full scan uses 8 + 8 x WAYS chains (72 at eight ways). Chains 0 to 7 are the
 top's, and chains 8 + 8w to 15 + 8w are the eight chains of way w. The
 lengths are within 2% of one another at each level. Chains are stitched by
 placement after the first global placement, with SDFHx1 flops, so the chain
-inverts at each stage.
+inverts at each stage. Each clock gate's test enable is scan_en.
+
+Every flop that runs on clk in test_mode is scanned. That includes the
+collar flops, the observe flops and bist_test_select in each partition, the
+two bist_start registers and the BIST result flops, and the nine
+synchronizers that run on clk in test_mode (section 7.3): u_enable_sync,
+u_merge_off_sync, u_flush_req_sync and u_snap_req_sync into the core,
+u_flush_ack_sync, u_snap_ack_sync, u_busy_sync and u_bist_active_sync into
+the APB domain, and u_bist_run_sync from the TAP. No chain may end on a
+synchronizer's first stage. The flops that stay out of the chains are
+listed below.
+
+=========================  ================================================
+Flops                      Reason
+=========================  ================================================
+TAP                        asynchronous reset on trst_n, and it controls
+                           test. Held in Test-Logic-Reset by trst_n through
+                           the scan test.
+BIST status synchronizers  run on tck, which is held low in scan test
+(g_bist_sync)
+reset synchronizers        bypassed in test_mode, so the resets come from
+                           rst_n and presetn directly
+spare flops                clock tied low, no load
+=========================  ================================================
 
 A lockup latch is placed at every partition chain's output, and wherever a
-top chain passes between the core tree and the APB test mux branch. The reset
-synchronizers, the clock-crossing synchronizers and the TAP are not
-scanned. The two bist_start registers are on the chains, and test_mode
-gates their outputs off, so scan data never switches the partitions' SRAM
-input muxes. In test_mode the reset synchronizers are bypassed and the APB
-domain runs on core_clk. Each clock gate's test enable is scan_en.
+top chain passes between the core tree and the APB test mux branch. In
+test_mode the APB domain runs on core_clk, so one scan clock shifts and
+captures every scanned flop.
 
 13.2 BIST
 ---------
@@ -854,7 +1101,31 @@ domain runs on core_clk. Each clock gate's test enable is scan_en.
 Each partition holds one BIST controller, which runs March C- on its six
 macros at speed, all six in parallel with solid backgrounds. The March has
 six elements and ten operations an address, so it takes 640 cycles at 64
-rows. A run goes as follows:
+rows. The elements are listed below with the value that the BIST drives on
+every write data pin of the six macros.
+
+=======  =========  ==========  ===============  ===============
+Element  Addresses  Operations  Write data in    Write data in
+                                the read cycle   the write cycle
+=======  =========  ==========  ===============  ===============
+0        up         w0                           0
+1        up         r0, w1      0                1
+2        up         r1, w0      1                0
+3        down       r0, w1      0                1
+4        down       r1, w0      1                0
+5        up         r0
+=======  =========  ==========  ===============  ===============
+
+During the read of each two-operation element the BIST drives the
+complement of the element's write value on the write data, so every write
+follows a transition of the write data pins by one cycle (rising in
+elements 1 and 3, falling in 2 and 4). A write data pin whose transition
+arrives a cycle late then writes the old value, which the next element
+reads and compares. Element 5 has no write, and its write data holds one
+value through the element.
+
+BIST runs with test_mode low, so the macros' own read data reaches the
+compare. A run goes as follows:
 
 1. The TAP sets BIST_CTRL.RUN, which reaches uoc_core as bist_run through a
    synchronizer. It is taken in normal operation, while draining and during
@@ -872,7 +1143,8 @@ rows. A run goes as follows:
 bist_active is high from the take until the walk starts. A RUN cleared
 before bist_start rose leads straight to the walk. A RUN still set when the
 core reset ends starts BIST after the eight quiet cycles, with no walk
-before it.
+before it. In test_mode the BIST select is bist_test_select, and a BIST run
+would compare the collars' data, so its result is not defined there.
 
 13.3 TAP
 --------
@@ -905,15 +1177,29 @@ the clock gates' clock and output pins) stops the edge below it, whatever
 its polarity, so the flops behind it hold their loaded value. Such a fault
 is detected where one of them should capture another value.
 
+The fault simulator models the shift as well as the capture: every shift
+cycle of the load and unload is simulated with scan_en high. A fault that
+acts only while shifting (a scan input pin, the shift path's buffers and
+lockup latches, a scan enable pin stuck at 0, the first scan input of a
+chain) is therefore graded by the patterns that shift through it, and the
+chain test (section 13.5) is graded like any other pattern. The shift runs
+at 100 MHz, and section 13.7 gives how the transition faults of the scan
+path are counted.
+
 13.5 Test protocol
 ------------------
 
-Each pattern loads every chain, holds the inputs, applies the capture
-pulses and unloads the chains while the next pattern is loaded. The pins
-are held as listed below, from the pin states of the shift and capture
-modes (MIYAKO-UOC integration notes, section 4.1). A pin marked free takes
-the value that the pattern gives it, held from the end of the load to the
-end of the capture.
+Each pattern set starts with a chain test. It loads the repeating sequence
+0, 0, 1, 1 into every chain and shifts it out again with scan_en high and no
+capture pulse, and the unload must equal the load, inverted where the chain
+inverts end to end. It shows every chain's continuity and both transitions
+through every scan cell before any logic pattern runs, so a chain fault is
+not taken for a logic fault.
+
+Each logic pattern then loads every chain, holds the inputs, applies the
+capture pulses and unloads the chains while the next pattern is loaded. The
+pins are held as listed below. A pin marked free takes the value that the
+pattern gives it, held from the end of the load to the end of the capture.
 
 ==================  ==============  ==================  ====================
 Pin                 Shift           Stuck-at capture    Transition capture
@@ -935,49 +1221,54 @@ outputs             scan_out        measured before     not measured
                                     scan_out
 ==================  ==============  ==================  ====================
 
+No pin or register holds the BIST select. In test_mode each partition's
+select is its scanned flop bist_test_select, so a pattern sets it like any
+other scan cell, and the bist_start registers at the top are scan cells
+that the capture loads into it.
+
 With test_mode high the APB branch runs on clk through the test clock mux,
 so one clock shifts and captures every scanned flop, and both reset
 synchronizers are bypassed, so rst_n and presetn reset their domains
 directly. The stuck-at capture runs at the shift rate, so it also serves
-as the APB patterns of the integration notes (section 4.2): presetn is
-free and the APB registers capture from their own paths. The transition
-capture is at speed, so it keeps rst_n high and presetn low as the capture
-mode does, and no reset edge or APB access is launched at speed.
+as the APB patterns of the MIYAKO-UOC integration notes (section 4.2):
+presetn is free and the APB registers capture from their own paths and
+from the core. The capture mode leaves presetn free in the same way, so
+the paths that end on the APB registers are timed at 952 ps, with hold at
+FF, like every other path that a pattern can exercise (section 7.4). The
+transition capture is at speed, so it keeps rst_n high, as the capture mode
+does, and presetn low, and no reset edge or APB access is launched at
+speed.
 trst_n holds the TAP in Test-Logic-Reset through the whole test, so its
-flops hold their reset values. The constraints of every mode define tck
-at 40 ns, so that the TAP's paths are timed in each, but the tester holds
-it low through the scan patterns.
+flops hold their reset values and its BIST_CTRL.RUN output is 0. The
+constraints of every mode define tck at 40 ns, so that the TAP's paths are
+timed in each, but the tester holds it low through the scan patterns.
 
 13.6 Unknown values
 -------------------
 
-The sources of unknown values in a capture and their handling are listed
-below.
+The collar mux blocks the macros' read data in test_mode, and the
+synchronizers on clk are scan cells, so neither is a source of unknown
+values. The sources that remain in a capture are listed below.
 
 =======================  ===================================================
 Source                   Handling
 =======================  ===================================================
-SRAM read data           unknown. The load writes the macros at random
-                         addresses, and no pattern writes and reads back a
-                         macro within its capture.
-clock-crossing           unknown. The eight synchronizers into the core
-synchronizers            domain sample the APB registers while they shift,
-                         and are not scanned.
+SRAM macro outputs       unknown, since the load writes the macros at
+                         random addresses. Blocked by the collar mux while
+                         test_mode is high, so nothing observes them.
+BIST status              unknown in the tck domain and never clocked, since
+synchronizers            tck is held low. They feed only the TAP's
+                         BIST_STATUS capture, which is held in reset.
+TAP                      constant, held in reset by trst_n. Its outputs
+                         (tdo, bist_run) are constant 0.
 reset synchronizers      unknown, and not selected while test_mode is high
-TAP                      constant, held in reset by trst_n
-BIST status              unknown in the tck domain, never observed, since
-synchronizers            tck is held low
+spare flops              unknown, with no load
+lockup latches           not a source. Each passes the value of the scan
+                         cell ahead of it.
 =======================  ===================================================
 
 Unknown values are simulated as such, so a pattern never relies on them,
-and an expected bit that depends on one is masked in the unload. The SRAM
-outputs are left unknown rather than written and read back within a
-multi-pulse capture, so every pattern is one load and one or two pulses,
-and no pattern depends on the macros' behavior. The cost is the logic
-that only the read data controls, and the logic observed only at the
-macros' inputs. The grading also runs with the macros replaced by ideal
-observe and control points, and the gap between both runs is what a
-test-mode bypass of the SRAMs would gain.
+and an expected bit that depends on one is masked in the unload.
 
 13.7 Fault classes and coverage
 -------------------------------
@@ -989,7 +1280,13 @@ terms.
 Class  Name                 Meaning
 =====  ===================  ===================================================
 DT     detected             a pattern gives a known value at an observed
-                            point that differs from the good machine's
+                            point that differs from the good machine's,
+                            including the chain test and the faults of the
+                            scan path (subclass chain)
+DB     detected by BIST     a fault on a macro's own pin, or on a collar
+                            mux's leg that test_mode holds, that the fault
+                            simulation of the at-speed BIST run shows
+                            detected (section 13.8)
 PT     possibly detected    the faulty value is unknown where the good one is
                             known. No credit.
 UD     undetectable         tied (the pin is tied to the stuck value),
@@ -1000,23 +1297,78 @@ UD     undetectable         tied (the pin is tied to the stuck value),
                             proved, by structure or by the solver.
 AU     ATPG-untestable      not detectable under the protocol. The cause is
                             found by solving again with one constraint
-                            released: SRAM read data, SRAM inputs, a held pin,
-                            a synchronizer or the TAP.
+                            released: a held pin, scan_en held, an output
+                            not measured, SRAM read data, a macro pin, a
+                            collar mux's held leg, the TAP, or a clock pin
+                            at speed.
 ND     not detected         the solver's budget ran out, or the fault was not
                             targeted. An undecided proof is ND, never UD.
 =====  ===================  ===================================================
 
-Test coverage is DT / (all - UD), and fault coverage is DT / all. Both are
-given for the uncollapsed faults and for the faults collapsed by
+Test coverage and fault coverage are:
+
+* test coverage = (DT + DB) / (all - UD)
+* fault coverage = (DT + DB) / all
+
+Both are given for the uncollapsed faults and for the faults collapsed by
 equivalence (a single-fanout net's driver and load, an input stuck at a
 controlling value with the output that it forces, and the two sides of a
-buffer or inverter).
+buffer or inverter), flat and for each level. A transition fault on a clock
+pin is a delay of the clock tree, which launch-off-capture does not test,
+so it is AU with the cause clock.
 
-13.8 Targets
+The chain test at the start of each set, with the shift modelled by the
+fault simulator, detects the faults of the scan path in both fault models.
+These are the scan inputs of the scan cells, the shift path between scan
+cells, the lockup latches, and scan enable where the unload shows the
+fault. A transition fault on the scan path is a value that arrives one
+shift cycle late, which the chain test's 0, 0, 1, 1 sequence shows. These
+faults are DT with the subclass chain. A transition fault on a scan enable
+pin that only a capture could show stays AU with the cause scan_en held,
+and it is counted like every other AU fault. No fault is classed UD because
+the protocol holds scan_en.
+
+13.8 Faults that only the BIST reaches
+--------------------------------------
+
+Scan cannot reach two groups of faults. The first is the macros' own pins,
+2,604 stuck-at faults a partition (two 64x256 macros of 521 pins and four
+64x28 macros of 65 pins, two faults a pin), 20,832 in the eight. The second
+is the functional leg of each of the 624 collar muxes a partition, the pins
+through which the macro's read data passes. The memory BIST drives both at
+speed.
+
+A fault of these two groups is DB only where a fault simulation of the
+at-speed BIST run shows it detected, for stuck-at and for transition faults
+separately. The run is the one of section 13.2 on the final netlist of the
+partition, at 952 ps with test_mode low, with the macros simulated by the
+project's SRAM model. A fault is detected when bist_done or bist_fail of its
+way at the end of the run differs from the fault-free run. A transition
+fault is simulated as its transition arriving one cycle late. Every other
+fault of the two groups stays AU, with the cause macro pin or collar leg,
+and is listed. No fault outside the two groups is credited to the BIST.
+
+A fault whose BIST result is unknown is not detected. The read data mux is
+one AO22 with the select and its inverse, and two of its faults are of this
+kind, 1,248 stuck-at faults a partition. The test_mode input stuck at 1
+makes the read data in bist the OR of the macro's data and the collar's,
+and the collar flops are neither clocked nor reset in bist, so bist_fail
+is unknown. The inverse select stuck at 1 does nothing in bist and lets the
+macro's unknown data into a scan capture. Both stay AU with the cause SRAM
+read data, and are listed. The collar's clock gate stays enabled by
+test_mode alone, because the collar must hold still in func and bist.
+
+The TAP's faults are AU with the cause TAP, and are listed. The production
+procedure runs only the BIST through the TAP, and its functional sequence
+(reset, IDCODE, BIST_CTRL written and read back, BIST_STATUS and BYPASS) is
+not fault-simulated. The TAP's faults stay AU until a fault simulation of
+that sequence, observed at tdo, credits them.
+
+13.9 Targets
 ------------
 
-The test targets are listed below, each for the flat block, for the top's
-own cells and for the partitions' cells.
+The test targets are listed below. Each holds for the flat block, for the
+top's own cells and for the partitions' cells.
 
 ==========================  ==========
 Figure                      Target
@@ -1025,9 +1377,74 @@ stuck-at test coverage      98%
 transition test coverage    90%
 ==========================  ==========
 
+The transition target is at risk as the faults are counted. The transition
+faults on clock pins (AU, cause clock), on scan enable pins where only a
+capture could show them (AU, cause scan_en held) and, at the top, on the
+outputs that the transition capture does not measure all stay in the
+denominator. In a partition of about 107,500 faults (less UD, an estimate
+from the release 1.2 counts and the new cells), the 5,134 clock pin faults
+and about 320 on the clock gates, lockup latches and tree take about 5% of
+the 10% that the target leaves, and the 5,134 scan enable pin faults hold
+up to 4.8% more. A missed target is listed in dft/misses.txt, with its
+figure and cause, from the first graded run of revision 2.0.
+
 The pattern counts and the tester time per core are stated with the
-results, at 100 MHz shift, where the top's chains of 1,075 flops set the
-load time.
+results, at 100 MHz shift, where the top's chains set the load time. The
+figures that revision 2.0 compares against are those of release 1.2
+(section 17).
+
+13.10 Pattern generation
+------------------------
+
+The patterns come from the project's own test generator and fault
+simulator (dft/), since no ATPG tool is installed. It reads one flat model
+of the final netlists (the top's netlist with the partition's in each
+instance, the cells' functions from their Liberty views and the chains
+traced from each scan_out back to its scan_in) and works as follows.
+
+1. The good machine and the faults are simulated in three values, 64
+   patterns a word, fault by fault through each fault's fanout cone, and a
+   detected fault is dropped. The clock network is simulated as edges: a
+   flop captures only when the edge passes every clock gate and the test
+   clock mux ahead of it. The shift is simulated cycle by cycle (section
+   13.4).
+2. The chain test comes first. Random patterns follow, in blocks of 64 with
+   the held pins at their values, until a block detects few new faults.
+3. Each remaining fault's cone is encoded for the solver (Z3), with two
+   rails for unknown values, so that a pattern found detects the fault
+   whatever the unknown values are. Each solve has a budget of conflicts. A
+   further fault joins a pattern when its cone reads none of the inputs
+   that the pattern already sets, and the rest of each pattern is filled at
+   random and simulated against every remaining fault.
+4. A fault that the solver finds untestable under the protocol is solved
+   again with the constraints released one at a time, in a fixed order,
+   each release kept for the next. Its AU cause is the first release that
+   makes it testable, shown by a simulated pattern or by the solver. One
+   that stays untestable with every source free is UD redundant. An
+   undecided solve leaves the fault ND.
+5. The patterns are compacted by simulating them in reverse order and
+   keeping those that detect a fault first. The chain test is kept.
+6. The macro pin and collar leg faults that remain AU are graded by the
+   fault simulation of the BIST run (section 13.8).
+
+No step simulates the TAP's functional sequence, so the TAP's faults stay
+AU with the cause TAP (section 13.8).
+
+The generator runs with a fixed seed and thread count, and the same seed
+and thread count give the same pattern and fault files.
+
+13.11 Checks of the patterns
+----------------------------
+
+The generator checks its own results again: every expected bit of every
+pattern against the good machine, every detected fault against its
+pattern, and every UD fault by its proof. The gate-level simulator checks
+them independently on the final netlists with the kit's cell models: every
+pattern by parallel load, the chain test and a sample of patterns through
+the 72 chains by serial load and unload, and a sample of faults of each
+class (DB included), each injected into the netlist. The STIL files are read
+back against the generator's files. Each check fails on a bad input in
+tests/cases/.
 
 14. Main sizes and margins
 ==========================
@@ -1047,13 +1464,15 @@ top east           micro-ops                                       578    0.48
 top south          APB 83, TAP 5, scan 146, clk and rst_n          236    1.8
 partition west     req 35, wr 328, sel 577                         940    0.14
 partition east     as west                                         940    0.14
-partition control  clk, rst, fill_en, hit, BIST 3, scan 17         24     3.6
+partition control  clk, rst, fill_en, hit, BIST 3, scan 17,        25     3.0
+                   test_mode
 =================  ==============================================  =====  ========
 
-The partition's 110.16 um edge offers 1,721 M6 tracks; clear of its M6
-supply straps and of 2 um at each corner, 1,121 of them take pins (the
-partition flow's pin stage prints the count), so the 940 chain pins fill
-84% of the free slots.
+The control edge's figure is for the 76.410 um edge of the estimate in
+section 10.2. The partition's 110.16 um edge of release 1.1 offers 1,721 M6
+tracks; clear of its M6 supply straps and of 2 um at each corner, 1,121 of
+them take pins (the partition flow's pin stage prints the count), so the 940
+chain pins fill 84% of the free slots. A taller edge only adds tracks.
 
 One layer serves the chain pins because the south row is mirrored. With the
 kit's track pattern (M4 at an offset of 12 nm on a 48 nm pitch, M6 at 16 nm
@@ -1090,9 +1509,9 @@ channel is listed below.
 ==========  =========  ======  ==========================================  =====
 Channel     Wires run  Tracks  Wires                                       Share
 ==========  =========  ======  ==========================================  =====
-middle      along it   770     about 40 (fill_en, hit, bist_done and       5%
+middle      along it   770     about 41 (fill_en, hit, bist_done and       5%
                                bist_fail of 8 ways, resets, bist_start,
-                               scan_en, clock)
+                               scan_en, test_mode, clock)
 vertical    along it   770     about 70 (scan of up to four ways)          9%
 vertical    across it  4,776   940 chain wires, straight from pin to pin,  20%
                                on M4 and M6 over 131 um
@@ -1130,301 +1549,60 @@ budgets.
 14.5 Scan chains
 ----------------
 
-The chain budget is listed below for eight ways. The flop counts are
-estimates from the RTL, redone after synthesis.
+The chain budget is listed below for eight ways. The flop counts are those
+of the release 1.1 layouts (1,926 scan flops a partition and 8,598 at the
+top, runs way_route_m6 and eco_1_1) with the flops that revision 2.0 adds:
+641 a partition and the 18 synchronizer flops at the top. They are redone
+from the first stitched layout.
 
-==========  =======  ======  ===========  ==============  ==============
+==========  =======  ======  ===========  ==============  ================
 Level       Flops    Chains  Length       2% spread       Shift at 100 MHz
-==========  =======  ======  ===========  ==============  ==============
-uoc_way     2,200    8       about 275    5 flops         2.8 us
-miyako_uoc  7,800    8       about 975    19 flops        9.8 us
-==========  =======  ======  ===========  ==============  ==============
+==========  =======  ======  ===========  ==============  ================
+uoc_way     2,567    8       320 or 321   6 flops         3.2 us
+miyako_uoc  8,616    8       1,077        21 flops        10.8 us
+==========  =======  ======  ===========  ==============  ================
 
 The top's chains are the longest, so they set the shift time of a pattern.
+The block then holds 8,616 + 8 x 2,567 = 29,152 scan flops.
 
 15. RTL freeze and outlines
 ===========================
 
-The RTL is frozen at commit 569d854 ("RTL checks: an unknown rst counts as
-low while waiting for a full reset"), the last commit that changed rtl/.
-The last two RTL changes touched only the checks that the simulator runs;
-synthesis gave both netlists byte for byte as before. The reports of the
-routed layouts (the whole sign-off runs of both levels, the flat timing of
-both levels in every mode at SS and FF, the scan, four-state and BIST runs
-of the final netlists) call for no further RTL change: the open items of
-the top (signoff/pending) are in its layout and in the sign-off command.
-After freeze, an RTL change needs a reason from a report, a review or a
-failing test, written in its commit.
+Revision 2.0's RTL is frozen once its first layouts of both levels have
+routed and its test patterns have been graded on them, at the last commit
+that changes rtl/, and this section records that commit. After
+freeze, an RTL change needs a reason from a report, a review or a failing
+test, written in its commit. The outlines that the floorplan scripts give at
+freeze (section 10.2) join the limits of both levels as die_area_um2 goals.
 
-The outlines below are as the floorplan scripts make them
-(flow/uoc_way/floorplan.tcl, flow/miyako_uoc/floorplan.tcl), with the
-utilization that ``make check-layout-way`` and ``make check-layout-top``
-measure on the routed layouts.
+16. Earlier releases
+====================
 
-==========  ======================  ======================  ===================================
-Level       Die (um)                Core (um)               Utilization
-==========  ======================  ======================  ===================================
-uoc_way     74.034 x 110.160        71.874 x 108.000        sized for 63% of the core (cells
-                                                            with scan and the SRAMs); 67.5%
-                                                            routed
-miyako_uoc  375.358 x 255.150       374.490 x 254.070       25.9% of the core outside the
-                                                            partitions, routed (the channels
-                                                            and the strip's east part take
-                                                            repeaters only)
-==========  ======================  ======================  ===================================
+Releases 1.0, 1.1 and 1.2 are built from their own commits, which the
+README names, and the repository's main builds revision 2.0 alone. Release
+1.0 was the first hand-off. Release 1.1 added CTRL.MERGE_OFF as an ECO on
+the routed top of release 1.0, and revision 2.0 takes that function into
+its RTL (section 5.6). Release 1.2 added the production scan patterns of
+release 1.1's layouts, with no change to the design.
 
-The top's floorplan places the partitions' origins so that their M6 chain
-pins lie on the top's tracks (section 14.1): north row R0 at y = 144.320 um,
-south row MX at y = 22.160 um, columns from x = 25.920 um at a 0.432 um
-grid; west column 25.92 um, east column 17.5 um, channels and middle
-channel at most 12 um.
+17. Coverage baseline
+=====================
 
-15.1 Change after freeze
-------------------------
+Revision 2.0 is measured against the patterns of release 1.2, graded on the
+final netlists of release 1.1 (run scan_patterns_1_2 in runs/runs.csv, record
+runs/scan_patterns.rst). There the SRAM read data was unknown in every
+capture, the SRAM inputs were observed nowhere, the BIST logic was held off
+in test_mode and the clock-crossing synchronizers were not scanned. Its
+figures are listed below, as test coverage over the uncollapsed faults, with
+the tester time at 100 MHz shift and 1,075 shift cycles a pattern.
 
-One RTL change was made after freeze, because the routed top's setup margin
-rested on where the placer put the set state (Top level, routing runs,
-section 4). The paths from the insertion buffer, the compaction and the
-core reset synchronizer into the set state carried 810 to 890 ps of logic,
-which left no room for the 110 to 150 um of wire between the west column
-and the south strip. The change has three parts:
+==========  ========  ==============  ==========  ==========  ===========
+Set         Patterns  Flat (target)   Top         Partitions  Tester time
+==========  ========  ==============  ==========  ==========  ===========
+stuck-at    7,465     75.04% (98%)    95.42%      64.01%      80.42 ms
+transition  5,798     40.51% (90%)    60.62%      29.42%      62.47 ms
+==========  ========  ==============  ==========  ==========  ===========
 
-* the set state writes a placement one edge after it is made and forwards
-  it to the read port meanwhile (section 5.3)
-* the insertion buffer registers its key compares one cycle ahead (section
-  5.1)
-* the core reset is registered in one copy per unit (section 7.2)
-
-The block's behavior at its ports is unchanged in every cycle. The
-testbench runs and the workload's figures are the same as before the
-change, and the RTL checks compare the forwarded read with storage written
-at the edge of the placement, and the registered compares with compares of
-the present keys.
-
-16. Release 1.1
-===============
-
-Release 1.1 adds CTRL.MERGE_OFF, which turns compaction off (MIYAKO-UOC
-interface specification, section 4.5). It is made as an ECO on the routed
-top of release 1.0, and the partition is not changed.
-
-16.1 Compaction off
--------------------
-
-The bit is a register of the APB block, reset by presetn, and reaches the
-core through a two-flop synchronizer (u_merge_off_sync) as ENABLE does. It
-enters the replace-or-merge decision where it arrives early: it clears each
-way's merge candidate (f2_fits) as F2 is loaded, in the two branches that
-load new candidates. A line that waits in F2 keeps its candidates. With no
-candidate, F2 installs the line in the lowest empty way or the victim, so
-nothing after the F2 registers changes and the decision loop (F2 through
-pick_way into the bypass of the next row) gains no gate in the RTL.
-
-16.2 Patch of the routed top
-----------------------------
-
-rtl/ and tb/ stay at release 1.0, and the change is a patch in eco/ that
-make applies to a copy (build/eco/src). The patched RTL is synthesized by
-the same script. The patch of the database is computed by
-scripts/eco_patch.py from the routed netlist of release 1.0 and the new
-netlist. Both are simulated from the same random values of every register,
-port and partition output (3,072 patterns, in three biases so that address
-decodes are seen true), and every register input and output port whose
-value differs is a changed endpoint. A changed endpoint is built as one gate
-on its old net where the signatures allow it, with an old net or an added
-register as the gate's other input. Where the old net's driver feeds the
-endpoint alone, the new gate takes that driver's place (INV to NOR2, AO22
-to AO33, OA22 to OA221), so the late inputs cross one gate as before. Only
-where no such gate gives the new function is the new netlist's cone copied,
-down to nets that the routed netlist already has. Old gates left without a
-load are removed. Nets whose signatures agree only by rarity (fewer than 24
-ones or zeros in 3,072 patterns) are never reused.
-
-Agreement on random patterns is not enough. On the first patch three ways'
-side inputs were nets that agreed with the needed function on every
-pattern but not in reachable states, and the workload on that netlist
-merged 32 lines fewer than the RTL. Each changed endpoint and the input of
-each added register is therefore proved equal to the new netlist's, as a
-function of the registers, ports and partition outputs, by an SMT query to
-z3. A failed proof gives a counterexample, which joins the patterns with 31
-neighbours that differ from it in three of its inputs, and the patch is
-built again. An endpoint whose one-gate form fails three rounds has its
-cone copied. The release 1.1 patch was proved in its fourth round, with one
-endpoint (f2_fits[0]) copied. The equivalence proofs of the whole patched
-netlist with the patched RTL, by the sign-off command and by the project's
-own job, check the result again, register by register.
-
-The patch stage then removes the fill, places the new cells with every
-routed cell locked, connects each added register to the clock leaf of the
-nearest register on its clock, stitches the scanned ones into the chain
-ahead of the nearest scan flop on the same clock, and destroys the wires of
-every net whose pins changed. The router routes those nets again, the
-repair rounds of release 1.0 run with the cells of release 1.0 locked, and
-the fill is put back, named by row and site as before.
-
-The synchronizer flops stay out of the chains, as every synchronizer of
-release 1.0 does, so that no chain ends on a first stage. The APB register
-joins the chain of the APB registers.
-
-16.3 Spare cells
-----------------
-
-Release 1.0 has no spare cells, so any later fix would need new base
-layers. Release 1.1 places 24 groups of spare cells in the top's logic
-(west column, the west part of the south strip and the east column, never
-in the repeater channels). One group is given below. Its inputs are tied
-low by its own tie cell, every cell is dont_touch, and the flop's clock is
-tied low, so it is no sink of the clock tree.
-
-=========================  =====  ==========================================
-Cell                       Count  Use
-=========================  =====  ==========================================
-INVx2                      2      inversion, a multiplexer's select
-NAND2x1, NOR2x1            2 + 2  two-level logic
-AO22x1                     1      a multiplexer with one inverter
-OAI21xp5                   1      a three-input term
-BUFx4                      1      a long net
-DFFHQNx1                   1      a register
-TIELOx1                    1      ties the group's inputs
-=========================  =====  ==========================================
-
-The count follows from the size of the change that the spares must carry.
-The release 1.1 patch itself took 43 cells, 3 of them flops and most of the
-rest gates of two to four inputs. A fix of that size must find its cells within
-about 40 um of the logic that it changes, a wire of under 10 ps on M4. The
-core outside the partitions holds 43 whole bins of 20 x 20 um, 12 of them
-in the strip east of 150 um, which holds repeaters only, so the top's
-logic fills 31 bins (about 10,900 um2). The groups go to the 24 bins of
-highest cell density, one a bin. The repeater bins are the sparsest, so
-none of them is chosen, and every logic cell is within two bins of a
-group, while the densest logic (the compaction and set state in the west
-column and the strip) has a group in its own bin. The final database of
-release 1.1 holds 13 groups in the west column, 6 in the strip west of 150
-um and 5 in the east column. The 264 cells are 0.7% of
-the top's cells and count in its utilization.
-
-17. Release 1.2
-===============
-
-Release 1.2 adds the production scan patterns of release 1.1's layouts,
-with their grading. No RTL, constraint or layout file changes, so the
-GDS, views and sign-off are those of release 1.1.
-
-17.1 Pattern generation
------------------------
-
-The patterns come from the project's own test generator and fault
-simulator (dft/), since no ATPG tool is installed. It reads one flat model
-of the final netlists (dft/netlist.py: the top's netlist with the
-partition's in each instance, the cells' functions from their Liberty
-views and the chains traced from each scan_out back to its scan_in) and
-works as follows.
-
-1. The good machine and the faults are simulated in three values, 64
-   patterns a word, fault by fault through each fault's fanout cone, and a
-   detected fault is dropped. The clock network is simulated as edges: a
-   flop captures only when the edge passes every clock gate and the test
-   clock mux ahead of it.
-2. Random patterns come first, in blocks of 64 with the held pins at their
-   values, until a block detects few new faults.
-3. Each remaining fault's cone is encoded for the solver (Z3), with two
-   rails for unknown values, so that a pattern found detects the fault
-   whatever the unknown values are. Each solve has a budget of 500
-   conflicts. A further fault joins a pattern when its cone reads none of
-   the inputs that the pattern already sets, and the rest of each pattern
-   is filled at random and simulated against every remaining fault.
-4. A fault that the solver finds untestable under the protocol is solved
-   again with the constraints released one at a time, in a fixed order
-   (SRAM inputs observed, outputs measured in the transition set, clock
-   pins, SRAM read data, inputs changed between the pulses, held pins,
-   synchronizers), each release kept for the next. Its AU cause is the
-   first release that makes it testable, shown by a simulated pattern or
-   by the solver. One that stays untestable with every source free is
-   UD redundant. An undecided solve leaves the fault ND, and so does the
-   end of the classification budget (ND not run).
-5. The patterns are compacted by simulating them in reverse order and
-   keeping those that detect a fault first.
-
-A fault on the shift path between two scan cells (a cell's output pin,
-the buffers and lockup latch up to the next cell's scan input, and that
-input) corrupts every bit that the unload shifts through it. It is counted
-as detected (DT, cause chain) when the patterns unload both values through
-that point, which the generator reads from the expected unloads. A
-transition fault on a clock pin is a delay of the clock tree, which
-launch-off-capture does not test, so it is AU with the cause clock.
-
-The generator runs with seed 1105 and six threads, and the same seed and
-thread count give the same pattern and fault files. The unit checks of the
-generator (make dft-engine-test) also hold them equal for one to three
-threads on their small models.
-
-17.2 Checks of the patterns
----------------------------
-
-The generator checks its own results again: every expected bit of every
-pattern against the good machine, every detected fault against its
-pattern, and every UD fault by its proof. The gate-level simulator checks
-them independently on the final netlists with the kit's cell models: every
-pattern by parallel load, a sample through the 72 chains by serial load
-and unload, and a sample of faults of each class, each injected into the
-netlist. The STIL files are read back against the generator's files. Each
-check fails on a bad input in tests/cases/.
-
-17.3 Targets missed and the fix proposed
-----------------------------------------
-
-Neither target is met. The figures are in the record of the pattern run
-(runs/scan_patterns.rst), and the causes are listed below by class, each
-with the fix proposed for the next release and its cost, read from the
-final databases. None is built in this release.
-
-==================  ==============================  ==================================================
-Cause               Faults (stuck-at, uncollapsed)  Proposed fix and cost
-==================  ==============================  ==================================================
-SRAM inputs not     129,744 AU (the write pipe's    a test-mode observe path for every macro input: the
-observed            data and address paths)         read data bypass below carries the write data, and
-                                                    the address and enables fold into one XOR tree and
-                                                    one scanned flop a macro (7 XOR2 and 1 SDFHx1 a
-                                                    macro, 336 XOR2 and 48 flops, 71 um2). The macro
-                                                    inputs' worst setup slack is +12.7 ps at SS in func
-                                                    (4 endpoints under 20 ps), so the taps must hang
-                                                    on those nets behind a buffer.
-SRAM read data      63,408 AU (tag compare, read    a test-mode bypass mux on each of a partition's 624
-unknown             pipe)                           read data bits, passing the macro's write data
-                                                    while test_mode is high: 4,992 AO22x1 in all, 82 um2
-                                                    a partition (1.6% of its 5,240 um2 of cells). The
-                                                    read data paths' worst setup slack is +123.2 ps at
-                                                    SS in func (+197.2 in capture), so one AO22 (about
-                                                    20 ps) fits.
-BIST held off       81,624 AU held_pin (BIST        a scanned test register per row that drives
-in test mode        controller and the SRAM input   bist_start while test_mode is high, in place of
-                    muxes' BIST leg)                the gate that holds it low; with the bypass, a
-                                                    scan pattern may then write the macros. About two
-                                                    flops and two AO22 at the top (an estimate).
-Synchronizers       4,584 AU nonscan_x (the core    the test-mode bypass that the reset synchronizers
-unknown             and APB logic behind the        have, on the eight clock-crossing synchronizers
-                    eight clock-crossing            and u_merge_off_sync: about 9 AO22 at the top (an
-                    synchronizers, the TAP's        estimate), on paths that capture times at 952 ps
-                    outputs)
-Solver budget       1,759 ND (stuck-at), 475,763    no design change: a larger budget and more rounds
-                    ND (transition)                 of the generator for the transition set, whose 20
-                                                    rounds and 40,000 classification solves keep it
-                                                    under 15 minutes
-Clock pins at       52,972 AU clock (transition)    none in scan. A clock-tree delay fault is covered
-speed                                               only by the tree's timing sign-off.
-==================  ==============================  ==================================================
-
-The gain of the first two rows together was measured by grading the
-stuck-at set on the same netlists with every SRAM output free and every
-SRAM input observed (make dft-ideal), the upper bound of a bypass. The
-flat block's test coverage then rises from 75.04% to 92.16%, and the
-partitions' from 64.01% to 90.39%, while the top's stays at 95.42%. What
-remains is mainly the BIST logic held off in test mode (81,624 faults) and
-the logic made redundant by the partition inputs that the top ties, so the
-BIST row is the next largest gain. The transition set was not graded this
-way.
-
-The top's chains of 1,075 flops set the tester time. Chains balanced over
-all 72 scan pins (334 flops each) would cut the load to a third, at the
-cost of top chains that enter the partitions, and of new partition pins and
-layouts.
+Graded with every SRAM output free and every SRAM input observed, the same
+stuck-at set gave 92.16% flat and 90.39% in the partitions, the upper bound
+of a test-mode replacement of the macros before the BIST logic was freed.
