@@ -9,25 +9,24 @@ MIYAKO-UOC design review
 1. Reviews
 ==========
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements, the plan and the limits. They worked
-concrete cases through it and reported the faults they could show. A second
-review worked cases through the plan as changed by the first, and its six
-cases (C1 to C6) changed it again. The RTL change after freeze
-(MIYAKO-UOC design specification, section 15.1) was read against the
-specification by a reviewer who had no part in it, who found no fault at
-the block's ports and three minor points (R1 to R3). The release 1.1
-change (CTRL.MERGE_OFF, MIYAKO-UOC design specification, section 16) was
-read against the interface specification in the same way, before it was
-taken into the layout; the reviewer found no fault and four minor points
-in the specification's wording (E1 to E4), and a weakness of the bench
-(E5). A second draw of mutants (seed 2) of the release 1.1 design left five
-survivors (E6 to E10). The production test of release 1.2 (MIYAKO-UOC
-design specification, sections 13.4 to 13.8 and 17) and its test generator
-were read against the specification by a reviewer who had no part in
-them (T1 to T11). Every finding below
-is fixed in the MIYAKO-UOC design specification unless the table gives the
-reason for no change.
+The plan was reviewed before design work, independently of its writing,
+with only the requirements, the plan and the limits as input. Concrete
+cases were worked through it, and the faults that they could show were
+reported. A second review worked cases through the plan as changed by the
+first, and its six cases (C1 to C6) changed it again. The RTL change after
+freeze (release 1.2 specification, section 15.1) was read against the
+specification independently of its writing. That reading showed no fault at
+the block's ports and three minor points (R1 to R3). The release 1.1 change
+(CTRL.MERGE_OFF, release 1.2 specification, section 16) was read against
+the interface specification in the same way, before it was taken into the
+layout. That reading showed no fault, four minor points in the
+specification's wording (E1 to E4) and a weakness of the bench (E5). A
+second draw of mutants (seed 2) of the release 1.1 design left five
+survivors (E6 to E10). The production test of release 1.2 (release 1.2
+specification, sections 13.4 to 13.8 and 17) and its test generator were
+read against the specification in the same way (T1 to T11). Every finding
+below is fixed in the MIYAKO-UOC design specification unless the table
+gives the reason for no change.
 
 Severity is serious where the failing case breaks a requirement or a limit,
 moderate where it costs performance or leaves a path untimed, and minor
@@ -416,16 +415,18 @@ check, which passed there.
        list (outputs not measured, inputs changed between pulses, clock).
        Transition faults on clock pins are AU without a solve.
      - minor
-     - Reworded: section 17.1 gives the order and the rule, and section
-       17.1 and the record state the rule for clock pins.
+     - Reworded: the release 1.2 specification, section 17.1, gives the
+       order and the rule, and it and the record state the rule for clock
+       pins.
      - Record of the pattern run, section 2.
    * - T5
      - With the SRAM read data unknown and the SRAM inputs unobserved, the
        flat stuck-at test coverage is 75.04% against the 98% target.
      - serious
      - Open: both targets missed and listed (dft/misses.txt), causes and
-       costed fixes in section 17.3, for the next release. With the SRAMs as
-       ideal points the stuck-at coverage would be 92.16%.
+       costed fixes in the release 1.2 specification, section 17.3, for the
+       next release. With the SRAMs as ideal points the stuck-at coverage
+       would be 92.16%.
      - make dft-targets (fails), make dft-targets-listed, make dft-ideal.
    * - T6
      - The shift is not modelled. Stuck-at-0 on the SE pin of all 24,006
@@ -442,9 +443,10 @@ check, which passed there.
      - The scan path class (DT chain, 111,080 faults) was not described,
        and its check shares the generator's code.
      - minor
-     - Described in section 17.1. The gate-level check shifts the load of
-       each sampled chain fault through the chains with the fault present
-       (48 chain faults, each mismatching).
+     - Described in the release 1.2 specification, section 17.1. The
+       gate-level check shifts the load of each sampled chain fault through
+       the chains with the fault present (48 chain faults, each
+       mismatching).
      - make xcheck.
    * - T8
      - The generator's fault check proves DT and UD faults again, but not
@@ -477,3 +479,253 @@ check, which passed there.
      - minor
      - Open. Neither changes a class count beyond the UD subclass.
      - Reading of dft/atpg_faults.cpp.
+
+3. Review of revision 2.0
+=========================
+
+The specification of revision 2.0 (the MIYAKO-UOC design specification,
+interface specification, timing budgets and integration notes) was read in
+full against the requirements before its RTL was written, independently of
+its writing. Its figures were checked against the release 1.1 layouts, the
+release 1.2 pattern record and the kit's Liberty areas. The review worked
+cases through the collar, the observe flops, the BIST select, the scanned
+synchronizers, the test protocol, the fault classes, the outlines, the
+pins, the clock tree and the chains. The new RTL, constraints and flow
+scripts of revision 2.0 were not read, so no case was run on them.
+
+Rows D1 to D5 are the faults of the first version of the test chapter, with
+the fix that the specification now carries. Rows S1 to S8 are the faults
+found in the specification as it was first written, each with what was done
+about it. Fault counts for revision 2.0 are estimates built from the
+release 1.2 record (95,816 uncollapsed faults a partition, about 403,000 at
+the top) and the new cells, and every timing figure through the SRAMs rests
+on their abstract model.
+
+The findings are listed below with the test or run that should cover each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - D1
+     - With test_mode high, the BIST select low and a slot outside the
+       line mask, the write pipe's merge passes the read data into the
+       write data, and the combinational bypass passed the write data back
+       to the read data. That made 596 non-inverting loops a way, holding
+       an unknown value in every mode. The test generator stops on such a
+       loop, and the timer breaks each one at an arc of its own choosing.
+     - serious
+     - The bypass is replaced by a registered test collar, one scan flop
+       per read data bit that loads the write data and drives the read
+       data in test mode (MIYAKO-UOC design specification, section 3.4).
+     - Loop check of the timer on the synthesized and routed partition in
+       every mode, the test generator's model build of the flat netlists,
+       and the scan capture simulation of the partition netlist (a read
+       after each write returns the collar's data).
+   * - D2
+     - A transition pattern launching the write pipe's beat lane at the
+       first pulse reached the metadata macro's write data at about 859 ps
+       (routed slack of the macro inputs +12.7 ps), and the bypass added
+       the read half, about 467 ps, on the way to match_e3. The path read
+       about -480 ps in capture.
+     - serious
+     - The collar ends the write half at its flop and starts the read half
+       there, so each half is one cycle (MIYAKO-UOC design specification,
+       section 3.4, and MIYAKO-UOC timing budgets, sections 7.1 and 7.2).
+     - Setup at SS and hold at FF in capture at both levels in sign-off,
+       and the flat timing of the routed top in capture.
+   * - D3
+     - Both capture constraint files set bist_start to 0, so a pattern
+       that drove the BIST logic exercised paths that no mode timed, and
+       the case value of the shift mode was false.
+     - serious
+     - In test mode each partition takes its BIST select from the scanned
+       flop bist_test_select, and no mode holds bist_start at 0
+       (MIYAKO-UOC design specification, sections 3.5, 7.4 and 13.5,
+       timing budgets, section 7.4).
+     - Constraint check that the shift and capture files of both levels
+       hold no value on bist_start, sign-off timing in capture, and the
+       pattern run, in which the BIST controller's faults leave the
+       held-pin class.
+   * - D4
+     - The macros' own pins (20,832 faults, 2.7% of the partitions') and
+       the bypass muxes' legs that test_mode holds (about 25,000 faults)
+       cannot be reached by scan, which capped the partitions near 94%
+       stuck-at. The transition faults on clock pins, untestable by rule,
+       took most of the 10% transition allowance.
+     - serious
+     - A fault of the macros' pins or of the collar muxes' held legs is DB
+       only where a fault simulation of the at-speed BIST run shows it
+       detected, and stays AU and listed otherwise. The targets stay
+       (MIYAKO-UOC design specification, sections 13.7 and 13.8). S2 to S4
+       show that the counting still falls short.
+     - Fault simulation of the BIST run on the partition's final netlist
+       (stuck-at and transition), the target check of the pattern run, and
+       the gate-level fault check with DB faults in its sample.
+   * - D5
+     - A buffer, three XOR2 levels and a flop's setup on macro input nets
+       with +12.7 ps of slack read about -137 ps in func, bist and capture
+       alike, since the observe tree had no test_mode gate.
+     - serious
+     - One scan flop per distinct address and enable net (16 a
+       partition), its D pin on the net at the macro pins with no buffer
+       in series. The collar flops observe the write data (MIYAKO-UOC
+       design specification, section 3.5, timing budgets, section 7.3).
+     - Setup at SS on the macro input endpoints of the partition in func,
+       bist and capture, in sign-off and in the flat timing.
+   * - S1
+     - func and bist hold test_mode and scan_en at 0, so both enables of
+       the seven new clock gates of a partition are case constants and
+       the gated clocks are constant. The timer passes no edge through a
+       gate whose enable is held, as the routed top showed in shift
+       (14,616 clock pins read no arrival, record "Top level, closure
+       runs", section 5). The 641 collar and way test flops of each
+       partition are then unclocked in func and bist. The flow gate reads
+       func and counts their D pins as unconstrained endpoints, so CI
+       fails, and the flat insertion-delay check fails on 5,128 unreached
+       clock pins. Section 7.4 assumes that the clock passes the gates.
+     - serious
+     - Fixed: section 7.4 and the integration notes, section 8.3. In func
+       and bist the case value of test_mode holds the collar and way test
+       clock gates closed, so the 641 flops behind them (624 collar, 16
+       observe, bist_test_select) are not clocked and their D pins have no
+       check there. Their D nets are timed at 952 ps in capture, and their
+       pin load is part of the func timing of the macro input nets. The
+       flow gate and the flat check count these flops apart, by the clock
+       gate that clocks them, and fail on any other unclocked register or
+       on another count. The integration notes count their clock pins in
+       shift and capture only.
+     - Flow gate of both levels in func and bist, with a bad input that
+       puts one way test flop behind a functional clock gate, and the flat
+       insertion-delay check in every mode.
+   * - S2
+     - Transition coverage as the faults are counted. A partition holds
+       about 108,900 uncollapsed faults (about 107,500 less UD). Its 2,567
+       scan flops give 5,134 faults on clock pins and about 320 on the
+       gates, latches and tree, AU by rule (section 13.7), and 5,134 on
+       scan input pins, which section 13.4 credits only where a capture
+       launches and captures through them. With scan_en held at 0 no
+       capture does. That is 9.8% of the partition, 11.0% with the faults
+       of S3, over the 10% allowance before any pattern runs. Scan enable
+       pins add 4.8% under the same rule. At the top the clock and scan
+       input pins of 8,616 flops (34,464 faults) and the 7,506 output
+       faults that the transition capture does not measure are 10.4%.
+     - serious
+     - Fixed: sections 13.4, 13.7 and 13.9, with another class than the
+       UD blocked that was proposed. The chain test at the start of each
+       set, with the shift modelled by the fault simulator, detects the
+       faults of the scan path (scan inputs, the shift path between scan
+       cells, the lockup latches, and scan enable where the unload shows
+       it) in both fault models, since a transition fault there is a value
+       one shift cycle late that the 0011 sequence shows. These faults are
+       DT with the subclass chain. A transition fault on a scan enable pin
+       that only a capture could show stays AU with the cause scan_en
+       held, and is counted. No fault is moved to UD. Section 13.9 states
+       that the transition target is at risk as the faults are counted,
+       and a miss is listed in dft/misses.txt from the first graded run.
+     - Target check of the first graded run of revision 2.0, with the
+       class counts printed by pin kind (clock, scan input, scan enable)
+       for each level.
+   * - S3
+     - The March drives the solid value element[0] on every write data
+       pin, and it changes only at an element's first edge. The first
+       write of each element comes two edges later (idle then write in
+       element 0, read then write in elements 1 to 4), so a transition
+       that arrives one cycle late still meets every write and no read
+       differs. The 624 write data pins of a partition give 1,248
+       transition faults (9,984 in all) that section 13.8 leaves to the
+       BIST and that stay AU.
+     - moderate
+     - Fixed: section 13.2, which now lists the March elements 0 to 5 with
+       the write data of each cycle. During the read of each two-operation
+       element the BIST drives the complement of the element's write value
+       on the write data, so every write follows a transition of the write
+       data pins by one cycle (rising in elements 1 and 3, falling in 2 and
+       4). Element 5 keeps its value. The element numbers match those of
+       the BIST controller's RTL, which does not yet drive the complement.
+     - Transition fault simulation of the BIST run on the partition's
+       final netlist, every write data pin fault detected, and the BIST
+       simulation of the netlists still reading 0x00FF.
+   * - S4
+     - The read data mux is one AO22 with the select and its inverse. Its
+       test_mode input stuck at 1, which section 13.8 gives to the BIST,
+       makes the read data the OR of the collar and the macro in bist. The
+       collar flops are not clocked in bist and have no reset, so the
+       collar value is unknown in the BIST fault simulation and bist_fail
+       is never known to differ. The inverse select stuck at 1 lets the
+       macro's unknown data into a scan capture (PT only) and does nothing
+       in bist, and it lies in neither group. These are 1,248 stuck-at
+       faults a partition, about 1.2% against the 2% allowance.
+     - moderate
+     - Fixed: section 13.8, in part. A fault whose BIST result is unknown
+       is not detected. The test_mode input stuck at 1 and the inverse
+       select stuck at 1 of every read data mux stay AU with the cause SRAM
+       read data, and are listed. The proposed change of section 3.4 is not
+       taken: the collar's clock gate stays enabled by test_mode alone,
+       because the collar must hold still in func and bist.
+     - Stuck-at fault simulation of the BIST run on the partition's final
+       netlist, in which neither select fault stuck at 1 of a read data
+       mux is credited, and the gate-level fault check with collar select
+       faults in its sample.
+   * - S5
+     - The stuck-at capture leaves presetn and apb_paddr free and serves
+       as the APB patterns (section 13.5). A pattern with presetn, snap_req
+       and snap_ack high loads the four counter copies (128 flops on the
+       APB branch) from snap_hit to snap_merge in core_clk at the capture
+       edge, on two branches of the tree (383.8 to 388.3 ps against 354.2
+       to 404.9 ps at SS on release 1.1). No mode checks the hold of these
+       paths. Capture holds presetn at 0, so the copies' D pins are
+       constant, shift blocks them by scan_en, and func has no hold check
+       from core_clk to apb_clk.
+     - moderate
+     - Fixed: sections 7.4 and 13.5 and the integration notes, sections
+       4.1 and 4.2, without the proposed multicycle path. The capture mode
+       leaves presetn free, as the stuck-at protocol does, so the paths
+       that end on the APB registers are timed in capture at 952 ps at SS,
+       with hold at FF, like every other path that a pattern can exercise.
+     - Sign-off setup at SS and hold at FF in capture at the top, with the
+       APB registers counted as timed endpoints, and a stuck-at pattern
+       simulation of the top netlist with FF delays in which the counter
+       copies load.
+   * - S6
+     - The collar and way test add 641 SDFHx1 (0.3645 um2), 624 AO22x1
+       (0.13122 um2) and seven ICGx1 (0.26244 um2), 317 um2 by the kit's
+       areas rather than 290, or 6.1% of the cells and SRAMs. The estimate
+       then gives a partition die of 76.410 x 113.940 um, channels of
+       11.718 um and a top of 384.214 x 262.710 um (1.46:1), not 76.248 x
+       113.400 and 384.052 x 261.630 um. The test_mode fan-out to 624 mux
+       selects is not counted either.
+     - minor
+     - Fixed: section 10.2 gives 317 um2 and the outlines above, and notes
+       that the estimate leaves out the test_mode fan-out buffers. Section
+       14.1 takes the 76.410 um control edge. The measured outline of the
+       first synthesis replaces the estimate.
+     - The floorplan script's outline on the first synthesis of revision
+       2.0 and the layout check of utilization and aspect.
+   * - S7
+     - Section 13.8 counts a TAP fault as DT where a fault simulation of
+       the TAP's functional sequence (reset, IDCODE, BIST_CTRL, BIST_STATUS
+       and BYPASS) shows it at tdo. The production procedure (integration
+       notes, section 11.1) runs only BIST through the TAP and the two
+       scan sets, no hand-off file holds IDCODE or BYPASS, and no step of
+       section 13.10 simulates the sequence (2,084 faults in release 1.2).
+     - minor
+     - Fixed: sections 13.8 and 13.10. The TAP's faults stay AU with the
+       cause TAP, and are listed, until a fault simulation of its
+       functional sequence credits them. The proposed pattern file and
+       procedure step are not added.
+     - Class counts of the first graded run, with every TAP fault AU and
+       cause TAP.
+   * - S8
+     - The integration notes, section 8.2, list the partition's 390 ps
+       input budget for rst, fill_en and bist_start without test_mode,
+       which the timing budgets, section 5, give.
+     - minor
+     - Fixed: the integration notes, section 8.2, add test_mode to that
+       row.
+     - Reading of the two tables against the partition's constraints.
