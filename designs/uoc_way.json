@@ -4,9 +4,11 @@
     "rtl/uoc_clock_gate.sv",
     "rtl/uoc_sram_64x256.sv",
     "rtl/uoc_sram_64x28.sv",
+    "rtl/uoc_sram_collar.sv",
     "rtl/uoc_way_bist.sv",
     "rtl/uoc_way_read_pipe.sv",
     "rtl/uoc_way_select.sv",
+    "rtl/uoc_way_test.sv",
     "rtl/uoc_way_write_pipe.sv",
     "rtl/uoc_way.sv"
   ],

@@ -106,6 +106,7 @@ module miyako_uoc #(
   // ==========================================================================
 
   logic             apb_enable;
+  logic             apb_merge_off;
   logic             apb_flush_req;
   logic             apb_snap_req;
   logic             apb_flush_ack;
@@ -113,6 +114,7 @@ module miyako_uoc #(
   logic             apb_busy;
   logic             apb_bist_active;
   logic             core_enable;
+  logic             core_merge_off;
   logic             core_flush_req;
   logic             core_snap_req;
   logic             core_flush_ack;
@@ -135,6 +137,12 @@ module miyako_uoc #(
     .clk (clk),
     .d   (apb_enable),
     .q   (core_enable)
+  );
+
+  uoc_sync u_merge_off_sync (
+    .clk (clk),
+    .d   (apb_merge_off),
+    .q   (core_merge_off)
   );
 
   uoc_sync u_flush_req_sync (
@@ -213,6 +221,7 @@ module miyako_uoc #(
     .pready      (apb_pready),
     .pslverr     (apb_pslverr),
     .enable      (apb_enable),
+    .merge_off   (apb_merge_off),
     .flush_req   (apb_flush_req),
     .flush_ack   (apb_flush_ack),
     .snap_req    (apb_snap_req),
@@ -246,15 +255,12 @@ module miyako_uoc #(
   // Core
   // ==========================================================================
 
+  // The bist_start registers drive the partitions directly, also in scan
+  // test, where each partition takes its BIST select from a scanned flop.
   logic [1:0]       way_rst;
   logic [1:0]       bist_start;
-  logic [1:0]       bist_select;
   logic [WAYS-1:0]  fill_en;
   logic [WAYS-1:0]  way_hit;
-
-  // The BIST select is held low in scan test, so that scan data loaded into
-  // the bist_start registers never switches the SRAM input muxes.
-  assign bist_select = bist_start & ~{2{test_mode}};
 
   // Row buses, index 0 north and 1 south
   logic [1:0]          row_req_valid;
@@ -303,6 +309,7 @@ module miyako_uoc #(
     .uop_offset    (uop_offset),
     .uop_eoi       (uop_eoi),
     .cfg_enable    (core_enable),
+    .cfg_merge_off (core_merge_off),
     .flush_req     (core_flush_req),
     .flush_ack     (core_flush_ack),
     .snap_req      (core_snap_req),
@@ -449,12 +456,13 @@ module miyako_uoc #(
       .rst                (way_rst[ROW]),
       .fill_en            (fill_en[way]),
       .hit                (way_hit[way]),
-      .bist_start         (bist_select[ROW]),
+      .bist_start         (bist_start[ROW]),
       .bist_done          (way_bist_done[way]),
       .bist_fail          (way_bist_fail[way]),
       .scan_in            (scan_in[8+8*way+7:8+8*way]),
       .scan_out           (scan_out[8+8*way+7:8+8*way]),
       .scan_en            (scan_en),
+      .test_mode          (test_mode),
       .req_valid_in       (req_valid_west[way]),
       .req_set_in         (req_set_west[way]),
       .req_offset_in      (req_offset_west[way]),

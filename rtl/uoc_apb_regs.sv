@@ -21,6 +21,7 @@ module uoc_apb_regs (
 
   // Core domain, control
   output logic        enable,
+  output logic        merge_off,
   output logic        flush_req,
   input  logic        flush_ack,
   output logic        snap_req,
@@ -50,7 +51,7 @@ module uoc_apb_regs (
   localparam logic [11:0] ADDR_FILL_COUNT  = 12'h018;
   localparam logic [11:0] ADDR_MERGE_COUNT = 12'h01C;
 
-  localparam logic [31:0] VERSION          = 32'h0000_0100;
+  localparam logic [31:0] VERSION          = 32'h0000_0200;
 
   logic        access;
   logic        complete;
@@ -124,9 +125,11 @@ module uoc_apb_regs (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      enable <= 1'b1;
+      enable    <= 1'b1;
+      merge_off <= 1'b0;
     end else if (complete & pwrite & (paddr == ADDR_CTRL)) begin
-      enable <= pwdata[0];
+      enable    <= pwdata[0];
+      merge_off <= pwdata[1];
     end
   end
 
@@ -160,7 +163,7 @@ module uoc_apb_regs (
   always_comb begin
     case (paddr)
       ADDR_VERSION     : prdata = VERSION;
-      ADDR_CTRL        : prdata = {31'd0, enable};
+      ADDR_CTRL        : prdata = {30'd0, merge_off, enable};
       ADDR_STATUS      : prdata = {30'd0, bist_active, busy};
       ADDR_HIT_COUNT   : prdata = hit_count;
       ADDR_MISS_COUNT  : prdata = miss_count;

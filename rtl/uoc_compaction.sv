@@ -8,6 +8,9 @@ module uoc_compaction #(
   input  logic                 clk,
   input  logic                 rst,
 
+  // compaction off
+  input  logic                 cfg_merge_off,
+
   // head line, F1
   input  logic                 grant,
   input  logic [1:0]           head_entry,
@@ -242,15 +245,18 @@ module uoc_compaction #(
   assign head_room = 4'd8 - head_count;
   assign pair_fits = (5'(f2_count) + 5'(head_count)) <= 5'd8;
 
+  // Compaction off clears the merge candidates as F2 loads, so that it adds
+  // nothing to the decision loop. A waiting line keeps the candidates it was
+  // loaded with.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       if (row_place && pick_way == 3'(w)) begin
         next_used[w]  = place_used;
-        next_fits[w]  = ~merge_any & pair_fits;
+        next_fits[w]  = ~merge_any & pair_fits & ~cfg_merge_off;
         next_empty[w] = 1'b0;
       end else if (!hold) begin
         next_used[w]  = row_used[w];
-        next_fits[w]  = row_valid0[w] & ~row_valid1[w] & (row_used[w] <= head_room);
+        next_fits[w]  = row_valid0[w] & ~row_valid1[w] & (row_used[w] <= head_room) & ~cfg_merge_off;
         next_empty[w] = ~row_valid0[w] & ~row_valid1[w];
       end else begin
         next_used[w]  = f2_used[w];

@@ -34,6 +34,7 @@ module uoc_core #(
 
   // control and status
   input  logic                    cfg_enable,
+  input  logic                    cfg_merge_off,
   input  logic                    flush_req,
   output logic                    flush_ack,
   input  logic                    snap_req,
@@ -310,6 +311,7 @@ module uoc_core #(
   ) u_compaction (
     .clk           (clk),
     .rst           (rst_compaction),
+    .cfg_merge_off (cfg_merge_off),
     .grant         (grant),
     .head_entry    (head_entry),
     .head_set      (head_window[11:6]),

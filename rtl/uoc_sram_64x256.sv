@@ -8,8 +8,12 @@ module uoc_sram_64x256 (
   input  logic         we_in,
   input  logic [5:0]   addr_in,
   input  logic [255:0] wd_in,
-  output logic [255:0] rd_out
+  output logic [255:0] rd_out,
+  input  logic         test_mode,
+  input  logic         scan_en
 );
+
+  logic [255:0] macro_rd;
 
   fakeram7_64x256 u_macro (
     .clk     (clk),
@@ -17,7 +21,18 @@ module uoc_sram_64x256 (
     .we_in   (we_in),
     .addr_in (addr_in),
     .wd_in   (wd_in),
-    .rd_out  (rd_out)
+    .rd_out  (macro_rd)
+  );
+
+  uoc_sram_collar #(
+    .WIDTH (256)
+  ) u_collar (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .wd_in     (wd_in),
+    .macro_rd  (macro_rd),
+    .rd_out    (rd_out)
   );
 
 endmodule

@@ -64,7 +64,8 @@ module uoc_way (
   input  logic [7:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]   scan_out,
-  input  logic         scan_en
+  input  logic         scan_en,
+  input  logic         test_mode
 );
 
   // --------------------------------------------------------------------------
@@ -238,6 +239,10 @@ module uoc_way (
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !(read_ce && (fill_slot_ce || fill_tag_ce)))
     else $error("lookup read and fill access at one SRAM edge");
 
+  // Scan can load either BIST select, so this check holds in operation only.
+  assert property (@(posedge clk) disable iff (rst || !reset_seen || test_mode) !(bist_start && (func_slot_ce || func_tag_ce)))
+    else $error("SRAM traffic while BIST owns the macros");
+
   // --------------------------------------------------------------------------
   // BIST and SRAM pin muxes
   // --------------------------------------------------------------------------
@@ -252,10 +257,12 @@ module uoc_way (
   logic [5:0]       tag_addr;
   logic [1:0][27:0] tag_wd;
 
+  logic             bist_select;
+
   uoc_way_bist u_bist (
     .clk            (clk),
     .rst            (rst),
-    .bist_start     (bist_start),
+    .bist_select    (bist_select),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
     .func_slot_ce   (func_slot_ce),
@@ -282,35 +289,59 @@ module uoc_way (
   );
 
   // --------------------------------------------------------------------------
+  // Scan observation and BIST select
+  // --------------------------------------------------------------------------
+
+  uoc_way_test u_test (
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .slot_ce     (slot_ce),
+    .slot_we     (slot_we),
+    .slot_addr   (slot_addr),
+    .tag_ce      (tag_ce),
+    .tag_we      (tag_we),
+    .tag_addr    (tag_addr),
+    .bist_start  (bist_start),
+    .bist_select (bist_select)
+  );
+
+  // --------------------------------------------------------------------------
   // Macros
   // --------------------------------------------------------------------------
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     uoc_sram_64x256 u_data (
-      .clk     (clk),
-      .ce_in   (slot_ce),
-      .we_in   (slot_we),
-      .addr_in (slot_addr),
-      .wd_in   (data_wd[256*bank +: 256]),
-      .rd_out  (data_rd[256*bank +: 256])
+      .clk       (clk),
+      .ce_in     (slot_ce),
+      .we_in     (slot_we),
+      .addr_in   (slot_addr),
+      .wd_in     (data_wd[256*bank +: 256]),
+      .rd_out    (data_rd[256*bank +: 256]),
+      .test_mode (test_mode),
+      .scan_en   (scan_en)
     );
 
     uoc_sram_64x28 u_meta (
-      .clk     (clk),
-      .ce_in   (slot_ce),
-      .we_in   (slot_we),
-      .addr_in (slot_addr),
-      .wd_in   (meta_wd[28*bank +: 28]),
-      .rd_out  (meta_rd[28*bank +: 28])
+      .clk       (clk),
+      .ce_in     (slot_ce),
+      .we_in     (slot_we),
+      .addr_in   (slot_addr),
+      .wd_in     (meta_wd[28*bank +: 28]),
+      .rd_out    (meta_rd[28*bank +: 28]),
+      .test_mode (test_mode),
+      .scan_en   (scan_en)
     );
 
     uoc_sram_64x28 u_tag (
-      .clk     (clk),
-      .ce_in   (tag_ce),
-      .we_in   (tag_we),
-      .addr_in (tag_addr),
-      .wd_in   (tag_wd[bank]),
-      .rd_out  (tag_rd[bank])
+      .clk       (clk),
+      .ce_in     (tag_ce),
+      .we_in     (tag_we),
+      .addr_in   (tag_addr),
+      .wd_in     (tag_wd[bank]),
+      .rd_out    (tag_rd[bank]),
+      .test_mode (test_mode),
+      .scan_en   (scan_en)
     );
   end
 

@@ -5,7 +5,7 @@
 module uoc_way_bist (
   input  logic             clk,
   input  logic             rst,
-  input  logic             bist_start,
+  input  logic             bist_select,
   output logic             bist_done,
   output logic             bist_fail,
 
@@ -47,7 +47,7 @@ module uoc_way_bist (
 
   // Done and fail are flop outputs because the TAP samples them in its own clock.
   always_ff @(posedge clk) begin
-    if (rst || !bist_start) begin
+    if (rst || !bist_select) begin
       running   <= 1'b0;
       draining  <= 1'b0;
       bist_done <= 1'b0;
@@ -64,6 +64,8 @@ module uoc_way_bist (
 
   // Elements 0 to 5: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0).
   // The index always counts up and is inverted into the address for the down elements.
+  // The write data takes the complement of the element's write value during its
+  // read, so that every write launches a transition on the write-data pins.
   logic [2:0] element;
   logic [5:0] index;
   logic       second_op;
@@ -98,7 +100,7 @@ module uoc_way_bist (
 
   assign march_read  = running && element != 3'd0 && !second_op;
   assign march_write = running && element != 3'd5 && (element == 3'd0 || second_op);
-  assign write_bit   = element[0];
+  assign write_bit   = element[0] ^ (!single_op && !second_op);
   assign expect_bit  = !element[0];
   assign march_addr  = element == 3'd3 || element == 3'd4 ? ~index : index;
 
@@ -126,7 +128,7 @@ module uoc_way_bist (
   assign mismatch = |(data_rd ^ {512{check_bit}}) || |(meta_rd ^ {56{check_bit}}) || |(tag_rd ^ {56{check_bit}});
 
   always_ff @(posedge clk) begin
-    if (rst || !bist_start) begin
+    if (rst || !bist_select) begin
       bist_fail <= 1'b0;
     end else if (check && mismatch) begin
       bist_fail <= 1'b1;
@@ -137,42 +139,15 @@ module uoc_way_bist (
   // SRAM pin muxes
   // --------------------------------------------------------------------------
 
-  assign slot_ce   = bist_start ? running : func_slot_ce;
-  assign slot_we   = bist_start ? march_write : func_slot_we;
-  assign slot_addr = bist_start ? march_addr : func_slot_addr;
-  assign data_wd   = bist_start ? {512{write_bit}} : func_data_wd;
-  assign meta_wd   = bist_start ? {56{write_bit}} : func_meta_wd;
+  assign slot_ce   = bist_select ? running : func_slot_ce;
+  assign slot_we   = bist_select ? march_write : func_slot_we;
+  assign slot_addr = bist_select ? march_addr : func_slot_addr;
+  assign data_wd   = bist_select ? {512{write_bit}} : func_data_wd;
+  assign meta_wd   = bist_select ? {56{write_bit}} : func_meta_wd;
 
-  assign tag_ce   = bist_start ? running : func_tag_ce;
-  assign tag_we   = bist_start ? march_write : func_tag_we;
-  assign tag_addr = bist_start ? march_addr : func_tag_addr;
-  assign tag_wd   = bist_start ? {56{write_bit}} : func_tag_wd;
-
-  // --------------------------------------------------------------------------
-  // Assertions
-  // --------------------------------------------------------------------------
-
-  // The checks wait for a full reset, because a random start state is not
-  // judged: rst must stay high for four edges in a row. A real reset gives
-  // that (rst_n lasts at least 8 cycles), while the random start of the
-  // reset synchronizers ahead of rst gives shorter pulses. An unknown rst,
-  // as in a four-state start, counts as low. Only the checks read these
-  // flags, so synthesis removes them.
-  bit       reset_seen = 1'b0;
-  bit [1:0] reset_run  = 2'd0;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      if (reset_run != 2'd3)
-        reset_run <= reset_run + 2'd1;
-      else
-        reset_seen <= 1'b1;
-    end else begin
-      reset_run <= 2'd0;
-    end
-  end
-
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(bist_start && (func_slot_ce || func_tag_ce)))
-    else $error("SRAM traffic while BIST owns the macros");
+  assign tag_ce   = bist_select ? running : func_tag_ce;
+  assign tag_we   = bist_select ? march_write : func_tag_we;
+  assign tag_addr = bist_select ? march_addr : func_tag_addr;
+  assign tag_wd   = bist_select ? {56{write_bit}} : func_tag_wd;
 
 endmodule
