@@ -8,7 +8,8 @@
 WAYS ?= 8
 
 WAY_RTL := $(sort $(wildcard rtl/uoc_way*.sv)) \
-           rtl/uoc_sram_64x256.sv rtl/uoc_sram_64x28.sv rtl/uoc_clock_gate.sv
+           rtl/uoc_sram_64x256.sv rtl/uoc_sram_64x28.sv rtl/uoc_sram_collar.sv \
+           rtl/uoc_clock_gate.sv
 TOP_RTL := $(sort $(wildcard rtl/*.sv))
 
 WAY_SYNTH_INPUTS := $(WAY_RTL) $(SYNTH_SCRIPT) tools/tools.mk \
