@@ -32,18 +32,29 @@ module miyako_uoc_tb;
   localparam bit [31:0] CMD_FLUSH    = 32'h1;
   localparam bit [31:0] CMD_SNAPSHOT = 32'h2;
 
+  localparam bit [31:0] CTRL_ENABLE    = 32'h1;
+  localparam bit [31:0] CTRL_MERGE_OFF = 32'h2;
+
   localparam bit [3:0] IR_IDCODE      = 4'h1;
   localparam bit [3:0] IR_BIST_CTRL   = 4'h8;
   localparam bit [3:0] IR_BIST_STATUS = 4'h9;
   localparam bit [3:0] IR_BYPASS      = 4'hF;
 
   localparam bit [31:0] IDCODE      = 32'h0000_0001;
-  localparam bit [31:0] VERSION     = 32'h0000_0100;
+  localparam bit [31:0] VERSION     = 32'h0000_0200;
+
+  // Lookups accepted at edge C+ENABLE_OLD or earlier see the old value of
+  // CTRL.ENABLE, and from C+ENABLE_NEW on the new one
+  localparam int ENABLE_OLD = 2;
+  localparam int ENABLE_NEW = 4;
 
   // Expected response kinds
   localparam int WANT_ANY  = 0;
   localparam int WANT_HIT  = 1;
   localparam int WANT_MISS = 2;
+  // 3 is a hit with a given lane 0; 4 is a lookup of the ENABLE probe,
+  // whose response the probe judges by its edge
+  localparam int WANT_EDGE = 4;
 
   // ==========================================================================
   // Ports
@@ -419,6 +430,12 @@ module miyako_uoc_tb;
   bit [127:0] copies_known = '0;
   bit [127:0] counts_late  [$];
 
+  bit     worlds_cut_seen  = 1'b0;
+
+  // In test_mode every SRAM read returns the collar, the write data of the
+  // edge before, so a lookup's outcome no longer follows the cache content.
+  // Responses are then counted but not matched against the model.
+  bit     collar_reads     = 1'b0;
   bit     mid_valid        = 1'b0;
   bit     mid_lookup_ready = 1'b0;
   bit     mid_fill_ready   = 1'b0;
@@ -517,12 +534,32 @@ module miyako_uoc_tb;
     if (both_low_run > both_low_longest) both_low_longest = both_low_run;
 
     model.tick(e, lookup_valid === 1'b1);
+    if (model.worlds_cut > 0 && !worlds_cut_seen) begin
+      fail($sformatf("more than %0d placements that MERGE_OFF allows, the rest are no longer judged", WORLDS_MOST));
+      worlds_cut_seen = 1'b1;
+    end
 
     // response of the lookup taken six edges ago
     if (exp_q.size() > 0 && exp_q[0].due == e) begin
       uoc_expect x = exp_q.pop_front();
       if (uop_valid !== 1'b1) begin
+        model.forget(x);
         if (!optional) fail($sformatf("no response six cycles after the lookup: %s", x.describe()));
+      end else if (collar_reads) begin
+        model.forget(x);
+        model.count_response(uop_hit === 1'b1);
+        responses++;
+        if (uop_hit === 1'b1) response_hits++;
+        if (int'(e - x.accepted) > latency_max) latency_max = int'(e - x.accepted);
+      end else if (x.want == WANT_EDGE) begin
+        model.forget(x);
+        model.count_response(uop_hit === 1'b1);
+        probe_accepted.push_back(x.accepted);
+        probe_hit.push_back(uop_hit === 1'b1);
+        probe_mask.push_back(uop_mask);
+        probe_lane0.push_back(uop_data[63:0]);
+        responses++;
+        if (uop_hit === 1'b1) response_hits++;
       end else begin
         string message = model.check(x, uop_hit, uop_mask, uop_data, uop_offset, uop_eoi);
         if (message != "") fail(message);
@@ -561,7 +598,7 @@ module miyako_uoc_tb;
       if (fmeas_on) fmeas_edges.push_back(e);
     end
 
-    counts_late.push_back({32'(model.hits), 32'(model.misses), 32'(model.installs), 32'(model.merges)});
+    counts_late.push_back(model.counts());
     if (counts_late.size() > 4) void'(counts_late.pop_front());
     if (copy_watch && (copy_choices.size() == 0 || copy_choices[$] != counts_late[0])) copy_choices.push_back(counts_late[0]);
 
@@ -593,7 +630,37 @@ module miyako_uoc_tb;
     end
   endfunction
 
-  // One process drives the bus; tests queue their transfers to it.
+  // A CTRL write is given to the model at its setup, when its core edge is
+  // not known yet, and again at the first core edge after it completes.
+  // presetn clears MERGE_OFF at the pclk edge where it takes effect.
+  bit ctrl_write_open = 1'b0;
+
+  // Edge C of the last CTRL write, as section 4.5 of the interface
+  // specification defines it
+  longint ctrl_edge_c = -1;
+
+  task automatic merge_off_edge(bit value);
+    fork
+      begin
+        @(posedge clk);
+        #(0.1 * clk_period);
+        ctrl_edge_c = clk_edges;
+        model.merge_off_reached(value, clk_edges);
+      end
+    join_none
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge presetn);
+      repeat (2) @(posedge apb_clock);
+      if (presetn === 1'b0) merge_off_edge(1'b0);
+    end
+  end
+
+  // One process drives the bus; tests queue their transfers to it. A
+  // second transfer can follow the first back to back, its setup phase in
+  // the cycle after the first one's last access cycle, as APB allows.
   bit        apb_request  = 1'b0;
   bit        apb_req_write;
   bit [11:0] apb_req_addr;
@@ -602,47 +669,82 @@ module miyako_uoc_tb;
   bit        apb_res_err;
   int        apb_res_waits;
   bit        apb_res_done;
+  bit        apb_req_next = 1'b0;
+  bit        apb_next_write;
+  bit [11:0] apb_next_addr;
+  bit [31:0] apb_next_wdata;
+  int        apb_next_waits;
+  bit        apb_next_err;
 
   initial begin
     forever begin
       wait (apb_request);
-      apb_res_rdata = '0;
-      apb_res_err   = 1'b0;
-      apb_res_waits = 0;
-      apb_res_done  = 1'b0;
+      apb_res_rdata  = '0;
+      apb_res_err    = 1'b0;
+      apb_res_waits  = 0;
+      apb_res_done   = 1'b0;
+      apb_next_waits = 0;
+      apb_next_err   = 1'b0;
       apb_serve();
       apb_request = 1'b0;
     end
   end
 
   task automatic apb_serve();
+    int        count = apb_req_next ? 2 : 1;
+    bit        write = apb_req_write;
+    bit [11:0] addr  = apb_req_addr;
+    bit [31:0] wdata = apb_req_wdata;
+    int        waits;
     @(posedge apb_clock);
     #(apb_drive);
-    if (apb_abort) return;
-    apb_psel    = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite  = apb_req_write;
-    apb_paddr   = apb_req_addr;
-    apb_pwdata  = apb_req_wdata;
-    @(posedge apb_clock);
-    #(apb_drive);
-    if (apb_abort) return;
-    apb_penable = 1'b1;
-    forever begin
-      @(negedge apb_clock);
-      if (apb_abort) return;
-      if (apb_pready === 1'b1) break;
-      apb_res_waits++;
-      if (apb_res_waits > 3000) begin
-        fail($sformatf("APB %s of %03h never completes", apb_req_write ? "write" : "read", apb_req_addr));
-        return;
+    for (int n = 0; n < count; n++) begin
+      if (n == 1) begin
+        write = apb_next_write;
+        addr  = apb_next_addr;
+        wdata = apb_next_wdata;
       end
+      if (apb_abort) return;
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = write;
+      apb_paddr   = addr;
+      apb_pwdata  = wdata;
+      if (write && addr == REG_CTRL) begin
+        model.merge_off_request(wdata[1]);
+        ctrl_write_open = 1'b1;
+      end
+      @(posedge apb_clock);
+      #(apb_drive);
+      if (apb_abort) return;
+      apb_penable = 1'b1;
+      waits = 0;
+      forever begin
+        @(negedge apb_clock);
+        if (apb_abort) return;
+        if (apb_pready === 1'b1) break;
+        waits++;
+        if (waits > 3000) begin
+          fail($sformatf("APB %s of %03h never completes", write ? "write" : "read", addr));
+          if (ctrl_write_open) model.merge_off_cancel();
+          ctrl_write_open = 1'b0;
+          return;
+        end
+      end
+      if (n == 0) begin
+        apb_res_rdata = apb_prdata;
+        apb_res_err   = apb_pslverr;
+        apb_res_waits = waits;
+      end else begin
+        apb_next_err   = apb_pslverr;
+        apb_next_waits = waits;
+      end
+      @(posedge apb_clock);
+      if (ctrl_write_open && !apb_abort) merge_off_edge(wdata[1]);
+      ctrl_write_open = 1'b0;
+      #(apb_drive);
+      if (apb_abort) return;
     end
-    apb_res_rdata = apb_prdata;
-    apb_res_err   = apb_pslverr;
-    @(posedge apb_clock);
-    #(apb_drive);
-    if (apb_abort) return;
     apb_psel     = 1'b0;
     apb_penable  = 1'b0;
     apb_pwrite   = 1'b0;
@@ -661,6 +763,25 @@ module miyako_uoc_tb;
     err   = apb_res_err;
     waits = apb_res_waits;
     done  = apb_res_done;
+  endtask
+
+  // Two writes back to back; the second one's wait cycles are returned
+  task automatic reg_write_pair(input bit [11:0] addr, input bit [31:0] data, input bit [11:0] next_addr,
+                                input bit [31:0] next_data, output int next_waits);
+    wait (!apb_request);
+    apb_req_write  = 1'b1;
+    apb_req_addr   = addr;
+    apb_req_wdata  = data;
+    apb_req_next   = 1'b1;
+    apb_next_write = 1'b1;
+    apb_next_addr  = next_addr;
+    apb_next_wdata = next_data;
+    apb_request    = 1'b1;
+    wait (!apb_request);
+    apb_req_next = 1'b0;
+    next_waits   = apb_next_waits;
+    if (!apb_res_done) return;
+    if (apb_res_err || apb_next_err) fail($sformatf("APB writes of %03h and %03h back to back ended in pslverr", addr, next_addr));
   endtask
 
   task automatic reg_read(input bit [11:0] addr, output bit [31:0] data);
@@ -884,6 +1005,8 @@ module miyako_uoc_tb;
   function automatic void apb_assert();
     presetn      = 1'b0;
     copies_known = '0;
+    if (ctrl_write_open) model.merge_off_cancel();
+    ctrl_write_open = 1'b0;
     apb_rst_k = pclk_edges;
     apb_rst_r = -1;
     if (apb_judge_from > apb_rst_k + 3) apb_judge_from = apb_rst_k + 3;
@@ -1028,6 +1151,16 @@ module miyako_uoc_tb;
     else $display("counters %s: hits %0d misses %0d fills %0d merges %0d", when, hit_count, miss_count, fill_count, merge_count);
   endtask
 
+  // Copies of a SNAPSHOT that the test has just issued
+  task automatic expect_snapshot(input string when);
+    bit [127:0] copies;
+    string      message;
+    read_copies(copies);
+    copies_known = copies;
+    message = model.check_counters(copies[127:96], copies[95:64], copies[63:32], copies[31:0]);
+    if (message != "") fail({"counter copies ", when, ":", message});
+  endtask
+
   task automatic read_copies(output bit [127:0] copies);
     reg_read(REG_HITS,   copies[127:96]);
     reg_read(REG_MISSES, copies[95:64]);
@@ -1122,6 +1255,36 @@ module miyako_uoc_tb;
     foreach (warm_keys[i]) look(warm_keys[i]);
     drain();
   endtask
+
+  // ==========================================================================
+  // MERGE_OFF helpers
+  // ==========================================================================
+
+  task automatic merge_off_write(bit on);
+    reg_write(REG_CTRL, on ? (CTRL_ENABLE | CTRL_MERGE_OFF) : CTRL_ENABLE);
+  endtask
+
+  // A set with a three-micro-op line in way 0 and an eight-micro-op line of
+  // the returned key in way 1. A later copy of that key with up to five
+  // micro-ops merges into way 0, behind the copy in way 1 in priority, or
+  // is installed in way 2, ahead of it.
+  function automatic void probe_prepare(int region, int page, int set, output bit [63:0] key, output bit [63:0] kept);
+    void'(send_line(key_of(region, page, set, 40), 3));
+    key  = key_of(region, page + 1, set, 0);
+    kept = send_line(key, 8);
+  endfunction
+
+  // The copy is sent once the first line of its key is written, since a
+  // copy closed while that line waits would be dropped.
+  task automatic probe_copy(bit [63:0] key, output bit [63:0] copy);
+    while (fl_q.size() > 0) @(posedge clk);
+    cycles(WRITE_BOUND + 4);
+    copy = send_line(key, 3);
+  endtask
+
+  function automatic void probe_look(bit [63:0] key, bit [63:0] kept, bit [63:0] copy, bit installed);
+    look_data(key, installed ? copy : kept);
+  endfunction
 
   // ==========================================================================
   // Run: workload
@@ -1252,6 +1415,142 @@ module miyako_uoc_tb;
     $display("FIGURE way_fill_interval_cycles %0.3f", interval);
     $display("FIGURE lookup_latency_cycles %0d", latency_max);
     $display("FIGURE cycles %0d", clk_edges);
+    check_figures("", hit_rate, fill_rate, interval, latency_max);
+
+    workload_merge_off();
+  endtask
+
+  task automatic check_figures(string state, real hit_rate, real fill_rate, real interval, int latency);
+    if (hit_rate < 8.0) fail($sformatf("hit stream%s delivers %0.3f micro-ops per cycle, not 8", state, hit_rate));
+    if (fill_rate < 1.0) fail($sformatf("fill stream%s is taken at %0.3f lines per cycle, not 1", state, fill_rate));
+    if (interval > 2.0) fail($sformatf("lines into one way%s are taken every %0.3f cycles, not 2", state, interval));
+    if (latency != LATENCY) fail($sformatf("lookup latency%s is %0d cycles, not %0d", state, latency, LATENCY));
+  endtask
+
+  // The streams again with MERGE_OFF set, where every line takes a way of
+  // its own. The even sets hold two hit lines in ways 0 and 1. Four passes
+  // of one-beat lines over all sets then fill ways 2 to 5 of the even sets
+  // and ways 0 to 3 of the odd ones, so no two lines in a row share a way.
+  // One line to each odd set then goes to way 4.
+  task automatic workload_merge_off();
+    bit [63:0] keys_a [$];
+    bit [63:0] keys_c [$];
+    bit [63:0] keys_d [$];
+    bit [63:0] keys_e [$];
+    bit [31:0] merges_before;
+    bit [31:0] merges_after;
+    bit [31:0] fills_before;
+    bit [31:0] fills_after;
+    real       hit_rate;
+    real       fill_rate;
+    real       interval;
+    real       mixed_hits;
+    longint    mixed_start;
+    longint    mixed_beats;
+    int        lines = 0;
+
+    flush_cache();
+    merge_off_write(1'b1);
+    reg_expect(REG_CTRL, CTRL_ENABLE | CTRL_MERGE_OFF, "CTRL with MERGE_OFF set");
+    check_counters("before the streams with MERGE_OFF set");
+    reg_read(REG_FILLS, fills_before);
+    reg_read(REG_MERGES, merges_before);
+    latency_max = 0;
+    void'(send_line(key_of(99, 9998, 63, 32), 1));
+
+    // Hit stream
+    for (int round = 0; round < 2; round++) begin
+      for (int set = 0; set < 64; set += 2) begin
+        bit [63:0] key = key_of(1, 20 + round, set, 8 * round + 4);
+        void'(send_line(key, 8));
+        keys_a.push_back(key);
+        lines++;
+      end
+    end
+    settle();
+    meas_on    = 1'b1;
+    meas_first = -1;
+    meas_uops  = 0;
+    for (int i = 0; i < 1024; i++) look(keys_a[i % keys_a.size()], WANT_HIT);
+    drain();
+    meas_on  = 1'b0;
+    hit_rate = real'(meas_uops) / real'(meas_last - meas_first + 1);
+
+    // One-beat lines over consecutive sets
+    fmeas_on = 1'b1;
+    fmeas_edges.delete();
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int set = 0; set < 64; set++) begin
+        bit [63:0] key = key_of(2, 120 + pass, set, 4 * pass + 1);
+        void'(send_line(key, 4));
+        keys_c.push_back(key);
+        lines++;
+      end
+    end
+    drain();
+    fmeas_on  = 1'b0;
+    fill_rate = fill_stream_rate();
+    settle();
+    foreach (keys_c[i]) look(keys_c[i], WANT_HIT);
+    drain();
+
+    // Every line to way 4 of the odd sets
+    fmeas_on = 1'b1;
+    fmeas_edges.delete();
+    for (int set = 1; set < 64; set += 2) begin
+      bit [63:0] key = key_of(3, 320, set, 2);
+      void'(send_line(key, 2));
+      keys_d.push_back(key);
+      lines++;
+    end
+    drain();
+    fmeas_on = 1'b0;
+    interval = real'(fmeas_edges[$] - fmeas_edges[8]) / real'(fmeas_edges.size() - 9);
+    settle();
+    foreach (keys_d[i]) look(keys_d[i], WANT_HIT);
+    drain();
+
+    // Hits and fills together: lines into ways 5 and 6 of the odd sets
+    // while the hit stream reads ways 0 and 1 of the even sets
+    mixed_start = clk_edges;
+    mixed_beats = beats_taken;
+    meas_on     = 1'b1;
+    meas_first  = -1;
+    meas_uops   = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int set = 1; set < 64; set += 2) begin
+        bit [63:0] key = key_of(4, 420 + round, set, 4 * round + 3);
+        void'(send_line(key, 1 + round));
+        keys_e.push_back(key);
+        lines++;
+      end
+    end
+    for (int i = 0; i < 300; i++) look(keys_a[(i * 7) % keys_a.size()], WANT_HIT);
+    drain();
+    meas_on    = 1'b0;
+    mixed_hits = real'(meas_uops) / real'(meas_last - meas_first + 1);
+    $display("mixed traffic with MERGE_OFF set: %0.2f micro-ops per cycle delivered, %0d fill beats in %0d cycles",
+             mixed_hits, beats_taken - mixed_beats, clk_edges - mixed_start);
+    settle();
+    foreach (keys_e[i]) look(keys_e[i], WANT_HIT);
+    foreach (keys_a[i]) look(keys_a[i], WANT_HIT);
+    drain();
+    settle();
+    check_counters("after the workload with MERGE_OFF set");
+
+    // MERGE_COUNT holds and FILL_COUNT takes every line
+    reg_read(REG_FILLS, fills_after);
+    reg_read(REG_MERGES, merges_after);
+    if (merges_after !== merges_before || fills_after !== fills_before + 32'(lines))
+      fail($sformatf("with MERGE_OFF set %0d lines moved FILL_COUNT from %0d to %0d and MERGE_COUNT from %0d to %0d",
+                     lines, fills_before, fills_after, merges_before, merges_after));
+    merge_off_write(1'b0);
+
+    $display("FIGURE hit_uops_per_cycle_merge_off %0.3f", hit_rate);
+    $display("FIGURE fill_lines_per_cycle_merge_off %0.3f", fill_rate);
+    $display("FIGURE way_fill_interval_cycles_merge_off %0.3f", interval);
+    $display("FIGURE lookup_latency_cycles_merge_off %0d", latency_max);
+    check_figures(" with MERGE_OFF set", hit_rate, fill_rate, interval, latency_max);
   endtask
 
   // Lines taken per cycle from the first to the last line of a stream
@@ -1306,6 +1605,41 @@ module miyako_uoc_tb;
       cycles(WRITE_BOUND + 1);
       foreach (burst_keys[i]) look(burst_keys[i], WANT_HIT);
       foreach (burst_keys[i]) keys.push_back(burst_keys[i]);
+    end
+
+    // Bursts with MERGE_OFF written as each starts, so the lines wait in
+    // the insertion buffer while the write reaches the core. Three lines
+    // that follow the write by far must see the new value.
+    for (int burst = 0; burst < 6; burst++) begin
+      bit [63:0] burst_keys [$];
+      fork
+        merge_off_write(burst % 2 == 0);
+        begin
+          @(posedge apb_psel);
+          cycles(8 + 2 * burst);
+          for (int i = 0; i < 5; i++) begin
+            bit [63:0] key = key_of(6, 720 + burst, 48 + i, 8 * (burst % 4));
+            void'(send_line(key, 1 + (i + 2 * burst) % 5));
+            burst_keys.push_back(key);
+            look(key);
+          end
+          cycles(36);
+          for (int i = 0; i < 3; i++) begin
+            bit [63:0] key = key_of(6, 730 + burst, 48 + i, 8 * (burst % 4) + 4);
+            void'(send_line(key, 2));
+            burst_keys.push_back(key);
+            look(key);
+          end
+        end
+      join
+      drain();
+      cycles(WRITE_BOUND + 1);
+      foreach (burst_keys[i]) look(burst_keys[i], WANT_HIT);
+      foreach (burst_keys[i]) keys.push_back(burst_keys[i]);
+      lk_stream = 1'b0;
+      settle();
+      check_counters($sformatf("after burst %0d with a MERGE_OFF write", burst));
+      lk_stream = 1'b1;
     end
 
     // Lookups of a set while its lines are being written
@@ -1742,6 +2076,10 @@ module miyako_uoc_tb;
     settle();
     check_counters("after back-to-back hits and fills");
 
+    // ---- Compaction off ----
+
+    merge_off_placement();
+
     // ---- Region table ----
 
     flush_cache();
@@ -1809,7 +2147,12 @@ module miyako_uoc_tb;
     for (int r = 0; r < 15; r++) void'(send_line(key_of(150 + r, 1204, r, 0), 1));
     settle();
     begin
-      bit [63:0] held [3] = '{key_of(170, 1205, 40, 0), key_of(150, 1205, 41, 4), key_of(151, 1205, 42, 8)};
+      // An initializer of three function calls leaves zeros after the
+      // first in Verilator, so the keys are set one by one.
+      bit [63:0] held [3];
+      held[0] = key_of(170, 1205, 40, 0);
+      held[1] = key_of(150, 1205, 41, 4);
+      held[2] = key_of(151, 1205, 42, 8);
       fork
         command(CMD_FLUSH);
         begin
@@ -1831,6 +2174,287 @@ module miyako_uoc_tb;
     end
 
     set_sweep();
+    region_patterns();
+
+    // ENABLE reaches the core domain at the edges that section 8.1 gives,
+    // for six writes that end at different pclk phases against clk. This
+    // comes last, so that the steps before keep their timing.
+    warm_up(23);
+    for (int i = 0; i < 3; i++) begin
+      cycles(1 + 3 * i);
+      enable_edge_probe(warm_keys[0], 1'b0, "with pclk");
+      enable_edge_probe(warm_keys[0], 1'b1, "with pclk");
+    end
+    look(warm_keys[0], WANT_HIT);
+    drain();
+    check_counters("after the ENABLE probe");
+  endtask
+
+  // ==========================================================================
+  // Region table, every stored bit at both values
+  // ==========================================================================
+
+  // Sixteen regions fill the table, then a second line of each must find
+  // the region's entry, so no walk may follow. Bits 63 to 33 of the regions
+  // are set in the first pass and clear in the second, and bits 32 to 29
+  // count the entries up and then down.
+  task automatic region_patterns();
+    for (int pass = 0; pass < 2; pass++) begin
+      bit [34:0] region;
+      bit [63:0] first [REGIONS];
+      bit [63:0] second [REGIONS];
+
+      flush_cache();
+      void'(send_line(key_of(100, 1299, 63, 0), 1));
+      for (int r = 0; r < REGIONS; r++) begin
+        region    = pass == 0 ? {31'h7FFF_FFFF, 4'(r)} : {31'h0, ~4'(r)};
+        first[r]  = {region, 17'(1300 + pass), 6'(r), 6'd8};
+        second[r] = {region, 17'(1302 + pass), 6'(16 + r), 6'd0};
+        void'(send_line(first[r], 2));
+      end
+      settle();
+      for (int r = 0; r < REGIONS; r++) void'(send_line(second[r], 3));
+      settle();
+
+      for (int r = 0; r < REGIONS; r++) begin
+        look(first[r], WANT_HIT);
+        look(second[r], WANT_HIT);
+      end
+      drain();
+      check_counters($sformatf("after a second line in each of sixteen regions, pass %0d", pass));
+    end
+  endtask
+
+  // ==========================================================================
+  // Placement with MERGE_OFF
+  // ==========================================================================
+
+  task automatic merge_off_placement();
+    bit [63:0] k;
+    bit [63:0] w;
+    bit [63:0] set_keys [$];
+    int        sizes [15] = '{3, 4, 2, 4, 3, 2, 8, 1, 4, 4, 4, 5, 2, 3, 1};
+
+    flush_cache();
+    void'(send_line(key_of(33, 3399, 63, 0), 1));
+    merge_off_write(1'b1);
+    reg_expect(REG_CTRL, CTRL_ENABLE | CTRL_MERGE_OFF, "CTRL with MERGE_OFF set");
+
+    // Back to back into one set, every line takes a way, so the ninth to
+    // the fifteenth replace ways 0, 4, 2, 6, 1, 5 and 3, the first seven
+    foreach (sizes[i]) begin
+      k = key_of(33, 3300 + i, 50, 4 * (i % 4));
+      void'(send_line(k, sizes[i]));
+      set_keys.push_back(k);
+    end
+    settle();
+    foreach (set_keys[i]) look(set_keys[i], i < 7 ? WANT_MISS : WANT_HIT);
+    drain();
+    check_counters("after lines into one set with MERGE_OFF set");
+
+    // Two sequences in one window give two lines in two ways
+    w = key_of(33, 3320, 39, 0);
+    seq_window(w);
+    seq_instr(0, 2);
+    seq_instr(2, 2);
+    void'(seq_beat(2, 1'b1));
+    void'(seq_beat(2, 1'b1));
+    settle();
+    look(w, WANT_HIT);
+    look(w + 64'd2, WANT_HIT);
+    drain();
+    if (model.set_ways_used(39) != 2) fail($sformatf("two lines of one window hold %0d ways with MERGE_OFF set", model.set_ways_used(39)));
+    check_counters("after two lines of one window with MERGE_OFF set");
+
+    // Sixteen lines into every set, one set after another, so that each
+    // line finds the pseudo-LRU bits of the one before it in the set's own
+    // state and not in the placement just made. The last eight replace the
+    // first eight, in the order ways 0, 4, 2, 6, 1, 5, 3 and 7.
+    flush_cache();
+    void'(send_line(key_of(35, 3599, 63, 0), 1));
+    for (int n = 0; n < 16; n++)
+      for (int set = 0; set < 64; set++) void'(send_line(key_of(35, 3500 + n, set, 4 * (n % 4)), 4));
+    settle();
+    for (int n = 0; n < 16; n++)
+      for (int set = 0; set < 64; set++) look(key_of(35, 3500 + n, set, 4 * (n % 4)), n < 8 ? WANT_MISS : WANT_HIT);
+    drain();
+    check_counters("after sixteen lines into every set with MERGE_OFF set");
+    merge_off_write(1'b0);
+
+    merge_off_sweep();
+    merge_off_held();
+    merge_off_rounds();
+  endtask
+
+  // MERGE_OFF written while a line that would merge is on its way, at a
+  // sweep of delays from the setup phase of the write. A one-beat line in
+  // an empty set follows it, and lookups of that line every other cycle
+  // show by when both were placed. A line placed by edge C+2 must see the
+  // old value and a line closed at C+2 or later the new one. A first pass
+  // steps the delay by two cycles, a second by one around the edge.
+  int sweep_judged [2][3];
+
+  task automatic merge_off_sweep();
+    foreach (sweep_judged[d, v]) sweep_judged[d][v] = 0;
+    merge_off_sweep_pass(0, 2, 16);
+    merge_off_sweep_pass(15, 1, 10);
+    for (int d = 0; d < 2; d++) begin
+      $display("MERGE_OFF %s in the sweep: %0d lines decided by the old value, %0d by either, %0d by the new",
+               d == 0 ? "set" : "cleared", sweep_judged[d][0], sweep_judged[d][1], sweep_judged[d][2]);
+      if (sweep_judged[d][0] == 0 || sweep_judged[d][2] == 0)
+        fail($sformatf("the sweep with MERGE_OFF %s has no line that the model holds to one value on each side", d == 0 ? "set" : "cleared"));
+    end
+  endtask
+
+  task automatic merge_off_sweep_pass(int first, int step, int count);
+    bit [63:0] keys [32];
+    bit [63:0] kept [32];
+    string     verdicts [3] = '{"the old value", "either value", "the new value"};
+
+    flush_cache();
+    void'(send_line(key_of(30, 3999, 63, 0), 1));
+    for (int i = 0; i < 2 * count; i++) probe_prepare(30, 3000 + 2 * i + 100 * first, i, keys[i], kept[i]);
+    settle();
+    for (int i = 0; i < 2 * count; i++) look_data(keys[i], kept[i]);
+    drain();
+
+    for (int i = 0; i < 2 * count; i++) begin
+      bit        on     = (i % 2) == 0;
+      int        delay  = first + step * (i / 2);
+      int        change = model.change_count();
+      bit [63:0] follow = key_of(30, 3100 + i + 100 * first, 32 + i, 0);
+      bit [63:0] copy;
+      int        low;
+      int        high;
+      int        verdict;
+      fork
+        merge_off_write(on);
+        begin
+          @(posedge apb_psel);
+          cycles(delay);
+          copy = send_line(keys[i], 3 + 2 * ((i / 2) % 2));
+          void'(send_line(follow, 4));
+          while (fl_q.size() > 0) @(posedge clk);
+          repeat (20) begin
+            look(follow);
+            cycles(2);
+          end
+        end
+      join
+      settle();
+
+      model.seen_by(keys[i], copy, low, high);
+      verdict = high < change ? 0 : (low >= change ? 2 : 1);
+      sweep_judged[i % 2][verdict]++;
+      if ($test$plusargs("trace")) $display("MERGE_OFF %0b after a delay of %0d: decided by %s", on, delay, verdicts[verdict]);
+      if (verdict == 1) look(keys[i]);
+      else              probe_look(keys[i], kept[i], copy, verdict == 2 ? on : !on);
+      drain();
+    end
+    check_counters($sformatf("after the MERGE_OFF sweep in steps of %0d", step));
+  endtask
+
+  // Lines that wait behind a region walk are decided when they are placed
+  // after it, so a write that completes during the walk decides them. The
+  // first of three lines into one set starts the walk, and the fill port
+  // takes the other two before it stops. Seven lines that follow show by
+  // the lines they replace how many ways the three took: with MERGE_OFF
+  // set the first and the fifth are replaced, and with it clear the first
+  // two, which share way 0.
+  task automatic merge_off_held();
+    for (int round = 0; round < 2; round++) begin
+      bit        on = round == 0;
+      int        change;
+      int        low;
+      int        high;
+      bit [63:0] held [3];
+      bit [63:0] data [3];
+      bit [63:0] later [7];
+
+      flush_cache();
+      void'(send_line(key_of(40, 4099, 63, 0), 1));
+      for (int r = 0; r < REGIONS; r++) void'(send_line(key_of(40 + r, 4000 + round, r, 0), 1));
+      settle();
+      change = model.change_count();
+      held[0] = key_of(60 + round, 4010, 50, 40);
+      held[1] = key_of(40, 4011, 50, 0);
+      held[2] = key_of(40, 4012, 50, 8);
+      fork
+        merge_off_write(on);
+        begin
+          data[0] = send_line(held[0], 3);
+          data[1] = send_line(held[1], 3);
+          data[2] = send_line(held[2], 2);
+        end
+      join
+      drain();
+      cycles(2 * WRITE_BOUND + WALK_CYCLES + 40);
+      settle();
+      for (int i = 1; i < 3; i++) begin
+        model.seen_by(held[i], data[i], low, high);
+        if (low < change)
+          fail($sformatf("line %0d held behind a region walk may see MERGE_OFF from before the write (changes %0d to %0d, write %0d)",
+                         i, low, high, change));
+      end
+      check_counters($sformatf("after lines held behind a region walk, MERGE_OFF %s", on ? "set" : "cleared"));
+
+      for (int i = 0; i < 7; i++) begin
+        later[i] = key_of(40, 4020 + i, 50, 16);
+        void'(send_line(later[i], 8));
+      end
+      settle();
+      look(held[0], WANT_MISS);
+      look(held[1], on ? WANT_HIT : WANT_MISS);
+      look(held[2], WANT_HIT);
+      foreach (later[i]) look(later[i], on && i == 1 ? WANT_MISS : WANT_HIT);
+      drain();
+      check_counters($sformatf("after lines behind the held ones, MERGE_OFF %s", on ? "set" : "cleared"));
+    end
+  endtask
+
+  // Rounds of partial lines into sixteen sets, with MERGE_OFF written while
+  // they flow. The lookups after each round hit or miss as the lines were
+  // merged or installed and as they replaced others.
+  task automatic merge_off_rounds();
+    bit [63:0] keys [16][$];
+    int        page = 0;
+
+    flush_cache();
+    void'(send_line(key_of(34, 3499, 63, 0), 1));
+    for (int round = 0; round < 6; round++) begin
+      if (round > 0) begin
+        for (int s = 0; s < 16; s++) repeat (1 + rnd(2)) if (keys[s].size() > 0) look(keys[s][rnd(keys[s].size())]);
+        drain();
+        cycles(12);
+      end
+      lk_stream = 1'b1;
+      fork
+        begin
+          for (int n = 0; n < 48; n++) begin
+            bit [63:0] key = key_of(34, 3400 + page, n % 16, 4 * rnd(12));
+            page++;
+            void'(send_line(key, 1 + rnd(4), rnd(2)));
+            keys[n % 16].push_back(key);
+          end
+          drain();
+        end
+        begin
+          cycles(30 + rnd(30));
+          merge_off_write(round % 2 == 0);
+        end
+      join
+      lk_stream = 1'b0;
+      settle();
+      for (int s = 0; s < 16; s++) foreach (keys[s][i]) look(keys[s][i]);
+      drain();
+      for (int s = 0; s < 16; s++) begin
+        bit [63:0] cached [$];
+        foreach (keys[s][i]) if (model.cached(keys[s][i])) cached.push_back(keys[s][i]);
+        keys[s] = cached;
+      end
+      check_counters($sformatf("after MERGE_OFF round %0d", round));
+    end
+    $display("MERGE_OFF rounds: at most %0d placements judged side by side", model.worlds_most);
   endtask
 
   // ==========================================================================
@@ -2006,7 +2630,14 @@ module miyako_uoc_tb;
     reg_write(REG_CTRL, 32'h0);
     reg_expect(REG_CTRL, 32'h0, "CTRL after writing 0");
     reg_write(REG_CTRL, 32'hFFFF_FFFF);
-    reg_expect(REG_CTRL, 32'h1, "CTRL after writing all ones");
+    reg_expect(REG_CTRL, 32'h3, "CTRL after writing all ones");
+    reg_write(REG_CTRL, CTRL_MERGE_OFF);
+    reg_expect(REG_CTRL, 32'h2, "CTRL after writing MERGE_OFF alone");
+    reg_write(REG_CTRL, 32'hFFFF_FFFD);
+    reg_expect(REG_CTRL, 32'h1, "CTRL after writing all ones but MERGE_OFF");
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    reg_expect(REG_CTRL, 32'h2, "CTRL after writing all ones but ENABLE");
+    reg_write(REG_CTRL, 32'h1);
 
     // writes to read-only registers fail and change nothing
     reg_error(1'b1, REG_VERSION);
@@ -2090,6 +2721,62 @@ module miyako_uoc_tb;
     check_refill(12, 1300);
     settle();
     check_counters("after BIST");
+
+    // FLUSH and SNAPSHOT in one write. Nothing is in flight, so the copies
+    // hold the model's counts whether the snapshot is taken before or after
+    // the flush.
+    model.flush_start();
+    command(CMD_FLUSH | CMD_SNAPSHOT);
+    wait_not_busy();
+    model.walk_clear();
+    expect_snapshot("after FLUSH and SNAPSHOT in one write");
+    foreach (warm_keys[i]) look(warm_keys[i], WANT_MISS);
+    drain();
+    check_refill(12, 1340);
+
+    // FLUSH and SNAPSHOT in one write, back to back behind a write of
+    // FLUSH, so that the flush's request waits for the first one's
+    // acknowledge while the snapshot is taken. The snapshot is taken once,
+    // when the core domain first sees the write, and the write then waits
+    // for its flush (MIYAKO-UOC interface specification, section 8.1). The
+    // core sees it while the first walk runs, so the copies hold the counts
+    // from before that walk, although lookups are answered after it while
+    // the write still waits.
+    begin
+      bit [127:0] counts_first;
+      bit [127:0] counts_then;
+      bit [127:0] copies;
+      int         waits;
+      int         answered;
+      settle();
+      fl_pause = 1'b1;
+      cycles(3);
+      counts_first = model.counts();
+      model.flush_start();
+      fork
+        reg_write_pair(REG_CMD, CMD_FLUSH, REG_CMD, CMD_FLUSH | CMD_SNAPSHOT, waits);
+        begin
+          wait (lookup_ready === 1'b0);
+          lk_stream = 1'b1;
+        end
+      join
+      counts_then = model.counts();
+      lk_stream = 1'b0;
+      wait_not_busy();
+      model.walk_clear();
+      drain();
+      fl_pause = 1'b0;
+      read_copies(copies);
+      answered = int'(counts_then[127:96] - counts_first[127:96]) + int'(counts_then[95:64] - counts_first[95:64]);
+      $display("FLUSH and SNAPSHOT back to back behind a FLUSH: %0d wait cycles, %0d lookups answered before the write completed",
+               waits, answered);
+      if (answered == 0) fail("no lookup was answered before FLUSH and SNAPSHOT behind a FLUSH completed, so the copies tell nothing");
+      if (copies !== counts_first)
+        fail($sformatf("counter copies of FLUSH and SNAPSHOT behind a FLUSH read %s, expected %s as before the first walk",
+                       copies_text(copies), copies_text(counts_first)));
+      copies_known = copies;
+    end
+    check_counters("after FLUSH and SNAPSHOT behind a FLUSH");
 
     // RUN set while a flush walk runs stops the walk, and the walk after
     // BIST covers the flush. The flush is written at a sweep of delays
@@ -2198,6 +2885,34 @@ module miyako_uoc_tb;
     cycles(40);
     model.enable = 1'b1;
     warm_up(13);
+
+    // rst_n alone in mid-traffic with MERGE_OFF set: the bit is kept, and
+    // the lines placed after the reset are installed, those of the traffic
+    // and a copy in a set where it would otherwise merge
+    for (int i = 0; i < 2; i++) begin
+      bit [63:0] key;
+      bit [63:0] kept;
+      bit [63:0] copy;
+      merge_off_write(1'b1);
+      traffic_start();
+      lk_stream = 1'b1;
+      cycles(40 + 9 * i);
+      core_reset_pulse(0.25 + 0.5 * i, 8);
+      reg_expect(REG_CTRL, CTRL_ENABLE | CTRL_MERGE_OFF, "CTRL after rst_n with MERGE_OFF set");
+      wait_lookup_ready(200);
+      probe_prepare(13, 1600 + 4 * i, 50 + i, key, kept);
+      probe_copy(key, copy);
+      cycles(150);
+      lk_stream = 1'b0;
+      traffic_stop();
+      settle();
+      probe_look(key, kept, copy, 1'b1);
+      foreach (warm_keys[k]) look(warm_keys[k], WANT_MISS);
+      drain();
+      check_counters("after rst_n with MERGE_OFF set");
+      merge_off_write(1'b0);
+      warm_up(13);
+    end
 
     // rst_n in each core cycle of a SNAPSHOT handshake, then of a FLUSH
     // handshake. The lookups of each step differ in number, so a copy
@@ -2321,8 +3036,22 @@ module miyako_uoc_tb;
     power_on();
     warm_up(14);
 
-    // presetn alone in mid-traffic; the core goes on
+    // presetn alone in mid-traffic; the core goes on. Where MERGE_OFF was
+    // set before, presetn clears it and a copy that follows merges again.
     foreach (phases[i]) begin
+      bit        cleared = i % 2 == 1;
+      bit [63:0] key;
+      bit [63:0] kept;
+      bit [63:0] copy;
+      bit [63:0] key_before;
+      bit [63:0] kept_before;
+      bit [63:0] copy_before;
+      if (cleared) begin
+        merge_off_write(1'b1);
+        probe_prepare(14, 1800 + 4 * i, 40 + i, key_before, kept_before);
+        probe_copy(key_before, copy_before);
+        cycles(WRITE_BOUND + 4);
+      end
       traffic_start();
       fork
         begin
@@ -2336,15 +3065,24 @@ module miyako_uoc_tb;
       reg_expect_after_reset(REG_VERSION, VERSION, "VERSION in the first cycle after presetn");
       reg_expect(REG_CTRL, 32'h1, "CTRL after presetn");
       expect_copies_kept("after presetn");
+      if (cleared) begin
+        probe_prepare(14, 1700 + 4 * i, 50 + i, key, kept);
+        probe_copy(key, copy);
+      end
       traffic_stop();
       settle();
+      if (cleared) begin
+        probe_look(key_before, kept_before, copy_before, 1'b1);
+        probe_look(key, kept, copy, 1'b0);
+      end
       foreach (warm_keys[k]) look(warm_keys[k], WANT_HIT);
       drain();
       check_counters("after presetn in traffic");
     end
 
-    // CTRL returns to its reset value and the cache is enabled again
-    reg_write(REG_CTRL, 32'h0);
+    // CTRL returns to its reset value, with the cache enabled again and
+    // MERGE_OFF clear
+    reg_write(REG_CTRL, CTRL_MERGE_OFF);
     cycles(40);
     model.enable = 1'b0;
     look(warm_keys[0], WANT_MISS);
@@ -2561,12 +3299,17 @@ module miyako_uoc_tb;
       apb_reset_pulse(0.6, 4);
       reg_expect_after_reset(REG_VERSION, VERSION, "VERSION after presetn alone");
       reg_expect(REG_CTRL, 32'h1, "CTRL after presetn alone");
+      merge_off_write(1'b1);
       core_reset_pulse(0.85, 8);
+      reg_expect(REG_CTRL, CTRL_ENABLE | CTRL_MERGE_OFF, "CTRL after rst_n alone with MERGE_OFF set");
+      merge_off_write(1'b0);
     end
     domain_checks("after the resets from a random start");
 
-    // all three together in traffic, at several points of the cycle
+    // all three together in traffic, at several points of the cycle, and
+    // with MERGE_OFF set for every other one
     foreach (phases[i]) begin
+      if (i % 2 == 1) merge_off_write(1'b1);
       traffic_start();
       tap_ir(IR_BYPASS);
       cycles(40);
@@ -2642,28 +3385,155 @@ module miyako_uoc_tb;
     check_counters("after random traffic");
     $display("random traffic: %0d lines closed, %0d refills dropped, %0d evictions, %0d sets judged loosely, %0d lookups judged loosely",
              model.lines_closed, model.dropped, model.evictions, model.loose_sets, model.loose_lookups);
+
+    // The same traffic with MERGE_OFF written at random times. The counters
+    // are read some cycles after each write, which leaves the model fewer
+    // placements to follow.
+    begin
+      longint last_write = clk_edges;
+      bit     counted    = 1'b1;
+      for (int step = 0; step < 1200; step++) begin
+        int action = rnd(100);
+        if (action < 40) begin
+          repeat (1 + rnd(3)) look(rnd(5) == 0 ? filler_key() : pool[rnd(pool.size())]);
+        end else if (action < 70) begin
+          if (fl_q.size() < 6) random_line(pool[rnd(pool.size())], rnd(4));
+        end else if (action < 72) begin
+          lk_stream = !lk_stream;
+        end else if (action < 80 && counted) begin
+          merge_off_write(!model.merge_off());
+          last_write = clk_edges;
+          counted    = 1'b0;
+        end else if (!counted && clk_edges > last_write + 60 + rnd(60)) begin
+          lk_stream = 1'b0;
+          settle();
+          check_counters("during random traffic with MERGE_OFF writes");
+          counted = 1'b1;
+        end
+        cycles(rnd(3));
+      end
+    end
+    merge_off_write(1'b0);
+    lk_stream = 1'b0;
+    settle();
+    foreach (pool[i]) look(pool[i]);
+    drain();
+    settle();
+    check_counters("after random traffic with MERGE_OFF writes");
+    $display("random traffic with MERGE_OFF writes: %0d lines closed, %0d sets judged loosely, at most %0d placements judged side by side",
+             model.lines_closed, model.loose_sets, model.worlds_most);
+  endtask
+
+  // ==========================================================================
+  // ENABLE edge
+  // ==========================================================================
+
+  function automatic string c_edge(longint d);
+    return d < 0 ? $sformatf("C%0d", d) : $sformatf("C+%0d", d);
+  endfunction
+
+  // Responses of the probe's lookups, in order
+  longint    probe_accepted [$];
+  bit        probe_hit      [$];
+  bit [7:0]  probe_mask     [$];
+  bit [63:0] probe_lane0    [$];
+
+  // Lookups of a cached key at every edge while CTRL.ENABLE is written to
+  // value; each response is judged by the edge at which its lookup was
+  // accepted, counted from edge C of the write (interface specification,
+  // section 8.1). A lookup accepted at C+3 may see either value, as the
+  // write can meet the window of the first synchronizer stage, so its
+  // response is only listed.
+  task automatic enable_edge_probe(input bit [63:0] key, input bit value, input string when);
+    bit        stop = 1'b0;
+    bit [7:0]  mask;
+    bit [63:0] lane0;
+    int        seen_old = 0;
+    int        seen_new = 0;
+    string     row = "";
+    settle();
+    probe_accepted.delete();
+    probe_hit.delete();
+    probe_mask.delete();
+    probe_lane0.delete();
+    ctrl_edge_c = -1;
+    fork
+      begin
+        while (!stop) begin
+          if (lk_q.size() < 2) look(key, WANT_EDGE);
+          @(posedge clk);
+        end
+      end
+      begin
+        cycles(6);
+        reg_write(REG_CTRL, {31'd0, value});
+        while (ctrl_edge_c < 0) @(posedge clk);
+        while (clk_edges < ctrl_edge_c + ENABLE_NEW + 6) @(posedge clk);
+        stop = 1'b1;
+      end
+    join
+    drain();
+    while (exp_q.size() > 0) @(posedge clk);
+    model.enable = value;
+    mask  = '0;
+    lane0 = '0;
+    foreach (probe_accepted[i]) begin
+      longint d      = probe_accepted[i] - ctrl_edge_c;
+      bit     seen   = probe_hit[i] ? 1'b1 : 1'b0;
+      bit     is_new = seen == value;
+      if (d >= -2 && d <= ENABLE_NEW + 2) row = {row, $sformatf(" %s %s", c_edge(d), probe_hit[i] ? "hit" : "miss")};
+      if (probe_hit[i]) begin
+        if (mask == 0) begin
+          mask  = probe_mask[i];
+          lane0 = probe_lane0[i];
+        end else if (probe_mask[i] != mask || probe_lane0[i] != lane0) begin
+          fail($sformatf("ENABLE probe %s: hit at %s with mask %02h lane 0 %016h, before mask %02h lane 0 %016h",
+                         when, c_edge(d), probe_mask[i], probe_lane0[i], mask, lane0));
+        end
+      end else if (probe_mask[i] != 0) begin
+        fail($sformatf("ENABLE probe %s: miss at %s with mask %02h", when, c_edge(d), probe_mask[i]));
+      end
+      if (d <= ENABLE_OLD) begin
+        seen_old++;
+        if (is_new) fail($sformatf("ENABLE probe %s: lookup accepted at edge %s sees ENABLE %0b, the old value is %0b",
+                                   when, c_edge(d), value, !value));
+      end else if (d >= ENABLE_NEW) begin
+        seen_new++;
+        if (!is_new) fail($sformatf("ENABLE probe %s: lookup accepted at edge %s sees ENABLE %0b, the new value is %0b",
+                                    when, c_edge(d), !value, value));
+      end
+    end
+    if (seen_old < 4 || seen_new < 4)
+      fail($sformatf("ENABLE probe %s: %0d lookups judged before the edge and %0d after, at least 4 each are needed",
+                     when, seen_old, seen_new));
+    $display("ENABLE probe %s, write of %0b, C = edge %0d:%s", when, value, ctrl_edge_c, row);
   endtask
 
   // ==========================================================================
   // Run: test mode at speed
   // ==========================================================================
 
-  // With test_mode high and scan_en low the logic works as in operation,
-  // but the resets come straight from the pins and the APB registers run
-  // on clk, with pclk held high.
+  // With test_mode high and scan_en low the logic runs at speed, the resets
+  // come straight from the pins and the APB registers run on clk, with pclk
+  // held high. Lookups read the collars, so their outcomes and the counters
+  // are not judged, only the response timing and the registers.
   task automatic test_capture();
     bit [31:0] status;
 
     power_on();
+    collar_reads = 1'b1;
     reg_expect(REG_VERSION, VERSION, "VERSION in test mode");
     reg_expect(REG_CTRL, 32'h1, "CTRL in test mode");
     reg_write(REG_CTRL, 32'h0);
     reg_expect(REG_CTRL, 32'h0, "CTRL after writing 0 in test mode");
+    reg_write(REG_CTRL, 32'h3);
+    reg_expect(REG_CTRL, 32'h3, "CTRL after writing 3 in test mode");
     reg_write(REG_CTRL, 32'h1);
     reg_error(1'b1, REG_STATUS);
     tap_expect_idcode("in test mode");
     warm_up(21);
-    check_counters("in test mode");
+    command(CMD_SNAPSHOT);
+    read_copies(copies_known);
 
     // rst_n early in a cycle, in traffic
     for (int i = 0; i < 3; i++) begin
@@ -2676,14 +3546,15 @@ module miyako_uoc_tb;
       traffic_stop();
       wait_lookup_ready(200);
       settle();
-      foreach (warm_keys[k]) look(warm_keys[k], WANT_MISS);
+      foreach (warm_keys[k]) look(warm_keys[k]);
       drain();
       warm_up(21);
-      check_counters("after rst_n in test mode");
+      command(CMD_SNAPSHOT);
+      read_copies(copies_known);
     end
 
     // presetn sets CTRL and the copies back
-    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CTRL, CTRL_MERGE_OFF);
     apb_reset_pulse(0.1, 4);
     reg_expect_after_reset(REG_CTRL, 32'h1, "CTRL after presetn in test mode");
     expect_copies_kept("after presetn in test mode");
@@ -2692,7 +3563,7 @@ module miyako_uoc_tb;
     check_refill(21, 2100);
     reg_read(REG_STATUS, status);
     if (status[1:0] !== 2'b00) fail($sformatf("STATUS %08h after a flush in test mode", status));
-    check_counters("after a flush in test mode");
+    tap_expect_idcode("at the end of the run in test mode");
   endtask
 
   // ==========================================================================

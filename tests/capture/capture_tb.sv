@@ -117,6 +117,7 @@ module capture_tb;
 `else
   logic         rst;
   logic         fill_en;
+  logic         bist_start;
   logic         req_valid_in;
   logic [5:0]   req_set_in;
   logic [5:0]   req_offset_in;
@@ -211,12 +212,13 @@ module capture_tb;
     .sel_eoi_out       (sel_eoi_out),
     .fill_en           (fill_en),
     .hit               (hit),
-    .bist_start        (1'b0),
+    .bist_start        (bist_start),
     .bist_done         (bist_done),
     .bist_fail         (bist_fail),
     .scan_in           (scan_in),
     .scan_out          (scan_out),
-    .scan_en           (scan_en)
+    .scan_en           (scan_en),
+    .test_mode         (1'b1)
   );
 
   wire [942:0] outputs = {hit, bist_done, bist_fail, sel_hit_out, sel_mask_out, sel_data_out,
@@ -232,7 +234,7 @@ module capture_tb;
     more = random_bits(pattern, 1);
     {req_valid_in, req_set_in, req_offset_in, req_tag_in, req_tag_valid_in, wr_set_in,
      wr_first_in, wr_last_in, wr_tag_only_in, wr_merge_in, wr_slot_in, wr_count_in,
-     wr_uop_in, wr_offset_in, wr_eoi_in, wr_tag_in, fill_en} = draw;
+     wr_uop_in, wr_offset_in, wr_eoi_in, wr_tag_in, fill_en, bist_start} = draw;
     {sel_hit_in, sel_mask_in, sel_data_in, sel_offset_in, sel_eoi_in} = more;
     rst = pattern == reset_pattern;
   endtask
@@ -306,33 +308,10 @@ module capture_tb;
   logic [FLOPS-1:0] state;
 
 `ifdef CAPTURE_TOP
-  localparam int SYNCS = 8;
-
-  logic [SYNCS-1:0] sync_sampled;
-  logic [SYNCS-1:0] sync_q;
-
-  // The synchronizers are not scanned but run on clk in test mode, so
-  // after the load they hold what their inputs gave at the last two shift
-  // edges.
-  function automatic logic [SYNCS-1:0] sync_inputs();
-    return {dut.u_enable_sync.d, dut.u_flush_req_sync.d, dut.u_snap_req_sync.d, dut.u_bist_run_sync.d,
-            dut.u_flush_ack_sync.d, dut.u_snap_ack_sync.d, dut.u_busy_sync.d, dut.u_bist_active_sync.d};
-  endfunction
-
+  // The clk synchronizers are on the chains, so only the reset
+  // synchronizers are set here. They have sampled their pins through the
+  // whole load.
   task automatic set_unscanned(input int pattern);
-    load_registers(states[3*pattern]);
-    #1.0;
-    sync_q = sync_inputs();
-    load_registers(states[3*pattern + 1]);
-    #1.0;
-    sync_sampled = sync_inputs();
-    {dut.u_enable_sync.q, dut.u_flush_req_sync.q, dut.u_snap_req_sync.q, dut.u_bist_run_sync.q,
-     dut.u_flush_ack_sync.q, dut.u_snap_ack_sync.q, dut.u_busy_sync.q, dut.u_bist_active_sync.q} = sync_q;
-    {dut.u_enable_sync.sampled, dut.u_flush_req_sync.sampled, dut.u_snap_req_sync.sampled,
-     dut.u_bist_run_sync.sampled, dut.u_flush_ack_sync.sampled, dut.u_snap_ack_sync.sampled,
-     dut.u_busy_sync.sampled, dut.u_bist_active_sync.sampled} = sync_sampled;
-
-    // Reset synchronizers have sampled their pins through the whole load
     {dut.u_core_reset_sync.sampled, dut.u_core_reset_sync.held, dut.u_core_reset_sync.reset_q} = {3{~rst_n}};
     {dut.u_apb_reset_sync.sampled, dut.u_apb_reset_sync.held, dut.u_apb_reset_sync.reset_q} = {3{~presetn}};
   endtask
