@@ -120,7 +120,7 @@ set_max_delay -ignore_clock_latency [expr {$select_feed_through + $select_remain
 # Control edge (middle channel)
 # ----------------------------------------------------------------------------
 
-set control_inputs  [get_ports {rst fill_en bist_start}]
+set control_inputs  [get_ports {rst fill_en bist_start test_mode}]
 set control_outputs [get_ports {hit bist_done bist_fail}]
 
 set_input_delay {*}$outside -max $control_arrival $control_inputs

@@ -5,10 +5,10 @@
 set mode        capture
 set core_period 952
 
-# Launch and capture run through the functional paths with scan off.
+# Launch and capture run through the functional paths with scan off. The
+# collar flops stand in for the macros' read data, and bist_start stays free
+# because a pattern can drive the BIST select from its scanned flop.
 set_case_analysis 0 [get_ports scan_en]
-
-# BIST stays idle during scan, so the SRAM pins take the functional leg.
-set_case_analysis 0 [get_ports bist_start]
+set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] uoc_way.sdc]

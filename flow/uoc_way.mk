@@ -5,7 +5,8 @@
 UOC_WAY_BUILD   := build/uoc_way
 UOC_WAY_FLOW    := flow/uoc_way
 UOC_WAY_NETLIST ?= $(UOC_WAY_BUILD)/synth.v
-UOC_WAY_SDC     ?= constraints/uoc_way_func.sdc
+UOC_WAY_SDC     ?= constraints/uoc_way_flow.sdc
+UOC_WAY_VIEW_SDC := constraints/uoc_way_func.sdc
 UOC_WAY_THREADS ?= 6
 UOC_WAY_IMAGES  := doc/images/uoc_way_placed.png doc/images/uoc_way_routed.png
 ASAP7_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
@@ -92,8 +93,8 @@ $(UOC_WAY_BUILD)/final.gds: $(UOC_WAY_BUILD)/final.def $(UOC_WAY_FLOW)/gds.py
 # --------------------------------------------------------------------------
 
 # The pin order is a committed input of the pins stage. This rewrites it
-# from the tracks and straps of the grid stage; the partition is signed
-# off, so a new file must place every pin where the old one did.
+# from the tracks and straps of the grid stage, so it must be run again
+# whenever the outline changes, and the top reads the new file.
 .PHONY: pin-order-way
 pin-order-way: $(UOC_WAY_BUILD)/3_pdn.odb
 	$(uoc_way_env) CORNER=SS PIN_ORDER=$(UOC_WAY_PIN_ORDER) $(uoc_way_pnr) \
@@ -120,6 +121,29 @@ $(UOC_WAY_REPORTS)/place_timing.sum: $(UOC_WAY_FLOW)/report.tcl $(UOC_WAY_BUILD)
 $(UOC_WAY_REPORTS)/place_timing.rpt: $(UOC_WAY_REPORTS)/place_timing.sum
 	$(uoc_way_env) CORNER=SS $(uoc_way_pnr) -log $@ $(UOC_WAY_FLOW)/report.tcl
 
+# Placed and globally routed timing of each sign-off mode at SS, one session
+# each, to judge the layout before detailed routing
+UOC_WAY_EARLY_REPORTS := $(foreach stage,place groute,$(foreach mode,$(UOC_WAY_MODES),\
+                           $(UOC_WAY_REPORTS)/$(stage)_timing_$(mode).rpt))
+
+$(UOC_WAY_REPORTS)/place_timing_%.sum: $(UOC_WAY_FLOW)/report.tcl $(UOC_WAY_BUILD)/8_place.odb \
+    $(UOC_WAY_LIBERTY) constraints/uoc_way_%.sdc constraints/uoc_way.sdc flow/common/report.tcl uoc-way-always
+	$(call uoc_way_checksum,$@,$(filter-out uoc-way-always,$^))
+
+$(UOC_WAY_REPORTS)/place_timing_%.rpt: $(UOC_WAY_REPORTS)/place_timing_%.sum
+	$(uoc_way_env) SDC=constraints/uoc_way_$*.sdc STAGE=placed CORNER=SS $(uoc_way_pnr) -log $@ \
+	  $(UOC_WAY_FLOW)/report.tcl
+
+$(UOC_WAY_REPORTS)/groute_timing_%.sum: $(UOC_WAY_FLOW)/report.tcl $(UOC_WAY_BUILD)/11_global_route.odb \
+    $(UOC_WAY_LIBERTY) constraints/uoc_way_%.sdc constraints/uoc_way.sdc flow/common/report.tcl uoc-way-always
+	$(call uoc_way_checksum,$@,$(filter-out uoc-way-always,$^))
+
+$(UOC_WAY_REPORTS)/groute_timing_%.rpt: $(UOC_WAY_REPORTS)/groute_timing_%.sum
+	$(uoc_way_env) SDC=constraints/uoc_way_$*.sdc STAGE=global_route CORNER=SS $(uoc_way_pnr) -log $@ \
+	  $(UOC_WAY_FLOW)/report.tcl
+
+.PRECIOUS: $(UOC_WAY_REPORTS)/place_timing_%.sum $(UOC_WAY_REPORTS)/groute_timing_%.sum
+
 # Routed timing, one session for each mode and corner
 UOC_WAY_FINAL_REPORTS := $(foreach mode,$(UOC_WAY_MODES),$(foreach corner,SS FF,\
                            $(UOC_WAY_REPORTS)/final_timing_$(mode)_$(corner).rpt))
@@ -143,11 +167,12 @@ $(UOC_WAY_REPORTS)/final_timing_%.rpt: $(UOC_WAY_REPORTS)/final_timing_%.sum
 UOC_WAY_LIBS := $(UOC_WAY_CORNERS:%=$(UOC_WAY_BUILD)/views/uoc_way_%.lib)
 
 $(UOC_WAY_BUILD)/views/uoc_way_%.sum: $(UOC_WAY_FLOW)/views.tcl $(UOC_WAY_BUILD)/final.odb \
-    $(UOC_WAY_LIBERTY) $(UOC_WAY_SDC_FILES) uoc-way-always
+    $(UOC_WAY_LIBERTY) $(UOC_WAY_VIEW_SDC) constraints/uoc_way.sdc uoc-way-always
 	$(call uoc_way_checksum,$@,$(filter-out uoc-way-always,$^))
 
 $(UOC_WAY_BUILD)/views/uoc_way_%.lib: $(UOC_WAY_BUILD)/views/uoc_way_%.sum
-	$(uoc_way_env) CORNER=$* $(uoc_way_pnr) -log $(UOC_WAY_BUILD)/logs/views_$*.log $(UOC_WAY_FLOW)/views.tcl
+	$(uoc_way_env) SDC=$(UOC_WAY_VIEW_SDC) CORNER=$* $(uoc_way_pnr) -log $(UOC_WAY_BUILD)/logs/views_$*.log \
+	  $(UOC_WAY_FLOW)/views.tcl
 
 .PRECIOUS: $(UOC_WAY_BUILD)/views/uoc_way_%.sum
 
@@ -178,6 +203,6 @@ place-way:     $(UOC_WAY_BUILD)/8_place.odb $(UOC_WAY_REPORTS)/place_timing.rpt
 cts-way:       $(UOC_WAY_BUILD)/10_cts_repair.odb
 route-way:     $(UOC_WAY_BUILD)/12_route.odb
 final-way:     $(UOC_WAY_BUILD)/final.gds $(UOC_WAY_BUILD)/final.v
-report-way:    $(UOC_WAY_REPORTS)/place_timing.rpt $(UOC_WAY_FINAL_REPORTS)
+report-way:    $(UOC_WAY_REPORTS)/place_timing.rpt $(UOC_WAY_EARLY_REPORTS) $(UOC_WAY_FINAL_REPORTS)
 views-way:     $(UOC_WAY_LIBS) $(UOC_WAY_BUILD)/views/uoc_way.lef
 image-way:     $(UOC_WAY_IMAGES)

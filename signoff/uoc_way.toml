@@ -76,7 +76,7 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
-name      = ["rst", "fill_en", "bist_start"]
+name      = ["rst", "fill_en", "bist_start", "test_mode"]
 modes     = ["func", "shift", "capture", "bist"]
 input_ns  = [0.0, 0.390]
 driver    = "BUFx2_ASAP7_75t_R"

@@ -70,8 +70,9 @@ proc report_clock_latency_summary {} {
       if {($kind eq "macros") != $is_macro} {
         continue
       }
+      # A spare flop's clock is tied, so it has no arrival to count
       set time [get_property $pin arrival_max_rise]
-      if {$time ne ""} {
+      if {[string is double -strict $time] && abs($time) < 1e9} {
         lappend times $time
       }
     }

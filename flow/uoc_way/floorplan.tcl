@@ -25,6 +25,7 @@ proc master_area {master} {
 
 set cell_area  0.0
 set macro_area 0.0
+set cells      0
 set flops      0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -32,17 +33,29 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + [master_area $master]}]
   } else {
     set cell_area [expr {$cell_area + [master_area $master]}]
+    incr cells
   }
   if {[string match DFFHQNx* [$master getName]]} {
     incr flops
   }
 }
 
-# Scan flops are wider than the plain ones, and each chain ends in a lockup latch
+# Every plain flop of the netlist becomes a scan flop, the SRAM collar and
+# observe flops included. Scan flops are wider, each chain ends in a lockup
+# latch, and the spare groups come on top.
 set scan_growth [expr {[master_area [$db findMaster SDFHx1_ASAP7_75t_R]] \
                      - [master_area [$db findMaster DFFHQNx1_ASAP7_75t_R]]}]
 set lockup_area [master_area [$db findMaster DLLx1_ASAP7_75t_R]]
-set cell_area   [expr {$cell_area + $flops * $scan_growth + 8 * $lockup_area}]
+
+source flow/uoc_way/spares.tcl
+set spare_area [master_area [$db findMaster $spare_tie]]
+foreach {master_name count} $spare_group {
+  set spare_area [expr {$spare_area + $count * [master_area [$db findMaster $master_name]]}]
+}
+set spare_area [expr {$spare_groups * $spare_area}]
+
+set netlist_area $cell_area
+set cell_area    [expr {$cell_area + $flops * $scan_growth + 8 * $lockup_area + $spare_area}]
 
 # --------------------------------------------------------------------------
 # Outline
@@ -75,7 +88,9 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 flow_align_tracks
 
-puts [format "outline: %d flops, cells %.1f um2 with scan, SRAMs %.1f um2" $flops $cell_area $macro_area]
-puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "outline: %d cells, %d flops, cells %.1f um2 in the netlist" $cells $flops $netlist_area]
+puts [format "outline: cells %.1f um2 with scan and %.1f um2 of spares, SRAMs %.1f um2" $cell_area $spare_area $macro_area]
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, %.1f um2" $core_width $core_height \
+        $die_width $die_height [expr {$die_width * $die_height}]]
 
 write_db $build/1_floorplan.odb

@@ -13,15 +13,12 @@ source flow/uoc_way/repair_cells.tcl
 set_routing_layers -signal M2-M6 -clock M2-M6
 
 # Port buffers
-# Every switching port gets a buffer of its own next to its pin. buffer_ports
-# skips inputs under case analysis, so scan_en, held at 0 in the functional
-# SDC, gets its buffer by hand. clk gets the root of the clock tree. The cell
-# is named because buffer_ports would otherwise take the smallest SLVT buffer
-# for all 1,900 ports, where the chains are budgeted with RVT BUFx4.
+# Every switching port gets a buffer of its own next to its pin, scan_en and
+# test_mode included, since the layout constraints hold neither by case
+# analysis. clk gets the root of the clock tree. The cell is named because
+# buffer_ports would otherwise take the smallest SLVT buffer for all 1,900
+# ports, where the chains are budgeted with RVT BUFx4.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-set scan_enable [get_nets -of_objects [get_ports scan_en]]
-insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $scan_enable \
-  -buffer_name scan_en_port -net_name scan_en_tree
 
 # Select chain port buffers in LVT
 set block [ord::get_db_block]
@@ -85,8 +82,108 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $moved select chain input buffers put beside the SRAMs on their pins' lines"
 
-# Slew, load and fanout, with inputs under case analysis buffered too, so
-# that scan_en gets its buffer tree.
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+# The groups go to the densest 10 um bins of logic clear of the SRAMs and
+# their halos, at least 25 um apart, so that every part of the logic has
+# one within reach. They are dont_touch, and the flop's clock is tied low
+# with its other inputs, so that it stays off the clock tree.
+source flow/uoc_way/spares.tcl
+set db   [ord::get_db]
+set dbu  [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set bin  [expr {round(10.0 * $dbu)}]
+set gap  [expr {round(25.0 * $dbu)}]
+set halo [expr {round(3.0 * $dbu)}]
+
+set density [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key [list [expr {([$box xMin] - [$core xMin]) / $bin}] [expr {([$box yMin] - [$core yMin]) / $bin}]]
+  dict incr density $key [expr {[$master getWidth] * [$master getHeight] / 1000}]
+}
+
+set bins {}
+dict for {key area} $density {
+  lassign $key column row
+  set x0 [expr {[$core xMin] + $column * $bin}]
+  set y0 [expr {[$core yMin] + $row * $bin}]
+  set x1 [expr {min($x0 + $bin, [$core xMax])}]
+  set y1 [expr {min($y0 + $bin, [$core yMax])}]
+  set clear [expr {$x1 - $x0 == $bin && $y1 - $y0 == $bin}]
+  foreach box $srams {
+    if {$x0 < [$box xMax] + $halo && $x1 > [$box xMin] - $halo &&
+        $y0 < [$box yMax] + $halo && $y1 > [$box yMin] - $halo} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    lappend bins [list $area [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
+}
+
+set chosen {}
+foreach candidate [lsort -integer -decreasing -index 0 $bins] {
+  lassign $candidate - x y
+  set near 0
+  foreach centre $chosen {
+    if {abs($x - [lindex $centre 0]) < $gap && abs($y - [lindex $centre 1]) < $gap} {
+      set near 1
+    }
+  }
+  if {!$near} {
+    lappend chosen [list $x $y]
+  }
+  if {[llength $chosen] == $spare_groups} {
+    break
+  }
+}
+if {[llength $chosen] < $spare_groups} {
+  error "spares: [llength $chosen] bins for $spare_groups groups"
+}
+
+set spare_cells 0
+set row_height [[[$db findMaster $spare_tie] getSite] getHeight]
+for {set group 0} {$group < $spare_groups} {incr group} {
+  lassign [lindex $chosen $group] x y
+  set tie [odb::dbInst_create $block [$db findMaster $spare_tie] "spare_${group}_tie"]
+  set low [odb::dbNet_create $block "spare_${group}_low"]
+  [$tie findITerm L] connect $low
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  $tie setDoNotTouch 1
+  set index 0
+  foreach {master_name count} $spare_group {
+    for {set copy 0} {$copy < $count} {incr copy} {
+      set inst [odb::dbInst_create $block [$db findMaster $master_name] "spare_${group}_$index"]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND}} {
+          $iterm connect $low
+        }
+      }
+      $inst setLocation [expr {$x + ($index % 4) * round(0.54 * $dbu)}] [expr {$y + ($index / 4 + 1) * $row_height}]
+      $inst setPlacementStatus PLACED
+      $inst setDoNotTouch 1
+      incr index
+    }
+  }
+  incr spare_cells [expr {$index + 1}]
+  puts [format "place: spare group %d at (%.1f, %.1f) um" $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+global_connect
+puts "place: $spare_groups spare groups, $spare_cells cells"
+
+# --------------------------------------------------------------------------
+# Repair and legal placement
+# --------------------------------------------------------------------------
+
+# Slew, load and fanout
 estimate_parasitics -placement
 flow_repair_design_case_ports
 
