@@ -79,16 +79,3 @@ equiv-way: $(EQUIV_WAY_NETLIST) $(EQUIV_WAY_STAGES)
 equiv-top: $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_STAGES)
 	$(call equiv_check,miyako_uoc,$(EQUIV_TOP_NETLIST),$(EQUIV_TOP_STAGES),$(EQUIV_TOP_RTL),\
 	  --blackbox uoc_way -G WAYS=$(WAYS))
-
-# ----------------------------------------------------------------------------
-# Release 1.1: the patched top against the patched RTL
-# ----------------------------------------------------------------------------
-
-EQUIV_ECO_NETLIST ?= build/miyako_uoc_eco/final.v
-EQUIV_ECO_STAGES  ?= build/miyako_uoc_eco/stages
-
-.PHONY: equiv-eco
-equiv-eco: EQUIV_BUILD := build/equiv_eco
-equiv-eco: $(EQUIV_ECO_NETLIST) $(EQUIV_ECO_STAGES)
-	$(call equiv_check,miyako_uoc,$(EQUIV_ECO_NETLIST),$(EQUIV_ECO_STAGES),build/eco/src/rtl/*.sv,\
-	  --blackbox uoc_way -G WAYS=$(WAYS))

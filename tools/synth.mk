@@ -40,18 +40,3 @@ build/miyako_uoc/synth.v: build/miyako_uoc/synth.stamp
 
 .PHONY: FORCE
 FORCE:
-
-# ----------------------------------------------------------------------------
-# Release 1.1 change, from the patched copy of the RTL
-# ----------------------------------------------------------------------------
-
-ECO_TOP_RTL_GLOB := build/eco/src/rtl/*.sv
-
-build/miyako_uoc_eco/synth.stamp: FORCE build/eco/src/applied
-	$(call input_stamp,miyako_uoc WAYS=$(WAYS),$(ECO_TOP_RTL_GLOB) $(SYNTH_SCRIPT) tools/tools.mk \
-	  constraints/miyako_uoc.sdc constraints/miyako_uoc_func.sdc constraints/miyako_uoc_synth.sdc)
-
-build/miyako_uoc_eco/synth.v: build/miyako_uoc_eco/synth.stamp
-	SYNTH_OUT=build/miyako_uoc_eco SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT) miyako_uoc $(WAYS) \
-	  $$(ls $(ECO_TOP_RTL_GLOB) | sort) > build/miyako_uoc_eco/synth.log 2>&1 \
-	  || { tail -40 build/miyako_uoc_eco/synth.log; exit 1; }
