@@ -10,7 +10,6 @@ include tools/equiv.mk
 include flow/uoc_way.mk
 include flow/miyako_uoc.mk
 include flow/handoff.mk
-include flow/eco.mk
 include tests/tests.mk
 include dft/dft.mk
 include dft/xcheck.mk
@@ -219,24 +218,6 @@ flat-bad: $(FLAT_INPUTS) build/uoc_way/flat.spef flat-func-SS flat-shift-SS
 	! python3 scripts/flat_gate.py build/flat_bad/func_SS_apb.log signoff/pending --mode func --corner SS \
 	  --copies $(FLAT_COPIES) > build/flat_bad/clocks.log 2>&1
 	grep "^FAIL flow_flat_func_SS_clocks" build/flat_bad/clocks.log
-
-# ----------------------------------------------------------------------------
-# Release 1.0 layouts unchanged
-# ----------------------------------------------------------------------------
-
-# The rebuilt DEF and GDS of both levels must equal those of release 1.0,
-# whose checksums record-release-1.0 wrote into runs/release_1.0.sha256
-RELEASE_1_0_FILES := build/uoc_way/final.def build/uoc_way/final.gds \
-                     build/miyako_uoc/final.def build/miyako_uoc/final.gds
-
-.PHONY: check-release-1.0 record-release-1.0
-
-check-release-1.0: $(RELEASE_1_0_FILES)
-	grep -v '^#' runs/release_1.0.sha256 | sha256sum -c -
-
-record-release-1.0: $(RELEASE_1_0_FILES)
-	{ echo "# Written by make record-release-1.0 from the build of release 1.0"; \
-	  sha256sum $(RELEASE_1_0_FILES); } > runs/release_1.0.sha256
 
 # ----------------------------------------------------------------------------
 # Continuous integration

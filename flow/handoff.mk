@@ -4,8 +4,7 @@
 
 HANDOFF_SOURCE     ?= build
 HANDOFF_WAY_SOURCE ?= $(HANDOFF_SOURCE)/uoc_way
-# Release 1.1 hands off the patched top; the partition is that of 1.0
-HANDOFF_TOP_SOURCE ?= $(HANDOFF_SOURCE)/miyako_uoc_eco
+HANDOFF_TOP_SOURCE ?= $(HANDOFF_SOURCE)/miyako_uoc
 HANDOFF_DIR        ?= build/handoff
 HANDOFF_LEVELS     := uoc_way miyako_uoc
 HANDOFF_CORNERS    := SS TT FF

@@ -17,20 +17,21 @@ step() {
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
     passed=$((passed + 1))
-    printf 'PASS %-22s %5d s\n' "$name" $((SECONDS - start))
+    printf 'PASS %-26s %5d s\n' "$name" $((SECONDS - start))
   else
     failed=$((failed + 1))
-    printf 'FAIL %-22s %5d s  (%s)\n' "$name" $((SECONDS - start)) "$log"
+    printf 'FAIL %-26s %5d s  (%s)\n' "$name" $((SECONDS - start)) "$log"
     tail -n 30 "$log" | sed 's/^/    /'
   fi
 }
 
 # --------------------------------------------------------------------------
-# Function: lock, design, bench and mutants
+# Function: lock, design, bench, coverage and both mutant draws
 # --------------------------------------------------------------------------
 
 step function_top signoff run signoff/miyako_uoc.toml --only lock,design,bench,coverage,mutants --out build/ci/function_top
 step function_way signoff run signoff/uoc_way.toml --only lock,design,bench,coverage,mutants --out build/ci/function_way
+step mutants_seed_2 signoff run signoff/miyako_uoc.toml --only mutants --seed 2 --out build/ci/mutants_seed_2
 
 # --------------------------------------------------------------------------
 # Flow at full size, both levels
@@ -64,33 +65,24 @@ step drc_markers_bad_input make drc-markers-bad
 step netlist_simulations make tests
 step netlist_bad_inputs  make tests-bad
 
-# The patterns of both sets are made side by side, on the release 1.1 top,
-# ahead of the hand-off, which holds their STIL files
-step dft_engine     make dft-engine-test
-step eco_top_build  make eco-top
-step dft_patterns   make -j 2 dft-models dft-patterns
-step handoff_views  make handoff
-step handoff_bad_input make handoff-bad
-
 # --------------------------------------------------------------------------
-# Release 1.1: patched RTL and the ECO on the routed top
+# Production scan patterns of both sets, graded and cross-checked
 # --------------------------------------------------------------------------
 
-step eco_release_1_0    make check-release-1.0
-step eco_function       signoff run signoff/miyako_uoc_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/eco_function
-step eco_flow           make eco-top
-step eco_equivalence    make equiv-eco
-step eco_checks         make eco-checks
-
-# --------------------------------------------------------------------------
-# Release 1.2: production scan patterns
-# --------------------------------------------------------------------------
-
+step dft_engine         make dft-engine-test
+step dft_patterns       make -j 2 dft-models dft-patterns
 step dft_checks         make dft-check dft-targets-listed
 step dft_bad_inputs     make dft-models-bad dft-check-bad dft-targets-bad
 step dft_cross_check    make xcheck
 step dft_cross_check_bad_input make xcheck-bad
 step stil_bad_input     make stil-bad
+
+# --------------------------------------------------------------------------
+# Hand-off views, with the STIL files of both sets
+# --------------------------------------------------------------------------
+
+step handoff_views      make handoff
+step handoff_bad_input  make handoff-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
