@@ -590,19 +590,15 @@ The findings are listed below with the test or run that should cover each.
        fails, and the flat insertion-delay check fails on 5,128 unreached
        clock pins. Section 7.4 assumes that the clock passes the gates.
      - serious
-     - Fixed: section 7.4 and the integration notes, section 8.3. In func
-       and bist the case value of test_mode holds the collar and way test
-       clock gates closed, so the 641 flops behind them (624 collar, 16
-       observe, bist_test_select) are not clocked and their D pins have no
-       check there. Their D nets are timed at 952 ps in capture, and their
-       pin load is part of the func timing of the macro input nets. The
-       flow gate and the flat check count these flops apart, by the clock
-       gate that clocks them, and fail on any other unclocked register or
-       on another count. The integration notes count their clock pins in
-       shift and capture only.
-     - Flow gate of both levels in func and bist, with a bad input that
-       puts one way test flop behind a functional clock gate, and the flat
-       insertion-delay check in every mode.
+     - Fixed: section 7.4 and the integration notes, section 8.3. The
+       func and bist constraints of both levels, and the flat timing in
+       each partition, hold the enable pins of the seven collar and way
+       test clock gates at 1 by case analysis. The value reaches only those
+       pins, so it adds checks and removes none: the 641 flops are timed at
+       952 ps in every mode, and no register is unclocked.
+     - Flow gate of both levels in every mode (no unconstrained endpoint),
+       sign-off's constrained and exceptions checks of the partition, and
+       the flat insertion-delay check in every mode.
    * - S2
      - Transition coverage as the faults are counted. A partition holds
        about 108,900 uncollapsed faults (about 107,500 less UD). Its 2,567
@@ -646,8 +642,8 @@ The findings are listed below with the test or run that should cover each.
        element the BIST drives the complement of the element's write value
        on the write data, so every write follows a transition of the write
        data pins by one cycle (rising in elements 1 and 3, falling in 2 and
-       4). Element 5 keeps its value. The element numbers match those of
-       the BIST controller's RTL, which does not yet drive the complement.
+       4). Element 5 keeps its value. The BIST controller's RTL drives the
+       complement (write_bit in uoc_way_bist).
      - Transition fault simulation of the BIST run on the partition's
        final netlist, every write data pin fault detected, and the BIST
        simulation of the netlists still reading 0x00FF.

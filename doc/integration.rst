@@ -649,11 +649,10 @@ g_bank[1].u_data). These figures rest on the SRAMs' one-corner model and
 are estimates.
 
 In revision 2.0 each partition holds 641 flops behind clock gates that
-test_mode holds closed in func and bist (the 624 collar flops, the 16
-observe flops and bist_test_select). Their clock pins are counted in shift
-and capture only, 5,128 pins at eight ways. The flat check counts them
-apart in func and bist, and fails on any other unreached pin or on another
-count.
+test_mode closes in func and bist (the 624 collar flops, the 16 observe
+flops and bist_test_select). The constraints of those modes hold the
+gates' enables at 1, so the flops' clock pins are reached and counted in
+every mode, 5,128 pins at eight ways.
 
 The mean clock arrival at the top's port registers, from which the port
 budgets count, is listed below from the clocks check of the whole sign-off

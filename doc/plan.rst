@@ -652,15 +652,17 @@ path.
 
 func and bist hold test_mode at 0, which is part of their definition, not a
 timing exception. The read data muxes then pass the macros, and the collar
-leg of every mux is blocked by the case value. The same case value holds
-the collar and way test clock gates closed, so the 641 flops behind them in
+leg of every mux is blocked by the case value. The same value would close
+the collar and way test clock gates and leave the 641 flops behind them in
 each partition (624 collar flops, 16 observe flops and bist_test_select)
-are not clocked in func and bist, and their D pins have no check in those
-modes. Their D nets are timed at 952 ps in capture, and their pin load is
-part of the func timing of the macro input nets (MIYAKO-UOC timing budgets,
-sections 7.1 and 7.3). The flow gate and the flat check count these flops
-apart, by the clock gate that clocks them, and fail on any other unclocked
-register or on a count other than 641 a partition.
+without a clock, although they load the write data and the SRAM address
+and enable nets. The func and bist constraints of both levels therefore
+hold the enable pins of those seven gates at 1 by case analysis, and the
+flat timing does the same in each partition. The value reaches only the
+gates' enable pins, so it adds checks and removes none: the 641 flops are
+timed at 952 ps like any other flop, no register is left unclocked, and no
+endpoint is unconstrained in any mode (MIYAKO-UOC timing budgets, sections
+7.1 and 7.3).
 
 8. Partition interface
 ======================
