@@ -438,7 +438,9 @@ test_mode high and scan_en low.
 Item                       Behaviour with test_mode high
 =========================  ===================================================
 APB registers              clocked by the rising edge of clk in place of
-                           pclk. Accesses, reset values and the rules of
+                           pclk, so apb_prdata, apb_pready and apb_pslverr
+                           change only after a rising edge of clk. Accesses,
+                           reset values and the rules of
                            sections 4.5 and 8.1 hold, with edge C as section
                            4.5 defines it in test_mode.
 resets                     rst_n and presetn bypass their synchronizers.
@@ -463,7 +465,9 @@ counters                   HIT_COUNT and MISS_COUNT follow the responses and
                            are not specified. FILL_COUNT and MERGE_COUNT are
                            not specified.
 BIST                       a run started through the TAP has no specified
-                           result. BIST is run with test_mode low.
+                           result. BIST is run with test_mode low. With no
+                           run started since trst_n rose, every way's done
+                           and fail bits in the BIST status read 0.
 =========================  ===================================================
 
 Because responses are not specified in test_mode, the ENABLE and MERGE_OFF
