@@ -149,9 +149,29 @@ module miyako_uoc_sync_tb;
 
   always @(posedge clk) clk_edges++;
 
+  // A synchronizer on clk must take its rising edge, not the falling one
   for (genvar s = 0; s < SYNCS; s++) begin : g_count
-    always @(posedge sync_clock[s]) sync_edges[s]++;
+    always @(posedge sync_clock[s]) begin
+      sync_edges[s]++;
+      if (checks_on && (test_mode || s >= 4) && clk !== 1'b1)
+        fail($sformatf("%s: clock edge while clk is %b", sync_name[s], clk));
+    end
   end
+
+  // In test mode the APB registers run on the rising edge of clk, and the
+  // inputs change 0.2 ns after it, so apb_pready must hold across every
+  // falling edge.
+  int   pready_changes = 0;
+  logic pready_at_fall;
+
+  always @(negedge clk) begin
+    pready_at_fall = apb_pready;
+    #0.01;
+    if (checks_on && test_mode && apb_pready !== pready_at_fall)
+      fail($sformatf("apb_pready changed from %b to %b at a falling edge of clk", pready_at_fall, apb_pready));
+  end
+
+  always @(apb_pready) if (checks_on) pready_changes++;
 
   // ==========================================================================
   // Clocks and APB
@@ -241,6 +261,7 @@ module miyako_uoc_sync_tb;
         fail($sformatf("%s: %0d clock edges against %0d of clk, pclk expected", sync_name[s], sync_edges[s], clk_edges));
     end
     if (judged < 1000 || d_changes < 20) fail($sformatf("only %0d synchronizer edges judged and %0d input changes", judged, d_changes));
+    if (pready_changes < 20) fail($sformatf("apb_pready changed only %0d times", pready_changes));
     $display("test_mode %0b: %0d synchronizer edges judged, %0d input changes, %0d errors", test_mode, judged, d_changes, errors);
     if (errors == 0) $display("SYNC PASS");
     else             $display("SYNC FAIL");

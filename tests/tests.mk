@@ -29,11 +29,12 @@ tests_abs = $(abspath $(1))
 
 .PHONY: scan-sim-way scan-sim-top scan-sim-bad capture-sim-way capture-sim-top \
         capture-sim-bad fourstate-top fourstate-netlist fourstate-bad bist-netlist \
-        bist-bad tests tests-bad
+        bist-bad bist-bad-data bist-bad-meta bist-bad-tag bist-bad-held test-logic test-logic-way \
+        test-logic-sync test-logic-bad tests tests-bad
 
 tests: scan-sim-way scan-sim-top capture-sim-way capture-sim-top fourstate-top \
-       fourstate-netlist bist-netlist
-tests-bad: scan-sim-bad capture-sim-bad fourstate-bad bist-bad
+       fourstate-netlist bist-netlist test-logic
+tests-bad: scan-sim-bad capture-sim-bad fourstate-bad bist-bad test-logic-bad
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -49,7 +50,7 @@ $(CELL_MODELS): tests/scan/cells.py
 
 # Each chain is filled and then unloaded once, with a margin beyond the
 # longest chain of the level.
-SCAN_CYCLES_WAY := 600
+SCAN_CYCLES_WAY := 720
 SCAN_CYCLES_TOP := 2400
 
 SCAN_WAY_RUN    ?= $(TESTS_BUILD)/scan_way
@@ -136,13 +137,19 @@ capture-sim-top: $(CELL_MODELS)
 	  --netlist $(TOP_NETLIST) --way-netlist $(WAY_NETLIST) --patterns $(CAPTURE_TOP_PATTERNS) \
 	  --hits $(CAPTURE_TOP_HITS),$(CAPTURE_TOP_KINDS))
 
-# The comparison must fail when one expected bit of way pattern 2 is flipped
+# The comparison must fail when one expected bit of way pattern 2 is
+# flipped, and when way pattern 0, which loads no lookup, is judged as a hit
 capture-sim-bad:
 	$(call tests_need,$(WAY_NETLIST))
 	@mkdir -p $(TESTS_BUILD)/bad
 	! $(MAKE) --no-print-directory capture-sim-way CAPTURE_FLIP=2 \
 	  CAPTURE_WAY_RUN=$(TESTS_BUILD)/bad/capture_way > $(TESTS_BUILD)/bad/capture.log 2>&1
 	grep "^FAIL pattern 2:" $(TESTS_BUILD)/bad/capture.log
+	! python3 tests/capture/capture.py compare --setup $(TESTS_BUILD)/bad/capture_way/setup/capture.json \
+	  --rtl $(TESTS_BUILD)/bad/capture_way/rtl/results.txt \
+	  --netlist-results $(TESTS_BUILD)/bad/capture_way/netlist/results.txt \
+	  --kinds hit > $(TESTS_BUILD)/bad/capture_hit.txt
+	grep "^FAIL pattern 0: no hit in the RTL" $(TESTS_BUILD)/bad/capture_hit.txt
 
 # ----------------------------------------------------------------------------
 # BIST on the netlist
@@ -151,16 +158,18 @@ capture-sim-bad:
 BIST_RUN      ?= $(TESTS_BUILD)/bist
 BIST_SRAMS    ?= $(SRAM_MODELS)
 BIST_PLUSARGS ?=
+BIST_DESIGN   ?= $(WAY_NETLIST) $(TOP_NETLIST)
 BIST_BENCH    := tests/bist/bist_tb.sv tests/march/march_monitor.sv
 
-# A monitor bound into every macro counts the March operations and checks
-# each read against the data last written to that row.
+# A monitor bound into every macro counts the March operations, checks each
+# read against the data last written to that row, and counts the writes
+# that follow a read of the same row with the complement write data.
 bist-netlist: $(CELL_MODELS)
-	$(call tests_need,$(TOP_NETLIST) $(WAY_NETLIST) $(BIST_SRAMS))
-	@echo "top netlist: $(TOP_NETLIST)"
+	$(call tests_need,$(BIST_DESIGN) $(BIST_SRAMS))
+	@echo "design: $(BIST_DESIGN)"
 	$(call tests_run,$(BIST_RUN),\
 	  $(call sim_netlist,bist_tb,,$(BIST_PLUSARGS) \
-	  $(call tests_abs,$(CELL_MODELS) $(BIST_SRAMS) $(WAY_NETLIST) $(TOP_NETLIST) $(BIST_BENCH))))
+	  $(call tests_abs,$(CELL_MODELS) $(BIST_SRAMS) $(BIST_DESIGN) $(BIST_BENCH))))
 	@grep -vE "$(SIM_LOG_NOISE)|^march " $(BIST_RUN)/sim.log
 	@grep -q "^PASS BIST" $(BIST_RUN)/sim.log || { echo "FAIL no verdict in $(BIST_RUN)/sim.log"; exit 1; }
 	$(call tests_report,$(BIST_RUN)/macros.txt,python3 tests/march/march_report.py $(BIST_RUN)/sim.log)
@@ -193,7 +202,7 @@ python3 tests/march/march_report.py $(TESTS_BUILD)/bad/$(1)/bist/sim.log \
   status=$$?; grep -v " ok$$" $(TESTS_BUILD)/bad/$(1)/macros.txt; exit $$status
 endef
 
-bist-bad: bist-bad-data bist-bad-meta bist-bad-tag
+bist-bad: bist-bad-data bist-bad-meta bist-bad-tag bist-bad-held
 
 bist-bad-data:
 	$(call bist_bad_case,data,fakeram7_64x256,sram_stuck_bit.sed,$(BIST_DATA_WAY),$(BIST_DATA_MACRO))
@@ -203,6 +212,20 @@ bist-bad-meta:
 
 bist-bad-tag:
 	$(call bist_bad_case,tag,fakeram7_64x28,sram_64x28_read_stuck_zero.sed,$(BIST_TAG_WAY),$(BIST_TAG_MACRO))
+
+# The transition count must fail on a BIST whose write data keeps the
+# element's write value through the read. The edited controller runs in
+# the RTL, since no netlist of it exists.
+BIST_HELD := $(TESTS_BUILD)/bad/held
+
+bist-bad-held: $(CELL_MODELS)
+	@mkdir -p $(BIST_HELD)
+	sed -f tests/cases/march_write_data_held.sed rtl/uoc_way_bist.sv > $(BIST_HELD)/uoc_way_bist.sv
+	! cmp -s rtl/uoc_way_bist.sv $(BIST_HELD)/uoc_way_bist.sv
+	! $(MAKE) --no-print-directory bist-netlist BIST_RUN=$(BIST_HELD)/bist \
+	  BIST_DESIGN="$(filter-out rtl/uoc_way_bist.sv,$(wildcard rtl/*.sv)) $(BIST_HELD)/uoc_way_bist.sv" \
+	  > $(BIST_HELD)/bist.log 2>&1
+	grep -m 3 "writes after a read with the complement data" $(BIST_HELD)/bist.log
 
 # ----------------------------------------------------------------------------
 # Four-state control outputs
@@ -255,5 +278,80 @@ fourstate-bad:
 	  FOURSTATE_RTL="$(filter-out rtl/uoc_lookup_port.sv,$(wildcard rtl/*.sv)) $(TESTS_BUILD)/bad/uoc_lookup_port.sv" \
 	  > $(TESTS_BUILD)/bad/fourstate.log 2>&1
 	grep "^lookup_ready\|FAIL" $(TESTS_BUILD)/bad/fourstate.log
+
+# ----------------------------------------------------------------------------
+# Test logic on the RTL
+# ----------------------------------------------------------------------------
+
+# Both benches read the collar, observe and synchronizer flops by their RTL
+# names, so they run on the RTL alone.
+LOGIC_RUN  ?= $(TESTS_BUILD)/logic
+LOGIC_RTL  ?= $(wildcard rtl/*.sv)
+LOGIC_SEED := 1
+
+# $(1) run folder, $(2) bench top, $(3) bench file, $(4) plusargs, $(5) pass line
+define logic_run
+$(call tests_run,$(1),\
+  $(call sim_rtl,$(2),,$(4) $(call tests_abs,$(CELL_MODELS) $(SRAM_MODELS) $(LOGIC_RTL) $(3))))
+@grep -vE "$(SIM_LOG_NOISE)" $(1)/sim.log | tail -n 3
+@grep -qx "$(5)" $(1)/sim.log || { echo "FAIL no pass line in $(1)/sim.log"; exit 1; }
+endef
+
+test-logic: test-logic-way test-logic-sync
+
+test-logic-way: $(CELL_MODELS)
+	$(call tests_need,$(LOGIC_RTL) $(SRAM_MODELS))
+	$(call logic_run,$(LOGIC_RUN)/way,uoc_way_test_logic_tb,tb/uoc_way_test_logic_tb.sv,\
+	  +seed=$(LOGIC_SEED),TEST LOGIC PASS)
+
+# Capture first, where all nine run on clk, then operation
+test-logic-sync: $(CELL_MODELS)
+	$(call tests_need,$(LOGIC_RTL) $(SRAM_MODELS))
+	$(call logic_run,$(LOGIC_RUN)/sync_test,miyako_uoc_sync_tb,tb/miyako_uoc_sync_tb.sv,+test_mode=1,SYNC PASS)
+	$(call logic_run,$(LOGIC_RUN)/sync_func,miyako_uoc_sync_tb,tb/miyako_uoc_sync_tb.sv,+test_mode=0,SYNC PASS)
+
+# Each case edits one RTL file, which must change, and the bench must fail
+# with its own message:
+#   collar_bit    the collar inverts one write data bit
+#   collar_gate   the collar clock gate is always enabled
+#   collar_clock  the collar clock gate has no clock
+#   collar_read   test mode reads the macro in place of the collar
+#   observe_swap  two observe flops are swapped
+#   select_pin    the BIST select follows the pin in test mode
+#   select_inv    the BIST select takes bist_test_select inverted
+#   sync_one      every synchronizer has one stage
+#   sync_falling  the APB side takes the falling edge of clk in test mode
+LOGIC_BAD := $(TESTS_BUILD)/bad/logic
+
+# $(1) case, $(2) edit, $(3) RTL file, $(4) target, $(5) run folder, $(6) message
+define logic_bad_case
+@mkdir -p $(LOGIC_BAD)/$(1)
+sed -f tests/cases/$(2) rtl/$(3) > $(LOGIC_BAD)/$(1)/$(3)
+! cmp -s rtl/$(3) $(LOGIC_BAD)/$(1)/$(3)
+! $(MAKE) --no-print-directory $(4) LOGIC_RUN=$(LOGIC_BAD)/$(1) \
+  LOGIC_RTL="$(filter-out rtl/$(3),$(wildcard rtl/*.sv)) $(LOGIC_BAD)/$(1)/$(3)" \
+  > $(LOGIC_BAD)/$(1)/make.log 2>&1
+grep -m 1 -E "$(6)" $(LOGIC_BAD)/$(1)/$(5)/sim.log
+endef
+
+test-logic-bad: $(CELL_MODELS)
+	$(call logic_bad_case,collar_bit,test_logic_collar_bit.sed,uoc_sram_collar.sv,test-logic-way,way,\
+	  collar [0-9a-f]+ does not hold the write data)
+	$(call logic_bad_case,collar_gate,test_logic_collar_gate.sed,uoc_sram_collar.sv,test-logic-way,way,\
+	  collar changed from [0-9a-f]+ to [0-9a-f]+ with test_mode low)
+	$(call logic_bad_case,collar_clock,test_logic_collar_clock_off.sed,uoc_sram_collar.sv,test-logic-way,way,\
+	  collar [0-9a-fx]+ does not hold the write data)
+	$(call logic_bad_case,collar_read,test_logic_collar_read_macro.sed,uoc_sram_collar.sv,test-logic-way,way,\
+	  read data [0-9a-fx]+ in test mode. the write data of the last edge was)
+	$(call logic_bad_case,observe_swap,test_logic_observe_swap.sed,uoc_way_test.sv,test-logic-way,way,\
+	  observe flops [0-9a-f]+. the macro pin nets were)
+	$(call logic_bad_case,select_pin,test_logic_select_pin.sed,uoc_way_test.sv,test-logic-way,way,\
+	  BIST select [01] in test mode. bist_test_select is)
+	$(call logic_bad_case,select_inv,test_logic_select_inverted.sed,uoc_way_test.sv,test-logic-way,way,\
+	  BIST select [01] in test mode. bist_test_select is)
+	$(call logic_bad_case,sync_one,sync_one_stage.sed,uoc_sync.sv,test-logic-sync,sync_test,\
+	  u_[a-z_]+_sync: q [01x]. d was [01x] two edges before)
+	$(call logic_bad_case,sync_falling,sync_clock_mux_falling.sed,uoc_clock_mux.sv,test-logic-sync,sync_test,\
+	  u_[a-z_]+_sync: clock edge while clk is 0)
 
 include tests/mutants/proofs.mk

@@ -11,11 +11,7 @@ from pathlib import Path
 
 import netlist
 
-# Two bits ahead of the longest chain fix the state one and two shift edges
-# before the end of the load, which the synchronizers outside the chains
-# sample.
-LEAD_CYCLES = 2
-FLAT_BITS   = 4096
+FLAT_BITS = 4096
 
 
 def fail(message):
@@ -48,7 +44,7 @@ def macro_paths(name):
     return f"dut.{name}", escaped
 
 
-def write_memories(path, macros, hits, rtl):
+def write_memories(path, macros, rtl):
     lines = ["task automatic preload_memories(input int pattern);"]
     for number, (name, _) in enumerate(macros):
         rtl_path, netlist_path = macro_paths(name)
@@ -56,13 +52,6 @@ def write_memories(path, macros, hits, rtl):
         lines.append("  for (int row = 0; row < 64; row++)")
         lines.append(f"    {target}.memory[row] = memory_word(pattern, {number}, row);")
         lines.append(f"  {target}.rd_out = memory_word(pattern, {number}, 64);")
-    for pattern, fields in hits.items():
-        lines.append(f"  if (pattern == {pattern}) begin")
-        for name, select, value in fields:
-            rtl_path, netlist_path = macro_paths(name)
-            target = rtl_path if rtl else netlist_path
-            lines.append(f"    {target}.rd_out{select} = {value};")
-        lines.append("  end")
     lines.append("endtask")
     path.write_text("\n".join(lines) + "\n")
 
@@ -109,16 +98,17 @@ def write_registers(path, flops):
 
 
 # A hit pattern loads a lookup at E2 and no partition reset in every way.
-# One tag entry of each way gets the loaded tag and the valid bit, and the
-# metadata read data gets the loaded offset at the entry's first slot, so
-# that the compare, the rotation and the select chain capture a hit. Even
-# ways hit in entry 0 and odd ways in entry 1.
+# In test mode the SRAM read data is the collar, so one tag entry of each
+# way gets the loaded tag and the valid bit in its tag collar, and the
+# metadata collar gets the loaded offset at the entry's first slot. The
+# compare, the rotation and the select chain then capture a hit. Even ways
+# hit in entry 0 and odd ways in entry 1.
 def register_value(state, registers, name, width):
     return sum(state[registers[(name, bit)]] << bit for bit in range(width))
 
 
-def hit_fields(state, registers, partitions, generator):
-    fields = []
+def hit_values(state, registers, partitions, generator):
+    values = {}
     for way, prefix in enumerate(partitions):
         entry = way % 2
         first = generator.getrandbits(3)
@@ -126,11 +116,12 @@ def hit_fields(state, registers, partitions, generator):
         tag = register_value(state, registers, f"{prefix}u_read.tag_e2", 21)
         offset = register_value(state, registers, f"{prefix}u_read.offset_e2", 6)
         bank, lane = divmod(first, 4)
-        fields.append((f"{prefix}g_bank[{entry}].u_tag.u_macro", "",
-                       f"28'h{(1 << 27) | (first << 24) | (last << 21) | tag:07x}"))
-        fields.append((f"{prefix}g_bank[{bank}].u_meta.u_macro", f"[{7 * lane + 5}:{7 * lane}]",
-                       f"6'd{offset}"))
-    return fields
+        entry_word = (1 << 27) | (first << 24) | (last << 21) | tag
+        for bit in range(28):
+            values[(f"{prefix}g_bank[{entry}].u_tag.u_collar.collar_q", bit)] = (entry_word >> bit) & 1
+        for bit in range(6):
+            values[(f"{prefix}g_bank[{bank}].u_meta.u_collar.collar_q", 7 * lane + bit)] = (offset >> bit) & 1
+    return values
 
 
 def setup(args):
@@ -139,7 +130,7 @@ def setup(args):
     number = {flop: position for position, flop in enumerate(flops)}
     chains = level.chains
     longest = max(len(members) for members, _ in chains)
-    cycles = longest + LEAD_CYCLES
+    cycles = longest
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
@@ -147,6 +138,24 @@ def setup(args):
     layout = []
     for members, in_parity in chains:
         layout.append([(number[flop], in_parity ^ out_parity, out_parity) for flop, out_parity in members])
+    partitions = [f"{name}." for name in level.netlist.partitions] or [""]
+    registers = {netlist.register(flop): position for position, flop in enumerate(flops)}
+
+    # Stream bit t enters before edge t, so member i holds bit cycles-1-i
+    # after the load
+    def loaded_state(streams):
+        state = [0] * len(flops)
+        for members, stream in zip(layout, streams):
+            for position, (flop, in_parity, _) in enumerate(members):
+                state[flop] = stream[cycles - 1 - position] ^ in_parity
+        return state
+
+    def force(streams, wanted):
+        for members, stream in zip(layout, streams):
+            for position, (flop, in_parity, _) in enumerate(members):
+                value = wanted(netlist.register(flops[flop]))
+                if value is not None:
+                    stream[cycles - 1 - position] = value ^ in_parity
 
     generator = random.Random(args.seed)
     loads = []
@@ -154,22 +163,14 @@ def setup(args):
     for pattern in range(args.patterns):
         streams = [[generator.getrandbits(1) for _ in range(cycles)] for _ in layout]
         if pattern in args.hits:
-            for members, stream in zip(layout, streams):
-                for position, (flop, in_parity, _) in enumerate(members):
-                    base = netlist.register(flops[flop])[0]
-                    if base.endswith("u_read.lookup_e2"):
-                        stream[cycles - 1 - position] = 1 ^ in_parity
-                    elif base == "u_core.way_rst":
-                        stream[cycles - 1 - position] = in_parity
-
-        # Stream bit t enters before edge t, so member i holds bit
-        # cycles-1-i after the load and bit cycles-1-i-k k edges earlier.
-        for back in (2, 1, 0):
-            state = [0] * len(flops)
-            for members, stream in zip(layout, streams):
-                for position, (flop, in_parity, _) in enumerate(members):
-                    state[flop] = stream[cycles - 1 - back - position] ^ in_parity
-            states.append(state)
+            force(streams, lambda name: 1 if name[0].endswith("u_read.lookup_e2")
+                  else 0 if name[0] == "u_core.way_rst" else None)
+            values = hit_values(loaded_state(streams), registers, partitions, generator)
+            missing = set(values) - set(registers)
+            if missing:
+                fail(f"pattern {pattern}: no scan cell for {sorted(missing)[0]}")
+            force(streams, values.get)
+        states.append(loaded_state(streams))
         loads.append(streams)
 
     with open(out / "load.mem", "w") as handle:
@@ -180,14 +181,10 @@ def setup(args):
         for state in states:
             handle.write(bit_string(reversed(state)) + "\n")
 
-    partitions = [f"{name}." for name in level.netlist.partitions] or [""]
-    registers = {netlist.register(flop): position for position, flop in enumerate(flops)}
-    hits = {pattern: hit_fields(states[3 * pattern + 2], registers, partitions, generator)
-            for pattern in args.hits}
     macros = level.macros()
     write_registers(out / "registers.svh", flops)
-    write_memories(out / "memories_rtl.svh", macros, hits, rtl=True)
-    write_memories(out / "memories_netlist.svh", macros, hits, rtl=False)
+    write_memories(out / "memories_rtl.svh", macros, rtl=True)
+    write_memories(out / "memories_netlist.svh", macros, rtl=False)
     (out / "sizes.svh").write_text(
         f"localparam int FLOPS       = {len(flops)};\n"
         f"localparam int CHAINS      = {len(chains)};\n"
@@ -249,7 +246,7 @@ def compare(args):
     patterns = setup_data["patterns"]
     cycles = setup_data["cycles"]
     reference = read_results(args.rtl, {"response", "loaded", "outputs"})
-    intended = Path(args.setup).with_name("state.mem").read_text().split()[2::3]
+    intended = Path(args.setup).with_name("state.mem").read_text().split()
     netlist_run = read_results(args.netlist_results, {"outputs"})
 
     failures = []
@@ -313,8 +310,17 @@ def compare(args):
         output_misses = sum(1 for expected, seen in zip(outputs_reference, outputs_netlist)
                             if expected != seen or expected not in "01")
 
+        # A hit pattern must hit in every partition of the reference
         kind = args.kinds[pattern] if pattern < len(args.kinds) else "at-speed"
-        verdict = "ok" if not mismatches and not output_misses else "FAIL"
+        missed = []
+        if kind == "hit":
+            hit_flops = [number for number, flop in enumerate(flops)
+                         if netlist.register(flop)[0].endswith("u_read.hit")]
+            missed = [flops[number] for number in hit_flops if response[number] != "1"]
+            if not hit_flops:
+                fail(f"pattern {pattern}: no hit register among the flops")
+
+        verdict = "ok" if not mismatches and not output_misses and not missed else "FAIL"
         print(f"{pattern:>7}  {kind:<10}  {compared:>8}  {changed:>7}  {len(outputs_reference):>7}  "
               f"{len(mismatches) + output_misses:>8}  {unknown:>7}  {verdict}")
         for name, value, seen in mismatches[:args.show]:
@@ -323,6 +329,8 @@ def compare(args):
             failures.append(f"pattern {pattern}: {len(mismatches) - args.show} more flops differ")
         if output_misses:
             failures.append(f"pattern {pattern}: {output_misses} output bits differ or are unknown")
+        if missed:
+            failures.append(f"pattern {pattern}: no hit in the RTL at {', '.join(missed)}")
         totals[0] += compared
         totals[1] += changed
         totals[2] += len(mismatches) + output_misses

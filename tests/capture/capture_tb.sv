@@ -304,7 +304,7 @@ module capture_tb;
   // Reference: RTL with the loaded state set directly
   // ==========================================================================
 
-  logic [FLOPS-1:0] states [3*PATTERNS];
+  logic [FLOPS-1:0] states [PATTERNS];
   logic [FLOPS-1:0] state;
 
 `ifdef CAPTURE_TOP
@@ -331,7 +331,7 @@ module capture_tb;
       scan_en = 1'b1;
       apply_inputs(pattern);
       set_unscanned(pattern);
-      load_registers(states[3*pattern + 2]);
+      load_registers(states[pattern]);
       preload_memories(pattern);
       #1.0;
       read_registers(state);

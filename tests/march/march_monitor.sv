@@ -27,11 +27,17 @@ module march_monitor #(
   int    first_edge = -1;
   int    last_edge  = -1;
   int    mismatches = 0;
+  int    toggled    = 0;
   string row_ops    = "";
 
   logic             pending = 1'b0;
   logic [5:0]       pending_row;
   logic [WIDTH-1:0] pending_data;
+
+  // Read of the last edge, for the write data transition ahead of a write
+  logic             read_before = 1'b0;
+  logic [5:0]       read_row;
+  logic [WIDTH-1:0] read_wd;
 
   function automatic string data_name(logic [WIDTH-1:0] data);
     if (data === '0) return "0";
@@ -67,6 +73,7 @@ module march_monitor #(
         last_edge = edges;
         if (we_in === 1'b1) begin
           writes++;
+          if (read_before && read_row === addr_in && read_wd === ~wd_in) toggled++;
           shadow[addr_in]  = wd_in;
           written[addr_in] = 1'b1;
           if (addr_in == 6'd0) row_ops = {row_ops, "w", data_name(wd_in)};
@@ -81,11 +88,14 @@ module march_monitor #(
         end
       end
     end
+    read_before = active && ce_in === 1'b1 && we_in === 1'b0;
+    read_row    = addr_in;
+    read_wd     = wd_in;
   end
 
   final begin
-    $display("march %m width %0d writes %0d reads %0d first %0d last %0d mismatches %0d row0 %s",
-             WIDTH, writes, reads, first_edge, last_edge, mismatches, row_ops == "" ? "-" : row_ops);
+    $display("march %m width %0d writes %0d reads %0d first %0d last %0d mismatches %0d toggled %0d row0 %s",
+             WIDTH, writes, reads, first_edge, last_edge, mismatches, toggled, row_ops == "" ? "-" : row_ops);
   end
 
 endmodule

@@ -20,8 +20,12 @@ READS      = 5 * ROWS
 CYCLES     = (WRITES + READS)
 ROW_ORDER  = "w0r0w1r1w0r0w1r1w0r0"
 
+# Elements 1 to 4 drive the complement of their write value during the
+# read, so each of their writes follows a transition of every data pin
+TOGGLED    = 4 * ROWS
+
 MONITOR  = re.compile(r"^march \S*g_way\[(\d+)\]\.u_way\.(\S+)\.u_macro\.u_march width (\d+) writes (\d+) "
-                      r"reads (\d+) first (-?\d+) last (-?\d+) mismatches (\d+) row0 (\S+)$")
+                      r"reads (\d+) first (-?\d+) last (-?\d+) mismatches (\d+) toggled (\d+) row0 (\S+)$")
 MISMATCH = re.compile(r"^FAIL macro \S*g_way\[(\d+)\]\.u_way\.(\S+)\.u_macro\.u_march row (\d+) bit (\d+)")
 STATUS   = re.compile(r"BIST_STATUS 0x([0-9a-fA-F]{4}) after")
 
@@ -45,7 +49,7 @@ def main():
         match = MONITOR.match(line)
         if match:
             way, name = int(match.group(1)), match.group(2)
-            macros[(way, name)] = [int(value) for value in match.group(3, 4, 5, 6, 7, 8)] + [match.group(9)]
+            macros[(way, name)] = [int(value) for value in match.group(3, 4, 5, 6, 7, 8, 9)] + [match.group(10)]
             continue
         match = MISMATCH.match(line)
         if match:
@@ -65,9 +69,9 @@ def main():
     failed = status >> 8
 
     print(f"{'way':>3}  {'macro':<16}  {'width':>5}  {'writes':>6}  {'reads':>5}  {'cycles':>6}  "
-          f"{'row 0 operations':<20}  {'mismatch':>8}  result")
+          f"{'toggled':>7}  {'row 0 operations':<20}  {'mismatch':>8}  result")
     failing = set()
-    for (way, name), (width, writes, reads, first, last, mismatches, row_ops) in sorted(macros.items()):
+    for (way, name), (width, writes, reads, first, last, mismatches, toggled, row_ops) in sorted(macros.items()):
         cycles = last - first + 1 if first >= 0 else 0
         problems = []
         if writes != WRITES or reads != READS:
@@ -76,13 +80,15 @@ def main():
             problems.append(f"{cycles} cycles")
         if row_ops != ROW_ORDER:
             problems.append(f"row 0 saw {row_ops}")
+        if toggled != TOGGLED:
+            problems.append(f"{toggled} writes after a read with the complement data, {TOGGLED} expected")
         if mismatches:
             failing.add((way, name))
             row, bit = first_mismatch.get((way, name), (-1, -1))
             problems.append(f"{mismatches} reads differ, first at row {row} bit {bit}")
         result = "ok" if not problems else "FAIL"
         print(f"{way:>3}  {name:<16}  {width:>5}  {writes:>6}  {reads:>5}  {cycles:>6}  "
-              f"{row_ops:<20}  {mismatches:>8}  {result}")
+              f"{toggled:>7}  {row_ops:<20}  {mismatches:>8}  {result}")
         failures.extend(f"way {way} {name}: {problem}" for problem in problems)
 
     print()

@@ -1,5 +1,5 @@
 # ==========================================================================
-# clock_mux_select.sed : seed 2 mutant 24, clk inverted at pin A1
+# clock_mux_select.sed : seed 2 mutant 25, clk inverted at pin A1
 # ==========================================================================
 
 s/^module uoc_clock_mux (/module uoc_clock_mux_mutant (/

@@ -1,5 +1,5 @@
 # ==========================================================================
-# compaction_head_room.sed : seed 2 mutant 29, head_room[3] stuck at 0
+# compaction_head_room.sed : seed 2 mutant 30, head_room[3] stuck at 0
 # ==========================================================================
 
 s/^module uoc_compaction #(/module uoc_compaction_mutant #(/

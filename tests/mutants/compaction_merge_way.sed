@@ -1,5 +1,5 @@
 # ==========================================================================
-# compaction_merge_way.sed : seed 2 mutant 27, merge_way[1] low in place_used
+# compaction_merge_way.sed : seed 2 mutant 28, merge_way[1] low in place_used
 # ==========================================================================
 
 s/^module uoc_compaction #(/module uoc_compaction_mutant #(/

@@ -2,11 +2,11 @@
 # proofs.mk : proofs that surviving mutants change no used output
 # ============================================================================
 
-# Run from the project root after make eco-src, either included or as
+# Run from the project root, either included or as
 #   make -f tests/mutants/proofs.mk mutant-proofs mutant-proofs-bad
 
 PROOF_BUILD ?= build/mutant_proofs
-PROOF_RTL   ?= build/eco/src/rtl
+PROOF_RTL   ?= rtl
 PROOF_TESTS := $(abspath tests/mutants)
 PROOF_LIBS  ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PROOF_WALL  ?= 3600
@@ -26,7 +26,7 @@ mutant-proofs-bad: proof-clock-mux-bad proof-insert-buffer-bad proof-compaction-
 # script that no longer matches the RTL fails here instead of proving the
 # unchanged design.
 define proof_copy
-	@test -s $(PROOF_RTL)/../applied || { echo "FAIL $(PROOF_RTL) is missing, run make eco-src"; exit 1; }
+	@test -s $(2) || { echo "FAIL $(2) is missing"; exit 1; }
 	@mkdir -p $(dir $(3))
 	cat $(2) $(foreach script,$(1),| sed -f $(script)) > $(3)
 	@changed=$$(diff $(2) $(3) | grep -c '^>'); \
@@ -59,7 +59,7 @@ define proof_sby_fails
 endef
 
 # ----------------------------------------------------------------------------
-# Mutant 24: the APB clock mux with test_mode low
+# Seed 2 mutant 25: the APB clock mux with test_mode low
 # ----------------------------------------------------------------------------
 
 PROOF_CELLS := $(PROOF_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
@@ -79,7 +79,7 @@ endef
 proof-clock-mux:
 	$(call proof_clock_mux,$(PROOF_BUILD)/clock_mux,tests/mutants/clock_mux_select.sed)
 	grep -q 'SAT proof finished - no model found: SUCCESS' $(PROOF_BUILD)/clock_mux/proof.log || \
-	  { tail -20 $(PROOF_BUILD)/clock_mux/proof.log; echo "FAIL proof of mutant 24"; exit 1; }
+	  { tail -20 $(PROOF_BUILD)/clock_mux/proof.log; echo "FAIL proof of the clock mux mutant"; exit 1; }
 	grep 'SAT proof finished' $(PROOF_BUILD)/clock_mux/proof.log
 
 proof-clock-mux-bad:
@@ -89,7 +89,7 @@ proof-clock-mux-bad:
 	grep 'SAT proof finished' $(PROOF_BUILD)/clock_mux_bad/proof.log
 
 # ----------------------------------------------------------------------------
-# A granted line is never empty (used by the proofs of mutants 27 and 29)
+# A granted line is never empty (used by the proofs of mutants 28 and 30)
 # ----------------------------------------------------------------------------
 
 # $(1) run folder, $(2) sed scripts for the copy, $(3) lines changed
@@ -107,8 +107,11 @@ proof-insert-buffer-bad:
 	$(call proof_sby_fails,$(PROOF_BUILD)/insert_buffer_bad,tests/mutants/insert_buffer_count.sby,,$(PROOF_BUILD)/insert_buffer_bad)
 
 # ----------------------------------------------------------------------------
-# Mutants 27 and 29: the placement loop
+# Seed 2 mutants 28 and 30: the placement loop
 # ----------------------------------------------------------------------------
+
+# The targets keep the numbers of the release 1.2 draw (27 and 29), which the
+# design review cites.
 
 # $(1) run folder, $(2) mutant script
 define proof_pair_copies

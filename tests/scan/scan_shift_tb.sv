@@ -49,7 +49,8 @@ module scan_shift_tb;
     .bist_start (1'b0),
     .scan_in    (scan_in),
     .scan_out   (scan_out),
-    .scan_en    (scan_en)
+    .scan_en    (scan_en),
+    .test_mode  (1'b1)
   );
 `endif
 
