@@ -6,7 +6,8 @@ set mode        bist
 set core_period 952
 set test_mode   0
 
-# BIST runs with the functional clocks and resets.
+# BIST runs with the functional clocks and resets, and reads the macros
+# themselves, not their scan collars.
 set_case_analysis 0 [get_ports test_mode]
 
 # Scan is off while the March test runs.

@@ -6,8 +6,9 @@ set mode        func
 set core_period 952
 set test_mode   0
 
-# Test mode is off in operation: pclk clocks the APB registers and the
-# reset synchronizers are in use.
+# Test mode is off in operation: pclk clocks the APB registers, the reset
+# synchronizers are in use, and the partitions' SRAM collars and test flops
+# stay still behind their clock gates.
 set_case_analysis 0 [get_ports test_mode]
 
 # Scan is off in operation.

@@ -13,11 +13,10 @@ set_case_analysis 1 [get_ports test_mode]
 # Chains shift with the scan muxes and clock gate test enables held on.
 set_case_analysis 1 [get_ports scan_en]
 
-# BIST stays idle during scan, so the partitions' SRAM pins take the
-# functional leg.
-set_case_analysis 0 [get_pins g_way*u_way/bist_start]
-
 # The tester holds pclk low in scan test, because the clock mux passes clk.
 set_case_analysis 0 [get_ports pclk]
+
+# bist_start is left free, since each partition's BIST select follows its
+# scanned flop while the chains shift.
 
 source [file join [file dirname [info script]] miyako_uoc.sdc]

@@ -67,8 +67,12 @@ $(eval $(call miyako_uoc_stage,3_power,$(MIYAKO_UOC_FLOW)/power.tcl,\
   $(MIYAKO_UOC_BUILD)/2_pins.odb $(MIYAKO_UOC_SETUP) $(MIYAKO_UOC_FLOW)/rc.tcl,$(MIYAKO_UOC_BUILD)/2_pins.odb))
 $(eval $(call miyako_uoc_stage,4_scan_swap,$(MIYAKO_UOC_FLOW)/scan_swap.tcl,\
   $(MIYAKO_UOC_BUILD)/3_power.odb $(MIYAKO_UOC_SETUP) flow/common/scan.tcl,$(MIYAKO_UOC_BUILD)/3_power.odb))
+# Spare cell groups in the top's logic (doc/plan.rst, section on spare cells)
+MIYAKO_UOC_SPARE_GROUPS := 24
+
 $(eval $(call miyako_uoc_stage,5_global_place,$(MIYAKO_UOC_FLOW)/global_place.tcl,\
-  $(MIYAKO_UOC_BUILD)/4_scan_swap.odb $(MIYAKO_UOC_TIMED),$(MIYAKO_UOC_BUILD)/4_scan_swap.odb))
+  $(MIYAKO_UOC_BUILD)/4_scan_swap.odb $(MIYAKO_UOC_TIMED) $(MIYAKO_UOC_FLOW)/spares.tcl,\
+  $(MIYAKO_UOC_BUILD)/4_scan_swap.odb,,SPARE_GROUPS=$(MIYAKO_UOC_SPARE_GROUPS)))
 $(eval $(call miyako_uoc_stage,6_scan_stitch,$(MIYAKO_UOC_FLOW)/scan_stitch.tcl,\
   $(MIYAKO_UOC_BUILD)/5_global_place.odb $(MIYAKO_UOC_SETUP) flow/common/scan.tcl,$(MIYAKO_UOC_BUILD)/5_global_place.odb))
 $(eval $(call miyako_uoc_stage,7_repair,$(MIYAKO_UOC_FLOW)/repair.tcl,\
@@ -105,18 +109,22 @@ $$(eval $$(call miyako_uoc_stage,12_hold_$(1),$(MIYAKO_UOC_FLOW)/eco_hold.tcl,\
   SETUP_MARGIN=$(word 1,$(5)) HOLD_MARGIN=$(word 2,$(5))))
 endef
 
-# Capture mode times every core_clk path at speed. The slow round keeps 15 ps of setup margin, because the fill bus
-# through three partitions' feed-throughs read 10 ps less in flat timing
-# than through their views. Shift mode adds the APB registers' functional
-# inputs, which capture mode holds by case analysis (pwdata to the enable
-# register read -5.0 ps at SS and -5.6 ps at FF in shift).
-$(eval $(call miyako_uoc_round,FF,12_route,capture,FF,0 5))
-$(eval $(call miyako_uoc_round,SS,12_hold_FF,capture,SS,15 5))
-$(eval $(call miyako_uoc_round,shift_FF,12_hold_SS,shift,FF,0 10))
+# Shift mode adds the APB registers' functional inputs, which capture mode
+# holds by case analysis (pwdata to the enable register read -5.0 ps at SS
+# and -5.6 ps at FF in shift). Its rounds come first: shift times nothing at
+# speed, and its hold round at FF, run last, slowed a select chain path by
+# 55 ps at SS and left it 3.9 ps short in capture and func in sign-off
+# (runs/top_trial_2_0.rst). Capture mode times every core_clk path at
+# speed and closes the sequence. The slow round keeps 15 ps of setup
+# margin, because the fill bus through three partitions' feed-throughs read
+# 10 ps less in flat timing than through their views.
+$(eval $(call miyako_uoc_round,shift_FF,12_route,shift,FF,0 10))
 $(eval $(call miyako_uoc_round,shift_SS,12_hold_shift_FF,shift,SS,0 5))
+$(eval $(call miyako_uoc_round,FF,12_hold_shift_SS,capture,FF,0 5))
+$(eval $(call miyako_uoc_round,SS,12_hold_FF,capture,SS,15 5))
 $(eval $(call miyako_uoc_stage,13_finish,$(MIYAKO_UOC_FLOW)/finish.tcl,\
-  $(MIYAKO_UOC_BUILD)/12_hold_shift_SS.odb $(MIYAKO_UOC_SETUP) flow/common/report.tcl,\
-  $(MIYAKO_UOC_BUILD)/12_hold_shift_SS.odb,final.odb))
+  $(MIYAKO_UOC_BUILD)/12_hold_SS.odb $(MIYAKO_UOC_SETUP) flow/common/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/12_hold_SS.odb,final.odb))
 
 # Written beside their database; the empty recipe has make look at them again
 $(MIYAKO_UOC_BUILD)/bumps.toml: $(MIYAKO_UOC_BUILD)/3_power.odb ;
@@ -167,6 +175,16 @@ $(MIYAKO_UOC_BUILD)/reports/insertion.rpt: $(MIYAKO_UOC_BUILD)/8_detail_place.od
 $(eval $(call miyako_uoc_stage,reports/placed,$(MIYAKO_UOC_FLOW)/report.tcl,\
   $(MIYAKO_UOC_BUILD)/8_detail_place.odb $(MIYAKO_UOC_TIMED) flow/common/report.tcl,\
   $(MIYAKO_UOC_BUILD)/8_detail_place.odb,reports/placed_timing.rpt))
+
+# Placed timing in the other three modes, and timing on global routes in
+# all four, at SS, one session a mode
+$(foreach mode,shift capture bist,$(eval $(call miyako_uoc_stage,reports/placed_$(mode),$(MIYAKO_UOC_FLOW)/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/8_detail_place.odb $(MIYAKO_UOC_TIMED) constraints/miyako_uoc_$(mode).sdc flow/common/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/8_detail_place.odb,reports/placed_timing_$(mode).rpt,SDC=constraints/miyako_uoc_$(mode).sdc MODE=$(mode))))
+$(foreach mode,$(MIYAKO_UOC_MODES),$(eval $(call miyako_uoc_stage,reports/groute_$(mode),$(MIYAKO_UOC_FLOW)/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/11_global_route.odb $(MIYAKO_UOC_TIMED) constraints/miyako_uoc_$(mode).sdc flow/common/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/11_global_route.odb,reports/groute_timing_$(mode).rpt,\
+  SDC=constraints/miyako_uoc_$(mode).sdc MODE=$(mode) STAGE=global_route)))
 $(eval $(call miyako_uoc_stage,reports/final_timing_func_SS,$(MIYAKO_UOC_FLOW)/report_final.tcl,\
   $(MIYAKO_UOC_BUILD)/final.odb $(MIYAKO_UOC_TIMED) flow/common/report.tcl,\
   $(MIYAKO_UOC_BUILD)/final.odb,reports/final_timing_func_SS.rpt))
@@ -196,13 +214,16 @@ $(MIYAKO_UOC_ROUTED_IMAGE): $(MIYAKO_UOC_BUILD)/final.def $(MIYAKO_UOC_FLOW)/pic
 # Targets
 # --------------------------------------------------------------------------
 
-.PHONY: miyako-uoc-always floorplan-top place-top report-top route-top final-top report-final-top insertion-top \
+.PHONY: miyako-uoc-always floorplan-top place-top report-top report-modes-top report-groute-top route-top final-top report-final-top insertion-top \
         check-floorplan-top image-top
 miyako-uoc-always:
 
 floorplan-top:       $(MIYAKO_UOC_BUILD)/3_power.odb
 place-top:           $(MIYAKO_UOC_BUILD)/8_detail_place.odb $(MIYAKO_UOC_BUILD)/reports/placed_timing.rpt
 report-top:          $(MIYAKO_UOC_BUILD)/reports/placed_timing.rpt
+report-modes-top:    $(MIYAKO_UOC_BUILD)/reports/placed_timing.rpt \
+                     $(foreach mode,shift capture bist,$(MIYAKO_UOC_BUILD)/reports/placed_timing_$(mode).rpt)
+report-groute-top:   $(foreach mode,$(MIYAKO_UOC_MODES),$(MIYAKO_UOC_BUILD)/reports/groute_timing_$(mode).rpt)
 route-top:           $(MIYAKO_UOC_BUILD)/12_route.odb
 final-top:           $(MIYAKO_UOC_BUILD)/final.gds $(MIYAKO_UOC_BUILD)/final.v
 report-final-top:    $(MIYAKO_UOC_BUILD)/reports/final_timing_func_SS.rpt

@@ -32,6 +32,8 @@ set west_column_um     26.0
 set east_column_um     17.5
 set column_tolerance   1.0
 set top_layer          [dict create uoc_way M6 miyako_uoc M7]
+set spare_groups       [dict create uoc_way 4 miyako_uoc 24]
+set scanned_syncs      [dict create uoc_way 0 miyako_uoc 9]
 
 # --------------------------------------------------------------------------
 # Design
@@ -450,8 +452,11 @@ proc chain_next {net index depth} {
   return {}
 }
 
-# Follows chain i from scan_in[i] to scan_out[i], counting the scan flops
+# Follows chain i from scan_in[i] to scan_out[i], counting the scan flops,
+# and keeps their names in order in chain_flops
 proc chain_length {index} {
+  global chain_flops
+  set chain_flops {}
   set block [ord::get_db_block]
   set port [$block findBTerm "scan_in\[$index\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -475,6 +480,7 @@ proc chain_length {index} {
     dict set seen [$inst getName] 1
     if {$out_pin eq "QN"} {
       incr flops
+      lappend chain_flops [$inst getName]
     }
     set net [[$inst findITerm $out_pin] getNet]
     if {$net eq "NULL"} {
@@ -485,12 +491,14 @@ proc chain_length {index} {
 
 set lengths {}
 set broken {}
+set sequences {}
 for {set index 0} {$index < $chains_per_level} {incr index} {
   set length [chain_length $index]
   if {$length <= 0} {
     lappend broken "$index:$length"
   } else {
     lappend lengths $length
+    lappend sequences $chain_flops
   }
 }
 result [expr {[llength $broken] == 0}] scan_chains "[llength $lengths] of $chains_per_level chains traced, broken [lrange $broken 0 4]"
@@ -500,6 +508,64 @@ if {[llength $lengths] > 0} {
   set spread [expr {double($longest - $shortest) / $longest}]
   result [expr {$spread <= $chain_spread_max}] scan_balance [format "lengths %d to %d, spread %.2f%%" $shortest $longest [expr {100 * $spread}]]
 }
+
+# A scanned synchronizer's first stage must feed its own second stage next
+# in the chain, so that no chain ends on it and it drives nothing else
+set paired 0
+set unpaired {}
+foreach sequence $sequences {
+  foreach name $sequence next [lrange $sequence 1 end] {
+    if {![regexp {^(u_\w+_sync)\.sampled(?![A-Za-z0-9])} $name -> synchronizer]} {
+      continue
+    }
+    if {[regexp {^(u_\w+_sync)\.q(?![A-Za-z0-9])} $next -> second] && $second eq $synchronizer} {
+      incr paired
+    } else {
+      lappend unpaired "$synchronizer:next=$next"
+    }
+  }
+}
+set syncs_expected [dict get $scanned_syncs $level]
+result [expr {[llength $unpaired] == 0 && $paired == $syncs_expected}] scan_synchronizers \
+  "$paired of $syncs_expected scanned synchronizers chained first stage to second, faults [lrange $unpaired 0 2]"
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+# Each group has its own tie cell, which drives every input of the group and
+# nothing else, and its cells stay within half a 20 um placement bin of it
+set groups 0
+set faulty {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_tie$} [$inst getName] -> group]} {
+    continue
+  }
+  incr groups
+  set net [[$inst findITerm L] getNet]
+  set tie [$inst getBBox]
+  set members 0
+  foreach iterm [$net getITerms] {
+    set member [$iterm getInst]
+    if {$member eq $inst} {
+      continue
+    }
+    set box [$member getBBox]
+    if {![string match "spare_${group}_*" [$member getName]] ||
+        abs([$box xMin] - [$tie xMin]) + abs([$box yMin] - [$tie yMin]) > 10.0 * $dbu} {
+      if {"[$inst getName]:[$member getName]" ni $faulty} {
+        lappend faulty "[$inst getName]:[$member getName]"
+      }
+    }
+    incr members
+  }
+  if {$members == 0} {
+    lappend faulty "[$inst getName]:no_load"
+  }
+}
+set groups_expected [dict get $spare_groups $level]
+result [expr {$groups == $groups_expected && [llength $faulty] == 0}] spare_groups \
+  "$groups groups of $groups_expected, faults [lrange $faulty 0 2]"
 
 # --------------------------------------------------------------------------
 # Routing layers

@@ -21,7 +21,7 @@ from pathlib import Path
 NEEDED = ["partition_copies", "partition_pin_nets", "partition_pin_net_cap_ff", "partition_pin_net_spef_ff",
           "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "register_clock_pins",
           "clock_pins", "clock_pins_unreached", "clock_pins_tied", "insertion_max_ps", "insertion_min_ps",
-          "insertion_spread_ps", "done"]
+          "insertion_spread_ps", "clock_gate_enables_free", "done"]
 CLOCK_LINE = re.compile(r"CLOCK (\S+) (\S+) pins (\d+) latest (\S+) earliest (\S+) spread (\S+)")
 
 
@@ -121,6 +121,8 @@ def main():
               f"{text}; cap {args.cap_ps:.0f} ps")
     else:
         print(f"FIGURE {prefix}_insertion: {text} (the cap holds at SS)")
+    print(f"FIGURE {prefix}_clock_gate_enables_free: {int(figures['clock_gate_enables_free'])} clock gate "
+          f"enable and test enable pins left free of test_mode and scan_en, so that the flops behind them are timed")
     for name, (source, count, latest, earliest, spread) in clocks.items():
         if source != "clk":
             print(f"FIGURE {prefix}_insertion_{name}: {count} clock pins from the {source} pin, "

@@ -122,16 +122,66 @@ puts "CHECK partition_pin_net_spef_ff [format %.3f $spef_cap]"
 # The top's constraints of the mode, with the tree built. The partition's
 # own constraints add the SRAMs' wider derate, which its timing view
 # carried at the top; nothing else in them applies inside.
+#
+# The timer passes no clock edge through a clock gate whose enable or test
+# enable is held at a constant, so every flop behind such a gate would go
+# untimed: the partitions' SRAM collars and test flops in every mode (their
+# gates take test_mode), and all gated flops in shift (scan_en). The run
+# therefore holds test_mode and scan_en at the mode's value on every load
+# but the clock gates' ENA and SE pins, which stay free. The gated flops are
+# then timed in every mode, as the partition's own constraints time the
+# collar flops with their gates held on in func and bist.
+proc hold_test_pins {port value} {
+    set held 0
+    set freed 0
+    set queue [list [list [get_nets $port] $value]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net level
+        set queue [lrange $queue 1 end]
+        set pins {}
+        set iterator [$net connected_pin_iterator]
+        while {[$iterator has_next]} {
+            set pin [$iterator next]
+            if {![$pin is_hierarchical] && ![$pin is_top_level_port]} { lappend pins $pin }
+        }
+        $iterator finish
+        foreach pin $pins {
+            if {[get_property $pin direction] ne "input"} { continue }
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            set name [get_property $pin lib_pin_name]
+            if {[regexp {^(BUF|HB|INV)} $master]} {
+                set next [expr {[string match INV* $master] ? !$level : $level}]
+                foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                    lappend queue [list [get_nets -of_objects $output] $next]
+                }
+            } elseif {[string match ICG* $master] && $name in {ENA SE}} {
+                incr freed
+            } else {
+                set_case_analysis $level $pin
+                incr held
+            }
+        }
+    }
+    if {$held == 0} { error "flat_timing: $port reaches no load" }
+    return [list $held $freed]
+}
+proc mode_constraints {mode} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    lassign [hold_test_pins test_mode [expr {$mode in {shift capture}}]] held freed_test
+    lassign [hold_test_pins scan_en [expr {$mode eq "shift"}]] held freed_scan
+    return [expr {$freed_test + $freed_scan}]
+}
 set ::clock_tree_built 1
 read_sdc constraints/miyako_uoc_$mode.sdc
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+mode_constraints $mode
 
 # Port budgets are taken from the arrivals as the SDC is read, so it is
 # read again once the parasitics are in
 read_sdc constraints/miyako_uoc_$mode.sdc
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+puts "CHECK clock_gate_enables_free [mode_constraints $mode]"
 
 # --------------------------------------------------------------------------
 # Slack
@@ -159,14 +209,6 @@ report_checks -path_delay min -group_path_count 1 -fields {slew cap} -digits 1 >
 # --------------------------------------------------------------------------
 # Insertion delay and spread
 # --------------------------------------------------------------------------
-
-# With its test enable held high, a clock gate passes no edge in the timer,
-# so in shift the registers behind the partitions' gates would read no
-# arrival. The gate's clock arc does not depend on its enables, so scan_en
-# is set free for this measurement.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
 
 # The clk port's clock, whose insertion delay is capped
 set clk_clock ""

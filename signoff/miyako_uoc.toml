@@ -57,8 +57,8 @@ sdc  = ["constraints/miyako_uoc_bist.sdc"]
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_regs.enable", "u_apb_regs.u_flush_request.req", "u_apb_regs.u_snap_request.req"]
-reason = "APB enable level and four-phase command requests into core_clk synchronizers"
+from   = ["u_apb_regs.enable", "u_apb_regs.merge_off", "u_apb_regs.u_flush_request.req", "u_apb_regs.u_snap_request.req"]
+reason = "APB enable and compaction-off levels and four-phase command requests into core_clk synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -45,6 +45,16 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# The spare flops join their groups as dont_touch once the tree is built
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "Spare flops held: $spare_flops"
+
 # --------------------------------------------------------------------------
 # Report
 # --------------------------------------------------------------------------

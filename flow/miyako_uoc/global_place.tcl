@@ -68,6 +68,54 @@ create_blockage -region [lmap value [list $east_edge [$core yMin] $fence_west [$
 dict for {name inst} $row_select { $region addInst $inst }
 puts "Row select fence: [dict size $row_select] cells in the east column"
 
+# The core reset has one register a unit, each behind its test-mode bypass
+# gate. The copy whose gate drives the row select joins the fence with that
+# gate, so that one net crosses the die to the register and not a tree from
+# the register to the row select. Left beside the synchronizer in the west
+# column, the copy reached stage_valid[1] through 22 repeaters and missed
+# setup by 9.3 ps at SS in sign-off (runs/top_trial_2_0.rst).
+set reset_copies 0
+foreach inst [$block getInsts] {
+    if {![string match u_core_reset_sync.reset_q* [$inst getName]]} { continue }
+    set gates {}
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend gates [$iterm getInst] }
+    }
+    if {[llength $gates] != 1} { continue }
+    set gate [lindex $gates 0]
+
+    # Registers that the gate resets, through the logic in front of them
+    set queue [list $gate]
+    set seen [dict create [$gate getName] 1]
+    set unit 0
+    set others 0
+    while {[llength $queue]} {
+        set cell [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$cell getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+            foreach load [[$iterm getNet] getITerms] {
+                set next [$load getInst]
+                if {![$load isInputSignal] || [dict exists $seen [$next getName]]} { continue }
+                dict set seen [$next getName] 1
+                if {[is_register $next]} {
+                    if {[string match u_core.u_row_select.* [$next getName]]} { incr unit } else { incr others }
+                } elseif {[[$next getMaster] getType] eq "CORE"} {
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    if {$unit > 0 && $others == 0} {
+        foreach cell [list $inst $gate] {
+            if {[$cell getRegion] eq "NULL"} { $region addInst $cell }
+        }
+        incr reset_copies
+    }
+}
+if {$reset_copies != 1} { error "row select fence: $reset_copies core reset copies drive the row select alone, 1 expected" }
+puts "Row select fence: the row select's core reset copy and its bypass gate"
+
 # --------------------------------------------------------------------------
 # Placement
 # --------------------------------------------------------------------------
@@ -128,6 +176,13 @@ foreach inst [$block getInsts] {
     incr moved
 }
 puts "Cells moved west off partitions and channels: $moved"
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+set db [ord::get_db]
+source [file dirname [info script]]/spares.tcl
 
 detailed_placement
 

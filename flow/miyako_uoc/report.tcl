@@ -1,28 +1,58 @@
 # ==========================================================================
-# report.tcl : placed timing of the top
+# report.tcl : timing of the top before detailed routing
 # ==========================================================================
 
 source [file dirname [info script]]/setup.tcl
-
-read_db $::env(IN_DB)
-read_sdc $::env(SDC)
-source $flow_dir/rc.tcl
 source $flow_dir/../common/report.tcl
 
+set mode_name [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set stage     [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+
 # --------------------------------------------------------------------------
-# Timing, slow corner, functional mode
+# Parasitics
+# --------------------------------------------------------------------------
+
+# Clocks are ideal on the placed database. The global routes are made again
+# on the routed tree's database, since the database keeps no guides, and
+# the port budgets then count from the tree's mean arrival.
+read_db $::env(IN_DB)
+if {$stage eq "placed"} {
+    read_sdc $::env(SDC)
+    source $flow_dir/rc.tcl
+    estimate_parasitics -placement
+    set prefix placed
+} elseif {$stage eq "global_route"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    source $flow_dir/rc.tcl
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    read_sdc $::env(SDC)
+    estimate_parasitics -global_routing
+    set prefix groute
+} else {
+    error "report.tcl: unknown stage $stage"
+}
+
+# --------------------------------------------------------------------------
+# Timing, slow corner, one mode
 # --------------------------------------------------------------------------
 
 # The partitions are timed by their Liberty views, so paths inside them are
-# left out here.
-estimate_parasitics -placement
-set timing_report $out_dir/reports/placed_timing.rpt
+# left out here. The functional mode's placed report has no suffix.
+set suffix [expr {$mode_name eq "func" && $stage eq "placed" ? "" : "_$mode_name"}]
+set timing_report $out_dir/reports/${prefix}_timing$suffix.rpt
 file delete $timing_report
 tee -file $timing_report -append -quiet {report_wns -digits 1}
 tee -file $timing_report -append -quiet {report_tns -digits 1}
+tee -file $timing_report -append -quiet {report_worst_slack -min -digits 1}
+tee -file $timing_report -append -quiet {report_tns -min -digits 1}
 tee -file $timing_report -append -quiet {report_path_summary 40}
 tee -file $timing_report -append -quiet {report_checks -path_delay max -group_path_count 6 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1}
+tee -file $timing_report -append -quiet {report_checks -path_delay min -group_path_count 10 -format end -digits 1}
 tee -file $timing_report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+if {$mode_name ne "func" || $stage ne "placed"} { exit }
 
 # --------------------------------------------------------------------------
 # Scan chains after repair

@@ -178,6 +178,43 @@ for {set segment 0} {$segment < $chains} {incr segment} {
 }
 
 # --------------------------------------------------------------------------
+# Synchronizer stages
+# --------------------------------------------------------------------------
+
+# A scanned synchronizer's first stage is moved to stand straight ahead of
+# its second stage, wherever placement put the pair. Its output then feeds
+# that stage alone, as the crossing rule asks, and no chain can end on it.
+# Both stages hang on one clock branch, so no lockup latch comes between.
+set first_stages {}
+set second_stages {}
+dict for {chain order} $orders {
+    foreach flop $order {
+        set name [[lindex $flop 0] getName]
+        if {[regexp {^(u_\w+_sync)\.sampled(?![A-Za-z0-9])} $name -> synchronizer]} {
+            dict set first_stages $synchronizer $flop
+        } elseif {[regexp {^(u_\w+_sync)\.q(?![A-Za-z0-9])} $name -> synchronizer]} {
+            dict set second_stages $synchronizer $name
+        }
+    }
+}
+if {[lsort [dict keys $first_stages]] ne [lsort [dict keys $second_stages]]} {
+    error "scan: synchronizer stages do not pair up: first [dict keys $first_stages], second [dict keys $second_stages]"
+}
+dict for {synchronizer flop} $first_stages {
+    set first [lindex $flop 0]
+    dict for {chain order} $orders {
+        set index [lsearch -exact -index 0 $order $first]
+        if {$index >= 0} { dict set orders $chain [lreplace $order $index $index] }
+    }
+    set second [dict get $second_stages $synchronizer]
+    dict for {chain order} $orders {
+        set index [lsearch -exact [lmap entry $order {[lindex $entry 0] getName}] $second]
+        if {$index >= 0} { dict set orders $chain [linsert $order $index $flop] }
+    }
+}
+puts "Synchronizers chained stage by stage: [llength [dict keys $first_stages]]"
+
+# --------------------------------------------------------------------------
 # Stitch
 # --------------------------------------------------------------------------
 

@@ -12,11 +12,15 @@ set db    [ord::get_db]
 
 scan_swap_flops scan_en
 
-# Synchronizers stay out of the chains (a chain must not end on a first
-# stage), and so do the reset synchronizers. The shared swap takes every
-# flop, so these go back to their plain twin with the scan enable removed.
-set unscanned {*_sync.* u_tap.*}
+# The synchronizers that run on clk in test mode are scanned, in both
+# directions between the core and APB domains. The reset synchronizers are
+# bypassed in test mode, and the TAP and the synchronizers on tck stay
+# still, because tck does not run in scan test and trst_n holds the TAP in
+# reset. The shared swap takes every flop, so these go back to their plain
+# twin with the scan enable removed.
+set unscanned {u_core_reset_sync.* u_apb_reset_sync.* g_bist_sync* u_tap.*}
 set restored 0
+set scanned_synchronizers {}
 foreach inst [$block getInsts] {
     if {![regexp {^SDFHx(\d)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive vt]} { continue }
     set name [$inst getName]
@@ -24,7 +28,10 @@ foreach inst [$block getInsts] {
     foreach pattern $unscanned {
         if {[string match $pattern $name]} { set keep 1 }
     }
-    if {!$keep} { continue }
+    if {!$keep} {
+        if {[regexp {^(u_\w+_sync)\.} $name -> synchronizer]} { dict incr scanned_synchronizers $synchronizer }
+        continue
+    }
     set nets {}
     foreach pin {CLK D QN} { lappend nets $pin [[$inst findITerm $pin] getNet] }
     odb::dbInst_destroy $inst
@@ -35,6 +42,20 @@ foreach inst [$block getInsts] {
     incr restored
 }
 global_connect
-puts "Scan: $restored synchronizer flops left out of the chains"
+puts "Scan: $restored flops of the reset synchronizers, the tck synchronizers and the TAP left out of the chains"
+
+# Each scanned synchronizer keeps both of its stages, which the stitch
+# chains back to back
+set expected {u_enable_sync u_merge_off_sync u_flush_req_sync u_snap_req_sync
+              u_flush_ack_sync u_snap_ack_sync u_busy_sync u_bist_active_sync u_bist_run_sync}
+foreach synchronizer $expected {
+    if {![dict exists $scanned_synchronizers $synchronizer] || [dict get $scanned_synchronizers $synchronizer] != 2} {
+        error "scan: synchronizer $synchronizer has no two scan flops"
+    }
+}
+if {[dict size $scanned_synchronizers] != [llength $expected]} {
+    error "scan: scanned synchronizers [dict keys $scanned_synchronizers], expected $expected"
+}
+puts "Scan: [dict size $scanned_synchronizers] synchronizers on clk scanned"
 
 write_db $out_dir/4_scan_swap.odb
