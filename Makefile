@@ -214,7 +214,7 @@ flat-bad: $(FLAT_INPUTS) build/uoc_way/flat.spef flat-func-SS flat-shift-SS
 	  --copies $(FLAT_COPIES) > build/flat_bad/sinks.log 2>&1
 	grep "^FAIL flow_flat_shift_SS_sinks" build/flat_bad/sinks.log
 	sed -E -f tests/cases/flat_apb_pins_on_core_clk.sed $(FLAT_DIR)/func_SS.log > build/flat_bad/func_SS_apb.log
-	grep -q '^CLOCK core_clk clk pins 24084 ' build/flat_bad/func_SS_apb.log
+	grep -q '^CLOCK core_clk clk pins 29215 ' build/flat_bad/func_SS_apb.log
 	! python3 scripts/flat_gate.py build/flat_bad/func_SS_apb.log signoff/pending --mode func --corner SS \
 	  --copies $(FLAT_COPIES) > build/flat_bad/clocks.log 2>&1
 	grep "^FAIL flow_flat_func_SS_clocks" build/flat_bad/clocks.log

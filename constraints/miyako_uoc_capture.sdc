@@ -17,23 +17,23 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports pclk]
 
 # The tester holds rst_n inactive from the end of the load to the end of
-# the capture pulse, so no pattern launches a reset edge at speed. Its net
-# is timed in shift, and through its synchronizer in func.
+# the capture in both pattern sets, so no pattern launches a reset edge.
+# The reset net fans out to every register, so a reset edge could not
+# reach them in one period. The net is timed in shift, and through its
+# synchronizer in func.
 set_case_analysis 1 [get_ports rst_n]
 
-# Registers that capture in this mode: every core_clk register of the top
-# and the partitions, the synchronizers on clk among them. The tester holds
-# presetn low through launch and capture, so the APB registers load their
-# reset values here. They capture in patterns of their own at the shift
-# rate (100 MHz), with presetn high and clk through the test clock mux:
-# their paths are the ones that func times on the 10 ns pclk, and the mux
-# branch of the tree is timed in shift.
-set_case_analysis 0 [get_ports presetn]
-
-# The tester also holds paddr at zero. With the APB registers in reset no
-# access starts, so pready and pslverr stay low and prdata reads the
-# constant VERSION word, and no APB pin is timed at speed.
+# The tester also holds psel low and paddr at zero in both sets, so that
+# no APB access starts, prdata reads the VERSION word and no APB input
+# reaches a register or an APB output at speed.
+set_case_analysis 0 [get_ports apb_psel]
 set_case_analysis 0 [get_ports apb_paddr*]
+
+# presetn is left free. The transition set holds it low, but the stuck-at
+# set lets the generator drive it, so a capture can load the APB registers
+# through their functional paths and the core to APB copies of the
+# counters. Those paths are timed here like every other path that a
+# capture exercises, setup at 952 ps and hold at FF.
 
 # bist_start is left free. The partitions' pins take the scanned bist_start
 # registers, and in test mode each partition selects its own scanned BIST

@@ -169,6 +169,7 @@ test_mode           0            1            1            0
 scan_en             0            1            0            0
 rst_n               free         free         held 1       free
 presetn             free         free         free         free
+apb_psel            free         free         held 0       free
 apb_paddr           free         free         held 0       free
 bist_start, each    free         free         free         1
 way (internal)
@@ -183,8 +184,9 @@ BIST controller and both legs of the SRAM input muxes, and the capture and
 shift constraints hold no BIST value. In func the select is left free, so
 both legs of the SRAM input muxes and the select itself are timed at speed.
 Each partition's test_mode pin is driven from the block's test_mode pin.
-In capture the tester holds rst_n high from the end of the load to the end
-of the capture pulse, so no pattern launches a reset edge at speed. In
+In capture the tester holds rst_n high and apb_psel and apb_paddr low from
+the end of the load to the end of the capture pulse, in both pattern sets,
+so no pattern launches a reset edge or an APB access. In
 functional operation and in bist, rst_n and presetn are high except during
 a reset.
 
@@ -216,11 +218,11 @@ bist             the BIST controllers and SRAMs of all partitions, while the
 
 The APB patterns have no constraint mode of their own. The capture mode
 leaves presetn free, as the stuck-at patterns do, so the paths that end on
-the APB registers, from the core and from the APB pins, are timed in
-capture at 952 ps at SS, with hold at FF, like every other path that a
-pattern can exercise. No multicycle path is set on them. The mux branch of
-the tree is timed in shift and capture. With apb_paddr held at zero in
-capture, apb_prdata reads the constant VERSION word.
+the APB registers from the core are timed in capture at 952 ps at SS,
+with hold at FF, like every other path that a pattern can exercise. No
+multicycle path is set on them. The mux branch of the tree is timed in
+shift and capture. With apb_psel and apb_paddr held low in capture, no
+access starts and apb_prdata reads the constant VERSION word.
 
 4.3 Scan chains
 ---------------
@@ -1040,9 +1042,10 @@ since each partition takes it from a scan cell. Each pattern shifts its
 load in at 100 MHz with scan_en high while the previous pattern's response
 is shifted out, sets the inputs that it forces, lowers scan_en and applies
 the capture pulses. A stuck-at pattern measures the outputs before one
-capture pulse at the shift rate, with rst_n and presetn free. A transition
+capture pulse at the shift rate, with presetn free and rst_n high. A transition
 pattern applies two clk pulses 952 ps apart (launch and capture), with
-rst_n high, presetn low and apb_paddr at zero, and measures no output. The
+rst_n high, presetn low, and measures no output. Both sets hold apb_psel
+and apb_paddr low. The
 pin states of both sets are those of the MIYAKO-UOC design specification,
 section 13.5, and the files' procedures and timing tables state them for
 the tester.

@@ -1214,9 +1214,10 @@ pclk, tck           0               0                   0
 trst_n              0               0                   0
 tms, tdi            1, 0            1, 0                1, 0
 scan_in             load data       0                   0
-rst_n               free            free                1
+rst_n               free            1                   1
 presetn             free            free                0
-apb_paddr           free            free                0
+apb_psel            free            0                   0
+apb_paddr           free            0                   0
 other inputs        free            free                free
 outputs             scan_out        measured before     not measured
                     strobed         the pulse, except
@@ -1231,15 +1232,19 @@ that the capture loads into it.
 With test_mode high the APB branch runs on clk through the test clock mux,
 so one clock shifts and captures every scanned flop, and both reset
 synchronizers are bypassed, so rst_n and presetn reset their domains
-directly. The stuck-at capture runs at the shift rate, so it also serves
-as the APB patterns of the MIYAKO-UOC integration notes (section 4.2):
-presetn is free and the APB registers capture from their own paths and
-from the core. The capture mode leaves presetn free in the same way, so
-the paths that end on the APB registers are timed at 952 ps, with hold at
-FF, like every other path that a pattern can exercise (section 7.4). The
-transition capture is at speed, so it keeps rst_n high, as the capture mode
-does, and presetn low, and no reset edge or APB access is launched at
-speed.
+directly. In the stuck-at capture presetn is free, so the APB registers
+capture from their own paths and from the core. The capture mode leaves
+presetn free in the same way, so the paths that end on the APB registers
+are timed at 952 ps, with hold at FF, like every other path that a
+pattern can exercise (section 7.4). Both sets hold rst_n high and apb_psel
+and apb_paddr low, so no pattern launches a core reset edge or an APB
+access. The core reset net reaches every register of both levels and
+cannot do so within one period (a trial flat run of revision 2.0 read
+-436 ps from rst_n in capture), and an APB access at speed would time the
+port-to-port path from apb_penable to apb_pready against the test mode's
+port budgets (-105 ps in the same run). The faults that only these inputs
+reach stay AU with the cause held pin. The transition capture also keeps
+presetn low.
 trst_n holds the TAP in Test-Logic-Reset through the whole test, so its
 flops hold their reset values and its BIST_CTRL.RUN output is 0. The
 constraints of every mode define tck at 40 ns, so that the TAP's paths are
