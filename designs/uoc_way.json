@@ -55,7 +55,7 @@
       "+test=reset_start +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_together +verilator+rand+reset+2 +verilator+seed+9",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=bist_fail +march_fault",
       "+test=capture"
     ]
   },

@@ -630,6 +630,21 @@ module miyako_uoc_tb;
     end
   endfunction
 
+  // APB outputs in test mode
+  // In test mode the APB registers take the rising edge of clk, so every
+  // change of their outputs must come while clk is high. The first edges
+  // are skipped because a random start can change them before the reset.
+  int apb_test_changes = 0;
+
+  always @(apb_prdata or apb_pready or apb_pslverr) begin
+    if (test_mode === 1'b1 && clk_edges >= 4) begin
+      apb_test_changes++;
+      if (clk !== 1'b1)
+        fail($sformatf("APB outputs change with clk low in test mode: prdata %08h pready %b pslverr %b",
+                       apb_prdata, apb_pready, apb_pslverr));
+    end
+  end
+
   // A CTRL write is given to the model at its setup, when its core edge is
   // not known yet, and again at the first core edge after it completes.
   // presetn clears MERGE_OFF at the pclk edge where it takes effect.
@@ -3519,6 +3534,8 @@ module miyako_uoc_tb;
   // are not judged, only the response timing and the registers.
   task automatic test_capture();
     bit [31:0] status;
+    bit [15:0] result;
+    longint    quiet;
 
     power_on();
     collar_reads = 1'b1;
@@ -3531,6 +3548,16 @@ module miyako_uoc_tb;
     reg_write(REG_CTRL, 32'h1);
     reg_error(1'b1, REG_STATUS);
     tap_expect_idcode("in test mode");
+
+    // BIST status with no run started
+    // A March of 64 rows takes about 640 cycles, so the status is read
+    // 1,000 cycles after the reset to catch a way that starts one by itself.
+    quiet = clk_edges - core_rst_r;
+    if (quiet < 1000) cycles(int'(1000 - quiet));
+    bist_status(result);
+    if (result !== 16'h0000) fail($sformatf("BIST_STATUS %04h in test mode with no BIST run started", result));
+    tap_ir(IR_IDCODE);
+
     warm_up(21);
     command(CMD_SNAPSHOT);
     read_copies(copies_known);
@@ -3563,7 +3590,11 @@ module miyako_uoc_tb;
     check_refill(21, 2100);
     reg_read(REG_STATUS, status);
     if (status[1:0] !== 2'b00) fail($sformatf("STATUS %08h after a flush in test mode", status));
+    bist_status(result);
+    if (result !== 16'h0000) fail($sformatf("BIST_STATUS %04h at the end of the run in test mode", result));
+    tap_ir(IR_IDCODE);
     tap_expect_idcode("at the end of the run in test mode");
+    if (apb_test_changes == 0) fail("APB outputs never change in test mode");
   endtask
 
   // ==========================================================================
