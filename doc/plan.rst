@@ -901,9 +901,29 @@ top die                       384.214 x 262.710 um (1.46:1), 0.1009 mm2
 The first synthesis of revision 2.0 gives the measured cell area, and the
 floorplan scripts give the outlines from it by the same steps. Those
 outlines replace the estimate, and they join the limits as die_area_um2
-goals at the revision's RTL freeze (section 15). A partition taller than
-110.16 um offers more M6 tracks on its west and east edges than section 14.1
-counts, so the chain pins fit with more room.
+goals at the revision's RTL freeze (section 15). The figures of the frozen
+RTL are listed below, from its synthesis and the floorplan stages of both
+levels (runs way_freeze_2_0 and top_freeze_2_0).
+
+============================  ==============================================
+Item                          Frozen RTL
+============================  ==============================================
+synthesized cells, flops      11,112 cells, 2,567 flops, 1,595.0 um2
+cells with scan growth,       1,788.3 um2, with 4.4 um2 of spares
+lockups and spares
+SRAMs                         3,463.3 um2
+partition core                74.574 x 112.320 um (1:1.51)
+partition die                 76.734 x 114.480 um, 8,784.5 um2
+top columns and channels      west 25.920 um, vertical channels 11.826 um,
+                              middle channel 12.000 um, east 17.500 um
+top die                       385.834 x 263.790 um (1.46:1), 101,779 um2
+============================  ==============================================
+
+The measured cells and SRAMs (5,251.6 um2) exceed the estimate by 45 um2,
+mostly the test_mode fan-out and the inverters that synthesis adds behind
+flops whose only output is inverted, which the estimate left out. A
+partition taller than 110.16 um offers more M6 tracks on its west and east
+edges than section 14.1 counts, so the chain pins fit with more room.
 
 10.3 Pins and layers
 --------------------
@@ -1575,12 +1595,14 @@ The block then holds 8,616 + 8 x 2,567 = 29,152 scan flops.
 15. RTL freeze and outlines
 ===========================
 
-Revision 2.0's RTL is frozen once its first layouts of both levels have
-routed and its test patterns have been graded on them, at the last commit
-that changes rtl/, and this section records that commit. After
-freeze, an RTL change needs a reason from a report, a review or a failing
-test, written in its commit. The outlines that the floorplan scripts give at
-freeze (section 10.2) join the limits of both levels as die_area_um2 goals.
+Revision 2.0's RTL is frozen at commit b189c36, the last commit that
+changes rtl/, after its first layouts of both levels had routed and its
+test patterns had been graded on them. After freeze, an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+The outlines that the floorplan scripts give at freeze (section 10.2) join
+the limits of both levels as die_area_um2 goals: 8,784.5 um2 for uoc_way
+(76.734 x 114.480 um) and 101,779 um2 for miyako_uoc (385.834 x 263.790
+um).
 
 16. Earlier releases
 ====================

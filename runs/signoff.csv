@@ -41,19 +41,23 @@ miyako_uoc-eco,timed_endpoints,83998
 miyako_uoc-eco,wire_length_um,469101
 uoc_way,bench_cycles,4173
 uoc_way,bench_fill_lines_per_cycle,1
+uoc_way,bench_fill_lines_per_cycle_merge_off,1
 uoc_way,bench_hit_uops_per_cycle,8
+uoc_way,bench_hit_uops_per_cycle_merge_off,8
 uoc_way,bench_lookup_latency_cycles,6
+uoc_way,bench_lookup_latency_cycles_merge_off,6
 uoc_way,bench_way_fill_interval_cycles,2
-uoc_way,cell_area_um2,1747.88
-uoc_way,core_area_um2,7762.39
-uoc_way,die_area_um2,8155.59
+uoc_way,bench_way_fill_interval_cycles_merge_off,2
+uoc_way,cell_area_um2,2250.44
+uoc_way,core_area_um2,8376.15
+uoc_way,die_area_um2,8784.51
 uoc_way,excepted_endpoints,3760
-uoc_way,exceptions,9
-uoc_way,hold_slack_ns,0.009579
-uoc_way,max_delays_ns,1.86888
+uoc_way,exceptions,13
+uoc_way,hold_slack_ns,0.010076
+uoc_way,max_delays_ns,1.86634
 uoc_way,period_ns,0.952
-uoc_way,power_mw,31.9969
-uoc_way,setup_slack_ns,0.004398
-uoc_way,synth_cells,8678
-uoc_way,timed_endpoints,21940
-uoc_way,wire_length_um,197141
+uoc_way,power_mw,32.1038
+uoc_way,setup_slack_ns,0.003581
+uoc_way,synth_cells,11112
+uoc_way,timed_endpoints,27075
+uoc_way,wire_length_um,226380

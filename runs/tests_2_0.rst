@@ -212,11 +212,40 @@ Mutants 28 and 30 therefore change no output that a reader takes, as in
 release 1.2, and the target names keep that release's numbers. Mutant 25
 is proved only for test_mode low.
 
-6. Not run
+6. Netlists of the frozen RTL
+=============================
+
+Both levels were then laid out again from the frozen RTL (commit b189c36;
+runs way_freeze_2_0 and top_freeze_2_0), and ``make tests`` and ``make
+tests-bad`` passed on those netlists. Their lines are below.
+
+.. code-block:: text
+
+   way chains: mean 320.9, spread 1 allowed 6  ok
+   top chains: mean 1077.0, spread 2 allowed 21  ok
+   6 patterns, 15402 unloaded bits compared, 5785 flops changed in capture, 0 mismatches, 0 unknown
+   8 patterns, 233216 unloaded bits compared, 75041 flops changed in capture, 0 mismatches, 0 unknown
+   PASS BIST on 8 ways, status 0x00ff during the run
+   PASS stuck bit found in way 5 g_bank[1].u_data alone, and the status flags way 5 alone
+   PASS stuck bit found in way 2 g_bank[0].u_meta alone, and the status flags way 2 alone
+   PASS stuck bit found in way 6 g_bank[1].u_tag alone, and the status flags way 6 alone
+
+The bad inputs failed as expected: a cut chain link, a capture compared
+against a wrong RTL value, a pattern judged as a hit that loads no lookup,
+the stuck bits in each SRAM kind, and the March with its write value held
+through the read (0 of 256 writes after a read with the complement data).
+The later draws of section 4 were made after two tests of the top bench
+were added (the APB outputs change only after a rising clk edge in test
+mode, and the BIST status reads 0 with no run started): the seed 2 draw of
+the top then caught 26 of 30, with 20 of 20 in control logic, and the
+partition's draw, with its BIST fault run in the bench list, 28 of 30 and
+19 of 20. Survivors 7 and 18 (seed 2) and 4 (partition) are in the collar,
+which the top bench cannot judge at the ports; the RTL bench of the test
+logic catches each, but it does not count for the sign-off's draws.
+
+7. Not run
 ==========
 
-The scan capture, BIST and BIST bad cases have not passed on a routed
-partition of revision 2.0, because none existed. The RTL-only benches ran
-in the simulator and, for the synchronizer bench, in Verilator. The
-release bars of the mutant check were not applied, and no draw was made
-with the RTL-only benches counted.
+The RTL-only benches ran in the simulator and, for the synchronizer bench,
+in Verilator. The release bars of the mutant check were not applied, and
+no draw was made with the RTL-only benches counted.

@@ -144,3 +144,52 @@ simulations of the final netlist, the BIST simulation, the early sign-off
 and the whole sign-off run were not run on this layout. The placed report
 of the layout constraints (place_timing.rpt) times the union of the modes
 and is not compared with sign-off.
+
+7. Run at the frozen RTL
+========================
+
+The layout above came from the netlist before the BIST controller's write
+data was complemented during reads (doc/plan.rst, section 13.2), so the
+partition was laid out again from the frozen RTL (commit b189c36) with the
+same scripts (``make final-way views-way``, 73 s). It is way_freeze_2_0 in
+runs/runs.csv. The netlist has 11,112 cells (2,567 flops), and the outline
+grew by two rows to 76.734 x 114.480 um (8,784.5 um2). The figures of the
+two runs are listed below, at SS for setup and FF for hold, in ps.
+
+==============================  ====================  ====================
+Figure                          First trial           Frozen RTL
+==============================  ====================  ====================
+die                             76.680 x 113.940 um   76.734 x 114.480 um
+placed WNS, before repair       -49.2                 -56.5
+global route WNS, per mode      -12.4 to -18.2        -8.2 to -18.4
+routed setup (sign-off)         +2.9                  +3.6
+routed hold (sign-off)          +10.5                 +10.1
+global route overflow           0                     2 tracks
+router violations               0                     0
+cell area                       2,215.0 um2           2,250.4 um2
+chains                          320 to 321            320 to 321
+==============================  ====================  ====================
+
+The placed figure is the feed-through from wr_tag_in to wr_tag_out under
+the port budgets, before the flow repairs setup; it is 5.9% of the period,
+and repair at global route takes it to -18.4 ps at worst (shift), within
+5%. The whole run of the sign-off command on this layout
+(``signoff run signoff/uoc_way.toml --record``) ended in SIGNOFF OPEN: all
+27 judged checks passed (among them slack in every mode at SS, TT and FF,
+DRC, LVS, equivalence, crossings, clocks, IR drop, bench, gatesim, coverage
+and mutants), and only the outline goal is open, as signoff/pending lists.
+Its lines are below.
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed    (VDD 0.330%, VSS 0.385%, at most 0.4%)
+   PASS  mutants      2 of 2 items passed
+   OPEN  goals        0 of 1 items passed
+           fail die_area_um2: 8784.5 (at most 8156) [open: revision 2.0 outline ...]
+   SIGNOFF OPEN uoc_way (not signed off): 27 passed; open: goals
+
+The record of the sign-off figures, runs/signoff.csv, was written again by
+that run for revision 2.0.
