@@ -29,7 +29,7 @@ namespace {
 
 struct Options {
     std::string model, set, out, ram = "x", protocol = "dft/protocol.txt";
-    std::string check_patterns, check_faults, patterns;
+    std::string check_patterns, check_faults, patterns, bist, bist_credit, screen_from;
     long seed = -1;
     int threads = 0;
     int random_blocks = 256;
@@ -42,9 +42,12 @@ struct Options {
 const char* const USAGE =
     "usage: atpg --model FILE --set sa|tr --seed N --threads T --out DIR [--ram ideal|x]\n"
     "            [--random-blocks N] [--sat-conflicts N] [--sat-rounds N]\n"
-    "            [--classify-solves N] [--protocol FILE]\n"
+    "            [--classify-solves N] [--protocol FILE] [--bist-credit BIST_RESULT]\n"
+    "            [--screen-from STUCK_AT_FAULTS]\n"
+    "       atpg --model PARTITION --set sa|tr --threads T --out DIR --bist PLAN\n"
     "       atpg --model FILE --set sa|tr --threads T --check-patterns PATTERNS\n"
-    "       atpg --model FILE --set sa|tr --threads T --check-faults FAULTS --patterns PATTERNS\n";
+    "       atpg --model FILE --set sa|tr --threads T --check-faults FAULTS --patterns PATTERNS\n"
+    "            [--bist-credit BIST_RESULT]\n";
 
 Options parse_options(int argc, char** argv) {
     Options options;
@@ -66,12 +69,19 @@ Options parse_options(int argc, char** argv) {
         else if (key == "--check-patterns") options.check_patterns = value;
         else if (key == "--check-faults") options.check_faults = value;
         else if (key == "--patterns") options.patterns = value;
+        else if (key == "--bist") options.bist = value;
+        else if (key == "--bist-credit") options.bist_credit = value;
+        else if (key == "--screen-from") options.screen_from = value;
         else throw Error("unknown option " + key);
     }
     if (options.model.empty()) throw Error("--model is required");
     if (options.set != "sa" && options.set != "tr") throw Error("--set must be sa or tr");
     if (options.threads < 1 || options.threads > 64) throw Error("--threads must be 1 to 64");
     if (options.ram != "x" && options.ram != "ideal") throw Error("--ram must be x or ideal");
+    if (!options.bist.empty()) {
+        if (options.out.empty()) throw Error("a BIST run needs --out");
+        return options;
+    }
     bool checking = !options.check_patterns.empty() || !options.check_faults.empty();
     if (!options.check_patterns.empty() && !options.check_faults.empty()) throw Error("one check at a time");
     if (!options.check_faults.empty() && options.patterns.empty()) throw Error("--check-faults needs --patterns");
@@ -79,11 +89,13 @@ Options parse_options(int argc, char** argv) {
     if (options.random_blocks < 0) throw Error("--random-blocks must not be negative");
     // a proof that the run settled within its budget can take more in another solver's history
     if (checking && !options.conflicts_given) options.sat_conflicts = 20000;
-    // the transition problems span two frames and cost several times more, so
-    // their generation and classification are bounded to keep the run near 15 minutes
+    // The transition problems span two frames and cost several times more.
+    // Their generation runs until every target has been tried, and their
+    // classification solves are bounded, past which an AU fault takes the
+    // last release that it depends on as its cause.
     bool transition = options.set == "tr";
-    if (options.sat_rounds < 0) options.sat_rounds = transition ? 20 : 1000;
-    if (options.classify_solves < 0) options.classify_solves = transition ? 40000 : 2000000;
+    if (options.sat_rounds < 0) options.sat_rounds = 1000;
+    if (options.classify_solves < 0) options.classify_solves = transition ? 400000 : 2000000;
     return options;
 }
 
@@ -279,21 +291,25 @@ struct ChainTracker {
 // Summary
 // ----------------------------------------------------------------------------
 
+// Test coverage counts DT and DB as detected
 struct Tally {
-    long all = 0, dt = 0, ud = 0;
-    long by_class[5] = {0};
+    long all = 0, dt = 0, db = 0, ud = 0;
+    long by_class[CLASS_COUNT] = {0};
     void add(const Fault& fault) {
         ++all;
         ++by_class[fault.fault_class];
         if (fault.fault_class == DT) ++dt;
+        if (fault.fault_class == DB) ++db;
         if (fault.fault_class == UD) ++ud;
     }
+    double test(bool bist = true) const {
+        return all - ud > 0 ? 100.0 * (dt + (bist ? db : 0)) / double(all - ud) : 0.0;
+    }
+    double fault(bool bist = true) const { return all > 0 ? 100.0 * (dt + (bist ? db : 0)) / double(all) : 0.0; }
     std::string text() const {
         std::string line = "faults " + std::to_string(all);
-        for (int c = 0; c < 5; ++c) line += std::string(" ") + class_name(c) + " " + std::to_string(by_class[c]);
-        double test = all - ud > 0 ? 100.0 * dt / double(all - ud) : 0.0;
-        double fault = all > 0 ? 100.0 * dt / double(all) : 0.0;
-        return line + " test " + fixed2(test) + " fault " + fixed2(fault);
+        for (int c = 0; c < CLASS_COUNT; ++c) line += std::string(" ") + class_name(c) + " " + std::to_string(by_class[c]);
+        return line + " test " + fixed2(test()) + " fault " + fixed2(fault());
     }
 };
 
@@ -320,18 +336,18 @@ void write_summary(const std::string& path, const Context& context, const FaultL
             levels[k][level].add(fault);
             units[k][unit].add(fault);
         }
-        if (fault.fault_class != DT) ++undetected[{unit, fault.fault_class, fault.cause}];
+        if (fault.fault_class != DT && fault.fault_class != DB) ++undetected[{unit, fault.fault_class, fault.cause}];
     }
     const char* names[2] = {"uncollapsed", "collapsed"};
     out << "FAULTS uncollapsed " << all[0].all << " collapsed " << all[1].all << '\n';
     for (auto& [key, count] : classes[0])
         out << "CLASS " << class_name(key.first) << ' ' << cause_name(key.second) << " uncollapsed " << count
             << " collapsed " << classes[1][key] << '\n';
-    for (int k = 0; k < 2; ++k) {
-        double test = all[k].all - all[k].ud > 0 ? 100.0 * all[k].dt / double(all[k].all - all[k].ud) : 0.0;
-        double fault = all[k].all ? 100.0 * all[k].dt / double(all[k].all) : 0.0;
-        out << "COVERAGE test " << fixed2(test) << " fault " << fixed2(fault) << ' ' << names[k] << '\n';
-    }
+    for (int k = 0; k < 2; ++k)
+        out << "COVERAGE test " << fixed2(all[k].test()) << " fault " << fixed2(all[k].fault()) << ' ' << names[k] << '\n';
+    for (int k = 0; k < 2; ++k)
+        out << "SCAN test " << fixed2(all[k].test(false)) << " fault " << fixed2(all[k].fault(false)) << ' ' << names[k]
+            << '\n';
     for (int k = 0; k < 2; ++k)
         for (auto& [level, tally] : levels[k]) out << "LEVEL " << level << ' ' << names[k] << ' ' << tally.text() << '\n';
     for (int k = 0; k < 2; ++k)
@@ -357,7 +373,7 @@ struct Release {
 // Observation is released first, since its problems are the small ones
 const Release RELEASES[] = {{R_RAM_IN, C_RAM_IN},       {R_PO, C_PO},               {R_CLOCK, C_CLOCK},
                             {R_RAM_X, C_RAM_X},         {R_PI_LAUNCH, C_PI_LAUNCH}, {R_HELD_PIN, C_HELD_PIN},
-                            {R_NONSCAN_X, C_NONSCAN_X}, {R_FLOAT, C_FLOATING}};
+                            {R_NONSCAN_X, C_NONSCAN_X}, {R_FLOAT, C_FLOATING},  {R_LAUNCH_STATE, C_LAUNCH}};
 
 int run(const Options& options) {
     Clock clock;
@@ -383,6 +399,57 @@ int run(const Options& options) {
     for (int rep : list.reps)
         if (list.faults[rep].fault_class == ND) targets.push_back(rep);
     std::vector<uint8_t> possible(list.faults.size(), 0);
+
+    // A launch-off-capture test detects the stuck-at fault of the same pin
+    // in its second frame, under pins no freer than the stuck-at protocol's.
+    // So a transition fault whose stuck-at twin is UD is UD, and one whose
+    // twin is AU for a reason other than a non-scan flop (which the launch
+    // can load) is untestable here. Where the twin has a capture test once
+    // its constraints are released (DT by a pattern, or AU) and the opposite
+    // stuck-at has one too, the site can take its initial value, so a test
+    // exists with every source free and the AU class needs no proof.
+    std::vector<uint8_t> screened(list.faults.size(), 0);  // 1 untestable here
+    std::vector<uint8_t> free_test(list.faults.size(), 0);
+    if (!options.screen_from.empty()) {
+        if (context.set != TestSet::transition) throw Error("--screen-from serves the transition set");
+        Context stuck_view = context;
+        stuck_view.set = TestSet::stuck;
+        FaultList twins = read_faults(options.screen_from, stuck_view);
+        long redundant = 0, untestable = 0, known = 0;
+        std::vector<int> left;
+        auto captured = [](const Fault& twin) {
+            return (twin.fault_class == DT && (twin.cause == C_SIM || twin.cause == C_SAT)) || twin.fault_class == AU;
+        };
+        for (size_t r = 0; r < list.reps.size(); ++r) {
+            int rep = list.reps[r];
+            if (list.faults[rep].fault_class != ND) continue;
+            bool undetectable = false, held = false;
+            for (int m = list.members_first[r]; m < list.members_first[r + 1]; ++m) {
+                const Fault& twin = twins.faults[list.members[m]];
+                const Fault& opposite = twins.faults[list.members[m] ^ 1];
+                if (twin.fault_class == UD) undetectable = true;
+                if (twin.fault_class == AU && twin.cause != C_NONSCAN_X) held = true;
+                if (captured(twin) && opposite.instance == twin.instance && opposite.pin == twin.pin && captured(opposite))
+                    free_test[rep] = 1;
+            }
+            if (undetectable) {
+                for (int m = list.members_first[r]; m < list.members_first[r + 1]; ++m) {
+                    list.faults[list.members[m]].fault_class = UD;
+                    list.faults[list.members[m]].cause = C_REDUNDANT;
+                }
+                ++redundant;
+            } else if (held) {
+                screened[rep] = 1;
+                ++untestable;
+            }
+            known += free_test[rep];
+        }
+        for (int rep : targets)
+            if (list.faults[rep].fault_class == ND && !screened[rep]) left.push_back(rep);
+        targets.swap(left);
+        say("SCREEN stuck-at twins redundant " + std::to_string(redundant) + " untestable " + std::to_string(untestable) +
+            " testable_when_free " + std::to_string(known) + " left " + std::to_string(targets.size()));
+    }
 
     PatternSet patterns;
     Grader grader(context, threads);
@@ -433,6 +500,8 @@ int run(const Options& options) {
     for (int t = 0; t < threads; ++t) engines.push_back(std::make_unique<SatEngine>(context, options.sat_conflicts));
     std::vector<uint8_t> verdict(list.faults.size(), 0);  // 1 untestable here, 2 aborted
     std::vector<uint8_t> tried(list.faults.size(), 0);
+    for (size_t f = 0; f < screened.size(); ++f)
+        if (screened[f]) verdict[f] = 1, tried[f] = 1;
 
     // what structure already rules out goes straight to the classification
     {
@@ -563,10 +632,13 @@ int run(const Options& options) {
         if (verdict[rep] == 1 && list.faults[rep].fault_class == DT)
             throw Error("self-check: a fault proved untestable is detected, instance " +
                         model.instances[list.faults[rep].instance].name);
-    // Step by step, each fault is settled by structure (still untestable),
-    // by a random pattern that detects it with the step's constraints
-    // released, or by the solver; what no step makes testable is proved
-    // redundant with every source free.
+    // Each fault is first solved with every source free, in a new solver, so
+    // that the fault check repeats the same search: no test then makes it UD
+    // redundant. The others are AU, and their cause is the first release, in
+    // a fixed order, that makes them testable: shown by structure (still
+    // untestable), by a random pattern with the step's constraints released,
+    // by the solver, or by the proof itself once every constraint that the
+    // fault depends on is released.
     const int group = 8;
     const long CLASSIFY_LIMIT = 8000;
     const int WITNESS_BLOCKS = 4;
@@ -578,8 +650,45 @@ int run(const Options& options) {
             relevant[untestable[u]] = bits;
         }
     });
-    std::vector<int> pending = untestable;
-    long witnessed = 0, unclassified = 0, solves_left = options.classify_solves;
+    long witnessed = 0, unclassified = 0, proved = 0, settled = 0, solves_left = options.classify_solves;
+
+    // proof first, within the solve budget
+    std::vector<int> pending;
+    {
+        std::vector<int> proving;
+        for (int rep : untestable) (free_test[rep] ? pending : proving).push_back(rep);
+        if (long(proving.size()) > solves_left) {
+            for (size_t u = size_t(std::max(0L, solves_left)); u < proving.size(); ++u) {
+                list.faults[proving[u]].fault_class = ND;
+                list.faults[proving[u]].cause = C_NOT_RUN;
+                ++unclassified;
+            }
+            proving.resize(size_t(std::max(0L, solves_left)));
+        }
+        solves_left -= long(proving.size());
+        std::vector<uint8_t> proof(proving.size(), 0);
+        parallel(threads, int((proving.size() + group - 1) / group), [&](int thread, int task) {
+            SatEngine& engine = *engines[thread];
+            engine.set_limit(CLASSIFY_LIMIT);
+            for (size_t u = size_t(task) * group; u < std::min(proving.size(), size_t(task + 1) * group); ++u) {
+                engine.fresh();
+                Verdict v = engine.solve(list.faults[proving[u]], R_ALL, nullptr, nullptr, options.sat_conflicts);
+                proof[u] = v == Verdict::unsat ? 0 : v == Verdict::sat ? 1 : 2;
+            }
+        });
+        for (size_t u = 0; u < proving.size(); ++u) {
+            Fault& fault = list.faults[proving[u]];
+            if (proof[u] == 1) {
+                pending.push_back(proving[u]);
+                continue;
+            }
+            fault.fault_class = proof[u] == 0 ? UD : ND;
+            fault.cause = proof[u] == 0 ? C_REDUNDANT : C_ABORTED;
+            proved += proof[u] == 0;
+        }
+        std::sort(pending.begin(), pending.end());
+    }
+
     uint32_t prefix = 0;
     for (size_t k = 0; k < std::size(RELEASES) && !pending.empty(); ++k) {
         const Release& step = RELEASES[k];
@@ -589,6 +698,16 @@ int run(const Options& options) {
         for (int rep : pending) {
             if (relevant[rep] & step.bit) {
                 released[rep] |= step.bit;
+                bool complete = (relevant[rep] & ~prefix) == 0;
+                if (complete && still[rep])
+                    throw Error("self-check: structure rules out a test that the proof found, instance " +
+                                model.instances[list.faults[rep].instance].name);
+                if (complete) {
+                    list.faults[rep].fault_class = AU;
+                    list.faults[rep].cause = uint8_t(step.cause);
+                    ++settled;
+                    continue;
+                }
                 if (!still[rep]) {
                     active.push_back(rep);
                     continue;
@@ -597,7 +716,7 @@ int run(const Options& options) {
             next.push_back(rep);
         }
         // witnesses from simulation where the release changes only inputs and observe points
-        bool simulated = step.bit != R_CLOCK && step.bit != R_PI_LAUNCH;
+        bool simulated = step.bit != R_CLOCK && step.bit != R_PI_LAUNCH && step.bit != R_LAUNCH_STATE;
         if (simulated && !active.empty()) {
             Context variant = release_context(context, prefix);
             Grader witness(variant, threads);
@@ -617,13 +736,9 @@ int run(const Options& options) {
                 active.swap(left);
             }
         }
-        // past the solve budget the fault keeps no class but ND not_run
+        // past the solve budget the fault waits for the step that releases its last constraint
         if (long(active.size()) > solves_left) {
-            for (size_t u = size_t(std::max(0L, solves_left)); u < active.size(); ++u) {
-                list.faults[active[u]].fault_class = ND;
-                list.faults[active[u]].cause = C_NOT_RUN;
-                ++unclassified;
-            }
+            for (size_t u = size_t(std::max(0L, solves_left)); u < active.size(); ++u) next.push_back(active[u]);
             active.resize(size_t(std::max(0L, solves_left)));
         }
         solves_left -= long(active.size());
@@ -641,45 +756,39 @@ int run(const Options& options) {
         for (size_t u = 0; u < active.size(); ++u) {
             Fault& fault = list.faults[active[u]];
             if (outcome[u] == 1) fault.fault_class = AU, fault.cause = uint8_t(step.cause);
-            else if (outcome[u] == 2) fault.fault_class = ND, fault.cause = C_ABORTED;
             else next.push_back(active[u]);
         }
         std::sort(next.begin(), next.end());
         pending.swap(next);
     }
-
-    // the proof is made with every source free, whatever structure showed, and
-    // in a new solver for each fault, so that the fault check repeats the same search
-    if (long(pending.size()) > solves_left) {
-        for (size_t u = size_t(std::max(0L, solves_left)); u < pending.size(); ++u) {
-            list.faults[pending[u]].fault_class = ND;
-            list.faults[pending[u]].cause = C_NOT_RUN;
-            ++unclassified;
-        }
-        pending.resize(size_t(std::max(0L, solves_left)));
-    }
-    std::vector<uint8_t> proof(pending.size(), 0);
+    // What no step settled had its test taken from the stuck-at twins: prove it
+    std::vector<uint8_t> late(pending.size(), 0);
     parallel(threads, int((pending.size() + group - 1) / group), [&](int thread, int task) {
         SatEngine& engine = *engines[thread];
         engine.set_limit(CLASSIFY_LIMIT);
         for (size_t u = size_t(task) * group; u < std::min(pending.size(), size_t(task + 1) * group); ++u) {
             engine.fresh();
             Verdict v = engine.solve(list.faults[pending[u]], R_ALL, nullptr, nullptr, options.sat_conflicts);
-            proof[u] = v == Verdict::unsat ? 0 : v == Verdict::sat ? 1 : 2;
+            late[u] = v == Verdict::unsat ? 0 : v == Verdict::sat ? 1 : 2;
         }
     });
     for (size_t u = 0; u < pending.size(); ++u) {
-        if (proof[u] == 1) throw Error("self-check: released problems disagree");
+        if (late[u] == 1)
+            throw Error("self-check: released problems disagree, instance " +
+                        model.instances[list.faults[pending[u]].instance].name);
         Fault& fault = list.faults[pending[u]];
-        fault.fault_class = proof[u] == 0 ? UD : ND;
-        fault.cause = proof[u] == 0 ? C_REDUNDANT : C_ABORTED;
+        fault.fault_class = late[u] == 0 ? UD : ND;
+        fault.cause = late[u] == 0 ? C_REDUNDANT : C_ABORTED;
+        proved += late[u] == 0;
     }
+    if (!pending.empty()) say("CLASSIFY twins_overruled " + std::to_string(pending.size()));
     SatStats classification;
     for (auto& engine : engines) {
         classification.solves += engine->stats.solves, classification.sat += engine->stats.sat;
         classification.unsat += engine->stats.unsat, classification.aborted += engine->stats.aborted;
     }
-    say("CLASSIFY faults " + std::to_string(untestable.size()) + " witnessed " + std::to_string(witnessed) + " solves " +
+    say("CLASSIFY faults " + std::to_string(untestable.size()) + " redundant " + std::to_string(proved) + " witnessed " +
+        std::to_string(witnessed) + " settled_by_proof " + std::to_string(settled) + " solves " +
         std::to_string(classification.solves) + " past_budget " + std::to_string(unclassified));
     times.push_back("TIME classify " + fixed2(clock.lap()));
 
@@ -795,6 +904,51 @@ int run(const Options& options) {
     if (chain_lost) say("NOTE " + std::to_string(chain_lost) + " scan path classes not shown by the patterns");
     times.push_back("TIME final " + fixed2(clock.lap()));
 
+    // chain test: scan path points that no unload showed, and the faults
+    // that act only in the shift
+    auto mark_class = [&](size_t r, int fault_class, int cause) {
+        for (int m = list.members_first[r]; m < list.members_first[r + 1]; ++m) {
+            Fault& member = list.faults[list.members[m]];
+            member.fault_class = uint8_t(fault_class);
+            member.cause = uint8_t(cause);
+            member.pattern = -1;
+        }
+    };
+    std::vector<std::string> chain_lines;
+    if (context.set == TestSet::stuck) {
+        std::vector<int> candidates;
+        for (int rep : list.reps)
+            if (list.faults[rep].fault_class != DT && list.faults[rep].fault_class != UD) candidates.push_back(rep);
+        std::vector<uint8_t> shown;
+        ChainTestResult chain = chain_test(context, list, candidates, shown, threads);
+        for (size_t r = 0; r < list.reps.size(); ++r)
+            if (shown[list.reps[r]]) mark_class(r, DT, C_SHIFT);
+        chain_lines.push_back("CHAIN_TEST cycles " + std::to_string(chain.cycles) + " candidates " +
+                              std::to_string(candidates.size()) + " scan_path " + std::to_string(chain.points) +
+                              " shift_eligible " + std::to_string(chain.eligible) + " detected " +
+                              std::to_string(chain.detected));
+        say(chain_lines.back());
+        times.push_back("TIME chain_test " + fixed2(clock.lap()));
+    }
+
+    // BIST credit: what scan leaves untested and the partition's BIST run detects
+    if (!options.bist_credit.empty()) {
+        std::vector<uint8_t> credit = read_bist_credit(options.bist_credit, context, list);
+        long classes = 0, listed = 0;
+        for (size_t r = 0; r < list.reps.size(); ++r) {
+            const Fault& rep = list.faults[list.reps[r]];
+            bool shown = false;
+            for (int m = list.members_first[r]; m < list.members_first[r + 1]; ++m) {
+                listed += credit[list.members[m]] != 0;
+                shown |= credit[list.members[m]] == 1;
+            }
+            if (shown && (rep.fault_class == AU || rep.fault_class == PT)) mark_class(r, DB, C_BIST), ++classes;
+        }
+        chain_lines.push_back("BIST_CREDIT " + options.bist_credit + " listed " + std::to_string(listed) + " classes " +
+                              std::to_string(classes));
+        say(chain_lines.back());
+    }
+
     // outputs
     // an ideal run writes its fault list and summary, never patterns, so it belongs in a folder of its own
     const std::string& set = options.set;
@@ -811,6 +965,7 @@ int run(const Options& options) {
     lines.push_back("SAT classification solves " + std::to_string(classification.solves) + " sat " +
                     std::to_string(classification.sat) + " unsat " + std::to_string(classification.unsat) + " aborted " +
                     std::to_string(classification.aborted));
+    lines.insert(lines.end(), chain_lines.begin(), chain_lines.end());
     lines.push_back(std::string("RAM ") + (ideal ? "ideal" : "x"));
     lines.push_back("BUDGET conflicts " + std::to_string(options.sat_conflicts) + " random_blocks " +
                     std::to_string(options.random_blocks) + " sat_rounds " + std::to_string(options.sat_rounds) +
@@ -892,8 +1047,43 @@ int check_faults(const Options& options) {
         const Fault& rep = file.faults[fault.rep];
         if (fault.fault_class != rep.fault_class || fault.cause != rep.cause || fault.pattern != rep.pattern)
             fail(f, "differs from its representative");
-        if (fault.fault_class == DT && (fault.pattern < 0 || fault.pattern >= patterns.count()))
+        bool before_patterns = fault.cause == C_SHIFT || fault.fault_class == DB;
+        if (before_patterns && fault.pattern != -1) fail(f, "a chain test or BIST detection names a pattern");
+        if (fault.fault_class == DT && !before_patterns && (fault.pattern < 0 || fault.pattern >= patterns.count()))
             fail(f, "detecting pattern out of range");
+        if ((fault.cause == C_SHIFT) != (fault.fault_class == DT && fault.cause == C_SHIFT) ||
+            (fault.cause == C_BIST) != (fault.fault_class == DB))
+            fail(f, "class and cause do not go together");
+    }
+
+    // chain test detections again
+    long shifted = 0, bisted = 0;
+    {
+        std::vector<int> candidates;
+        for (int rep : derived.reps)
+            if (file.faults[rep].fault_class == DT && file.faults[rep].cause == C_SHIFT) candidates.push_back(rep);
+        std::vector<uint8_t> shown;
+        chain_test(context, derived, candidates, shown, options.threads);
+        for (int rep : candidates) {
+            ++shifted;
+            if (!shown[rep]) fail(size_t(rep), "the chain test does not detect it");
+        }
+    }
+
+    // BIST detections against the partition's BIST result
+    {
+        std::vector<uint8_t> credit;
+        if (!options.bist_credit.empty()) credit = read_bist_credit(options.bist_credit, context, derived);
+        for (size_t r = 0; r < derived.reps.size(); ++r) {
+            int rep = derived.reps[r];
+            if (file.faults[rep].fault_class != DB) continue;
+            ++bisted;
+            bool shown = false;
+            for (int m = derived.members_first[r]; m < derived.members_first[r + 1] && !credit.empty(); ++m)
+                shown |= credit[derived.members[m]] == 1;
+            if (!shown) fail(size_t(rep), credit.empty() ? "DB without a BIST result (--bist-credit)"
+                                                         : "the BIST result does not detect it");
+        }
     }
 
     // every DT fault against its pattern
@@ -964,8 +1154,60 @@ int check_faults(const Options& options) {
         if (outcome[u] == 1) fail(size_t(redundant[u]), "a test exists with every source free");
         if (outcome[u] == 2) fail(size_t(redundant[u]), "proof undecided within the budget");
     }
+
+    // PT faults: some pattern leaves them possibly detected, none detects them
+    long possible_checked = 0;
+    {
+        std::vector<int> open;
+        for (int rep : derived.reps)
+            if (file.faults[rep].fault_class == PT) open.push_back(rep);
+        std::vector<uint8_t> seen(open.size(), 0);
+        for (size_t b = 0; b < patterns.blocks.size() && !open.empty(); ++b) {
+            std::vector<SimResult> results = grader.run(patterns.blocks[b], open, file);
+            for (size_t i = 0; i < open.size(); ++i) {
+                if (results[i].detected) fail(size_t(open[i]), "PT, yet pattern block " + std::to_string(b) + " detects it");
+                if (results[i].possible) seen[i] = 1;
+            }
+        }
+        for (size_t i = 0; i < open.size(); ++i) {
+            ++possible_checked;
+            if (!seen[i]) fail(size_t(open[i]), "PT, yet no pattern leaves it possibly detected");
+        }
+    }
+
+    // a drawn sample of AU faults: no test under the protocol, and one once
+    // the constraints up to the cause are released
+    const size_t AU_SAMPLE = 200;
+    std::vector<int> drawn;
+    for (int rep : derived.reps)
+        if (file.faults[rep].fault_class == AU && file.faults[rep].cause != C_CLOCK) drawn.push_back(rep);
+    for (size_t i = drawn.size(); i > 1; --i) std::swap(drawn[i - 1], drawn[random_word(1202, 9, 0, i) % i]);
+    if (drawn.size() > AU_SAMPLE) drawn.resize(AU_SAMPLE);
+    std::vector<uint8_t> au_outcome(drawn.size(), 0);
+    parallel(options.threads, int(drawn.size()), [&](int thread, int task) {
+        const Fault& fault = file.faults[drawn[task]];
+        uint32_t prefix = 0;
+        for (const Release& step : RELEASES) {
+            prefix |= step.bit;
+            if (step.cause == fault.cause) break;
+        }
+        SatEngine& engine = *engines[thread];
+        engine.fresh();
+        Verdict held = engine.solve(fault, 0, nullptr, nullptr, options.sat_conflicts);
+        uint32_t bits = engine.relevant(fault) & prefix;
+        engine.fresh();
+        Verdict freed = engine.solve(fault, bits, nullptr, nullptr, options.sat_conflicts);
+        au_outcome[task] = held == Verdict::sat ? 1 : held == Verdict::aborted ? 2 : freed != Verdict::sat ? 3 : 0;
+    });
+    for (size_t u = 0; u < drawn.size(); ++u) {
+        if (au_outcome[u] == 1) fail(size_t(drawn[u]), "AU, yet a test exists under the protocol");
+        if (au_outcome[u] == 2) fail(size_t(drawn[u]), "AU, proof under the protocol undecided within the budget");
+        if (au_outcome[u] == 3) fail(size_t(drawn[u]), "AU, yet its cause released gives no test");
+    }
     say("CHECK faults " + std::to_string(file.faults.size()) + " detected_simulated " + std::to_string(simulated) +
-        " scan_path " + std::to_string(chained) + " undetectable_classes_proved " + std::to_string(proved) +
+        " scan_path " + std::to_string(chained) + " chain_test_classes " + std::to_string(shifted) +
+        " bist_classes " + std::to_string(bisted) + " undetectable_classes_proved " + std::to_string(proved) +
+        " possibly_detected_classes " + std::to_string(possible_checked) + " au_sample " + std::to_string(drawn.size()) +
         " failures " + std::to_string(failures));
     return failures ? 1 : 0;
 }
@@ -979,6 +1221,9 @@ int main(int argc, char** argv) {
             return 2;
         }
         Options options = parse_options(argc, argv);
+        if (!options.bist.empty())
+            return bist_run(options.bist, options.model, options.set == "sa" ? TestSet::stuck : TestSet::transition,
+                            options.threads, options.out);
         if (!options.check_patterns.empty()) return check_patterns(options);
         if (!options.check_faults.empty()) return check_faults(options);
         return run(options);

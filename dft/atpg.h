@@ -216,11 +216,13 @@ uint64_t block_mask(int count);
 // Faults
 // ----------------------------------------------------------------------------
 
-enum Class : uint8_t { DT, PT, UD, AU, ND };
+// DB: out of reach of scan, detected by the at-speed BIST run
+enum Class : uint8_t { DT, PT, UD, AU, ND, DB, CLASS_COUNT };
 
 enum Cause : uint8_t {
     C_SIM, C_SAT, C_CHAIN, C_TIED, C_BLOCKED, C_UNUSED, C_REDUNDANT, C_RAM_X, C_NONSCAN_X,
-    C_HELD_PIN, C_PI_LAUNCH, C_RAM_IN, C_PO, C_CLOCK, C_FLOATING, C_ABORTED, C_NOT_RUN, C_COUNT
+    C_HELD_PIN, C_PI_LAUNCH, C_RAM_IN, C_PO, C_CLOCK, C_FLOATING, C_ABORTED, C_NOT_RUN,
+    C_SHIFT, C_BIST, C_LAUNCH, C_COUNT
 };
 
 const char* class_name(int value);
@@ -309,7 +311,7 @@ private:
 // Constraints that the UNSAT classification releases one after another
 enum Release : uint32_t {
     R_RAM_X = 1, R_NONSCAN_X = 2, R_HELD_PIN = 4, R_PI_LAUNCH = 8, R_RAM_IN = 16, R_PO = 32, R_CLOCK = 64,
-    R_FLOAT = 128, R_ALL = 255
+    R_FLOAT = 128, R_LAUNCH_STATE = 256, R_ALL = 511
 };
 
 enum class Verdict : uint8_t { sat, unsat, aborted };
@@ -342,6 +344,68 @@ private:
     struct Impl;
     Impl* impl_;
 };
+
+// ----------------------------------------------------------------------------
+// Sequential simulation: chain test and BIST run
+// ----------------------------------------------------------------------------
+
+// A fault in some lanes of a sequential simulation
+struct Injection {
+    int node;
+    int slot;          // -1: the node's value
+    bool forced_zero;  // clock edge cut
+    uint8_t type;
+    uint64_t lanes;
+    W2 previous;       // value driven in the cycle before, for transition faults
+};
+
+// One RAM macro: write on ce and we, read into the output register on ce
+// without we, at the clock edge, as the project's SRAM models do
+struct RamUnit {
+    int instance;
+    int clock_probe = -1, enable_probe = -1, write_probe = -1;
+    std::vector<int> address_probes, data_probes, outputs;
+    std::vector<W2> memory, read;
+};
+
+class Sequencer {
+public:
+    // `rams`: simulate the macros, else their outputs stay unknown
+    Sequencer(const Context& context, bool rams);
+    void clear();
+    void inject(const std::vector<Injection>& injections);
+    // one clock cycle: sources set from `pis` and the state, then the edge
+    void cycle(const std::vector<W2>& pis);
+    const std::vector<W2>& values() const { return value_; }
+    W2 state(int instance) const { return value_[context_.graph->capture_of[instance]]; }
+
+private:
+    const Context& context_;
+    bool rams_;
+    std::vector<W2> value_, held_;
+    std::vector<RamUnit> units_;
+    std::vector<Injection> injections_;
+    std::vector<int> first_, order_;   // per node: injections, in node order
+};
+
+std::vector<RamUnit> find_rams(const Model& model, const Graph& graph);
+
+// Chain test at the start of a pattern set: two loads of 0011 in every chain,
+// the second unloading the first. Detected faults of `candidates` (reps) are
+// marked in `detected`.
+struct ChainTestResult {
+    long eligible = 0, detected = 0, points = 0;
+    int cycles = 0;
+};
+ChainTestResult chain_test(const Context& context, const FaultList& list, const std::vector<int>& candidates,
+                           std::vector<uint8_t>& detected, int threads);
+std::string chain_test_load(const Model& model, int chain);
+
+// The BIST run of one partition, and its verdicts taken into a flat fault
+// list (per fault: 0 not simulated, 1 detected, 2 not detected)
+std::vector<uint8_t> bist_eligible(const Model& model, const Graph& graph, const FaultList& list, TestSet set);
+int bist_run(const std::string& plan, const std::string& model, TestSet set, int threads, const std::string& out);
+std::vector<uint8_t> read_bist_credit(const std::string& path, const Context& context, const FaultList& list);
 
 // ----------------------------------------------------------------------------
 // Pattern and fault files

@@ -2,7 +2,7 @@
 # atpg.mk : build and unit checks of the test generator
 # ============================================================================
 
-ATPG_BUILD   ?= build/dft
+ATPG_BUILD   ?= $(DFT_BUILD)
 ATPG         := $(ATPG_BUILD)/bin/atpg
 ATPG_SOURCES := $(wildcard dft/atpg*.cpp)
 ATPG_HEADERS := $(wildcard dft/atpg*.h)
@@ -10,6 +10,8 @@ ATPG_FLAGS   := -std=c++17 -O2 -pthread -Wall -Wextra
 ATPG_TEST    := $(ATPG_BUILD)/engine_test
 ATPG_CASE    := tests/cases/dft_basic.model
 ATPG_CASE_PROTOCOL := tests/cases/dft_basic.protocol
+ATPG_EXPECT_sa := tests/cases/dft_basic_sa.expect tests/cases/dft_basic_shift_sa.expect
+ATPG_EXPECT_tr := tests/cases/dft_basic_tr_launch.expect
 
 $(ATPG): $(ATPG_SOURCES) $(ATPG_HEADERS)
 	@mkdir -p $(dir $@)
@@ -47,12 +49,15 @@ grep -q "$(3)" $(1) || { cat $(1); echo "FAIL the bad input failed for another r
 echo "BAD INPUT failed as it must: $$(grep -m1 "$(3)" $(1))"
 endef
 
-dft-engine-test: $(ATPG) $(ATPG_CASE) $(ATPG_CASE_PROTOCOL) tests/cases/dft_basic_sa.expect tests/cases/dft_basic_tr.expect
+dft-engine-test: $(ATPG) $(ATPG_CASE) $(ATPG_CASE_PROTOCOL) $(ATPG_EXPECT_sa) $(ATPG_EXPECT_tr)
 	@rm -rf $(ATPG_TEST) && mkdir -p $(ATPG_TEST)
 	@set -e; for set in sa tr; do \
 	  $(ATPG) --model $(ATPG_CASE) --protocol $(ATPG_CASE_PROTOCOL) --set $$set --seed 7 --threads 2 --out $(ATPG_TEST) > $(ATPG_TEST)/run_$$set.log; \
 	  grep -h "^COVERAGE" $(ATPG_TEST)/summary_$$set.txt | sed "s/^/$$set /"; \
-	  $(call atpg_expect,$(ATPG_CASE),$(ATPG_TEST)/faults_$$set.txt,tests/cases/dft_basic_$$set.expect); \
+	  for expect in $(ATPG_EXPECT_sa); do [ $$set = sa ] || continue; \
+	    $(call atpg_expect,$(ATPG_CASE),$(ATPG_TEST)/faults_$$set.txt,$$expect); done; \
+	  for expect in $(ATPG_EXPECT_tr); do [ $$set = tr ] || continue; \
+	    $(call atpg_expect,$(ATPG_CASE),$(ATPG_TEST)/faults_$$set.txt,$$expect); done; \
 	  $(ATPG) --model $(ATPG_CASE) --protocol $(ATPG_CASE_PROTOCOL) --set $$set --threads 2 --check-patterns $(ATPG_TEST)/patterns_$$set.txt; \
 	  $(ATPG) --model $(ATPG_CASE) --protocol $(ATPG_CASE_PROTOCOL) --set $$set --threads 2 --check-faults $(ATPG_TEST)/faults_$$set.txt \
 	    --patterns $(ATPG_TEST)/patterns_$$set.txt; \
@@ -62,12 +67,23 @@ dft-engine-test: $(ATPG) $(ATPG_CASE) $(ATPG_CASE_PROTOCOL) tests/cases/dft_basi
 	  cmp $(ATPG_TEST)/patterns_sa.txt $(ATPG_TEST)/threads_$$threads/patterns_sa.txt; \
 	  cmp $(ATPG_TEST)/faults_sa.txt $(ATPG_TEST)/threads_$$threads/faults_sa.txt; \
 	done; echo "THREADS 1, 2 and 3 give the same pattern and fault files"
+	@$(ATPG) --model $(ATPG_CASE) --protocol $(ATPG_CASE_PROTOCOL) --set tr --seed 7 --threads 2 --out $(ATPG_TEST)/screened \
+	  --screen-from $(ATPG_TEST)/faults_sa.txt > $(ATPG_TEST)/screened.log
+	@cut -d ' ' -f 1-5 $(ATPG_TEST)/faults_tr.txt > $(ATPG_TEST)/classes_tr.txt
+	@cut -d ' ' -f 1-5 $(ATPG_TEST)/screened/faults_tr.txt | cmp - $(ATPG_TEST)/classes_tr.txt
+	@echo "SCREEN by the stuck-at classes gives the same transition classes"
 	@sed -f tests/cases/dft_pattern_flipped.sed $(ATPG_TEST)/patterns_sa.txt > $(ATPG_TEST)/patterns_flipped.txt
 	@$(call atpg_must_fail,$(ATPG_TEST)/flipped.log,$(ATPG) --model $(ATPG_CASE) --protocol $(ATPG_CASE_PROTOCOL) --set sa --threads 2 \
 	  --check-patterns $(ATPG_TEST)/patterns_flipped.txt,MISMATCH)
 	@sed -f tests/cases/dft_fault_marked_ud.sed $(ATPG_TEST)/faults_sa.txt > $(ATPG_TEST)/faults_marked_ud.txt
 	@$(call atpg_must_fail,$(ATPG_TEST)/marked_ud.log,$(ATPG) --model $(ATPG_CASE) --protocol $(ATPG_CASE_PROTOCOL) --set sa --threads 2 \
 	  --check-faults $(ATPG_TEST)/faults_marked_ud.txt --patterns $(ATPG_TEST)/patterns_sa.txt,a test exists)
+	@sed -f tests/cases/dft_fault_marked_au.sed $(ATPG_TEST)/faults_sa.txt > $(ATPG_TEST)/faults_marked_au.txt
+	@$(call atpg_must_fail,$(ATPG_TEST)/marked_au.log,$(ATPG) --model $(ATPG_CASE) --protocol $(ATPG_CASE_PROTOCOL) --set sa \
+	  --threads 2 --check-faults $(ATPG_TEST)/faults_marked_au.txt --patterns $(ATPG_TEST)/patterns_sa.txt,a test exists under the protocol)
+	@sed -f tests/cases/dft_fault_marked_shift.sed $(ATPG_TEST)/faults_sa.txt > $(ATPG_TEST)/faults_marked_shift.txt
+	@$(call atpg_must_fail,$(ATPG_TEST)/marked_shift.log,$(ATPG) --model $(ATPG_CASE) --protocol $(ATPG_CASE_PROTOCOL) --set sa \
+	  --threads 2 --check-faults $(ATPG_TEST)/faults_marked_shift.txt --patterns $(ATPG_TEST)/patterns_sa.txt,the chain test does not detect it)
 	@sed -f tests/cases/dft_model_unknown_line.sed $(ATPG_CASE) > $(ATPG_TEST)/unknown_line.model
 	@$(call atpg_must_fail,$(ATPG_TEST)/unknown_line.log,$(ATPG) --model $(ATPG_TEST)/unknown_line.model --protocol $(ATPG_CASE_PROTOCOL) --set sa \
 	  --seed 7 --threads 2 --out $(ATPG_TEST)/unknown_line,unknown line)

@@ -17,9 +17,10 @@ namespace atpg {
 
 namespace {
 
-const char* const CLASS_NAMES[] = {"DT", "PT", "UD", "AU", "ND"};
+const char* const CLASS_NAMES[] = {"DT", "PT", "UD", "AU", "ND", "DB"};
 const char* const CAUSE_NAMES[] = {"sim", "sat", "chain", "tied", "blocked", "unused", "redundant", "ram_x",
-                                   "nonscan_x", "held_pin", "pi_launch", "ram_in", "po", "clock", "floating", "aborted", "not_run"};
+                                   "nonscan_x", "held_pin", "pi_launch", "ram_in", "po", "clock", "floating", "aborted", "not_run",
+                                   "shift", "bist", "launch"};
 
 }  // namespace
 
@@ -27,7 +28,7 @@ const char* class_name(int value) { return CLASS_NAMES[value]; }
 const char* cause_name(int value) { return CAUSE_NAMES[value]; }
 
 int class_from_name(const std::string& name) {
-    for (int i = 0; i < 5; ++i)
+    for (int i = 0; i < CLASS_COUNT; ++i)
         if (name == CLASS_NAMES[i]) return i;
     return -1;
 }
@@ -165,6 +166,37 @@ void trace_chains(const Model& model, FaultList& list) {
     for (size_t c = 0; c < model.chains.size(); ++c) {
         const Chain& chain = model.chains[c];
         const int length = int(chain.cells.size());
+
+        // Scan input to the first cell. Only loaded bits pass here, so these
+        // points sit at position -1, which the unload of a capture never shows.
+        std::vector<PathPin> entry;
+        std::function<bool(int, int)> enter = [&](int net, int depth) -> bool {
+            if (depth > 64) return false;
+            for (auto [i, pin] : loads[net]) {
+                if (i == chain.cells[0] && pin == SDFF_SI) {
+                    entry.push_back({i, pin, 0});
+                    return true;
+                }
+                const Instance& inst = model.instances[i];
+                const CellType& type = model.types[inst.type];
+                bool through = (type.kind == Kind::latch && pin == LATCH_D) || (type.kind == Kind::comb && type.buffer >= 0);
+                if (!through || inst.out[0] < 0) continue;
+                size_t mark = entry.size();
+                entry.push_back({i, pin, 0});
+                entry.push_back({i, type.inputs, 0});
+                if (enter(inst.out[0], depth + 1)) return true;
+                entry.resize(mark);
+            }
+            return false;
+        };
+        if (!enter(chain.scan_in, 0)) throw Error("chain " + std::to_string(c) + ": no shift path from its scan input");
+        for (const PathPin& point : entry)
+            for (int t = 0; t < 2; ++t) {
+                int fault = list.at(point.instance, point.pin, t);
+                list.chain_point[fault] = int(list.chain_points.size());
+                list.chain_points.push_back({int(c), -1, 0, 0, uint8_t(t)});
+            }
+
         for (int pos = 0; pos < length; ++pos) {
             const Instance& cell = model.instances[chain.cells[pos]];
             const int cell_inputs = model.types[cell.type].inputs;
@@ -327,7 +359,11 @@ void classify_structure(const Context& context, FaultList& list, std::vector<std
             continue;
         }
         fault_actions(context, fault, actions);
-        if (actions.empty()) continue;
+        if (actions.empty()) {
+            // an unconnected input pin, of a RAM for instance, reaches nothing
+            if (!output && net < 0) cause[f] = C_UNUSED;
+            continue;
+        }
         bool reached = false, free_path = false;
         for (const Action& action : actions) {
             if (output) {
@@ -480,7 +516,8 @@ std::vector<uint8_t> screen_untestable(const Context& context, const FaultList& 
     propagate(0);
     if (!stuck) {
         sets[1] = sets[0];
-        for (int i : graph.flops) sets[1][graph.state_of[i]] = sets[0][graph.capture_of[i]];
+        for (int i : graph.flops)
+            sets[1][graph.state_of[i]] = (released & R_LAUNCH_STATE) ? FREE : sets[0][graph.capture_of[i]];
         if (released & R_PI_LAUNCH)
             for (size_t p = 0; p < model.pi_nets.size(); ++p)
                 if (int(p) != context.protocol->clock_pi) sets[1][model.pi_nets[p]] = FREE;
@@ -555,7 +592,8 @@ std::vector<uint8_t> screen_untestable(const Context& context, const FaultList& 
 
         // propagation: the faulty value must itself lie in the site's set, so
         // that every faulty value in the cone lies in its node's set
-        int faulty_value = stuck ? fault.type : fault.type;
+        // a transition fault holds its initial value, the same bit as the stuck-at's
+        int faulty_value = fault.type;
         if (!(final_sets[site] & (1 << faulty_value))) continue;
         bool open_path = false;
         for (const Action& action : actions) {

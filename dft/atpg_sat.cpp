@@ -30,7 +30,7 @@ struct Value {
 // variable names by kind, as integer symbols
 constexpr int SYMBOL_CONTROL = 0, SYMBOL_HELD = 1 << 24, SYMBOL_LAUNCH = 2 << 24, SYMBOL_NONSCAN = 3 << 24,
               SYMBOL_RAM = 4 << 24, SYMBOL_RAM_LATER = 5 << 24, SYMBOL_FLOATING = 6 << 24,
-              SYMBOL_TEMPORARY = 7 << 24;
+              SYMBOL_TEMPORARY = 7 << 24, SYMBOL_LAUNCH_STATE = 8 << 24;
 
 enum Reach : uint8_t { REACH_OBSERVE = 1, REACH_RAM = 2, REACH_DFF = 4, REACH_PO = 8, REACH_UNCLOCKED = 16 };
 
@@ -303,6 +303,7 @@ struct SatEngine::Impl {
         }
         case Source::state: {
             int i = n.instance;
+            if (frame == 1 && (released & R_LAUNCH_STATE)) return v_var(SYMBOL_LAUNCH_STATE + i);
             if (frame == 1) return good(0, graph.capture_of[i]);
             if (cx.control_of[node] >= 0) return control(cx.control_of[node]);
             if (released & R_NONSCAN_X) return v_var(SYMBOL_NONSCAN + i);
@@ -627,7 +628,7 @@ uint32_t SatEngine::relevant(const Fault& fault, std::vector<int>* controls) {
                 if (frame == 1) result |= R_PI_LAUNCH;
                 break;
             case Source::state:
-                if (frame == 1) push(0, im.graph.capture_of[n.instance]);
+                if (frame == 1) result |= R_LAUNCH_STATE, push(0, im.graph.capture_of[n.instance]);
                 else if (im.cx.control_of[node] < 0) result |= R_NONSCAN_X;
                 break;
             case Source::ram:

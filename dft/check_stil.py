@@ -615,6 +615,10 @@ class PatternCheck:
         self.mislabelled = False
         self.finished = False
         self.state = "W"
+        self.chain_test = writer.Pattern()
+        self.chain_test.number = "chain test"
+        self.chain_test.loads = [writer.chain_test_load(chain.length) for chain in model.chains]
+        self.chain_test.unloads = self.chain_test.loads
 
     def next_pattern(self):
         try:
@@ -634,7 +638,13 @@ class PatternCheck:
         elif self.state == "setup":
             if words != ["Macro", '"test_setup"'] or statement.block is not None:
                 raise StilError(f"{self.where(offset)}: the patterns do not call test_setup first")
-            self.state = "load"
+            self.state = "chain test"
+        elif self.state in ("chain test", "chain test unload"):
+            if words != ["Call", '"load_unload"'] or statement.block is None or label != self.state:
+                raise StilError(f"{self.where(offset)}: {' '.join(words)[:60]!r} where the {self.state} is due")
+            self.scan(assignments(statement.block, self.where), self.chain_test, False, offset)
+            self.previous = self.chain_test
+            self.state = "chain test unload" if self.state == "chain test" else "load"
         elif self.state == "load":
             if words != ["Call", '"load_unload"'] or statement.block is None:
                 raise StilError(f"{self.where(offset)}: unknown statement {' '.join(words)[:60]!r} "
@@ -667,8 +677,9 @@ class PatternCheck:
         if set(values) != expected:
             raise StilError(f"{self.where(offset)}: load_unload data for {len(values)} signals, not for the "
                             f"{len(expected)} scan pins")
-        label = "the last unload" if last else f"pattern {self.seen}"
-        before = f"pattern {self.previous.number}" if self.previous is not None else None
+        label = "the last unload" if last else f"pattern {self.seen}" if pattern is not self.chain_test else "chain test"
+        before = None if self.previous is None else "chain test" if self.previous is self.chain_test \
+            else f"pattern {self.previous.number}"
         for index, chain in enumerate(self.model.chains):
             load = values[chain.scan_in]
             unload = values[chain.scan_out]

@@ -10,7 +10,7 @@ from pathlib import Path
 
 COVERAGE = re.compile(r"^COVERAGE test (\S+) fault (\S+) (uncollapsed|collapsed)$")
 LEVEL    = re.compile(r"^LEVEL (\w+) (uncollapsed|collapsed) faults (\d+) DT (\d+) PT (\d+) UD (\d+) "
-                      r"AU (\d+) ND (\d+) test (\S+) fault (\S+)$")
+                      r"AU (\d+) ND (\d+) DB (\d+) test (\S+) fault (\S+)$")
 
 
 def fail(message):
@@ -26,7 +26,9 @@ def read_summary(path):
         match = LEVEL.match(line)
         if match:
             level, basis = match.group(1), match.group(2)
-            faults, detected, undetectable = int(match.group(3)), int(match.group(4)), int(match.group(6))
+            # DB faults, detected by the BIST run, count as detected
+            faults, undetectable = int(match.group(3)), int(match.group(6))
+            detected = int(match.group(4)) + int(match.group(9))
             counts[(level, basis)] = (faults, detected, undetectable)
     figures = {}
     for basis in ("uncollapsed", "collapsed"):

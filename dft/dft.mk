@@ -6,7 +6,7 @@ DFT_BUILD   ?= build/dft
 DFT_THREADS := 6
 DFT_SEED    := 1105
 
-DFT_TOP_NETLIST ?= build/miyako_uoc_eco/final.v
+DFT_TOP_NETLIST ?= build/miyako_uoc/final.v
 DFT_WAY_NETLIST ?= build/uoc_way/final.v
 
 DFT_LIB_DIR  = $(PLATFORM_DIR)/lib/NLDM
@@ -56,14 +56,22 @@ $(DFT_BUILD)/way/model.txt: $(DFT_BUILD)/way/model.sum
 .PHONY: dft-models
 dft-models: $(DFT_BUILD)/flat/model.txt $(DFT_BUILD)/way/model.txt
 
-# A chain cut in the partition netlist must stop the model
+# A chain cut in the partition netlist must stop the model, and a BIST fail
+# flop cut from its compare must leave the BIST run without a detection
 .PHONY: dft-models-bad
-dft-models-bad: $(DFT_WAY_NETLIST)
+dft-models-bad: $(DFT_WAY_NETLIST) $(ATPG) $(DFT_BIST)
 	@mkdir -p $(DFT_BUILD)/bad
 	sed -f tests/cases/dft_netlist_chain_cut.sed $(DFT_WAY_NETLIST) > $(DFT_BUILD)/bad/chain_cut.v
 	! $(dft_model) --top uoc_way --name bad --chains 8 --netlist $(DFT_BUILD)/bad/chain_cut.v \
 	  --out $(DFT_BUILD)/bad/chain_cut.model > $(DFT_BUILD)/bad/chain_cut.log 2>&1
 	grep "^netlist: FAIL chain .* starts at clk" $(DFT_BUILD)/bad/chain_cut.log
+	sed -f tests/cases/dft_bist_compare_cut.sed $(DFT_WAY_NETLIST) > $(DFT_BUILD)/bad/compare_cut.v
+	! cmp -s $(DFT_WAY_NETLIST) $(DFT_BUILD)/bad/compare_cut.v
+	$(dft_model) --top uoc_way --name bad --chains 8 --netlist $(DFT_BUILD)/bad/compare_cut.v \
+	  --out $(DFT_BUILD)/bad/compare_cut.model > $(DFT_BUILD)/bad/compare_cut_model.log
+	! $(ATPG) --model $(DFT_BUILD)/bad/compare_cut.model --set sa --threads $(DFT_THREADS) --out $(DFT_BUILD)/bad \
+	  --bist $(DFT_BIST) > $(DFT_BUILD)/bad/compare_cut.log 2>&1
+	grep "^atpg: FAIL the BIST run detects none of" $(DFT_BUILD)/bad/compare_cut.log
 
 # ----------------------------------------------------------------------------
 # Pattern generation and grading
@@ -72,18 +80,34 @@ dft-models-bad: $(DFT_WAY_NETLIST)
 include dft/atpg.mk
 
 DFT_PROTOCOL := dft/protocol.txt
+DFT_BIST     := dft/bist.txt
 DFT_SETS     := sa tr
+
+# BIST run of one partition, whose verdicts the flat grading takes for the
+# faults that scan cannot reach
+$(DFT_BUILD)/way/bist_%.txt: $(DFT_BUILD)/way/model.txt $(DFT_BIST) $(ATPG)
+	$(ATPG) --model $< --set $* --threads $(DFT_THREADS) --out $(DFT_BUILD)/way --bist $(DFT_BIST) \
+	  > $(DFT_BUILD)/way/bist_$*.log 2>&1 || { cat $(DFT_BUILD)/way/bist_$*.log; exit 1; }
+	cat $(DFT_BUILD)/way/bist_$*.log
+
+.PHONY: dft-bist
+dft-bist: $(DFT_SETS:%=$(DFT_BUILD)/way/bist_%.txt)
 
 # $(1) model folder, $(2) set, $(3) further options
 dft_atpg = $(ATPG) --model $(1)/model.txt --protocol $(DFT_PROTOCOL) --set $(2) --seed $(DFT_SEED) \
   --threads $(DFT_THREADS) --out $(1) $(3) > $(1)/run_$(2).log 2>&1 || { tail -20 $(1)/run_$(2).log; exit 1; }
 
-$(DFT_BUILD)/flat/atpg_%.sum: $(DFT_BUILD)/flat/model.txt $(DFT_PROTOCOL) $(ATPG_SOURCES) $(ATPG_HEADERS) dft-always
+$(DFT_BUILD)/flat/atpg_%.sum: $(DFT_BUILD)/flat/model.txt $(DFT_PROTOCOL) $(DFT_BUILD)/way/bist_%.txt $(ATPG_SOURCES) \
+    $(ATPG_HEADERS) dft-always
 	$(call dft_checksum,$@,$(filter-out dft-always,$^))
 
+# The transition run screens its targets with the stuck-at run's classes
+$(DFT_BUILD)/flat/atpg_tr.sum: $(DFT_BUILD)/flat/faults_sa.txt
+dft_screen_tr = --screen-from $(DFT_BUILD)/flat/faults_sa.txt
+
 $(DFT_BUILD)/flat/summary_%.txt: $(DFT_BUILD)/flat/atpg_%.sum $(ATPG)
-	$(call dft_atpg,$(DFT_BUILD)/flat,$*)
-	cat $@ | head -20
+	$(call dft_atpg,$(DFT_BUILD)/flat,$*,--bist-credit $(DFT_BUILD)/way/bist_$*.txt $(dft_screen_$*))
+	cat $@ | head -24
 
 $(DFT_BUILD)/flat/patterns_%.txt $(DFT_BUILD)/flat/faults_%.txt: $(DFT_BUILD)/flat/summary_%.txt ;
 
@@ -118,7 +142,8 @@ dft-check: dft-patterns
 	  $(ATPG) --model $(DFT_BUILD)/flat/model.txt --protocol $(DFT_PROTOCOL) --set $$set --threads $(DFT_THREADS) \
 	    --check-patterns $(DFT_BUILD)/flat/patterns_$$set.txt || exit 1; \
 	  $(ATPG) --model $(DFT_BUILD)/flat/model.txt --protocol $(DFT_PROTOCOL) --set $$set --threads $(DFT_THREADS) \
-	    --check-faults $(DFT_BUILD)/flat/faults_$$set.txt --patterns $(DFT_BUILD)/flat/patterns_$$set.txt || exit 1; \
+	    --check-faults $(DFT_BUILD)/flat/faults_$$set.txt --patterns $(DFT_BUILD)/flat/patterns_$$set.txt \
+	    --bist-credit $(DFT_BUILD)/way/bist_$$set.txt || exit 1; \
 	done
 
 dft-check-bad: dft-patterns
@@ -130,8 +155,14 @@ dft-check-bad: dft-patterns
 	sed -f tests/cases/dft_fault_marked_ud.sed $(DFT_BUILD)/flat/faults_sa.txt > $(DFT_BUILD)/bad/faults_marked_ud.txt
 	! $(ATPG) --model $(DFT_BUILD)/flat/model.txt --protocol $(DFT_PROTOCOL) --set sa --threads $(DFT_THREADS) \
 	  --check-faults $(DFT_BUILD)/bad/faults_marked_ud.txt --patterns $(DFT_BUILD)/flat/patterns_sa.txt \
-	  > $(DFT_BUILD)/bad/faults_marked_ud.log 2>&1
+	  --bist-credit $(DFT_BUILD)/way/bist_sa.txt > $(DFT_BUILD)/bad/faults_marked_ud.log 2>&1
 	tail -3 $(DFT_BUILD)/bad/faults_marked_ud.log
+	sed -f tests/cases/dft_fault_marked_db.sed $(DFT_BUILD)/flat/faults_sa.txt > $(DFT_BUILD)/bad/faults_marked_db.txt
+	! cmp -s $(DFT_BUILD)/flat/faults_sa.txt $(DFT_BUILD)/bad/faults_marked_db.txt
+	! $(ATPG) --model $(DFT_BUILD)/flat/model.txt --protocol $(DFT_PROTOCOL) --set sa --threads $(DFT_THREADS) \
+	  --check-faults $(DFT_BUILD)/bad/faults_marked_db.txt --patterns $(DFT_BUILD)/flat/patterns_sa.txt \
+	  --bist-credit $(DFT_BUILD)/way/bist_sa.txt > $(DFT_BUILD)/bad/faults_marked_db.log 2>&1
+	grep "DB bist: the BIST result does not detect it" $(DFT_BUILD)/bad/faults_marked_db.log
 
 # The check that holds the targets fails while one is missed. The listed
 # form passes only when the misses are exactly those listed, at their figures.
@@ -145,7 +176,8 @@ dft-targets-listed: dft-patterns
 .PHONY: dft-targets-bad
 dft-targets-bad: dft-patterns
 	@mkdir -p $(DFT_BUILD)/bad
-	sed -f tests/cases/dft_misses_wrong_figure.sed dft/misses.txt > $(DFT_BUILD)/bad/misses.txt
+	sed -f tests/cases/dft_misses_first_figure.sed dft/misses.txt > $(DFT_BUILD)/bad/misses.txt
+	! cmp -s dft/misses.txt $(DFT_BUILD)/bad/misses.txt
 	! python3 dft/coverage.py --summaries $(DFT_BUILD)/flat --targets dft/targets.txt \
 	  --listed $(DFT_BUILD)/bad/misses.txt > $(DFT_BUILD)/bad/misses.log 2>&1
-	grep "^MISMATCH sa flat uncollapsed test listed at 70.00" $(DFT_BUILD)/bad/misses.log
+	grep "^MISMATCH .* listed at 70.00" $(DFT_BUILD)/bad/misses.log

@@ -505,6 +505,8 @@ def path_parity(flat, driver, nid, stop, parity):
 # ----------------------------------------------------------------------------
 
 WAY_UNITS = [
+    (re.compile(r"^.*\bu_collar\."),                                  "collar"),
+    (re.compile(r"^u_test\."),                                        "test"),
     (re.compile(r"^u_read\.(tag|offset|set|lookup|match|first|last)_e"), "tag_compare"),
     (re.compile(r"^u_read\.lane_"),                                   "rotation"),
     (re.compile(r"^u_read\."),                                        "read_pipe"),
@@ -530,6 +532,11 @@ TOP_UNITS = [
     (re.compile(r"^(u_\w+_sync|g_bist_sync)"),  "sync"),
     (re.compile(r"^spare_"),                    "spare"),
 ]
+
+
+# Flops that only observe the nets they hang on. The logic ahead of them
+# belongs to the unit that drives it.
+OBSERVERS = ("way.collar", "way.test")
 
 
 def own_unit(inst, base):
@@ -605,6 +612,8 @@ def assign_units(flat, driver, loads, base):
                     if level_of(step) != level:
                         continue
                     kind = flat.insts[step]["type"]["kind"]
+                    if kind in ("sdff", "dff") and units[step] in OBSERVERS:
+                        continue
                     if kind in ("sdff", "dff") and units[step] is not None:
                         flops[units[step]] += 1
                     elif kind in ("comb", "latch", "icg"):
@@ -636,6 +645,65 @@ def assign_units(flat, driver, loads, base):
         else:
             units[iid] = f"{level}.unused"
     return units
+
+
+# ----------------------------------------------------------------------------
+# Virtual scan of a netlist that is not stitched
+# ----------------------------------------------------------------------------
+
+VIRTUAL_SCAN_FLOP = "SDFHx1_ASAP7_75t_R"
+VIRTUAL_SCAN_BUFFER = "BUFx2_ASAP7_75t_R"
+NOT_SCANNED = re.compile(r"(^|/)(u_tap\.|g_bist_sync)")
+
+
+def virtual_scan(flat, types, chains):
+    """Turn every plain flop into a scan flop on chains in name order, as the
+    stitch would, so that a synthesized netlist can be graded before its
+    layout. Top flops go on chains 0 to 7, way w's on 8 + 8w to 15 + 8w."""
+    flop = types.get(VIRTUAL_SCAN_FLOP)
+    buffer = types.get(VIRTUAL_SCAN_BUFFER)
+    pi_of = {name: nid for nid, name in flat.pis}
+    po_of = {name: nid for nid, name in flat.pos}
+    if "scan_en" not in pi_of:
+        fail("virtual scan: no scan_en input")
+    def level(name):
+        match = re.match(r"^g_way\[(\d+)\]\.u_way/", name)
+        return 8 + 8 * int(match.group(1)) if match else 0
+
+    # a level whose netlist is stitched keeps its own chains
+    stitched = {level(inst["name"]) for inst in flat.insts if inst["type"]["kind"] == "sdff"}
+    levels = defaultdict(list)
+    for iid, inst in enumerate(flat.insts):
+        if inst["type"]["kind"] != "dff" or not inst["type"]["name"].startswith("DFFHQN"):
+            continue
+        if NOT_SCANNED.search(inst["name"]) or level(inst["name"]) in stitched:
+            continue
+        levels[level(inst["name"])].append(iid)
+    driver = {}
+    for iid, inst in enumerate(flat.insts):
+        for index, nid in enumerate(inst["outputs"]):
+            if nid >= 0:
+                driver[nid] = (iid, index)
+    for first, members in sorted(levels.items()):
+        members.sort(key=lambda iid: flat.insts[iid]["name"])
+        for part in range(CHAINS):
+            chain = first + part
+            cells = members[part * len(members) // CHAINS:(part + 1) * len(members) // CHAINS]
+            scan_in, scan_out = pi_of.get(f"scan_in[{chain}]"), po_of.get(f"scan_out[{chain}]")
+            if scan_in is None or scan_out is None or not cells:
+                fail(f"virtual scan: chain {chain} has no scan ports or no flops")
+            previous = scan_in
+            for iid in cells:
+                inst = flat.insts[iid]
+                data, clock = inst["inputs"][0], inst["inputs"][1]
+                inst["type"] = flop
+                inst["inputs"] = [data, pi_of["scan_en"], previous, clock]
+                previous = inst["outputs"][0]
+            if scan_out in driver:
+                old, index = driver[scan_out]
+                flat.insts[old]["outputs"][index] = flat.net(f"virtual_scan_unused_{chain}")
+            flat.insts.append(dict(name=f"virtual_scan_out_{chain}", type=buffer, inputs=[previous], outputs=[scan_out]))
+    return sum(len(members) for members in levels.values())
 
 
 # ----------------------------------------------------------------------------
@@ -675,6 +743,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--ram", action="append", default=[], help="CELL=MODEL.sv")
     parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--virtual-scan", action="store_true",
+                        help="stitch the plain flops of a synthesized netlist in name order")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -686,6 +756,8 @@ def main():
         for cell, _, _ in module.instances:
             if cell not in modules:
                 used.add(cell)
+    if args.virtual_scan:
+        used |= {VIRTUAL_SCAN_FLOP, VIRTUAL_SCAN_BUFFER}
     rams = {}
     for item in args.ram:
         cell, model = item.split("=", 1)
@@ -696,6 +768,9 @@ def main():
         types.get(cell)
 
     flat = Flat(modules, args.top, types)
+    if args.virtual_scan:
+        count = virtual_scan(flat, types, args.chains)
+        print(f"VIRTUAL_SCAN flops {count} (not a stitched netlist)")
     driver, loads = drivers_and_loads(flat)
     chains = trace_chains(flat, driver, args.chains)
     units = assign_units(flat, driver, loads, "way" if args.top == PARTITION else "top")

@@ -2,14 +2,14 @@
 # stil.mk : STIL files of the production scan patterns
 # ============================================================================
 
-STIL_RELEASE := 1.2
-STIL_MODEL   := build/dft/flat/model.txt
+STIL_RELEASE := 2.0
+STIL_MODEL   := $(DFT_BUILD)/flat/model.txt
 STIL_DIR     := $(HANDOFF_DIR)/patterns
 STIL_SETS    := stuck_at transition
 STIL_FILES   := $(STIL_SETS:%=$(STIL_DIR)/miyako_uoc_%.stil.gz)
 
-stil_patterns_stuck_at   := build/dft/flat/patterns_sa.txt
-stil_patterns_transition := build/dft/flat/patterns_tr.txt
+stil_patterns_stuck_at   := $(DFT_BUILD)/flat/patterns_sa.txt
+stil_patterns_transition := $(DFT_BUILD)/flat/patterns_tr.txt
 
 # ----------------------------------------------------------------------------
 # STIL files
@@ -47,32 +47,38 @@ HANDOFF_EXTRA_ROWS += $(foreach set,$(STIL_SETS),\
 # Checks of the STIL files on bad inputs
 # ----------------------------------------------------------------------------
 
-# The read-back must fail on a chain declared one flop short, one expected
-# bit inverted, a pattern dropped, a statement outside the subset that it
-# reads, an early strobe, a shift with scan_en low, a released held pin and
-# an output declared an input. Each case edits the stuck-at file of the
-# hand-off. The writer must refuse a pattern file that releases a held pin.
-STIL_BAD       := build/stil_bad
+# The read-back must fail on a chain declared at another length, one
+# expected bit inverted (of a pattern and of the chain test), a pattern
+# dropped, a statement outside the subset that it reads, an early strobe, a
+# shift with scan_en low, a released held pin and an output declared an
+# input. Each case edits the stuck-at file of the hand-off. The writer must
+# refuse a pattern file that releases a held pin.
+STIL_BAD       := $(DFT_BUILD)/stil_bad
 STIL_BAD_FILE  := $(STIL_DIR)/miyako_uoc_stuck_at.stil.gz
 STIL_BAD_CASES := chain_length expected_bit pattern_removed unknown_statement strobe_early scan_enable_low \
-                  forced_pin direction
+                  forced_pin direction chain_test_bit
+
+# Edit of each case. The chain length case scales the length, so that it
+# holds for any netlist.
+stil_edit = $(if $(filter chain_length chain_test_bit,$(1)),tests/cases/dft_stil_$(1).sed,tests/cases/stil_$(1).sed)
 
 stil_bad_check = ! python3 dft/check_stil.py $(STIL_BAD)/$(1).stil $(STIL_MODEL) $(stil_patterns_stuck_at) \
   > $(STIL_BAD)/$(1).log 2>&1
 
 stil-bad: $(STIL_BAD_FILE) $(STIL_MODEL) $(stil_patterns_stuck_at) dft/check_stil.py dft/stil.py \
-    $(STIL_BAD_CASES:%=tests/cases/stil_%.sed) tests/cases/stil_held_pin.sed
+    $(foreach case,$(STIL_BAD_CASES),$(call stil_edit,$(case))) tests/cases/stil_held_pin.sed
 	rm -rf $(STIL_BAD) && mkdir -p $(STIL_BAD)
-	for case in $(STIL_BAD_CASES); do \
-	  gzip -dc $(STIL_BAD_FILE) | sed -f tests/cases/stil_$$case.sed > $(STIL_BAD)/$$case.stil || exit 1; \
-	  if gzip -dc $(STIL_BAD_FILE) | cmp -s - $(STIL_BAD)/$$case.stil; then \
-	    echo "FAIL tests/cases/stil_$$case.sed changes nothing"; exit 1; \
-	  fi; \
-	done
+	$(foreach case,$(STIL_BAD_CASES),\
+	  gzip -dc $(STIL_BAD_FILE) | sed -f $(call stil_edit,$(case)) > $(STIL_BAD)/$(case).stil || exit 1; \
+	  if gzip -dc $(STIL_BAD_FILE) | cmp -s - $(STIL_BAD)/$(case).stil; then \
+	    echo "FAIL $(call stil_edit,$(case)) changes nothing"; exit 1; \
+	  fi;)
 	$(call stil_bad_check,chain_length)
-	grep '^FAIL stil stuck_at chains: chain 8 (chain_8) of 239 flops, the model has 240' $(STIL_BAD)/chain_length.log
+	grep '^FAIL stil stuck_at chains: chain 8 (chain_8) of [0-9]* flops, the model has [0-9]*' $(STIL_BAD)/chain_length.log
 	$(call stil_bad_check,expected_bit)
-	grep '^FAIL stil stuck_at scan data: pattern 0 chain 0 unload: 1 of 1075 bits differ' $(STIL_BAD)/expected_bit.log
+	grep '^FAIL stil stuck_at scan data: pattern 0 chain 0 unload: 1 of [0-9]* bits differ' $(STIL_BAD)/expected_bit.log
+	$(call stil_bad_check,chain_test_bit)
+	grep '^FAIL stil stuck_at scan data: chain test chain 0 unload: 1 of [0-9]* bits differ' $(STIL_BAD)/chain_test_bit.log
 	$(call stil_bad_check,pattern_removed)
 	count=$$(head -1 $(stil_patterns_stuck_at) | cut -d ' ' -f 4); \
 	  grep "^FAIL stil stuck_at patterns: $$((count - 1)) patterns, the pattern file's header gives $$count" \

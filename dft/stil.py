@@ -300,9 +300,15 @@ def held_pins(model, test_set):
 # Tester time
 # ----------------------------------------------------------------------------
 
+def chain_test_load(length):
+    """Load of the chain test, pos 0 first, as the generator grades it."""
+    return "".join("1" if position % 4 >= 2 else "0" for position in range(length))
+
+
 def tester_time(count, chain_length, test_set):
-    """Cycles and seconds of a set whose every unload overlaps the next load."""
-    loads = count + 1
+    """Cycles and seconds of a set whose every unload overlaps the next load,
+    the two loads of the chain test included."""
+    loads = count + 3
     shift_vectors = 1 + loads * (PRE_SHIFT_CYCLES + chain_length) + count
     capture_vectors = count * CAPTURE_PULSES[test_set]
     cycles = shift_vectors + capture_vectors
@@ -366,6 +372,8 @@ def preamble(model, patterns, design, release, pattern_name):
     write("// of its scan_in bit. The strobe of a shift cycle sees the chain before\n")
     write("// that cycle's shift, which the lockup latch at its end holds. Each Call\n")
     write("// of load_unload loads the next pattern and unloads the one before it.\n")
+    write("// The set starts with the chain test: 0011 loaded twice with no capture\n")
+    write("// between, so the second load and the first pattern's unload it.\n")
     if example:
         write(f"// Chains shorter than {model.longest} flops are padded with {PAD_LOAD} at the start of the\n")
         write(f"// load and with {PAD_UNLOAD} at the end of the unload, so every chain ends on the\n")
@@ -532,7 +540,13 @@ def write_patterns(model, patterns, handle, design, release):
     handle.write(b"  W \"shift\";\n")
     handle.write(b"  \"setup\": Macro \"test_setup\";\n")
 
-    unloads = None
+    chain_loads = [chain_test_load(length) for length in lengths]
+    loads = [shift_order(value, mask, length, LOAD_CHARACTERS)
+             for value, mask, length in zip(chain_loads, in_masks, lengths)]
+    unloads = [shift_order(value, mask, length, UNLOAD_CHARACTERS)
+               for value, mask, length in zip(chain_loads, out_masks, lengths)]
+    handle.write(load_unload(model, loads, None, "chain test").encode())
+    handle.write(load_unload(model, loads, unloads, "chain test unload").encode())
     for pattern in patterns:
         for index, value in held.items():
             if pattern.force[index] != value:

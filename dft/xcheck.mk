@@ -4,14 +4,14 @@
 
 include tools/sim.mk
 
-XCHECK_BUILD       ?= build/dft/xcheck
-XCHECK_MODEL       ?= build/dft/flat/model.txt
-XCHECK_PATTERNS_SA ?= build/dft/flat/patterns_sa.txt
-XCHECK_PATTERNS_TR ?= build/dft/flat/patterns_tr.txt
-XCHECK_FAULTS_SA   ?= build/dft/flat/faults_sa.txt
-XCHECK_FAULTS_TR   ?= build/dft/flat/faults_tr.txt
-XCHECK_TOP_NETLIST ?= build/miyako_uoc_eco/final.v
-XCHECK_WAY_NETLIST ?= build/uoc_way/final.v
+XCHECK_BUILD       ?= $(DFT_BUILD)/xcheck
+XCHECK_MODEL       ?= $(DFT_BUILD)/flat/model.txt
+XCHECK_PATTERNS_SA ?= $(DFT_BUILD)/flat/patterns_sa.txt
+XCHECK_PATTERNS_TR ?= $(DFT_BUILD)/flat/patterns_tr.txt
+XCHECK_FAULTS_SA   ?= $(DFT_BUILD)/flat/faults_sa.txt
+XCHECK_FAULTS_TR   ?= $(DFT_BUILD)/flat/faults_tr.txt
+XCHECK_TOP_NETLIST ?= $(DFT_TOP_NETLIST)
+XCHECK_WAY_NETLIST ?= $(DFT_WAY_NETLIST)
 XCHECK_CELLS       ?= $(CELL_MODELS)
 XCHECK_SRAMS       ?= models/fakeram7_64x256.sv models/fakeram7_64x28.sv
 XCHECK_BENCH       := dft/xcheck/xcheck_tb.sv

@@ -14,7 +14,7 @@ CHAINS       = 72
 SETS         = ("sa", "tr")
 SCAN_FLOP    = "SDFHx1_ASAP7_75t_R"
 FAULT_TYPES  = {"sa": ("sa0", "sa1"), "tr": ("str", "stf")}
-CLASSES      = ("DT", "PT", "UD", "AU", "ND")
+CLASSES      = ("DT", "PT", "UD", "AU", "ND", "DB")
 
 # Test protocol: pins held in every pattern of a set. scan_en and scan_in
 # are listed at their capture values.
@@ -859,7 +859,8 @@ def read_faults(path, model, test_set, pattern_count):
                     raise ValueError(f"{pin} is no pin of {inst['type']['name']}")
                 if kind not in FAULT_TYPES[test_set] or klass not in CLASSES:
                     raise ValueError("type or class")
-                if pattern >= pattern_count or pattern < -1 or (klass == "DT" and pattern < 0):
+                # the chain test comes before the first pattern
+                if pattern >= pattern_count or pattern < -1 or (klass == "DT" and pattern < 0 and cause != "shift"):
                     raise ValueError(f"pattern {pattern}")
             except (ValueError, IndexError) as error:
                 fail(f"{path}:{number}: unreadable fault line ({error})")
@@ -936,17 +937,22 @@ def draw(args):
         def unit(fault):
             return model.insts[fault[1]]["unit"]
 
-        detected = [fault for fault in faults if fault[4] == "DT"]
+        # The chain test's detections (cause shift) are not simulated here
+        detected = [fault for fault in faults if fault[4] == "DT" and fault[5] != "shift"]
+        chain_test = sum(1 for fault in faults if fault[4] == "DT" and fault[5] == "shift")
         chosen = stratified(detected, args.dt, lambda fault: (unit(fault), fault[3], fault[5]), generator)
         groups = [("DT", fault) for fault in chosen]
 
-        # Undetected faults whose pin has no net leave nothing to force
-        undetected = [fault for fault in faults if fault[4] in ("UD", "AU") and pin_net(model, fault[1], fault[2]) >= 0]
-        unconnected = sum(1 for fault in faults if fault[4] in ("UD", "AU")) - len(undetected)
+        # Undetected faults whose pin has no net leave nothing to force. The
+        # BIST run's detections (DB) are undetected by the scan patterns.
+        missed = ("UD", "AU", "DB")
+        undetected = [fault for fault in faults if fault[4] in missed and pin_net(model, fault[1], fault[2]) >= 0]
+        unconnected = sum(1 for fault in faults if fault[4] in missed) - len(undetected)
         chosen = stratified(undetected, args.undetected, lambda fault: (fault[4], fault[5], fault[3]), generator)
         groups += [(fault[4], fault) for fault in chosen]
-        report.append(f"{test_set}: {sum(1 for group, _ in groups if group == 'DT')} DT drawn from {len(detected)}, "
-                      f"{sum(1 for group, _ in groups if group != 'DT')} UD or AU drawn from {len(undetected)} "
+        report.append(f"{test_set}: {sum(1 for group, _ in groups if group == 'DT')} DT drawn from {len(detected)} "
+                      f"({chain_test} of the chain test left out), "
+                      f"{sum(1 for group, _ in groups if group != 'DT')} UD, AU or DB drawn from {len(undetected)} "
                       f"({unconnected} on unconnected pins left out)")
         for group, (line, iid, pin, kind, klass, cause, pattern) in groups:
             inst = model.insts[iid]
