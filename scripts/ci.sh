@@ -6,9 +6,8 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-
-passed=0
-failed=0
+results=build/ci/results.txt
+rm -f "$results"
 
 step() {
   local name=$1
@@ -16,11 +15,9 @@ step() {
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    printf 'PASS %-26s %5d s\n' "$name" $((SECONDS - start))
+    printf 'PASS %-26s %5d s\n' "$name" $((SECONDS - start)) | tee -a "$results"
   else
-    failed=$((failed + 1))
-    printf 'FAIL %-26s %5d s  (%s)\n' "$name" $((SECONDS - start)) "$log"
+    printf 'FAIL %-26s %5d s  (%s)\n' "$name" $((SECONDS - start)) "$log" | tee -a "$results"
     tail -n 30 "$log" | sed 's/^/    /'
   fi
 }
@@ -29,9 +26,12 @@ step() {
 # Function: lock, design, bench, coverage and both mutant draws
 # --------------------------------------------------------------------------
 
+# The second draw reads the sources alone, so it runs beside the flow.
+step mutants_seed_2 signoff run signoff/miyako_uoc.toml --only mutants --seed 2 --out build/ci/mutants_seed_2 &
+draw=$!
+
 step function_top signoff run signoff/miyako_uoc.toml --only lock,design,bench,coverage,mutants --out build/ci/function_top
 step function_way signoff run signoff/uoc_way.toml --only lock,design,bench,coverage,mutants --out build/ci/function_way
-step mutants_seed_2 signoff run signoff/miyako_uoc.toml --only mutants --seed 2 --out build/ci/mutants_seed_2
 
 # --------------------------------------------------------------------------
 # Flow at full size, both levels
@@ -44,6 +44,27 @@ step flow_top     make final-top
 step bumps        make check-bumps
 step gate_top     make -k gate-top
 step equivalence  make equiv
+
+# --------------------------------------------------------------------------
+# Production scan patterns of both sets, beside the checks below
+# --------------------------------------------------------------------------
+
+# The patterns read only the final netlists and take most of the run, so
+# they are made in a second job. That job takes the netlists as they are
+# (make -o), so that the two jobs never rerun one stage side by side, and
+# the cell models of the simulations are built once before it starts.
+make -s build/tests/cells/asap7_cells.v > build/ci/cell_models.log 2>&1
+final="-o build/miyako_uoc/final.v -o build/uoc_way/final.v"
+{
+  step dft_engine         make dft-engine-test
+  step dft_patterns       make $final -j 2 dft-models dft-patterns
+  step dft_checks         make $final dft-check dft-targets-listed
+  step dft_bad_inputs     make $final dft-models-bad dft-check-bad dft-targets-bad
+  step dft_cross_check    make $final xcheck
+  step dft_cross_check_bad_input make $final xcheck-bad
+  step stil_bad_input     make $final stil-bad
+} &
+patterns=$!
 
 # --------------------------------------------------------------------------
 # Flat timing across the hierarchy, every mode at SS and FF
@@ -65,17 +86,8 @@ step drc_markers_bad_input make drc-markers-bad
 step netlist_simulations make tests
 step netlist_bad_inputs  make tests-bad
 
-# --------------------------------------------------------------------------
-# Production scan patterns of both sets, graded and cross-checked
-# --------------------------------------------------------------------------
-
-step dft_engine         make dft-engine-test
-step dft_patterns       make -j 2 dft-models dft-patterns
-step dft_checks         make dft-check dft-targets-listed
-step dft_bad_inputs     make dft-models-bad dft-check-bad dft-targets-bad
-step dft_cross_check    make xcheck
-step dft_cross_check_bad_input make xcheck-bad
-step stil_bad_input     make stil-bad
+wait "$patterns"
+wait "$draw"
 
 # --------------------------------------------------------------------------
 # Hand-off views, with the STIL files of both sets
@@ -84,5 +96,7 @@ step stil_bad_input     make stil-bad
 step handoff_views      make handoff
 step handoff_bad_input  make handoff-bad
 
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 29 ]
