@@ -501,7 +501,10 @@ release 1.2 record (95,816 uncollapsed faults a partition, about 403,000 at
 the top) and the new cells, and every timing figure through the SRAMs rests
 on their abstract model.
 
-The findings are listed below with the test or run that should cover each.
+The findings are listed below with the test or run that covers each. The
+runs of revision 2.0 that the last column names are recorded in
+runs/way_trial_2_0.rst, runs/top_trial_2_0.rst, runs/tests_2_0.rst and
+runs/trial_grading_2_0.rst.
 
 .. list-table::
    :header-rows: 1

@@ -65,6 +65,34 @@ add_pdn_connect -grid partition -layers {M7 M8}
 
 pdngen
 
+# The north row ends 98 nm below the core's edge, and the top grid's M7
+# straps stop 72 nm outside each partition, so a strap crossing a north
+# partition keeps a 35 nm stub above it, with a via of the same height to
+# M8. A stub is narrower than M7's minimum width: remove it and its via.
+set stub_limit [expr {round(0.044 * $dbu)}]
+set stubs 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        set layer [$box getTechLayer]
+      } elseif {[$box getTechVia] ne "NULL"} {
+        set layer [[$box getTechVia] getBottomLayer]
+      } else {
+        set layer [[$box getBlockVia] getBottomLayer]
+      }
+      if {$layer eq "NULL" || [$layer getName] ne "M7"} {
+        continue
+      }
+      if {[$box getDY] < $stub_limit && [$box getDX] > [$box getDY]} {
+        odb::dbSBox_destroy $box
+        incr stubs
+      }
+    }
+  }
+}
+puts "Power: $stubs M7 stubs and their vias removed above the north row"
+
 # --------------------------------------------------------------------------
 # Bumps
 # --------------------------------------------------------------------------
