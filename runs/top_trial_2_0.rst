@@ -204,8 +204,8 @@ rebuild the partition or the synthesized netlist (-o).
     signoff run signoff/miyako_uoc.toml --only crossings,structure --out build/miyako_uoc/signoff_crossings
     make image-top
 
-8. Not checked
-==============
+8. Not checked in the first trial
+=================================
 
 Besides slack and electrical, the sign-off command ran its structure and
 crossings checks on the final layout (signoff run --only
@@ -220,3 +220,65 @@ only sessions of one corner were used to judge these paths. The partition
 was still changing while the top ran, and the top must be laid out again
 on the partition that is signed off. The netlist was synthesized before
 the partition's last RTL change.
+
+9. Run at the frozen RTL
+========================
+
+The top was then laid out again on the partition of the frozen RTL
+(commit b189c36; runs/way_trial_2_0.rst, section 7), from a top netlist
+synthesized from the same RTL. It is top_freeze_2_0 in runs/runs.csv. The
+partition's two extra rows give the die 385.834 x 263.790 um (101,779 um2,
+1.46:1), with vertical channels of 11.826 um. Two changes followed its
+first whole sign-off run:
+
+- The capture constraints leave presetn free (MIYAKO-UOC design
+  specification, sections 7.4 and 13.5). A flat run with rst_n, presetn
+  and the APB inputs free read -436.2 ps from rst_n to the set state and
+  -104.8 ps from apb_penable to apb_pready, so both pattern sets now hold
+  rst_n high and apb_psel and apb_paddr low, and only presetn is free. The
+  routed rounds were then redone with those constraints.
+- The whole run failed DRC rule M7.W.5 with 8 markers at y = 263.22 to
+  263.26 um: the top grid's M7 straps end 72 nm outside each north
+  partition and the core ends 98 nm above it, which left 35 nm stubs with
+  their vias to M8. The power grid stage now removes those stubs (56
+  shapes), and the next whole run had no M7.W.5 marker.
+
+The figures of the final layout are listed below, in ps.
+
+==============================  ==========================================
+Figure                          Frozen RTL
+==============================  ==========================================
+placed WNS (SS, every mode)     0.0, hold +29.4
+global route WNS (SS)           func -9.3, capture -16.1, bist -9.7;
+                                shift hold -17.1 (scan_out), closed by the
+                                routed rounds
+sign-off setup, every mode      +21.9 (SS)
+sign-off hold, every mode       +15.1 (FF)
+flat setup and hold             +9.5 (SS) and +4.0 (FF), every mode
+insertion delay (flat, SS)      414.1 ps at most
+IR drop (sign-off, estimate)    VSS 1.33%, VDD 1.05% (at most 2.0%)
+router violations               0
+cells placed, cell area         58,677, 7,808.9 um2
+==============================  ==========================================
+
+The whole run of the sign-off command (``signoff run
+signoff/miyako_uoc.toml --record``) ended in SIGNOFF OPEN, with the lines
+below. DRC is open only on M4.W.3, whose 239 markers ``make
+drc-markers-top`` finds all to be the partitions' M4 supply via shapes
+inside the SRAMs' supply pins, as the 'tool:' row of signoff/pending says.
+The level check is open because the partition's run is open on its
+outline goal, and the top's outline goal is open in the same way.
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  drc          3 of 4 items passed
+           fail rule/M4.W.3: 239 of 'M4 vertical width may not be an even integer multiple ...' [open: tool: ...]
+   OPEN  levels       0 of 1 items passed
+   OPEN  goals        4 of 5 items passed
+           fail die_area_um2: 1.0178e+05 (at most 95773) [open: revision 2.0 outline ...]
+   SIGNOFF OPEN miyako_uoc (not signed off): 26 passed; open: drc, levels, goals
+
+That run wrote the top's figures into runs/signoff.csv.

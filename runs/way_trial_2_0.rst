@@ -25,7 +25,7 @@ spare groups are added before the core is sized for 63% with the SRAMs at
 ======================================  ====================  ====================
 Figure                                  Release 1.2           Revision 2.0
 ======================================  ====================  ====================
-Cells, as synthesis reports them       8,678                 11,056
+Cells, as synthesis reports them        8,678                 11,056
 Flops                                   1,926                 2,567
 Cell area with scan (and spares)        1,411.3 um2           1,784.1 um2
 SRAM area                               3,463.3 um2           3,463.3 um2
