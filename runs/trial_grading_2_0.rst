@@ -335,3 +335,72 @@ cross-check does not simulate the chain test; its detections (cause shift)
 are left out of its draw. The BIST fault simulation is zero delay for
 stuck-at faults and cycle-based for transition faults, and it was not
 cross-checked in the simulator.
+
+10. Grading of the frozen netlists
+==================================
+
+Sections 1 to 9 describe the first grading, on the first routed netlists,
+whose BIST controller did not yet complement the write data during reads
+and whose transition run came before rst_n, apb_psel and apb_paddr were
+held in both sets. Both sets were then generated again with the same
+generator on the routed netlists of the frozen RTL (top MD5
+38a7e28247ee0afc70f39534e6adee7a, partition MD5
+02ef41ce345b4895da9090924c28d6c0), with ``make -j 2 dft-models
+dft-patterns`` in the default build folder, seed 1105 and six threads, on a
+machine shared with sign-off and CI runs. dft/misses.txt holds these
+figures, and ``make dft-targets-listed`` passes on them. The target check
+gives the lines below.
+
+.. code-block:: text
+
+   TARGET sa flat uncollapsed test 98.213 98.00 MET
+   TARGET sa flat collapsed test 97.858 98.00 MISSED
+   TARGET sa top uncollapsed test 97.172 98.00 MISSED
+   TARGET sa way uncollapsed test 98.673 98.00 MET
+   TARGET tr flat uncollapsed test 79.070 90.00 MISSED
+   TARGET tr flat collapsed test 74.440 90.00 MISSED
+   TARGET tr top uncollapsed test 73.396 90.00 MISSED
+   TARGET tr way uncollapsed test 81.583 90.00 MISSED
+
+The coverages by level are listed below (uncollapsed, DB counted), with the
+scan-only figure of the flat model.
+
+==========  ===========  ===========  ===========  ===========  =============
+Set         Flat         Flat, scan   Top          Partitions   DB faults
+                         only
+==========  ===========  ===========  ===========  ===========  =============
+stuck-at    98.21%       94.65%       97.17%       98.67%       46,584
+transition  79.07%       76.24%       73.40%       81.58%       36,816
+==========  ===========  ===========  ===========  ===========  =============
+
+The transition classes that hold the figure down are AU pi_launch
+(104,244: inputs held between the pulses), AU clock (64,512: clock pins by
+rule), AU held_pin (42,360), AU launch (27,191) and AU po (11,267), with
+19,916 ND (aborted). ND is 1.44% of all faults, over the 1% that the
+transition run should reach: holding rst_n in both sets left more faults
+that the solver aborts in the top's set state and compaction. The stuck-at
+set has 1,255 ND (0.09%).
+
+The pattern counts are listed below. The tester time is derived from the
+counts with the cycles a pattern of the first grading (1,081.3 for
+stuck-at and 1,082.1 for transition, at 10 ns a shift cycle), since the
+STIL files of this run were not written.
+
+==========  ======  =============  ========  ===================  ===========
+Set         Random  Deterministic  Kept      Tester time          Release 1.2
+==========  ======  =============  ========  ===================  ===========
+stuck-at    7,168   10,624         11,020    about 119.2 ms       7,465, 80.42 ms
+transition  10,496  26,944         25,524    about 276.2 ms       5,798, 62.47 ms
+==========  ======  =============  ========  ===================  ===========
+
+Both counts exceed release 1.2's: the collar, the observe flops, the
+freed BIST logic and the scanned synchronizers make far more faults
+testable (the transition set detects 992,904 faults as DT), and the
+compaction merges only cubes with disjoint inputs. The run took 1,224 s
+for the stuck-at set and 2,945 s for the transition
+set (phases in the summaries), about 70 minutes in all on the shared
+machine.
+
+The checks of section 9 (dft-check, the STIL files and their read-back,
+the gate-level cross-check) were not run in the working build on these
+results; they run in CI on the same netlists.
