@@ -72,7 +72,7 @@ against 376, MERGE_COUNT 280 against 312, in sign-off's IR check), and the
 sign-off equivalence found four registers different: three ways' side
 inputs agreed with the needed function on every pattern but not in
 reachable states. The script now proves every endpoint with z3 and adds
-each counterexample to its patterns (doc/plan.rst, section 16.2). The
+each counterexample to its patterns (release 1.2 specification, section 16.2). The
 release patch was proved in its fourth round, with 192 patterns from
 counterexamples. A second fault, found by the sign-off equivalence after
 that, was that the proofs held test_mode low while sign-off leaves it

@@ -47,7 +47,7 @@ its second lockup latch. The scan shift simulation of the same netlists
 (make scan-sim-top, build/tests/scan_top/chains.txt) shifted through all 72
 chains and found the same lengths and parities, a spread of 0.09% at the top
 and 0.41% in the partitions. The two bist_start registers of uoc_core are on
-the chains, although the MIYAKO-UOC design specification, section 13.1,
+the chains, although the release 1.0 specification, section 13.1,
 lists them as not scanned. They load zero in test mode, and in every top
 pattern they captured 0 from a loaded 1 or 0, so the SRAM input muxes stayed
 on the functional leg.

@@ -10,8 +10,8 @@ The stuck-at and transition pattern sets of release 1.2 were generated and
 graded on the final netlists of release 1.1, build/miyako_uoc_eco/final.v
 (run eco_1_1, MD5 21ea959f510b4fbccf0f3bd7c50c083f) with
 build/uoc_way/final.v in each of the eight instances (run way_route_m6, MD5
-23f2b9fa5b60cae1612a35526cfbcc8a). The method is that of the MIYAKO-UOC
-design specification, section 17.1, and the protocol that of section 13.5
+23f2b9fa5b60cae1612a35526cfbcc8a). The method is that of the release 1.2
+specification, section 17.1, and the protocol that of section 13.5
 (dft/protocol.txt). Both sets ran side by side with seed 1105 and six
 threads each (make dft-patterns, run scan_patterns_1_2 in runs/runs.csv).
 

@@ -86,7 +86,7 @@ weights of the best trial.
 
 Three changes remove the cause:
 
-- RTL after freeze (doc/plan.rst, section 15.1): the set state applies a
+- RTL after freeze (release 1.2 specification, section 15.1): the set state applies a
   placement one edge later from a pending register and forwards it on
   read, so the 3,520-flop write decode starts from a flop inside the set
   state; the insertion buffer registers its key compares a cycle ahead;
