@@ -401,6 +401,16 @@ for the stuck-at set and 2,945 s for the transition
 set (phases in the summaries), about 70 minutes in all on the shared
 machine.
 
-The checks of section 9 (dft-check, the STIL files and their read-back,
-the gate-level cross-check) were not run in the working build on these
-results; they run in CI on the same netlists.
+The generator's fault check (``make dft-check``) was run on these results.
+Its pattern check of the stuck-at set passed (0 mismatches in 328,032,340
+expected bits), and its fault check failed on one fault: of the 200
+sampled AU faults, load_slew43654 A stuck-at 0 (AU held_pin) got no proof
+under the protocol within the check's 20,000 conflicts. The generator
+gives a fault that its classification budget leaves open the cause of the
+last release it depends on, so such a class is not proved. The check
+stays failing and is listed in signoff/pending. It runs in make signoff,
+and CI runs the listed-target check alone on these results.
+
+The fault check of the transition set was started and did not finish,
+because the build disk filled during it, so that set's classes were not
+checked again on these results.
