@@ -13,10 +13,11 @@ module fakeram7_64x256 (
 
   logic [255:0] memory [64];
   logic         march_stuck;
+  logic         march_held;
 
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
-      memory[addr_in] <= wd_in & ~{255'd0, march_stuck};
+      memory[addr_in] <= (wd_in & ~{255'd0, march_stuck}) | {255'd0, march_held};
     end
   end
 
@@ -35,9 +36,17 @@ module fakeram7_64x256 (
   // the first slot macro of way N stores bit 0 as 0. Successive BIST runs
   // then fail no way, way 0, way 1 and so on. A run is counted at a write
   // to row 0 after an idle cycle. Without the plusarg nothing changes.
+  //
+  // Run 9, the one after way 7's, fails way 0 once more. There the first
+  // slot macro of way 0 keeps bit 0 of row 0 at 1 at the fifth write to
+  // that row in the run, the w0 of element 4. Element 4 writes row 0 last
+  // and never reads it again, so only the r0 of element 5 sees the fault.
   int fault_march = -1;
+  int held_march  = -1;
   int marches     = 0;
+  int row_writes  = 0;
   bit ce_before   = 1'b0;
+  bit march_start;
 
   function automatic int find(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++) begin
@@ -58,16 +67,23 @@ module fakeram7_64x256 (
         way = 10 * way + int'(path[i] - "0");
       end
       fault_march = way + 2;
+      if (way == 0) held_march = 10;
     end
   end
 
+  assign march_start = ce_in && we_in && !ce_before && addr_in == 6'd0;
+
   always_ff @(posedge clk) begin
     ce_before <= ce_in;
-    if (ce_in && we_in && !ce_before && addr_in == 6'd0) begin
-      marches <= marches + 1;
+    if (march_start) begin
+      marches    <= marches + 1;
+      row_writes <= 1;
+    end else if (ce_in && we_in && addr_in == 6'd0) begin
+      row_writes <= row_writes + 1;
     end
   end
 
   assign march_stuck = marches == fault_march;
+  assign march_held  = marches == held_march && ce_in && we_in && addr_in == 6'd0 && row_writes == 4;
 
 endmodule

@@ -3227,7 +3227,7 @@ module miyako_uoc_tb;
   // ==========================================================================
 
   // One BIST run with a fault in the given way, or in none for -1
-  task automatic bist_round(input int way);
+  task automatic bist_round(input int way, input string fault = "");
     bit [31:0] value;
     bit [15:0] result;
     bit [7:0]  failing;
@@ -3235,6 +3235,7 @@ module miyako_uoc_tb;
 
     failing = way < 0 ? 8'h00 : 8'h01 << way;
     where   = way < 0 ? "no way" : $sformatf("way %0d", way);
+    if (fault != "") where = {where, " (", fault, ")"};
     tap_ir(IR_BIST_CTRL);
     tap_dr(1, 32'h1, value);
     model.hold_pending();
@@ -3267,7 +3268,8 @@ module miyako_uoc_tb;
   endtask
 
   // The SRAM model, given +march_fault, fails no way in the first March run
-  // and then one way a run, from way 0 upwards.
+  // and then one way a run, from way 0 upwards. The run after the last way's
+  // fails way 0 again, by a lost w0 of element 4 that only element 5 reads.
   task automatic test_bist_fail();
     bit [15:0] result;
 
@@ -3279,6 +3281,7 @@ module miyako_uoc_tb;
 
     bist_round(-1);
     for (int way = 0; way < WAYS; way++) bist_round(way);
+    bist_round(0, "row 0 lost the w0 of element 4, which only element 5 reads");
 
     bist_status(result);
     if (result !== 16'h0000) fail($sformatf("BIST_STATUS %04h after RUN was cleared", result));

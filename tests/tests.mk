@@ -29,7 +29,8 @@ tests_abs = $(abspath $(1))
 
 .PHONY: scan-sim-way scan-sim-top scan-sim-bad capture-sim-way capture-sim-top \
         capture-sim-bad fourstate-top fourstate-netlist fourstate-bad bist-netlist \
-        bist-bad bist-bad-data bist-bad-meta bist-bad-tag bist-bad-held test-logic test-logic-way \
+        bist-bad bist-bad-data bist-bad-meta bist-bad-tag bist-bad-held bist-bad-element5 \
+        test-logic test-logic-way \
         test-logic-sync test-logic-bad tests tests-bad
 
 tests: scan-sim-way scan-sim-top capture-sim-way capture-sim-top fourstate-top \
@@ -202,7 +203,7 @@ python3 tests/march/march_report.py $(TESTS_BUILD)/bad/$(1)/bist/sim.log \
   status=$$?; grep -v " ok$$" $(TESTS_BUILD)/bad/$(1)/macros.txt; exit $$status
 endef
 
-bist-bad: bist-bad-data bist-bad-meta bist-bad-tag bist-bad-held
+bist-bad: bist-bad-data bist-bad-meta bist-bad-tag bist-bad-held bist-bad-element5
 
 bist-bad-data:
 	$(call bist_bad_case,data,fakeram7_64x256,sram_stuck_bit.sed,$(BIST_DATA_WAY),$(BIST_DATA_MACRO))
@@ -226,6 +227,26 @@ bist-bad-held: $(CELL_MODELS)
 	  BIST_DESIGN="$(filter-out rtl/uoc_way_bist.sv,$(wildcard rtl/*.sv)) $(BIST_HELD)/uoc_way_bist.sv" \
 	  > $(BIST_HELD)/bist.log 2>&1
 	grep -m 3 "writes after a read with the complement data" $(BIST_HELD)/bist.log
+
+# The testbench run bist_fail must fail on a BIST that compares no read of
+# March element 5. The last fault of +march_fault is a lost write of
+# element 4, which element 5 alone reads. The bench runs on the RTL, and it
+# ends with BENCH FAIL rather than a failing exit status.
+BIST_ELEMENT5 := $(TESTS_BUILD)/bad/element5
+BENCH_FILES   := tb/uoc_model.sv tb/miyako_uoc_tb.sv
+
+bist-bad-element5: $(CELL_MODELS)
+	@mkdir -p $(BIST_ELEMENT5)
+	sed -f tests/cases/march_element5_unread.sed rtl/uoc_way_bist.sv > $(BIST_ELEMENT5)/uoc_way_bist.sv
+	! cmp -s rtl/uoc_way_bist.sv $(BIST_ELEMENT5)/uoc_way_bist.sv
+	$(call tests_run,$(BIST_ELEMENT5)/bench,\
+	  $(call sim_rtl,miyako_uoc_tb,,+test=bist_fail +march_fault \
+	  $(call tests_abs,$(CELL_MODELS) $(SRAM_MODELS) $(filter-out rtl/uoc_way_bist.sv,$(wildcard rtl/*.sv)) \
+	  $(BIST_ELEMENT5)/uoc_way_bist.sv $(BENCH_FILES))))
+	! grep -q "^BENCH PASS" $(BIST_ELEMENT5)/bench/sim.log
+	grep -q "^BENCH FAIL" $(BIST_ELEMENT5)/bench/sim.log
+	grep -m 1 "^ERROR .*BIST_STATUS 00ff with a fault in way 0 (row 0 lost the w0 of element 4, which only element 5 reads), expected 01ff" \
+	  $(BIST_ELEMENT5)/bench/sim.log
 
 # ----------------------------------------------------------------------------
 # Four-state control outputs
