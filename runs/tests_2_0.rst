@@ -243,7 +243,41 @@ partition's draw, with its BIST fault run in the bench list, 28 of 30 and
 which the top bench cannot judge at the ports; the RTL bench of the test
 logic catches each, but it does not count for the sign-off's draws.
 
-7. Not run
+7. Element 5 of the March
+=========================
+
+The partition draw's survivor 97 leaves every read of March element 5
+uncompared. The bench run bist_fail did not see it, because the SRAM
+model's fault under +march_fault (bit 0 stored as 0) shows in elements 1
+to 4 already. The model now adds one more faulty run after way 7's: the
+first slot macro of way 0 keeps bit 0 of row 0 at 1 when element 4 writes
+it with 0, the last write of that row in the run, so that only the r0 of
+element 5 reads the fault. The run expects way 0 alone to fail. With that
+bench the partition's sign-off draw (``signoff run signoff/uoc_way.toml
+--only mutants``, four cores, 248 s) caught 28 of 30, with one proved
+equivalent, and 20 of 20 in control logic. Mutant 97 is caught by the run
+test=bist_fail,march_fault, and the survivors are 4 (collar) and 29
+(section 4). The bench passed at both levels before the draw (lock,
+design and bench of the partition, bench of the top), and bist_fail grew
+from 1.35 s to 1.50 s in Verilator, 22.5 s for all twelve runs.
+
+The new round is seen to fail on a bad input. make bist-bad-element5
+applies tests/cases/march_element5_unread.sed (the mutant's change) to a
+copy of the BIST controller and runs bist_fail in the simulator, which
+ends in BENCH FAIL with the line below.
+
+.. code-block:: text
+
+   ERROR at 28363.100 ns (core edge 29794): BIST_STATUS 00ff with a fault in way 0 (row 0 lost the w0 of element 4, which only element 5 reads), expected 01ff
+
+The fault sits in one bit of the slot data macro of way 0, so element 5's
+compare of the other macros and ways is not tested on its own. The model
+places the round at its tenth March run, which assumes eight ways, and it
+counts a run at a write to row 0 after an idle cycle, as before. The
+netlist simulations of the bench (gatesim) were not run with the new
+model.
+
+8. Not run
 ==========
 
 The RTL-only benches ran in the simulator and, for the synchronizer bench,
