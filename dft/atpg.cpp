@@ -181,6 +181,13 @@ std::unique_ptr<Setup> load(const Options& options, std::vector<std::string>& re
     setup->context = make_context(setup->model, setup->graph, setup->protocol, set,
                                   options.ram == "ideal" ? RamMode::ideal : RamMode::x, report);
     const Model& model = setup->model;
+    const Context& context = setup->context;
+    long held = 0, measured = 0;
+    for (size_t p = 0; p < model.pi_nets.size(); ++p) held += int(p) != setup->protocol.clock_pi && setup->protocol.capture[p] >= 0;
+    for (uint8_t on : context.po_measured) measured += on;
+    report.push_back("PROTOCOL held_inputs " + std::to_string(held) + " free_inputs " +
+                     std::to_string(context.free_pis.size()) + " launch_inputs " + std::to_string(context.launch_pis.size()) +
+                     " measured_outputs " + std::to_string(measured) + " of " + std::to_string(model.po_nets.size()));
     size_t cells = 0;
     for (const Chain& chain : model.chains) cells += chain.cells.size();
     report.push_back("MODEL " + model.name + " instances " + std::to_string(model.instances.size()) + " nets " +
@@ -971,8 +978,8 @@ int run(const Options& options) {
                     std::to_string(options.random_blocks) + " sat_rounds " + std::to_string(options.sat_rounds) +
                     " classify_solves " + std::to_string(options.classify_solves));
     for (const std::string& line : report)
-        if (line.rfind("MODEL", 0) == 0 || line.rfind("CLOCK", 0) == 0 || line.rfind("NONSCAN", 0) == 0 ||
-            line.rfind("STRUCTURE", 0) == 0)
+        if (line.rfind("MODEL", 0) == 0 || line.rfind("PROTOCOL", 0) == 0 || line.rfind("CLOCK", 0) == 0 ||
+            line.rfind("NONSCAN", 0) == 0 || line.rfind("STRUCTURE", 0) == 0)
             lines.push_back(line);
     lines.insert(lines.end(), times.begin(), times.end());
     lines.push_back("MEMORY peak_mb " + std::to_string(peak_megabytes()));

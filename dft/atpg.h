@@ -116,6 +116,8 @@ struct Protocol {
     std::vector<uint8_t> masked;  // per model PO
     // per model PI: -1 free, 0 or 1 held in capture; shift value 2 = X
     std::vector<int8_t> capture, shift;
+    // per model PI: takes a second value at the launch pulse (transition set)
+    std::vector<uint8_t> launch;
     std::vector<std::string> notes;
 };
 
@@ -178,9 +180,12 @@ struct Context {
     const Protocol* protocol = nullptr;
     TestSet set = TestSet::stuck;
     RamMode ram = RamMode::x;
-    std::vector<int> controls;          // nodes set by a pattern: scan flops, free PIs, ideal RAM outputs
+    std::vector<int> controls;          // nodes set by a pattern: scan flops, free PIs, launch PIs, ideal RAM outputs
     std::vector<int> control_of;        // per node, -1 if none
+    std::vector<uint8_t> second_frame;  // per control: the value of a launch PI after the launch pulse
+    std::vector<int> launch_of;         // per node: control of its value after the launch pulse, -1 if none
     std::vector<int> free_pis;          // model PI indices
+    std::vector<int> launch_pis;        // model PI indices
     std::vector<W2> after_load;         // per dff instance index in graph.dff_flops
     std::vector<W2> held;               // per node: static value with the held pins, X otherwise
     std::vector<int> observe;           // observed nodes: scan captures, measured POs, ideal RAM pins

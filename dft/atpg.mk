@@ -12,6 +12,8 @@ ATPG_CASE    := tests/cases/dft_basic.model
 ATPG_CASE_PROTOCOL := tests/cases/dft_basic.protocol
 ATPG_EXPECT_sa := tests/cases/dft_basic_sa.expect tests/cases/dft_basic_shift_sa.expect
 ATPG_EXPECT_tr := tests/cases/dft_basic_tr_launch.expect
+ATPG_EXPECT_ports := tests/cases/dft_basic_tr_ports.expect
+ATPG_PORTS_EDIT   := tests/cases/dft_protocol_launch.sed
 
 $(ATPG): $(ATPG_SOURCES) $(ATPG_HEADERS)
 	@mkdir -p $(dir $@)
@@ -49,7 +51,8 @@ grep -q "$(3)" $(1) || { cat $(1); echo "FAIL the bad input failed for another r
 echo "BAD INPUT failed as it must: $$(grep -m1 "$(3)" $(1))"
 endef
 
-dft-engine-test: $(ATPG) $(ATPG_CASE) $(ATPG_CASE_PROTOCOL) $(ATPG_EXPECT_sa) $(ATPG_EXPECT_tr)
+dft-engine-test: $(ATPG) $(ATPG_CASE) $(ATPG_CASE_PROTOCOL) $(ATPG_EXPECT_sa) $(ATPG_EXPECT_tr) $(ATPG_EXPECT_ports) \
+    $(ATPG_PORTS_EDIT)
 	@rm -rf $(ATPG_TEST) && mkdir -p $(ATPG_TEST)
 	@set -e; for set in sa tr; do \
 	  $(ATPG) --model $(ATPG_CASE) --protocol $(ATPG_CASE_PROTOCOL) --set $$set --seed 7 --threads 2 --out $(ATPG_TEST) > $(ATPG_TEST)/run_$$set.log; \
@@ -95,4 +98,19 @@ dft-engine-test: $(ATPG) $(ATPG_CASE) $(ATPG_CASE_PROTOCOL) $(ATPG_EXPECT_sa) $(
 	@sed -f tests/cases/dft_protocol_misspelled.sed $(ATPG_CASE_PROTOCOL) > $(ATPG_TEST)/misspelled.protocol
 	@$(call atpg_must_fail,$(ATPG_TEST)/misspelled.log,$(ATPG) --model $(ATPG_CASE) --protocol $(ATPG_TEST)/misspelled.protocol \
 	  --set sa --seed 7 --threads 2 --out $(ATPG_TEST)/misspelled,matches no input)
+	@mkdir -p $(ATPG_TEST)/ports
+	@sed -f $(ATPG_PORTS_EDIT) $(ATPG_CASE_PROTOCOL) > $(ATPG_TEST)/ports/ports.protocol
+	@set -e; ports="--model $(ATPG_CASE) --protocol $(ATPG_TEST)/ports/ports.protocol --set tr --threads 2"; \
+	  $(ATPG) $$ports --seed 7 --out $(ATPG_TEST)/ports > $(ATPG_TEST)/ports/run_tr.log; \
+	  grep -h "^COVERAGE\|^PROTOCOL" $(ATPG_TEST)/ports/summary_tr.txt | sed "s/^/tr ports /"; \
+	  $(call atpg_expect,$(ATPG_CASE),$(ATPG_TEST)/ports/faults_tr.txt,$(ATPG_EXPECT_ports)); \
+	  $(ATPG) $$ports --check-patterns $(ATPG_TEST)/ports/patterns_tr.txt; \
+	  $(ATPG) $$ports --check-faults $(ATPG_TEST)/ports/faults_tr.txt --patterns $(ATPG_TEST)/ports/patterns_tr.txt
+	@sed -f tests/cases/dft_pattern_launch_flipped.sed $(ATPG_TEST)/ports/patterns_tr.txt > $(ATPG_TEST)/ports/launch_flipped.txt
+	@! cmp -s $(ATPG_TEST)/ports/patterns_tr.txt $(ATPG_TEST)/ports/launch_flipped.txt
+	@$(call atpg_must_fail,$(ATPG_TEST)/ports/launch_flipped.log,$(ATPG) --model $(ATPG_CASE) --protocol $(ATPG_TEST)/ports/ports.protocol \
+	  --set tr --threads 2 --check-patterns $(ATPG_TEST)/ports/launch_flipped.txt,MISMATCH)
+	@sed -f tests/cases/dft_protocol_launch_misspelled.sed $(ATPG_TEST)/ports/ports.protocol > $(ATPG_TEST)/ports/misspelled.protocol
+	@$(call atpg_must_fail,$(ATPG_TEST)/ports/misspelled.log,$(ATPG) --model $(ATPG_CASE) --protocol $(ATPG_TEST)/ports/misspelled.protocol \
+	  --set sa --seed 7 --threads 2 --out $(ATPG_TEST)/ports/misspelled,launch a_in matches no input)
 	@echo "PASS dft-engine-test"

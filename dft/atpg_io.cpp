@@ -30,18 +30,18 @@ char bit_char(W2 value, int bit) {
 
 }  // namespace
 
-// measure (stuck-at only) and the unload of every chain, in file order
+// measure and the unload of every chain, in file order. The outputs are
+// measured before the last capture pulse, so in the second frame of a
+// transition pattern.
 std::vector<std::string> expected_lines(const Context& context, int bit, const GoodValues& good) {
     const Model& model = *context.model;
     const Graph& graph = *context.graph;
     std::vector<std::string> lines;
-    if (context.set == TestSet::stuck) {
-        std::string measure;
-        for (size_t p = 0; p < model.po_nets.size(); ++p)
-            measure += context.po_measured[p] ? bit_char(good.frame1[model.po_nets[p]], bit) : 'X';
-        lines.push_back(measure);
-    }
     const std::vector<W2>& last = good.last();
+    std::string measure;
+    for (size_t p = 0; p < model.po_nets.size(); ++p)
+        measure += context.po_measured[p] ? bit_char(last[model.po_nets[p]], bit) : 'X';
+    lines.push_back(measure);
     for (const Chain& chain : model.chains) {
         std::string unload;
         for (int cell : chain.cells) unload += bit_char(last[graph.capture_of[cell]], bit);
@@ -66,6 +66,12 @@ void write_patterns(const std::string& path, const Context& context, const Patte
     out << "\npos " << model.po_names.size();
     for (const std::string& name : model.po_names) out << ' ' << name;
     out << '\n';
+    const bool transition = context.set == TestSet::transition;
+    if (transition) {
+        out << "launch_inputs " << context.launch_pis.size();
+        for (int p : context.launch_pis) out << ' ' << model.pi_names[p];
+        out << '\n';
+    }
     GoodValues good;
     int index = 0;
     std::vector<int> pi_control(model.pi_nets.size(), -1);
@@ -79,9 +85,19 @@ void write_patterns(const std::string& path, const Context& context, const Patte
                 else out << char('0' + protocol.capture[p]);
             }
             out << '\n';
+            if (transition) {
+                out << "launch ";
+                for (size_t p = 0; p < model.pi_nets.size(); ++p) {
+                    int control = context.launch_of[model.pi_nets[p]];
+                    if (control < 0) control = pi_control[p];
+                    if (control >= 0) out << char('0' + ((block.words[control] >> bit) & 1));
+                    else out << char('0' + protocol.capture[p]);
+                }
+                out << '\n';
+            }
             std::vector<std::string> expected = expected_lines(context, bit, good);
             size_t line = 0;
-            if (context.set == TestSet::stuck) out << "measure " << expected[line++] << '\n';
+            out << "measure " << expected[line++] << '\n';
             int control = 0;
             for (size_t c = 0; c < model.chains.size(); ++c) {
                 out << "load " << c << ' ';
@@ -128,6 +144,13 @@ PatternSet read_patterns(const std::string& path, const Context& context, std::v
         throw Error(path + ": pos line does not match the model");
     for (size_t p = 0; p < model.po_names.size(); ++p)
         if (t[2 + p] != model.po_names[p]) throw Error(path + ": output " + t[2 + p] + " out of model order");
+    const bool transition = context.set == TestSet::transition;
+    if (transition) {
+        t = next("launch_inputs");
+        bool same = t.size() == context.launch_pis.size() + 2 && t[1] == std::to_string(context.launch_pis.size());
+        for (size_t k = 0; same && k < context.launch_pis.size(); ++k) same = t[2 + k] == model.pi_names[context.launch_pis[k]];
+        if (!same) throw Error(path + ":" + std::to_string(number) + ": launch inputs differ from the protocol's");
+    }
 
     auto check_chars = [&](const std::string& text, const char* allowed, size_t length, const std::string& what) {
         if (text.size() != length)
@@ -148,6 +171,7 @@ PatternSet read_patterns(const std::string& path, const Context& context, std::v
         t = next("force");
         if (t.size() != 2) throw Error(path + ":" + std::to_string(number) + ": bad force line");
         check_chars(t[1], "01", model.pi_nets.size(), "force");
+        const std::string force = t[1];
         for (size_t p = 0; p < model.pi_nets.size(); ++p) {
             int value = t[1][p] - '0';
             int control = context.control_of[model.pi_nets[p]];
@@ -156,13 +180,27 @@ PatternSet read_patterns(const std::string& path, const Context& context, std::v
                 throw Error(path + ":" + std::to_string(number) + ": held input " + model.pi_names[p] + " forced to " +
                             std::to_string(value));
         }
-        std::string values;
-        if (context.set == TestSet::stuck) {
-            t = next("measure");
-            if (t.size() != 2) throw Error(path + ":" + std::to_string(number) + ": bad measure line");
-            check_chars(t[1], "01X", model.po_nets.size(), "measure");
-            values += t[1];
+        if (transition) {
+            t = next("launch");
+            if (t.size() != 2) throw Error(path + ":" + std::to_string(number) + ": bad launch line");
+            check_chars(t[1], "01", model.pi_nets.size(), "launch");
+            for (size_t p = 0; p < model.pi_nets.size(); ++p) {
+                int control = context.launch_of[model.pi_nets[p]];
+                if (control >= 0) block.words[control] |= uint64_t(t[1][p] - '0') << bit;
+                else if (t[1][p] != force[p])
+                    throw Error(path + ":" + std::to_string(number) + ": input " + model.pi_names[p] +
+                                " changes at the launch pulse, yet the protocol does not launch it");
+            }
         }
+        std::string values;
+        t = next("measure");
+        if (t.size() != 2) throw Error(path + ":" + std::to_string(number) + ": bad measure line");
+        check_chars(t[1], "01X", model.po_nets.size(), "measure");
+        for (size_t p = 0; p < model.po_nets.size(); ++p)
+            if (!context.po_measured[p] && t[1][p] != 'X')
+                throw Error(path + ":" + std::to_string(number) + ": output " + model.po_names[p] +
+                            " is measured, yet the protocol masks it");
+        values += t[1];
         int control = 0;
         for (size_t c = 0; c < model.chains.size(); ++c) {
             t = next("load");

@@ -335,18 +335,28 @@ Model read_model(const std::string& path) {
 
 namespace {
 
+// '*' stands for any run of characters, and a bus pattern name[*] for the bit indices alone
+bool glob(const char* pattern, const char* name) {
+    for (; *pattern; ++pattern, ++name) {
+        if (*pattern == '*') {
+            for (const char* rest = name;; ++rest) {
+                if (glob(pattern + 1, rest)) return true;
+                if (!*rest) return false;
+            }
+        }
+        if (*pattern != *name) return false;
+    }
+    return *name == 0;
+}
+
 std::vector<int> match_ports(const std::vector<std::string>& names, const std::string& pattern) {
     std::vector<int> found;
-    if (pattern == "*") {
-        for (size_t i = 0; i < names.size(); ++i) found.push_back(int(i));
-        return found;
-    }
     bool bus = pattern.size() > 3 && pattern.compare(pattern.size() - 3, 3, "[*]") == 0;
     std::string base = bus ? pattern.substr(0, pattern.size() - 2) : pattern;
     for (size_t i = 0; i < names.size(); ++i) {
         const std::string& name = names[i];
         if (!bus) {
-            if (name == pattern) found.push_back(int(i));
+            if (glob(pattern.c_str(), name.c_str())) found.push_back(int(i));
             continue;
         }
         if (name.size() <= base.size() + 1 || name.compare(0, base.size(), base) != 0 || name.back() != ']') continue;
@@ -370,10 +380,20 @@ Protocol read_protocol(const std::string& path, const Model& model, TestSet set)
     if (!file) throw Error("cannot read protocol " + path);
     Protocol protocol;
     protocol.capture.assign(model.pi_nets.size(), -1);
+    protocol.launch.assign(model.pi_nets.size(), 0);
     std::vector<int8_t> shift(model.pi_nets.size(), -1);
     protocol.masked.assign(model.po_nets.size(), 0);
+    std::vector<std::string> launch_where(model.pi_nets.size());
     std::string line;
     int number = 0;
+    // every pattern must match a port of the model, whichever set the line serves
+    auto ports_of = [&](const std::vector<std::string>& names, const std::string& pattern, const std::string& where,
+                        const std::string& what) {
+        std::vector<int> ports = match_ports(names, pattern);
+        if (ports.empty()) throw Error(where + ": " + what + " " + pattern + " matches no " +
+                                       (&names == &model.pi_names ? "input" : "output") + " of the model");
+        return ports;
+    };
     while (std::getline(file, line)) {
         ++number;
         std::string where = path + ":" + std::to_string(number);
@@ -386,9 +406,8 @@ Protocol read_protocol(const std::string& path, const Model& model, TestSet set)
             protocol.clock = t[1];
         } else if (t[0] == "hold" && t.size() == 4) {
             if (t[2] != "0" && t[2] != "1") throw Error(where + ": hold value must be 0 or 1");
+            std::vector<int> ports = ports_of(model.pi_names, t[1], where, "hold");
             if (!set_matches(t[3], set, where)) continue;
-            std::vector<int> ports = match_ports(model.pi_names, t[1]);
-            if (ports.empty()) throw Error(where + ": hold " + t[1] + " matches no input of the model");
             for (int port : ports) {
                 int8_t value = int8_t(t[2][0] - '0');
                 if (protocol.capture[port] != -1 && protocol.capture[port] != value)
@@ -397,13 +416,20 @@ Protocol read_protocol(const std::string& path, const Model& model, TestSet set)
             }
         } else if (t[0] == "shift" && t.size() == 3) {
             if (t[2] != "0" && t[2] != "1" && t[2] != "x") throw Error(where + ": shift value must be 0, 1 or x");
-            std::vector<int> ports = match_ports(model.pi_names, t[1]);
-            if (ports.empty()) throw Error(where + ": shift " + t[1] + " matches no input of the model");
+            std::vector<int> ports = ports_of(model.pi_names, t[1], where, "shift");
             for (int port : ports) shift[port] = t[2] == "x" ? 2 : int8_t(t[2][0] - '0');
-        } else if (t[0] == "mask" && t.size() == 3) {
+        } else if (t[0] == "launch" && t.size() == 3) {
+            std::vector<int> ports = ports_of(model.pi_names, t[1], where, "launch");
+            if (t[2] != "tr") throw Error(where + ": launch serves the transition set alone, its set must be tr");
             if (!set_matches(t[2], set, where)) continue;
-            std::vector<int> ports = match_ports(model.po_names, t[1]);
-            if (ports.empty()) throw Error(where + ": mask " + t[1] + " matches no output of the model");
+            for (int port : ports) {
+                if (protocol.launch[port]) throw Error(where + ": " + model.pi_names[port] + " launched twice");
+                protocol.launch[port] = 1;
+                launch_where[port] = where;
+            }
+        } else if (t[0] == "mask" && t.size() == 3) {
+            std::vector<int> ports = ports_of(model.po_names, t[1], where, "mask");
+            if (!set_matches(t[2], set, where)) continue;
             for (int port : ports) protocol.masked[port] = 1;
         } else {
             throw Error(where + ": unknown protocol line");
@@ -415,6 +441,10 @@ Protocol read_protocol(const std::string& path, const Model& model, TestSet set)
     protocol.clock_pi = clock[0];
     if (protocol.capture[protocol.clock_pi] != -1) throw Error(path + ": the clock is also held");
     protocol.capture[protocol.clock_pi] = 0;
+    for (size_t p = 0; p < model.pi_nets.size(); ++p)
+        if (protocol.launch[p] && protocol.capture[p] != -1)
+            throw Error(launch_where[p] + ": " + model.pi_names[p] + " is launched, yet " +
+                        (int(p) == protocol.clock_pi ? "it is the clock" : "it is held"));
     protocol.shift.resize(model.pi_nets.size());
     for (size_t i = 0; i < shift.size(); ++i) {
         int8_t value = shift[i] != -1 ? shift[i] : protocol.capture[i];
@@ -842,15 +872,28 @@ Context make_context(const Model& model, const Graph& graph, const Protocol& pro
     context.ram = ram;
     const int count = int(graph.nodes.size());
     context.control_of.assign(count, -1);
+    context.launch_of.assign(count, -1);
     auto add_control = [&](int node) {
         context.control_of[node] = int(context.controls.size());
         context.controls.push_back(node);
+        context.second_frame.push_back(0);
     };
     for (int i : graph.scan_flops) add_control(graph.state_of[i]);
     for (size_t p = 0; p < model.pi_nets.size(); ++p)
         if (protocol.capture[p] == -1) {
             context.free_pis.push_back(int(p));
             add_control(model.pi_nets[p]);
+        }
+
+    // value of each launch PI after the launch pulse, a control of its own
+    if (set == TestSet::transition && !protocol.launch.empty())
+        for (size_t p = 0; p < model.pi_nets.size(); ++p) {
+            if (!protocol.launch[p]) continue;
+            int node = model.pi_nets[p];
+            context.launch_pis.push_back(int(p));
+            context.launch_of[node] = int(context.controls.size());
+            context.controls.push_back(node);
+            context.second_frame.push_back(1);
         }
     if (ram == RamMode::ideal)
         for (size_t i = 0; i < model.instances.size(); ++i)
@@ -942,6 +985,7 @@ Context release_context(const Context& base, uint32_t released) {
         if (context.control_of[node] >= 0) return;
         context.control_of[node] = int(context.controls.size());
         context.controls.push_back(node);
+        context.second_frame.push_back(0);
     };
     auto add_observe = [&](int node, uint8_t bit) {
         if (!context.observed[node]) context.observe.push_back(node);

@@ -284,6 +284,8 @@ struct SatEngine::Impl {
     // Good machine
     // ------------------------------------------------------------------------
 
+    int launch(int node) const { return cx.launch_of.empty() ? -1 : cx.launch_of[node]; }
+
     Value control(int index) {
         if (fixed[index] >= 0) return v_const(fixed[index]);
         used.push_back(index);
@@ -296,6 +298,7 @@ struct SatEngine::Impl {
         case Source::pi: {
             int held = cx.protocol->capture[n.index];
             if (n.index == cx.protocol->clock_pi) return v_const(0);
+            if (frame == 1 && launch(node) >= 0) return control(launch(node));
             if (frame == 1 && (released & R_PI_LAUNCH)) return v_var(SYMBOL_LAUNCH + n.index);
             if (cx.control_of[node] >= 0) return control(cx.control_of[node]);
             if (released & R_HELD_PIN) return v_var(SYMBOL_HELD + n.index);
@@ -619,11 +622,13 @@ uint32_t SatEngine::relevant(const Fault& fault, std::vector<int>* controls) {
         stack.pop_back();
         const Node& n = im.graph.nodes[node];
         if (n.op == Op::source) {
-            if (controls && im.cx.control_of[node] >= 0 && !(frame == 1 && n.source == Source::state))
+            const int launched = frame == 1 && n.source == Source::pi ? im.launch(node) : -1;
+            if (controls && launched >= 0) controls->push_back(launched);
+            else if (controls && im.cx.control_of[node] >= 0 && !(frame == 1 && n.source == Source::state))
                 controls->push_back(im.cx.control_of[node]);
             switch (n.source) {
             case Source::pi:
-                if (n.index == im.cx.protocol->clock_pi) break;
+                if (n.index == im.cx.protocol->clock_pi || launched >= 0) break;
                 if (im.cx.control_of[node] < 0) result |= R_HELD_PIN;
                 if (frame == 1) result |= R_PI_LAUNCH;
                 break;

@@ -51,19 +51,23 @@ void simulate_good(const Context& context, const Block& block, GoodValues& good)
     }
     for (size_t d = 0; d < graph.dff_flops.size(); ++d)
         first[graph.state_of[graph.dff_flops[d]]] = context.after_load[d];
-    for (size_t c = 0; c < context.controls.size(); ++c) first[context.controls[c]] = w_bits(block.words[c]);
+    for (size_t c = 0; c < context.controls.size(); ++c)
+        if (!context.second_frame[c]) first[context.controls[c]] = w_bits(block.words[c]);
     evaluate(context, first);
     if (context.set == TestSet::stuck) {
         good.frame2.clear();
         return;
     }
 
-    // launch-off-capture: frame 2 starts from the first capture
+    // launch-off-capture: frame 2 starts from the first capture, with the
+    // launch PIs at their second values
     std::vector<W2>& second = good.frame2;
     second.assign(count, w_x());
     for (int node = 0; node < count; ++node)
         if (graph.nodes[node].op == Op::source) second[node] = first[node];
     for (int i : graph.flops) second[graph.state_of[i]] = first[graph.capture_of[i]];
+    for (size_t c = 0; c < context.controls.size(); ++c)
+        if (context.second_frame[c]) second[context.controls[c]] = w_bits(block.words[c]);
     evaluate(context, second);
 }
 

@@ -22,6 +22,13 @@ CAPTURE_PERIOD = 952
 SCAN_BUDGET    = 0.4
 PULSES         = {"sa": 1, "tr": 2}
 
+# Port budgets of the capture mode in ps, by name prefix. A transition
+# pattern launches an input no later than its input budget after the launch
+# edge, and strobes an output no earlier than its output budget before the
+# capture edge.
+INPUT_BUDGET  = {"lookup": 430, "fill": 380}
+OUTPUT_BUDGET = {"uop": 475, "lookup": 430, "fill": 380}
+
 # Problems shown for each check
 SHOWN = 3
 
@@ -219,6 +226,31 @@ def held_names(model, test_set):
     return [name for name in model.pis if name in values or name.split("[")[0] in buses]
 
 
+def prefix_of(name, budgets):
+    prefix = name.split("_")[0]
+    return prefix if prefix in budgets else None
+
+
+def transition_groups(model, patterns):
+    """Groups that a transition file must declare, from the pattern file's launch
+    inputs and the outputs with a budget at speed."""
+    launched = [model.pis[index] for index in patterns.launched]
+    measured = [name for name in model.pos if prefix_of(name, OUTPUT_BUDGET)]
+    groups = {"launch_inputs": launched,
+              "steady_inputs": [name for name in model.pis if name not in set(launched)],
+              "measured_outputs": measured,
+              "unmeasured_outputs": [name for name in model.pos if name not in set(measured)]}
+    for prefix in INPUT_BUDGET:
+        members = [name for name in launched if prefix_of(name, INPUT_BUDGET) == prefix]
+        if members:
+            groups[f"launch_{prefix}"] = members
+    for prefix in OUTPUT_BUDGET:
+        members = [name for name in measured if prefix_of(name, OUTPUT_BUDGET) == prefix]
+        if members:
+            groups[f"measure_{prefix}"] = members
+    return groups
+
+
 class Stil:
     def __init__(self, path, model, test_set):
         self.path = path
@@ -230,6 +262,7 @@ class Stil:
         self.signals = {}
         self.signal_order = []
         self.groups = {}
+        self.members = None
         self.chains = []
         self.tables = {}
         self.bursts = {}
@@ -422,7 +455,7 @@ class Findings:
         return shown + (f"; and {more} more" if more else "")
 
 
-def check_signals(document, model, ports, findings):
+def check_signals(document, model, ports, findings, extra):
     item = "signals"
     expected = {name: ("In", None) for name in model.pis}
     expected.update({name: ("Out", None) for name in model.pos})
@@ -454,8 +487,12 @@ def check_signals(document, model, ports, findings):
     for name, (names, attribute) in groups.items():
         if document.groups.get(name) != (names, attribute):
             findings.add(item, f"group {name} differs from the model's {'ports' if attribute is None else 'chains'}")
-    if set(document.groups) - set(groups) - {"held_pins"}:
-        findings.add(item, f"unknown groups {' '.join(sorted(set(document.groups) - set(groups) - {'held_pins'}))}")
+    for name, names in extra.items():
+        if document.groups.get(name) != (names, None):
+            findings.add(item, f"group {name} differs from the launch inputs and the outputs with a budget at speed")
+    known = set(groups) | set(extra) | {"held_pins"}
+    if set(document.groups) - known:
+        findings.add(item, f"unknown groups {' '.join(sorted(set(document.groups) - known))}")
     if item not in findings.problems:
         scan = sum(1 for _, attribute in document.signals.values() if attribute)
         netlist = " and the netlist's" if ports is not None else ""
@@ -499,7 +536,80 @@ def waveform(document, table, signal, character, group):
     return waveforms.get(signal, {}).get(character) or waveforms.get(group, {}).get(character)
 
 
-def check_timing(document, findings):
+def shapes(document, table, signal, character):
+    """Waveforms that a table gives one signal for one character, by the signal or any group of it."""
+    if document.members is None:
+        document.members = {name: set(names) for name, (names, _) in document.groups.items()}
+    found = []
+    for target, characters in document.tables[table]["waveforms"].items():
+        if character not in characters:
+            continue
+        if target == signal or signal in document.members.get(target, ()):
+            found.append(characters[character])
+    return found
+
+
+def check_launch_timing(document, extra, findings):
+    """The launch vector of a transition capture: inputs launched within their
+    input budget after the launch edge, outputs strobed within their output
+    budget before the capture edge, every other pin as in the capture table."""
+    item = "timing"
+    if "launch" not in document.tables:
+        findings.add(item, "no WaveformTable launch")
+        return None
+    table = document.tables["launch"]
+    if table["period"] != CAPTURE_PERIOD:
+        findings.add(item, f"launch period {table['period']:g} ps, not {CAPTURE_PERIOD} ps")
+    pulse = waveform(document, "launch", "clk", "P", "all_inputs")
+    if pulse != waveform(document, "capture", "clk", "P", "all_inputs"):
+        findings.add(item, f"launch clk P is {pulse}, not the capture table's pulse")
+        return None
+    rise = pulse[1][0]
+    wrong = 0
+    latest_input = latest_strobe = 0
+    earliest_input = earliest_strobe = 10 * CAPTURE_PERIOD
+    for signal in extra.get("launch_inputs", []):
+        budget = INPUT_BUDGET[prefix_of(signal, INPUT_BUDGET)]
+        for character, event in (("0", "D"), ("1", "U")):
+            found = shapes(document, "launch", signal, character)
+            good = len(found) == 1 and len(found[0]) == 1 and found[0][0][1] == event and \
+                rise < found[0][0][0] <= rise + budget
+            if not good:
+                wrong += 1
+                findings.add(item, f"launch input {signal} {character} is {found}, not one {event} within "
+                                   f"{budget} ps after the launch edge at {rise:g} ps")
+            else:
+                earliest_input = min(earliest_input, found[0][0][0] - rise)
+                latest_input = max(latest_input, found[0][0][0] - rise)
+    for signal in extra.get("measured_outputs", []):
+        budget = OUTPUT_BUDGET[prefix_of(signal, OUTPUT_BUDGET)]
+        for character in "LH":
+            found = shapes(document, "launch", signal, character)
+            good = len(found) == 1 and [choice for _, choice in found[0]] == ["X", character] and \
+                rise + CAPTURE_PERIOD - budget <= found[0][1][0] < CAPTURE_PERIOD
+            if not good:
+                wrong += 1
+                findings.add(item, f"measured output {signal} {character} is {found}, not strobed from "
+                                   f"{rise + CAPTURE_PERIOD - budget:g} ps to the end of the launch vector")
+            else:
+                earliest_strobe = min(earliest_strobe, rise + CAPTURE_PERIOD - found[0][1][0])
+                latest_strobe = max(latest_strobe, rise + CAPTURE_PERIOD - found[0][1][0])
+    for signal in extra.get("steady_inputs", []):
+        for character, event in (("0", "D"), ("1", "U")):
+            if shapes(document, "launch", signal, character) != [[(0, event)]]:
+                wrong += 1
+                findings.add(item, f"steady input {signal} {character} does not hold its capture value")
+    for signal in extra.get("unmeasured_outputs", []):
+        if shapes(document, "launch", signal, "X") != [[(0, "X")]]:
+            wrong += 1
+            findings.add(item, f"unmeasured output {signal} is strobed in the launch vector")
+    if wrong:
+        return None
+    return (f", launch inputs {earliest_input:g} to {latest_input:g} ps after the launch edge and outputs strobed "
+            f"{latest_strobe:g} to {earliest_strobe:g} ps before the capture edge")
+
+
+def check_timing(document, findings, extra):
     item = "timing"
     for name, period in (("shift", SHIFT_PERIOD), ("capture", CAPTURE_PERIOD)):
         if name not in document.tables:
@@ -538,11 +648,14 @@ def check_timing(document, findings):
                            f"{fall:g} ps")
     if item in findings.problems:
         return None
+    launch = check_launch_timing(document, extra, findings) if extra else ""
+    if item in findings.problems:
+        return None
     return (f"shift 10 ns (inputs at {drive:g} ps, clk {rise:g} to {fall:g} ps, scan_out strobed at {strobe:g} ps), "
-            f"capture pulses {CAPTURE_PERIOD} ps apart")
+            f"capture pulses {CAPTURE_PERIOD} ps apart{launch}")
 
 
-def check_procedures(document, model, test_set, findings):
+def check_procedures(document, model, test_set, findings, extra):
     item = "procedures"
     inputs, outputs = len(model.pis), len(model.pos)
     shift_data = {"scan_inputs": "#" * CHAINS, "scan_outputs": "#" * CHAINS, "clk": "P"}
@@ -552,9 +665,15 @@ def check_procedures(document, model, test_set, findings):
                         ("Shift", [("V", shift_data)])],
     }
     measured = "#" * outputs if test_set == "sa" else "X" * outputs
-    expected[f"capture_{test_set}"] = [("W", "shift"), ("V", {"all_inputs": "#" * inputs, "all_outputs": measured}),
-                                       ("W", "capture")] + \
-        [("V", {"all_outputs": "X" * outputs, "clk": "P"})] * PULSES[test_set]
+    pulses = [("V", {"all_outputs": "X" * outputs, "clk": "P"})] * PULSES[test_set]
+    if test_set == "tr":
+        launch = {"launch_inputs": "#" * len(extra["launch_inputs"]),
+                  "measured_outputs": "#" * len(extra["measured_outputs"]), "clk": "P"}
+        pulses = [("W", "launch"), ("V", launch), ("W", "capture")] + pulses[1:]
+    else:
+        pulses = [("W", "capture")] + pulses
+    expected[f"capture_{test_set}"] = [("W", "shift"), ("V", {"all_inputs": "#" * inputs, "all_outputs": measured})] + \
+        pulses
     setup = dict(writer.HELD)
     setup.update(writer.SETUP_RESETS[test_set])
     setup.update({"scan_en": "0", "clk": "0"})
@@ -604,6 +723,7 @@ class PatternCheck:
         self.findings = findings
         self.where = where
         self.held = document.held
+        self.measured = [index for index, name in enumerate(model.pos) if prefix_of(name, OUTPUT_BUDGET)]
         self.in_masks = [position_mask(chain.inv_in) for chain in model.chains]
         self.out_masks = [position_mask(chain.inv_out) for chain in model.chains]
         self.loaded = 0
@@ -737,9 +857,15 @@ class PatternCheck:
                                            f"{expected[first]})")
 
     def capture(self, values, pattern, offset):
-        wanted = {"all_inputs", "all_outputs"} if self.test_set == "sa" else {"all_inputs"}
-        if set(values) != wanted:
+        wanted = {"all_inputs", "all_outputs"} if self.test_set == "sa" else \
+            {"all_inputs", "launch_inputs", "measured_outputs"}
+        if set(values) - wanted:
             raise StilError(f"{self.where(offset)}: capture_{self.test_set} data for {' '.join(sorted(values))}")
+        if set(values) != wanted:
+            label = "past the pattern file" if pattern is None else f"pattern {pattern.number}"
+            self.findings.add("inputs and outputs", f"{label}: capture_{self.test_set} gives no "
+                                                    f"{' or '.join(sorted(wanted - set(values)))}")
+            return
         force = values["all_inputs"]
         if pattern is None:
             return
@@ -753,6 +879,14 @@ class PatternCheck:
         if self.test_set == "sa" and values["all_outputs"] != pattern.measure.translate(MEASURE_WFC):
             self.findings.add("inputs and outputs", f"pattern {pattern.number}: measured outputs differ from the "
                                                     f"pattern file")
+        if self.test_set == "tr":
+            if values["launch_inputs"] != pattern.launch:
+                self.findings.add("inputs and outputs", f"pattern {pattern.number}: launch values differ from the "
+                                                        f"pattern file")
+            measured = "".join(pattern.measure[index] for index in self.measured).translate(MEASURE_WFC)
+            if values["measured_outputs"] != measured:
+                self.findings.add("inputs and outputs", f"pattern {pattern.number}: outputs measured before the "
+                                                        f"capture pulse differ from the pattern file")
 
     def close(self):
         if not self.finished:
@@ -787,6 +921,7 @@ def check(stil_path, model, patterns_path, ports=None):
     test_set = patterns.set
     label = writer.SETS[test_set][0]
     findings = Findings()
+    extra = transition_groups(model, patterns) if test_set == "tr" else {}
     try:
         parser = Parser(read_text(stil_path), stil_path)
         document = Stil(stil_path, model, test_set)
@@ -827,10 +962,10 @@ def check(stil_path, model, patterns_path, ports=None):
 
     passes = {
         "syntax": f"{stil_path} reads as STIL {document.version}, every statement known",
-        "signals": check_signals(document, model, ports, findings),
+        "signals": check_signals(document, model, ports, findings, extra),
         "chains": check_chains(document, model, findings),
-        "timing": check_timing(document, findings),
-        "procedures": check_procedures(document, model, test_set, findings),
+        "timing": check_timing(document, findings, extra),
+        "procedures": check_procedures(document, model, test_set, findings, extra),
     }
     if document.pattern_name != label:
         findings.add("patterns", f"Pattern block {document.pattern_name}, not {label}")
@@ -838,8 +973,10 @@ def check(stil_path, model, patterns_path, ports=None):
     passes["scan data"] = (f"{checker.loaded:,} load and {checker.unloaded:,} unload bits equal the pattern file "
                            f"after the inversions ({checker.masked:,} of them masked), every string "
                            f"{model.longest} cycles with the chain's own length of data")
-    passes["inputs and outputs"] = (f"forced inputs{' and measured outputs' if test_set == 'sa' else ''} of "
-                                    f"{checker.seen:,} patterns equal the pattern file, held pins as the protocol")
+    measured = " and measured outputs" if test_set == "sa" else \
+        ", launch values and outputs measured before the capture pulse"
+    passes["inputs and outputs"] = (f"forced inputs{measured} of {checker.seen:,} patterns equal the pattern file, "
+                                    f"held pins as the protocol")
     results = []
     for item in ("syntax", "signals", "chains", "timing", "procedures", "patterns", "scan data",
                  "inputs and outputs"):

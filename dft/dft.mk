@@ -163,6 +163,10 @@ dft-check-bad: dft-patterns
 	  --check-faults $(DFT_BUILD)/bad/faults_marked_db.txt --patterns $(DFT_BUILD)/flat/patterns_sa.txt \
 	  --bist-credit $(DFT_BUILD)/way/bist_sa.txt > $(DFT_BUILD)/bad/faults_marked_db.log 2>&1
 	grep "DB bist: the BIST result does not detect it" $(DFT_BUILD)/bad/faults_marked_db.log
+	sed -f tests/cases/dft_pattern_lookup_flipped.sed $(DFT_BUILD)/flat/patterns_tr.txt > $(DFT_BUILD)/bad/patterns_lookup_flipped.txt
+	! $(ATPG) --model $(DFT_BUILD)/flat/model.txt --protocol $(DFT_PROTOCOL) --set tr --threads $(DFT_THREADS) \
+	  --check-patterns $(DFT_BUILD)/bad/patterns_lookup_flipped.txt > $(DFT_BUILD)/bad/patterns_lookup_flipped.log 2>&1
+	grep "^MISMATCH pattern 0 " $(DFT_BUILD)/bad/patterns_lookup_flipped.log
 
 # The check that holds the targets fails while one is missed. The listed
 # form passes only when the misses are exactly those listed, at their figures.

@@ -51,7 +51,9 @@ HANDOFF_EXTRA_ROWS += $(foreach set,$(STIL_SETS),\
 # expected bit inverted (of a pattern and of the chain test), a pattern
 # dropped, a statement outside the subset that it reads, an early strobe, a
 # shift with scan_en low, a released held pin and an output declared an
-# input. Each case edits the stuck-at file of the hand-off. The writer must
+# input. Each case edits the stuck-at file of the hand-off. The read-back
+# of the transition file must fail on a capture without its launch values
+# and on fill inputs launched past their input budget. The writer must
 # refuse a pattern file that releases a held pin.
 STIL_BAD       := $(DFT_BUILD)/stil_bad
 STIL_BAD_FILE  := $(STIL_DIR)/miyako_uoc_stuck_at.stil.gz
@@ -65,14 +67,32 @@ stil_edit = $(if $(filter chain_length chain_test_bit,$(1)),tests/cases/dft_stil
 stil_bad_check = ! python3 dft/check_stil.py $(STIL_BAD)/$(1).stil $(STIL_MODEL) $(stil_patterns_stuck_at) \
   > $(STIL_BAD)/$(1).log 2>&1
 
-stil-bad: $(STIL_BAD_FILE) $(STIL_MODEL) $(stil_patterns_stuck_at) dft/check_stil.py dft/stil.py \
-    $(foreach case,$(STIL_BAD_CASES),$(call stil_edit,$(case))) tests/cases/stil_held_pin.sed
+STIL_BAD_TR_FILE  := $(STIL_DIR)/miyako_uoc_transition.stil.gz
+STIL_BAD_TR_CASES := launch_removed launch_late
+
+stil_bad_tr_check = ! python3 dft/check_stil.py $(STIL_BAD)/$(1).stil $(STIL_MODEL) $(stil_patterns_transition) \
+  > $(STIL_BAD)/$(1).log 2>&1
+
+stil-bad: $(STIL_BAD_FILE) $(STIL_BAD_TR_FILE) $(STIL_MODEL) $(stil_patterns_stuck_at) $(stil_patterns_transition) \
+    dft/check_stil.py dft/stil.py $(foreach case,$(STIL_BAD_CASES),$(call stil_edit,$(case))) \
+    $(STIL_BAD_TR_CASES:%=tests/cases/stil_%.sed) tests/cases/stil_held_pin.sed
 	rm -rf $(STIL_BAD) && mkdir -p $(STIL_BAD)
 	$(foreach case,$(STIL_BAD_CASES),\
 	  gzip -dc $(STIL_BAD_FILE) | sed -f $(call stil_edit,$(case)) > $(STIL_BAD)/$(case).stil || exit 1; \
 	  if gzip -dc $(STIL_BAD_FILE) | cmp -s - $(STIL_BAD)/$(case).stil; then \
 	    echo "FAIL $(call stil_edit,$(case)) changes nothing"; exit 1; \
 	  fi;)
+	$(foreach case,$(STIL_BAD_TR_CASES),\
+	  gzip -dc $(STIL_BAD_TR_FILE) | sed -f tests/cases/stil_$(case).sed > $(STIL_BAD)/$(case).stil || exit 1; \
+	  if gzip -dc $(STIL_BAD_TR_FILE) | cmp -s - $(STIL_BAD)/$(case).stil; then \
+	    echo "FAIL tests/cases/stil_$(case).sed changes nothing"; exit 1; \
+	  fi;)
+	$(call stil_bad_tr_check,launch_removed)
+	grep '^FAIL stil transition inputs and outputs: pattern 0: capture_tr gives no launch_inputs' \
+	  $(STIL_BAD)/launch_removed.log
+	$(call stil_bad_tr_check,launch_late)
+	grep '^FAIL stil transition timing: launch input fill_[^ ]* 0 is .* not one D within 380 ps after the launch edge' \
+	  $(STIL_BAD)/launch_late.log
 	$(call stil_bad_check,chain_length)
 	grep '^FAIL stil stuck_at chains: chain 8 (chain_8) of [0-9]* flops, the model has [0-9]*' $(STIL_BAD)/chain_length.log
 	$(call stil_bad_check,expected_bit)
@@ -94,10 +114,10 @@ stil-bad: $(STIL_BAD_FILE) $(STIL_MODEL) $(stil_patterns_stuck_at) dft/check_sti
 	  $(STIL_BAD)/forced_pin.log
 	$(call stil_bad_check,direction)
 	grep "^FAIL stil stuck_at signals: tdo is In, the model's port Out" $(STIL_BAD)/direction.log
-	for case in $(STIL_BAD_CASES); do \
+	for case in $(STIL_BAD_CASES) $(STIL_BAD_TR_CASES); do \
 	  grep -q '^FAIL check_stil: 1 of ' $(STIL_BAD)/$$case.log || [ $$case = pattern_removed ] || exit 1; \
 	done
-	rm $(STIL_BAD_CASES:%=$(STIL_BAD)/%.stil)
+	rm $(STIL_BAD_CASES:%=$(STIL_BAD)/%.stil) $(STIL_BAD_TR_CASES:%=$(STIL_BAD)/%.stil)
 	sed -f tests/cases/stil_held_pin.sed $(stil_patterns_stuck_at) > $(STIL_BAD)/held_pin.txt
 	! cmp -s $(stil_patterns_stuck_at) $(STIL_BAD)/held_pin.txt
 	! python3 dft/stil.py --release $(STIL_RELEASE) $(STIL_MODEL) $(STIL_BAD)/held_pin.txt $(STIL_BAD)/held_pin.stil \

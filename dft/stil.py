@@ -22,14 +22,22 @@ SETS = {
 HELD                  = {"test_mode": "1", "pclk": "0", "tck": "0", "trst_n": "0", "tms": "1", "tdi": "0"}
 HELD_CAPTURE          = {"scan_en": "0", "clk": "0"}
 HELD_BUSES            = ("scan_in",)
-HELD_TRANSITION       = {"rst_n": "1", "presetn": "0"}
+HELD_TRANSITION       = {"rst_n": "1"}
 HELD_TRANSITION_BUSES = ("apb_paddr",)
 
 # Resets in test_setup, before the first load
 SETUP_RESETS = {
     "sa": {"rst_n": "1", "presetn": "1"},
-    "tr": {"rst_n": "1", "presetn": "0"},
+    "tr": {"rst_n": "1", "presetn": "1"},
 }
+
+# Port budgets of the capture mode in ps, by name prefix. A transition
+# pattern changes each launch input at the launch edge plus its input
+# budget, and strobes each measured output at the capture edge less its
+# output budget, so the ports are tested at the limits that the capture
+# mode times.
+INPUT_BUDGET  = {"lookup": 430, "fill": 380}
+OUTPUT_BUDGET = {"uop": 475, "lookup": 430, "fill": 380}
 
 # Waveform tables, times in ps. Shift inputs change 4 ns after the
 # previous rising edge, which is the input budget of the shift constraints.
@@ -193,7 +201,13 @@ class Model:
 # ----------------------------------------------------------------------------
 
 class Pattern:
-    __slots__ = ("number", "force", "measure", "loads", "unloads")
+    __slots__ = ("number", "force", "launch", "measure", "loads", "unloads")
+
+
+def budget_group(name, budgets):
+    """Prefix of the port's budget, None for a port without one at speed."""
+    prefix = name.split("_")[0]
+    return prefix if prefix in budgets else None
 
 
 class PatternFile:
@@ -214,6 +228,27 @@ class PatternFile:
             words = self.words()
             if words[:2] != [key, str(len(names))] or words[2:] != names:
                 self.error(f"{key} list differs from the model's")
+
+        # Transition patterns name the inputs that change at the launch
+        # pulse, and measure only the outputs with an output budget
+        self.launched = []
+        self.measured = [index for index, name in enumerate(model.pos)
+                         if self.set == "sa" or budget_group(name, OUTPUT_BUDGET)]
+        if self.set == "tr":
+            words = self.words()
+            names = words[2:]
+            if words[:1] != ["launch_inputs"] or not words[1:2] or words[1] != str(len(names)):
+                self.error("expected 'launch_inputs <count> <names>'")
+            index_of = {name: index for index, name in enumerate(model.pis)}
+            for name in names:
+                if name not in index_of:
+                    self.error(f"launch input {name} is no input of the model")
+                if not budget_group(name, INPUT_BUDGET):
+                    self.error(f"launch input {name} has no input budget at speed")
+            self.launched = [index_of[name] for name in names]
+            if self.launched != sorted(set(self.launched)):
+                self.error("launch inputs out of model order or repeated")
+        self.unmeasured = sorted(set(range(len(model.pos))) - set(self.measured))
 
     def error(self, message):
         raise FormatError(f"{self.path}:{self.line_number}: {message}")
@@ -243,7 +278,17 @@ class PatternFile:
             pattern = Pattern()
             pattern.number = number
             pattern.force = self.field("force", len(self.model.pis), NOT_FORCE)
-            pattern.measure = self.field("measure", len(self.model.pos), NOT_LOAD) if self.set == "sa" else None
+            pattern.launch = None
+            if self.set == "tr":
+                launch = self.field("launch", len(self.model.pis), NOT_FORCE)
+                steady = set(range(len(self.model.pis))) - set(self.launched)
+                changed = [self.model.pis[index] for index in sorted(steady) if launch[index] != pattern.force[index]]
+                if changed:
+                    self.error(f"input {changed[0]} changes at the launch pulse, yet it is no launch input")
+                pattern.launch = "".join(launch[index] for index in self.launched)
+            pattern.measure = self.field("measure", len(self.model.pos), NOT_LOAD)
+            if any(pattern.measure[index] != "X" for index in self.unmeasured):
+                self.error(f"pattern {number} measures an output without a budget at speed")
             pattern.loads = [self.field("load", length, NOT_LOAD, chain) for chain, length in enumerate(lengths)]
             pattern.unloads = [self.field("unload", length, NOT_LOAD, chain) for chain, length in enumerate(lengths)]
             self.pattern_end(number)
@@ -381,6 +426,11 @@ def preamble(model, patterns, design, release, pattern_name):
               f"{example.number}).\n")
     write("// all_inputs and all_outputs data holds one character a pin, in the\n")
     write("// order of the SignalGroups.\n")
+    if test_set == "tr":
+        write("// A transition capture applies all_inputs, then the launch pulse, in whose\n")
+        write("// vector the launch_inputs take their second values at the launch edge\n")
+        write("// plus their input budget and the measured_outputs are strobed at the\n")
+        write("// capture edge less their output budget, then the capture pulse.\n")
     write("\n")
 
     write("Header {\n")
@@ -414,6 +464,8 @@ def preamble(model, patterns, design, release, pattern_name):
     write(f"  \"scan_inputs\" = {group([chain.scan_in for chain in model.chains], indent)} {{ ScanIn; }}\n")
     write(f"  \"scan_outputs\" = {group([chain.scan_out for chain in model.chains], indent)} {{ ScanOut; }}\n")
     write(f"  \"held_pins\" = {group(held_names, indent)};\n")
+    for name, members in launch_groups(model, patterns):
+        write(f"  {quoted(name)} = {group(members, indent)};\n")
     write("}\n\n")
 
     # Chains
@@ -449,6 +501,22 @@ def preamble(model, patterns, design, release, pattern_name):
     write(f"      \"clk\" {{ P {{ '0ps' D; {picoseconds(CAPTURE_RISE)} U; {picoseconds(CAPTURE_FALL)} D; }} }}\n")
     write("    }\n")
     write("  }\n")
+    if test_set == "tr":
+        write("  WaveformTable \"launch\" {\n")
+        write(f"    Period {picoseconds(CAPTURE_PERIOD)};\n")
+        write("    Waveforms {\n")
+        write("      \"steady_inputs\" { 01X { '0ps' D/U/N; } }\n")
+        for prefix, budget in INPUT_BUDGET.items():
+            if any(budget_group(model.pis[index], INPUT_BUDGET) == prefix for index in patterns.launched):
+                write(f"      \"launch_{prefix}\" {{ 01 {{ {picoseconds(CAPTURE_RISE + budget)} D/U; }} }}\n")
+        write("      \"unmeasured_outputs\" { X { '0ps' X; } }\n")
+        for prefix, budget in OUTPUT_BUDGET.items():
+            if any(budget_group(model.pos[index], OUTPUT_BUDGET) == prefix for index in patterns.measured):
+                strobe = CAPTURE_RISE + CAPTURE_PERIOD - budget
+                write(f"      \"measure_{prefix}\" {{ LHX {{ '0ps' X; {picoseconds(strobe)} L/H/X; }} }}\n")
+        write(f"      \"clk\" {{ P {{ '0ps' D; {picoseconds(CAPTURE_RISE)} U; {picoseconds(CAPTURE_FALL)} D; }} }}\n")
+        write("    }\n")
+        write("  }\n")
     write("}\n\n")
 
     write(f"PatternBurst \"{stil_name}_burst\" {{\n")
@@ -473,8 +541,15 @@ def preamble(model, patterns, design, release, pattern_name):
         write(f"    V {{ \"all_inputs\"=\\r{inputs} #; \"all_outputs\"=\\r{outputs} #; }}\n")
     else:
         write(f"    V {{ \"all_inputs\"=\\r{inputs} #; \"all_outputs\"=\\r{outputs} X; }}\n")
-    write("    W \"capture\";\n")
-    for _ in range(CAPTURE_PULSES[test_set]):
+    if test_set == "sa":
+        write("    W \"capture\";\n")
+        for _ in range(CAPTURE_PULSES[test_set]):
+            write(f"    V {{ \"all_outputs\"=\\r{outputs} X; \"clk\"=P; }}\n")
+    else:
+        write("    W \"launch\";\n")
+        write(f"    V {{ \"launch_inputs\"=\\r{len(patterns.launched)} #; "
+              f"\"measured_outputs\"=\\r{len(patterns.measured)} #; \"clk\"=P; }}\n")
+        write("    W \"capture\";\n")
         write(f"    V {{ \"all_outputs\"=\\r{outputs} X; \"clk\"=P; }}\n")
     write("  }\n")
     write("}\n\n")
@@ -490,6 +565,28 @@ def preamble(model, patterns, design, release, pattern_name):
     write("  }\n")
     write("}\n\n")
     return "".join(text)
+
+
+def launch_groups(model, patterns):
+    """Groups of the transition capture: the launch inputs and measured outputs,
+    split by budget for the launch table, and the pins that stay as they are."""
+    if patterns.set != "tr":
+        return []
+    launched = [model.pis[index] for index in patterns.launched]
+    measured = [model.pos[index] for index in patterns.measured]
+    groups = [("launch_inputs", launched)]
+    for prefix in INPUT_BUDGET:
+        members = [name for name in launched if budget_group(name, INPUT_BUDGET) == prefix]
+        if members:
+            groups.append((f"launch_{prefix}", members))
+    groups.append(("steady_inputs", [name for name in model.pis if name not in set(launched)]))
+    groups.append(("measured_outputs", measured))
+    for prefix in OUTPUT_BUDGET:
+        members = [name for name in measured if budget_group(name, OUTPUT_BUDGET) == prefix]
+        if members:
+            groups.append((f"measure_{prefix}", members))
+    groups.append(("unmeasured_outputs", [model.pos[index] for index in patterns.unmeasured]))
+    return groups
 
 
 def load_unload(model, loads, unloads, label):
@@ -557,8 +654,12 @@ def write_patterns(model, patterns, handle, design, release):
         text = [load_unload(model, loads, unloads, f"pattern {pattern.number}")]
         text.append(f"  Call \"capture_{test_set}\" {{\n")
         text.append(f"    \"all_inputs\"={pattern.force};\n")
-        if pattern.measure is not None:
+        if test_set == "sa":
             text.append(f"    \"all_outputs\"={pattern.measure.translate(MEASURE_CHARACTERS)};\n")
+        else:
+            measured = "".join(pattern.measure[index] for index in patterns.measured)
+            text.append(f"    \"launch_inputs\"={pattern.launch};\n")
+            text.append(f"    \"measured_outputs\"={measured.translate(MEASURE_CHARACTERS)};\n")
         text.append("  }\n")
         handle.write("".join(text).encode())
         unloads = [shift_order(value, mask, length, UNLOAD_CHARACTERS)

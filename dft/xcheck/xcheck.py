@@ -21,8 +21,13 @@ CLASSES      = ("DT", "PT", "UD", "AU", "ND", "DB")
 HELD = {
     "both": [("test_mode", 1), ("pclk", 0), ("tck", 0), ("trst_n", 0), ("tms", 1), ("tdi", 0),
              ("scan_en", 0), ("scan_in[*]", 0), ("clk", 0)],
-    "tr":   [("rst_n", 1), ("presetn", 0), ("apb_paddr[*]", 0)],
+    "tr":   [("rst_n", 1), ("apb_paddr[*]", 0)],
 }
+
+# Transition set: the inputs that take a second value at the launch pulse,
+# and the outputs measured between the pulses, by name prefix
+LAUNCHED = ("lookup_", "fill_")
+MEASURED = ("uop_", "lookup_", "fill_")
 
 
 def fail(message):
@@ -134,6 +139,14 @@ class Model:
         if not found:
             fail(f"held pin {pattern} is not an input of the model")
         return found
+
+    def launched(self):
+        return [index for index, (_, name) in enumerate(self.pis) if name.startswith(LAUNCHED)]
+
+    def measured(self, test_set):
+        if test_set == "sa":
+            return [index for index, (_, name) in enumerate(self.pos) if not name.startswith("scan_out[")]
+        return [index for index, (_, name) in enumerate(self.pos) if name.startswith(MEASURED)]
 
     def held(self, test_set):
         values = {}
@@ -520,7 +533,7 @@ MASK  = str.maketrans("01X", "110")
 
 
 class Pattern:
-    __slots__ = ("number", "force", "measure", "load", "unload")
+    __slots__ = ("number", "force", "launch", "measure", "load", "unload")
 
 
 def read_patterns(path, model, test_set):
@@ -554,6 +567,12 @@ def read_patterns(path, model, test_set):
         pos = take()
         if pos[:2] != ["pos", str(len(model.pos))] or pos[2:] != [name for _, name in model.pos]:
             fail(f"{path}:3: output list differs from the model's")
+        launched = set()
+        if test_set == "tr":
+            names = [model.pis[index][1] for index in model.launched()]
+            if take() != ["launch_inputs", str(len(names))] + names:
+                fail(f"{path}:4: launch inputs differ from the protocol's")
+            launched = set(model.launched())
 
         def field(words, key, alphabet, length):
             if len(words) != 2 or words[0] != key or len(words[1]) != length or set(words[1]) - set(alphabet):
@@ -574,7 +593,13 @@ def read_patterns(path, model, test_set):
             pattern = Pattern()
             pattern.number = expected
             pattern.force = field(take(), "force", "01", len(model.pis))
-            pattern.measure = field(take(), "measure", "01X", len(model.pos)) if test_set == "sa" else None
+            pattern.launch = pattern.force
+            if test_set == "tr":
+                pattern.launch = field(take(), "launch", "01", len(model.pis))
+                if any(pattern.launch[index] != pattern.force[index]
+                       for index in range(len(model.pis)) if index not in launched):
+                    fail(f"{path}:{number}: an input that is no launch input changes at the launch pulse")
+            pattern.measure = field(take(), "measure", "01X", len(model.pos))
             pattern.load = "".join(chain_field(take(), "load", chain, "01") for chain in range(CHAINS))
             pattern.unload = "".join(chain_field(take(), "unload", chain, "01X") for chain in range(CHAINS))
             yield pattern
@@ -592,11 +617,11 @@ def check_held(pattern, held, model):
                  f"the protocol holds it at {value}")
 
 
-def write_record(handle, pattern, measure_positions):
+def write_record(handle, pattern):
     handle.write(pattern.force[::-1] + "\n")
-    measure = pattern.measure if pattern.measure is not None else "X" * measure_positions
-    handle.write(measure.translate(VALUE)[::-1] + "\n")
-    handle.write(measure.translate(MASK)[::-1] + "\n")
+    handle.write(pattern.launch[::-1] + "\n")
+    handle.write(pattern.measure.translate(VALUE)[::-1] + "\n")
+    handle.write(pattern.measure.translate(MASK)[::-1] + "\n")
     handle.write(pattern.load[::-1] + "\n")
     handle.write(pattern.unload.translate(VALUE)[::-1] + "\n")
     handle.write(pattern.unload.translate(MASK)[::-1] + "\n")
@@ -623,7 +648,7 @@ def write_patterns(args):
     with open(out / "patterns.dat", "w") as handle:
         for pattern in read_patterns(args.patterns, model, args.set):
             check_held(pattern, held, model)
-            write_record(handle, pattern, len(model.pos))
+            write_record(handle, pattern)
             numbers.append(pattern.number)
             compared += len(pattern.unload) - pattern.unload.count("X")
     if not numbers:
@@ -656,11 +681,17 @@ def write_random(args):
         handle.write(f"patterns {model.name} {args.set} {args.count}\n")
         handle.write(f"pis {len(model.pis)} {' '.join(name for _, name in model.pis)}\n")
         handle.write(f"pos {len(model.pos)} {' '.join(name for _, name in model.pos)}\n")
+        launched = model.launched() if args.set == "tr" else []
+        if args.set == "tr":
+            handle.write(f"launch_inputs {len(launched)} {' '.join(model.pis[index][1] for index in launched)}\n")
         for number in range(args.count):
             force = [str(held.get(index, generator.getrandbits(1))) for index in range(len(model.pis))]
             handle.write(f"pattern {number}\nforce {''.join(force)}\n")
-            if args.set == "sa":
-                handle.write(f"measure {'X' * len(model.pos)}\n")
+            if args.set == "tr":
+                for index in launched:
+                    force[index] = str(generator.getrandbits(1))
+                handle.write(f"launch {''.join(force)}\n")
+            handle.write(f"measure {'X' * len(model.pos)}\n")
             for chain in range(CHAINS):
                 bits = "".join(str(generator.getrandbits(1)) for _ in range(lengths[chain]))
                 handle.write(f"load {chain} {bits}\n")
@@ -685,16 +716,22 @@ def write_expected(args):
         handle.write(f"patterns {model.name} {args.set} {len(source)}\n")
         handle.write(f"pis {len(model.pis)} {' '.join(name for _, name in model.pis)}\n")
         handle.write(f"pos {len(model.pos)} {' '.join(name for _, name in model.pos)}\n")
+        if args.set == "tr":
+            launched = model.launched()
+            handle.write(f"launch_inputs {len(launched)} {' '.join(model.pis[index][1] for index in launched)}\n")
+        measured = set(model.measured(args.set))
         for pattern in source:
             cells = captured.get(("captured", pattern.number))
             if cells is None or len(cells) != len(model.cells):
                 fail(f"{args.dump} has no capture of pattern {pattern.number}")
             handle.write(f"pattern {pattern.number}\nforce {pattern.force}\n")
-            if args.set == "sa":
-                outputs = list(captured[("measured", pattern.number)])
-                for chain in range(CHAINS):
-                    outputs[model.po_index[f"scan_out[{chain}]"]] = "X"
-                handle.write(f"measure {''.join(outputs)}\n")
+            if args.set == "tr":
+                handle.write(f"launch {pattern.launch}\n")
+            outputs = list(captured[("measured", pattern.number)])
+            for index in range(len(model.pos)):
+                if index not in measured:
+                    outputs[index] = "X"
+            handle.write(f"measure {''.join(outputs)}\n")
             for chain in range(CHAINS):
                 start = model.chain_start[chain]
                 handle.write(f"load {chain} {pattern.load[start:start + lengths[chain]]}\n")
@@ -981,7 +1018,7 @@ def draw(args):
             for pattern in read_patterns(pattern_path, model, test_set):
                 if pattern.number in slot:
                     check_held(pattern, held, model)
-                    write_record(handle, pattern, len(model.pos))
+                    write_record(handle, pattern)
         jobs = {"filled": [f"0 {slot[number]} {number} -1" for number in detect],
                 "unknown": [f"0 {slot[number]} {number} -1" for number in sweep]}
         # The engine credits faults on the scan path (cause chain) to the

@@ -23,6 +23,7 @@ module xcheck_tb;
   // ==========================================================================
 
   bit [PIS-1:0]   forces        [PATTERNS];
+  bit [PIS-1:0]   launches      [PATTERNS];
   bit [POS-1:0]   measure_value [PATTERNS];
   bit [POS-1:0]   measure_mask  [PATTERNS];
   bit [CELLS-1:0] loads         [PATTERNS];
@@ -41,12 +42,13 @@ module xcheck_tb;
     if (file == 0) $fatal(1, "cannot open %s/patterns.dat", folder);
     for (int slot = 0; slot < PATTERNS; slot++) begin
       count = $fscanf(file, "%b\n", forces[slot]);
+      count += $fscanf(file, "%b\n", launches[slot]);
       count += $fscanf(file, "%b\n", measure_value[slot]);
       count += $fscanf(file, "%b\n", measure_mask[slot]);
       count += $fscanf(file, "%b\n", loads[slot]);
       count += $fscanf(file, "%b\n", expect_value[slot]);
       count += $fscanf(file, "%b\n", expect_mask[slot]);
-      if (count != 6) $fatal(1, "patterns.dat ends at slot %0d", slot);
+      if (count != 7) $fatal(1, "patterns.dat ends at slot %0d", slot);
     end
     $fclose(file);
 
@@ -202,16 +204,35 @@ module xcheck_tb;
   // One pulse for stuck-at, launch and capture 952 ps apart for transition.
   // A transition fault is present only after the launch edge, and the
   // site's value just before it shows whether the transition was launched.
-  task automatic capture(input int fault, output logic launch_value);
+  // Stuck-at outputs are compared before the pulse. In a transition
+  // pattern the launch inputs take their second values just after the
+  // launch edge, and the outputs are compared just before the capture edge.
+  task automatic capture(input int job, input int slot, input int fault, output logic launch_value,
+                         output int po_mismatch, output int po_unknown);
+    logic [PIS-1:0] second;
     launch_value = 1'bx;
+    po_mismatch = 0;
+    po_unknown = 0;
+    if (!TRANSITION) begin
+      if (dump) $fdisplay(results, "measured %0d %0d %b", job, job_pattern[job], po);
+      compare_outputs(job, slot, po_mismatch, po_unknown);
+    end
     #(SHIFT_PERIOD / 2 - 0.1);
     if (fault >= 0 && TRANSITION) launch_value = site(fault);
     #0.1 clock(1'b1);
     #0.001;
     if (fault >= 0 && TRANSITION) inject(fault);
     if (TRANSITION) begin
-      #(CAPTURE_PERIOD / 2 - 0.001) clock(1'b0);
-      #(CAPTURE_PERIOD / 2) clock(1'b1);
+      // clk is set in the vector before it is applied, so that it shows no edge
+      #0.1;
+      second = launches[slot];
+      second[CLK_PI] = 1'b1;
+      pi = second;
+      #(CAPTURE_PERIOD / 2 - 0.101) clock(1'b0);
+      #(CAPTURE_PERIOD / 2 - 0.05);
+      if (dump) $fdisplay(results, "measured %0d %0d %b", job, job_pattern[job], po);
+      compare_outputs(job, slot, po_mismatch, po_unknown);
+      #0.05 clock(1'b1);
       #(CAPTURE_PERIOD / 2) clock(1'b0);
     end else begin
       #(SHIFT_PERIOD / 2 - 0.001) clock(1'b0);
@@ -268,9 +289,7 @@ module xcheck_tb;
     set_memories(job_pattern[job], unknown_sources);
     if (fault >= 0 && !TRANSITION) inject(fault);
     #2.0;
-    if (dump) $fdisplay(results, "measured %0d %0d %b", job, job_pattern[job], po);
-    compare_outputs(job, slot, po_mismatch, po_unknown);
-    capture(fault, launch_value);
+    capture(job, slot, fault, launch_value, po_mismatch, po_unknown);
 
     sample_cells(seen);
     if (dump) $fdisplay(results, "captured %0d %0d %b", job, job_pattern[job], seen);
@@ -373,8 +392,7 @@ module xcheck_tb;
     pi = forces[slot];
     set_memories(job_pattern[job], unknown_sources);
     #1.0;
-    compare_outputs(job, slot, po_mismatch, po_unknown);
-    capture(-1, launch_value);
+    capture(job, slot, -1, launch_value, po_mismatch, po_unknown);
     sample_cells(seen);
     compare_cells(job, "cell", seen, expect_value[slot], expect_mask[slot], mismatch, unknown);
     shift_out(job, slot, 1'b0, unload_mismatch, unload_unknown);
