@@ -206,12 +206,11 @@ capture          every core_clk register of the top and the partitions,
                  including the SRAM collars, which replace the SRAMs' read
                  data by the write data of the edge before, and the observe
                  flops of the SRAM address and enable nets. The SRAMs are
-                 still written. In transition patterns the APB registers
-                 are held in reset by presetn, so they load their reset
-                 values, and no APB access starts.
-APB patterns     the APB registers, in the stuck-at patterns, which capture
-                 at the shift rate (100 MHz) with presetn free and clk passed
-                 by the test clock mux
+                 still written. presetn is free in both pattern sets, and
+                 no APB access starts.
+APB patterns     the APB registers, which capture with presetn free and clk
+                 passed by the test clock mux, at the shift rate in the
+                 stuck-at patterns and at speed in the transition patterns
 bist             the BIST controllers and SRAMs of all partitions, while the
                  core holds its readies low
 ===============  ============================================================
@@ -1044,8 +1043,13 @@ is shifted out, sets the inputs that it forces, lowers scan_en and applies
 the capture pulses. A stuck-at pattern measures the outputs before one
 capture pulse at the shift rate, with presetn free and rst_n high. A transition
 pattern applies two clk pulses 952 ps apart (launch and capture), with
-rst_n high, presetn low, and measures no output. Both sets hold apb_psel
-and apb_paddr low. The
+rst_n high and presetn free. It changes the lookup and fill inputs at the
+launch pulse, within their input budgets, and measures lookup_ready,
+fill_ready and the uop outputs between the pulses, within their output
+budgets. In the core's system the neighbours' scanned flops on clk drive
+and capture these ports at speed, and a tester that applies the block's
+own patterns must do the same. Both sets hold apb_psel and apb_paddr low.
+The
 pin states of both sets are those of the MIYAKO-UOC design specification,
 section 13.5, and the files' procedures and timing tables state them for
 the tester.

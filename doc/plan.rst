@@ -1235,11 +1235,16 @@ trst_n              0               0                   0
 tms, tdi            1, 0            1, 0                1, 0
 scan_in             load data       0                   0
 rst_n               free            1                   1
-presetn             free            free                0
+presetn             free            free                free
 apb_psel            free            0                   0
 apb_paddr           free            0                   0
+lookup_valid,       free            free                launch: one value
+lookup_addr,                                            to the launch pulse,
+fill inputs                                             a second from it
 other inputs        free            free                free
-outputs             scan_out        measured before     not measured
+lookup_ready,       scan_out        measured before     measured between
+fill_ready, uop     strobed         the pulse           the pulses
+other outputs       scan_out        measured before     not measured
                     strobed         the pulse, except
                                     scan_out
 ==================  ==============  ==================  ====================
@@ -1263,8 +1268,23 @@ cannot do so within one period (a trial flat run of revision 2.0 read
 -436 ps from rst_n in capture), and an APB access at speed would time the
 port-to-port path from apb_penable to apb_pready against the test mode's
 port budgets (-105 ps in the same run). The faults that only these inputs
-reach stay AU with the cause held pin. The transition capture also keeps
-presetn low.
+reach stay AU with the cause held pin.
+
+In the transition capture the lookup and fill inputs change at the launch
+pulse. Each takes one value of the pattern from the end of the load to the
+launch pulse and a second from the launch pulse to the end of the capture,
+applied within its input budget after the launch edge (430 ps for lookup,
+380 ps for fill). The lookup, fill and micro-op outputs are measured once,
+after the launch pulse and before the capture pulse, within their output
+budgets. The capture mode times these port paths at 952 ps with the same
+budgets as func, so a transition that a port launches or that an output
+shows is timed at speed. In the core's system the neighbours' scanned
+flops on clk drive and capture these ports, and a tester that applies the
+block's own patterns must change and strobe them at speed. The APB, TAP,
+scan and reset pins have no budget at speed and are held or masked as in
+the table. presetn is free and held through both pulses, so the APB
+registers capture at speed from the core, on the paths that the capture
+mode times (section 7.4).
 trst_n holds the TAP in Test-Logic-Reset through the whole test, so its
 flops hold their reset values and its BIST_CTRL.RUN output is 0. The
 constraints of every mode define tck at 40 ns, so that the TAP's paths are
@@ -1407,8 +1427,8 @@ transition test coverage    90%
 The transition target is at risk as the faults are counted. The transition
 faults on clock pins (AU, cause clock), on scan enable pins where only a
 capture could show them (AU, cause scan_en held) and, at the top, on the
-outputs that the transition capture does not measure all stay in the
-denominator. In a partition of about 107,500 faults (less UD, an estimate
+APB and TAP outputs, which the transition capture does not measure, all
+stay in the denominator. In a partition of about 107,500 faults (less UD, an estimate
 from the release 1.2 counts and the new cells), the 5,134 clock pin faults
 and about 320 on the clock gates, lockup latches and tree take about 5% of
 the 10% that the target leaves, and the 5,134 scan enable pin faults hold

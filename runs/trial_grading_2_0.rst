@@ -414,3 +414,129 @@ and CI runs the listed-target check alone on these results.
 The fault check of the transition set was started and did not finish,
 because the build disk filled during it, so that set's classes were not
 checked again on these results.
+
+11. Two further attempts at the transition target
+=================================================
+
+The transition set missed every target after the first attempt (section
+10). Two more attempts were made on the same frozen netlists, with seed
+1105 and six threads on a machine shared with CI and sign-off runs.
+
+11.1 Launch from the ports
+--------------------------
+
+The capture mode times the lookup inputs and outputs at 430 ps, the fill
+ports at 380 ps and the micro-op outputs at 475 ps, with the same budgets
+as func, so a port value that changes at the launch edge and an output
+strobed before the capture edge are timed at speed. The transition
+protocol was changed to use them (dft/protocol.txt, MIYAKO-UOC design
+specification, section 13.5). lookup_valid, lookup_addr and the fill
+inputs take a second value at the launch pulse, lookup_ready, fill_ready
+and the uop outputs are measured between the pulses, and presetn is free,
+held through both pulses like the stuck-at set's, since the capture mode
+times the paths into the APB registers. The run reports 418 launch inputs
+and 580 measured outputs of 687. The stuck-at set was generated again
+with the changed generator and came out byte-identical.
+
+The run was ``make DFT_BUILD=build/dft_launch dft-patterns`` on copies of
+the models of section 10, with make told that the netlists and models were
+up to date (``-o``). It took 658 s for the stuck-at set and 2,113 s for
+the transition set. The transition classes before and after are listed
+below (uncollapsed).
+
+==============  ===========  ===========
+Figure          Section 10   Ports
+==============  ===========  ===========
+DT              992,904      1,012,570
+AU pi_launch    104,244      99,651
+AU po           11,267       2,084
+AU held_pin     42,360       39,626
+AU launch       27,191       23,957
+ND              19,916       19,683
+Flat            79.07%       80.58%
+Flat, coll.     74.44%       75.41%
+Top             73.40%       78.32%
+Partitions      81.58%       81.58%
+==============  ===========  ===========
+
+The top gains in its APB block (9.3% to 53.2%), lookup port (62% to 94%)
+and way select (56% to 85%). The partitions do not move, since every
+input of a partition is driven by the top's scan cells in the flat model.
+A throwaway build of the generator released the inputs' second frame one
+group at a time on a sample of 300 remaining AU pi_launch classes: scan_en
+alone made 296 testable, test_mode alone 1, the APB data and control
+inputs with presetn 1, and rst_n or apb_psel none. The cause name
+pi_launch therefore stands mainly for a scan_en change between the
+pulses, a launch from shift, which the launch-off-capture protocol does
+not give. About 68,000 of these faults are in the partitions' write pipe,
+rotation, read pipe and collar. Testing them at speed needs a scan enable
+that can change within one period at every scan cell, for example a
+pipelined scan enable in each partition, which revision 2.0 does not
+have.
+
+The transition set keeps 26,561 patterns (25,524 before), 286.94 ms of
+tester time at 100 MHz shift by its STIL file. The results were checked as
+listed below.
+
+==========================  =============================================
+Check                       Result
+==========================  =============================================
+pattern check               26,561 patterns, 789,711,652 expected bits,
+                            0 mismatches
+gate-level cross-check,     PASS, 774,422,880 cell bits and 15,407,700
+transition patterns         output bits, 0 mismatches, in the filled
+                            and the unknown-source runs
+gate-level fault sample     PASS, every sampled DT fault detected and no
+                            UD fault mismatching; two AU clock faults
+                            (collar_q[5] CLK, lane_data[139] CLK) are
+                            shown as findings
+STIL read-back              PASS, 8 checks
+bad inputs                  a flipped launch value (unit model and flat
+                            patterns), a misspelled launch pin, a STIL
+                            capture without its launch values and a fill
+                            input launched past its budget: each fails
+fault check                 FAIL, 6 proofs undecided within 20,000
+                            conflicts (3 UD redundant, 3 AU launch). The
+                            check of the section 10 results, run with
+                            the earlier generator, failed in the same
+                            way with 5.
+==========================  =============================================
+
+The cross-check simulation is zero-delay: it applies the launch values
+100 ps after the launch edge and compares the outputs 50 ps before the
+capture edge, so it checks their logic, not their timing. The STIL file
+places the launch values and strobes exactly at the port budgets, with no
+allowance for the tester's edge accuracy. The STIL writer, its read-back
+and the cross-check each keep their own table of held pins beside
+dft/protocol.txt, and those tables leave out apb_psel in both sets and
+rst_n and apb_paddr in the stuck-at set; the generated files hold them as
+the protocol says.
+
+11.2 Aborted faults tried again
+-------------------------------
+
+ND was 1.42% of all faults after the launch from the ports, against the
+1% that the transition set should reach, and it lies in the top's set
+state, compaction and region table. A trial build of the generator tried
+every aborted fault again after the first pass, with 4,000 conflicts in
+place of 500 and the same compaction, on the protocol of section 10 with
+four threads. Of 16,454 faults it found 77 tests and 47 proofs, and 16,282
+aborted again, in 436 s. A larger budget alone does not bring ND under
+1%, so the second pass was not kept, and ND stays listed. The same
+trial build gave the stuck-at fault check's undecided proof
+(load_slew43654 A sa0) a second try at 200,000 conflicts, which was
+undecided as well.
+
+11.3 Result
+-----------
+
+The best transition figures are those of the launch from the ports, and
+dft/misses.txt lists them: 80.58% flat, 75.41% flat collapsed, 78.32% at
+the top and 81.58% in the partitions, with ND at 1.42%. The stuck-at
+figures are unchanged. Three different attempts have now missed the
+transition target. The largest remaining causes are scan_en held through
+both pulses (99,651 faults), the clock pins (64,512, AU by rule), held
+pins (39,626), the launch from capture (23,957) and the aborted faults
+(19,683). Those that the RTL could change (a pipelined scan enable for a
+launch from shift, and control points in the set state and compaction)
+would need a new revision with new layouts.
