@@ -43,9 +43,10 @@ int bit(W2 value) { return value.c1 & 1; }
 // second load unloads the first. A fault that acts only in the shift (a scan
 // enable pin stuck at 0, which makes the cell take its functional input) is
 // detected when the wrong bit that it leaves in the last affected cell of a
-// chain is strobed in the second load. The cells after a faulty one carry
-// unknown values in the faulty machine, and the non-scan flops and RAMs are
-// unknown, so a detection never rests on the good machine's values there.
+// chain is strobed in the second load. A cell after a faulty one carries in
+// the faulty machine the bit that the faulty cell ahead of it held, delayed
+// by the cells between them, and the non-scan flops and RAMs are unknown, so
+// a detection never rests on the good machine's values there.
 ChainTestResult chain_test(const Context& context, const FaultList& list, const std::vector<int>& candidates,
                            std::vector<uint8_t>& detected, int threads) {
     const Model& model = *context.model;
@@ -258,6 +259,17 @@ ChainTestResult chain_test(const Context& context, const FaultList& list, const 
                 }
                 start = std::max(0, start - 8);
                 stop = std::min(stop, cycles - 1);
+
+                // A cell behind a faulty one takes the bit that the nearest
+                // faulty cell ahead of it held as many cycles earlier as the
+                // cells between them, and an unknown one before the first
+                // cycle followed.
+                // This refines the unknown value that the cell would
+                // otherwise carry, so it can only add detections.
+                std::vector<std::vector<std::pair<int, int>>> faulty_at(model.chains.size());
+                for (size_t s = 0; s < flops.size(); ++s)
+                    faulty_at[graph.chain_of[flops[s]]].push_back({graph.position_of[flops[s]], int(s)});
+                for (auto& list_of : faulty_at) std::sort(list_of.begin(), list_of.end());
                 // A lone faulty cell that holds its own value keeps one unknown
                 // bit, which the chain test shows whichever value it has. So a
                 // cell that is not shown from an unknown start is tried from
@@ -266,8 +278,13 @@ ChainTestResult chain_test(const Context& context, const FaultList& list, const 
                 bool shown = false;
                 for (int attempt = 0; attempt < tries; ++attempt) {
                     std::vector<W2> tracked(flops.size(), attempt == 0 ? w_x() : w_const(attempt - 1));
+                    // from an unknown start the shift is followed from its first
+                    // cycle, which refines the unknown values at the start
+                    const int begin = attempt == 0 ? 0 : start;
+                    std::vector<std::vector<W2>> history(flops.size());
                     bool found = false;
-                    for (int t = start; t <= stop && !found; ++t) {
+                    for (int t = begin; t <= stop && !found; ++t) {
+                        for (size_t s = 0; s < flops.size(); ++s) history[s].push_back(tracked[s]);
                         std::vector<W2> pis = pis_at(t);
                         for (int node : cone) {
                             const Node& n = graph.nodes[node];
@@ -279,9 +296,21 @@ ChainTestResult chain_test(const Context& context, const FaultList& list, const 
                                 int i = n.instance;
                                 int c = graph.chain_of[i];
                                 auto own = std::find(flops.begin(), flops.end(), i);
-                                if (own != flops.end()) v = tracked[own - flops.begin()];
-                                else if (c >= 0 && graph.position_of[i] > first[c]) v = w_x();
-                                else if (c >= 0) v = frames[t].get(scan_index[i]);
+                                if (own != flops.end()) {
+                                    v = tracked[own - flops.begin()];
+                                } else if (c >= 0 && graph.position_of[i] > first[c]) {
+                                    // the nearest faulty cell ahead of it on the chain
+                                    const int q = graph.position_of[i];
+                                    auto ahead = std::lower_bound(faulty_at[c].begin(), faulty_at[c].end(),
+                                                                  std::make_pair(q, -1));
+                                    const auto [p, from] = *(ahead - 1);
+                                    const int then = t - (q - p);
+                                    const std::vector<uint8_t>& inv = model.chains[c].inv_in;
+                                    v = then < begin ? w_x() : history[from][then - begin];
+                                    if (known(v) && (inv[p] ^ inv[q])) v = w_const(bit(v) ^ 1);
+                                } else if (c >= 0) {
+                                    v = frames[t].get(scan_index[i]);
+                                }
                                 else {
                                     auto at = std::lower_bound(graph.dff_flops.begin(), graph.dff_flops.end(), i);
                                     v = context.after_load[at - graph.dff_flops.begin()];
