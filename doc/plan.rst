@@ -1204,7 +1204,10 @@ cycle of the load and unload is simulated with scan_en high. A fault that
 acts only while shifting (a scan input pin, the shift path's buffers and
 lockup latches, a scan enable pin stuck at 0, the first scan input of a
 chain) is therefore graded by the patterns that shift through it, and the
-chain test (section 13.5) is graded like any other pattern. The shift runs
+chain test (section 13.5) is graded like any other pattern. A cell whose
+scan enable is stuck at 0 takes its functional input in every shift cycle,
+and each cell behind it on the chain carries the bits that it held, delayed
+by the cells between them. The non-scan flops stay unknown there. The shift runs
 at 100 MHz, and section 13.7 gives how the transition faults of the scan
 path are counted.
 

@@ -415,12 +415,14 @@ The fault check of the transition set was started and did not finish,
 because the build disk filled during it, so that set's classes were not
 checked again on these results.
 
-11. Two further attempts at the transition target
-=================================================
+11. Further attempts at the targets
+===================================
 
 The transition set missed every target after the first attempt (section
-10). Two more attempts were made on the same frozen netlists, with seed
-1105 and six threads on a machine shared with CI and sign-off runs.
+10), and the stuck-at set missed two. Two more attempts at the transition
+target and one more at the stuck-at targets were made on the same frozen
+netlists, with seed 1105 and six threads on a machine shared with CI and
+sign-off runs.
 
 11.1 Launch from the ports
 --------------------------
@@ -527,14 +529,60 @@ trial build gave the stuck-at fault check's undecided proof
 (load_slew43654 A sa0) a second try at 200,000 conflicts, which was
 undecided as well.
 
-11.3 Result
+11.3 Chain test behind a faulty scan enable
+-------------------------------------------
+
+The stuck-at set misses its target at the top (97.17%) and flat collapsed
+(97.86%), and a scan enable stuck at 0 that the chain test does not show
+is the largest cause at the top. The chain test's fault simulation took
+every cell behind a faulty one as unknown. It now gives each such cell the
+bit that the nearest faulty cell ahead of it held, delayed by the cells
+between them and inverted by the chain's parity, and unknown before the
+first cycle that it follows. That refines the unknown values, so it can
+only add detections. A first version that also started the lone-cell
+tries from the first cycle lost 1,410 of the earlier detections in a short
+run (the tries' start values were lost in the unknown cycles before the
+load), and it was corrected before the run below. A short run of both
+versions then showed no detection lost and 416 classes gained.
+
+The sets were generated again with ``make DFT_BUILD=build/dft_se
+dft-patterns`` on the same models (sa 11 minutes, tr 35 minutes, six
+threads). The chain test now detects 23,206 classes (22,790 before), and
+the stuck-at figures rise slightly. The stuck-at patterns and the whole
+transition set are byte-identical to those of section 11.1.
+
+==============  ============  ===========
+Stuck-at        Section 11.1  Chain test
+==============  ============  ===========
+Flat            98.21%        98.25%
+Flat, coll.     97.86%        97.90%
+Top             97.17%        97.19%
+Partitions      98.67%        98.71%
+==============  ============  ===========
+
+The gain is mostly in the partitions. Most of the top's scan enable
+faults stay AU held_pin, and what keeps them from the chain test's unload
+was not analysed.
+
+The generator's fault check of the new stuck-at results passed (0
+failures, 23,206 chain test classes simulated again, 200 AU faults
+sampled, 2 min 50 s with six threads). Its sample of AU faults is drawn
+from the AU classes, which changed, and it no longer holds load_slew43654
+A sa0, whose proof was undecided in section 10. That fault is still AU
+held_pin, so the pass does not settle it. The transition set's check
+was not run again on these results, which are byte-identical to those of
+section 11.1.
+
+11.4 Result
 -----------
 
 The best transition figures are those of the launch from the ports, and
 dft/misses.txt lists them: 80.58% flat, 75.41% flat collapsed, 78.32% at
-the top and 81.58% in the partitions, with ND at 1.42%. The stuck-at
-figures are unchanged. Three different attempts have now missed the
-transition target. The largest remaining causes are scan_en held through
+the top and 81.58% in the partitions, with ND at 1.42%. Three different
+attempts have now missed the transition target. The stuck-at figures are
+those of section 11.3, after two attempts: 97.19% at the top and 97.90%
+flat collapsed, missed, and 98.25% flat and 98.71% in the partitions,
+met. The largest remaining causes are scan_en held through
 both pulses (99,651 faults), the clock pins (64,512, AU by rule), held
 pins (39,626), the launch from capture (23,957) and the aborted faults
 (19,683). Those that the RTL could change (a pipelined scan enable for a
