@@ -263,24 +263,28 @@ ChainTestResult chain_test(const Context& context, const FaultList& list, const 
                 // A cell behind a faulty one takes the bit that the nearest
                 // faulty cell ahead of it held as many cycles earlier as the
                 // cells between them, and an unknown one before the first
-                // cycle followed.
-                // This refines the unknown value that the cell would
-                // otherwise carry, so it can only add detections.
+                // cycle followed. This refines the unknown value that the cell
+                // would otherwise carry, so it can only add detections.
                 std::vector<std::vector<std::pair<int, int>>> faulty_at(model.chains.size());
                 for (size_t s = 0; s < flops.size(); ++s)
                     faulty_at[graph.chain_of[flops[s]]].push_back({graph.position_of[flops[s]], int(s)});
                 for (auto& list_of : faulty_at) std::sort(list_of.begin(), list_of.end());
                 // A lone faulty cell that holds its own value keeps one unknown
                 // bit, which the chain test shows whichever value it has. So a
-                // cell that is not shown from an unknown start is tried from
-                // 0 and from 1, and counts as detected when both show it.
-                const int tries = flops.size() == 1 ? 3 : 1;
-                bool shown = false;
+                // cell that is not shown from an unknown start, followed from
+                // the first cycle, is tried from 0 and from 1, and counts as
+                // detected when both show it. The pair is tried at the window's
+                // start and again at the first cycle in which every scan cell
+                // of the good machine is known, since an unknown enable before
+                // that cycle can wash the start value out. Each pair stands
+                // alone.
+                const int tries = flops.size() == 1 ? 5 : 1;
+                const int settled = std::max(start, longest);
+                bool shown = false, pair_found = false;
                 for (int attempt = 0; attempt < tries; ++attempt) {
-                    std::vector<W2> tracked(flops.size(), attempt == 0 ? w_x() : w_const(attempt - 1));
-                    // from an unknown start the shift is followed from its first
-                    // cycle, which refines the unknown values at the start
-                    const int begin = attempt == 0 ? 0 : start;
+                    if (attempt == 3 && settled == start) break;
+                    std::vector<W2> tracked(flops.size(), attempt == 0 ? w_x() : w_const((attempt - 1) % 2));
+                    const int begin = attempt == 0 ? 0 : attempt <= 2 ? start : settled;
                     std::vector<std::vector<W2>> history(flops.size());
                     bool found = false;
                     for (int t = begin; t <= stop && !found; ++t) {
@@ -349,8 +353,15 @@ ChainTestResult chain_test(const Context& context, const FaultList& list, const 
                             if (known(faulty) && known(expect) && bit(faulty) != bit(expect)) found = true;
                         }
                     }
-                    shown = found;
-                    if (attempt == 0 ? found : !found) break;
+                    if (attempt == 0) {
+                        shown = found;
+                        if (found) break;
+                    } else if (attempt % 2 == 1) {
+                        pair_found = found;
+                    } else if (pair_found && found) {
+                        shown = true;
+                        break;
+                    }
                 }
                 if (shown) detected[candidates[u]] = 1;
             }
