@@ -534,44 +534,57 @@ undecided as well.
 
 The stuck-at set misses its target at the top (97.17%) and flat collapsed
 (97.86%), and a scan enable stuck at 0 that the chain test does not show
-is the largest cause at the top. The chain test's fault simulation took
-every cell behind a faulty one as unknown. It now gives each such cell the
-bit that the nearest faulty cell ahead of it held, delayed by the cells
-between them and inverted by the chain's parity, and unknown before the
-first cycle that it follows. That refines the unknown values, so it can
-only add detections. A first version that also started the lone-cell
-tries from the first cycle lost 1,410 of the earlier detections in a short
-run (the tries' start values were lost in the unknown cycles before the
-load), and it was corrected before the run below. A short run of both
-versions then showed no detection lost and 416 classes gained.
+is the largest cause at the top. Two refinements of the chain test's
+fault simulation were made, each of which can only add detections.
 
-The sets were generated again with ``make DFT_BUILD=build/dft_se
-dft-patterns`` on the same models (sa 11 minutes, tr 35 minutes, six
-threads). The chain test now detects 23,206 classes (22,790 before), and
-the stuck-at figures rise slightly. The stuck-at patterns and the whole
-transition set are byte-identical to those of section 11.1.
+- A cell behind a faulty one took an unknown value. It now takes the bit
+  that the nearest faulty cell ahead of it held, delayed by the cells
+  between them and inverted by the chain's parity, and an unknown one
+  before the first cycle followed.
+- A lone faulty cell that holds its own value is tried from 0 and from 1.
+  Those tries started where the detection window opens, often while the
+  good machine's far cells were still unknown, so an unknown enable washed
+  the start value out (u_core.u_set_state.lru[0] stayed unknown through
+  the whole shift). The pair is now tried again from the first cycle in
+  which every scan cell is known, and either pair is enough.
+
+A first version that moved the tries' start to the first cycle of the
+shift lost 1,410 of the earlier detections in a short run, for the same
+reason, and was corrected. Short runs of each later version against the
+earlier one lost no detection. The sets were then generated again with
+``make DFT_BUILD=build/dft_se dft-patterns`` on the same models, six
+threads. The chain test detects 25,931 stuck-at classes (22,790 before),
+and the chain test phase takes 119 s. The stuck-at patterns are
+byte-identical to those of section 11.1, since the chain test adds none.
 
 ==============  ============  ===========
 Stuck-at        Section 11.1  Chain test
 ==============  ============  ===========
-Flat            98.21%        98.25%
-Flat, coll.     97.86%        97.90%
-Top             97.17%        97.19%
+Flat            98.21%        98.46%
+Flat, coll.     97.86%        98.21%
+Top             97.17%        97.87%
 Partitions      98.67%        98.71%
 ==============  ============  ===========
 
-The gain is mostly in the partitions. Most of the top's scan enable
-faults stay AU held_pin, and what keeps them from the chain test's unload
-was not analysed.
+The flat collapsed figure now meets its target, and the top misses by
+0.13% (521 faults). The top's AU faults are 7,356, the TAP's 1,987 of
+them. Its 1,151 ND faults were tried again at 4,000 conflicts in a trial
+build (the second pass of section 11.2): 5 tests and 1,073 proofs of no
+test under the protocol were found, but the classification's budget then
+left those faults ND again, and the top figure moved by 5 faults. That
+pass was not kept.
 
-The generator's fault check of the new stuck-at results passed (0
-failures, 23,206 chain test classes simulated again, 200 AU faults
-sampled, 2 min 50 s with six threads). Its sample of AU faults is drawn
-from the AU classes, which changed, and it no longer holds load_slew43654
-A sa0, whose proof was undecided in section 10. That fault is still AU
-held_pin, so the pass does not settle it. The transition set's check
-was not run again on these results, which are byte-identical to those of
-section 11.1.
+The generator's fault check of the stuck-at results of the first
+refinement alone passed (0 failures, 23,206 chain test classes simulated
+again, 200 AU faults sampled, 2 min 50 s with six threads). Its sample of
+AU faults is drawn from the AU classes, which changed, and it no longer
+held load_slew43654 A sa0, whose proof was undecided in section 10. That
+fault is still AU held_pin, so the pass does not settle it. The check was
+not run on the results of both refinements.
+
+The transition set takes the stuck-at classes as a screen, and its run on
+these stuck-at results gave the same coverage and patterns as section
+11.1, with 195 faults moved from AU nonscan_x to AU launch.
 
 11.4 Result
 -----------
@@ -580,9 +593,9 @@ The best transition figures are those of the launch from the ports, and
 dft/misses.txt lists them: 80.58% flat, 75.41% flat collapsed, 78.32% at
 the top and 81.58% in the partitions, with ND at 1.42%. Three different
 attempts have now missed the transition target. The stuck-at figures are
-those of section 11.3, after two attempts: 97.19% at the top and 97.90%
-flat collapsed, missed, and 98.25% flat and 98.71% in the partitions,
-met. The largest remaining causes are scan_en held through
+those of section 11.3, after two attempts: 98.46% flat, 98.21% flat
+collapsed and 98.71% in the partitions, met, and 97.87% at the top,
+missed. The largest remaining causes are scan_en held through
 both pulses (99,651 faults), the clock pins (64,512, AU by rule), held
 pins (39,626), the launch from capture (23,957) and the aborted faults
 (19,683). Those that the RTL could change (a pipelined scan enable for a
