@@ -579,8 +579,13 @@ refinement alone passed (0 failures, 23,206 chain test classes simulated
 again, 200 AU faults sampled, 2 min 50 s with six threads). Its sample of
 AU faults is drawn from the AU classes, which changed, and it no longer
 held load_slew43654 A sa0, whose proof was undecided in section 10. That
-fault is still AU held_pin, so the pass does not settle it. The check was
-not run on the results of both refinements.
+fault is still AU held_pin, so the pass does not settle it. The check of
+the results of both refinements passed as well (0 failures, 25,931 chain
+test classes simulated again), and so did the gate-level fault sample of
+both sets (make xcheck-faults), with the two AU clock findings of section
+11.1. Neither simulates the chain test independently of the generator, so
+the chain test's detections rest on the generator's own shift
+simulation.
 
 The transition set takes the stuck-at classes as a screen, and its run on
 these stuck-at results gave the same coverage and patterns as section
