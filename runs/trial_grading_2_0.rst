@@ -598,9 +598,10 @@ The best transition figures are those of the launch from the ports, and
 dft/misses.txt lists them: 80.58% flat, 75.41% flat collapsed, 78.32% at
 the top and 81.58% in the partitions, with ND at 1.42%. Three different
 attempts have now missed the transition target. The stuck-at figures are
-those of section 11.3, after two attempts: 98.46% flat, 98.21% flat
-collapsed and 98.71% in the partitions, met, and 97.87% at the top,
-missed. The largest remaining causes are scan_en held through
+those of section 11.3, after three attempts (the generator of section
+10, the chain test and the second pass over the aborted faults): 98.46%
+flat, 98.21% flat collapsed and 98.71% in the partitions, met, and 97.87%
+at the top, missed. The largest remaining causes are scan_en held through
 both pulses (99,651 faults), the clock pins (64,512, AU by rule), held
 pins (39,626), the launch from capture (23,957) and the aborted faults
 (19,683). Those that the RTL could change (a pipelined scan enable for a
