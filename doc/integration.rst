@@ -138,9 +138,9 @@ are asserted, and their release is seen at the second edge after they rise.
 The partitions receive one registered copy of the core reset per row, so
 the last partition register is reset four edges after rst_n is first
 sampled low. After the release of rst_n the walker clears every set, and
-lookup_ready rises within 80 cycles. An APB command write that meets a core
-reset waits and completes after it, and a BIST RUN still set when the core
-reset ends starts a new BIST run.
+lookup_ready rises within 80 cycles. A write to CMD with FLUSH or SNAPSHOT
+set that meets a core reset waits and completes after it, and a BIST RUN
+still set when the core reset ends starts a new BIST run.
 
 In test_mode both synchronizers are bypassed, and the domain's hold and
 logic reset follow the inverted pin directly, so the tester drives the
@@ -336,7 +336,7 @@ lookup_ready return after RUN was cleared.
 ======
 
 The APB slave runs on pclk, or on clk in test_mode. Its fields, reset
-values and the handling of command writes are given in the MIYAKO-UOC
+values and the handling of writes to CMD are given in the MIYAKO-UOC
 interface specification, section 8.1, and the ordering of a flush against
 traffic in sections 5 and 7. The registers are listed below by name and
 offset.
@@ -361,10 +361,11 @@ clk edge from which a placed line sees a write is given in section 4.5 of
 the MIYAKO-UOC interface specification. Software that sets it needs no
 flush, and it can set and clear it in traffic.
 
-Every access but a command write completes in its first access cycle. A
-write to CMD holds apb_pready low until the core domain has taken the
-command, which lasts through a core reset. An unmapped address, or a write
-to a read-only register, ends with apb_pslverr high and has no effect.
+Every access but a write to CMD with FLUSH or SNAPSHOT set ends in its first
+access cycle. A write to CMD with FLUSH or SNAPSHOT set holds apb_pready low
+until the core domain has taken the command, which lasts through a core
+reset. An unmapped address, or a write to a read-only register, ends with
+apb_pslverr high and has no effect.
 
 7. Power
 ========

@@ -120,8 +120,9 @@ lookup_ready is driven from a register. It is low:
 
 - while the core domain is in reset, and from the second edge after rst_n
   falls;
-- while the invalidation walk runs (after reset, flush, BIST and region
-  replacement);
+- from the edge at which a flush is taken, or a line finds no free region
+  entry, until the walk ends;
+- during the walk after a reset or a BIST run;
 - while BIST is active, and from the edge at which a BIST request is taken;
 - in a cycle whose lookup would read the SRAMs at an edge given to a fill
   write (section 5.4).
@@ -159,7 +160,8 @@ beat is handled as follows, in order:
    key is fill_addr.
 3. The committed part is appended to the open line.
 4. If the beat's last micro-op has no end mark, the instruction continues in
-   the next beat: the open line is closed and the port discards (rule 1).
+   the next beat: the open line is closed and, unless the beat carries
+   fill_end, the port discards (rule 1).
    Instructions that cross beats are therefore not cached, nor are
    instructions of more than four micro-ops.
 5. A beat with fill_end closes the open line.
@@ -172,20 +174,22 @@ are still written.
 
 A closed line is dropped when a line of the same key is closed and not yet
 on the fill bus, or was placed in the last three cycles (in flight to the
-SRAMs), or closes at the same edge. Otherwise it is written within 32
-cycles of the edge at which the beat that closed it was accepted, whatever
-the lookup traffic, unless a walk or BIST intervenes. Accepted beats pass
-an input register, so a line closes one edge after that beat. After a reset, a flush or a BIST run the port discards up to and
-including the next beat with fill_end.
+SRAMs), or closes at the same edge, where the line that the beat opened is
+dropped. Otherwise it is written within 32 cycles of the edge at which the
+beat that closed it was accepted, whatever the lookup traffic, unless a
+walk or BIST intervenes. Accepted beats pass an input register, so a line
+closes one edge after that beat. After a reset, a flush or a BIST run the
+port discards up to and including the next beat with fill_end.
 
 4.3 fill_ready
 --------------
 
 fill_ready is driven from a register. It is low while the core domain is in
-reset (from the second edge after rst_n falls), while the walk or BIST runs,
-and while the insertion buffer has no free entry for a new line. The entry
-of the open line does not count as free. It does not depend on fill_valid
-in the same cycle.
+reset (from the second edge after rst_n falls), from the edge at which a
+flush is taken, or a line finds no free region entry, until the walk ends,
+while any other walk or BIST runs, and while the insertion buffer has no
+free entry for a new line. The entry of the open line does not count as
+free. It does not depend on fill_valid in the same cycle.
 
 4.4 Placement of a line
 -----------------------
@@ -238,21 +242,21 @@ later
 
 The edges are those at the registers. At the block's pins the clk tree is up
 to 300 ps later than the pclk tree (MIYAKO-UOC integration notes, section
-8.3), so a pclk edge that reaches the pclk pin less than that before a clk
-edge at the clk pin can be taken by that clk edge, which is then edge C. In
-test_mode the APB registers take the rising edge of clk in place of pclk
+8.3), so a clk edge that reaches the clk pin up to that much before a pclk
+edge reaches the pclk pin can still take that pclk edge, and is then edge C.
+In test_mode the APB registers take the rising edge of clk in place of pclk
 (MIYAKO-UOC integration notes, section 2), so the write completes at a clk
-edge and edge C is the clk edge after that one. The shift
-and capture modes time the paths from the APB registers into the
-synchronizers on the one clock, hold included, so the first synchronizer
-stage cannot take the new value at the edge of the write itself. A line that
-waits one cycle behind the line placed before it (section 4.4) keeps what it
-saw at the edge before, so for such a line each row of the table applies one
-edge later (C+3, C+4 and C+5). Lines that are in the insertion buffer, or
-still being built, when the write completes are decided by this rule at the
-edge at which each is placed, so some of them can merge and some be
-installed. A line is never partly merged. A line of more than four micro-ops
-is written in two beats that follow one decision.
+edge and edge C is the clk edge after that one. The shift and capture modes
+time the paths from the APB registers into the synchronizers on the one clock,
+hold included, so the first synchronizer stage cannot take the new value at
+the edge of the write itself. A line that waits one cycle behind the line
+placed before it (section 4.4) keeps what it saw at the edge before, so for
+such a line each row of the table applies one edge later (C+3, C+4 and C+5).
+Lines that are in the insertion buffer, or still being built, when the write
+completes are decided by this rule at the edge at which each is placed, so
+some of them can merge and some be installed. A line is never partly merged. A
+line of more than four micro-ops is written in two beats that follow one
+decision.
 
 presetn clears MERGE_OFF at the fourth rising edge of pclk after presetn
 is asserted, and compaction resumes by the same table, with C the first clk
@@ -312,7 +316,9 @@ Each SRAM cycle is given to the walker, to fills or to lookups, in that
 order. Fills take it when the insertion buffer is full, when the oldest
 closed line has waited eight cycles, or when lookup_valid was low in the
 cycle before. A line write holds its way for two SRAM cycles and holds every
-lookup off for those cycles.
+lookup off for those cycles. With lookup_valid high at every edge, a line
+closed by the beat accepted at edge B is placed at edge B+11, so no lookup
+is accepted at B+11 and B+12.
 
 6. Resets
 =========
@@ -340,16 +346,17 @@ released, because the core domain takes the APB and TAP requests through
 its synchronizers from its first cycle out of reset.
 
 rst_n or presetn takes effect at the second edge of its clock after it is
-asserted.
+asserted. From that edge the ready outputs of its domain, and for rst_n
+uop_valid, are low, so no transfer is accepted while the logic behind the
+port is in reset. A lookup whose response would be sampled after that edge
+gets none. Release is seen at the second edge after the reset rises. The
+other domains continue: a write to CMD with FLUSH or SNAPSHOT set waits
+while the core domain is in reset and completes after it; a TAP BIST RUN
+that is set when the core domain leaves reset starts a new BIST run.
+
 The counter registers read over APB are copies held in the APB domain, so
 rst_n alone leaves them until the next SNAPSHOT. A command that presetn
 meets may still be carried out by the core domain.
-From that edge the ready outputs of its domain are low, so no transfer is
-accepted while the logic behind the port is in reset. A lookup accepted
-before that edge gets no response. Release is seen at the second edge after
-the reset rises. The other domains continue: an APB command write waits
-while the core domain is in reset and completes after it; a TAP BIST RUN
-that is set when the core domain leaves reset starts a new BIST run.
 
 7. Flush and walk
 =================
@@ -358,7 +365,8 @@ A flush is requested by writing CMD.FLUSH. Lookups and line writes already
 accepted complete. The insertion buffer and the open line are dropped, and
 the invalidation walk clears both tag entries of every set in every way, one
 set a cycle, with the occupancy, pseudo-LRU state and the region table.
-Readies are low during the walk.
+Readies are low from the edge at which the flush is taken until the walk
+ends.
 
 8. Registers
 ============
@@ -366,15 +374,17 @@ Readies are low during the walk.
 8.1 APB
 -------
 
-The APB registers are listed below. Every access but a command write ends in
-its first access cycle. An access to another address, or a write to a
-read-only register, ends with apb_pslverr high and has no effect.
+The APB registers are listed below. Every access but a write to CMD with
+FLUSH or SNAPSHOT set ends in its first access cycle. An access to another
+address, or a write to a read-only register, ends with apb_pslverr high and
+has no effect. A read of CMD returns 0.
 
 =======  ============  ====  =======  =======================================
 Offset   Name          Type  Reset    Fields
 =======  ============  ====  =======  =======================================
 0x000    VERSION       RO    0x0200   revision 2.0 (0x0000_0200)
-0x004    CTRL          RW    0x1      bit 0 ENABLE, bit 1 MERGE_OFF
+0x004    CTRL          RW    0x1      bit 0 ENABLE, bit 1 MERGE_OFF,
+                                      bits 31:2 read 0
 0x008    CMD           WO    0x0      bit 0 FLUSH, bit 1 SNAPSHOT
 0x00C    STATUS        RO    0x0      bit 0 BUSY, bit 1 BIST_ACTIVE
 0x010    HIT_COUNT     RO    0x0      snapshot of lookups that hit
@@ -386,24 +396,26 @@ Offset   Name          Type  Reset    Fields
 With CTRL.ENABLE low every lookup misses and every beat is accepted and
 dropped. ENABLE reaches the core domain through a two-stage synchronizer, as
 MERGE_OFF does, with edge C as section 4.5 defines it. A lookup accepted at
-edge C+2 or earlier is answered with the old value of ENABLE, one accepted
-at edge C+3 with the new value, or with the old one when the pclk edge falls
+edge C+2 or earlier is answered with the old value of ENABLE, one accepted at
+edge C+3 with the new value, or with the old one when the pclk edge falls
 within the setup and hold window of the first synchronizer stage, and one
-accepted at edge C+4 or later with the new value. The edge from
-which beats are dropped is not given to the cycle. A write to CMD with FLUSH
-or SNAPSHOT set holds apb_pready low until the core domain has taken the
-command. The core domain takes each of the two commands of a write on its
-own, and the write ends once both are taken. It takes SNAPSHOT once for each
-write that sets it, by the fourth rising edge of clk after the edge of the
-APB registers' clock that ends the write's first access cycle, unless the
-core domain is in reset or the SNAPSHOT of the write before is still being
-acknowledged. A FLUSH in the same write does not hold the snapshot back,
-even while the FLUSH of the write before is still being acknowledged or a
-walk runs. SNAPSHOT copies the four counters in one cycle. The
-counters are 32 bits wide, wrap, and count in the core domain. A response is
-counted three cycles after it is given, and a line when it is placed, so a
-snapshot taken at edge T covers the responses given up to edge T-4. BUSY is
-high while a flush is pending or the walk runs.
+accepted at edge C+4 or later with the new value. A beat accepted at edge C+1
+or earlier is handled with the old value of ENABLE, one accepted at C+2 with
+the new value, or with the old one when the pclk edge falls within the setup
+and hold window of the first synchronizer stage, and one accepted at C+3 or
+later with the new value. A write to CMD with FLUSH or SNAPSHOT set holds
+apb_pready low until the core domain has taken the command. The core domain
+takes each of the two commands of a write on its own, and the write ends once
+both are taken. It takes SNAPSHOT once for each write that sets it, by the
+fourth rising edge of clk after the edge of the APB registers' clock that ends
+the write's first access cycle, unless the core domain is in reset or the
+SNAPSHOT of the write before is still being acknowledged. A FLUSH in the same
+write does not hold the snapshot back, even while the FLUSH of the write
+before is still being acknowledged or a walk runs. SNAPSHOT copies the four
+counters in one cycle. The counters are 32 bits wide, wrap, and count in the
+core domain. A response is counted three cycles after it is given, and a line
+when it is placed, so a snapshot taken at edge T covers the responses given up
+to edge T-4. BUSY is high while a flush is pending or the walk runs.
 
 8.2 TAP
 -------

@@ -312,8 +312,8 @@ The counters run in core_clk and count at the edges listed below.
 =======  ========================================================
 Counter  Counted at
 =======  ========================================================
-hit      edge after E5, from the micro-op output register
-miss     edge after E5, from the micro-op output register
+hit      edge E8, three edges after the response is driven at E5
+miss     edge E8, three edges after the response is driven at E5
 fill     placement edge L of an installed line (section 5.2)
 merge    placement edge L of a merged line
 =======  ========================================================
@@ -333,11 +333,11 @@ MIYAKO-UOC interface specification, section 4.2. The open line is held in
 one of the three entries of the insertion buffer. A line is closed at its
 last end-of-instruction mark, so a stored line always begins and ends on
 instruction boundaries. A beat whose last micro-op carries no end mark
-closes the open line, and the port then discards beats until one ends an
-instruction in its last lane or carries fill_end. The instruction that
-continues into the next beat is therefore dropped with it. Instructions that
-cross a beat, and so every instruction of more than four micro-ops, are
-never cached.
+closes the open line and, unless it carries fill_end, the port then
+discards beats until one ends an instruction in its last lane or carries
+fill_end. The instruction that continues into the next beat is therefore
+dropped with it. Instructions that cross a beat, and so every instruction
+of more than four micro-ops, are never cached.
 
 After reset, a flush or a BIST run the port discards every beat up to and
 including the next one with fill_end, whatever its end marks. The first beat
@@ -464,8 +464,9 @@ walk. A flush taken during a walk is covered by that walk, and one taken
 during BIST by the walk that follows it. BUSY is high from the take until the
 walk ends, and during every walk.
 
-The readies are low while the walk runs. After a region walk the insertion
-buffer keeps its lines.
+The readies are low from the edge at which a flush is taken, or a line
+finds no free region entry, until the walk ends, and during every walk.
+After a region walk the insertion buffer keeps its lines.
 
 5.6 Compaction off
 ------------------
