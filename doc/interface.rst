@@ -355,8 +355,10 @@ while the core domain is in reset and completes after it; a TAP BIST RUN
 that is set when the core domain leaves reset starts a new BIST run.
 
 The counter registers read over APB are copies held in the APB domain, so
-rst_n alone leaves them until the next SNAPSHOT. A command that presetn
-meets may still be carried out by the core domain.
+rst_n alone leaves them until the next SNAPSHOT. A SNAPSHOT taken before
+rst_n takes effect keeps its copy, and one not yet taken is taken after the
+reset. A command that presetn meets may still be carried out by the core
+domain.
 
 7. Flush and walk
 =================
@@ -429,7 +431,8 @@ Code     Name          Bits  Data register
 =======  ============  ====  ================================================
 0x1      IDCODE        32    0x00000001, selected after Test-Logic-Reset
 0x8      BIST_CTRL     1     RUN; captures its current value
-0x9      BIST_STATUS   16    bits 7:0 done per way, 15:8 fail per way
+0x9      BIST_STATUS   16    bit w done and bit 8 + w fail of way w,
+                             0 for ways that are not built
 0xF      BYPASS        1     captures 0
 =======  ============  ====  ================================================
 

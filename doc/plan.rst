@@ -320,7 +320,10 @@ merge    placement edge L of a merged line
 
 A snapshot copies the four counters as of the edge that takes snap_req, and
 snap_ack follows snap_req one edge later. The copy holds until the next
-snapshot is taken.
+snapshot is taken. While the core domain is in reset no snapshot is taken,
+and snap_ack holds until snap_req is low and then falls. The copy has no
+reset, so a snapshot taken before the reset is still loaded by the APB
+domain, and one requested during it is taken after it.
 
 5. Fill pipeline and compaction
 ===============================

@@ -37,10 +37,16 @@ module fakeram7_64x256 (
   // then fail no way, way 0, way 1 and so on. A run is counted at a write
   // to row 0 after an idle cycle. Without the plusarg nothing changes.
   //
-  // Run 9, the one after way 7's, fails way 0 once more. There the first
+  // The run after the last way's fails way 0 once more. There the first
   // slot macro of way 0 keeps bit 0 of row 0 at 1 at the fifth write to
   // that row in the run, the w0 of element 4. Element 4 writes row 0 last
   // and never reads it again, so only the r0 of element 5 sees the fault.
+`ifdef UOC_WAYS
+  localparam int WAYS = `UOC_WAYS;
+`else
+  localparam int WAYS = 8;
+`endif
+
   int fault_march = -1;
   int held_march  = -1;
   int marches     = 0;
@@ -67,7 +73,7 @@ module fakeram7_64x256 (
         way = 10 * way + int'(path[i] - "0");
       end
       fault_march = way + 2;
-      if (way == 0) held_march = 10;
+      if (way == 0) held_march = WAYS + 2;
     end
   end
 

@@ -29,7 +29,9 @@ module uoc_counters (
   logic        hit;
   logic        miss;
 
-  assign take = snap_req & ~snap_ack;
+  // No snapshot is taken while the core domain is in reset; one requested
+  // then is taken after the reset.
+  assign take = snap_req & ~snap_ack & ~rst;
 
   // second stage of the response events, next to the counters
   always_ff @(posedge clk) begin
@@ -84,22 +86,37 @@ module uoc_counters (
   assign merge_count = count[3];
 
   // The copy is held while snap_ack is high, so it is stable for the reader.
+  // In reset snap_ack falls only once snap_req is low: an acknowledge that
+  // the APB side may still be loading on stays high through rst_n alone,
+  // and the copy, which has no reset, keeps the snapshot taken before it.
   always_ff @(posedge clk) begin
     if (rst) begin
-      snap_ack   <= 1'b0;
-      snap_hit   <= 32'd0;
-      snap_miss  <= 32'd0;
-      snap_fill  <= 32'd0;
-      snap_merge <= 32'd0;
+      if (!snap_req) snap_ack <= 1'b0;
     end else begin
       snap_ack <= snap_req;
-      if (take) begin
-        snap_hit   <= hit_count;
-        snap_miss  <= miss_count;
-        snap_fill  <= fill_count;
-        snap_merge <= merge_count;
-      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      snap_hit   <= hit_count;
+      snap_miss  <= miss_count;
+      snap_fill  <= fill_count;
+      snap_merge <= merge_count;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // The APB side loads its copies while its snap_req and its synchronized
+  // snap_ack are high, so the copy must not change at an edge at which
+  // both are high here, in reset or not.
+  property copy_held;
+    @(posedge clk) (snap_req && snap_ack) |=>
+      ($stable(snap_hit) && $stable(snap_miss) && $stable(snap_fill) && $stable(snap_merge));
+  endproperty
+  assert property (copy_held);
 
 endmodule

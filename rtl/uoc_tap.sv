@@ -41,7 +41,7 @@ module uoc_tap #(
   localparam logic [3:0]   BIST_CTRL        = 4'h8;
   localparam logic [3:0]   BIST_STATUS      = 4'h9;
   localparam logic [31:0] IDCODE_VALUE     = 32'h0000_0001;
-  localparam int          STATUS_BITS      = 2 * WAYS;
+  localparam int          STATUS_BITS      = 16;
 
   logic [3:0]      state;
   logic [3:0]      state_next;
@@ -49,6 +49,8 @@ module uoc_tap #(
   logic [3:0]      instruction;
   logic [31:0]     data_shift;
   logic [WAYS-1:0] done_late;
+  logic [7:0]      status_done;
+  logic [7:0]      status_fail;
   logic            select_idcode;
   logic            select_bist_ctrl;
   logic            select_bist_status;
@@ -130,6 +132,15 @@ module uoc_tap #(
     end
   end
 
+  // BIST_STATUS is 16 bits at every WAYS: done of way w at bit w, fail at
+  // bit 8 + w, and the bits of ways that are not built at 0
+  always_comb begin
+    status_done             = '0;
+    status_fail             = '0;
+    status_done[WAYS-1:0]   = done_late;
+    status_fail[WAYS-1:0]   = bist_fail;
+  end
+
   // One shift register serves every data register from bit 0 upwards
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -138,7 +149,7 @@ module uoc_tap #(
       if (select_idcode) begin
         data_shift <= IDCODE_VALUE;
       end else if (select_bist_status) begin
-        data_shift[STATUS_BITS-1:0] <= {bist_fail, done_late};
+        data_shift[STATUS_BITS-1:0] <= {status_fail, status_done};
       end else if (select_bist_ctrl) begin
         data_shift[0] <= bist_run;
       end else begin

@@ -69,7 +69,7 @@ reason = "four-phase acknowledges and status levels into APB synchronizers"
 scheme = "qualified"
 from   = ["u_core.u_counters.snap_hit", "u_core.u_counters.snap_miss", "u_core.u_counters.snap_fill", "u_core.u_counters.snap_merge"]
 to     = ["u_apb_regs.hit_count", "u_apb_regs.miss_count", "u_apb_regs.fill_count", "u_apb_regs.merge_count"]
-reason = "the snapshot holds while snap_ack is high, and the APB side loads it only after its synchronized snap_ack"
+reason = "the APB side loads the copy only while its snap_req and its synchronized snap_ack are high; the copy has no reset and is taken only while snap_ack is low outside the core reset, and snap_ack falls only after snap_req has fallen, in reset too, so the copy holds from the rise of snap_ack until snap_req falls, under rst_n alone as well (assertion copy_held in uoc_counters)"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -43,6 +43,9 @@ module miyako_uoc_tb;
   localparam bit [31:0] IDCODE      = 32'h0000_0001;
   localparam bit [31:0] VERSION     = 32'h0000_0200;
 
+  // Done field of BIST_STATUS once every built way has finished
+  localparam bit [7:0]  DONE_ALL    = 8'((1 << WAYS) - 1);
+
   // Lookups accepted at edge C+ENABLE_OLD or earlier see the old value of
   // CTRL.ENABLE, and from C+ENABLE_NEW on the new one
   localparam int ENABLE_OLD = 2;
@@ -99,7 +102,9 @@ module miyako_uoc_tb;
   logic              scan_en      = 1'b0;
   logic              test_mode    = 1'b0;
 
-  miyako_uoc dut (
+  miyako_uoc #(
+    .WAYS (WAYS)
+  ) dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .lookup_valid (lookup_valid),
@@ -146,6 +151,7 @@ module miyako_uoc_tb;
 
   uoc_model model;
   longint   clk_edges   = 0;
+  real      clk_rise_time = 0.0;
   longint   pclk_edges  = 0;
   longint   tck_edges   = 0;
   string    test_name   = "workload";
@@ -217,7 +223,11 @@ module miyako_uoc_tb;
     end
   end
 
-  always @(posedge clk)  clk_edges++;
+  always @(posedge clk) begin
+    clk_edges++;
+    clk_rise_time = $realtime;
+  end
+
   always @(posedge apb_clock) pclk_edges++;
   always @(posedge tck)  tck_edges++;
 
@@ -421,14 +431,8 @@ module miyako_uoc_tb;
   longint both_low_run     = 0;
   longint both_low_longest = 0;
 
-  // Counter values that a SNAPSHOT met by rst_n may copy. A response is
-  // counted three cycles after it is given, so a snapshot at edge T holds
-  // the model's counts of edge T-3, for T from the command's setup to the
-  // reset's effect.
-  bit         copy_watch   = 1'b0;
-  bit [127:0] copy_choices [$];
+  // Counter copies last read back
   bit [127:0] copies_known = '0;
-  bit [127:0] counts_late  [$];
 
   bit     worlds_cut_seen  = 1'b0;
 
@@ -598,13 +602,8 @@ module miyako_uoc_tb;
       if (fmeas_on) fmeas_edges.push_back(e);
     end
 
-    counts_late.push_back(model.counts());
-    if (counts_late.size() > 4) void'(counts_late.pop_front());
-    if (copy_watch && (copy_choices.size() == 0 || copy_choices[$] != counts_late[0])) copy_choices.push_back(counts_late[0]);
-
     // everything in flight is gone once the reset has acted
     if (core_rst_k >= 0 && e == core_rst_k + 2) begin
-      copy_watch = 1'b0;
       exp_q.delete();
       model.reset_all();
     end
@@ -2598,11 +2597,11 @@ module miyako_uoc_tb;
 
     cycles(600);
     result = '0;
-    for (int i = 0; i < 20 && result[7:0] != 8'hFF; i++) begin
+    for (int i = 0; i < 20 && result[7:0] != DONE_ALL; i++) begin
       bist_status(result);
-      if (result[7:0] != 8'hFF) cycles(100);
+      if (result[7:0] != DONE_ALL) cycles(100);
     end
-    if (result[7:0] !== 8'hFF) fail($sformatf("BIST_STATUS %04h: not every way is done", result));
+    if (result[7:0] !== DONE_ALL) fail($sformatf("BIST_STATUS %04h: not every way is done", result));
     if (result[15:8] !== 8'h00) fail($sformatf("BIST_STATUS %04h: ways report a failure", result));
     $display("BIST_STATUS %04h", result);
 
@@ -2816,11 +2815,11 @@ module miyako_uoc_tb;
       join
       cycles(700);
       result = '0;
-      for (int p = 0; p < 20 && result[7:0] != 8'hFF; p++) begin
+      for (int p = 0; p < 20 && result[7:0] != DONE_ALL; p++) begin
         bist_status(result);
-        if (result[7:0] != 8'hFF) cycles(100);
+        if (result[7:0] != DONE_ALL) cycles(100);
       end
-      if (result !== 16'h00FF) fail($sformatf("BIST_STATUS %04h after RUN set during a flush", result));
+      if (result !== {8'h00, DONE_ALL}) fail($sformatf("BIST_STATUS %04h after RUN set during a flush", result));
       tap_ir(IR_BIST_CTRL);
       tap_dr(1, 32'h0, value);
       bist_block = 1'b0;
@@ -2845,7 +2844,14 @@ module miyako_uoc_tb;
     bit [31:0] value;
     bit [15:0] result;
     longint    start;
-    int        handshake;
+    longint    access_end;
+    int        span;
+    int        first_offset;
+    int        last_offset;
+    bit        offsets_seen [int];
+    int        snap_kept   = 0;
+    int        snap_after  = 0;
+    int        snap_either = 0;
 
     power_on();
     warm_up(13);
@@ -2929,59 +2935,123 @@ module miyako_uoc_tb;
       warm_up(13);
     end
 
-    // rst_n in each core cycle of a SNAPSHOT handshake, then of a FLUSH
-    // handshake. The lookups of each step differ in number, so a copy
-    // left from an earlier step is told apart.
+    // rst_n in each core cycle of a SNAPSHOT write, then of a FLUSH write,
+    // from the setup to just past the end of the write. Every SNAPSHOT step
+    // counts hits, misses, fills and merges, and the misses differ in number
+    // from step to step, so a copy left from an earlier step is told apart.
     look(warm_keys[0]);
     drain();
     check_counters("before the handshake sweep");
-    start = clk_edges;
-    command(CMD_SNAPSHOT);
-    handshake = int'(clk_edges - start) + 4;
-    $display("command handshake: %0d core cycles", handshake - 4);
+    fork
+      command(CMD_SNAPSHOT);
+      begin
+        @(posedge apb_psel);
+        start = clk_edges;
+        repeat (2) @(posedge apb_clock);
+        access_end = clk_edges;
+        @(negedge apb_psel);
+        span = int'(clk_edges - start) + 2;
+      end
+    join
+    $display("SNAPSHOT write: %0d core cycles from the setup to the end, edge P after %0d of them",
+             span - 2, access_end - start);
     expect_copies_kept("after a SNAPSHOT with no traffic");
-    for (int j = 0; j < 2 * handshake; j++) begin
-      bit [31:0]  cmd = (j < handshake) ? CMD_SNAPSHOT : CMD_FLUSH;
-      int         at  = j % handshake;
+
+    // Edge P ends the first access cycle, and the core domain takes the
+    // SNAPSHOT by edge P+4. A reset in effect after P+4 must keep that
+    // copy. One in effect by edge P holds the take back until after the
+    // reset, when nothing has been counted yet. In between, the take may
+    // come before or after the reset. Each step aims the reset at one
+    // edge relative to P, which it finds from the clock periods.
+    first_offset = 3 - int'(access_end - start);
+    last_offset  = span - int'(access_end - start);
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      longint     predicted;
+      longint     effect;
+      bit [127:0] taken;
+      bit [127:0] after;
       bit [127:0] copies;
-      bit         found;
-      look(warm_keys[j % warm_keys.size()]);
-      repeat (1 + j % 3) look(filler_key());
+      int         step = offset - first_offset;
+      warm_up(13);
+      void'(send_line(key_of(13, 1700 + step, 2, 40), 2));
+      settle();
+      look(warm_keys[step % warm_keys.size()], WANT_HIT);
+      repeat (1 + step % 3) look(filler_key());
       drain();
-      if (cmd == CMD_FLUSH) model.flush_start();
-      copy_choices.delete();
       fork
+        command(CMD_SNAPSHOT);
         begin
-          command(cmd);
-          if ($test$plusargs("trace")) $display("step %0d: command %0d done at core edge %0d", j, cmd, clk_edges);
+          int at;
+          @(posedge apb_psel);
+          taken     = model.counts();
+          predicted = clk_edges +
+                      longint'($floor((2.0 * apb_period - apb_drive + $realtime - clk_rise_time) / clk_period));
+          at        = int'(predicted + offset - clk_edges - 3);
+          fork
+            begin
+              repeat (2) @(posedge apb_clock);
+              access_end = clk_edges;
+            end
+            begin
+              cycles(at < 0 ? 0 : at);
+              core_reset_pulse(0.1 + 0.2 * (step % 5), 8);
+            end
+          join
         end
+      join
+      effect = core_rst_k + 2;
+      if (access_end != predicted)
+        fail($sformatf("SNAPSHOT sweep: the first access cycle ended after core edge %0d, predicted %0d", access_end, predicted));
+      offsets_seen[int'(effect - access_end)] = 1'b1;
+      wait_lookup_ready(200);
+
+      after = model.counts();
+      read_copies(copies);
+      if (effect > access_end + 4) begin
+        snap_kept++;
+        if (copies !== taken)
+          fail($sformatf("counter copies after a SNAPSHOT across rst_n read %s, expected %s, the copy taken by core edge %0d, before rst_n took effect at edge %0d",
+                         copies_text(copies), copies_text(taken), access_end + 4, effect));
+      end else if (effect <= access_end) begin
+        snap_after++;
+        if (copies !== after)
+          fail($sformatf("counter copies after a SNAPSHOT across rst_n read %s, expected %s as taken after rst_n, which took effect at core edge %0d, before the first access cycle ended",
+                         copies_text(copies), copies_text(after), effect));
+      end else begin
+        snap_either++;
+        if (copies !== taken && copies !== after)
+          fail($sformatf("counter copies after a SNAPSHOT across rst_n read %s, expected %s as taken before rst_n took effect at core edge %0d, or %s as taken after it",
+                         copies_text(copies), copies_text(taken), effect, copies_text(after)));
+      end
+      if ($test$plusargs("trace"))
+        $display("rst_n in effect at edge P%s%0d: copies %s", effect < access_end ? "-" : "+",
+                 effect < access_end ? access_end - effect : effect - access_end, copies_text(copies));
+      copies_known = copies;
+    end
+    for (int offset = first_offset + 1; offset <= last_offset; offset++)
+      if (!offsets_seen.exists(offset)) fail($sformatf("no step of the SNAPSHOT sweep has rst_n in effect at edge P%s%0d",
+                                                       offset < 0 ? "-" : "+", offset < 0 ? -offset : offset));
+    $display("SNAPSHOT across rst_n: %0d steps keep the copy, %0d take it after the reset, %0d may do either",
+             snap_kept, snap_after, snap_either);
+
+    // FLUSH writes, the reset one cycle later each time
+    for (int at = 0; at < span; at++) begin
+      look(warm_keys[at % warm_keys.size()]);
+      repeat (1 + at % 3) look(filler_key());
+      drain();
+      model.flush_start();
+      fork
+        command(CMD_FLUSH);
         begin
           @(posedge apb_psel);
-          copy_watch = 1'b1;
-          if ($test$plusargs("trace")) $display("step %0d: setup at core edge %0d", j, clk_edges);
           cycles(at);
-          core_reset_pulse(0.1 + 0.2 * (j % 5), 8);
+          core_reset_pulse(0.1 + 0.2 * (at % 5), 8);
         end
       join
       wait_lookup_ready(200);
-      if (cmd == CMD_FLUSH) begin
-        wait_not_busy();
-        model.walk_clear();
-        expect_copies_kept("after a FLUSH across rst_n");
-      end else begin
-        // taken before the reset acted, or after it with nothing counted yet
-        copy_choices.push_back('0);
-        read_copies(copies);
-        found = 1'b0;
-        foreach (copy_choices[c]) if (copies === copy_choices[c]) found = 1'b1;
-        if (!found) begin
-          string choices = "";
-          foreach (copy_choices[c]) choices = {choices, "\n    ", copies_text(copy_choices[c])};
-          fail($sformatf("counter copies after a SNAPSHOT across rst_n read %s, expected one of:%s", copies_text(copies), choices));
-        end
-        if ($test$plusargs("trace")) $display("step %0d: copies %s", j, copies_text(copies));
-        copies_known = copies;
-      end
+      wait_not_busy();
+      model.walk_clear();
+      expect_copies_kept("after a FLUSH across rst_n");
     end
     warm_up(13);
     check_counters("after the handshake sweep");
@@ -3016,11 +3086,11 @@ module miyako_uoc_tb;
       bist_block_from = clk_edges + 8;
       cycles(700);
       result = '0;
-      for (int p = 0; p < 20 && result[7:0] != 8'hFF; p++) begin
+      for (int p = 0; p < 20 && result[7:0] != DONE_ALL; p++) begin
         bist_status(result);
-        if (result[7:0] != 8'hFF) cycles(100);
+        if (result[7:0] != DONE_ALL) cycles(100);
       end
-      if (result !== 16'h00FF) fail($sformatf("BIST_STATUS %04h after rst_n during a run", result));
+      if (result !== {8'h00, DONE_ALL}) fail($sformatf("BIST_STATUS %04h after rst_n during a run", result));
       tap_ir(IR_BIST_CTRL);
       tap_dr(1, 32'h0, value);
       bist_block = 1'b0;
@@ -3247,16 +3317,17 @@ module miyako_uoc_tb;
     tap_ir(IR_BIST_STATUS);
     tap_idle(8);
     result = '0;
-    for (int i = 0; i < 4 && result[7:0] != 8'hFF; i++) begin
+    for (int i = 0; i < 4 && result[7:0] != DONE_ALL; i++) begin
       if (i > 0) tap_idle(4);
       tap_dr(16, 32'h0, value);
       result = value[15:0];
       if ((result[15:8] & ~failing) != 8'h00)
         fail($sformatf("BIST_STATUS %04h with a fault in %s", result, where));
     end
-    if (result !== {failing, 8'hFF})
-      fail($sformatf("BIST_STATUS %04h with a fault in %s, expected %04h", result, where, {failing, 8'hFF}));
-    $display("BIST_STATUS %04h, fault in %s", result, where);
+    if (result !== {failing, DONE_ALL})
+      fail($sformatf("BIST_STATUS %04h with a fault in %s, expected %04h", result, where, {failing, DONE_ALL}));
+    if (way < 0) $display("BIST_STATUS %04h, fault in %s", result, where);
+    else         $display("BIST_STATUS %04h, fail bit %0d for the fault in %s", result, 8 + way, where);
 
     tap_ir(IR_BIST_CTRL);
     tap_dr(1, 32'h0, value);
@@ -3271,6 +3342,7 @@ module miyako_uoc_tb;
   // and then one way a run, from way 0 upwards. The run after the last way's
   // fails way 0 again, by a lost w0 of element 4 that only element 5 reads.
   task automatic test_bist_fail();
+    bit [31:0] value;
     bit [15:0] result;
 
     if (!$test$plusargs("march_fault")) begin
@@ -3278,6 +3350,13 @@ module miyako_uoc_tb;
       return;
     end
     power_on();
+
+    // The register is 16 bits at every WAYS, so the bits shifted in come
+    // out from bit 16 on.
+    tap_ir(IR_BIST_STATUS);
+    tap_dr(32, 32'h0000_A5C3, value);
+    if (value !== 32'hA5C3_0000)
+      fail($sformatf("BIST_STATUS scan of 32 bits before any run reads %08h, expected a5c30000", value));
 
     bist_round(-1);
     for (int way = 0; way < WAYS; way++) bist_round(way);

@@ -8,8 +8,14 @@ package uoc_model_pkg;
   // Sizes and bounds
   // ==========================================================================
 
-  localparam int SETS        = 64;
+`ifdef UOC_WAYS
+  localparam int WAYS        = `UOC_WAYS;
+`else
   localparam int WAYS        = 8;
+`endif
+
+  localparam int SETS        = 64;
+  localparam int NORTH       = (WAYS + 1) / 2;
   localparam int SLOTS       = 8;
   localparam int REGIONS     = 16;
   localparam int WRITE_BOUND = 32;
@@ -30,8 +36,11 @@ package uoc_model_pkg;
   // them grow without bound, so the rest are cut and the cut is reported.
   localparam int WORLDS_MOST = 48;
 
-  // Way priority among several matching entries
-  localparam int PRIORITY [WAYS] = '{3, 2, 1, 0, 7, 6, 5, 4};
+  // Way priority among several matching entries, with the north row (ways
+  // 0 to NORTH-1) ahead of the south row and the higher way first in a row
+  function automatic int priority_way(int rank);
+    return (rank < NORTH) ? NORTH - 1 - rank : WAYS - 1 - (rank - NORTH);
+  endfunction
 
   // ==========================================================================
   // Line
@@ -158,10 +167,11 @@ package uoc_model_pkg;
       lru[3 + w / 2]   = (w % 2 == 0);
     endfunction
 
+    // The walk is steered away from ways that are not built
     function int victim();
       int half = int'(lru[0]);
-      int pair = int'(lru[1 + half]);
-      int way  = int'(lru[3 + 2 * half + pair]);
+      int pair = (half == 1 && WAYS <= 6) ? 0 : int'(lru[1 + half]);
+      int way  = (4 * half + 2 * pair + 1 < WAYS) ? int'(lru[3 + 2 * half + pair]) : 0;
       return 4 * half + 2 * pair + way;
     endfunction
 
@@ -200,7 +210,7 @@ package uoc_model_pkg;
     function int match(bit [63:0] key, output uoc_line line);
       line = null;
       for (int i = 0; i < WAYS; i++) begin
-        int w = PRIORITY[i];
+        int w = priority_way(i);
         if (entry0[w] != null && entry0[w].key == key) begin
           line = entry0[w];
           return w;

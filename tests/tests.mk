@@ -30,12 +30,13 @@ tests_abs = $(abspath $(1))
 .PHONY: scan-sim-way scan-sim-top scan-sim-bad capture-sim-way capture-sim-top \
         capture-sim-bad fourstate-top fourstate-netlist fourstate-bad bist-netlist \
         bist-bad bist-bad-data bist-bad-meta bist-bad-tag bist-bad-held bist-bad-element5 \
-        test-logic test-logic-way \
+        bench-ways5 bench-ways5-bad snapshot-reset-bad test-logic test-logic-way \
         test-logic-sync test-logic-bad tests tests-bad
 
 tests: scan-sim-way scan-sim-top capture-sim-way capture-sim-top fourstate-top \
-       fourstate-netlist bist-netlist test-logic
-tests-bad: scan-sim-bad capture-sim-bad fourstate-bad bist-bad test-logic-bad
+       fourstate-netlist bist-netlist bench-ways5 test-logic
+tests-bad: scan-sim-bad capture-sim-bad fourstate-bad bist-bad bench-ways5-bad \
+           snapshot-reset-bad test-logic-bad
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -247,6 +248,75 @@ bist-bad-element5: $(CELL_MODELS)
 	grep -q "^BENCH FAIL" $(BIST_ELEMENT5)/bench/sim.log
 	grep -m 1 "^ERROR .*BIST_STATUS 00ff with a fault in way 0 (row 0 lost the w0 of element 4, which only element 5 reads), expected 01ff" \
 	  $(BIST_ELEMENT5)/bench/sim.log
+
+# ----------------------------------------------------------------------------
+# Testbench at five ways
+# ----------------------------------------------------------------------------
+
+# $(1) run folder, $(2) defines, $(3) plusargs, $(4) RTL files. The bench
+# reports its verdict in the last line of its log.
+define bench_run
+$(call tests_run,$(1),\
+  $(call sim_rtl,miyako_uoc_tb,$(2),$(3) $(call tests_abs,$(CELL_MODELS) $(SRAM_MODELS) $(4) $(BENCH_FILES))))
+@grep -vE "$(SIM_LOG_NOISE)" $(1)/sim.log | tail -n 2
+@grep -vE "$(SIM_LOG_NOISE)" $(1)/sim.log | tail -n 1 | grep -qx "BENCH PASS" || \
+  { grep -m 10 "^ERROR" $(1)/sim.log; echo "FAIL no BENCH PASS at the end of $(1)/sim.log"; exit 1; }
+endef
+
+# At five ways the bench repeats every run that reads BIST_STATUS. The
+# other runs expect the capacity of eight ways.
+BENCH_WAYS5     := $(TESTS_BUILD)/bench_ways5
+BENCH_WAYS5_BAD := $(TESTS_BUILD)/bad/ways5
+
+bench-ways5: $(CELL_MODELS)
+	$(call bench_run,$(BENCH_WAYS5)/bist_fail,UOC_WAYS=5,+test=bist_fail +march_fault,$(wildcard rtl/*.sv))
+	$(call bench_run,$(BENCH_WAYS5)/registers,UOC_WAYS=5,+test=registers,$(wildcard rtl/*.sv))
+	$(call bench_run,$(BENCH_WAYS5)/reset_core,UOC_WAYS=5,+test=reset_core,$(wildcard rtl/*.sv))
+	$(call bench_run,$(BENCH_WAYS5)/reset_tap,UOC_WAYS=5,+test=reset_tap,$(wildcard rtl/*.sv))
+	$(call bench_run,$(BENCH_WAYS5)/capture,UOC_WAYS=5,+test=capture,$(wildcard rtl/*.sv))
+
+# The run bist_fail at five ways must fail on a BIST_STATUS of 2 x WAYS
+# bits, which puts the fail bits of ways 0 to 2 in the done field.
+bench-ways5-bad: $(CELL_MODELS)
+	@mkdir -p $(BENCH_WAYS5_BAD)
+	sed -f tests/cases/bist_status_two_per_way.sed rtl/uoc_tap.sv > $(BENCH_WAYS5_BAD)/uoc_tap.sv
+	! cmp -s rtl/uoc_tap.sv $(BENCH_WAYS5_BAD)/uoc_tap.sv
+	$(call tests_run,$(BENCH_WAYS5_BAD)/bench,\
+	  $(call sim_rtl,miyako_uoc_tb,UOC_WAYS=5,+test=bist_fail +march_fault \
+	  $(call tests_abs,$(CELL_MODELS) $(SRAM_MODELS) $(filter-out rtl/uoc_tap.sv,$(wildcard rtl/*.sv)) \
+	  $(BENCH_WAYS5_BAD)/uoc_tap.sv $(BENCH_FILES))))
+	! grep -q "^BENCH PASS" $(BENCH_WAYS5_BAD)/bench/sim.log
+	grep -q "^BENCH FAIL" $(BENCH_WAYS5_BAD)/bench/sim.log
+	grep -m 1 "^ERROR .*BIST_STATUS scan of 32 bits before any run reads 02970c00, expected a5c30000" \
+	  $(BENCH_WAYS5_BAD)/bench/sim.log
+	grep -m 1 "^ERROR .*BIST_STATUS 003f with a fault in way 0, expected 011f" $(BENCH_WAYS5_BAD)/bench/sim.log
+
+# ----------------------------------------------------------------------------
+# SNAPSHOT across rst_n
+# ----------------------------------------------------------------------------
+
+# The run reset_core must fail when rst_n clears snap_ack and the copy of
+# the counters while the APB side can still load it, and the copy_held
+# assertion must fire. The simulator's exit status is not judged, since a
+# failed assertion sets it; only a run that reached its time limit fails.
+SNAPSHOT_BAD := $(TESTS_BUILD)/bad/snapshot_reset
+
+snapshot-reset-bad: $(CELL_MODELS)
+	@rm -rf $(SNAPSHOT_BAD) && mkdir -p $(SNAPSHOT_BAD)/bench
+	sed -f tests/cases/snapshot_cleared_in_reset.sed rtl/uoc_counters.sv > $(SNAPSHOT_BAD)/uoc_counters.sv
+	! cmp -s rtl/uoc_counters.sv $(SNAPSHOT_BAD)/uoc_counters.sv
+	grep -q "assert property (copy_held)" $(SNAPSHOT_BAD)/uoc_counters.sv
+	cd $(SNAPSHOT_BAD)/bench && timeout $(SIM_TIME_LIMIT) \
+	  $(call sim_rtl,miyako_uoc_tb,,+test=reset_core \
+	  $(call tests_abs,$(CELL_MODELS) $(SRAM_MODELS) $(filter-out rtl/uoc_counters.sv,$(wildcard rtl/*.sv)) \
+	  $(SNAPSHOT_BAD)/uoc_counters.sv $(BENCH_FILES))) > sim.log 2>&1; \
+	  test $$? -ne 124 || { echo "FAIL simulation reached its time limit"; exit 1; }
+	! grep -q "^BENCH PASS" $(SNAPSHOT_BAD)/bench/sim.log
+	grep -q "^BENCH FAIL" $(SNAPSHOT_BAD)/bench/sim.log
+	grep -m 1 -E "^ERROR .*counter copies after a SNAPSHOT across rst_n read hits 0 misses 0 fills 0 merges 0, expected hits [1-9][0-9]* misses [1-9][0-9]* fills [1-9][0-9]* merges [1-9]" \
+	  $(SNAPSHOT_BAD)/bench/sim.log
+	line=$$(grep -n "assert property (copy_held)" $(SNAPSHOT_BAD)/uoc_counters.sv | cut -d: -f1); \
+	  grep -m 1 "uoc_counters.sv:$$line:" $(SNAPSHOT_BAD)/bench/sim.log
 
 # ----------------------------------------------------------------------------
 # Four-state control outputs

@@ -17,9 +17,11 @@ module bist_tb;
   localparam bit [3:0]  IR_CAPTURE     = 4'b0001;
   localparam bit [31:0] IDCODE         = 32'h0000_0001;
 
-  localparam int STATUS_BITS = 2 * WAYS;
-  localparam int POLLS       = 100;
-  localparam int WALK_BOUND  = 200;
+  // BIST_STATUS holds done of way w at bit w and fail at bit 8 + w
+  localparam int        STATUS_BITS = 16;
+  localparam bit [15:0] STATUS_PASS = 16'((1 << WAYS) - 1);
+  localparam int        POLLS       = 100;
+  localparam int        WALK_BOUND  = 200;
 
   logic clk     = 1'b0;
   logic pclk    = 1'b0;
@@ -185,7 +187,7 @@ module bist_tb;
       read_status(status);
       polls++;
       done = status[WAYS-1:0];
-      fail = status[STATUS_BITS-1:WAYS];
+      fail = status[8 +: WAYS];
     end while (done !== '1 && polls < POLLS);
     $display("%0t: BIST_STATUS 0x%04h after %0d reads (done 0x%02h, fail 0x%02h)",
              $time, status, polls, done, fail);
@@ -201,7 +203,7 @@ module bist_tb;
     // Status holds while RUN stays set
     tap_idle(16);
     read_status(status);
-    if (status !== {{WAYS{1'b0}}, {WAYS{1'b1}}}) begin
+    if (status !== STATUS_PASS) begin
       $error("FAIL BIST_STATUS 0x%04h while RUN is set", status);
       errors++;
     end
@@ -234,7 +236,7 @@ module bist_tb;
     end
 
     if (errors == 0) begin
-      $display("PASS BIST on %0d ways, status 0x%04h during the run", WAYS, {fail, done});
+      $display("PASS BIST on %0d ways, status 0x%04h during the run", WAYS, STATUS_PASS);
     end else begin
       $fatal(1, "FAIL %0d errors", errors);
     end
