@@ -102,9 +102,15 @@ module miyako_uoc_tb;
   logic              scan_en      = 1'b0;
   logic              test_mode    = 1'b0;
 
+  // The design's own WAYS is 8. Runs at another WAYS set it here, and the
+  // netlists, which have no parameter, run at 8 alone.
+`ifdef UOC_WAYS
   miyako_uoc #(
     .WAYS (WAYS)
   ) dut (
+`else
+  miyako_uoc dut (
+`endif
     .clk          (clk),
     .rst_n        (rst_n),
     .lookup_valid (lookup_valid),
