@@ -272,12 +272,94 @@ ends in BENCH FAIL with the line below.
 
 The fault sits in one bit of the slot data macro of way 0, so element 5's
 compare of the other macros and ways is not tested on its own. The model
-places the round at its tenth March run, which assumes eight ways, and it
+placed the round at its tenth March run, which assumed eight ways (it
+follows WAYS since section 8), and it
 counts a run at a write to row 0 after an idle cycle, as before. The
 netlist simulations of the bench (gatesim) were not run with the new
 model.
 
-8. Not run
+8. BIST_STATUS at five ways and SNAPSHOT across rst_n
+====================================================
+
+Two faults of the top's RTL were found after the freeze (runs/top_mend_2_0.rst,
+section 1), and neither bench saw them: the top bench ran at WAYS = 8 alone,
+where BIST_STATUS was right, and its sweep of rst_n over the SNAPSHOT
+handshake accepted either the taken copy or zero. The bench gained the
+checks below, and each was run on the RTL before and after the mend
+(commit b52b4ef).
+
+- Run bist_fail scans BIST_STATUS with 32 bits before any BIST run, with
+  0xa5c3 in the first 16, and requires 0xa5c30000. Each round requires the
+  failing way at its own fail bit 8 + w and 0 in the bits of ways that are
+  not built.
+- make bench-ways5 runs bist_fail, registers, reset_core, reset_tap and
+  capture, every run that reads BIST_STATUS, with the testbench and model
+  at WAYS = 5 (define UOC_WAYS; the RTL takes the value through the DUT's
+  parameter). The SRAM model's last March fault follows WAYS. workload,
+  stream and placement expect the capacity of eight ways and are not run
+  at five.
+- Run reset_core puts rst_n at every core edge from the setup of a SNAPSHOT
+  write to two edges past its end, with hits, misses, fills and merges all
+  counted before each write. Edge P ends the write's first access cycle. A
+  reset that acts after P+4 must keep the taken copy, one that acts by P
+  must give the copy taken after the reset, and one between may give
+  either. The bench predicts P from the clock periods and fails a step
+  whose P differs, and a sweep that misses an edge.
+
+The lines below are from the RTL before the mend.
+
+.. code-block:: text
+
+   ERROR ... BIST_STATUS scan of 32 bits before any run reads 02970c00, expected a5c30000
+   ERROR ... BIST_STATUS 003f with a fault in way 0, expected 011f
+   ERROR ... counter copies after a SNAPSHOT across rst_n read hits 0 misses 0 fills 0
+             merges 0, expected hits 7 misses 3 fills 6 merges 1, the copy taken by core
+             edge 14648, before rst_n took effect at edge 14649
+
+Before the mend the run bist_fail at five ways ended with 9 errors and the
+run reset_core with 25. The old sweep passed on the old RTL. make
+bench-ways5-bad (tests/cases/bist_status_two_per_way.sed) and make
+snapshot-reset-bad (tests/cases/snapshot_cleared_in_reset.sed) keep both
+failures in make tests-bad, the second with the copy_held assertion firing.
+The results after the mend are listed below.
+
+==========================================  ====================================  ======
+Check                                       Result                                Time
+==========================================  ====================================  ======
+bench-ways5                                 5 runs, BENCH PASS each               11 s
+bench-ways5-bad, snapshot-reset-bad         fail as required                      5 s
+bench (sign-off, Verilator, 8 ways)         17 of 17                              (1)
+coverage (sign-off)                         99.81% lines, 99.80% branches         (1)
+gatesim (sign-off, both netlists)           24 of 24                              (1)
+mutants, top, sign-off draw                 30 of 30 (1 equivalent), 20 of 20     (1)
+mutants, top, seed 2                        26 of 30, 20 of 20                    1,063 s
+==========================================  ====================================  ======
+
+The rows marked (1) ran in the whole run of the top (runs/top_mend_2_0.rst),
+whose checks run side by side in 42 minutes.
+The seed 2 draw left the survivors 7, 18, 28 and 30 of section 4, so the
+mends changed no mutant of that draw. Its proofs (section 5) read
+rtl/uoc_compaction.sv and rtl/uoc_insert_buffer.sv, which did not change,
+and were not run again.
+
+Weaknesses of the new checks:
+
+- A reset that acts between P+1 and P+4 is accepted with either copy,
+  since the interface specification gives the take only as "by the fourth
+  edge". The RTL keeps the copy taken before the reset there too.
+- No lookups run during the sweep's writes, so the rule that a snapshot at
+  edge T covers the responses up to T-4 is not checked across a reset.
+- The sign-off's bench and draws run at WAYS = 8 alone, so the checks at
+  five ways count in make tests only. The model's victim rule for fewer
+  than eight ways follows the RTL, since the specification gives the
+  pseudo-LRU tree for eight ways alone.
+- make snapshot-reset-bad finds the assertion by the file and line in the
+  simulator's message, and does not judge the simulator's exit status,
+  which a failed assertion sets.
+- The netlist BIST bench reads 16 bits at WAYS = 8, as before, so its
+  change cannot be seen to fail on the old netlist.
+
+9. Not run
 ==========
 
 The RTL-only benches ran in the simulator and, for the synchronizer bench,
