@@ -26,12 +26,10 @@ step() {
 # Function: lock, design, bench, coverage and both mutant draws
 # --------------------------------------------------------------------------
 
-# The second draw reads the sources alone, so it runs beside the flow.
+# The function checks read the sources alone. The second draw runs beside
+# the flow, and the others beside the patterns (below).
 step mutants_seed_2 signoff run signoff/miyako_uoc.toml --only mutants --seed 2 --out build/ci/mutants_seed_2 &
 draw=$!
-
-step function_top signoff run signoff/miyako_uoc.toml --only lock,design,bench,coverage,mutants --out build/ci/function_top
-step function_way signoff run signoff/uoc_way.toml --only lock,design,bench,coverage,mutants --out build/ci/function_way
 
 # --------------------------------------------------------------------------
 # Flow at full size, both levels
@@ -58,15 +56,14 @@ final="-o build/miyako_uoc/final.v -o build/uoc_way/final.v"
 {
   step dft_engine         make dft-engine-test
   step dft_patterns       make $final -j 2 dft-models dft-patterns
-  # The fault check re-proves every class and runs in make signoff: on
-  # revision 2.0 one sampled AU proof is undecided (signoff/pending)
+  # The fault check re-proves every class and runs in make signoff, where
+  # it leaves sampled proofs undecided (signoff/pending)
   step dft_checks         make $final dft-targets-listed
-  step dft_bad_inputs     make $final dft-models-bad dft-check-bad dft-targets-bad
-  step dft_cross_check    make $final xcheck
-  step dft_cross_check_bad_input make $final xcheck-bad
-  step stil_bad_input     make $final stil-bad
 } &
 patterns=$!
+
+step function_top signoff run signoff/miyako_uoc.toml --only lock,design,bench,coverage,mutants --out build/ci/function_top
+step function_way signoff run signoff/uoc_way.toml --only lock,design,bench,coverage,mutants --out build/ci/function_way
 
 # --------------------------------------------------------------------------
 # Flat timing across the hierarchy, every mode at SS and FF
@@ -92,11 +89,23 @@ wait "$patterns"
 wait "$draw"
 
 # --------------------------------------------------------------------------
-# Hand-off views, with the STIL files of both sets
+# Checks of the patterns, and the hand-off views with their STIL files
 # --------------------------------------------------------------------------
 
+# These read the finished patterns and write folders of their own, so they
+# run side by side, on about 15 threads. The hand-off takes the STIL files
+# that the STIL bad inputs build first.
+{
+  step dft_bad_inputs   make $final dft-models-bad dft-check-bad dft-targets-bad
+  step dft_cross_check_bad_input make $final xcheck-bad
+} &
+bad_inputs=$!
+step dft_cross_check    make $final -j 2 xcheck &
+cross_check=$!
+step stil_bad_input     make $final stil-bad
 step handoff_views      make handoff
 step handoff_bad_input  make handoff-bad
+wait "$bad_inputs" "$cross_check"
 
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
