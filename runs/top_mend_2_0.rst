@@ -162,4 +162,16 @@ the files that they read did not change. The partition's sign-off draw
 ran in its whole run (28 of 30, 20 of 20, as before), and the top's seed 2
 draw is in runs/tests_2_0.rst, section 8. ``make signoff`` was not run as
 one script from a clean clone; its steps ran one by one in the working
-build, and the test command ran from a clean clone (README, section 3).
+build.
+
+The test command (README, section 3) ran from a clean clone of commit
+cbd2062 with an empty build folder. It passed every step up to the
+pattern chain's bad inputs, and both routed DEF files were byte-equal to
+the working build's. The patterns took 69 minutes (dft_patterns, 4,156 s)
+and the cross-check had started after 113 minutes, so the rest of that
+order would have run past CI's 180-minute limit. The run was stopped
+there, and the remaining steps ran in the same clone: the bad inputs of
+the pattern chain, the cross-check (make -j 2 xcheck, 2,428 s), its bad
+input and the STIL bad inputs side by side, as scripts/ci.sh now runs
+them, then the hand-off and its bad input. The whole test command in the
+new order of scripts/ci.sh was not run from a clean clone.
