@@ -297,8 +297,10 @@ Bits    Field  Meaning
                data
 ======  =====  ==============================================================
 
-Done is taken one tck cycle later than fail, so a way never shows done
-without its fail. Both stay set until RUN is cleared.
+Both bits stay set until RUN is cleared or rst_n is asserted. Done is
+shown one tck cycle after it rises and clears at once, while fail is held
+for one tck cycle after it clears, so a way never shows done without its
+fail.
 
 5.2 BIST through the TAP
 ------------------------

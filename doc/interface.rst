@@ -333,8 +333,9 @@ controller stays in Test-Logic-Reset.
 Reset     Domain       Minimum    Effect of this reset alone
 ========  ===========  =========  ============================================
 rst_n     clk          8 cycles   drops lookups and fills in flight and the
-                                  insertion buffer, clears the cache state
-                                  and the counters, then walks
+                                  insertion buffer, clears the cache state,
+                                  the counters and BIST done and fail of
+                                  every way, then walks
 presetn   pclk         4 cycles   sets the APB registers, including the
                                   counter copies, to their reset values
 trst_n    tck          2 cycles   TAP to Test-Logic-Reset, instruction
@@ -438,7 +439,9 @@ Code     Name          Bits  Data register
 
 Setting RUN stops traffic (readies low), and every way then runs a March C-
 test on its six SRAMs. Done and fail of a way stay set until RUN is
-cleared. Clearing RUN ends BIST and starts the walk.
+cleared or rst_n is asserted, and BIST_STATUS never shows a way done
+without its fail while they clear. Clearing RUN ends BIST and starts the
+walk.
 
 9. Test mode
 ============

@@ -617,6 +617,13 @@ In test_mode the APB domain runs on clk, so the first nine synchronizers of
 the table run on clk and are scanned (section 13.1). The 16 BIST status
 synchronizers run on tck and are not.
 
+The partition sets fail of a way no later than its done and clears both at
+the same clk edge, but their synchronizers can resolve a tck cycle apart in
+either order. The TAP therefore shows done one tck cycle after its
+synchronizer output rises and clears it as soon as that output falls, and
+holds fail for one tck cycle after its output falls, so BIST_STATUS never
+shows a way done without its fail.
+
 7.4 Modes
 ---------
 

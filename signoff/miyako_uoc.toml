@@ -79,7 +79,7 @@ reason = "BIST RUN level from the TAP into a core_clk synchronizer"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["g_way[*].u_way.bist_done", "g_way[*].u_way.bist_fail"]
-reason = "BIST done and fail levels of each way into tck synchronizers"
+reason = "BIST done and fail levels of each way into tck synchronizers; the TAP shows done a tck cycle after its rise and holds fail a tck cycle after its fall, so the two resolving a cycle apart never show a way done without its fail"
 
 [[crossing]]
 scheme = "other"
