@@ -41,6 +41,10 @@ module fakeram7_64x256 (
   // slot macro of way 0 keeps bit 0 of row 0 at 1 at the fifth write to
   // that row in the run, the w0 of element 4. Element 4 writes row 0 last
   // and never reads it again, so only the r0 of element 5 sees the fault.
+  //
+  // Every later run fails way 0 by the stuck bit of run 2, but only while
+  // the chip enable stays high after the run's first write, so that writes
+  // in operation after the last run are stored as given.
 `ifdef UOC_WAYS
   localparam int WAYS = `UOC_WAYS;
 `else
@@ -52,6 +56,7 @@ module fakeram7_64x256 (
   int marches     = 0;
   int row_writes  = 0;
   bit ce_before   = 1'b0;
+  bit in_march    = 1'b0;
   bit march_start;
 
   function automatic int find(string text, string part);
@@ -87,9 +92,11 @@ module fakeram7_64x256 (
     end else if (ce_in && we_in && addr_in == 6'd0) begin
       row_writes <= row_writes + 1;
     end
+    in_march <= ce_in && (march_start || in_march);
   end
 
-  assign march_stuck = marches == fault_march;
+  assign march_stuck = marches == fault_march ||
+                       (held_march > 0 && marches > held_march && (march_start || in_march));
   assign march_held  = marches == held_march && ce_in && we_in && addr_in == 6'd0 && row_writes == 4;
 
 endmodule

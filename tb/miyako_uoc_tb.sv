@@ -3302,6 +3302,9 @@ module miyako_uoc_tb;
   // Run: BIST with a failing macro
   // ==========================================================================
 
+  // March runs that the SRAM model has seen, a run restarted by rst_n too
+  int bist_marches = 0;
+
   // One BIST run with a fault in the given way, or in none for -1
   task automatic bist_round(input int way, input string fault = "");
     bit [31:0] value;
@@ -3318,6 +3321,7 @@ module miyako_uoc_tb;
     bist_run        = 1'b1;
     bist_block      = 1'b1;
     bist_block_from = clk_edges + 4;
+    bist_marches++;
 
     // Fail bits may rise before done, but only the failing way's
     tap_ir(IR_BIST_STATUS);
@@ -3347,6 +3351,7 @@ module miyako_uoc_tb;
   // The SRAM model, given +march_fault, fails no way in the first March run
   // and then one way a run, from way 0 upwards. The run after the last way's
   // fails way 0 again, by a lost w0 of element 4 that only element 5 reads.
+  // Every later run fails way 0, and those runs carry the rst_n sweep.
   task automatic test_bist_fail();
     bit [31:0] value;
     bit [15:0] result;
@@ -3370,7 +3375,323 @@ module miyako_uoc_tb;
 
     bist_status(result);
     if (result !== 16'h0000) fail($sformatf("BIST_STATUS %04h after RUN was cleared", result));
+
+    bist_reset_sweep();
   endtask
+
+  // ==========================================================================
+  // BIST_STATUS while rst_n or RUN clears done and fail
+  // ==========================================================================
+
+  // Failing ways of each March run, counted from 1
+  function automatic bit [7:0] march_failing(int march);
+    if (march >= 2 && march <= WAYS + 1) return 8'h01 << (march - 2);
+    if (march >= WAYS + 2)               return 8'h01;
+    return 8'h00;
+  endfunction
+
+  function automatic string failing_text(bit [7:0] failing);
+    for (int w = 0; w < 8; w++) if (failing[w]) return $sformatf("fault in way %0d", w);
+    return "no fault";
+  endfunction
+
+  // Done and fail of a way may clear a TCK cycle apart in either order, so a
+  // word read while they clear is judged by rule, not by value
+  function automatic void status_judge(bit [15:0] status, bit [7:0] failing, string when);
+    bit [15:0] built = {DONE_ALL, DONE_ALL};
+    string     at    = $sformatf("BIST_STATUS %04h %s, %s", status, when, failing_text(failing));
+    if ((status & ~built) != 16'h0000) fail({at, ": bits of ways that are not built are set"});
+    if ((status[15:8] & ~failing) != 8'h00) fail({at, ": fail bit of a way without a fault"});
+    for (int w = 0; w < WAYS; w++)
+      if (status[w] && failing[w] && !status[8 + w]) fail($sformatf("%s: way %0d done without its fail bit", at, w));
+  endfunction
+
+  // RUN set from Run-Test/Idle
+  task automatic bist_start();
+    bit [31:0] value;
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, 32'h1, value);
+    if (value[0] !== 1'b0) fail("BIST_CTRL captures RUN set before the run");
+    model.hold_pending();
+    bist_run        = 1'b1;
+    bist_block      = 1'b1;
+    bist_block_from = clk_edges + 4;
+    bist_marches++;
+  endtask
+
+  // BIST_STATUS is read until every way is done, and must then show the fault
+  task automatic bist_wait_done();
+    bit [31:0] value;
+    bit [15:0] status;
+    bit [7:0]  failing = march_failing(bist_marches);
+    string     when    = $sformatf("in March run %0d", bist_marches);
+
+    tap_ir(IR_BIST_STATUS);
+    status = '0;
+    for (int i = 0; i < 12 && status[7:0] != DONE_ALL; i++) begin
+      tap_dr(16, 32'h0, value);
+      status = value[15:0];
+      status_judge(status, failing, when);
+    end
+    if (status !== {failing, DONE_ALL})
+      fail($sformatf("BIST_STATUS %04h %s, %s, expected %04h", status, when, failing_text(failing), {failing, DONE_ALL}));
+  endtask
+
+  // Points of the rst_n sweep
+  int reset_full    = 0;
+  int reset_cleared = 0;
+  int reset_between = 0;
+
+  // With BIST_STATUS selected, rst_n falls at an offset in ns from the edge
+  // that leaves Capture-DR, six TCK cycles after the reference edge. RUN
+  // stays set, so the core starts a new run after the reset.
+  task automatic reset_point(input real offset);
+    bit [31:0] value;
+    bit [15:0] status;
+    bit [7:0]  failing = march_failing(bist_marches);
+    real       capture_at;
+    string     when;
+
+    when = $sformatf("with rst_n %0.1f ns %s the capturing edge", offset < 0.0 ? -offset : offset,
+                     offset < 0.0 ? "before" : "after");
+    @(posedge tck);
+    capture_at = $realtime + 6.0 * TCK_PERIOD;
+    fork
+      begin
+        tap_idle(3);
+        if ($realtime != capture_at - 3.0 * TCK_PERIOD) fail("rst_n sweep: the scan starts off its edge");
+        tap_dr(16, 32'h0, value);
+      end
+      begin
+        #(capture_at + offset - $realtime);
+        core_assert();
+        #(8 * clk_period);
+        core_release();
+        bist_block_from = clk_edges + 8;
+        bist_marches++;
+      end
+    join
+    status = value[15:0];
+    status_judge(status, failing, when);
+    if (status === {failing, DONE_ALL}) reset_full++;
+    else if (status === 16'h0000)       reset_cleared++;
+    else                                reset_between++;
+    $display("BIST_STATUS %04h %s, %s", status, when, failing_text(failing));
+  endtask
+
+  // RUN is cleared, and BIST_STATUS is captured at the first edge that the
+  // TAP allows, with Update-DR going on to Select-DR and the IR scan
+  task automatic run_clear_point();
+    bit [15:0] status;
+    bit [7:0]  failing = march_failing(bist_marches);
+    bit        run_seen;
+    bit        b;
+    real       clear_at;
+    real       capture_at;
+    string     when;
+
+    tap_ir(IR_BIST_CTRL);
+    wait (!tap_request);
+
+    // RUN shifted in as 0
+    tap_step(1'b1, 1'b0, b);
+    tap_step(1'b0, 1'b0, b);
+    tap_step(1'b0, 1'b0, b);
+    tap_step(1'b1, 1'b0, run_seen);
+    tap_step(1'b1, 1'b0, b);
+    clear_at = $realtime + TCK_PERIOD / 2.0;
+    if (run_seen !== 1'b1) fail("BIST_CTRL does not capture RUN at the end of the run");
+    bist_block = 1'b0;
+    bist_run   = 1'b0;
+    model.walk_clear();
+
+    // IR scan of BIST_STATUS
+    tap_step(1'b1, 1'b0, b);
+    tap_step(1'b1, 1'b0, b);
+    tap_step(1'b0, 1'b0, b);
+    tap_step(1'b0, 1'b0, b);
+    for (int i = 0; i < 4; i++) tap_step(i == 3, IR_BIST_STATUS[i], b);
+    tap_step(1'b1, 1'b0, b);
+
+    // BIST_STATUS captured and shifted out
+    tap_step(1'b1, 1'b0, b);
+    tap_step(1'b0, 1'b0, b);
+    tap_step(1'b0, 1'b0, b);
+    capture_at = $realtime;
+    for (int i = 0; i < 16; i++) begin
+      tap_step(i == 15, 1'b0, b);
+      status[i] = b;
+    end
+    tap_step(1'b1, 1'b0, b);
+    tap_step(1'b0, 1'b0, b);
+
+    when = $sformatf("captured %0.1f ns after RUN was cleared", capture_at - clear_at);
+    status_judge(status, failing, when);
+    $display("BIST_STATUS %04h %s, %s", status, when, failing_text(failing));
+    wait_lookup_ready(400);
+  endtask
+
+  // Each point takes a March run of its own. rst_n falls from 200 ns before
+  // to 40 ns after the capturing edge in steps of 2.5 ns, 97 points in all.
+  // The step is no multiple of the clk period, so the fall meets the clk
+  // cycle at a new phase from one point to the next.
+  task automatic bist_reset_sweep();
+    bit [15:0] result;
+
+    // first run ended by clearing RUN
+    bist_start();
+    bist_wait_done();
+    run_clear_point();
+
+    // rst_n sweep, each reset starting the next run
+    bist_start();
+    for (int step = 0; step <= 96; step++) begin
+      bist_wait_done();
+      reset_point(-200.0 + 2.5 * step);
+    end
+
+    // last run ended by clearing RUN
+    bist_wait_done();
+    run_clear_point();
+
+    $display("rst_n sweep: %0d words full, %0d cleared, %0d between", reset_full, reset_cleared, reset_between);
+    if (reset_full == 0 || reset_cleared == 0) fail("rst_n sweep does not cross the clear of done and fail");
+`ifdef UOC_SYNC_SKEW
+    skew_report();
+`endif
+
+    // back to operation
+    bist_status(result);
+    if (result !== 16'h0000) fail($sformatf("BIST_STATUS %04h after RUN was cleared", result));
+    warm_up(12);
+  endtask
+
+`ifdef UOC_SYNC_SKEW
+  // ==========================================================================
+  // Synchronizer skew on the RTL
+  // ==========================================================================
+
+  // The RTL has no delays, so the done and fail synchronizers of a way
+  // always resolve at one edge. With +skew=done or +skew=fail the first
+  // stage of that synchronizer of the failing way takes every new value one
+  // TCK cycle late, as a first stage that resolves late would.
+  int  skew_way     = -1;
+  bit  skew_done    = 1'b0;
+  bit  skew_fail    = 1'b0;
+  int  skew_rises   = 0;
+  int  skew_falls   = 0;
+  real done_rise_at = 0.0;
+
+  initial begin
+    string which;
+    which = "";
+    if ($value$plusargs("skew=%s", which)) begin end
+    skew_done = which == "done";
+    skew_fail = which == "fail";
+    if (which != "" && !skew_done && !skew_fail) fail({"unknown synchronizer skew ", which});
+  end
+
+  always @(bist_marches) begin
+    bit [7:0] failing;
+    failing  = march_failing(bist_marches);
+    skew_way = -1;
+    for (int w = WAYS - 1; w >= 0; w--) if (failing[w]) skew_way = w;
+  end
+
+  // Every way finishes at the same edge
+  always @(posedge dut.g_bist_sync[0].u_done_sync.d) done_rise_at = $realtime;
+
+  // The first stage is held at its old value through the next TCK edge
+  for (genvar w = 0; w < WAYS; w++) begin : g_skew
+    always @(dut.g_bist_sync[w].u_done_sync.d) begin
+      if (skew_done && skew_way == w && !$isunknown(dut.g_bist_sync[w].u_done_sync.d)) begin
+        if (dut.g_bist_sync[w].u_done_sync.d) skew_rises++;
+        else                                  skew_falls++;
+        force dut.g_bist_sync[w].u_done_sync.sampled = !dut.g_bist_sync[w].u_done_sync.d;
+        @(posedge tck);
+        @(negedge tck);
+        release dut.g_bist_sync[w].u_done_sync.sampled;
+      end
+    end
+
+    always @(dut.g_bist_sync[w].u_fail_sync.d) begin
+      if (skew_fail && skew_way == w && !$isunknown(dut.g_bist_sync[w].u_fail_sync.d)) begin
+        if (dut.g_bist_sync[w].u_fail_sync.d) skew_rises++;
+        else                                  skew_falls++;
+        force dut.g_bist_sync[w].u_fail_sync.sampled = !dut.g_bist_sync[w].u_fail_sync.d;
+        @(posedge tck);
+        @(negedge tck);
+        release dut.g_bist_sync[w].u_fail_sync.sampled;
+      end
+    end
+  end
+
+  task automatic skew_report();
+    if (!skew_done && !skew_fail) return;
+    $display("%s synchronizer late at %0d rises and %0d falls", skew_done ? "done" : "fail", skew_rises, skew_falls);
+    if (skew_rises == 0 || skew_falls == 0) fail("synchronizer skew not applied at both a rise and a fall");
+  endtask
+
+  // BIST_STATUS captured at one TCK edge around the end of each run, and RUN
+  // then cleared. Edge R is the one at which the first stage of the done
+  // synchronizer takes done without skew. The first run finds R, counted
+  // from the end of the scan that sets RUN.
+  task automatic test_bist_skew_rise();
+    bit [31:0] value;
+    bit [15:0] status;
+    bit [7:0]  failing;
+    bit        seen [int];
+    real       start_at;
+    int        rise_edge;
+    int        aim;
+    int        idle;
+    int        offset;
+    string     when;
+
+    if (!$test$plusargs("march_fault")) begin
+      fail("run bist_skew_rise needs +march_fault");
+      return;
+    end
+    power_on();
+    bist_start();
+    start_at = $realtime;
+    bist_wait_done();
+    rise_edge = int'($floor((done_rise_at - start_at) / TCK_PERIOD)) + 1;
+    run_clear_point();
+
+    // The IR scan takes 10 edges and the DR scan captures at its third.
+    // The run of the lost write of element 4 is aimed at R+3, where done is
+    // first shown.
+    for (int march = 2; march <= WAYS + 2; march++) begin
+      aim  = march == WAYS + 2 ? 3 : march - 3;
+      idle = rise_edge + aim - 13;
+      if (idle < 0) idle = 0;
+      bist_start();
+      start_at = $realtime;
+      failing  = march_failing(bist_marches);
+      tap_ir(IR_BIST_STATUS);
+      tap_idle(idle);
+      tap_dr(16, 32'h0, value);
+      status = value[15:0];
+      wait (done_rise_at > start_at);
+      offset = 13 + idle - (int'($floor((done_rise_at - start_at) / TCK_PERIOD)) + 1);
+      seen[offset] = 1'b1;
+      when = $sformatf("captured at TCK edge R%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+      status_judge(status, failing, when);
+      $display("BIST_STATUS %04h %s, %s", status, when, failing_text(failing));
+      bist_wait_done();
+      run_clear_point();
+    end
+    for (int edge_index = -1; edge_index <= WAYS - 2; edge_index++)
+      if (!seen.exists(edge_index))
+        fail($sformatf("no capture at TCK edge R%s%0d", edge_index < 0 ? "-" : "+", edge_index < 0 ? -edge_index : edge_index));
+    skew_report();
+
+    bist_status(status);
+    if (status !== 16'h0000) fail($sformatf("BIST_STATUS %04h after RUN was cleared", status));
+    warm_up(12);
+  endtask
+`endif
 
   // ==========================================================================
   // Run: resets at their minimum length from a random start
@@ -3716,6 +4037,9 @@ module miyako_uoc_tb;
     case (test_name)
       "workload", "stream", "placement", "registers", "reset_core", "reset_apb",
       "reset_tap", "reset_start", "reset_together", "random", "capture", "bist_fail": run_started = 1'b1;
+`ifdef UOC_SYNC_SKEW
+      "bist_skew_rise": run_started = 1'b1;
+`endif
       default: begin
         fail({"unknown run ", test_name});
         finish_run();
@@ -3810,6 +4134,16 @@ module miyako_uoc_tb;
       finish_run();
     end
   end
+
+`ifdef UOC_SYNC_SKEW
+  initial begin
+    wait (run_started);
+    if (test_name == "bist_skew_rise") begin
+      test_bist_skew_rise();
+      finish_run();
+    end
+  end
+`endif
 
   task automatic finish_run();
     drain();

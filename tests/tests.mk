@@ -30,13 +30,13 @@ tests_abs = $(abspath $(1))
 .PHONY: scan-sim-way scan-sim-top scan-sim-bad capture-sim-way capture-sim-top \
         capture-sim-bad fourstate-top fourstate-netlist fourstate-bad bist-netlist \
         bist-bad bist-bad-data bist-bad-meta bist-bad-tag bist-bad-held bist-bad-element5 \
-        bench-ways5 bench-ways5-bad snapshot-reset-bad test-logic test-logic-way \
-        test-logic-sync test-logic-bad tests tests-bad
+        bench-ways5 bench-ways5-bad bist-reset-bad bench-sync-skew bench-sync-skew-bad \
+        snapshot-reset-bad test-logic test-logic-way test-logic-sync test-logic-bad tests tests-bad
 
 tests: scan-sim-way scan-sim-top capture-sim-way capture-sim-top fourstate-top \
-       fourstate-netlist bist-netlist bench-ways5 test-logic
+       fourstate-netlist bist-netlist bench-ways5 bench-sync-skew test-logic
 tests-bad: scan-sim-bad capture-sim-bad fourstate-bad bist-bad bench-ways5-bad \
-           snapshot-reset-bad test-logic-bad
+           bist-reset-bad bench-sync-skew-bad snapshot-reset-bad test-logic-bad
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -290,6 +290,75 @@ bench-ways5-bad: $(CELL_MODELS)
 	grep -m 1 "^ERROR .*BIST_STATUS scan of 32 bits before any run reads 02970c00, expected a5c30000" \
 	  $(BENCH_WAYS5_BAD)/bench/sim.log
 	grep -m 1 "^ERROR .*BIST_STATUS 003f with a fault in way 0, expected 011f" $(BENCH_WAYS5_BAD)/bench/sim.log
+
+# ----------------------------------------------------------------------------
+# BIST_STATUS while done and fail clear
+# ----------------------------------------------------------------------------
+
+# The rst_n sweep that ends the run bist_fail must fail on a TAP that shows
+# done_late alone as done and bist_fail alone as fail. A clear by rst_n
+# that reaches the synchronizers between the third and the second TCK edge
+# before the capture then shows the failing way done without its fail bit,
+# at eight ways and at five.
+BIST_RESET_BAD := $(TESTS_BUILD)/bad/bist_reset
+
+# $(1) run folder, $(2) defines
+define bist_reset_bad_run
+$(call tests_run,$(1),\
+  $(call sim_rtl,miyako_uoc_tb,$(2),+test=bist_fail +march_fault \
+  $(call tests_abs,$(CELL_MODELS) $(SRAM_MODELS) $(filter-out rtl/uoc_tap.sv,$(wildcard rtl/*.sv)) \
+  $(BIST_RESET_BAD)/uoc_tap.sv $(BENCH_FILES))))
+! grep -q "^BENCH PASS" $(1)/sim.log
+grep -q "^BENCH FAIL" $(1)/sim.log
+endef
+
+bist-reset-bad: $(CELL_MODELS)
+	@mkdir -p $(BIST_RESET_BAD)
+	sed -f tests/cases/bist_done_late_only.sed rtl/uoc_tap.sv > $(BIST_RESET_BAD)/uoc_tap.sv
+	grep -qx '    status_done\[WAYS-1:0\]   = done_late;' $(BIST_RESET_BAD)/uoc_tap.sv
+	grep -qx '    status_fail\[WAYS-1:0\]   = bist_fail;' $(BIST_RESET_BAD)/uoc_tap.sv
+	$(call bist_reset_bad_run,$(BIST_RESET_BAD)/ways8,)
+	grep -m 1 "^ERROR .*BIST_STATUS 00ff with rst_n 100.0 ns before the capturing edge, fault in way 0: way 0 done without its fail bit" \
+	  $(BIST_RESET_BAD)/ways8/sim.log
+	$(call bist_reset_bad_run,$(BIST_RESET_BAD)/ways5,UOC_WAYS=5)
+	grep -m 1 "^ERROR .*BIST_STATUS 001f with rst_n 100.0 ns before the capturing edge, fault in way 0: way 0 done without its fail bit" \
+	  $(BIST_RESET_BAD)/ways5/sim.log
+
+# ----------------------------------------------------------------------------
+# Synchronizer skew
+# ----------------------------------------------------------------------------
+
+# The simulation has no delays, so the done and fail synchronizers of a way
+# resolve at one edge. With UOC_SYNC_SKEW the bench holds the first stage
+# of one of them in the failing way one TCK cycle late at every change.
+# The sweep of bist_fail judges the clears by rst_n and by RUN,
+# bist_skew_rise the end of each run and the clear by RUN. The forces name
+# RTL signals, so no netlist run gets the define.
+BENCH_SKEW     := $(TESTS_BUILD)/bench_sync_skew
+BENCH_SKEW_BAD := $(TESTS_BUILD)/bad/sync_skew
+
+bench-sync-skew: $(CELL_MODELS)
+	$(call bench_run,$(BENCH_SKEW)/reset_done,UOC_SYNC_SKEW,+test=bist_fail +march_fault +skew=done,$(wildcard rtl/*.sv))
+	$(call bench_run,$(BENCH_SKEW)/reset_fail,UOC_SYNC_SKEW,+test=bist_fail +march_fault +skew=fail,$(wildcard rtl/*.sv))
+	$(call bench_run,$(BENCH_SKEW)/rise_done,UOC_SYNC_SKEW,+test=bist_skew_rise +march_fault +skew=done,$(wildcard rtl/*.sv))
+	$(call bench_run,$(BENCH_SKEW)/rise_fail,UOC_SYNC_SKEW,+test=bist_skew_rise +march_fault +skew=fail,$(wildcard rtl/*.sv))
+
+# On a TAP that shows fail without fail_late, a done synchronizer that
+# resolves one cycle late at the clear by rst_n keeps done shown for a cycle
+# after fail has dropped, so bist_fail with +skew=done must fail. Without
+# the skew bist_fail passes on this TAP, as do the other three skew runs.
+bench-sync-skew-bad: $(CELL_MODELS)
+	@mkdir -p $(BENCH_SKEW_BAD)
+	sed -f tests/cases/bist_fail_unheld.sed rtl/uoc_tap.sv > $(BENCH_SKEW_BAD)/uoc_tap.sv
+	! cmp -s rtl/uoc_tap.sv $(BENCH_SKEW_BAD)/uoc_tap.sv
+	$(call tests_run,$(BENCH_SKEW_BAD)/reset_done,\
+	  $(call sim_rtl,miyako_uoc_tb,UOC_SYNC_SKEW,+test=bist_fail +march_fault +skew=done \
+	  $(call tests_abs,$(CELL_MODELS) $(SRAM_MODELS) $(filter-out rtl/uoc_tap.sv,$(wildcard rtl/*.sv)) \
+	  $(BENCH_SKEW_BAD)/uoc_tap.sv $(BENCH_FILES))))
+	! grep -q "^BENCH PASS" $(BENCH_SKEW_BAD)/reset_done/sim.log
+	grep -q "^BENCH FAIL" $(BENCH_SKEW_BAD)/reset_done/sim.log
+	grep -m 1 "^ERROR .*BIST_STATUS 0001 with rst_n 100.0 ns before the capturing edge, fault in way 0: way 0 done without its fail bit" \
+	  $(BENCH_SKEW_BAD)/reset_done/sim.log
 
 # ----------------------------------------------------------------------------
 # SNAPSHOT across rst_n
