@@ -215,7 +215,17 @@ The checks of the patterns on the new netlists gave the results below.
   top, the STIL files read back against the pattern files included).
   make handoff-bad passed.
 
-6. Not run
+6. Test command
+===============
+
+The test command (README, section 3) ran from a clean clone of commit
+dbd8da7 with an empty build folder and an empty HOME, and passed its 29
+steps in 8,045 s (134 minutes). Both routed DEF files and both fault
+files were byte-equal to the working build's. The patterns took 4,713 s
+there, beside the function checks (768 s for the top and 408 s for the
+partition, against 640 s and 301 s at commit cbd2062).
+
+7. Not run
 ==========
 
 No attempt at the missed coverage targets was made on the new netlists,
