@@ -25,6 +25,10 @@ EQUIV_WAY_STAGES  ?= build/uoc_way/stages
 EQUIV_WAY_RTL     ?= $(WAY_RTL)
 
 # The top's last netlist is the routed one, as its flow writes it with fill.
+# It is laid out from other sources and patched on the routed database
+# (flow/miyako_uoc.mk), and the stages of the synthesis of rtl/ guide its
+# proof against rtl/: with the stages of its own synthesis the checker
+# found no relation between the TAP's registers (exit 2).
 EQUIV_TOP_NETLIST ?= build/miyako_uoc/final.v
 EQUIV_TOP_STAGES  ?= build/miyako_uoc/stages
 EQUIV_TOP_RTL     ?= $(TOP_RTL)

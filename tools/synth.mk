@@ -38,5 +38,19 @@ build/miyako_uoc/synth.v: build/miyako_uoc/synth.stamp
 	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT) miyako_uoc $(WAYS) $(TOP_RTL) > build/miyako_uoc/synth.log 2>&1 \
 	  || { tail -40 build/miyako_uoc/synth.log; exit 1; }
 
+# The top's layout starts from the sources that flow/miyako_uoc.mk names in
+# TOP_BASE_RTL, in the order of TOP_RTL, synthesized into a folder of their
+# own by the same script
+TOP_BASE_INPUTS = $(TOP_BASE_RTL) $(SYNTH_SCRIPT) tools/tools.mk \
+                  constraints/miyako_uoc.sdc constraints/miyako_uoc_func.sdc \
+                  constraints/miyako_uoc_synth.sdc
+
+build/miyako_uoc_base/synth.stamp: FORCE
+	$(call input_stamp,miyako_uoc WAYS=$(WAYS),$(TOP_BASE_INPUTS))
+
+build/miyako_uoc_base/synth.v: build/miyako_uoc_base/synth.stamp
+	SYNTH_OUT=build/miyako_uoc_base SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT) miyako_uoc $(WAYS) \
+	  $(TOP_BASE_RTL) > build/miyako_uoc_base/synth.log 2>&1 || { tail -40 build/miyako_uoc_base/synth.log; exit 1; }
+
 .PHONY: FORCE
 FORCE:
