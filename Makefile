@@ -26,7 +26,7 @@ SIGNOFF := signoff
 all: synth-way synth-top
 
 synth-way: build/uoc_way/synth.v
-synth-top: build/miyako_uoc/synth.v
+synth-top: build/miyako_uoc/synth.v build/miyako_uoc_base/synth.v
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the synthesized netlists

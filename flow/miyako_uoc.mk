@@ -4,7 +4,7 @@
 
 MIYAKO_UOC_BUILD   := build/miyako_uoc
 MIYAKO_UOC_FLOW    := flow/miyako_uoc
-MIYAKO_UOC_NETLIST ?= $(MIYAKO_UOC_BUILD)/synth.v
+MIYAKO_UOC_NETLIST ?= build/miyako_uoc_base/synth.v
 MIYAKO_UOC_SDC     ?= constraints/miyako_uoc_func.sdc
 MIYAKO_UOC_THREADS := 8
 OPENROAD           ?= openroad
@@ -37,6 +37,28 @@ MIYAKO_UOC_BOTH_VIEWS     := $(MIYAKO_UOC_WAY_LIB) $(UOC_WAY_VIEWS)/uoc_way_FF.l
 
 # The tree is built in capture mode, where the APB test clock mux passes clk
 MIYAKO_UOC_CTS_SDC ?= constraints/miyako_uoc_capture.sdc
+
+# --------------------------------------------------------------------------
+# Sources of the layout
+# --------------------------------------------------------------------------
+
+# The top is laid out from the RTL before the BIST_STATUS clear mend (rtl/
+# with the patch taken out), and the mend goes in on the routed database
+# (stage 12_eco), so that every other cell, wire and scan chain stays that
+# of the layout whose production-pattern coverage is listed
+# (runs/top_mend_2_2.rst). The synthesis of rtl/ itself
+# (build/miyako_uoc/synth.v) is the one that the size check and the
+# equivalence check read.
+MIYAKO_UOC_BASE      := build/miyako_uoc_base
+MIYAKO_UOC_ECO_PATCH := eco/bist_status_clear.patch
+TOP_BASE_RTL          = $(patsubst rtl/uoc_tap.sv,$(MIYAKO_UOC_BASE)/uoc_tap.sv,$(TOP_RTL))
+
+$(MIYAKO_UOC_BASE)/uoc_tap.sv: rtl/uoc_tap.sv $(MIYAKO_UOC_ECO_PATCH)
+	@mkdir -p $(@D)
+	patch -R -s --no-backup-if-mismatch -r - -o $$(realpath $(@D))/$(@F).new rtl/uoc_tap.sv < $(MIYAKO_UOC_ECO_PATCH)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(MIYAKO_UOC_BASE)/synth.stamp: $(MIYAKO_UOC_BASE)/uoc_tap.sv
 
 # --------------------------------------------------------------------------
 # Stages
@@ -122,9 +144,21 @@ $(eval $(call miyako_uoc_round,shift_FF,12_route,shift,FF,0 10))
 $(eval $(call miyako_uoc_round,shift_SS,12_hold_shift_FF,shift,SS,0 5))
 $(eval $(call miyako_uoc_round,FF,12_hold_shift_SS,capture,FF,0 5))
 $(eval $(call miyako_uoc_round,SS,12_hold_FF,capture,SS,15 5))
+
+# The BIST_STATUS clear mend goes in on the routed database, after the
+# rounds, as a patch of eight registers and 24 gates in the TAP
+$(eval $(call miyako_uoc_stage,12_eco,$(MIYAKO_UOC_FLOW)/eco_status.tcl,\
+  $(MIYAKO_UOC_BUILD)/12_hold_SS.odb $(MIYAKO_UOC_TIMED) flow/common/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/12_hold_SS.odb,,WAYS=$(WAYS)))
+
+# The patch's start, which the sign-off's frozen check compares the final
+# layout with
+$(MIYAKO_UOC_BUILD)/12_hold_SS.def: $(MIYAKO_UOC_BUILD)/12_hold_SS.odb flow/common/write_def.tcl
+	IN_DB=$< OUT_DEF=$@ $(miyako_uoc_pnr) -log $(MIYAKO_UOC_BUILD)/logs/12_hold_SS_def.log flow/common/write_def.tcl
+
 $(eval $(call miyako_uoc_stage,13_finish,$(MIYAKO_UOC_FLOW)/finish.tcl,\
-  $(MIYAKO_UOC_BUILD)/12_hold_SS.odb $(MIYAKO_UOC_SETUP) flow/common/report.tcl,\
-  $(MIYAKO_UOC_BUILD)/12_hold_SS.odb,final.odb))
+  $(MIYAKO_UOC_BUILD)/12_eco.odb $(MIYAKO_UOC_SETUP) flow/common/report.tcl,\
+  $(MIYAKO_UOC_BUILD)/12_eco.odb,final.odb))
 
 # Written beside their database; the empty recipe has make look at them again
 $(MIYAKO_UOC_BUILD)/bumps.toml: $(MIYAKO_UOC_BUILD)/3_power.odb ;
@@ -225,7 +259,7 @@ report-modes-top:    $(MIYAKO_UOC_BUILD)/reports/placed_timing.rpt \
                      $(foreach mode,shift capture bist,$(MIYAKO_UOC_BUILD)/reports/placed_timing_$(mode).rpt)
 report-groute-top:   $(foreach mode,$(MIYAKO_UOC_MODES),$(MIYAKO_UOC_BUILD)/reports/groute_timing_$(mode).rpt)
 route-top:           $(MIYAKO_UOC_BUILD)/12_route.odb
-final-top:           $(MIYAKO_UOC_BUILD)/final.gds $(MIYAKO_UOC_BUILD)/final.v
+final-top:           $(MIYAKO_UOC_BUILD)/final.gds $(MIYAKO_UOC_BUILD)/final.v $(MIYAKO_UOC_BUILD)/12_hold_SS.def
 report-final-top:    $(MIYAKO_UOC_BUILD)/reports/final_timing_func_SS.rpt
 insertion-top:       $(MIYAKO_UOC_BUILD)/reports/insertion.rpt
 check-floorplan-top: $(MIYAKO_UOC_BUILD)/reports/floorplan_check.rpt

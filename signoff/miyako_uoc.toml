@@ -125,6 +125,20 @@ names  = ["scan_lockup_*"]
 reason = "lockup latch at the end of each scan chain and between the core and APB clock branches"
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The BIST_STATUS clear mend is patched into the routed top after its hold
+# rounds (flow/miyako_uoc/eco_status.tcl), and the final layout is held to
+# that start. The eight fail_late registers are the only new sinks of the
+# tck tree.
+[frozen]
+start  = "build/miyako_uoc/12_hold_SS.def"
+keep   = ["ports", "placement", "pin_order", "pins", "outline", "clock_tree"]
+except = ["u_tap.fail_late*"]
+reason = "the mend adds the TAP's eight fail_late registers on the clock leaves of done_late, and every other cell keeps its place"
+
+# ----------------------------------------------------------------------------
 # Port budgets in the modes that the specification leaves open
 # ----------------------------------------------------------------------------
 
