@@ -103,8 +103,11 @@ for {set way 0} {$way < $ways} {incr way} {
     set fail_n      [pin_net $fail_sync QN]
     set done_late_n [pin_net $done_late QN]
 
-    # fail_late, on the clock leaf, reset and tie of done_late
-    set fail_late [create_inst $flop_master "u_tap.fail_late\[$way\]\$_DFF_PN0_"]
+    # fail_late, on the clock leaf, reset and tie of done_late. Its name is
+    # taken from done_late's, whose brackets the database holds escaped as
+    # the netlist's other registers; the sign-off's parasitics did not find
+    # a register named with plain brackets.
+    set fail_late [create_inst $flop_master [string map {done_late fail_late} [$done_late getName]]]
     foreach pin {CLK RESETN SETN} {
         set net [pin_net $done_late $pin]
         [$fail_late findITerm $pin] connect $net
