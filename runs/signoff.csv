@@ -8,19 +8,19 @@ miyako_uoc,bench_lookup_latency_cycles,6
 miyako_uoc,bench_lookup_latency_cycles_merge_off,6
 miyako_uoc,bench_way_fill_interval_cycles,2
 miyako_uoc,bench_way_fill_interval_cycles_merge_off,2
-miyako_uoc,cell_area_um2,7726.93
+miyako_uoc,cell_area_um2,7826.82
 miyako_uoc,core_area_um2,101134
 miyako_uoc,die_area_um2,101779
-miyako_uoc,excepted_endpoints,9564
+miyako_uoc,excepted_endpoints,9560
 miyako_uoc,exceptions,28
-miyako_uoc,hold_slack_ns,0.015403
+miyako_uoc,hold_slack_ns,0.015282
 miyako_uoc,max_delays_ns,26.952
 miyako_uoc,period_ns,0.952
-miyako_uoc,power_mw,270.583
-miyako_uoc,setup_slack_ns,0.014115
+miyako_uoc,power_mw,270.675
+miyako_uoc,setup_slack_ns,0.013721
 miyako_uoc,synth_cells,38992
-miyako_uoc,timed_endpoints,84288
-miyako_uoc,wire_length_um,476553
+miyako_uoc,timed_endpoints,84286
+miyako_uoc,wire_length_um,470626
 miyako_uoc-eco,bench_cycles,4173
 miyako_uoc-eco,bench_fill_lines_per_cycle,1
 miyako_uoc-eco,bench_fill_lines_per_cycle_merge_off,1

@@ -139,7 +139,7 @@ for {set way 0} {$way < $ways} {incr way} {
 
     puts [format "eco_status: way %d, %d load(s) of %s and %d of %s moved" \
               $way $moved_done [$done_late_n getName] $moved_fail [$fail_n getName]]
-    lappend added [list $fail_late $done_late] [list $invert $fail_sync] \
+    lappend added [list $fail_late $done_late] [list $invert $done_late] \
         [list $done_gate $done_late] [list $fail_gate $done_late]
     lappend touched $done_n $fail_n $done_late_n $fail_late_n $fail $status_done_n $status_fail_n
 }
@@ -215,6 +215,16 @@ report_checks -through [get_pins -of_objects [get_cells $changed] -filter "direc
     -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -through [get_pins -of_objects [get_cells $changed] -filter "direction == output"] \
     -group_path_count 5 -format end -digits 1
+
+# The base layout has no slew or capacitance miss, so any is the patch's.
+# An inverter beside the fail synchronizer drove fail_late's D input at
+# 347.8 ps against the 320 ps limit.
+report_check_types -max_slew -max_capacitance -violators
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+if {$slew_misses > 0 || $cap_misses > 0} {
+    error "the mend left $slew_misses slew and $cap_misses capacitance misses"
+}
 
 flow_check_routes $out_dir/reports/eco_status_drc.rpt
 set markers [router_markers $out_dir/reports/eco_status_drc.rpt]
