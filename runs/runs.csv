@@ -29,3 +29,4 @@ way_freeze_2_0,uoc_way,,sign-off,3.6,0,10.1,2,0,2250.4,11112
 top_freeze_2_0,miyako_uoc,8,sign-off,21.9,0,15.1,,0,7808.9,38938
 top_mend_2_0,miyako_uoc,8,sign-off,13.7,0,15.3,4,0,7822.0,38585
 top_mend_2_1,miyako_uoc,8,sign-off,14.1,0,15.4,4,0,7726.9,38992
+top_mend_2_2,miyako_uoc,8,sign-off,13.7,0,15.3,4,0,7826.8,38992

@@ -20,7 +20,7 @@ miyako_uoc,power_mw,270.675
 miyako_uoc,setup_slack_ns,0.013721
 miyako_uoc,synth_cells,38992
 miyako_uoc,timed_endpoints,84286
-miyako_uoc,wire_length_um,470626
+miyako_uoc,wire_length_um,470378
 miyako_uoc-eco,bench_cycles,4173
 miyako_uoc-eco,bench_fill_lines_per_cycle,1
 miyako_uoc-eco,bench_fill_lines_per_cycle_merge_off,1
