@@ -44,9 +44,9 @@ MIYAKO_UOC_CTS_SDC ?= constraints/miyako_uoc_capture.sdc
 
 # The top is laid out from the RTL before the BIST_STATUS clear mend (rtl/
 # with the patch taken out), and the mend goes in on the routed database
-# (stage 12_eco), so that every other cell, wire and scan chain stays that
-# of the layout whose production-pattern coverage is listed
-# (runs/top_mend_2_2.rst). The synthesis of rtl/ itself
+# (stage 12_eco), so that every other cell, wire and scan chain, and with
+# them the grading of the production patterns, stays that of run
+# top_mend_2_0 (runs/top_mend_2_2.rst). The synthesis of rtl/ itself
 # (build/miyako_uoc/synth.v) is the one that the size check and the
 # equivalence check read.
 MIYAKO_UOC_BASE      := build/miyako_uoc_base
