@@ -184,7 +184,8 @@ is open in the same way.
    SIGNOFF OPEN miyako_uoc (not signed off): 27 passed; open: drc, levels, goals
 
 The mutant draw of the whole run caught 30 of 30 (1 proved equivalent)
-and 20 of 20 in control logic. Coverage of the RTL is 99.81% of lines and
+and 20 of 20 in control logic, and the seed 2 draw of the clean-clone run
+(section 6) 26 of 30 (2 proved equivalent, 1 set aside) and 20 of 20. Coverage of the RTL is 99.81% of lines and
 99.80% of branches. Three whole runs before this one ended on the patch
 script's faults of section 2: the first was stopped when a trial of the
 frozen check showed the name that the netlist reader refused, the second
@@ -195,7 +196,9 @@ slew.
 The own checks on the patched top passed in the working build: the flow
 gate in every mode (36 checks), the floorplan and chain checks (20), the
 equivalence of both netlists with the RTL, and flat timing in every mode
-at SS and FF.
+at SS and FF. The netlist simulations (scan, capture, four-state and
+BIST) and every bad input of the own checks passed in the clean-clone
+run.
 
 5. Production patterns
 ======================
@@ -253,17 +256,29 @@ dft-check stops after the stuck-at set's failure, so the transition set
 was checked by the same two commands of the generator. The row dft_check
 of signoff/pending lists these proofs.
 
-The gate-level cross-check (make xcheck), the STIL files and the
-hand-off views of this netlist ran only in the clean-clone run of section
-6.
+The gate-level cross-check, the STIL files and the hand-off views ran in
+the clean-clone run of section 6, on pattern and fault files byte-equal
+to the working build's. The cross-check (make xcheck) matched every
+expected bit of both sets in the simulation of the netlist, and every
+sampled DT fault of the stuck-at set mismatched in the pattern that
+detects it, with no UD fault mismatching. The STIL files take 119.30 ms
+(stuck-at, 11,053 patterns) and 287.09 ms (transition, 26,599 patterns)
+at 100 MHz shift, with 1,077 shift cycles a pattern. The hand-off check
+passed (29 checks of the partition, 45 of the top, the STIL files read
+back against the pattern files included), and the bad inputs of the
+generator, the targets, the cross-check, the STIL reader and the
+hand-off failed as required.
 
 6. Test command
 ===============
 
-The test command (README, section 3) was started from a clean clone of
-commit 046db0d with an empty build folder and an empty HOME, beside the
-whole sign-off run. Its routed DEF and netlist of the top were byte-equal
-to the working build's.
+The test command (README, section 3) ran from a clean clone of commit
+046db0d with an empty build folder and an empty HOME, and passed its 29
+steps in 6,767 s (113 minutes), its first 35 minutes beside the whole
+sign-off run. The top's routed DEF and netlist and both fault files were
+byte-equal to the working build's. The patterns took 3,727 s, the
+cross-check 1,929 s and the hand-off 1,215 s. The later commits change
+only documents, pictures, records and a comment of flow/miyako_uoc.mk.
 
 7. Not run
 ==========
