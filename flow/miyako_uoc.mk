@@ -248,6 +248,11 @@ $(MIYAKO_UOC_ROUTED_IMAGE): $(MIYAKO_UOC_BUILD)/final.def $(MIYAKO_UOC_FLOW)/pic
 # Targets
 # --------------------------------------------------------------------------
 
+# final-top builds every file of the top that its sign-off configuration
+# names: the GDS and DEF, the patch's start for the frozen check, and the
+# synthesis of rtl/ as its netlist (files.synth), which the layout does not
+# read since it starts from the base synthesis.
+
 .PHONY: miyako-uoc-always floorplan-top place-top report-top report-modes-top report-groute-top route-top final-top report-final-top insertion-top \
         check-floorplan-top image-top
 miyako-uoc-always:
@@ -259,7 +264,8 @@ report-modes-top:    $(MIYAKO_UOC_BUILD)/reports/placed_timing.rpt \
                      $(foreach mode,shift capture bist,$(MIYAKO_UOC_BUILD)/reports/placed_timing_$(mode).rpt)
 report-groute-top:   $(foreach mode,$(MIYAKO_UOC_MODES),$(MIYAKO_UOC_BUILD)/reports/groute_timing_$(mode).rpt)
 route-top:           $(MIYAKO_UOC_BUILD)/12_route.odb
-final-top:           $(MIYAKO_UOC_BUILD)/final.gds $(MIYAKO_UOC_BUILD)/final.v $(MIYAKO_UOC_BUILD)/12_hold_SS.def
+final-top:           $(MIYAKO_UOC_BUILD)/final.gds $(MIYAKO_UOC_BUILD)/final.v $(MIYAKO_UOC_BUILD)/12_hold_SS.def \
+                     $(MIYAKO_UOC_BUILD)/synth.v
 report-final-top:    $(MIYAKO_UOC_BUILD)/reports/final_timing_func_SS.rpt
 insertion-top:       $(MIYAKO_UOC_BUILD)/reports/insertion.rpt
 check-floorplan-top: $(MIYAKO_UOC_BUILD)/reports/floorplan_check.rpt
