@@ -6,9 +6,8 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/release
-
-passed=0
-failed=0
+results=build/release/results.txt
+rm -f "$results"
 
 step() {
   local name=$1
@@ -16,21 +15,39 @@ step() {
   local log=build/release/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    printf 'PASS %-22s %5d s\n' "$name" $((SECONDS - start))
+    printf 'PASS %-22s %5d s\n' "$name" $((SECONDS - start)) | tee -a "$results"
   else
-    failed=$((failed + 1))
-    printf 'FAIL %-22s %5d s  (%s)\n' "$name" $((SECONDS - start)) "$log"
+    printf 'FAIL %-22s %5d s  (%s)\n' "$name" $((SECONDS - start)) "$log" | tee -a "$results"
     tail -n 12 "$log" | sed 's/^/    /'
   fi
 }
 
 # --------------------------------------------------------------------------
-# Layouts to GDS
+# Layouts to GDS, with every file that the sign-off configurations name
 # --------------------------------------------------------------------------
 
 step build_way      make final-way views-way
 step build_top      make final-top
+
+# --------------------------------------------------------------------------
+# Production scan patterns, graded, cross-checked and in STIL
+# --------------------------------------------------------------------------
+
+# The patterns read only the final netlists and take most of the run, so
+# they are made in a second job beside the sign-off runs and the own checks
+# below. That job takes the netlists as they are (make -o), so that the two
+# jobs never rerun one stage side by side, and the cell models of the
+# simulations are built once before it starts.
+make -s build/tests/cells/asap7_cells.v > build/release/cell_models.log 2>&1
+final="-o build/miyako_uoc/final.v -o build/uoc_way/final.v"
+{
+  step dft_patterns    make $final -j 2 dft-engine-test dft-models dft-patterns
+  step dft_checks      make $final dft-check dft-targets-listed
+  step dft_bad_inputs  make $final dft-models-bad dft-check-bad dft-targets-bad
+  step dft_cross_check make $final -j 2 xcheck xcheck-bad
+  step stil            make $final stil stil-bad
+} &
+patterns=$!
 
 # --------------------------------------------------------------------------
 # Sign-off command, partition first
@@ -50,17 +67,11 @@ step layout         make check-layout-way check-layout-top
 step equivalence    make equiv
 step flat_timing    make -k -j 4 flat
 step netlist_sims   make tests
-
-# --------------------------------------------------------------------------
-# Production scan patterns, graded, cross-checked and in STIL
-# --------------------------------------------------------------------------
-
-step dft_patterns   make -j 2 dft-engine-test dft-models dft-patterns
-step dft_checks     make dft-check dft-targets-listed
-step dft_bad_inputs make dft-models-bad dft-check-bad dft-targets-bad
-step dft_cross_check make xcheck xcheck-bad
-step stil           make stil stil-bad
 step mutant_proofs  make -j 3 mutant-proofs mutant-proofs-bad
 
+wait "$patterns"
+
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 18 ]
