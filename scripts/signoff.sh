@@ -17,7 +17,11 @@ step() {
   if "$@" > "$log" 2>&1; then
     printf 'PASS %-22s %5d s\n' "$name" $((SECONDS - start)) | tee -a "$results"
   else
-    printf 'FAIL %-22s %5d s  (%s)\n' "$name" $((SECONDS - start)) "$log" | tee -a "$results"
+    # A failure stays a failure; where signoff/pending has a row of the
+    # step's name, the line points to it
+    local row=""
+    grep -q "^$name " signoff/pending && row=", open item in signoff/pending"
+    printf 'FAIL %-22s %5d s  (%s%s)\n' "$name" $((SECONDS - start)) "$log" "$row" | tee -a "$results"
     tail -n 12 "$log" | sed 's/^/    /'
   fi
 }
@@ -42,7 +46,8 @@ make -s build/tests/cells/asap7_cells.v > build/release/cell_models.log 2>&1
 final="-o build/miyako_uoc/final.v -o build/uoc_way/final.v"
 {
   step dft_patterns    make $final -j 2 dft-engine-test dft-models dft-patterns
-  step dft_checks      make $final dft-check dft-targets-listed
+  step dft_check       make $final dft-check
+  step dft_targets     make $final dft-targets-listed
   step dft_bad_inputs  make $final dft-models-bad dft-check-bad dft-targets-bad
   step dft_cross_check make $final -j 2 xcheck xcheck-bad
   step stil            make $final stil stil-bad
@@ -74,4 +79,4 @@ wait "$patterns"
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 18 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 19 ]
