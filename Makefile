@@ -223,10 +223,32 @@ flat-bad: $(FLAT_INPUTS) build/uoc_way/flat.spef flat-func-SS flat-shift-SS
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci
+.PHONY: ci step-scripts step-scripts-bad
 
 ci:
 	bash scripts/ci.sh
+
+# Exit status of scripts/ci.sh and scripts/signoff.sh, each run with
+# stand-in make and signoff commands: 0 when every step passes, 1 when a
+# step fails or writes no line. The bad inputs are scripts/signoff.sh with
+# a count of passed steps written as a number one too high, and with a
+# tally that counts failed steps only.
+step-scripts:
+	bash scripts/check_step_script.sh scripts/signoff.sh build/step_script/signoff
+	bash scripts/check_step_script.sh scripts/ci.sh build/step_script/ci
+
+step-scripts-bad:
+	@mkdir -p build/step_script_bad
+	sed -f tests/cases/step_tally_fixed_count.sed scripts/signoff.sh > build/step_script_bad/fixed_count.sh
+	grep -q '"$$passed" -eq 19' build/step_script_bad/fixed_count.sh
+	! bash scripts/check_step_script.sh build/step_script_bad/fixed_count.sh build/step_script_bad/fixed_count \
+	  > build/step_script_bad/fixed_count.log 2>&1
+	grep "^FAIL all_pass" build/step_script_bad/fixed_count.log
+	sed -f tests/cases/step_tally_failures_only.sed scripts/signoff.sh > build/step_script_bad/failures_only.sh
+	grep -q '^\[ "$$failed" -eq 0 \]$$' build/step_script_bad/failures_only.sh
+	! bash scripts/check_step_script.sh build/step_script_bad/failures_only.sh build/step_script_bad/failures_only \
+	  > build/step_script_bad/failures_only.log 2>&1
+	grep "^FAIL missing_line" build/step_script_bad/failures_only.log
 
 # ----------------------------------------------------------------------------
 # Full sign-off, outside continuous integration

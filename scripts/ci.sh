@@ -4,7 +4,9 @@
 # ==========================================================================
 
 set -u
-cd "$(dirname "$0")/.."
+self=$(cd "$(dirname "$0")" && pwd)/$(basename "$0")
+cd "$(dirname "$self")/.."
+. scripts/step_tally.sh
 mkdir -p build/ci
 results=build/ci/results.txt
 rm -f "$results"
@@ -30,6 +32,13 @@ step() {
 # the flow, and the others beside the patterns (below).
 step mutants_seed_2 signoff run signoff/miyako_uoc.toml --only mutants --seed 2 --out build/ci/mutants_seed_2 &
 draw=$!
+
+# --------------------------------------------------------------------------
+# Exit status of this script and of make signoff, with stand-in commands
+# --------------------------------------------------------------------------
+
+step step_scripts           make step-scripts
+step step_scripts_bad_input make step-scripts-bad
 
 # --------------------------------------------------------------------------
 # Flow at full size, both levels
@@ -107,7 +116,5 @@ step handoff_views      make handoff
 step handoff_bad_input  make handoff-bad
 wait "$bad_inputs" "$cross_check"
 
-passed=$(grep -c '^PASS' "$results")
-failed=$(grep -c '^FAIL' "$results")
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 29 ]
+# Passes when every step call of this script wrote a PASS line
+step_tally "$self" "$results"

@@ -4,7 +4,9 @@
 # ==========================================================================
 
 set -u
-cd "$(dirname "$0")/.."
+self=$(cd "$(dirname "$0")" && pwd)/$(basename "$0")
+cd "$(dirname "$self")/.."
+. scripts/step_tally.sh
 mkdir -p build/release
 results=build/release/results.txt
 rm -f "$results"
@@ -76,7 +78,5 @@ step mutant_proofs  make -j 3 mutant-proofs mutant-proofs-bad
 
 wait "$patterns"
 
-passed=$(grep -c '^PASS' "$results")
-failed=$(grep -c '^FAIL' "$results")
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 19 ]
+# Passes when every step call of this script wrote a PASS line
+step_tally "$self" "$results"
