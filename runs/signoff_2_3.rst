@@ -112,3 +112,25 @@ folder and HOME, from 18:21 to 19:41, and passed in 4,808 s::
 
 Its final DEF and GDS of both levels, the top's final netlist and both
 pattern files are byte-equal to those of the make signoff run above.
+
+6. Test command on a full disk, and again
+=========================================
+
+The test command's run on a clean clone of 5ca5f3e, on the machine that
+also held earlier clones of the project, failed after 3,788 s: step
+dft_bad_inputs stopped on "No space left on device" while it wrote a
+changed copy of the transition patterns, and the next two steps,
+dft_cross_check_bad_input and stil_bad_input, failed too. The excerpt of
+that run that was read shows the steps from flow_top to stil_bad_input;
+each of them before dft_bad_inputs passed. The disk was held by the
+earlier clones, which were removed.
+
+It then ran again from a clean clone of 5ca5f3e with an empty build folder
+and HOME, from 20:46 to 22:06, and passed in 4,772 s::
+
+    31 passed, 0 failed, 0 missing of 31 steps
+
+Its build folder, sampled every 20 s, peaked at 27,359,528 KiB (26.1 GiB)
+during the pattern checks and ended at 18,425,288 KiB (17.6 GiB). The
+twelve files of section 3 of run signoff_2_2 are byte-equal to those
+listed there.
